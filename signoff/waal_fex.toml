@@ -1,0 +1,38 @@
+# Waal-FEX top level
+include = "signoff/waal_fex.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/waal_fex/synth/waal_fex.v"
+def = "build/waal_fex/final/waal_fex.def"
+gds = "build/waal_fex/final/waal_fex.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/waal_fex/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/waal_fex/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "cluster_engine"
+lef = "build/cluster_engine/views/cluster_engine.lef"
+gds = "build/cluster_engine/final/cluster_engine.gds"
+lib = { slow = "build/cluster_engine/views/cluster_engine_ss_100C_1v60.lib", typical = "build/cluster_engine/views/cluster_engine_tt_025C_1v80.lib", fast = "build/cluster_engine/views/cluster_engine_ff_n40C_1v95.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through reset_sync"

@@ -1,0 +1,17 @@
+# Waal-FEX build and checks
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include mk/verify.mk
+include mk/checks.mk
+
+help:
+	@echo "make ci            checks run on every landing (see README)"
+	@echo "make bench         testbench runs on the RTL"
+	@echo "make test-dividers testbench at every legal DIVIDERS"
+	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
+
+.PHONY: help

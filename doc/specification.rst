@@ -1,0 +1,758 @@
+Waal-FEX specification
+======================
+
+Waal-FEX is the electron feature extractor of the calorimeter trigger ASIC.
+Each chip sees a window of 6 x 8 calorimeter towers in four depth layers,
+which is a two-tower halo around a core of 2 x 4 towers. Four layer links
+deliver the window one phi column per cycle. Waal-FEX aligns the links by
+crossing, keeps every crossing in a latency buffer for a level-1 accept, and
+sends up to four electron candidates per crossing as 32-bit trigger objects.
+
+The design is built in sky130 (sky130hd cells) for a core clock of 80 MHz. It
+is a top level, ``waal_fex``, with eight SRAM macros and four hardened copies
+of one cluster engine, ``cluster_engine``. A crossing arrives every 100 ns,
+which is eight core cycles. Every unit handles one crossing every eight
+cycles and none of them can stall, so there is no back-pressure anywhere in
+the design. The input rate is four links of 64 bits at 80 MHz, or
+20.48 Gb/s.
+
+Everything that is seen at the ports and through the register ring is
+specified in the Waal-FEX interface. This document describes how the design
+meets it and why it is built this way. It refers to the interface's sections
+for formats and cycle rules instead of repeating them.
+
+Data flow
+---------
+
+We follow one crossing through the chip.
+
+The four links (layer 0 presampler, 1 front, 2 middle, 3 back) enter on the
+west edge and are registered at the pins. Each link word holds one column of
+six energies of one layer (Waal-FEX interface, Link words). The links may
+arrive up to three cycles apart, so the aligner gives each link a four-word
+FIFO and releases a column only when every enabled link shows the same
+column of the same crossing at its head. The rules by which it drops late
+heads, flushes FIFOs and locks are in the interface's Alignment section.
+
+A released column is launched on the column bus, which carries the 240
+energy bits of the column (four layers of six energies) with its column
+number, parity and link valid bits. The bus is launched once at the west end
+of the spine and runs east in one cycle. On its way it reaches the input
+registers of the four engines and the write pins of the eight SRAMs, so
+every cut of the spine carries it exactly once. The SRAM words are rebuilt
+from the bus, and the latency buffer therefore holds the link words as
+received, with zero energies for a disabled link.
+
+Engine j owns core column j + 2 of the window, with its two seed towers at
+eta 2 and eta 3. It captures window columns j to j + 4 from the bus, which
+covers the 5 x 5 isolation ring of both seeds. For example, ``u_engine1``
+keeps bus columns 1 to 5 and has its seeds in column 3. The four engines are
+identical. Each learns its column from its ``engine_id`` strap and starts
+work on a crossing when column 7 is sampled from the bus, so all four run in
+step and their candidates reach the top in the same cycle.
+
+In the engine, every cell above its layer's noise threshold can join the
+cluster of a seed. The engine grows both clusters, forms the per-layer sums,
+the cluster energy, the depth-weighted eta and phi offsets, the front
+fraction (layer 1 over the total) and the isolation sum of the 16 towers
+around the 3 x 3. The exact definitions are in the interface's Cluster engine
+function section. The fraction and isolation cuts are applied by
+cross-multiplication, so a candidate's validity and energy are known before
+any division. The three quotients of each seed are computed afterwards by a
+bank of ``DIVIDERS`` pipelined restoring dividers. As an example, a cluster
+with E = 150 and S_1 = 60 has a front fraction of floor(32 x 60 / 150) = 12,
+or 12/32 of its energy in the front layer, and it passes a ``FRACTION_CUT``
+of 96 (3/8) because 256 x 60 = 15,360 is not below 96 x 150 = 14,400.
+
+The top sums the four layers of each of the eight seed towers for every
+crossing, straight from the aligner's output. A candidate survives the peak
+check when its tower is a local maximum in time against the previous and the
+next crossing. The survivors are sorted by cluster energy, and the first four
+are sent in slots 0 to 3 of the crossing's eight-cycle frame. The peak check
+needs the next crossing's seed towers, so the frame waits for columns 2 to 5
+of the next crossing. That wait is part of the fixed latency.
+
+On a level-1 accept, the readout controller reads the accepted crossing out
+of the latency buffer as 32 words of 64 bits, one link word per cycle
+(Waal-FEX interface, Latency buffer and readout).
+
+Configuration registers sit on a register ring with its own 10 MHz clock,
+which passes the top's node and the four engines. The core works on its own
+copy of the configuration, and a new set takes effect for all five nodes at
+the same crossing.
+
+Units
+-----
+
+The top level contains the following units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - link input registers
+     - register the four link words and ``link_valid`` at the west pins
+   * - link aligner
+     - four-word FIFO per link, head comparison, drop, flush and lock
+       control, alignment counters
+   * - column bus launch
+     - registers the released column at the west end of the spine
+   * - latency buffer
+     - eight ``sram_256x32`` wrappers, write control, slot counter, complete
+       bits and a read capture register at the foot of each SRAM gap
+   * - readout controller
+     - accept checks, read addressing, word selection and the ``ro_*``
+       output registers at the east end
+   * - tower sums and peak check
+     - four-layer sums of the eight seed towers over three crossings, peak
+       flags, the locked-window check
+   * - candidate sorter
+     - captures the engines' candidates and sorts the eight by energy
+   * - object serializer
+     - joins the four winners with their quotients and drives ``obj_*``
+   * - ring node and registers
+     - ``top_ring``, with the framing, the top registers, the status
+       counters and the configuration transfer
+   * - apply control
+     - raises ``cfg_apply`` when all five nodes report a staged set
+   * - reset synchronizers
+     - ``reset_sync`` for ``rst_n`` and ``ring_rst_n``
+
+The cluster engine contains these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - window capture
+     - takes columns ``engine_id`` to ``engine_id`` + 4 from the bus
+   * - cell thresholds
+     - compares each cell of the 3 x 4 towers around both seeds with its
+       layer's noise threshold
+   * - cluster growth
+     - four growth steps give each seed's members
+   * - layer and tower sums
+     - per-layer sums S_l, U_l, D_l, R_l and L_l of both seeds, the seed
+       tower sums T
+   * - isolation ring
+     - the sum I of the 16 towers outside each 3 x 3
+   * - depth weighting and cut products
+     - W, N_eta and N_phi, the cross-multiplied fraction and isolation cuts
+   * - divider bank
+     - ``DIVIDERS`` restoring dividers and their issue scheduler
+   * - candidate output
+     - the ``cand_*`` output registers
+   * - ring node and registers
+     - ``engine_ring``, with the framing, the engine registers and the
+       configuration transfer
+
+The shared leaf modules are ``sram_256x32`` (the SRAM macro
+``sky130_sram_1kbyte_1rw1r_32x256_8``), ``clock_gate`` (the integrated clock
+gate ``sky130_fd_sc_hd__sdlclkp_1``), ``sync_2ff`` and ``reset_sync``. No other
+module instantiates a kit cell or a macro.
+
+Pipeline and latency
+--------------------
+
+The latency runs from edge 0, the rising edge of ``clk`` that samples the
+last link word of a crossing (column 7 of the slowest link), to the edge
+that launches the last of its four object slots. The specification's limit
+is 22 cycles. The design takes 17 at every legal ``DIVIDERS``, which leaves
+five edges for repeater registers that the layout may still need.
+
+Let C be the edge at which the engines sample column 7 from the bus. At the
+top C is edge 3. The table shows what each edge registers for one crossing
+N. The top's stages on edges 7 to 9 also handle crossing N + 1, whose column
+5 leaves the aligner at edge 7. The engine column shows ``DIVIDERS`` = 2,
+the longest divider schedule, and the divider schedule below gives the
+other values.
+
+.. list-table:: Edges of crossing N
+   :header-rows: 1
+
+   * - edge
+     - top
+     - engine edge
+     - engine
+   * - 0
+     - link input registers take column 7 of the slowest link
+     -
+     -
+   * - 1
+     - aligner releases column 7
+     -
+     -
+   * - 2
+     - column bus launch
+     -
+     -
+   * - 3
+     - SRAM write of column 7
+     - C
+     - window capture holds the whole window
+   * - 4
+     -
+     - C+1
+     - above-noise flags and cluster growth
+   * - 5
+     -
+     - C+2
+     - layer sums and tower sums
+   * - 6
+     -
+     - C+3
+     - weighted sums and cut products
+   * - 7
+     - aligner releases column 5 of crossing N + 1
+     - C+4
+     - ``cand_valid`` and ``cand_energy``, first divider issue
+   * - 8
+     - candidate headers captured, peak flags of crossing N ready
+     - C+5
+     - second divider issue (``DIVIDERS`` 2 to 5)
+   * - 9
+     - peak check and selection
+     - C+6
+     - third divider issue (``DIVIDERS`` 2)
+   * - 10
+     - sort, first stage
+     - C+7
+     - first divider stage of the third issue
+   * - 11
+     - sort, second stage
+     - C+8
+     - second divider stage, last quotient
+   * - 12
+     - sort, third stage
+     - C+9
+     - ``cand_eta``, ``cand_phi``, ``cand_frac``
+   * - 13
+     - sorted candidates joined with their quotients
+     -
+     -
+   * - 14 to 17
+     - object slots 0 to 3
+     -
+     -
+
+Each engine stage works on a crossing in one cycle out of eight. Its
+registers are clock-gated by the stage's valid signal, so they hold for the
+other seven cycles. The engine's window capture needs only one register set,
+because the next crossing's column 0 overwrites ``u_engine0``'s first column
+at edge C+1, the same edge at which stage C+1 has taken it.
+
+Divider schedule
+~~~~~~~~~~~~~~~~
+
+Each crossing needs six divisions (the eta offset, phi offset and front
+fraction of two seeds). The divider bank issues ``DIVIDERS`` of them per
+cycle from edge C+4 on, so it needs ceil(6 / ``DIVIDERS``) issue cycles. A
+divider takes two stages after its issue. Its quotients wait in the output
+collection registers until C+9, so the engine's outputs change at the same
+edges at every legal value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DIVIDERS``
+     - divisions per issue
+     - issue edges
+     - last quotient
+     - ``cand_eta``, ``cand_phi``, ``cand_frac``
+   * - 2
+     - 2, 2, 2
+     - C+4, C+5, C+6
+     - C+8
+     - C+9
+   * - 3
+     - 3, 3
+     - C+4, C+5
+     - C+7
+     - C+9
+   * - 4
+     - 4, 2
+     - C+4, C+5
+     - C+7
+     - C+9
+   * - 5
+     - 5, 1
+     - C+4, C+5
+     - C+7
+     - C+9
+   * - 6
+     - 6
+     - C+4
+     - C+6
+     - C+9
+
+A single divider would need six issue cycles, and its last quotient would
+come three edges after C+9, which is why two is the lowest legal value. More
+than six dividers would only stand idle. With at most three issue cycles per
+eight-cycle crossing, the bank is free long before the next crossing's first
+issue.
+
+Each divider stage resolves quotient bits with subtract-and-select steps on
+the 25-bit operands, which are the design's longest logic paths. Two stages
+for a 5-bit quotient keep each stage within the planned 8 ns of logic at
+ss_100C_1v60.
+
+Throughput and latency figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's sustained workload run measures the crossing rate and the
+latency and prints them as ``FIGURE cycles_per_crossing`` and
+``FIGURE latency_cycles``. Sign-off holds both to the specification's limits
+given above.
+
+Readout pipeline
+~~~~~~~~~~~~~~~~
+
+An accept sampled at edge a is taken or dropped at edge a+1, when the
+controller also samples the slot's complete bit. The read address then goes
+to the SRAMs' port 1. Port 1 launches its data after the falling edge, so
+each macro's read data is captured by a rising-edge register at the foot of
+its gap, and registered stages carry the word east to the ``ro_data``
+register. Word 0 is launched at edge a+8 and word 31 at a+39.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 12.5 ns
+     - 100 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns, asynchronous to ``clk``
+     - 1
+     - 1
+
+Every clock has 375 ps of setup and 50 ps of hold uncertainty in both modes.
+Setup and hold are closed at ss_100C_1v60 and hold also at ff_n40C_1v95,
+with 5% on-chip variation and 10% on the SRAMs, whose timing views exist
+only for the typical corner. Every figure on an SRAM path is therefore an
+estimate.
+
+The only signals between the two clock domains are the configuration and
+status handshakes of the ring nodes and the resets. Every request and
+acknowledge passes through a ``sync_2ff``, and the handshake holds the data
+stable while it is taken, so the data paths between the domains carry a
+bound of one core period (12.5 ns) instead of a false path.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register bank with an enable is clocked through ``clock_gate``, whose
+test enable is ``scan_en``, so every register shifts in scan mode. Every
+register is a scan flop. A chain never mixes the two clocks, so no lockup
+latch is needed. Each level has four ``clk`` chains and one ``ring_clk``
+chain, which gives the chip 25 chains. The chains are stitched by location
+after the first placement.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are asserted
+asynchronously and released through ``reset_sync`` at the top, and the
+engines receive the synchronized resets on their own ``rst_n`` and
+``ring_rst_n`` ports. All four engines therefore leave reset in the same
+cycle as the top. In ``shift`` mode ``test_mode`` bypasses the synchronizers
+so that scan controls every reset.
+
+What each reset does alone, and the minimum length of both, are given in the
+interface's Resets section. The minimum length lets the release synchronizer
+see two edges of its own clock and lets each handshake's far side see the
+reset values through its own synchronizer, which the slower ``ring_clk``
+bounds.
+
+The reset rules follow one principle. A core reset leaves the ring's
+registers alone, and a ring reset leaves the core running on the set it has
+already applied. After a core reset the design waits until a whole crossing
+can be processed under a whole configuration before it accepts links and
+accepts again.
+
+Configuration
+-------------
+
+Each node keeps its registers on the ring side, and the core works from its
+own copy. A new set goes through three steps. An apply command loads every
+node's last applied set from its registers in the same ring cycle, so a ring
+write lands wholly before or wholly after the load in all five nodes. A
+transfer then copies that set into a holding register on the ring side,
+which no reset clears, and the core side takes it into its staged set
+through a four-phase handshake. Last, when the top and all four engines are
+staged, the top raises ``cfg_apply`` at a crossing boundary and every node
+applies its staged set to the same crossing. The rules of each step, and the
+outcome wherever two requests meet, are in the interface's Configuration
+transfer section.
+
+We want each crossing processed under one whole configuration in all five
+nodes, and each part of the design serves that aim. The holding register
+keeps a ring reset or a ring write in mid-transfer from tearing the staged
+set. The generation count keeps a node that missed a transfer from being
+applied with the others. The refetch after a core reset sends the last
+applied set again and never reloads it from the registers, so a ring write
+in flight at that moment cannot reach some nodes and miss others.
+
+In the core, the set is taken in the cycle that a crossing's column 0 is on
+the bus and travels with the crossing through the stages that use it. A
+crossing already in the pipeline keeps its set while the next one starts
+with the new set.
+
+Memories
+--------
+
+The latency buffer is eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros of
+256 words of 32 bits. SRAM 2k holds bits 31:0 of link k's word and SRAM
+2k + 1 bits 63:32. Port 0 is the write port and port 1 the read port, both
+on ``clk``.
+
+Slot addressing
+~~~~~~~~~~~~~~~
+
+The address is ``{slot, column}``, a 5-bit slot and a 3-bit column, so the
+buffer holds 32 crossings of eight columns. All eight macros are written
+with the same address in the cycle that a column comes off the bus.
+
+The slot counts crossings by time, not by column 0s. It advances every eight
+cycles, and the first column 0 after a loss of alignment puts it back in
+phase with the links (Waal-FEX interface, Latency buffer and readout). We
+count by time because an accept refers to a crossing by its age. If the
+links are lost for three crossings, the slot still advances three times, and
+an accept for a crossing before the loss still finds it L slots back. Had
+the slot counted column 0s, that accept would have read a crossing three
+slots older than the one accepted.
+
+Complete bits
+~~~~~~~~~~~~~
+
+Each slot has a complete bit. It is cleared when the slot advances to it and
+set when column 7 of a complete crossing is written into it. A readout of a
+slot whose bit is clear carries ``ro_incomplete`` on every word, so the
+readout system can tell a partial or stale crossing from a good one. In the
+example above, the three slots written during the loss hold no complete
+crossing, and an accept that refers to one of them is read out with
+``ro_incomplete`` high.
+
+Accept latency
+~~~~~~~~~~~~~~
+
+An accept refers to slot S − L, where S is the slot being written. With the
+default L of 16, an accept sampled while slot 20 is written reads slot 4,
+the crossing written 1.6 us earlier. A readout takes 32 cycles, which is four
+crossings, and meanwhile the write slot moves on. While the links keep their
+rhythm the slot advances every eight cycles, so during one readout it
+reaches at most the fourth slot after S. L of at least 1 keeps the read off
+the slot being written, and L of at most 27 keeps it off the four after it,
+because S − 27 is S + 5 modulo 32. A read and a write of one SRAM address
+therefore never meet, and the macros' behaviour for that case never matters.
+The 27 crossings allow accepts up to 2.7 us after their crossing, and the
+remaining five slots give the readout its 0.5 us.
+
+Read timing
+~~~~~~~~~~~
+
+Port 1 latches its address on a rising edge and its data is valid 3 ns after
+the following falling edge. A rising-edge register at the foot of each SRAM
+gap captures the data half a cycle later, which leaves the long run east to
+the readout pins to ordinary registered stages. The macro's timing view
+exists only at the typical corner, so this path is reported as an estimate.
+
+Floorplan
+---------
+
+The eight SRAMs set the die's width, and the four engines with the spine set
+its height. The sketch shows the plan, north at the top.
+
+.. code-block:: text
+
+                  north: l1a, ring, clocks, resets, scan
+   +-------------------------------------------------------------------+
+   | S0 | S1 | S2 | S3 |c| S4 | S5 | S6 | S7 |   SRAM row, 50 um gaps   |
+   |-------------------------------------------------------------------|
+   |  spine: column bus, candidates and readout words, all running east |
+   |-------------------------------------------------------------------|
+   | aligner | engine 0 | engine 1 | engine 2 | engine 3 | sorter,      |
+   | launch  |          |          |          |          | serializer,  |
+   |         |          |          |          |          | readout      |
+   +-------------------------------------------------------------------+
+    west: links                                  east: objects, readout
+
+The clock comes down the central gap, marked c.
+
+SRAM row
+~~~~~~~~
+
+The macro is 479.78 x 397.5 um, with port 0's pins on one long edge and port
+1's on the other. We turn every macro a quarter turn, to 397.5 x 479.78 um,
+so that both ports face the gaps beside it and lead straight down to the
+spine. Each gap then holds port 1 of the macro to its west and port 0 of the
+macro to its east, 90 signal pins in all.
+
+The gap width comes from the read pins. Their data pins sit 141 to 335 um up
+the gap from the spine. The pins' limit of 27.6 fF allows about 170 um of
+wire, so 27 of each macro's 32 read nets need a buffer inside the gap. The
+gap's wires take 84 vertical tracks. At 70% use they need 120 tracks, and
+met2 (0.46 um pitch) and met4 (0.92 um pitch) give 3.26 tracks per um, so
+the wires need about 37 um. The buffers and their tap cells need a column of
+cell rows about 10 um wide beside the read pins. That gives 47 um, and the
+gaps are 50 um. The two outer ports face the die's west and east edges, so
+the row ends 50 um from each edge for the same reason.
+
+The row is 8 x 397.5 + 7 x 50 = 3,530 um long, and with its two end margins
+the die is 3,630 um wide.
+
+Engines
+~~~~~~~
+
+The engine's outline comes from its cells. About 3,700 of its 17,000 cells
+are scan flops of 26.3 um², and the other 13,300 average about 6.5 um², which
+gives about 183,000 um² of cells. At 54% utilization that needs 339,000 um²,
+so the engine is planned at 580 x 580 um. The engines stand in a row along
+the south edge, ``u_engine0`` in the west, with 30 um channels between them.
+The channels are plain and carry only the power straps, which keeps them
+within the specification's limit of 40 um.
+
+An engine has 355 signal pins (272 inputs, most of them the column bus, and
+83 outputs). They all stand on its north edge, on met2 and met4, about 1.6 um
+apart, facing the spine. The engine routes on met1 to met4.
+
+The row of engines is 4 x 580 + 3 x 30 = 2,410 um long. The remaining
+610 um at each end of the south band take the aligner and bus launch in the
+west, next to the link pins, and the sorter, serializer and readout output
+registers in the east, next to their pins.
+
+Spine
+~~~~~
+
+The spine's busiest cut is at its east end, east of ``u_engine3``, where the
+bus still runs to SRAM 7 and all four engines' candidates and the readout run
+east. It carries about 630 horizontal wires: 249 for the bus, 272 candidate
+bits (68 per engine), 64 readout bits, and clocks, resets, ring and scan. The
+horizontal layers give about 2.3 tracks per um (met3 at 0.68 um pitch gives
+1.47, and we count a little over a quarter of met1's 2.94, the rest serving
+the cells). At the specification's limit of 70% use, the wires need
+630 / (2.3 x 0.7) = 391 um.
+
+Die outline
+~~~~~~~~~~~
+
+The die must be between 2.0 and 2.3 times as wide as it is tall, so a width
+of 3,630 um asks for a height between 1,578 and 1,815 um. The height is the
+SRAM row (479.78 um), the spine, the engines (580 um) and 40 um margins at
+the north and south edges for the north pins' wiring and the edge straps.
+The outline alone asks for a spine of at least 438 um, which is more than
+the wiring's 391 um. We plan the spine at 480 um.
+
+.. list-table:: Main sizes (planned)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - SRAM macro, turned
+     - 397.5 x 479.78 um
+   * - SRAM gaps and end margins
+     - 50 um
+   * - engine
+     - 580 x 580 um
+   * - channels between engines
+     - 30 um
+   * - spine height
+     - 480 um, 57% of its horizontal tracks at the busiest cut
+   * - die
+     - 3,630 x 1,620 um, 5.88 mm², 2.24 to 1
+
+With a 480 um spine the ratio stays within 2.0 to 2.3 for any engine between
+about 540 and 775 um square. The outline is fixed at RTL freeze from the
+engine's measured size. The placed engine outline has not been measured yet.
+
+Pins
+~~~~
+
+The links and ``link_valid`` stand on the west edge, the objects and the
+readout on the east edge, and ``l1a``, the ring, the clocks, the resets and
+the scan ports on the north edge. Every pin sits next to the unit that
+registers it.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge and runs down the central SRAM
+gap (between SRAM 3 and SRAM 4) to the spine, where the top's tree spreads
+east and west. The top's tree drives the SRAM clock pins, its own registers
+and each engine's ``clk`` pin. Each engine has its own tree inside, and the
+top's tree must reach an engine's pin early by that tree's insertion delay so
+that the engine's registers and the top's registers see the same edge. That
+balance across the levels is only seen in flat timing. ``ring_clk`` has its
+own small tree, which reaches the ring registers along the north edge and
+the engines' ``ring_clk`` pins.
+
+The column bus is the main cross-level path. It is launched at the west end
+and captured in all four engines, and its one-cycle budget includes the
+repeaters along the spine and the skew between the top's tree and each
+engine's tree.
+
+Power grid and IR drop
+----------------------
+
+The engine's cells sit on met1 rails, strapped by vertical met4 straps, which
+are also the engine's supply pins. The top has the same met1 rails and met4
+straps in its own cell areas. Horizontal met5 straps run east to west over
+the whole die, mostly for power, and join the engines' met4 straps through
+via4.
+
+The turned SRAMs bring their met4 supply rings round to four horizontal
+bands at the same heights in every macro of the row. A regular strap pitch
+would land on none of them, so four met5 straps are laid on those bands, at
+positions read from the macro's supply pins.
+
+A cell inside an engine sees the drop of the top's grid up to the engine's
+straps plus the drop of the engine's own grid, so the specification's limit
+of 3% per rail is shared between the levels. Each level is held to 1.5% per
+rail, 3% together. The analysis takes 6 mW for
+each SRAM, 48 mW for the row, and the other power from the sustained
+workload run's activity.
+
+Cell estimates
+--------------
+
+The figures below are planned estimates, made before synthesis. They count
+standard cells, including flops, clock gates and the buffers that placement
+adds, and exclude tap and fill cells. The specification's cell ceiling is
+34,000 per engine and 24,000 at the top.
+
+.. list-table:: Engine, at ``DIVIDERS`` = 4 (planned)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - basis
+   * - window capture
+     - 1,300
+     - 1,200 flops (5 columns of 24 cells of 10 bits) and their gates
+   * - cell thresholds
+     - 900
+     - 48 ten-bit comparisons and the flag registers
+   * - cluster growth
+     - 1,100
+     - membership of 2 x 36 cells, the energies carried to the sums
+   * - layer and tower sums
+     - 2,600
+     - masked sums of 2 seeds x 4 layers, T, their registers
+   * - isolation ring
+     - 1,600
+     - 2 x 64 ten-bit terms summed to 16 bits
+   * - depth weighting and cut products
+     - 5,600
+     - 24 products of 8 x 14 bits for W, N_eta, N_phi, four 8 x 16 cut
+       products
+   * - divider bank
+     - 2,300
+     - four dividers of about 450 cells, the scheduler and collection
+       registers
+   * - candidate output
+     - 200
+     - 68 output flops
+   * - ring node and registers
+     - 1,400
+     - registers, last applied, holding and staged sets, per-stage copies,
+       framing
+   * - total
+     - 17,000
+     -
+
+.. list-table:: Engine by ``DIVIDERS``
+   :header-rows: 1
+
+   * - ``DIVIDERS``
+     - planned cells
+     - measured cells
+   * - 2
+     - 16,100
+     - not measured yet
+   * - 3
+     - 16,550
+     - not measured yet
+   * - 4
+     - 17,000
+     - not measured yet
+   * - 5
+     - 17,450
+     - not measured yet
+   * - 6
+     - 17,900
+     - not measured yet
+
+``DIVIDERS`` is planned at 4. The value is chosen from the measured counts
+and the engine's timing, and it does not change the latency or the crossing
+rate.
+
+.. list-table:: Top level (planned)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - basis
+   * - link input registers
+     - 300
+     - 260 flops
+   * - link aligner
+     - 1,800
+     - 1,024 FIFO flops, head selection, sequence comparison
+   * - column bus launch
+     - 500
+     - 249 flops and the zeroing of disabled links
+   * - latency buffer
+     - 700
+     - 256 read capture flops, 216 read-pin buffers, write control
+   * - readout controller
+     - 800
+     - slot counter, 32 complete bits, accept checks, word selection,
+       output registers
+   * - tower sums and peak check
+     - 1,000
+     - eight four-layer sums, three crossings of history, 16 comparisons
+   * - candidate sorter
+     - 2,200
+     - 272 candidate flops, 28 comparisons of 16 bits, three stages
+   * - object serializer
+     - 600
+     - quotient join, frame counter, 34 output flops
+   * - ring node and registers
+     - 1,400
+     - nine 16-bit counters on both sides, registers, transfers
+   * - apply control and reset synchronizers
+     - 100
+     -
+   * - spine repeaters
+     - 2,600
+     - buffers on the bus and candidate wires, added by placement
+   * - total
+     - 12,000
+     -
+
+Across the chip this is about 80,000 cells (68,000 in the engines and
+12,000 at the top) and eight SRAMs.
+
+Later change
+------------
+
+After sign-off, the front fraction's numerator becomes S_1 + S_0 / 2, which
+adds the presampler at half weight. It is made as an ECO on the engine's
+database with its outline and pins untouched, and may change at most 2% of
+the engine's instances (about 340). The design keeps the change small. The
+per-layer sums are held in registers, so S_0 exists as a net next to S_1,
+and the numerator bus is as wide as the cluster energy. The change is one
+adder of about 70 cells before the numerator register, and the engine's
+utilization leaves room for it there.

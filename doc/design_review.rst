@@ -1,0 +1,234 @@
+Waal-FEX design review
+======================
+
+Before any design work the plan was read against the requirements by
+readers who had no part in writing it. They took it from three sides:
+
+* ordinary operation,
+* limits, errors, resets and mode changes,
+* the budgets of area, wiring, timing and power.
+
+Each finding is a concrete case worked through the plan step by step, and
+only faults that could be shown are listed. DR-1 to DR-11 come from that
+reading. A second reading of the corrected plan found DR-12 to DR-15. The
+plan was fixed for all of them, and the design follows the fixes as the
+Waal-FEX interface and the Waal-FEX specification describe. Later work that
+changes the architecture is reviewed in the same way and adds its rows here.
+
+The covering tests are runs of the top-level testbench, named by their
+plusargs, and runs of the layout flow. A cell marked planned names a test
+or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-1
+     - The core reset is released in mid-crossing with the links 3, 2, 1
+       and 0 cycles late. Link 0's head stands at column 5 and link 3's at
+       column 2. The aligner released a column only when all heads matched
+       and never dropped a head, so no head moved again and objects stopped
+       for good. A one-cycle gap in ``link_valid``, a skew of five cycles
+       and a link enabled in mid-crossing ended the same way.
+     - blocks throughput
+     - In every cycle a head that another head is ahead of is dropped, and
+       a FIFO that overflows is emptied. Both are counted, the crossing
+       they touch sends no objects, and alignment restarts at the next
+       column 0 that every enabled link shows.
+     - ``+test=align`` (planned)
+   * - DR-2
+     - An apply reaches ``u_engine0`` and a ring reset follows 50 ns later.
+       The ring registers return to their defaults while the core's
+       synchronizer still shows the request, so the core loads the
+       defaults, a mix of old and new bits, or nothing, depending on the
+       edge. A ring write during an open transfer tears the set in the same
+       way.
+     - blocks the reset requirement
+     - The ring side copies the set into a holding register that no reset
+       clears, and the core side commits only a completed handshake. The
+       staged set is wholly old or wholly new.
+     - ``+test=reset`` (ring reset in every core cycle of a transfer) and
+       ``+test=apply`` (ring write in every cycle of a transfer) (planned)
+   * - DR-3
+     - Frames are sent back to back with valid held high, and a ring reset
+       comes at byte 2 of frame F. The nodes restart their byte count on a
+       data byte of frame F+1, so every later frame is read two bytes out
+       of step, and a data byte can write all engines as node 7. A read of
+       node 7 comes back overwritten by four engines, and a read of the
+       absent nodes 5 and 6 comes back unchanged, as if it had worked.
+     - blocks the reset requirement
+     - Valid delimits the frames, with at least one idle cycle between
+       them. A node starts a frame only on a rising valid and, after its
+       reset, ignores the ring until valid has been low. Reads of node 7,
+       of an absent node and of an unused register return the error flag.
+     - ``+test=ring`` (planned)
+   * - DR-4
+     - After a core reset the fresh configuration arrives 12 to 37 cycles
+       later, so up to five crossings run on a stale or reset copy. The
+       slot counter restarts, so an accept in the first L crossings reads
+       slots written before the reset or never written, and the first
+       crossing is partial.
+     - blocks the reset requirement
+     - Links, accepts and objects stay as in reset until the refetched set
+       is applied and a whole crossing from column 0 is aligned. Accepts
+       are dropped and counted until L slots have been written.
+     - ``+test=reset`` (an access on every port in the first cycle after a
+       core reset, with registers away from their defaults) and the
+       four-state simulation after power-on (planned)
+   * - DR-5
+     - Noise thresholds of 30, a seed threshold of 100 and a seed tower
+       holding 29 in each layer. The tower sum of 116 makes the seed valid
+       although no cell passes its noise threshold. The cluster energy is
+       0, all three divisions are 0/0, both cross-multiplied cuts pass, and
+       a noise tower is sent as an object. Zero depth weights give a zero
+       divisor for the position in the same way.
+     - costs a redesign later
+     - A seed is valid only when its cluster energy and its depth-weighted
+       energy are both above zero, so no divider sees a zero divisor.
+     - ``+test=cluster`` (these values) and ``+test=random`` (zero depth
+       weights), checked against the model (planned)
+   * - DR-6
+     - A broadcast of new cuts and an apply reach the engines one ring
+       cycle, which is one crossing, apart. ``u_engine0`` switches at
+       crossing K and ``u_engine3`` at K+3, so for three crossings the
+       sorter ranks candidates cut under two configurations. Inside one
+       engine, a switch at a column boundary gives one candidate the old
+       thresholds and the new cuts.
+     - costs a redesign later (an engine port)
+     - Each node only stages a new set. When all five are staged, the top
+       raises ``cfg_apply`` at a crossing boundary and each stage switches
+       as the first crossing under the new set reaches it. The engine
+       gains the ports ``cfg_apply`` and ``cfg_staged``.
+     - ``+test=apply`` and ``+test=workload`` (new thresholds and cuts
+       applied during the sustained run) (planned)
+   * - DR-7
+     - Writing the SRAMs at the bus launch edge needs a second 256-bit bus
+       from the aligner to the east end, and all engines load from one
+       repeater in mid-spine, so the bus runs twice west of it. The cut
+       above ``u_engine1`` then needs about 640 wires against 598 tracks in
+       a 260 um spine, 107% before the spine's own cells and pins.
+     - blocks routing
+     - The bus is launched once and runs east in one cycle to every
+       engine's input registers and to the SRAM write pins, which take it
+       one edge later, off the trigger path. It carries the 240 energy bits
+       and their tags, and the spine is sized for at most 70% of its
+       tracks.
+     - the top's first placement and global route, with overflow and track
+       use along the spine (planned)
+   * - DR-8
+     - With the macros turned, their read data pins sit 141 to 335 um up a
+       30 um gap. The pins' limit of 27.6 fF allows about 170 um of wire,
+       so 27 of each macro's 32 read nets need a buffer in the gap, which
+       already uses 84 of its 97 vertical tracks. Eight macros also have 16
+       port edges, but seven gaps face only 14 of them.
+     - blocks sign-off (capacitance, routing)
+     - The gaps are 50 um wide, with cell rows and taps for the buffers,
+       and the row ends 50 um from the west and east die edges for the two
+       outer ports.
+     - the top's first placement (capacitance at the SRAM pins) and global
+       route (overflow in the gaps) (planned)
+   * - DR-9
+     - The SRAM row fixes the width at 3,470 um and the height comes to
+       1,380 um, 2.5 to 1 against an outline required to be about twice as
+       wide as tall.
+     - blocks a requirement
+     - The spine takes the extra height, which also gives the wiring room.
+       The outline must stay between 2.0 and 2.3 to 1.
+     - the floorplan check script (die width, height and ratio) and the
+       die-area goal set at RTL freeze (planned)
+   * - DR-10
+     - After the quarter turn the SRAMs' met4 supply stripes become
+       horizontal bands 1.74 um tall, parallel to the east-west met5
+       straps. A regular strap pitch lands on none of them, so every SRAM
+       supply is left open.
+     - blocks CI (unconnected supply)
+     - Four met5 straps are laid on the supply bands of the SRAM row, at
+       positions read from the macro's pins.
+     - the power grid check of the floorplan step and the sign-off grid
+       check (planned)
+   * - DR-11
+     - Port 1 launches at the falling edge, and a chain of multiplexers
+       from the link 0 pair to the output registers at the east end, about
+       3.9 mm long, takes 6.1 to 6.7 ns against a half cycle of 6.25 ns at
+       ss with the 10% derate of a typical-only view.
+     - costs a redesign later
+     - Each macro's read data is captured by a rising-edge register at the
+       foot of its gap, and the readout path east is registered.
+     - static timing of the SRAM-to-readout paths at ss after the top's
+       first placement, reported as estimates (planned)
+   * - DR-12
+     - The links are locked at skew 0 when link 2 loses one word (its
+       ``link_valid`` is low where column 3 belonged, and column 4 follows
+       on time). The stall and the drop that follow leave every FIFO
+       holding two words at each decision instead of one, and no rule
+       ever takes the extra word out. Each later column leaves the aligner
+       a cycle late, and the objects come 18 cycles after the last link
+       word instead of 17, until the next reset. Further losses can add
+       more cycles.
+     - blocks a requirement (fixed latency)
+     - The excess-depth rule. When every enabled FIFO holds two words or
+       more, all FIFOs are emptied, ``REALIGNS`` counts one, and alignment
+       restarts at the next column 0 with the least depth.
+     - ``+test=align`` (a lost word, then the latency of the next
+       complete crossing) (planned)
+   * - DR-13
+     - The slot counter advances at each column 0. The links are lost for
+       three crossings, and an accept for a crossing before the loss reads
+       the slot L column 0s back, which holds a crossing three crossings
+       older. A crossing lost half way leaves a slot that holds a newer
+       crossing's first columns and an older one's last columns. Neither
+       readout is flagged.
+     - blocks a requirement (readout)
+     - The write slot counts crossings by time and returns to the links'
+       phase at the next column 0. Each slot has a complete bit, and a
+       readout of a slot without it carries ``ro_incomplete`` and counts in
+       ``READOUTS_INCOMPLETE``.
+     - ``+test=readout`` (accepts around a link loss) (planned)
+   * - DR-14
+     - The links are lost just after crossing N, so crossing N+1 is never
+       summed. The peak check of N compares against tower sums left from an
+       earlier crossing, and N's candidates are kept or rejected on a value
+       unrelated to N+1. After the links return, the first crossing is
+       compared against a previous crossing from before the loss.
+     - blocks a requirement (objects)
+     - The locked-window rule. A crossing's objects are sent only if the
+       aligner stayed locked from the release of column 2 of the previous
+       crossing to the release of column 5 of the next one. Otherwise the
+       frame is sent empty and ``CROSSINGS_SUPPRESSED`` counts it.
+     - ``+test=align`` and ``+test=random``, checked against the model
+       (planned)
+   * - DR-15
+     - A core reset ends while a broadcast write to node 7 is passing the
+       engines. Every node refetches from its registers in the same ring
+       cycle, so ``u_engine0`` and ``u_engine1`` take the new value and
+       ``u_engine2`` and ``u_engine3`` the old one. The engines then run
+       under different configurations with no flag.
+     - blocks the reset requirement
+     - A refetch sends the last applied set again and never reloads it from
+       the registers. A generation count, equal in all nodes, advances at
+       every apply load, and a node reports its set as staged only when the
+       generations match, so a node that missed a transfer is not applied
+       with the others.
+     - ``+test=reset`` (a core reset with a ring write in flight) and
+       ``+test=apply`` (planned)
+
+Two results of the review are figures that the design must state rather
+than faults. The accept latency range of 1 to 27 crossings keeps a readout
+clear of the slots being written, and the latency is the same 17 cycles at
+every legal ``DIVIDERS``. Both are derived in the Waal-FEX specification
+(Memories and Pipeline and latency).
+
+The same readings found these parts of the plan sound: the link word map
+and the input rate, the column ownership of the engines, the four-word FIFO
+for three cycles of skew, the depth of cluster growth, the timing of the
+peak check and its three-crossing history, the divider schedule, the sort
+and frame timing, the SRAM addressing and the 32-cycle readout, read data
+insertion on the ring, the size of the later ECO (about 70 cells against
+the 340 that 2% allows), the engine's pin count and pitch, the scan chain
+lengths, the port slack with registers at the pins, the cell totals and the
+split of the IR drop between the levels.

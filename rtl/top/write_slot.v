@@ -1,0 +1,73 @@
+// Write slot of the latency buffer. The slot counts crossings by time: a
+// launched column 0 advances it when at least four edges have passed since
+// the last advance, and without one it advances every eight edges, so it
+// keeps counting while the links are lost. Each slot keeps a complete bit,
+// and the number of advances since the first locked column 0 tells the
+// readout when the accept latency has been filled.
+module write_slot (
+    input clk,
+    input rst_n,
+    input scan_en,
+    input column_valid,
+    input [2:0] column_number,
+    input col_valid,
+    input [2:0] col_column,
+    output reg [4:0] slot,
+    output reg [31:0] complete,
+    output reg [4:0] slots_written
+);
+
+    reg [2:0] since_advance;
+    reg started;
+
+    wire launch_column0 = column_valid & (column_number == 3'd0);
+    wire advance = launch_column0 ? (since_advance >= 3'd3) : (since_advance == 3'd7);
+    wire write_column7 = col_valid & (col_column == 3'd7);
+
+    // Slot counter
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= 5'd0;
+            since_advance <= 3'd0;
+            started <= 1'b0;
+            slots_written <= 5'd0;
+        end else begin
+            if (advance)
+                slot <= slot + 5'd1;
+            if (advance | launch_column0)
+                since_advance <= 3'd0;
+            else
+                since_advance <= since_advance + 3'd1;
+            if (launch_column0)
+                started <= 1'b1;
+            if (started & advance & (slots_written != 5'd31))
+                slots_written <= slots_written + 5'd1;
+        end
+    end
+
+    // Complete bits
+    wire complete_clk;
+    wire [4:0] next_slot = slot + 5'd1;
+    integer i;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(advance | write_column7),
+        .test_enable(scan_en),
+        .gated_clk(complete_clk)
+    );
+
+    always @(posedge complete_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            complete <= 32'b0;
+        end else begin
+            for (i = 0; i < 32; i = i + 1) begin
+                if (advance && next_slot == i[4:0])
+                    complete[i] <= 1'b0;
+                else if (write_column7 && slot == i[4:0])
+                    complete[i] <= 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,114 @@
+// Divider bank: six divisions per crossing on DIVIDERS pipelined dividers
+//
+// Division i (eta of seeds 0 and 1, phi of seeds 0 and 1, front fraction of
+// seeds 0 and 1) goes to divider i mod DIVIDERS in issue group
+// i / DIVIDERS. Group g is issued at edge C+4+g, passes the first stage at
+// C+5+g and is held from C+6+g, so the last group of DIVIDERS = 2 is held at
+// C+8. schedule[t] is the pipeline valid of cycle C+3+t. The operands and
+// divisors stay in the stage 3 registers until edge C+11.
+module divider_bank #(
+    parameter DIVIDERS = 4
+) (
+    input         clk,
+    input         scan_en,
+    input  [4:0]  schedule,
+    input  [45:0] eta_numerator,
+    input  [45:0] phi_numerator,
+    input  [27:0] front_sum,
+    input  [47:0] weighted_energy,
+    input  [31:0] cluster_energy,
+    output [29:0] quotient
+);
+
+    localparam GROUPS = (6 + DIVIDERS - 1) / DIVIDERS;
+
+    wire [143:0] division_numerator;
+    wire [143:0] division_divisor;
+    wire [5*DIVIDERS-1:0] divider_quotient;
+
+    genvar seed;
+    genvar divider;
+    genvar group;
+
+    generate
+        // Operands of the six divisions
+        for (seed = 0; seed < 2; seed = seed + 1) begin : seed_operands
+            wire [22:0] eta_value = eta_numerator[23*seed +: 23];
+            wire [22:0] phi_value = phi_numerator[23*seed +: 23];
+            wire [22:0] eta_magnitude = eta_value[22] ? 23'd0 - eta_value : eta_value;
+            wire [22:0] phi_magnitude = phi_value[22] ? 23'd0 - phi_value : phi_value;
+
+            assign division_numerator[24*seed      +: 24] = {1'b0, eta_magnitude};
+            assign division_numerator[24*(2+seed)  +: 24] = {1'b0, phi_magnitude};
+            assign division_numerator[24*(4+seed)  +: 24] = {10'd0, front_sum[14*seed +: 14]};
+            assign division_divisor[24*seed        +: 24] = weighted_energy[24*seed +: 24];
+            assign division_divisor[24*(2+seed)    +: 24] = weighted_energy[24*seed +: 24];
+            assign division_divisor[24*(4+seed)    +: 24] = {8'd0, cluster_energy[16*seed +: 16]};
+        end
+
+        // Dividers and their issue selection
+        for (divider = 0; divider < DIVIDERS; divider = divider + 1) begin : divider_unit
+            reg        issue;
+            reg        step_load;
+            reg [23:0] numerator;
+            reg [23:0] divisor_first;
+            reg [23:0] divisor_second;
+
+            integer slot;
+
+            always @* begin
+                issue          = 1'b0;
+                step_load      = 1'b0;
+                numerator      = 24'd0;
+                divisor_first  = 24'd0;
+                divisor_second = 24'd0;
+                for (slot = 0; slot < GROUPS; slot = slot + 1) begin
+                    if (slot * DIVIDERS + divider < 6) begin
+                        issue          = issue | schedule[slot];
+                        step_load      = step_load | schedule[slot+1];
+                        numerator      = numerator
+                                       | ({24{schedule[slot]}} & division_numerator[24*(slot*DIVIDERS+divider) +: 24]);
+                        divisor_first  = divisor_first
+                                       | ({24{schedule[slot+1]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
+                        divisor_second = divisor_second
+                                       | ({24{schedule[slot+2]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
+                    end
+                end
+            end
+
+            restoring_divider u_divider (
+                .clk            (clk),
+                .scan_en        (scan_en),
+                .issue          (issue),
+                .numerator      (numerator),
+                .step_load      (step_load),
+                .divisor_first  (divisor_first),
+                .divisor_second (divisor_second),
+                .quotient       (divider_quotient[5*divider +: 5])
+            );
+        end
+
+        // Quotients held per group until the output edge C+9
+        for (group = 0; group < GROUPS; group = group + 1) begin : hold_group
+            localparam FIRST = group * DIVIDERS;
+            localparam COUNT = (6 - FIRST < DIVIDERS) ? 6 - FIRST : DIVIDERS;
+
+            wire hold_clk;
+            reg [5*COUNT-1:0] held;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (schedule[group+2]),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                held <= divider_quotient[5*COUNT-1:0];
+            end
+
+            assign quotient[5*FIRST +: 5*COUNT] = held;
+        end
+    endgenerate
+
+endmodule

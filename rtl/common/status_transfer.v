@@ -1,0 +1,82 @@
+// Status transfer from the core to the ring side of the top node.
+// The core side takes a snapshot of the counters and state into a holding
+// register and raises a four-phase request; the ring side copies the snapshot
+// when it sees the request. The loop repeats without pause, so the ring-side
+// copy is refreshed about every 0.7 us.
+module status_transfer #(
+    parameter WIDTH = 146
+) (
+    input                  clk,
+    input                  rst_n,
+    input                  ring_clk,
+    input                  ring_rst_n,
+    input      [WIDTH-1:0] core_status,
+    output reg [WIDTH-1:0] ring_status
+);
+
+    // Core side
+    reg             running;
+    reg             request;
+    reg [WIDTH-1:0] snapshot;
+
+    wire acknowledge_seen;
+    wire take_snapshot = running & ~request & ~acknowledge_seen;
+
+    // Ring side
+    reg acknowledge;
+
+    wire request_seen;
+
+    sync_2ff u_request_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (request),
+        .q     (request_seen)
+    );
+
+    sync_2ff u_acknowledge_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (acknowledge),
+        .q     (acknowledge_seen)
+    );
+
+    // Core side control
+    // The snapshot is not taken during a core reset, because the ring side
+    // may still copy it for a request that the reset cut short.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            request <= 1'b0;
+        end else begin
+            running <= 1'b1;
+            if (take_snapshot) begin
+                request <= 1'b1;
+            end else if (acknowledge_seen) begin
+                request <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_snapshot) begin
+            snapshot <= core_status;
+        end
+    end
+
+    // Ring side
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            acknowledge <= 1'b0;
+            ring_status <= {WIDTH{1'b0}};
+        end else begin
+            if (request_seen && !acknowledge) begin
+                acknowledge <= 1'b1;
+                ring_status <= snapshot;
+            end else if (!request_seen) begin
+                acknowledge <= 1'b0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,72 @@
+// Ring-side registers of the top node
+module top_registers (
+    input             ring_clk,
+    input             ring_rst_n,
+    input      [6:0]  lookup_address,
+    output            lookup_readable,
+    output            lookup_writable,
+    input      [6:0]  register_address,
+    output reg [31:0] read_data,
+    input             write_enable,
+    input      [31:0] write_data,
+    input      [143:0] counters,
+    input      [1:0]  core_state,
+    output     [8:0]  register_set
+);
+
+    localparam [31:0] IDENT = 32'h57460001;
+    localparam [6:0] LATENCY = 7'h01;
+    localparam [6:0] LINK_ENABLE = 7'h02;
+    localparam [6:0] STATE = 7'h03;
+    localparam [6:0] FIRST_COUNTER = 7'h10;
+    localparam [6:0] LAST_COUNTER = 7'h18;
+
+    reg [4:0] latency;
+    reg [3:0] link_enable;
+
+    // Out-of-range latencies are clipped to 1 to 27 as they are written.
+    wire [4:0] latency_written = write_data[4:0];
+    wire [4:0] latency_clipped = (latency_written == 5'd0) ? 5'd1 : (latency_written > 5'd27) ? 5'd27 : latency_written;
+
+    wire [3:0] counter_index = register_address[3:0];
+    wire [15:0] counter_value = counters[16 * counter_index +: 16];
+
+    // Address decode
+    assign lookup_readable = (lookup_address <= STATE) | ((lookup_address >= FIRST_COUNTER) & (lookup_address <= LAST_COUNTER));
+    assign lookup_writable = (lookup_address == LATENCY) | (lookup_address == LINK_ENABLE);
+
+    // Writes
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            latency <= 5'd16;
+            link_enable <= 4'hF;
+        end else if (write_enable) begin
+            if (register_address == LATENCY) begin
+                latency <= latency_clipped;
+            end
+            if (register_address == LINK_ENABLE) begin
+                link_enable <= write_data[3:0];
+            end
+        end
+    end
+
+    // Read multiplexer
+    always @(*) begin
+        if (register_address == 7'h00) begin
+            read_data = IDENT;
+        end else if (register_address == LATENCY) begin
+            read_data = {27'd0, latency};
+        end else if (register_address == LINK_ENABLE) begin
+            read_data = {28'd0, link_enable};
+        end else if (register_address == STATE) begin
+            read_data = {30'd0, core_state};
+        end else if ((register_address >= FIRST_COUNTER) && (register_address <= LAST_COUNTER)) begin
+            read_data = {16'd0, counter_value};
+        end else begin
+            read_data = 32'd0;
+        end
+    end
+
+    assign register_set = {link_enable, latency};
+
+endmodule

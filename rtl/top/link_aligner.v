@@ -53,7 +53,7 @@ module link_aligner (
     endgenerate
 
     // Overflow
-    wire [3:0] overflow = word_valid & full;
+    wire [3:0] overflow = word_valid & full & link_accept;
     wire any_overflow = |overflow;
 
     // Excess depth
@@ -125,8 +125,7 @@ module link_aligner (
             fifo_overflows <= 3'd0;
             realign <= 1'b0;
         end else begin
-            if (any_link)
-                locked <= do_release;
+            locked <= do_release;
             column_valid <= do_release;
             column_restart <= do_release & ~in_order;
             words_dropped <= do_drop ? ({2'b00, behind[0]} + {2'b00, behind[1]} + {2'b00, behind[2]} + {2'b00, behind[3]}) : 3'd0;

@@ -72,7 +72,7 @@ module object_serializer (
         end
     end
 
-    // Output word, zero between objects
+    // Output word, zero between objects and after a reset
     wire output_clk;
 
     clock_gate u_output_gate (
@@ -82,7 +82,11 @@ module object_serializer (
         .gated_clk(output_clk)
     );
 
-    always @(posedge output_clk)
-        obj_data <= object[32*next_slot[1:0]+:32] & {32{send}};
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n)
+            obj_data <= 32'b0;
+        else
+            obj_data <= object[32*next_slot[1:0]+:32] & {32{send}};
+    end
 
 endmodule

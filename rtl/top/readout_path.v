@@ -168,7 +168,12 @@ module readout_path (
         .gated_clk(output_clk)
     );
 
-    always @(posedge output_clk)
-        ro_data <= ({64{insert[3]}} & captured[255:192]) | ({64{chain_valid[2]}} & chain2);
+    // Cleared by reset too, because a reset during a readout must leave the port at zero
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n)
+            ro_data <= 64'b0;
+        else
+            ro_data <= ({64{insert[3]}} & captured[255:192]) | ({64{chain_valid[2]}} & chain2);
+    end
 
 endmodule

@@ -88,65 +88,99 @@ The top level contains the following units.
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 25 50
 
    * - unit
+     - module
      - function
    * - link input registers
-     - register the four link words and ``link_valid`` at the west pins
+     - ``link_input``
+     - registers the four link words and ``link_valid`` at the west pins
    * - link aligner
-     - four-word FIFO per link, head comparison, drop, flush and lock
-       control, alignment counters
+     - ``link_aligner``, ``link_fifo``
+     - four-word FIFO per link, head comparison, flush, drop, release and lock
    * - column bus launch
-     - registers the released column at the west end of the spine
+     - ``column_bus_launch``
+     - the one register that drives the column bus
+   * - write slot
+     - ``write_slot``
+     - slot counter by time, complete bits, slots written since the start
    * - latency buffer
-     - eight ``sram_256x32`` wrappers, write control, slot counter, complete
-       bits and a read capture register at the foot of each SRAM gap
+     - ``sram_256x32`` (``u_sram0`` to ``u_sram7``)
+     - the eight macros, written from the bus
    * - readout controller
-     - accept checks, read addressing, word selection and the ``ro_*``
-       output registers at the east end
+     - ``readout_controller``
+     - accept checks, slot to read, column addressing of pair 0
+   * - readout path
+     - ``readout_path``
+     - pair sequencing, read capture registers, chain east, ``ro_*`` registers
    * - tower sums and peak check
-     - four-layer sums of the eight seed towers over three crossings, peak
-       flags, the locked-window check
+     - ``peak_check``
+     - four-layer sums of the eight seed towers, peak flags
+   * - locked window
+     - ``lock_window``
+     - length of the locked run, timing of the candidate headers
    * - candidate sorter
-     - captures the engines' candidates and sorts the eight by energy
+     - ``candidate_sorter``
+     - header capture, selection, pair comparisons, ranks
    * - object serializer
-     - joins the four winners with their quotients and drives ``obj_*``
+     - ``object_serializer``
+     - join with the quotients, eight-cycle frame, ``obj_*`` registers
+   * - status counters
+     - ``status_counters``
+     - the nine event counters of the core side
    * - ring node and registers
-     - ``top_ring``, with the framing, the top registers, the status
-       counters and the configuration transfer
+     - ``top_ring``
+     - framing, top registers, configuration and status transfers
    * - apply control
-     - raises ``cfg_apply`` when all five nodes report a staged set
+     - ``config_apply``
+     - ``cfg_apply`` and the running state
    * - reset synchronizers
-     - ``reset_sync`` for ``rst_n`` and ``ring_rst_n``
+     - ``reset_sync``
+     - release of ``rst_n`` and ``ring_rst_n``
 
 The cluster engine contains these units.
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 25 50
 
    * - unit
+     - module
      - function
    * - window capture
-     - takes columns ``engine_id`` to ``engine_id`` + 4 from the bus
+     - ``window_capture``
+     - five clock-gated banks of 240 bits, columns ``engine_id`` to ``engine_id`` + 4
+   * - crossing configuration
+     - ``crossing_config``
+     - the set of each crossing, taken at its column 0
    * - cell thresholds
-     - compares each cell of the 3 x 4 towers around both seeds with its
-       layer's noise threshold
+     - ``cell_thresholds``
+     - noise comparisons of the 48 cells of the 3 x 4 towers around both seeds, seed tower sums T
    * - cluster growth
-     - four growth steps give each seed's members
-   * - layer and tower sums
-     - per-layer sums S_l, U_l, D_l, R_l and L_l of both seeds, the seed
-       tower sums T
+     - ``cluster_growth``
+     - each seed's members after four growth steps
+   * - layer sums
+     - ``layer_sums``
+     - S_l, U_l − D_l and R_l − L_l for each seed and layer
    * - isolation ring
-     - the sum I of the 16 towers outside each 3 x 3
-   * - depth weighting and cut products
-     - W, N_eta and N_phi, the cross-multiplied fraction and isolation cuts
+     - ``isolation_ring``
+     - the sum I of the 16 towers outside each 3 x 3, over three stages
+   * - depth weighting
+     - ``depth_weighting``
+     - E, W, N_eta, N_phi and the seed validity
+   * - cut products
+     - ``cut_products``
+     - the cross-multiplied fraction and isolation cuts
    * - divider bank
-     - ``DIVIDERS`` restoring dividers and their issue scheduler
+     - ``divider_bank``, ``restoring_divider``
+     - ``DIVIDERS`` dividers, their issue groups and hold registers
    * - candidate output
-     - the ``cand_*`` output registers
+     - ``candidate_output``
+     - the ``cand_*`` registers
    * - ring node and registers
-     - ``engine_ring``, with the framing, the engine registers and the
-       configuration transfer
+     - ``engine_ring``
+     - framing, engine registers and the configuration transfer
 
 The shared leaf modules are ``sram_256x32`` (the SRAM macro
 ``sky130_sram_1kbyte_1rw1r_32x256_8``), ``clock_gate`` (the integrated clock
@@ -164,8 +198,8 @@ five edges for repeater registers that the layout may still need.
 
 Let C be the edge at which the engines sample column 7 from the bus. At the
 top C is edge 3. The table shows what each edge registers for one crossing
-N. The top's stages on edges 7 to 9 also handle crossing N + 1, whose column
-5 leaves the aligner at edge 7. The engine column shows ``DIVIDERS`` = 2,
+N. On edges 7 and 8 the top also handles crossing N + 1, whose column 5
+leaves the aligner at edge 7. The engine column shows ``DIVIDERS`` = 2,
 the longest divider schedule, and the divider schedule below gives the
 other values.
 
@@ -195,41 +229,43 @@ other values.
    * - 4
      -
      - C+1
-     - above-noise flags and cluster growth
+     - above-noise flags, seed tower sums and cluster growth
    * - 5
      -
      - C+2
-     - layer sums and tower sums
+     - layer sums and the eta and phi differences
    * - 6
      -
      - C+3
-     - weighted sums and cut products
+     - cluster energy, weighted sums, seed validity, isolation sum
    * - 7
      - aligner releases column 5 of crossing N + 1
      - C+4
-     - ``cand_valid`` and ``cand_energy``, first divider issue
+     - cut products decide ``cand_valid``, which is registered with
+       ``cand_energy``, first divider issue
    * - 8
-     - candidate headers captured, peak flags of crossing N ready
+     - candidate headers captured, crossing N + 1's column 5 summed, peak
+       flags of crossing N ready
      - C+5
      - second divider issue (``DIVIDERS`` 2 to 5)
    * - 9
-     - peak check and selection
+     - selection by valid, peak flag and the locked window
      - C+6
      - third divider issue (``DIVIDERS`` 2)
    * - 10
-     - sort, first stage
+     - 28 pair comparisons of the eight energies
      - C+7
      - first divider stage of the third issue
    * - 11
-     - sort, second stage
+     - rank of each candidate (the comparisons it lost)
      - C+8
      - second divider stage, last quotient
    * - 12
-     - sort, third stage
+     - candidates of rank 0 to 3 picked for the slots
      - C+9
      - ``cand_eta``, ``cand_phi``, ``cand_frac``
    * - 13
-     - sorted candidates joined with their quotients
+     - slots joined with the engines' quotients
      -
      -
    * - 14 to 17
@@ -237,11 +273,31 @@ other values.
      -
      -
 
+The peak check sums each seed column (columns 2 to 5) over the four layers
+as it leaves the aligner, and keeps the newest sum, the one before it and
+whether that one beat its own predecessor. Column 5, which holds
+``u_engine3``'s seeds, is the last seed column, so crossing N's peak flags
+are complete once crossing N + 1's column 5 has been summed at edge 8. At
+edge 9 the locked-window check asks whether the 20 releases from column 2
+of crossing N − 1 to column 5 of crossing N + 1 were one locked run. The
+sort then compares every pair of the eight candidates, takes the number of
+comparisons a candidate lost as its rank, and fills slots 0 to 3 with ranks
+0 to 3. Each comparison favours the lower candidate number on equal
+energies, so the tie rule of the interface costs no extra logic.
+
 Each engine stage works on a crossing in one cycle out of eight. Its
 registers are clock-gated by the stage's valid signal, so they hold for the
-other seven cycles. The engine's window capture needs only one register set,
-because the next crossing's column 0 overwrites ``u_engine0``'s first column
-at edge C+1, the same edge at which stage C+1 has taken it.
+other seven cycles.
+
+The engine keeps only one window, and its stages read the energies straight
+from it for three cycles. This works because the next crossing overwrites
+the window in column order. Its column 0 reaches the bus no earlier than the
+cycle after column 7, and each further column one cycle later, so bank k of
+``u_engine0`` holds the crossing until edge C+1+k (the other engines' banks
+hold it longer). Each stage reads only banks that still hold its crossing.
+For example, the isolation sum takes window columns 0 and 1 at C+1, columns
+2 and 3 at C+2 and column 4 at C+3, and the layer sums read columns 1 to 3
+at C+2.
 
 Divider schedule
 ~~~~~~~~~~~~~~~~
@@ -249,9 +305,10 @@ Divider schedule
 Each crossing needs six divisions (the eta offset, phi offset and front
 fraction of two seeds). The divider bank issues ``DIVIDERS`` of them per
 cycle from edge C+4 on, so it needs ceil(6 / ``DIVIDERS``) issue cycles. A
-divider takes two stages after its issue. Its quotients wait in the output
-collection registers until C+9, so the engine's outputs change at the same
-edges at every legal value.
+divider registers its operand at the issue edge, its first three quotient
+bits at the next edge, and its whole quotient in a hold register one edge
+later. The quotients wait in the hold registers until C+9, so the engine's
+outputs change at the same edges at every legal value.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +316,7 @@ edges at every legal value.
    * - ``DIVIDERS``
      - divisions per issue
      - issue edges
-     - last quotient
+     - last quotient held
      - ``cand_eta``, ``cand_phi``, ``cand_frac``
    * - 2
      - 2, 2, 2
@@ -293,10 +350,13 @@ than six dividers would only stand idle. With at most three issue cycles per
 eight-cycle crossing, the bank is free long before the next crossing's first
 issue.
 
-Each divider stage resolves quotient bits with subtract-and-select steps on
-the 25-bit operands, which are the design's longest logic paths. Two stages
-for a 5-bit quotient keep each stage within the planned 8 ns of logic at
-ss_100C_1v60.
+A divider makes six restoring steps, one for each quotient bit from weight
+32 down to 1. The bit of weight 32 is set only when the numerator equals the
+divisor, and it saturates the quotient at 31. Each step is a 25-bit trial
+subtraction and a select, and three steps form one stage. These chains are
+the design's longest logic paths. The operands stay in the C+3 registers
+until the next crossing reaches that stage, so the dividers carry no copy
+of the divisor.
 
 Throughput and latency figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,12 +369,42 @@ given above.
 Readout pipeline
 ~~~~~~~~~~~~~~~~
 
-An accept sampled at edge a is taken or dropped at edge a+1, when the
-controller also samples the slot's complete bit. The read address then goes
-to the SRAMs' port 1. Port 1 launches its data after the falling edge, so
-each macro's read data is captured by a rising-edge register at the foot of
-its gap, and registered stages carry the word east to the ``ro_data``
-register. Word 0 is launched at edge a+8 and word 31 at a+39.
+An accept sampled at edge a is taken or dropped at edge a+1, where the
+controller also registers the slot to read and that slot's complete bit. The
+SRAMs are read in pairs, pair k being SRAMs 2k and 2k + 1, which hold link
+k. Pair 0 gets the address of column 0 at edge a+2 and latches it at a+3.
+Port 1 launches its data after the falling edge, so each macro's data is
+captured at a+4 by a rising-edge register at the foot of its gap. Each
+further pair reads two cycles after the pair to its west, and its word joins
+a 64-bit chain that runs east with one register per pair, so no wire has to
+cross the whole die in one cycle.
+
+.. list-table:: Readout of column c, accept at edge a
+   :header-rows: 1
+
+   * - pair (link)
+     - address latched
+     - data captured
+     - word at ``ro_data``
+   * - 0
+     - a+3+4c
+     - a+4+4c
+     - a+8+4c
+   * - 1
+     - a+5+4c
+     - a+6+4c
+     - a+9+4c
+   * - 2
+     - a+7+4c
+     - a+8+4c
+     - a+10+4c
+   * - 3
+     - a+9+4c
+     - a+10+4c
+     - a+11+4c
+
+Pair 0 reads a new column every four cycles, and the words reach
+``ro_data`` in the order the interface gives, word 4c + k at edge a+8+4c+k.
 
 Clocks, resets and modes
 ------------------------
@@ -353,9 +443,9 @@ bound of one core period (12.5 ns) instead of a false path.
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every register bank with an enable is clocked through ``clock_gate``, whose
-test enable is ``scan_en``, so every register shifts in scan mode. Every
-register is a scan flop. A chain never mixes the two clocks, so no lockup
+Every register is a scan flop. Register banks with an enable are clocked
+through ``clock_gate``, whose test enable is ``scan_en``, so they shift in
+scan mode like the others. A chain never mixes the two clocks, so no lockup
 latch is needed. Each level has four ``clk`` chains and one ``ring_clk``
 chain, which gives the chip 25 chains. The chains are stitched by location
 after the first placement.
@@ -423,7 +513,8 @@ Slot addressing
 
 The address is ``{slot, column}``, a 5-bit slot and a 3-bit column, so the
 buffer holds 32 crossings of eight columns. All eight macros are written
-with the same address in the cycle that a column comes off the bus.
+straight from the bus, with the same address, at the edge after the column
+is launched.
 
 The slot counts crossings by time, not by column 0s. It advances every eight
 cycles, and the first column 0 after a loss of alignment puts it back in
@@ -448,17 +539,27 @@ crossing, and an accept that refers to one of them is read out with
 Accept latency
 ~~~~~~~~~~~~~~
 
-An accept refers to slot S − L, where S is the slot being written. With the
-default L of 16, an accept sampled while slot 20 is written reads slot 4,
-the crossing written 1.6 us earlier. A readout takes 32 cycles, which is four
-crossings, and meanwhile the write slot moves on. While the links keep their
-rhythm the slot advances every eight cycles, so during one readout it
-reaches at most the fourth slot after S. L of at least 1 keeps the read off
-the slot being written, and L of at most 27 keeps it off the four after it,
-because S − 27 is S + 5 modulo 32. A read and a write of one SRAM address
-therefore never meet, and the macros' behaviour for that case never matters.
-The 27 crossings allow accepts up to 2.7 us after their crossing, and the
-remaining five slots give the readout its 0.5 us.
+An accept refers to slot R = S − L, where S is the slot after the accept's
+edge a. With the default L of 16, an accept sampled while slot 20 is written
+reads slot 4, the crossing written 1.6 us earlier.
+
+During the readout the write slot moves on, and L must keep it from
+overwriting R before R has been read. While the links keep their phase the
+slot advances every eight cycles, and it advanced to S at edge a−7 at the
+earliest. With L = 27, R is S + 5 modulo 32, and the fifth advance comes at
+edge a+33 at the earliest. The new crossing then writes column c of R at
+edge a+34+c or later, which is at least four edges after the last read of
+that column (pair 3 at a+9+4c in the table above). With L = 28 it would
+overwrite column 7 before pair 3 has read it. L of at least 1 keeps the
+read off the slot being written. The 27 crossings allow accepts up to 2.7 us
+after their crossing, and the remaining five slots give the readout its
+0.5 us.
+
+The four edges of margin assume that the links keep their phase. After a
+loss of alignment, a column 0 that returns in a new phase advances the slot
+as soon as four cycles after the previous advance. If that happens during a
+readout with L = 27 that began in the worst phase, pair 3 reads column 7 in
+the same edge as the new crossing writes it, and that word is undefined.
 
 Read timing
 ~~~~~~~~~~~
@@ -516,10 +617,12 @@ the die is 3,630 um wide.
 Engines
 ~~~~~~~
 
-The engine's outline comes from its cells. About 3,700 of its 17,000 cells
-are scan flops of 26.3 um², and the other 13,300 average about 6.5 um², which
-gives about 183,000 um² of cells. At 54% utilization that needs 339,000 um²,
-so the engine is planned at 580 x 580 um. The engines stand in a row along
+The engine's outline comes from its cells. The RTL holds about 3,000 flops
+at ``DIVIDERS`` = 4, each a scan flop of 26.3 um². The other 14,000 cells
+are mostly the full adders, XOR gates and multiplexers of the sums,
+products and dividers, and we take them at an average of 7.3 um². That gives
+about 181,000 um² of cells. At 54% utilization the engine needs
+335,000 um², so it is planned at 580 x 580 um. The engines stand in a row along
 the south edge, ``u_engine0`` in the west, with 30 um channels between them.
 The channels are plain and carry only the power straps, which keeps them
 within the specification's limit of 40 um.
@@ -595,8 +698,8 @@ and each engine's ``clk`` pin. Each engine has its own tree inside, and the
 top's tree must reach an engine's pin early by that tree's insertion delay so
 that the engine's registers and the top's registers see the same edge. That
 balance across the levels is only seen in flat timing. ``ring_clk`` has its
-own small tree, which reaches the ring registers along the north edge and
-the engines' ``ring_clk`` pins.
+own small tree, which reaches the top's ring registers and the engines'
+``ring_clk`` pins.
 
 The column bus is the main cross-level path. It is launched at the west end
 and captured in all four engines, and its one-cycle budget includes the
@@ -640,34 +743,37 @@ adds, and exclude tap and fill cells. The specification's cell ceiling is
      - basis
    * - window capture
      - 1,300
-     - 1,200 flops (5 columns of 24 cells of 10 bits) and their gates
+     - 1,200 flops (five columns of 24 cells of 10 bits) and their clock gates
+   * - crossing configuration
+     - 300
+     - the snapshot of each crossing's set and the copy for the later stages
    * - cell thresholds
      - 900
-     - 48 ten-bit comparisons and the flag registers
+     - 48 ten-bit comparisons, two seed tower sums and their comparisons
    * - cluster growth
-     - 1,100
-     - membership of 2 x 36 cells, the energies carried to the sums
-   * - layer and tower sums
-     - 2,600
-     - masked sums of 2 seeds x 4 layers, T, their registers
+     - 500
+     - membership of 2 x 36 cells in four steps and its register
+   * - layer sums
+     - 2,900
+     - masked nine-term sums and two differences for 2 seeds x 4 layers, 320 flops
    * - isolation ring
-     - 1,600
-     - 2 x 64 ten-bit terms summed to 16 bits
-   * - depth weighting and cut products
-     - 5,600
-     - 24 products of 8 x 14 bits for W, N_eta, N_phi, four 8 x 16 cut
-       products
+     - 1,800
+     - 2 x 16 four-layer tower sums over three stages
+   * - depth weighting
+     - 4,400
+     - 24 products of 8 x 13 or 8 x 14 bits for W, N_eta and N_phi, and their sums
+   * - cut products
+     - 1,200
+     - four products of 8 x 16 bits and their comparisons
    * - divider bank
      - 2,300
-     - four dividers of about 450 cells, the scheduler and collection
-       registers
+     - four dividers of about 450 cells, issue selection, hold registers
    * - candidate output
      - 200
-     - 68 output flops
+     - 68 output flops and the sign handling of the offsets
    * - ring node and registers
-     - 1,400
-     - registers, last applied, holding and staged sets, per-stage copies,
-       framing
+     - 1,200
+     - registers, last applied, holding, staged, reported and applied sets, framing
    * - total
      - 17,000
      -
@@ -706,38 +812,49 @@ rate.
      - basis
    * - link input registers
      - 300
-     - 260 flops
+     - 260 flops and their clock gates
    * - link aligner
-     - 1,800
-     - 1,024 FIFO flops, head selection, sequence comparison
+     - 2,000
+     - 1,024 FIFO flops, the release register, head selection and comparison
    * - column bus launch
-     - 500
-     - 249 flops and the zeroing of disabled links
+     - 300
+     - 249 flops
+   * - write slot
+     - 300
+     - slot counter, 32 complete bits, the start count
    * - latency buffer
-     - 700
-     - 256 read capture flops, 216 read-pin buffers, write control
+     - 300
+     - the read-pin buffers in the gaps, added by placement
    * - readout controller
-     - 800
-     - slot counter, 32 complete bits, accept checks, word selection,
-       output registers
+     - 200
+     - accept checks and pair 0 addressing
+   * - readout path
+     - 900
+     - 256 capture flops, the 64-bit chain, addresses of pairs 1 to 3, ``ro_*`` registers
    * - tower sums and peak check
-     - 1,000
-     - eight four-layer sums, three crossings of history, 16 comparisons
+     - 500
+     - eight four-layer sums, 200 history flops, 16 comparisons
+   * - locked window
+     - 50
+     - run length and header timing
    * - candidate sorter
-     - 2,200
-     - 272 candidate flops, 28 comparisons of 16 bits, three stages
+     - 1,900
+     - header flops, 28 comparisons of 17 bits, rank counts, slot selection
    * - object serializer
+     - 700
+     - join flops, four eight-way selections, 34 output flops
+   * - status counters
      - 600
-     - quotient join, frame counter, 34 output flops
+     - nine saturating 16-bit counters
    * - ring node and registers
-     - 1,400
-     - nine 16-bit counters on both sides, registers, transfers
+     - 1,300
+     - framing, top registers, the counters' copy on the ring side, transfers
    * - apply control and reset synchronizers
-     - 100
+     - 50
      -
    * - spine repeaters
      - 2,600
-     - buffers on the bus and candidate wires, added by placement
+     - buffers on the bus, candidate and readout wires, added by placement
    * - total
      - 12,000
      -

@@ -220,8 +220,10 @@ are reported with the final netlist.
 Power
 -----
 
-The block's supplies are its met5 straps, which run east to west over the
-whole block. The chip's grid joins them there. Static IR drop inside the
+The block has one supply, ``VDD``, and one ground, ``VSS``, which also serve
+the SRAMs (their ``vccd1`` and ``vssd1``) and the engines. Both are brought
+out as the block's met5 straps, which run east to west over the whole
+block, and the chip's grid joins them there. Static IR drop inside the
 block is held to 1.5% per rail at the top level and 1.5% in each engine,
 3% together from the block's supply straps to any cell. The analysis takes
 6 mW for each SRAM and the rest from the activity of the testbench's

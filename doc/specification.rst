@@ -622,7 +622,9 @@ at ``DIVIDERS`` = 4, each a scan flop of 26.3 um². The other 14,000 cells
 are mostly the full adders, XOR gates and multiplexers of the sums,
 products and dividers, and we take them at an average of 7.3 um². That gives
 about 181,000 um² of cells. At 54% utilization the engine needs
-335,000 um², so it is planned at 580 x 580 um. The engines stand in a row along
+335,000 um², so it is planned at 580 x 580 um. The engine's floorplan
+repeats this calculation on the synthesized cells, so the real outline
+follows the engine as it is built. The engines stand in a row along
 the south edge, ``u_engine0`` in the west, with 30 um channels between them.
 The channels are plain and carry only the power straps, which keeps them
 within the specification's limit of 40 um.
@@ -709,8 +711,10 @@ engine's tree.
 Power grid and IR drop
 ----------------------
 
-The engine's cells sit on met1 rails, strapped by vertical met4 straps, which
-are also the engine's supply pins. The top has the same met1 rails and met4
+The engine's cells sit on met1 rails under every row, joined by vertical
+met4 straps 1.6 um wide at a 40 um pitch, so no rail is more than 20 um from
+a strap. The met4 straps are also the engine's supply pins (``VDD`` and
+``VSS``). The top has the same met1 rails and met4
 straps in its own cell areas. Horizontal met5 straps run east to west over
 the whole die, mostly for power, and join the engines' met4 straps through
 via4.

@@ -714,10 +714,9 @@ Power grid and IR drop
 The engine's cells sit on met1 rails under every row, joined by vertical
 met4 straps 1.6 um wide at a 40 um pitch, so no rail is more than 20 um from
 a strap. The met4 straps are also the engine's supply pins (``VDD`` and
-``VSS``). The top has the same met1 rails and met4
-straps in its own cell areas. Horizontal met5 straps run east to west over
-the whole die, mostly for power, and join the engines' met4 straps through
-via4.
+``VSS``). The top has the same met1 rails and met4 straps in its own cell
+areas. Horizontal met5 straps run east to west over the whole die, mostly
+for power, and join the engines' met4 straps through via4.
 
 The turned SRAMs bring their met4 supply rings round to four horizontal
 bands at the same heights in every macro of the row. A regular strap pitch
@@ -727,9 +726,8 @@ positions read from the macro's supply pins.
 A cell inside an engine sees the drop of the top's grid up to the engine's
 straps plus the drop of the engine's own grid, so the specification's limit
 of 3% per rail is shared between the levels. Each level is held to 1.5% per
-rail, 3% together. The analysis takes 6 mW for
-each SRAM, 48 mW for the row, and the other power from the sustained
-workload run's activity.
+rail, 3% together. The analysis takes 6 mW for each SRAM, 48 mW for the row,
+and the other power from the sustained workload run's activity.
 
 Cell estimates
 --------------

@@ -116,7 +116,7 @@ capturing edge outside.
      - output delay 40 ns
      - 10 fF
    * - ``scan_in``, ``scan_out``, and every port in ``shift``
-     - 50 ns
+     - ``clk`` or ``ring_clk`` at 50 ns
      - 10 ns in and out
      - as above
 

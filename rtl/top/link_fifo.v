@@ -32,7 +32,12 @@ module link_fifo (
     assign fill = count + {2'b00, in_valid};
     assign head_valid = enable & (in_valid | ~empty);
 
-    // Pointers
+    // Pointers. The pop decision comes late in the cycle, so both possible
+    // counts are formed ahead of it and pop only selects between them.
+    wire [2:0] count_if_pop = in_valid ? count : count - 3'd1;
+    wire [2:0] count_if_kept = fill;
+    wire [1:0] pointer_if_pop = read_pointer + 2'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 3'd0;
@@ -40,9 +45,12 @@ module link_fifo (
         end else begin
             if (flush | ~enable)
                 count <= 3'd0;
+            else if (pop)
+                count <= count_if_pop;
             else
-                count <= fill - {2'b00, pop};
-            read_pointer <= read_pointer + {1'b0, pop};
+                count <= count_if_kept;
+            if (pop)
+                read_pointer <= pointer_if_pop;
         end
     end
 

@@ -40,7 +40,9 @@ or run that does not exist yet.
        a FIFO that overflows is emptied. Both are counted, the crossing
        they touch sends no objects, and alignment restarts at the next
        column 0 that every enabled link shows.
-     - ``+test=align`` (planned)
+     - ``+test=align`` (skews 3, 2, 1, 0 through a core reset released
+       in mid-crossing, a one-cycle valid drop, skews 4 and 5, a link
+       disabled and enabled again) (planned)
    * - DR-2
      - An apply reaches ``u_engine0`` and a ring reset follows 50 ns later.
        The ring registers return to their defaults while the core's
@@ -52,8 +54,8 @@ or run that does not exist yet.
      - The ring side copies the set into a holding register that no reset
        clears, and the core side commits only a completed handshake. The
        staged set is wholly old or wholly new.
-     - ``+test=reset`` (ring reset in every core cycle of a transfer) and
-       ``+test=apply`` (ring write in every cycle of a transfer) (planned)
+     - ``+test=apply`` (a ring reset, and a ring write, in every core
+       cycle of a transfer) (planned)
    * - DR-3
      - Frames are sent back to back with valid held high, and a ring reset
        comes at byte 2 of frame F. The nodes restart their byte count on a
@@ -66,7 +68,8 @@ or run that does not exist yet.
        them. A node starts a frame only on a rising valid and, after its
        reset, ignores the ring until valid has been low. Reads of node 7,
        of an absent node and of an unused register return the error flag.
-     - ``+test=ring`` (planned)
+     - ``+test=ring`` (a ring reset at each byte of back-to-back frames,
+       a read-back of every register, the error reads) (planned)
    * - DR-4
      - After a core reset the fresh configuration arrives 12 to 37 cycles
        later, so up to five crossings run on a stale or reset copy. The
@@ -77,9 +80,9 @@ or run that does not exist yet.
      - Links, accepts and objects stay as in reset until the refetched set
        is applied and a whole crossing from column 0 is aligned. Accepts
        are dropped and counted until L slots have been written.
-     - ``+test=reset`` (an access on every port in the first cycle after a
-       core reset, with registers away from their defaults) and the
-       four-state simulation after power-on (planned)
+     - ``+test=reset`` (a core reset during a readout with registers away
+       from their defaults, then accesses in the first cycles after it) and
+       the four-state simulation after power-on (planned)
    * - DR-5
      - Noise thresholds of 30, a seed threshold of 100 and a seed tower
        holding 29 in each layer. The tower sum of 116 makes the seed valid
@@ -90,8 +93,9 @@ or run that does not exist yet.
      - costs a redesign later
      - A seed is valid only when its cluster energy and its depth-weighted
        energy are both above zero, so no divider sees a zero divisor.
-     - ``+test=cluster`` (these values) and ``+test=random`` (zero depth
-       weights), checked against the model (planned)
+     - ``+test=cluster`` (these values, and zero depth weights) and
+       ``+test=random`` (random sets with zero depth weights), checked
+       against the model (planned)
    * - DR-6
      - A broadcast of new cuts and an apply reach the engines one ring
        cycle, which is one crossing, apart. ``u_engine0`` switches at
@@ -104,8 +108,8 @@ or run that does not exist yet.
        raises ``cfg_apply`` at a crossing boundary and each stage switches
        as the first crossing under the new set reaches it. The engine
        gains the ports ``cfg_apply`` and ``cfg_staged``.
-     - ``+test=apply`` and ``+test=workload`` (new thresholds and cuts
-       applied during the sustained run) (planned)
+     - ``+test=workload`` (new thresholds and cuts applied in mid-run)
+       and ``+test=apply``, checked against the model (planned)
    * - DR-7
      - Writing the SRAMs at the bus launch edge needs a second 256-bit bus
        from the aligner to the east end, and all engines load from one
@@ -174,8 +178,8 @@ or run that does not exist yet.
      - The excess-depth rule. When every enabled FIFO holds two words or
        more, all FIFOs are emptied, ``REALIGNS`` counts one, and alignment
        restarts at the next column 0 with the least depth.
-     - ``+test=align`` (a lost word, then the latency of the next
-       complete crossing) (planned)
+     - ``+test=align`` (link 0 pauses for two cycles, then skips two
+       words) (planned)
    * - DR-13
      - The slot counter advances at each column 0. The links are lost for
        three crossings, and an accept for a crossing before the loss reads
@@ -188,7 +192,8 @@ or run that does not exist yet.
        phase at the next column 0. Each slot has a complete bit, and a
        readout of a slot without it carries ``ro_incomplete`` and counts in
        ``READOUTS_INCOMPLETE``.
-     - ``+test=readout`` (accepts around a link loss) (planned)
+     - ``+test=readout`` (an incomplete crossing accepted, links lost for
+       several crossings) (planned)
    * - DR-14
      - The links are lost just after crossing N, so crossing N+1 is never
        summed. The peak check of N compares against tower sums left from an
@@ -200,8 +205,8 @@ or run that does not exist yet.
        aligner stayed locked from the release of column 2 of the previous
        crossing to the release of column 5 of the next one. Otherwise the
        frame is sent empty and ``CROSSINGS_SUPPRESSED`` counts it.
-     - ``+test=align`` and ``+test=random``, checked against the model
-       (planned)
+     - ``+test=align`` (link 1 lost for two crossings) and
+       ``+test=random`` (random word losses), checked against the model (planned)
    * - DR-15
      - A core reset ends while a broadcast write to node 7 is passing the
        engines. Every node refetches from its registers in the same ring
@@ -214,8 +219,8 @@ or run that does not exist yet.
        every apply load, and a node reports its set as staged only when the
        generations match, so a node that missed a transfer is not applied
        with the others.
-     - ``+test=reset`` (a core reset with a ring write in flight) and
-       ``+test=apply`` (planned)
+     - ``+test=apply`` (a ring write to node 7 during the refetch after
+       a core reset) (planned)
 
 Two results of the review are figures that the design must state rather
 than faults. The accept latency range of 1 to 27 crossings keeps a readout

@@ -25,6 +25,7 @@ class Scenario:
         self.ring = [(0, 0)] * ring_cycles
         self.ring_cursor = 2
         self.table = []
+        self.pools = [[], []]
         self.figures = False
 
     # Crossing data
@@ -61,7 +62,8 @@ class Scenario:
     # Core side
 
     def reset(self, core=True, ring=True, start=0, length=40):
-        for edge in range(start, min(start + length, len(self.core))):
+        self.extend_to(start + length + 1)
+        for edge in range(start, start + length):
             if core:
                 self.core[edge][0] = 0
             if ring:
@@ -82,12 +84,23 @@ class Scenario:
                     line[3] = descriptors
         return start + 8 * len(crossings)
 
+    def extend_to(self, edge):
+        while len(self.core) < edge:
+            self.core.append([1, 1, 0, [(0, 0, 0, 0)] * 4])
+
+    def stream_until_ring_end(self, start, skews):
+        """Alternating crossings from start until the ring stimulus ends."""
+        end = self.edge_at_ring(self.ring_cursor) + 120
+        self.extend_to(end + 16)
+        self.stream(start, alternating(self, (end - start) // 8 + 1), skews=skews)
+
     def set_word(self, edge, link, descriptor):
         descriptors = list(self.core[edge][3])
         descriptors[link] = descriptor
         self.core[edge][3] = descriptors
 
     def accept(self, edge):
+        self.extend_to(edge + 1)
         self.core[edge][2] = 1
 
     # Ring side
@@ -101,6 +114,8 @@ class Scenario:
 
     def send(self, data, at=None, gap=1):
         cycle = self.ring_cursor if at is None else at
+        while len(self.ring) < cycle + len(data) + 8:
+            self.ring.append((0, 0))
         for offset, byte in enumerate(data):
             self.ring[cycle + offset] = (1, byte)
         self.ring_cursor = cycle + len(data) + gap
@@ -129,6 +144,11 @@ class Scenario:
     # Model run and files
 
     def run(self):
+        needed = self.edge_at_ring(len(self.ring)) + 16
+        while len(self.core) < needed:
+            self.core.append([1, 1, 0, [(0, 0, 0, 0)] * 4])
+        ring_cycles = (len(self.core) * P - self.ring_phase) // self.ring_period
+        self.ring = self.ring[:ring_cycles] + [(0, 0)] * (ring_cycles - len(self.ring))
         chip = model.Chip(self.ring_phase, self.ring_period, self.table)
         lines = [(line[0], line[1], line[2], line[3]) for line in self.core]
         chip.simulate(lines, self.ring)
@@ -337,9 +357,13 @@ def mark_optional(scenario, settle_edges):
 SETTLE = 2 * US + 60
 
 
-def alternating(scenario, count, start_parity=0, **options):
-    return [scenario.random_crossing(peak_seed=(start_parity + index) & 1, **options)
-            for index in range(count)]
+def alternating(scenario, count, start_parity=0, pool=48):
+    """Crossings whose seed towers peak on seed 0 and seed 1 in turn, drawn from a pool."""
+    pools = scenario.pools
+    for parity in range(2):
+        while len(pools[parity]) < pool:
+            pools[parity].append(scenario.random_crossing(peak_seed=parity))
+    return [scenario.random.choice(pools[(start_parity + index) & 1]) for index in range(count)]
 
 
 def startup(scenario, length=40):
@@ -382,8 +406,510 @@ def workload():
     return scenario
 
 
+def reset_at(scenario, start, length=32, core=True, ring=False):
+    """Reset from a clk falling edge, moved on where its release would meet a ring edge."""
+    while True:
+        release = (start + length) * P
+        cycle = (release - scenario.ring_phase) // scenario.ring_period
+        near = [scenario.ring_phase + (cycle + offset) * scenario.ring_period
+                for offset in (0, 1)]
+        if all(abs(time - release) > 2000 for time in near):
+            break
+        length += 1
+    scenario.reset(core=core, ring=ring, start=start, length=length)
+    return start + length
+
+
+def configure(scenario, writes):
+    for node, register, value in writes:
+        scenario.write(node, register, value)
+    scenario.apply()
+
+
+def apply_edge(scenario):
+    """Core edge just after the ring loads the set of the last apply frame."""
+    load_cycle = scenario.ring_cursor - 2 + 4
+    return scenario.edge_at_ring(load_cycle)
+
+
+def random_config(rand, zero_weights=False):
+    noise = [rand.choice([0, 4, 8, 12, 20, 35]) for _ in range(4)]
+    seed = rand.choice([20, 64, 100, 200])
+    if zero_weights:
+        weights = [rand.choice([0, 0, 16, 255]) for _ in range(4)]
+    else:
+        weights = [rand.randint(1, 255) for _ in range(4)]
+    fraction = rand.choice([0, 0, 20, 64])
+    isolation = rand.choice([255, 255, 64, 16])
+    return noise + [seed] + weights + [fraction, isolation]
+
+
+def engine_writes(node, config):
+    return [(node, register, value) for register, value in enumerate(config)]
+
+
+def align():
+    scenario = Scenario("align", 9000, seed=21)
+    release = startup(scenario)
+    edge = release + SETTLE
+
+    # Steady skews 3, 2, 1, 0 through a core reset released mid-crossing
+    crossings = alternating(scenario, 60)
+    end = scenario.stream(edge, crossings, skews=(3, 2, 1, 0))
+    reset_at(scenario, edge + 8 * 12 + 3)
+    edge = end + 24
+
+    # One-cycle valid drop on link 2, then skews 0, 1, 2, 3
+    crossings = alternating(scenario, 14)
+    end = scenario.stream(edge, crossings, skews=(0, 0, 0, 0), lost={(2, edge + 8 * 5 + 3)})
+    edge = end + 8
+    crossings = alternating(scenario, 10)
+    edge = scenario.stream(edge, crossings, skews=(0, 1, 2, 3)) + 8
+
+    # Skews 4 and 5, then back to skew 3
+    for skew in (4, 5):
+        crossings = alternating(scenario, 6)
+        edge = scenario.stream(edge, crossings, skews=(0, 0, skew, 0)) + 8
+        crossings = alternating(scenario, 8)
+        edge = scenario.stream(edge, crossings, skews=(0, 0, 3, 0)) + 8
+
+    # Link gap: link 0 pauses two cycles, then skips two words to catch up
+    crossings = alternating(scenario, 12)
+    start = edge
+    end = scenario.stream(start, crossings)
+    gap = start + 8 * 4 + 2
+    for link_edge in range(end + 8, gap - 1, -1):
+        if link_edge - 2 >= gap:
+            scenario.set_word(link_edge, 0, scenario.core[link_edge - 2][3][0])
+    for link_edge in (gap, gap + 1):
+        scenario.set_word(link_edge, 0, (0, 0, 0, 0))
+    skip = gap + 8 * 3
+    for link_edge in range(skip, end):
+        scenario.set_word(link_edge, 0, scenario.core[link_edge][3][1])
+    edge = end + 16
+
+    # Link 1 lost for two crossings, back at column 3
+    crossings = alternating(scenario, 10)
+    lost = {(1, edge + 8 * 3 + offset) for offset in range(19)}
+    edge = scenario.stream(edge, crossings, lost=lost) + 40
+
+    # Link 2 disabled, then enabled again, while the links are idle
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+    configure(scenario, [(0, model.REG_LINK_ENABLE, 0xB)])
+    edge = max(edge, apply_edge(scenario)) + 2 * US + 40
+    crossings = alternating(scenario, 12)
+    edge = scenario.stream(edge, crossings, skews=(0, 1, 3, 2)) + 40
+    scenario.ring_to_edge(edge)
+    configure(scenario, [(0, model.REG_LINK_ENABLE, 0xF)])
+    edge = max(edge, apply_edge(scenario)) + 2 * US + 40
+    crossings = alternating(scenario, 12)
+    edge = scenario.stream(edge, crossings, skews=(2, 1, 0, 0)) + 2 * US + 200
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+    return scenario
+
+
+def readout():
+    scenario = Scenario("readout", 9000, seed=31)
+    release = startup(scenario)
+    edge = release + 40
+    scenario.ring_cursor = scenario.ring_cycle_at(edge)
+    configure(scenario, [(0, model.REG_LATENCY, 1)])
+    edge = max(edge, apply_edge(scenario)) + 2 * US + 40
+
+    # L = 1: early accepts, then accepts at every phase of the crossing, too close at 31
+    crossings = alternating(scenario, 150)
+    start = edge
+    end = scenario.stream(start, crossings, skews=(0, 2, 1, 3))
+    scenario.accept(start + 2)
+    scenario.accept(start + 9)
+    accept = start + 8 * 3
+    for phase in range(8):
+        scenario.accept(accept + phase)
+        scenario.accept(accept + phase + 31)
+        accept += 32 + 40
+    for phase in range(8):
+        scenario.accept(accept + phase)
+        scenario.accept(accept + phase + 32)
+        accept += 64 + 40
+
+    # Incomplete crossing: a one-cycle drop breaks crossing 100, accepted right after
+    broken = start + 8 * 100 + 4
+    descriptor = scenario.core[broken][3][2]
+    scenario.set_word(broken, 2, (0, 0, 0, 0))
+    scenario.accept(start + 8 * 101 + 8)
+    scenario.accept(start + 8 * 106 + 2)
+    edge = end + 40
+
+    # Links lost for a few crossings: slots advance by time and stay incomplete
+    scenario.accept(edge + 8 * 3)
+    edge += 8 * 5
+    crossings = alternating(scenario, 40)
+    end = scenario.stream(edge, crossings)
+    scenario.accept(edge + 8 * 2)
+    scenario.accept(edge + 8 * 6 + 5)
+    edge = end + 40
+
+    # L = 27 applied while the links run, with no accept until it holds
+    scenario.ring_to_edge(edge - 8 * 20)
+    configure(scenario, [(0, model.REG_LATENCY, 27)])
+    crossings = alternating(scenario, 120)
+    start = edge - 8 * 20
+    scenario.stream(start, crossings, skews=(1, 1, 0, 0))
+    accept = max(apply_edge(scenario) + 2 * US + 40, start + 8 * 40)
+    for phase in range(8):
+        scenario.accept(accept + phase)
+        accept += 40
+    edge = start + 8 * 120 + 40
+
+    # Core reset: accepts in the first cycles after it are early
+    end_reset = reset_at(scenario, edge)
+    for offset in range(3):
+        scenario.accept(end_reset + offset)
+    edge = end_reset + SETTLE
+    crossings = alternating(scenario, 40)
+    end = scenario.stream(edge, crossings)
+    scenario.accept(edge + 8 * 10)
+    scenario.accept(edge + 8 * 29 + 3)
+    scenario.accept(edge + 8 * 35 + 7)
+    edge = end + 2 * US + 200
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+    return scenario
+
+
+def ring():
+    scenario = Scenario("ring", 10000, ring_phase=61_707, seed=41)
+    release = startup(scenario)
+    scenario.ring_cursor = scenario.ring_cycle_at(release + 40)
+    rand = scenario.random
+
+    # Every register of every node
+    for node in range(1, 5):
+        values = [rand.randint(0, (1 << 16) - 1) for _ in range(11)]
+        for register, value in enumerate(values):
+            scenario.write(node, register, value)
+    for node in range(1, 5):
+        for register in range(12):
+            scenario.read(node, register)
+    scenario.write(0, model.REG_LATENCY, 0)
+    scenario.read(0, model.REG_LATENCY)
+    scenario.write(0, model.REG_LATENCY, 31)
+    scenario.read(0, model.REG_LATENCY)
+    scenario.write(0, model.REG_LATENCY, 28)
+    scenario.read(0, model.REG_LATENCY)
+    scenario.write(0, model.REG_LATENCY, 9)
+    scenario.write(0, model.REG_LINK_ENABLE, 0x1A)
+    for register in (0, 1, 2, 3):
+        scenario.read(0, register)
+    scenario.read_counters()
+
+    # Errors: read-only and unused registers, nodes 5 to 7, command 3
+    scenario.write(0, model.REG_IDENT, 0x12345678)
+    scenario.write(0, model.REG_STATE, 3)
+    scenario.write(0, 0x14, 7)
+    scenario.write(2, model.REG_ENGINE_INFO, 0xFFF)
+    for node, register in ((0, 0x04), (0, 0x0F), (0, 0x19), (0, 0x80), (1, 0x0C), (3, 0x3F),
+                           (4, 0xFF)):
+        scenario.read(node, register)
+        scenario.write(node, register, 0x55)
+    scenario.read(7, 0x00)
+    scenario.read(5, 0x00)
+    scenario.read(6, 0x01)
+    scenario.write(5, 0x00, 3)
+    scenario.write(6, 0x02, 3)
+    scenario.send([3 << 3 | 1, 0x00, 0, 0, 0, 9])
+    scenario.send([0x80 | 1, 0x00, 0, 0, 0, 77])
+    scenario.write(7, 0x02, 0x2AB)
+    for node in range(1, 5):
+        scenario.read(node, 0x02)
+
+    # Short, long and back-to-back frames
+    scenario.send(command_bytes(0, 1, 0x03, 0x111)[:4])
+    scenario.send(command_bytes(0, 2, 0x03, 0x122) + [0x21, 0x7])
+    scenario.send(command_bytes(0, 3, 0x03, 0x133) + command_bytes(0, 7, 0x03, 0x144))
+    scenario.send(command_bytes(1, 4, 0x05, 0) + command_bytes(0, 4, 0x05, 0x66))
+    for node in range(1, 5):
+        scenario.read(node, 0x03)
+        scenario.read(node, 0x05)
+
+    # Ring reset at each byte of back-to-back frames; a shifted parse would write node 7
+    shifted = [0, 0x01, 0x00 << 3 | 7, 0x00, 0, 0, 1, 0x3FF]
+    for position in range(6):
+        for node in range(1, 5):
+            scenario.write(node, 0x00, 100 + position)
+        scenario.write(0, model.REG_LATENCY, 20)
+        burst = command_bytes(0, 1, 0x01, 0x1F0) + shifted + command_bytes(0, 7, 0x00, 0x2F0)
+        cycle = scenario.send(burst)
+        assert_time = scenario.ring_phase + (cycle + position) * scenario.ring_period + 20_000
+        edge = assert_time // P + 1
+        reset_at(scenario, edge, length=33, core=False, ring=True)
+        release_cycle = scenario.ring_cycle_at(edge + 33)
+        scenario.ring_cursor = max(scenario.ring_cursor, release_cycle + 4)
+        for node in range(1, 5):
+            scenario.read(node, 0x00)
+            scenario.read(node, 0x01)
+            scenario.read(node, 0x02)
+        scenario.read(0, model.REG_LATENCY)
+
+    # A frame in the first ring cycle after a ring reset ends
+    edge = scenario.edge_at_ring(scenario.ring_cursor) + 4
+    end_reset = reset_at(scenario, edge, length=33, core=False, ring=True)
+    first = scenario.ring_cycle_at(end_reset)
+    scenario.write(1, 0x04, 0x123, at=first)
+    scenario.read(1, 0x04)
+    scenario.write(1, 0x04, 0x124)
+    scenario.read(1, 0x04)
+    scenario.read(0, model.REG_IDENT)
+    return scenario
+
+
+def apply_case():
+    scenario = Scenario("apply", 1000, ring_phase=57_311, ring_period=100_312, seed=51)
+    release = startup(scenario)
+    edge = release + SETTLE
+    traffic = edge
+    scenario.ring_cursor = scenario.ring_cycle_at(edge + 8 * 4)
+    default_noise = model.DEFAULT_ENGINE[1]
+
+    # Ring reset in every core cycle of a transfer; the set is wholly old or wholly new
+    for offset in range(-4, 52):
+        scenario.write(7, 0x01, 30)
+        scenario.apply()
+        load = apply_edge(scenario)
+        end_reset = reset_at(scenario, load + offset, length=33, core=False, ring=True)
+        scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 4
+        scenario.apply()
+        scenario.ring_to_edge(apply_edge(scenario) + 2 * US + 40)
+
+    # Ring write in every core cycle of a transfer; the transfer carries the applied set
+    value = 24
+    for offset in range(0, 48):
+        scenario.write(7, 0x01, value)
+        scenario.apply()
+        value = 24 + (offset + 1) % 3 * 6
+        start = scenario.ring_cursor - 7 + offset // 8
+        scenario.write(7, 0x01, value, at=max(start, scenario.ring_cursor))
+        scenario.ring_to_edge(apply_edge(scenario) + 2 * US + 40)
+
+    # Ring write to node 7 during the refetch after a core reset
+    edge = scenario.edge_at_ring(scenario.ring_cursor)
+    end_reset = reset_at(scenario, edge)
+    scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 1
+    scenario.write(7, 0x01, default_noise + 30)
+    scenario.ring_to_edge(end_reset + SETTLE + 8 * 8)
+    scenario.apply()
+    scenario.wait_ring(30)
+    scenario.stream_until_ring_end(traffic, skews=(0, 1, 0, 2))
+    return scenario
+
+
+def reset_case():
+    scenario = Scenario("reset", 1000, ring_phase=55_313, ring_period=100_312, seed=61)
+    release = startup(scenario, length=32)
+    edge = release + SETTLE
+    traffic = edge
+    scenario.ring_cursor = scenario.ring_cycle_at(edge)
+    configure(scenario, engine_writes(7, [12, 14, 10, 9, 80, 20, 30, 12, 9, 10, 240])
+              + [(0, model.REG_LATENCY, 5)])
+    edge = apply_edge(scenario) + 2 * US + 8 * 8
+
+    # Core reset alone during a readout; accesses in the first cycles after it
+    scenario.accept(edge)
+    end_reset = reset_at(scenario, edge + 20, length=32)
+    for offset in range(4):
+        scenario.accept(end_reset + offset)
+    scenario.ring_cursor = scenario.ring_cycle_at(end_reset)
+    scenario.read(1, 0x00)
+    scenario.read(0, model.REG_LATENCY)
+    edge = end_reset + SETTLE + 8 * 10
+    scenario.accept(edge)
+    scenario.ring_to_edge(edge + 8 * 4)
+    scenario.read_counters()
+
+    # Ring reset alone: the core keeps its set; registers return to defaults
+    edge = scenario.edge_at_ring(scenario.ring_cursor) + 8
+    scenario.accept(edge)
+    end_reset = reset_at(scenario, edge + 3, length=32, core=False, ring=True)
+    first = scenario.ring_cycle_at(end_reset)
+    scenario.read(0, model.REG_LATENCY, at=first)
+    scenario.read(1, 0x00)
+    scenario.read(0, model.REG_LATENCY)
+    scenario.accept(end_reset + 1)
+    edge = end_reset + 8 * 12
+
+    # Both resets together at the minimum length
+    end_reset = reset_at(scenario, edge, length=32, core=True, ring=True)
+    for offset in range(3):
+        scenario.accept(end_reset + offset)
+    scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 4
+    scenario.read(1, 0x00)
+    edge = end_reset + SETTLE + 8 * 30
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+
+    # Core reset, then both, in every core cycle of a transfer
+    for core, ring, count in ((True, False, 40), (True, True, 40)):
+        for offset in range(count):
+            scenario.write(7, 0x02, 30 + offset % 2 * 10)
+            scenario.apply()
+            load = apply_edge(scenario)
+            end_reset = reset_at(scenario, load + offset - 4, length=32, core=core, ring=ring)
+            scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 4
+            scenario.ring_to_edge(end_reset + SETTLE + 8 * 3)
+    scenario.read_counters()
+    scenario.stream_until_ring_end(traffic, skews=(1, 0, 2, 0))
+    return scenario
+
+
+def cluster():
+    scenario = Scenario("cluster", 9000, seed=71)
+    rand = scenario.random
+    release = startup(scenario)
+    edge = release + 40
+    scenario.ring_cursor = scenario.ring_cycle_at(edge)
+
+    def quiet(low=0):
+        return [[[low] * 6 for _ in range(4)] for _ in range(8)]
+
+    def with_seed(base, engine, seed, layers):
+        for layer, value in enumerate(layers):
+            base[engine + 2][layer][2 + seed] = value
+        return base
+
+    # DR-5: noise 30, seed threshold 100, a seed tower of 29 in each layer
+    configure(scenario, engine_writes(7, [30, 30, 30, 30, 100, 16, 16, 16, 16, 0, 255]))
+    edge = apply_edge(scenario) + 2 * US + 40
+    sequence = []
+    for index in range(6):
+        energy = quiet(5)
+        if index % 2:
+            for engine in range(4):
+                with_seed(energy, engine, 0, [29, 29, 29, 29])
+                with_seed(energy, engine, 1, [29, 31, 29, 29])
+        sequence.append(scenario.crossing(energy))
+    edge = scenario.stream(edge, sequence) + 40
+
+    # Zero depth weights, cuts at their bounds, saturated quotients and clipped energies
+    configs = [
+        [8, 8, 8, 8, 64, 0, 0, 0, 0, 0, 255],
+        [8, 8, 8, 8, 64, 0, 16, 0, 0, 0, 255],
+        [0, 0, 0, 0, 10, 255, 255, 255, 255, 64, 16],
+        [8, 8, 8, 8, 64, 16, 16, 16, 16, 128, 80],
+        [2, 2, 2, 2, 0, 1, 2, 3, 4, 255, 255],
+    ]
+    for config in configs:
+        scenario.ring_to_edge(edge)
+        configure(scenario, engine_writes(7, config))
+        edge = apply_edge(scenario) + 2 * US + 40
+        sequence = []
+        for index in range(24):
+            energy = quiet(rand.choice([0, 3, 9]))
+            for column in range(8):
+                for layer in range(4):
+                    for eta in range(6):
+                        if rand.random() < 0.6:
+                            energy[column][layer][eta] = rand.choice(
+                                [0, 1, 8, 9, 40, 200, 1023, rand.randint(0, 1023)])
+            if index % 2:
+                for engine in range(4):
+                    seed = rand.randint(0, 1)
+                    with_seed(energy, engine, seed, [rand.choice([0, 64, 500, 1023])
+                                                     for _ in range(4)])
+            if index % 6 == 5:
+                # Equal energies in every engine: the sort breaks ties by engine, then seed
+                pattern = [[energy[2][layer][eta] for eta in range(6)] for layer in range(4)]
+                for column in range(8):
+                    energy[column] = [list(row) for row in pattern]
+            sequence.append(scenario.crossing(energy))
+        edge = scenario.stream(edge, sequence) + 24
+
+    # Per-engine sets: cuts exactly at the bound in one engine, one past it in the next
+    scenario.ring_to_edge(edge)
+    writes = []
+    for node, (fraction, isolation) in enumerate([(64, 16), (65, 16), (64, 15), (0, 255)],
+                                                 start=1):
+        writes += engine_writes(node, [0, 0, 0, 0, 0, 16, 16, 16, 16, fraction, isolation])
+    configure(scenario, writes)
+    edge = apply_edge(scenario) + 2 * US + 40
+    sequence = []
+    for index in range(8):
+        energy = quiet(0)
+        if index % 2:
+            for engine in range(4):
+                # S1 = 4 * E / 16 gives 256 * S1 = 64 * E; ring energy I = E gives 16 I = 16 E
+                with_seed(energy, engine, 0, [30, 20, 20, 10])
+                energy[engine][0][0] = 80
+        sequence.append(scenario.crossing(energy))
+    edge = scenario.stream(edge, sequence) + 2 * US + 200
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+    return scenario
+
+
+def random_case(seed):
+    scenario = Scenario(f"random_{seed}", 16000, ring_phase=50_001 + 7919 * seed, seed=seed)
+    rand = scenario.random
+    release = startup(scenario)
+    edge = release + SETTLE
+    scenario.ring_cursor = scenario.ring_cycle_at(release + 40)
+    while edge < len(scenario.core) - 3 * US:
+        choice = rand.random()
+        if choice < 0.15:
+            # New sets while the links are idle, zero depth weights included
+            scenario.ring_to_edge(edge)
+            writes = []
+            for node in rand.sample([1, 2, 3, 4, 7], rand.randint(1, 3)):
+                config = random_config(rand, zero_weights=rand.random() < 0.3)
+                writes += [(node, register, config[register])
+                           for register in rand.sample(range(11), rand.randint(2, 11))]
+            if rand.random() < 0.3:
+                writes.append((0, model.REG_LATENCY, rand.randint(1, 27)))
+            configure(scenario, writes)
+            edge = max(edge, apply_edge(scenario)) + 2 * US + 40
+        elif choice < 0.2:
+            end_reset = reset_at(scenario, edge, length=rand.randint(32, 60))
+            edge = end_reset + SETTLE
+        else:
+            count = rand.randint(4, 30)
+            crossings = []
+            for _ in range(count):
+                if len(scenario.table) < 400:
+                    crossings.append(scenario.random_crossing(peak_seed=rand.choice([None, 0, 1])))
+                else:
+                    crossings.append(rand.randrange(len(scenario.table)))
+            skews = tuple(rand.randint(0, 3) for _ in range(4))
+            lost = set()
+            if rand.random() < 0.4:
+                link = rand.randint(0, 3)
+                at = edge + rand.randint(8, 8 * count)
+                lost = {(link, at + offset) for offset in range(rand.choice([1, 1, 2, 9]))}
+            end = scenario.stream(edge, crossings, skews=skews, lost=lost)
+            at = edge + rand.randint(0, 40)
+            while at < end:
+                scenario.accept(at)
+                at += rand.choice([5, 31, 32, 33, 40, 64, 90])
+            scenario.ring_to_edge(edge)
+            for _ in range(rand.randint(0, 3)):
+                node = rand.randint(0, 4)
+                scenario.read(node, rand.randint(0, 12) if node else rand.randint(0, 3))
+            edge = end + rand.choice([0, 1, 5, 8, 30])
+    scenario.ring_to_edge(len(scenario.core) - 2 * US + 100)
+    scenario.read_counters()
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
+    "align": align,
+    "readout": readout,
+    "ring": ring,
+    "apply": apply_case,
+    "reset": reset_case,
+    "cluster": cluster,
+    "random_1": lambda: random_case(1),
+    "random_2": lambda: random_case(2),
 }
 
 

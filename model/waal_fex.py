@@ -552,9 +552,10 @@ class Chip:
 
         # Bus launch and slot counter
         launched = core.release_register
+        # n counts the cycles since the last advance up to this edge, one more than the register
         advance = False
         if launched is not None and launched["column"] == 0:
-            advance = core.since_advance >= 4
+            advance = core.since_advance + 1 >= 4
             core.since_advance = 0
         elif core.since_advance == 7:
             advance = True

@@ -79,6 +79,8 @@ module cluster_engine #(
     wire [1:0]    isolation_pass;
     wire [29:0]   quotient;
 
+    localparam GROUPS = (6 + DIVIDERS - 1) / DIVIDERS;
+
     // Crossing valid, bit t set in cycle C+t
     reg  [8:0]    stage_valid;
 
@@ -225,7 +227,7 @@ module cluster_engine #(
     ) u_dividers (
         .clk             (clk),
         .scan_en         (scan_en),
-        .schedule        (stage_valid[7:3]),
+        .schedule        (stage_valid[3 +: GROUPS+2]),
         .eta_numerator   (eta_numerator),
         .phi_numerator   (phi_numerator),
         .front_sum       (front_sum),

@@ -4,14 +4,15 @@
 // seeds 0 and 1) goes to divider i mod DIVIDERS in issue group
 // i / DIVIDERS. Group g is issued at edge C+4+g, passes the first stage at
 // C+5+g and is held from C+6+g, so the last group of DIVIDERS = 2 is held at
-// C+8. schedule[t] is the pipeline valid of cycle C+3+t. The operands and
-// divisors stay in the stage 3 registers until edge C+11.
+// C+8. schedule[t] is the pipeline valid of cycle C+3+t, for t up to the
+// number of groups plus one. The operands and divisors stay in the stage 3
+// registers until edge C+11.
 module divider_bank #(
     parameter DIVIDERS = 4
 ) (
     input         clk,
     input         scan_en,
-    input  [4:0]  schedule,
+    input  [(6+DIVIDERS-1)/DIVIDERS+1:0] schedule,
     input  [45:0] eta_numerator,
     input  [45:0] phi_numerator,
     input  [27:0] front_sum,
@@ -48,32 +49,53 @@ module divider_bank #(
 
         // Dividers and their issue selection
         for (divider = 0; divider < DIVIDERS; divider = divider + 1) begin : divider_unit
-            reg        issue;
-            reg        step_load;
-            reg [23:0] numerator;
-            reg [23:0] divisor_first;
-            reg [23:0] divisor_second;
+            localparam SLOTS = (6 - divider + DIVIDERS - 1) / DIVIDERS;
 
-            integer slot;
+            wire        issue;
+            wire        step_load;
+            wire [23:0] numerator;
+            wire [23:0] divisor_first;
+            wire [23:0] divisor_second;
 
-            always @* begin
-                issue          = 1'b0;
-                step_load      = 1'b0;
-                numerator      = 24'd0;
-                divisor_first  = 24'd0;
-                divisor_second = 24'd0;
-                for (slot = 0; slot < GROUPS; slot = slot + 1) begin
-                    if (slot * DIVIDERS + divider < 6) begin
-                        issue          = issue | schedule[slot];
-                        step_load      = step_load | schedule[slot+1];
-                        numerator      = numerator
-                                       | ({24{schedule[slot]}} & division_numerator[24*(slot*DIVIDERS+divider) +: 24]);
-                        divisor_first  = divisor_first
-                                       | ({24{schedule[slot+1]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
-                        divisor_second = divisor_second
-                                       | ({24{schedule[slot+2]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
+            if (SLOTS == 1) begin : single
+                // One division: operands need no selection
+                assign issue          = schedule[0];
+                assign step_load      = schedule[1];
+                assign numerator      = division_numerator[24*divider +: 24];
+                assign divisor_first  = division_divisor[24*divider +: 24];
+                assign divisor_second = division_divisor[24*divider +: 24];
+            end else begin : shared
+                reg        issue_any;
+                reg        step_any;
+                reg [23:0] numerator_select;
+                reg [23:0] first_select;
+                reg [23:0] second_select;
+
+                integer slot;
+
+                always @* begin
+                    issue_any        = 1'b0;
+                    step_any         = 1'b0;
+                    numerator_select = 24'd0;
+                    first_select     = 24'd0;
+                    second_select    = 24'd0;
+                    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+                        issue_any        = issue_any | schedule[slot];
+                        step_any         = step_any | schedule[slot+1];
+                        numerator_select = numerator_select
+                                         | ({24{schedule[slot]}} & division_numerator[24*(slot*DIVIDERS+divider) +: 24]);
+                        first_select     = first_select
+                                         | ({24{schedule[slot+1]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
+                        second_select    = second_select
+                                         | ({24{schedule[slot+2]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
                     end
                 end
+
+                assign issue          = issue_any;
+                assign step_load      = step_any;
+                assign numerator      = numerator_select;
+                assign divisor_first  = first_select;
+                assign divisor_second = second_select;
             end
 
             restoring_divider u_divider (

@@ -1,0 +1,40 @@
+# Cluster engine, scan shift mode
+
+# Clocks
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode: shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Variation
+source [file join [file dirname [info script]] .. common derates.sdc]
+
+# Drivers and loads
+source [file join [file dirname [info script]] ports.sdc]
+
+# Port budgets: the top's 10 ns on every port and 0.5 ns of its wire to the
+# engine, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+set core_inputs [get_ports {col_* engine_id* cfg_apply scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_outputs [get_ports {cand_* cfg_staged scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 10.5 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.5 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+set ring_inputs [get_ports {ring_in_* scan_in[4]}]
+set ring_outputs [get_ports {ring_out_* scan_out[4]}]
+set_input_delay {*}$ring -max 10.5 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 10.5 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Crossings and resets
+source [file join [file dirname [info script]] .. common crossings.sdc]

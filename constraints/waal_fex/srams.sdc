@@ -1,0 +1,10 @@
+# SRAM macros of the latency buffer, the same in every mode
+
+# The SRAMs have a typical timing view only, so they take twice the derate.
+set srams [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
+# of the library meets; they are held to the macro's default limit instead.
+set_max_transition 0.5 [get_pins -of_objects $srams -filter "direction == input"]

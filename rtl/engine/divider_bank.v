@@ -23,7 +23,7 @@ module divider_bank #(
 
     localparam GROUPS = (6 + DIVIDERS - 1) / DIVIDERS;
 
-    wire [143:0] division_numerator;
+    wire [137:0] division_numerator;
     wire [143:0] division_divisor;
     wire [5*DIVIDERS-1:0] divider_quotient;
 
@@ -39,9 +39,9 @@ module divider_bank #(
             wire [22:0] eta_magnitude = eta_value[22] ? 23'd0 - eta_value : eta_value;
             wire [22:0] phi_magnitude = phi_value[22] ? 23'd0 - phi_value : phi_value;
 
-            assign division_numerator[24*seed      +: 24] = {1'b0, eta_magnitude};
-            assign division_numerator[24*(2+seed)  +: 24] = {1'b0, phi_magnitude};
-            assign division_numerator[24*(4+seed)  +: 24] = {10'd0, front_sum[14*seed +: 14]};
+            assign division_numerator[23*seed      +: 23] = eta_magnitude;
+            assign division_numerator[23*(2+seed)  +: 23] = phi_magnitude;
+            assign division_numerator[23*(4+seed)  +: 23] = {9'd0, front_sum[14*seed +: 14]};
             assign division_divisor[24*seed        +: 24] = weighted_energy[24*seed +: 24];
             assign division_divisor[24*(2+seed)    +: 24] = weighted_energy[24*seed +: 24];
             assign division_divisor[24*(4+seed)    +: 24] = {8'd0, cluster_energy[16*seed +: 16]};
@@ -53,7 +53,7 @@ module divider_bank #(
 
             wire        issue;
             wire        step_load;
-            wire [23:0] numerator;
+            wire [22:0] numerator;
             wire [23:0] divisor_first;
             wire [23:0] divisor_second;
 
@@ -61,13 +61,13 @@ module divider_bank #(
                 // One division: operands need no selection
                 assign issue          = schedule[0];
                 assign step_load      = schedule[1];
-                assign numerator      = division_numerator[24*divider +: 24];
+                assign numerator      = division_numerator[23*divider +: 23];
                 assign divisor_first  = division_divisor[24*divider +: 24];
                 assign divisor_second = division_divisor[24*divider +: 24];
             end else begin : shared
                 reg        issue_any;
                 reg        step_any;
-                reg [23:0] numerator_select;
+                reg [22:0] numerator_select;
                 reg [23:0] first_select;
                 reg [23:0] second_select;
 
@@ -76,14 +76,14 @@ module divider_bank #(
                 always @* begin
                     issue_any        = 1'b0;
                     step_any         = 1'b0;
-                    numerator_select = 24'd0;
+                    numerator_select = 23'd0;
                     first_select     = 24'd0;
                     second_select    = 24'd0;
                     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
                         issue_any        = issue_any | schedule[slot];
                         step_any         = step_any | schedule[slot+1];
                         numerator_select = numerator_select
-                                         | ({24{schedule[slot]}} & division_numerator[24*(slot*DIVIDERS+divider) +: 24]);
+                                         | ({23{schedule[slot]}} & division_numerator[23*(slot*DIVIDERS+divider) +: 23]);
                         first_select     = first_select
                                          | ({24{schedule[slot+1]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
                         second_select    = second_select

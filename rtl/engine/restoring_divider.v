@@ -9,7 +9,7 @@ module restoring_divider (
     input         clk,
     input         scan_en,
     input         issue,
-    input  [23:0] numerator,
+    input  [22:0] numerator,
     input         step_load,
     input  [23:0] divisor_first,
     input  [23:0] divisor_second,
@@ -35,11 +35,11 @@ module restoring_divider (
     wire issue_clk;
     wire step_clk;
 
-    reg [23:0] operand;
+    reg [22:0] operand;
     reg [23:0] remainder;
     reg [2:0]  quotient_high;
 
-    wire [24:0] step5 = divide_step({1'b0, operand}, divisor_first);
+    wire [24:0] step5 = divide_step({2'b00, operand}, divisor_first);
     wire [24:0] step4 = divide_step({step5[23:0], 1'b0}, divisor_first);
     wire [24:0] step3 = divide_step({step4[23:0], 1'b0}, divisor_first);
     wire [24:0] step2 = divide_step({remainder, 1'b0}, divisor_second);

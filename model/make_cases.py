@@ -153,8 +153,14 @@ class Scenario:
         lines = [(line[0], line[1], line[2], line[3]) for line in self.core]
         chip.simulate(lines, self.ring)
         self.chip = chip
-        self.frames = chip.frames()
-        self.readouts = chip.readout_words()
+        # The bench reads outputs up to the second to last edge
+        last = len(self.core) - 2
+        self.frames = [frame for frame in chip.frames() if frame["start"] <= last]
+        for frame in self.frames:
+            frame["slots"] = min(frame["slots"], last + 1 - frame["start"])
+        self.readouts = [readout for readout in chip.readout_words() if readout["start"] <= last]
+        for readout in self.readouts:
+            readout["count"] = min(readout["count"], last + 1 - readout["start"])
         self.history = chip.counter_history(self.frames)
         return chip
 

@@ -58,7 +58,10 @@ run_one() {
     "$@" > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)
-    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+    if grep -qE '^BENCH FAIL|%Error|\$error' "$log"; then
+        last="BENCH FAIL"
+    fi
     local seconds
     seconds=$(awk -v s="$start" -v e="$end" 'BEGIN { printf "%.2f", e - s }')
     if [[ $status -ne 0 || "$last" != "BENCH PASS" ]]; then

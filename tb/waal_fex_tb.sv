@@ -210,6 +210,8 @@ module waal_fex_tb;
     int first_frame_edge = -1;
     int last_frame_edge = -1;
     int latency_frames = 0;
+    int window_old = 0;
+    int window_new = 0;
 
     function automatic bit frame_matches(int slots, int count, logic [127:0] words, bit start);
         for (int slot = 0; slot < slots; slot++) begin
@@ -283,6 +285,13 @@ module waal_fex_tb;
                 ok = 1'b0;
             end else if (match_first != match_second) begin
                 group_state = match_first ? 1 : 2;
+            end
+            if (match_first != match_second) begin
+                if (match_first) begin
+                    window_old++;
+                end else begin
+                    window_new++;
+                end
             end
         end
         if (!ok) begin
@@ -464,6 +473,7 @@ module waal_fex_tb;
         $display("case %s: %0d frames seen, %0d readouts, %0d register checks; mismatches: %0d frame, %0d readout, %0d ring",
                  case_name, frames_seen, readouts_seen, check_index, frame_errors, readout_errors,
                  ring_errors);
+        $display("frames that told the sets apart: %0d old, %0d new", window_old, window_new);
         if (figures) begin
             if (frames_seen > 1) begin
                 $display("FIGURE cycles_per_crossing %0d",

@@ -174,17 +174,21 @@ appended (a word that arrives into an empty FIFO is its head at once):
    ``REALIGNS`` counts one, because a locked stream releases a column every
    cycle.
 
-With no enabled link the aligner does nothing. A released column leaves the
+With no enabled link the aligner pops and counts nothing, and it hunts. A
+released column leaves the
 aligner on the edge after its last word was sampled (edge 1 of the latency
 table in the specification). A crossing is *complete* when its columns 0 to 7
-are released in eight consecutive cycles while locked. Any event that makes
+are released in eight consecutive cycles while locked (the release of column
+0 that locks the aligner counts as locked). Any event that makes
 the aligner hunt ends the crossing in progress as incomplete.
 
 Column bus
 ----------
 
 The top launches each released column on the column bus one edge after the
-aligner releases it. The bus reaches every engine in one cycle.
+aligner releases it. Columns of a crossing are launched in consecutive cycles
+in the order 0 to 7. After column 7, or after any cycle without a column, the
+next column launched is a column 0. The bus reaches every engine in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -245,19 +249,19 @@ Other engine ports
    * - ``cand_energy``
      - out
      - 32
-     - cluster energy E of seed s at bits 16s+15 : 16s, zero if not valid
+     - cluster energy E of seed s at bits 16s+15 : 16s, zero unless seed s is valid
    * - ``cand_eta``
      - out
      - 12
-     - eta offset of seed s at bits 6s+5 : 6s, two's complement, zero if not valid
+     - eta offset of seed s at bits 6s+5 : 6s, two's complement, zero unless seed s is valid
    * - ``cand_phi``
      - out
      - 12
-     - phi offset of seed s at bits 6s+5 : 6s, two's complement, zero if not valid
+     - phi offset of seed s at bits 6s+5 : 6s, two's complement, zero unless seed s is valid
    * - ``cand_frac``
      - out
      - 10
-     - front fraction of seed s at bits 5s+4 : 5s, zero if not valid
+     - front fraction of seed s at bits 5s+4 : 5s, zero unless seed s is valid
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 8
@@ -282,7 +286,10 @@ Let edge C be the edge at which the engine samples column 7 of a crossing
 from the bus. ``cand_valid`` and ``cand_energy`` change at edge C+4 and
 ``cand_eta``, ``cand_phi`` and ``cand_frac`` at edge C+9, for every legal
 ``DIVIDERS``. All ``cand_*`` outputs are registers and hold their values until
-the next crossing's update. A crossing whose column 7 never reaches the bus
+the next crossing's update. A seed that is valid but fails a cut keeps its
+energy and quotient fields with ``cand_valid`` low. A core reset clears
+``cand_valid``; the other fields are undefined until the first update after
+it. A crossing whose column 7 never reaches the bus
 produces no update. The engine samples column k of its window when
 ``col_valid`` is high and ``col_column`` equals ``engine_id + k``.
 
@@ -313,6 +320,8 @@ whole cluster.
 
 Sums and quotients
 ~~~~~~~~~~~~~~~~~~
+
+Each width below holds every value the quantity can take.
 
 With m = 1 for members and 0 otherwise, and w_l the layer's
 ``DEPTH_WEIGHT``:
@@ -368,7 +377,8 @@ crossing. Candidate (j, s) of crossing N survives when ``cand_valid[s]`` of
 engine j is high, its tower sum is greater than in crossing N−1 and not less
 than in crossing N+1. The survivors are sorted by E, largest first, ties going
 to the lower engine and then to seed 0. The first four are sent, and
-``CANDIDATES_DROPPED`` counts the rest.
+``CANDIDATES_DROPPED`` counts the rest. A suppressed crossing (see below) has
+no survivors and adds nothing to ``CANDIDATES_DROPPED``.
 
 .. list-table:: Object word
    :header-rows: 1
@@ -407,11 +417,11 @@ Each released column is written to the eight SRAMs at address
 ``{slot, column}``, where SRAM 2k holds bits 31:0 and SRAM 2k+1 bits 63:32 of
 link k's word as rebuilt from the bus: ``{parity, column, energies}``.
 
-The write slot counts crossings by time. Let n be the number of cycles since
-the slot last advanced. In every cycle in which column 0 is launched on the
-bus, the slot advances if n ≥ 4 and otherwise stays, and n restarts at 0. In
-any other cycle the slot advances when n reaches 8 (n = 7 at the previous
-edge), so the slot keeps counting while the links are lost. Each slot has a
+The write slot counts crossings by time. Let n be the number of edges since
+the edge at which the slot last advanced or n last restarted. At an edge that
+launches column 0 on the bus, the slot advances if n ≥ 4 and otherwise stays,
+and n restarts at 0. At any other edge the slot advances when n reaches 8, so
+the slot keeps counting while the links are lost. Each slot has a
 *complete* bit, cleared when the slot advances to it and set when a complete
 crossing's column 7 is written into it.
 
@@ -419,11 +429,14 @@ An accept sampled at edge a refers to slot (S − L) mod 32, where S is the
 write slot after edge a and L is ``LATENCY``. It is taken when all of these
 hold, and otherwise dropped:
 
-* no readout is in progress, so accepts are at least 32 cycles apart
-  (else ``ACCEPTS_TOO_CLOSE`` counts one);
+* the last taken accept was sampled 32 edges or more before, so readouts
+  never overlap (else ``ACCEPTS_TOO_CLOSE`` counts one);
 * the design is running (see resets) and the slot has advanced at least L
-  times since the first locked column 0 after the last core reset (else
+  times after the edge that launched the first locked column 0 since the last
+  core reset; the advance at that edge itself does not count (else
   ``ACCEPTS_EARLY`` counts one).
+
+An accept that fails both rules counts in both counters.
 
 A taken accept counts in ``READOUTS``. Its 32 words are launched at edges a+8
 to a+39: word i holds link (i mod 4)'s word of column floor(i/4). ``ro_first``
@@ -583,7 +596,10 @@ Top node registers (address 0)
 
 Counters saturate at 0xFFFF and are cleared by the core reset. The ring side
 holds a copy that is refreshed continuously through the status handshake, at
-most 2 us old. ``LATENCY`` and ``LINK_ENABLE`` act only once applied.
+most 2 us old. ``LATENCY`` and ``LINK_ENABLE`` act only once applied, from the cycle in
+which ``cfg_apply`` is high. The aligner releases column 0 one edge before it
+is on the bus, so a link enable applied while locked first acts on that
+crossing's column 2.
 
 Engine node registers (addresses 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

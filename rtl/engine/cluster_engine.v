@@ -8,7 +8,7 @@
 // registers. Each crossing uses the configuration set on cfg_current in the
 // cycle that its column 0 was on the bus.
 module cluster_engine #(
-    parameter DIVIDERS = 4
+    parameter DIVIDERS = 2
 ) (
     input          clk,
     input          ring_clk,

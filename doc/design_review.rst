@@ -16,8 +16,8 @@ Waal-FEX interface and the Waal-FEX specification describe. Later work that
 changes the architecture is reviewed in the same way and adds its rows here.
 
 The covering tests are runs of the top-level testbench, named by their
-plusargs, and runs of the layout flow. A cell marked planned names a test
-or run that does not exist yet.
+plusargs and checked against the reference model, and runs of the layout
+flow. A cell marked planned names a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ or run that does not exist yet.
        column 0 that every enabled link shows.
      - ``+test=align`` (skews 3, 2, 1, 0 through a core reset released
        in mid-crossing, a one-cycle valid drop, skews 4 and 5, a link
-       disabled and enabled again) (planned)
+       disabled and enabled again)
    * - DR-2
      - An apply reaches ``u_engine0`` and a ring reset follows 50 ns later.
        The ring registers return to their defaults while the core's
@@ -55,7 +55,7 @@ or run that does not exist yet.
        clears, and the core side commits only a completed handshake. The
        staged set is wholly old or wholly new.
      - ``+test=apply`` (a ring reset, and a ring write, in every core
-       cycle of a transfer) (planned)
+       cycle of a transfer)
    * - DR-3
      - Frames are sent back to back with valid held high, and a ring reset
        comes at byte 2 of frame F. The nodes restart their byte count on a
@@ -69,7 +69,7 @@ or run that does not exist yet.
        reset, ignores the ring until valid has been low. Reads of node 7,
        of an absent node and of an unused register return the error flag.
      - ``+test=ring`` (a ring reset at each byte of back-to-back frames,
-       a read-back of every register, the error reads) (planned)
+       a read-back of every register, the error reads)
    * - DR-4
      - After a core reset the fresh configuration arrives 12 to 37 cycles
        later, so up to five crossings run on a stale or reset copy. The
@@ -80,8 +80,9 @@ or run that does not exist yet.
      - Links, accepts and objects stay as in reset until the refetched set
        is applied and a whole crossing from column 0 is aligned. Accepts
        are dropped and counted until L slots have been written.
-     - ``+test=reset`` (a core reset during a readout with registers away
-       from their defaults, then accesses in the first cycles after it) and
+     - ``+test=reset`` (from a random start state, a core reset during a
+       readout with registers away from their defaults, then accesses in
+       the first cycles after it) and
        the four-state simulation after power-on (planned)
    * - DR-5
      - Noise thresholds of 30, a seed threshold of 100 and a seed tower
@@ -94,8 +95,8 @@ or run that does not exist yet.
      - A seed is valid only when its cluster energy and its depth-weighted
        energy are both above zero, so no divider sees a zero divisor.
      - ``+test=cluster`` (these values, and zero depth weights) and
-       ``+test=random`` (random sets with zero depth weights), checked
-       against the model (planned)
+       ``+test=random`` (seeds 1 and 2, random sets with zero depth
+       weights)
    * - DR-6
      - A broadcast of new cuts and an apply reach the engines one ring
        cycle, which is one crossing, apart. ``u_engine0`` switches at
@@ -109,7 +110,7 @@ or run that does not exist yet.
        as the first crossing under the new set reaches it. The engine
        gains the ports ``cfg_apply`` and ``cfg_staged``.
      - ``+test=workload`` (new thresholds and cuts applied in mid-run)
-       and ``+test=apply``, checked against the model (planned)
+       and ``+test=apply``
    * - DR-7
      - Writing the SRAMs at the bus launch edge needs a second 256-bit bus
        from the aligner to the east end, and all engines load from one
@@ -179,7 +180,7 @@ or run that does not exist yet.
        more, all FIFOs are emptied, ``REALIGNS`` counts one, and alignment
        restarts at the next column 0 with the least depth.
      - ``+test=align`` (link 0 pauses for two cycles, then skips two
-       words) (planned)
+       words)
    * - DR-13
      - The slot counter advances at each column 0. The links are lost for
        three crossings, and an accept for a crossing before the loss reads
@@ -193,7 +194,7 @@ or run that does not exist yet.
        readout of a slot without it carries ``ro_incomplete`` and counts in
        ``READOUTS_INCOMPLETE``.
      - ``+test=readout`` (an incomplete crossing accepted, links lost for
-       several crossings) (planned)
+       several crossings)
    * - DR-14
      - The links are lost just after crossing N, so crossing N+1 is never
        summed. The peak check of N compares against tower sums left from an
@@ -206,7 +207,7 @@ or run that does not exist yet.
        crossing to the release of column 5 of the next one. Otherwise the
        frame is sent empty and ``CROSSINGS_SUPPRESSED`` counts it.
      - ``+test=align`` (link 1 lost for two crossings) and
-       ``+test=random`` (random word losses), checked against the model (planned)
+       ``+test=random`` (random word losses)
    * - DR-15
      - A core reset ends while a broadcast write to node 7 is passing the
        engines. Every node refetches from its registers in the same ring
@@ -220,7 +221,7 @@ or run that does not exist yet.
        generations match, so a node that missed a transfer is not applied
        with the others.
      - ``+test=apply`` (a ring write to node 7 during the refetch after
-       a core reset) (planned)
+       a core reset)
 
 Two results of the review are figures that the design must state rather
 than faults. The accept latency range of 1 to 27 crossings keeps a readout

@@ -278,12 +278,14 @@ as it leaves the aligner, and keeps the newest sum, the one before it and
 whether that one beat its own predecessor. Column 5, which holds
 ``u_engine3``'s seeds, is the last seed column, so crossing N's peak flags
 are complete once crossing N + 1's column 5 has been summed at edge 8. At
-edge 9 the locked-window check asks whether the 20 releases from column 2
-of crossing N − 1 to column 5 of crossing N + 1 were one locked run. The
-sort then compares every pair of the eight candidates, takes the number of
-comparisons a candidate lost as its rank, and fills slots 0 to 3 with ranks
-0 to 3. Each comparison favours the lower candidate number on equal
-energies, so the tie rule of the interface costs no extra logic.
+edge 9 the locked-window check asks whether the 20 releases from column 2 of
+crossing N − 1 to column 5 of crossing N + 1 were one locked run. A run
+always starts at a column 0, so the check only needs to see that the run
+still goes on and has released three columns 0. The sort then compares every
+pair of the eight candidates, takes the number of comparisons a candidate
+lost as its rank, and fills slots 0 to 3 with ranks 0 to 3. Each comparison
+favours the lower candidate number on equal energies, so the tie rule of the
+interface costs no extra logic.
 
 Each engine stage works on a crossing in one cycle out of eight. Its
 registers are clock-gated by the stage's valid signal, so they hold for the

@@ -91,11 +91,12 @@
   "spec": "doc/interface.rst",
   "model": "model/waal_fex.py",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "cluster_engine"
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/waal_fex/config.mk",
+    "config": "flow/waal_fex/setup.tcl",
     "sdc": [
       "constraints/waal_fex/func.sdc"
     ]

@@ -395,6 +395,8 @@ def workload():
     scenario.ring_cursor = scenario.ring_cycle_at(release + 20)
     scenario.read(0, model.REG_IDENT)
     scenario.read(1, 0x00)
+    scenario.read(1, model.REG_ENGINE_INFO)
+    scenario.read(4, model.REG_ENGINE_INFO)
     scenario.ring_to_edge(traffic + 400)
     scenario.read_counters()
     scenario.ring_to_edge(traffic + 1200)

@@ -2,8 +2,8 @@
 # Builds the testbench at every legal DIVIDERS and checks the crossing rate and the latency.
 #
 # Each build takes a copy of the engine whose default DIVIDERS is changed, so the RTL and
-# the instantiation stay untouched. The workload and cluster runs must pass, with
-# cycles_per_crossing 8 and latency_cycles at most 22 in the workload.
+# the instantiation stay untouched. The workload (which reads ENGINE_INFO) and cluster runs
+# must pass, with cycles_per_crossing 8 and latency_cycles at most 22 in the workload.
 
 set -u -o pipefail
 
@@ -15,15 +15,15 @@ engine=rtl/engine/cluster_engine.v
 failures=0
 table=()
 
-if ! grep -qE 'parameter DIVIDERS = 4\b' "$engine"; then
-    echo "no 'parameter DIVIDERS = 4' default in $engine"
+if ! grep -qE 'parameter DIVIDERS = [0-9]+' "$engine"; then
+    echo "no 'parameter DIVIDERS = N' default in $engine"
     exit 1
 fi
 
 for dividers in 2 3 4 5 6; do
     folder="$build/$dividers"
     mkdir -p "$folder/rtl"
-    sed -E "s/parameter DIVIDERS = 4\b/parameter DIVIDERS = $dividers/" "$engine" \
+    sed -E "s/parameter DIVIDERS = [0-9]+/parameter DIVIDERS = $dividers/" "$engine" \
         > "$folder/rtl/cluster_engine.v"
     if ! BENCH_BUILD="$folder" scripts/run_bench.sh verilator "$folder/rtl/cluster_engine.v" \
             > "$folder/bench.log" 2>&1; then

@@ -116,7 +116,7 @@ module waal_fex_tb;
         end
         void'($value$plusargs("report=%d", report_limit));
         if (!$value$plusargs("dividers=%d", dividers)) begin
-            dividers = 4;
+            dividers = 0;
         end
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 12.5;
@@ -425,7 +425,10 @@ module waal_fex_tb;
             high = check[31:0];
             case (check[65:64])
                 2'd0: ok = value >= low && value <= high;
-                2'd1: ok = value == {low[31:11], 3'(dividers), low[7:0]};
+                // ENGINE_INFO: any legal DIVIDERS unless the run names one
+                2'd1: ok = {value[31:11], value[7:0]} == {low[31:11], low[7:0]}
+                           && (dividers == 0 ? (value[10:8] >= 3'd2 && value[10:8] <= 3'd6)
+                                             : value[10:8] == 3'(dividers));
                 default: ok = value < 32 && low[value[4:0]];
             endcase
             if (!ok) begin

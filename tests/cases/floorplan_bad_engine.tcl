@@ -1,0 +1,10 @@
+# Bad engine floorplan for the floorplan check: a pin moved to the south
+# edge, routing up to met5, and one flop taken off its chain
+set routing_layers met1-met5
+place_pin -pin_name {scan_out[4]} -layer met2 -location {100.0 0.0} -pin_size {0.3 1.0} -force_to_die_boundary
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCD] disconnect
+        break
+    }
+}

@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

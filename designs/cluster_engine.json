@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -94,7 +94,7 @@
   "macros": [],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/cluster_engine/config.mk",
+    "config": "flow/cluster_engine/setup.tcl",
     "sdc": [
       "constraints/cluster_engine/func.sdc"
     ]

@@ -310,7 +310,7 @@ A cell is *above noise* when its energy is strictly greater than
 is above noise and either
 
 * lies in the seed tower (dc = de = 0) or in one of the four towers sharing a
-  face with it (|dc| + |de| = 1), in any layer, or
+  face with it (\|dc\| + \|de\| = 1), in any layer, or
 * lies in a corner tower and shares a face in its own layer with a member,
   or lies directly above or below a member of the same corner tower.
 
@@ -467,10 +467,7 @@ cycle with valid low.
      - bits
      - field
    * - 0
-     - 7
-     - error flag, sent as 0 and set by a node
-   * - 0
-     - 6:5
+     - 7:5
      - zero
    * - 0
      - 4:3
@@ -479,29 +476,39 @@ cycle with valid low.
      - 2:0
      - node address, 7 for every engine
    * - 1
-     - 7:0
+     - 7
+     - error flag, sent as 0 and set by a node
+   * - 1
+     - 6:0
      - register address
    * - 2 to 5
      - 7:0
      - data bits 31:24, 23:16, 15:8, 7:0
 
 A node starts a frame only on a rising valid (valid low in the previous
-cycle). After its reset it ignores the ring until it has seen valid low. A
-frame that ends before six bytes is ignored. Bytes beyond the sixth are
+cycle). After its reset a node ignores the ring and passes nothing on until it
+has sampled valid low, so a frame whose first byte is sampled at the first
+ring edge after the reset is released is ignored. A frame that ends before six
+bytes writes and applies nothing; if it is a read, the addressed node has
+already replaced the data bytes it passed on. Bytes beyond the sixth are
 passed through unchanged and ignored.
+
+The error flag is in byte 1 because a node delays the ring by one cycle: byte
+0 has left the node before the register address arrives.
 
 * **Write.** The addressed node (every engine for address 7) writes the
   register when it has the sixth byte.
 * **Read.** The addressed node replaces bytes 2 to 5 with the register's
   value.
 * **Apply.** Every node takes it, whatever the address. Node a loads its
-  last applied set from its registers 4 − a ring cycles after it has the
-  sixth byte, so all five nodes load in the same ring cycle and every write
+  last applied set from its registers on the ring edge 4 − a cycles after the
+  edge at which it samples the sixth byte, so all five nodes load in the same ring cycle and every write
   lands wholly before or wholly after it in all of them.
 * **Errors.** The addressed node sets the error flag for a read or write of
   an unused register and for a write of a read-only one. ``u_engine3`` sets it
-  for any frame to node 5 or 6 and for a read of node 7. The top's node sets
-  it for command 3. A frame with the error flag changes nothing.
+  for a read or write of node 5 or 6 and for a read of node 7. An apply is
+  never flagged for its address. The top's node sets it for command 3. A frame
+  that arrives with the error flag set changes nothing.
 
 Top node registers (address 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +533,7 @@ Top node registers (address 0)
      - 5
      - 16
      - RW
-     - accept latency L in crossings; a write is clipped to 1 to 27
+     - accept latency L in crossings; a write takes bits 4:0 and clips them to 1 to 27
    * - 0x02
      - ``LINK_ENABLE``
      - 4
@@ -679,7 +686,12 @@ staged, so a transfer that begins while the apply is under way cannot mix
 sets. The top raises ``cfg_apply`` for one cycle when its own set and all
 four engines' sets are staged, in the cycle that column 0 of a crossing is on
 the bus, or at once while the aligner is hunting or the design is not yet
-running. Each crossing is processed with the set most recently applied at or
+running, and never more than 30 cycles after it first sees all five staged,
+because a newer set can be reported about 440 ns after an apply load. A ring
+reset also withdraws every staged set that has not been applied, and a node
+whose core has applied no set since its own reset then fetches again. During
+a core reset the applied set returns to the defaults, and it is used again
+only once the refetched set is applied. Each crossing is processed with the set most recently applied at or
 before the cycle its column 0 is on the bus, in all five nodes.
 
 Outcomes where requests meet
@@ -698,8 +710,8 @@ Outcomes where requests meet
    * - ``cfg_apply`` against a crossing in flight
      - the crossing keeps its set; the next crossing's column 0 takes the new one
    * - ring reset during a transfer
-     - the staged set is wholly old or wholly new; the generation check keeps a
-       node that missed it from being applied with the others
+     - the staged set is wholly old or wholly new and is not applied; the core
+       keeps its applied set until the next apply command
    * - accept during a readout
      - dropped, ``ACCEPTS_TOO_CLOSE``
    * - accept before L slots are written

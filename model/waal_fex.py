@@ -603,6 +603,7 @@ class Chip:
             if link not in enabled:
                 core.fifos[link] = []
         if not enabled:
+            self.hunt()
             return None
 
         # Overflow
@@ -695,17 +696,19 @@ class Chip:
 
     def accept(self, edge, tops, running):
         core = self.core
-        if core.readout_until is not None and edge <= core.readout_until:
-            self.count(edge, ACCEPTS_TOO_CLOSE)
-            self.accept_log.append((edge, "close"))
-            return
+        too_close = core.readout_until is not None and edge <= core.readout_until
         latencies = {top[0] for top in tops}
         if len(latencies) != 1:
             raise ValueError(f"accept at edge {edge} while LATENCY may change")
         latency = latencies.pop()
-        if not running or core.first_column0_edge is None or core.advances_since_first < latency:
+        early = not running or core.first_column0_edge is None or \
+            core.advances_since_first < latency
+        if too_close:
+            self.count(edge, ACCEPTS_TOO_CLOSE)
+        if early:
             self.count(edge, ACCEPTS_EARLY)
-            self.accept_log.append((edge, "early"))
+        if too_close or early:
+            self.accept_log.append((edge, "close" if too_close else "early"))
             return
         self.count(edge, READOUTS)
         slot = (core.slot - latency) % 32

@@ -1,0 +1,10 @@
+# Tool commands for the flow and the checks; the rest of the build names none
+
+# Synthesis: a Tcl script, with the level's settings in the environment
+SYNTHESIS = gatesyn tools/synthesis.tcl
+
+# Layout: OpenROAD's commands and Tcl, one stage script a run
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# Equivalence of a level's netlist against its RTL
+EQUIVALENCE = tools/equivalence.sh

@@ -486,8 +486,8 @@ cycle with valid low.
      - data bits 31:24, 23:16, 15:8, 7:0
 
 A node starts a frame only on a rising valid (valid low in the previous
-cycle). After its reset a node ignores the ring and passes nothing on until it
-has sampled valid low, so a frame whose first byte is sampled at the first
+cycle). After its reset a node ignores the ring and sends valid low until it has
+sampled valid low, so a frame whose first byte is sampled at the first
 ring edge after the reset is released is ignored. A frame that ends before six
 bytes writes and applies nothing; if it is a read, the addressed node has
 already replaced the data bytes it passed on. Bytes beyond the sixth are
@@ -499,7 +499,8 @@ The error flag is in byte 1 because a node delays the ring by one cycle: byte
 * **Write.** The addressed node (every engine for address 7) writes the
   register when it has the sixth byte.
 * **Read.** The addressed node replaces bytes 2 to 5 with the register's
-  value.
+  value. The data bytes of a read that is flagged as an error pass through
+  unchanged.
 * **Apply.** Every node takes it, whatever the address. Node a loads its
   last applied set from its registers on the ring edge 4 − a cycles after the
   edge at which it samples the sixth byte, so all five nodes load in the same ring cycle and every write
@@ -603,7 +604,7 @@ Top node registers (address 0)
 
 Counters saturate at 0xFFFF and are cleared by the core reset. The ring side
 holds a copy that is refreshed continuously through the status handshake, at
-most 2 us old. ``LATENCY`` and ``LINK_ENABLE`` act only once applied, from the cycle in
+most 2 us old, and valid again within 2 us after a ring reset. ``LATENCY`` and ``LINK_ENABLE`` act only once applied, from the cycle in
 which ``cfg_apply`` is high. The aligner releases column 0 one edge before it
 is on the bus, so a link enable applied while locked first acts on that
 crossing's column 2.
@@ -691,7 +692,8 @@ because a newer set can be reported about 440 ns after an apply load. A ring
 reset also withdraws every staged set that has not been applied, and a node
 whose core has applied no set since its own reset then fetches again. During
 a core reset the applied set returns to the defaults, and it is used again
-only once the refetched set is applied. Each crossing is processed with the set most recently applied at or
+only once the refetched set is applied. A set is applied at most 2 us after its apply load while the ring clock
+runs. Each crossing is processed with the set most recently applied at or
 before the cycle its column 0 is on the bus, in all five nodes.
 
 Outcomes where requests meet

@@ -40,7 +40,13 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
 foreach box $env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top $env(SYNTH_FILES)
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach setting $env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters $env(SYNTH_FILES)
 link_design $top
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $env(SYNTH_SDC)

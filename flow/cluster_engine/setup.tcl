@@ -1,0 +1,9 @@
+# Cluster engine: a hardened partition routed on met1 to met4
+
+set utilization 54
+set routing_layers met1-met4
+set clock_routing_layers met3-met4
+set grid_pin_layers {met1 met4}
+set place_density 0.62
+set scan_chains {clk {0 1 2 3} ring_clk {4}}
+set top_routing_layer met4

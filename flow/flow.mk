@@ -1,0 +1,148 @@
+# Physical flow of both levels, stage by stage
+#
+# Every stage reads the database of the one before and writes its own, with
+# a DEF and a netlist, under build/LEVEL/STAGE/. A stage runs again when the
+# content of one of its inputs changes, not its date: each stage depends on
+# a stamp that holds the checksums of its inputs and is rewritten only when
+# they differ.
+
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1
+
+ENGINE_RTL := $(sort $(wildcard rtl/common/*.v rtl/engine/*.v))
+TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/engine/*.v))
+COMMON_SDC := constraints/common/derates.sdc constraints/common/crossings.sdc
+ENGINE_SDC := $(COMMON_SDC) $(wildcard constraints/cluster_engine/*.sdc)
+TOP_SDC := $(COMMON_SDC) $(wildcard constraints/waal_fex/*.sdc)
+SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl
+
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEW := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+ENGINE_LEF := $(BUILD)/cluster_engine/abstract/cluster_engine.lef
+ENGINE_VIEWS := $(BUILD)/cluster_engine/abstract/cluster_engine_ss.lib $(BUILD)/cluster_engine/abstract/cluster_engine_ff.lib
+
+# Stamp of a stage's inputs: $(call stamp,STAMP,INPUTS)
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(@D) changed"; fi
+endef
+
+# One layout stage: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define layout_stage
+$(eval $(call stamp,$(BUILD)/$(1)/$(2)/inputs.sha256,$(4)))
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
+	@mkdir -p $$(@D)
+	FLOW_BLOCK=$(1) $$(LAYOUT) -log $$(@D)/$(2).log $(3) > /dev/null
+	FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $$(PICTURE) flow/lib/picture.tcl > $$(@D)/picture.log
+endef
+
+# Synthesis
+$(eval $(call stamp,$(BUILD)/cluster_engine/synth/inputs.sha256,$(ENGINE_RTL) $(ENGINE_SDC) tools/synthesis.tcl))
+$(BUILD)/cluster_engine/synth/cluster_engine.v: $(BUILD)/cluster_engine/synth/inputs.sha256
+	SYNTH_TOP=cluster_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ENGINE_RTL)" \
+	SYNTH_SDC=constraints/cluster_engine/func.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+$(eval $(call stamp,$(BUILD)/waal_fex/synth/inputs.sha256,$(TOP_RTL) $(TOP_SDC) tools/synthesis.tcl $(SRAM_VIEW) $(ENGINE_VIEWS)))
+$(BUILD)/waal_fex/synth/waal_fex.v: $(BUILD)/waal_fex/synth/inputs.sha256
+	SYNTH_TOP=waal_fex SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_SDC=constraints/waal_fex/func.sdc SYNTH_MACRO_LIBS="$(SRAM_VIEW) $(firstword $(ENGINE_VIEWS))" \
+	SYNTH_BLACKBOXES=cluster_engine \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+# Run-time copy of the SRAM's timing view without the 0.04 ns slew limit of
+# its address and mask pins, which no cell meets; the SDC bounds them.
+$(SRAM_VIEW): $(SRAM_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# Engine layout
+ENGINE_FLOORPLAN_INPUTS = $(BUILD)/cluster_engine/synth/cluster_engine.v $(call SETUP_TCL,cluster_engine) \
+	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/cluster_engine/floorplan.tcl $(ENGINE_SDC)
+$(eval $(call layout_stage,cluster_engine,floorplan,flow/cluster_engine/floorplan.tcl,$(ENGINE_FLOORPLAN_INPUTS)))
+$(eval $(call layout_stage,cluster_engine,global_place,flow/lib/global_place.tcl,\
+	$(BUILD)/cluster_engine/floorplan/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(ENGINE_SDC)))
+$(eval $(call layout_stage,cluster_engine,place,flow/lib/place.tcl,\
+	$(BUILD)/cluster_engine/global_place/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/place.tcl $(ENGINE_SDC)))
+$(eval $(call layout_stage,cluster_engine,clock,flow/lib/clock.tcl,\
+	$(BUILD)/cluster_engine/place/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/clock.tcl flow/cluster_engine/clock.tcl $(ENGINE_SDC)))
+$(eval $(call layout_stage,cluster_engine,groute,flow/lib/route.tcl,\
+	$(BUILD)/cluster_engine/clock/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/route.tcl $(ENGINE_SDC)))
+
+$(eval $(call layout_stage,cluster_engine,eco,flow/cluster_engine/eco.tcl,\
+	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/cluster_engine/eco.tcl $(ENGINE_SDC)))
+
+# Quick abstract of the placed engine, for the top until the engine is routed
+$(eval $(call stamp,$(BUILD)/cluster_engine/abstract/inputs.sha256,$(BUILD)/cluster_engine/place/cluster_engine.odb flow/lib/abstract.tcl $(ENGINE_SDC)))
+$(ENGINE_LEF) $(ENGINE_VIEWS) &: $(BUILD)/cluster_engine/abstract/inputs.sha256
+	FLOW_BLOCK=cluster_engine FLOW_CORNER=ss $(LAYOUT) -log $(@D)/abstract_ss.log flow/lib/abstract.tcl > /dev/null
+	FLOW_BLOCK=cluster_engine FLOW_CORNER=ff $(LAYOUT) -log $(@D)/abstract_ff.log flow/lib/abstract.tcl > /dev/null
+
+# Top layout
+TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_fex) $(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) \
+	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/waal_fex/floorplan.tcl $(TOP_SDC)
+$(eval $(call layout_stage,waal_fex,floorplan,flow/waal_fex/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call layout_stage,waal_fex,global_place,flow/lib/global_place.tcl,\
+	$(BUILD)/waal_fex/floorplan/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(TOP_SDC)))
+$(eval $(call layout_stage,waal_fex,place,flow/lib/place.tcl,\
+	$(BUILD)/waal_fex/global_place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/place.tcl $(TOP_SDC)))
+$(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
+	$(BUILD)/waal_fex/place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/clock.tcl flow/waal_fex/clock.tcl $(TOP_SDC)))
+$(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
+	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
+$(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
+	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
+
+# Targets by level and stage
+engine-synth: $(BUILD)/cluster_engine/synth/cluster_engine.v
+engine-floorplan: $(BUILD)/cluster_engine/floorplan/cluster_engine.odb
+engine-global-place: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
+engine-place: $(BUILD)/cluster_engine/place/cluster_engine.odb
+engine-clock: $(BUILD)/cluster_engine/clock/cluster_engine.odb
+engine-groute: $(BUILD)/cluster_engine/groute/cluster_engine.odb
+engine-eco: $(BUILD)/cluster_engine/eco/cluster_engine.odb
+engine-abstract: $(ENGINE_LEF) $(ENGINE_VIEWS)
+top-synth: $(BUILD)/waal_fex/synth/waal_fex.v
+top-floorplan: $(BUILD)/waal_fex/floorplan/waal_fex.odb
+top-global-place: $(BUILD)/waal_fex/global_place/waal_fex.odb
+top-place: $(BUILD)/waal_fex/place/waal_fex.odb
+top-clock: $(BUILD)/waal_fex/clock/waal_fex.odb
+top-groute: $(BUILD)/waal_fex/groute/waal_fex.odb
+top-eco: $(BUILD)/waal_fex/eco/waal_fex.odb
+
+# Checks of a placed level: floorplan and scan targets, then constraints,
+# macros and supplies in each mode
+FLOOR_CHECK = FLOW_STAGE=global_place $(LAYOUT) scripts/check_floorplan.tcl
+MODE_CHECK = FLOW_STAGE=global_place $(LAYOUT) scripts/flow_check_constraints.tcl
+define level_checks
+floorplan-check-$(1): $(BUILD)/$(2)/global_place/$(2).odb
+	FLOW_BLOCK=$(2) $$(FLOOR_CHECK) > $(BUILD)/$(2)/global_place/floorplan_check.log 2>&1 \
+		|| { grep FAIL $(BUILD)/$(2)/global_place/floorplan_check.log; exit 1; }
+	FLOW_BLOCK=$(2) FLOW_MODE=func $$(MODE_CHECK) > $(BUILD)/$(2)/global_place/check_func.log 2>&1 \
+		|| { grep FAIL $(BUILD)/$(2)/global_place/check_func.log; exit 1; }
+	FLOW_BLOCK=$(2) FLOW_MODE=shift $$(MODE_CHECK) > $(BUILD)/$(2)/global_place/check_shift.log 2>&1 \
+		|| { grep FAIL $(BUILD)/$(2)/global_place/check_shift.log; exit 1; }
+endef
+$(eval $(call level_checks,engine,cluster_engine))
+$(eval $(call level_checks,top,waal_fex))
+
+# The floorplan check must fail on a known bad engine, with the expected lines
+floorplan-check-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
+	! FLOW_BLOCK=cluster_engine FLOW_CASE=tests/cases/floorplan_bad_engine.tcl $(FLOOR_CHECK) \
+		> $(BUILD)/cluster_engine/global_place/floorplan_case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(BUILD)/cluster_engine/global_place/floorplan_case.log \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan_bad_engine.expected
+
+# Landing check of the flow: the engine through global placement, held to
+# its constraints, floorplan and grid, then proved equal to its RTL
+flow-ci: floorplan-check-engine floorplan-check-case
+	$(EQUIVALENCE) cluster_engine global_place
+
+FORCE:
+
+.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-eco engine-abstract \
+	top-synth top-floorplan top-global-place top-place top-clock top-groute top-eco

@@ -1,0 +1,179 @@
+# Full scan by database edits: every flop is swapped for its scan twin after
+# the floorplan, and the chains are stitched by location after global
+# placement.
+
+# Replace each flop by the sdf cell of the same function and drive, under
+# the same name and on the same nets; the twin adds SCD and SCE. SCE joins
+# scan_en at once, SCD stays open until the chains are stitched. The
+# database swaps masters only between equal pin lists, so the instance is
+# made anew.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master -> flop]} continue
+        set twin [$db findMaster sky130_fd_sc_hd__s$flop]
+        if {$twin eq "NULL" || $twin eq ""} {
+            error "no scan twin for $master ([$inst getName])"
+        }
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $pins {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SCE] connect $enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for their scan twins"
+}
+
+# The port that clocks a flop, through clock gates and buffers
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock of [$inst getName] has no driver"
+        }
+        set next ""
+        foreach pin {CLK A} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && $iterm ne ""} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        if {$next eq ""} {
+            error "clock of [$inst getName] passes [[$driver getMaster] getName]"
+        }
+        set net $next
+    }
+    error "clock of [$inst getName] is deeper than 16 cells"
+}
+
+# Stitch the scan flops of each clock into chains by location. chains maps
+# a clock port to the scan port bits of its chains. The flops are taken in
+# rows of 20 um from the north edge, where the scan ports are, alternating
+# west-east and east-west, and the path is cut into equal chains. A chain
+# never ends on a synchronizer's first stage, whose output would then be
+# observed at a port straight from a crossing.
+proc stitch_scan_chains {chains} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set top [[$block getDieArea] yMax]
+    set band [expr {20 * $units}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCD] eq ""} continue
+        if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+        dict lappend flops [clock_source $inst] $inst
+    }
+    dict for {clock members} $flops {
+        if {![dict exists $chains $clock]} {
+            error "scan flops on $clock, which has no chain"
+        }
+    }
+    dict for {clock bits} $chains {
+        set keyed {}
+        foreach inst [dict get $flops $clock] {
+            lassign [$inst getLocation] x y
+            set row [expr {($top - $y) / $band}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $row $along $inst]
+        }
+        set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+        set count [llength $bits]
+        set size [expr {int(ceil(double([llength $ordered]) / $count))}]
+        set index 0
+        foreach bit $bits {
+            set chain [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            incr index
+            if {[llength $chain] > 1 && [string match *first_stage* [[lindex $chain end] getName]]} {
+                set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+            }
+            stitch_chain $chain scan_in\[$bit\] scan_out\[$bit\]
+        }
+        puts "scan: [llength $ordered] flops on $clock in $count chains of up to $size"
+    }
+}
+
+# Join one chain from its input port through the flops to its output port
+proc stitch_chain {chain input output} {
+    set block [ord::get_db_block]
+    set in_term [$block findBTerm $input]
+    set net [$in_term getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $block $input]
+        $in_term connect $net
+    }
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $net
+        set q [$inst findITerm Q]
+        set net [$q getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            set net [odb::dbNet_create $block [$inst getName]_scan]
+            $q connect $net
+        }
+    }
+
+    # The port was tied low until now, through a buffer from a tie cell,
+    # which now takes the chain's end instead. The end passes an AND with
+    # scan_en, so that in functional mode the port is constant and carries
+    # no path from the far end of the level.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] scan_out_gate_[string map {[ _ ] {}} $output]]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set net [odb::dbNet_create $block scan_out_gated_[string map {[ _ ] {}} $output]]
+    [$gate findITerm X] connect $net
+    set out_term [$block findBTerm $output]
+    set driver ""
+    foreach iterm [[$out_term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm A] eq ""} {
+        error "$output is not driven through a buffer"
+    }
+    set tie [[$driver findITerm A] getNet]
+    [$driver findITerm A] connect $net
+    remove_unloaded_tie $tie
+}
+
+# Remove a tie net that drives nothing any more, and its cell once unused
+proc remove_unloaded_tie {net} {
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} return
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne ""} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}

@@ -1,0 +1,66 @@
+# Kit, corners and constraints that every stage of every level reads
+
+set block $::env(FLOW_BLOCK)
+set build build/$block
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# The level's macros, sizes and layers
+set macro_lefs {}
+set macro_views {ss {} ff {}}
+source flow/$block/setup.tcl
+
+# Corners: setup is repaired at ss, hold at ss and ff. The macros' views
+# are typical only and stand in at both corners, under the SDC's derate.
+# A session that writes timing views loads one corner alone.
+set corner_libs [dict create ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib]
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_libs [dict filter $corner_libs key $::env(FLOW_CORNER)]
+}
+define_corners {*}[dict keys $corner_libs]
+dict for {corner lib} $corner_libs {
+    read_liberty -corner $corner $cells/lib/$lib
+    foreach view [dict get $macro_views $corner] {
+        read_liberty -corner $corner $view
+    }
+}
+
+# Cells that break the kit's layout rules
+set barred [split [string trim [read [open $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells]]] "\n"]
+
+# Load a stage's database, or the synthesized netlist for the first stage,
+# with the level's functional constraints. scan_en and test_mode are left
+# free, so that repair also sees the shift paths, which sign-off's shift
+# mode times on its own.
+proc load_design {stage} {
+    global block build platform macro_lefs barred
+    if {$stage eq "synth"} {
+        read_lef $platform/lef/sky130_fd_sc_hd.tlef
+        read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+        foreach lef $macro_lefs {
+            read_lef $lef
+        }
+        read_verilog $build/synth/$block.v
+        link_design $block
+    } else {
+        read_db $build/$stage/$block.odb
+    }
+    read_sdc constraints/$block/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform/setRC.tcl
+    set_dont_use $barred
+}
+
+# Save a stage as a database, a DEF and a netlist
+proc save_design {stage} {
+    global block build
+    file mkdir $build/$stage
+    write_db $build/$stage/$block.odb
+    write_def $build/$stage/$block.def
+    write_verilog $build/$stage/$block.v
+}

@@ -1,0 +1,115 @@
+# Waal-FEX floorplan: SRAM row in the north, engine row in the south, the
+# spine between them; pins, grid and scan
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+load_design synth
+
+set block_db [ord::get_db_block]
+set srams [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
+set engines [instances_of cluster_engine]
+set units [$block_db getDbUnitsPerMicron]
+
+# Sizes. The SRAM turned R90 is 397.5 um wide and 479.78 um tall; the
+# engine's size comes from its abstract.
+set sram_width [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $units}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $units}]
+set engine_width [expr {double([[[lindex $engines 0] getMaster] getWidth]) / $units}]
+set engine_height [expr {double([[[lindex $engines 0] getMaster] getHeight]) / $units}]
+set gap 50.0
+set channel 30.0
+set spine 480.0
+set margin 40.0
+
+# Outline. The SRAM row with its seven gaps and two 50 um end margins sets
+# the width (8 x 397.5 + 9 x 50 = 3,630 um). The height is the south
+# margin, the engine, the spine, the SRAM row and the north margin, about
+# 1,680 um for a 640 um engine, 2.16 to 1.
+set width [expr {8 * $sram_width + 9 * $gap}]
+set height [expr {$margin + $engine_height + $spine + $sram_height + $margin}]
+puts "floorplan: die $width x $height um, [format %.2f [expr {$width / $height}]] to 1"
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 5 5 [expr {$width - 5}] [expr {$height - 5}]] -site unithd
+source $platform/make_tracks.tcl
+
+# SRAM row along the north edge, each turned R90 so that both ports face a gap
+set sram_y [expr {$height - $margin - $sram_height}]
+set index 0
+foreach sram $srams {
+    set x [expr {$gap + $index * ($sram_width + $gap)}]
+    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R90
+    incr index
+}
+
+# Engine row along the south edge, u_engine0 in the west, 30 um channels;
+# the row is centred, which leaves equal bands for the aligner in the west
+# and the sorter and readout in the east.
+set engine_row [expr {4 * $engine_width + 3 * $channel}]
+set band [expr {($width - $engine_row) / 2}]
+set index 0
+foreach engine $engines {
+    set x [expr {$band + $index * ($engine_width + $channel)}]
+    place_macro -macro_name [$engine getName] -location [list $x $margin] -orientation R0
+    incr index
+}
+set spine_low [expr {$margin + $engine_height}]
+
+# Taps every 14 um in the rows left between the macros
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
+
+# Soft blockages keep global placement out of the SRAM gaps, where only the
+# read pins' buffers and capture registers belong, and out of the channels
+# between engines, which stay plain for the straps.
+for {set index 1} {$index < 8} {incr index} {
+    set x [expr {$index * ($sram_width + $gap)}]
+    soft_blockage $x $sram_y [expr {$x + $gap}] [expr {$height - 5}]
+}
+for {set index 1} {$index < 4} {incr index} {
+    set x [expr {$band + $index * $engine_width + ($index - 1) * $channel}]
+    soft_blockage $x 5 [expr {$x + $channel}] $spine_low
+}
+
+# The aligner and bus launch next to the link pins, the sorter, serializer
+# and readout next to the object and readout pins
+guide_instances west_band {u_link_input.*} 5 5 $band [expr {$spine_low + $spine / 2}]
+guide_instances aligner_band {u_link_aligner.*} 5 5 $band [expr {$spine_low + $spine / 2}]
+guide_instances launch_band {u_column_bus_launch.*} 5 5 [expr {$band + 60}] [expr {$spine_low + $spine / 2}]
+guide_instances sorter_band {u_candidate_sorter.*} [expr {$width - $band}] 5 [expr {$width - 5}] [expr {$spine_low + $spine / 2}]
+guide_instances serializer_band {u_object_serializer.*} [expr {$width - $band}] 5 [expr {$width - 5}] [expr {$spine_low + $spine / 2}]
+guide_instances readout_band {u_readout_controller.*} [expr {$width - $band}] 5 [expr {$width - 5}] $sram_y
+
+# Power grid: met5 straps east to west over the engine row and the spine,
+# and four more on the ring bands of the turned SRAMs, at the heights of
+# the macro's met4 supply pins. The engines' met4 straps and the SRAMs'
+# bands join met5 through via4.
+source flow/lib/power.tcl
+set core_low [expr {double([[$block_db getCoreArea] yMin]) / $units}]
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -number_of_straps [expr {int(($sram_y - $core_low - 30.0) / 60.0)}]
+foreach strap [turned_supply_bands [lindex $srams 0] met4] {
+    lassign $strap net low high
+    add_pdn_stripe -grid core -layer met5 -width 1.6 -nets $net -offset [expr {($low + $high) / 2 - 0.8 - $core_low}] -pitch 1000.0 -number_of_straps 1
+}
+add_pdn_connect -grid core -layers {met4 met5}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid srams -layers {met4 met5}
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells cluster_engine -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid engines -layers {met4 met5}
+pdngen
+
+# Pins: links on the west edge, objects and readout on the east edge, both
+# beside the spine and the south band; l1a, ring, clocks, resets and scan
+# on the north edge, around the central SRAM gap where the clock comes down.
+place_edge_pins west [bus_order [signal_ports {link*}]] {met3} $margin [expr {$spine_low + $spine}]
+place_edge_pins east [concat [bus_order [signal_ports {obj_*}]] [bus_order [signal_ports {ro_*}]]] {met3} $margin [expr {$spine_low + $spine}]
+set centre [expr {$width / 2}]
+set north_west [concat [bus_order [signal_ports {scan_in*}]] [signal_ports {scan_en test_mode l1a}]]
+set north_centre [signal_ports {clk rst_n ring_clk ring_rst_n}]
+set north_east [concat [bus_order [signal_ports {ring_in_* ring_out_*}]] [bus_order [signal_ports {scan_out*}]]]
+place_edge_pins north $north_west {met2 met4} [expr {$centre - 420}] [expr {$centre - 25}]
+place_edge_pins north $north_centre {met4} [expr {$centre - 20}] [expr {$centre + 20}]
+place_edge_pins north $north_east {met2 met4} [expr {$centre + 25}] [expr {$centre + 420}]
+
+# Scan flops in place of plain ones before placement sees their size
+swap_scan_flops
+
+save_design floorplan

@@ -1,0 +1,14 @@
+# Waal-FEX top level: SRAM row, engine row and spine, routed on met1 to met5
+
+set routing_layers met1-met5
+set clock_routing_layers met3-met5
+set top_routing_layer met5
+set grid_pin_layers {met5}
+set place_density 0.55
+set scan_chains {clk {0 1 2 3} ring_clk {4}}
+
+# The SRAMs and the engine, until it is routed, from its placed abstract
+set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+set engine_views build/cluster_engine/abstract/cluster_engine
+set macro_lefs [list $sram_kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
+set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib]]

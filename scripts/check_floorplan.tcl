@@ -1,0 +1,196 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets.
+# FLOW_BLOCK names the level, FLOW_STAGE the stage (default global_place);
+# FLOW_CASE may name a Tcl file that edits the design first (tests/cases).
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "global_place"}]
+load_design $stage
+if {[info exists ::env(FLOW_CASE)]} {
+    source $::env(FLOW_CASE)
+}
+
+set block_db [ord::get_db_block]
+set units [$block_db getDbUnitsPerMicron]
+set failures 0
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set die [$block_db getDieArea]
+set core [$block_db getCoreArea]
+
+# Routing layers: the flow's top layer is the sign-off limit's
+set limits [read [open signoff/$block.limits.toml]]
+if {![regexp {top_layer = "([a-z0-9]+)"} $limits -> limit_layer]} {
+    fail "no routing top_layer in signoff/$block.limits.toml"
+} elseif {[lindex [split $routing_layers -] end] ne $limit_layer} {
+    fail "routing layers $routing_layers, the limit is $limit_layer"
+}
+
+# Utilization: cells, taps and macros over the core, 75% at most once placed
+set figures [design_figures]
+if {[dict get $figures utilization] > 75.0} {
+    fail "utilization [dict get $figures utilization]% over 75%"
+}
+
+# Pin sides and layers
+proc pin_side {bterm} {
+    global die
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    return [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+}
+proc pin_layer {bterm} {
+    return [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+}
+foreach bterm [$block_db getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[llength [$bterm getBPins]] == 0} {
+        fail "pin $name is not placed"
+        continue
+    }
+    set side [pin_side $bterm]
+    set layer [pin_layer $bterm]
+    if {$block eq "cluster_engine"} {
+        set want north
+        set layers {met2 met4}
+    } elseif {[string match link* $name]} {
+        set want west
+        set layers {met3}
+    } elseif {[string match obj_* $name] || [string match ro_* $name]} {
+        set want east
+        set layers {met3}
+    } else {
+        set want north
+        set layers {met2 met4}
+    }
+    if {$side ne $want} {
+        fail "pin $name on the $side edge, not $want"
+    }
+    if {$layer ni $layers} {
+        fail "pin $name on $layer, not [join $layers { or }]"
+    }
+}
+
+# Level outline and macros
+if {$block eq "cluster_engine"} {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    if {$ratio < 0.95 || $ratio > 1.05} {
+        fail "engine outline [format %.2f $ratio] to 1, not square"
+    }
+    if {$utilization != 54} {
+        fail "engine starts at $utilization% utilization, not 54%"
+    }
+} else {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    if {$ratio < 2.0 || $ratio > 2.3} {
+        fail "die [format %.2f $ratio] to 1, outside 2.0 to 2.3"
+    }
+    set srams [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
+    set engines [instances_of cluster_engine]
+    if {[llength $srams] != 8 || [llength $engines] != 4} {
+        fail "[llength $srams] SRAMs and [llength $engines] engines"
+    }
+    set row {}
+    foreach sram $srams {
+        if {[$sram getOrient] ne "R90"} {
+            fail "[$sram getName] is [$sram getOrient], not R90"
+        }
+        lappend row [[$sram getBBox] yMin]
+        if {[um [expr {[$die yMax] - [[$sram getBBox] yMax]}]] > 60.0} {
+            fail "[$sram getName] is not along the north edge"
+        }
+    }
+    if {[llength [lsort -unique $row]] != 1} {
+        fail "SRAMs are not in one row"
+    }
+    set previous ""
+    foreach engine $engines {
+        if {[$engine getOrient] ne "R0"} {
+            fail "[$engine getName] is [$engine getOrient], not R0"
+        }
+        if {[um [expr {[[$engine getBBox] yMin] - [$die yMin]}]] > 60.0} {
+            fail "[$engine getName] is not along the south edge"
+        }
+        if {$previous ne ""} {
+            set channel [um [expr {[[$engine getBBox] xMin] - [[$previous getBBox] xMax]}]]
+            if {$channel > 40.0} {
+                fail "channel of [format %.1f $channel] um west of [$engine getName], over 40 um"
+            }
+        }
+        set previous $engine
+    }
+
+    # Keep-outs: a soft blockage over every SRAM gap and engine channel
+    set blocked 0
+    foreach blockage [$block_db getBlockages] {
+        if {[$blockage isSoft]} {
+            incr blocked
+        }
+    }
+    if {$blocked < 10} {
+        fail "$blocked soft blockages, the 7 SRAM gaps and 3 channels need 10"
+    }
+}
+
+# Scan: every scan flop on one chain from a scan_in port to a scan_out
+# port, one clock a chain, no chain ending on a synchronizer's first stage
+set stitched {}
+foreach bterm [$block_db getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $net eq ""} continue
+    set clock ""
+    set last ""
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        set source [clock_source $next]
+        if {$clock ne "" && $source ne $clock} {
+            fail "chain $bit mixes $clock and $source at [$next getName]"
+        }
+        set clock $source
+        dict set stitched [$next getName] $bit
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {$last ne "" && [string match *first_stage* [$last getName]]} {
+        fail "chain $bit ends on the synchronizer stage [$last getName]"
+    }
+}
+set flops 0
+foreach inst [$block_db getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    incr flops
+    if {[dict size $stitched] > 0 && ![dict exists $stitched [$inst getName]]} {
+        fail "scan flop [$inst getName] is on no chain"
+    }
+}
+foreach inst [$block_db getInsts] {
+    if {[string match sky130_fd_sc_hd__df* [[$inst getMaster] getName]]} {
+        fail "flop [$inst getName] has no scan"
+    }
+}
+puts "check: [dict size $stitched] of $flops scan flops on chains"
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAILED: $failures"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

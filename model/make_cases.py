@@ -3,6 +3,7 @@
 import os
 import random
 import sys
+from itertools import zip_longest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import waal_fex as model  # noqa: E402
@@ -247,7 +248,10 @@ class Scenario:
         start = time - 2_200_000
         end = time + 300_000
         uncertain = any(start - 2_500_000 <= edge * P <= time for edge in chip.release_edges)
-        ring_reset = any(time - 2_500_000 <= reset <= time for reset in chip.ring_reset_times)
+        # The status copy is valid again within 2 us after a ring reset ends
+        ring_reset = any(reset <= time and time - 2_000_000 <= (release or time)
+                         for reset, release in zip_longest(chip.ring_reset_times,
+                                                           chip.ring_release_times))
         if register == model.REG_STATE:
             allowed = set()
             history = chip.state_history
@@ -293,19 +297,17 @@ class Scenario:
         for kind, record in outputs:
             if kind == "reset":
                 expect.append([1, 0, 0, 0xFF, None])
-            elif record.dont_care:
-                expect.append([0, 0, 0, 0, None])
             else:
                 expect.append([1, record.valid, record.data if record.valid else 0,
                                0xFF if record.valid else 0, None])
 
-        # Frames at the output: mask the data of failed reads, attach status checks
+        # Reads at the output: mask the bytes of status and ENGINE_INFO reads, attach their checks
         checks = []
         cycle = 0
         while cycle < len(outputs):
             kind, record = outputs[cycle]
             previous = outputs[cycle - 1] if cycle else ("reset", None)
-            starts = kind == "record" and record.valid and not record.dont_care and (
+            starts = kind == "record" and record.valid and (
                 previous[0] == "reset" or not previous[1].valid)
             if not starts:
                 cycle += 1
@@ -314,29 +316,27 @@ class Scenario:
             while cycle + length < len(outputs) and outputs[cycle + length][0] == "record" \
                     and outputs[cycle + length][1].valid:
                 length += 1
-            first = record.data
-            command = (first >> 3) & 3
-            if length >= 6 and command == 1:
-                data_records = [outputs[cycle + offset][1] for offset in range(2, 6)]
-                if first & 0x80:
-                    for offset in range(2, 6):
+            command = (record.data >> 3) & 3
+            data_offsets = range(2, min(length, 6))
+            if command == 1 and length >= 3:
+                first_data = outputs[cycle + 2][1]
+                if first_data.status_read is not None:
+                    for offset in data_offsets:
                         expect[cycle + offset][3] = 0
-                elif data_records[0].status_read is not None:
-                    register, time = data_records[0].status_read
-                    for offset in range(2, 6):
-                        expect[cycle + offset][3] = 0
-                    kind_code, low, high = self.status_range(register, time)
-                    expect[cycle + 5][4] = len(checks)
-                    checks.append(f"{kind_code << 64 | low << 32 | high:017x}")
-                elif data_records[0].engine_info is not None:
-                    expect[cycle + 5][4] = len(checks)
-                    for offset in range(4, 6):
-                        expect[cycle + offset][3] = 0
-                    value = data_records[0].engine_info | model.DIVIDERS << 8
-                    checks.append(f"{1 << 64 | value << 32 | value:017x}")
-            elif length < 6 and command == 1:
-                for offset in range(2, length):
-                    expect[cycle + offset][3] = 0
+                    if length >= 6:
+                        register, time = first_data.status_read
+                        kind_code, low, high = self.status_range(register, time)
+                        expect[cycle + 5][4] = len(checks)
+                        checks.append(f"{kind_code << 64 | low << 32 | high:017x}")
+                elif first_data.engine_info is not None:
+                    # DIVIDERS is any legal value unless the run names one
+                    for offset in data_offsets:
+                        if offset >= 4:
+                            expect[cycle + offset][3] = 0
+                    if length >= 6:
+                        expect[cycle + 5][4] = len(checks)
+                        value = first_data.engine_info | model.DIVIDERS << 8
+                        checks.append(f"{1 << 64 | value << 32 | value:017x}")
             cycle += length
 
         lines = []
@@ -613,28 +613,47 @@ def ring():
         scenario.read(0, register)
     scenario.read_counters()
 
-    # Errors: read-only and unused registers, nodes 5 to 7, command 3
+    # Errors: read-only and unused registers, nodes 5 to 7, command 3; a flagged read's data
+    # bytes pass through unchanged
     scenario.write(0, model.REG_IDENT, 0x12345678)
     scenario.write(0, model.REG_STATE, 3)
     scenario.write(0, 0x14, 7)
     scenario.write(2, model.REG_ENGINE_INFO, 0xFFF)
-    for node, register in ((0, 0x04), (0, 0x0F), (0, 0x19), (0, 0x80), (1, 0x0C), (3, 0x3F),
-                           (4, 0xFF)):
-        scenario.read(node, register)
+    for node, register in ((0, 0x04), (0, 0x0F), (0, 0x19), (0, 0x41), (0, 0x7F), (1, 0x0C),
+                           (1, 0x4B), (2, 0x40), (3, 0x3F), (4, 0x7F)):
+        scenario.send(command_bytes(1, node, register, 0xA5C3_0F96))
         scenario.write(node, register, 0x55)
-    scenario.read(7, 0x00)
-    scenario.read(5, 0x00)
+    scenario.send(command_bytes(1, 7, 0x00, 0x1234_5678))
+    scenario.send(command_bytes(1, 5, 0x00, 0x8765_4321))
     scenario.read(6, 0x01)
     scenario.write(5, 0x00, 3)
     scenario.write(6, 0x02, 3)
     scenario.send([3 << 3 | 1, 0x00, 0, 0, 0, 9])
-    scenario.send([0x80 | 1, 0x00, 0, 0, 0, 77])
+    scenario.send([3 << 3 | 0, 0x01, 0, 0, 0, 9])
+
+    # Frames that arrive with the error flag change nothing and keep their data bytes
+    scenario.send([0 << 3 | 1, 0x80 | 0x00, 0, 0, 0, 77])
+    scenario.send([0 << 3 | 7, 0x80 | 0x01, 0, 0, 0, 78])
+    scenario.send([0 << 3 | 0, 0x80 | model.REG_LATENCY, 0, 0, 0, 3])
+    scenario.send(command_bytes(1, 2, 0x80 | 0x05, 0x0102_0304))
+    scenario.send(command_bytes(1, 0, 0x80 | model.REG_IDENT, 0xF0E1_D2C3))
+    scenario.read(1, 0x00)
+    scenario.read(2, 0x01)
+    scenario.read(0, model.REG_LATENCY)
     scenario.write(7, 0x02, 0x2AB)
     for node in range(1, 5):
         scenario.read(node, 0x02)
 
-    # Short, long and back-to-back frames
+    # LATENCY takes bits 4:0 of the data and clips them
+    for value in (0xFFFF_FFE5, 0x20, 0x3F, 0x7B):
+        scenario.write(0, model.REG_LATENCY, value)
+        scenario.read(0, model.REG_LATENCY)
+
+    # Short, long and back-to-back frames; a short read has its first data bytes replaced
     scenario.send(command_bytes(0, 1, 0x03, 0x111)[:4])
+    scenario.send(command_bytes(1, 3, 0x01, 0xEEEE_EEEE)[:4])
+    scenario.send(command_bytes(1, 0, model.REG_IDENT, 0xEEEE_EEEE)[:5])
+    scenario.send(command_bytes(1, 4, 0x06, 0xEEEE_EEEE)[:3])
     scenario.send(command_bytes(0, 2, 0x03, 0x122) + [0x21, 0x7])
     scenario.send(command_bytes(0, 3, 0x03, 0x133) + command_bytes(0, 7, 0x03, 0x144))
     scenario.send(command_bytes(1, 4, 0x05, 0) + command_bytes(0, 4, 0x05, 0x66))
@@ -708,6 +727,13 @@ def apply_case():
     scenario.write(7, 0x01, default_noise + 30)
     scenario.ring_to_edge(end_reset + SETTLE + 8 * 8)
     scenario.apply()
+    scenario.wait_ring(30)
+
+    # An apply that arrives flagged changes nothing; an apply is never flagged for its address
+    scenario.write(7, 0x01, default_noise + 60)
+    scenario.send([2 << 3 | 0, 0x80, 0, 0, 0, 0])
+    scenario.wait_ring(30)
+    scenario.send(command_bytes(2, 5, 0x7F, 0))
     scenario.wait_ring(30)
     scenario.stream_until_ring_end(traffic, skews=(0, 1, 0, 2))
     return scenario

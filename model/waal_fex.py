@@ -232,7 +232,7 @@ class Record:
         self.valid = valid
         self.data = data
         self.cycle = cycle
-        self.dont_care = False
+        self.replaced = False
         self.status_read = None
         self.engine_info = None
 
@@ -279,16 +279,15 @@ class Ring:
             record = Record(0, 0, cycle)
         valid = record.valid
         if node.ignoring:
+            # After its reset a node sends valid low until it has sampled valid low
             if not valid:
                 node.ignoring = False
             node.previous_valid = valid
-            blank = Record(0, 0, cycle)
-            blank.dont_care = record.valid or record.dont_care
-            node.out_record = blank
+            node.out_record = Record(0, 0, cycle)
             return
         if valid and not node.previous_valid:
             node.index = 0
-            node.frame = {"bytes": [record], "error": bool(record.data & 0x80)}
+            node.frame = {"bytes": [record], "error": False}
         elif valid and node.index is not None:
             node.index += 1
             if node.index < 6:
@@ -307,28 +306,34 @@ class Ring:
         command = (first.data >> 3) & 3
         node_address = first.data & 7
         if index == 0:
-            if node.address == 0 and command == 3:
-                first.data |= 0x80
-            if node.address == 4 and (node_address in (5, 6) or (command == 1 and node_address == 7)):
-                first.data |= 0x80
-            return
-        if frame["error"]:
             return
         if index == 1:
-            register = record.data
+            # Error flag in bit 7 of byte 1, register address in bits 6:0
+            arrived_flagged = bool(record.data & 0x80)
+            register = record.data & 0x7F
             frame["register"] = register
-            if command in (0, 1) and node.addressed(node_address, command):
+            error = False
+            if node.address == 0 and command == 3:
+                error = True
+            if node.address == 4 and ((node_address in (5, 6) and command in (0, 1))
+                                      or (command == 1 and node_address == 7)):
+                error = True
+            if not arrived_flagged and command in (0, 1) and node.addressed(node_address, command):
                 kind = node.register_kind(register)
                 if kind is None or (command == 0 and kind == "ro"):
-                    first.data |= 0x80
-                    frame["error"] = True
+                    error = True
+            if error:
+                record.data |= 0x80
+            frame["error"] = arrived_flagged or error
+            return
+        if frame["error"]:
             return
         if command == 1 and node.addressed(node_address, command):
             if index == 2:
                 frame["value"] = self.read_value(node, frame["register"], cycle, record)
             value = frame["value"]
-            if value is not None:
-                record.data = (value >> (8 * (5 - index))) & 0xFF
+            record.data = (value >> (8 * (5 - index))) & 0xFF
+            record.replaced = True
             return
         if index == 5:
             data = 0
@@ -409,6 +414,7 @@ class Chip:
         self.reset_edges = []
         self.release_edges = []
         self.ring_reset_times = []
+        self.ring_release_times = []
         self.counter_events = []
         self.state_history = []
         self.writes = {}
@@ -487,6 +493,7 @@ class Chip:
                         self.ring_reset_times.append(time)
                     else:
                         self.ring.active_from = self.first_ring_cycle_after(time) + 2
+                        self.ring_release_times.append(self.ring_time(self.ring.active_from))
                 previous = (rst_n, ring_rst_n)
             elif kind == 1:
                 self.core_edge(index)

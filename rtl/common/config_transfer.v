@@ -13,6 +13,7 @@ module config_transfer #(
     input              ring_rst_n,
     input              clk,
     input              rst_n,
+    input              scan_en,
     input  [WIDTH-1:0] register_set,
     input              apply_load,
     input              cfg_apply,
@@ -102,7 +103,6 @@ module config_transfer #(
     // Ring side control
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            last_applied <= DEFAULT_SET;
             generation <= 2'b00;
             load_pending <= 1'b0;
             request <= 1'b0;
@@ -110,7 +110,6 @@ module config_transfer #(
         end else begin
             ring_ready <= 1'b1;
             if (apply_load) begin
-                last_applied <= register_set;
                 generation <= generation_next;
             end
             load_pending <= apply_load | (load_pending & ~open_transfer);
@@ -122,14 +121,42 @@ module config_transfer #(
         end
     end
 
+    // Last applied set
+    // The gates of registers with a reset value are also open during reset,
+    // so that a simulation that starts in reset, with no falling reset edge,
+    // still loads the reset value.
+    wire last_applied_clk;
+
+    clock_gate u_last_applied_gate (
+        .clk         (ring_clk),
+        .enable      (apply_load | ~ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (last_applied_clk)
+    );
+
+    always @(posedge last_applied_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            last_applied <= DEFAULT_SET;
+        end else begin
+            last_applied <= register_set;
+        end
+    end
+
     // Holding register
     // No reset may clear it: the core side can still be copying it when a
     // ring reset arrives.
-    always @(posedge ring_clk) begin
-        if (open_transfer) begin
-            holding <= last_applied;
-            holding_generation <= generation;
-        end
+    wire holding_clk;
+
+    clock_gate u_holding_gate (
+        .clk         (ring_clk),
+        .enable      (open_transfer),
+        .test_enable (scan_en),
+        .gated_clk   (holding_clk)
+    );
+
+    always @(posedge holding_clk) begin
+        holding <= last_applied;
+        holding_generation <= generation;
     end
 
     // Core side control
@@ -142,7 +169,6 @@ module config_transfer #(
             fresh <= 1'b0;
             has_applied <= 1'b0;
             staged_flag <= 1'b0;
-            applied <= DEFAULT_SET;
         end else begin
             if (take) begin
                 acknowledge <= 1'b1;
@@ -154,19 +180,54 @@ module config_transfer #(
             staged_flag <= staged_next;
             if (cfg_apply) begin
                 has_applied <= 1'b1;
-                applied <= reported;
             end
         end
     end
 
-    // Staged and reported sets
-    always @(posedge clk) begin
-        if (take) begin
-            staged <= holding;
-            staged_generation <= holding_generation;
-        end
-        if (staged_next) begin
-            reported <= staged;
+    // Staged set
+    wire staged_clk;
+
+    clock_gate u_staged_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (staged_clk)
+    );
+
+    always @(posedge staged_clk) begin
+        staged <= holding;
+        staged_generation <= holding_generation;
+    end
+
+    // Reported copy
+    wire reported_clk;
+
+    clock_gate u_reported_gate (
+        .clk         (clk),
+        .enable      (staged_next),
+        .test_enable (scan_en),
+        .gated_clk   (reported_clk)
+    );
+
+    always @(posedge reported_clk) begin
+        reported <= staged;
+    end
+
+    // Applied set
+    wire applied_clk;
+
+    clock_gate u_applied_gate (
+        .clk         (clk),
+        .enable      (cfg_apply | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (applied_clk)
+    );
+
+    always @(posedge applied_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            applied <= DEFAULT_SET;
+        end else begin
+            applied <= reported;
         end
     end
 

@@ -4,6 +4,7 @@ module engine_registers #(
 ) (
     input             ring_clk,
     input             ring_rst_n,
+    input             scan_en,
     input      [1:0]  engine_id,
     input      [6:0]  lookup_address,
     output            lookup_readable,
@@ -35,35 +36,113 @@ module engine_registers #(
     assign lookup_readable = (lookup_address <= ENGINE_INFO);
     assign lookup_writable = (lookup_address < ENGINE_INFO);
 
-    // Writes
-    always @(posedge ring_clk or negedge ring_rst_n) begin
+    // Writes, one clock gate per register
+    // The gates are also open during reset, so that a simulation that starts
+    // in reset, with no falling reset edge, still loads the defaults.
+    wire [10:0] entry_write;
+    wire [10:0] entry_clk;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 11; entry = entry + 1) begin : g_entry_gate
+            localparam [6:0] ADDRESS = entry;
+
+            assign entry_write[entry] = write_enable & (register_address == ADDRESS);
+
+            clock_gate u_gate (
+                .clk         (ring_clk),
+                .enable      (entry_write[entry] | ~ring_rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk[entry])
+            );
+        end
+    endgenerate
+
+    always @(posedge entry_clk[0] or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             noise_threshold0 <= 10'd8;
+        end else begin
+            noise_threshold0 <= write_data[9:0];
+        end
+    end
+
+    always @(posedge entry_clk[1] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             noise_threshold1 <= 10'd8;
+        end else begin
+            noise_threshold1 <= write_data[9:0];
+        end
+    end
+
+    always @(posedge entry_clk[2] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             noise_threshold2 <= 10'd8;
+        end else begin
+            noise_threshold2 <= write_data[9:0];
+        end
+    end
+
+    always @(posedge entry_clk[3] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             noise_threshold3 <= 10'd8;
+        end else begin
+            noise_threshold3 <= write_data[9:0];
+        end
+    end
+
+    always @(posedge entry_clk[4] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             seed_threshold <= 12'd64;
+        end else begin
+            seed_threshold <= write_data[11:0];
+        end
+    end
+
+    always @(posedge entry_clk[5] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             depth_weight0 <= 8'd16;
+        end else begin
+            depth_weight0 <= write_data[7:0];
+        end
+    end
+
+    always @(posedge entry_clk[6] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             depth_weight1 <= 8'd16;
+        end else begin
+            depth_weight1 <= write_data[7:0];
+        end
+    end
+
+    always @(posedge entry_clk[7] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             depth_weight2 <= 8'd16;
+        end else begin
+            depth_weight2 <= write_data[7:0];
+        end
+    end
+
+    always @(posedge entry_clk[8] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             depth_weight3 <= 8'd16;
+        end else begin
+            depth_weight3 <= write_data[7:0];
+        end
+    end
+
+    always @(posedge entry_clk[9] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             fraction_cut <= 8'd0;
+        end else begin
+            fraction_cut <= write_data[7:0];
+        end
+    end
+
+    always @(posedge entry_clk[10] or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             isolation_cut <= 8'd255;
-        end else if (write_enable) begin
-            case (register_address)
-                7'h00: noise_threshold0 <= write_data[9:0];
-                7'h01: noise_threshold1 <= write_data[9:0];
-                7'h02: noise_threshold2 <= write_data[9:0];
-                7'h03: noise_threshold3 <= write_data[9:0];
-                7'h04: seed_threshold <= write_data[11:0];
-                7'h05: depth_weight0 <= write_data[7:0];
-                7'h06: depth_weight1 <= write_data[7:0];
-                7'h07: depth_weight2 <= write_data[7:0];
-                7'h08: depth_weight3 <= write_data[7:0];
-                7'h09: fraction_cut <= write_data[7:0];
-                7'h0A: isolation_cut <= write_data[7:0];
-                default: ;
-            endcase
+        end else begin
+            isolation_cut <= write_data[7:0];
         end
     end
 

@@ -6,6 +6,7 @@ module engine_ring #(
     input          ring_rst_n,
     input          clk,
     input          rst_n,
+    input          scan_en,
     input  [1:0]   engine_id,
     input          ring_in_valid,
     input  [7:0]   ring_in_data,
@@ -45,6 +46,7 @@ module engine_ring #(
     ring_node u_node (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
         .node_address     (node_address),
         .last_node        (last_node),
         .in_valid         (ring_in_valid),
@@ -66,6 +68,7 @@ module engine_ring #(
     ) u_registers (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
         .engine_id        (engine_id),
         .lookup_address   (lookup_address),
         .lookup_readable  (lookup_readable),
@@ -85,6 +88,7 @@ module engine_ring #(
         .ring_rst_n   (ring_rst_n),
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .register_set (register_set),
         .apply_load   (apply_load),
         .cfg_apply    (cfg_apply),

@@ -7,6 +7,7 @@
 module ring_node (
     input         ring_clk,
     input         ring_rst_n,
+    input         scan_en,
     input  [2:0]  node_address,
     input         last_node,
     input         in_valid,
@@ -127,15 +128,22 @@ module ring_node (
     // Data bytes
     // A read takes the whole register in the byte 2 cycle, so a status
     // refresh between bytes 2 and 5 cannot tear the value.
-    always @(posedge ring_clk) begin
-        if (data_byte) begin
-            if (byte2 && reading) begin
-                data_shift <= read_data[23:0];
-            end else if (reading) begin
-                data_shift <= {data_shift[15:0], 8'h00};
-            end else begin
-                data_shift <= {data_shift[15:0], in_data};
-            end
+    wire shift_clk;
+
+    clock_gate u_shift_gate (
+        .clk         (ring_clk),
+        .enable      (data_byte),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always @(posedge shift_clk) begin
+        if (byte2 && reading) begin
+            data_shift <= read_data[23:0];
+        end else if (reading) begin
+            data_shift <= {data_shift[15:0], 8'h00};
+        end else begin
+            data_shift <= {data_shift[15:0], in_data};
         end
     end
 

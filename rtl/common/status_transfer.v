@@ -10,6 +10,7 @@ module status_transfer #(
     input                  rst_n,
     input                  ring_clk,
     input                  ring_rst_n,
+    input                  scan_en,
     input      [WIDTH-1:0] core_status,
     output reg [WIDTH-1:0] ring_status
 );
@@ -58,24 +59,52 @@ module status_transfer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take_snapshot) begin
-            snapshot <= core_status;
-        end
+    // Snapshot
+    wire snapshot_clk;
+
+    clock_gate u_snapshot_gate (
+        .clk         (clk),
+        .enable      (take_snapshot),
+        .test_enable (scan_en),
+        .gated_clk   (snapshot_clk)
+    );
+
+    always @(posedge snapshot_clk) begin
+        snapshot <= core_status;
     end
 
-    // Ring side
+    // Ring side control
+    wire take_copy = request_seen & ~acknowledge;
+
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             acknowledge <= 1'b0;
-            ring_status <= {WIDTH{1'b0}};
         end else begin
-            if (request_seen && !acknowledge) begin
+            if (take_copy) begin
                 acknowledge <= 1'b1;
-                ring_status <= snapshot;
             end else if (!request_seen) begin
                 acknowledge <= 1'b0;
             end
+        end
+    end
+
+    // Ring-side copy
+    // The gate is also open during reset, so that a simulation that starts in
+    // reset, with no falling reset edge, still clears the copy.
+    wire copy_clk;
+
+    clock_gate u_copy_gate (
+        .clk         (ring_clk),
+        .enable      (take_copy | ~ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            ring_status <= {WIDTH{1'b0}};
+        end else begin
+            ring_status <= snapshot;
         end
     end
 

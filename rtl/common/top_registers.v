@@ -2,6 +2,7 @@
 module top_registers (
     input             ring_clk,
     input             ring_rst_n,
+    input             scan_en,
     input      [6:0]  lookup_address,
     output            lookup_readable,
     output            lookup_writable,
@@ -35,18 +36,39 @@ module top_registers (
     assign lookup_readable = (lookup_address <= STATE) | ((lookup_address >= FIRST_COUNTER) & (lookup_address <= LAST_COUNTER));
     assign lookup_writable = (lookup_address == LATENCY) | (lookup_address == LINK_ENABLE);
 
-    // Writes
-    always @(posedge ring_clk or negedge ring_rst_n) begin
+    // Writes, one clock gate per register
+    // The gates are also open during reset, so that a simulation that starts
+    // in reset, with no falling reset edge, still loads the defaults.
+    wire latency_clk;
+    wire link_enable_clk;
+
+    clock_gate u_latency_gate (
+        .clk         (ring_clk),
+        .enable      ((write_enable & (register_address == LATENCY)) | ~ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (latency_clk)
+    );
+
+    always @(posedge latency_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             latency <= 5'd16;
+        end else begin
+            latency <= latency_clipped;
+        end
+    end
+
+    clock_gate u_link_enable_gate (
+        .clk         (ring_clk),
+        .enable      ((write_enable & (register_address == LINK_ENABLE)) | ~ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (link_enable_clk)
+    );
+
+    always @(posedge link_enable_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             link_enable <= 4'hF;
-        end else if (write_enable) begin
-            if (register_address == LATENCY) begin
-                latency <= latency_clipped;
-            end
-            if (register_address == LINK_ENABLE) begin
-                link_enable <= write_data[3:0];
-            end
+        end else begin
+            link_enable <= write_data[3:0];
         end
     end
 

@@ -4,6 +4,7 @@ module top_ring (
     input          ring_rst_n,
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          ring_in_valid,
     input  [7:0]   ring_in_data,
     output         ring_out_valid,
@@ -31,6 +32,7 @@ module top_ring (
     ring_node u_node (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
         .node_address     (3'd0),
         .last_node        (1'b0),
         .in_valid         (ring_in_valid),
@@ -50,6 +52,7 @@ module top_ring (
     top_registers u_registers (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
         .lookup_address   (lookup_address),
         .lookup_readable  (lookup_readable),
         .lookup_writable  (lookup_writable),
@@ -70,6 +73,7 @@ module top_ring (
         .ring_rst_n   (ring_rst_n),
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .register_set (register_set),
         .apply_load   (apply_load),
         .cfg_apply    (cfg_apply),
@@ -84,6 +88,7 @@ module top_ring (
         .rst_n       (rst_n),
         .ring_clk    (ring_clk),
         .ring_rst_n  (ring_rst_n),
+        .scan_en     (scan_en),
         .core_status ({core_state, counters}),
         .ring_status (ring_status)
     );

@@ -100,6 +100,7 @@ module cluster_engine #(
         .ring_rst_n     (ring_rst_n),
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .engine_id      (engine_id),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),

@@ -393,6 +393,7 @@ module waal_fex (
         .ring_rst_n(ring_reset_n),
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .ring_in_valid(ring_in_valid),
         .ring_in_data(ring_in_data),
         .ring_out_valid(ring_valid[0]),

@@ -28,6 +28,8 @@ class Scenario:
         self.table = []
         self.pools = [[], []]
         self.figures = False
+        self.expected_column0 = []
+        self.expected_sequence_errors = []
 
     # Crossing data
 
@@ -84,6 +86,18 @@ class Scenario:
                     descriptors[link] = (1, (parity + index) & 1, column, crossing)
                     line[3] = descriptors
         return start + 8 * len(crossings)
+
+    def stream_words(self, start, words, skews=(0, 0, 0, 0)):
+        """Sends words[i] = (parity, column, crossing) on every link at edge start + i; None
+        leaves a cycle idle."""
+        for index, word in enumerate(words):
+            if word is None:
+                continue
+            for link in range(4):
+                edge = start + skews[link] + index
+                self.extend_to(edge + 1)
+                self.set_word(edge, link, (1,) + word)
+        return start + len(words)
 
     def extend_to(self, edge):
         while len(self.core) < edge:
@@ -163,6 +177,16 @@ class Scenario:
         for readout in self.readouts:
             readout["count"] = min(readout["count"], last + 1 - readout["start"])
         self.history = chip.counter_history(self.frames)
+        launches = {edge: (n, advance) for edge, n, advance in chip.column0_launches}
+        for edge, n, advance in self.expected_column0:
+            if launches.get(edge) != (n, advance):
+                raise ValueError(f"{self.name}: column 0 at edge {edge} has (n, advance) "
+                                 f"{launches.get(edge)}, planned {(n, advance)}")
+        for first, last, count in self.expected_sequence_errors:
+            found = sum(first <= edge <= last for edge in chip.sequence_errors)
+            if found != count:
+                raise ValueError(f"{self.name}: {found} sequence errors in edges {first} to "
+                                 f"{last}, planned {count}")
         return chip
 
     def write_files(self):
@@ -372,6 +396,31 @@ def alternating(scenario, count, start_parity=0, pool=48):
     return [scenario.random.choice(pools[(start_parity + index) & 1]) for index in range(count)]
 
 
+class WordList:
+    """Per-cycle link words of a stream with gaps, partial crossings and marked column 0s."""
+
+    def __init__(self, scenario, start_parity=0):
+        self.scenario = scenario
+        self.words = []
+        self.parity = start_parity
+        self.marks = []
+
+    def crossing(self, columns=range(8), mark=False):
+        crossing = alternating(self.scenario, 1, start_parity=self.parity)[0]
+        if mark:
+            self.marks.append(len(self.words))
+        for column in columns:
+            self.words.append((self.parity, column, crossing))
+        self.parity ^= 1
+
+    def full(self, count):
+        for _ in range(count):
+            self.crossing()
+
+    def gap(self, cycles):
+        self.words += [None] * cycles
+
+
 def startup(scenario, length=40):
     scenario.reset(core=True, ring=True, start=0, length=length)
     return length
@@ -501,6 +550,23 @@ def align():
     lost = {(1, edge + 8 * 3 + offset) for offset in range(19)}
     edge = scenario.stream(edge, crossings, lost=lost) + 40
 
+    # Every link skips a word together while locked: column 4, the rest of a crossing, a
+    # column 0, and a column 0 whose parity repeats
+    words = WordList(scenario)
+    words.full(3)
+    words.crossing(columns=[0, 1, 2, 3, 5, 6, 7])
+    words.full(3)
+    words.crossing(columns=range(6))
+    words.full(3)
+    words.crossing(columns=range(1, 8))
+    words.full(3)
+    words.parity ^= 1
+    words.full(4)
+    start = edge
+    edge = scenario.stream_words(start, words.words, skews=(1, 0, 2, 3))
+    scenario.expected_sequence_errors.append((start, edge + 8, 4))
+    edge += 40
+
     # Link 2 disabled, then enabled again, while the links are idle
     scenario.ring_to_edge(edge)
     scenario.read_counters()
@@ -581,6 +647,30 @@ def readout():
     scenario.accept(edge + 8 * 10)
     scenario.accept(edge + 8 * 29 + 3)
     scenario.accept(edge + 8 * 35 + 7)
+    edge = end + 2 * US + 200
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+
+    # Slot advance threshold at L = 1: a column 0 launched four or three edges after an
+    # advance by time or by the last column 0, each accepted at once
+    configure(scenario, [(0, model.REG_LATENCY, 1)])
+    edge = max(edge, apply_edge(scenario)) + 2 * US + 40
+    words = WordList(scenario)
+    words.full(6)
+    leads = (("gap", 4), ("gap", 3), ("partial", 4), ("partial", 3))
+    for lead, n in leads:
+        if lead == "gap":
+            words.gap(n)
+        else:
+            words.crossing(columns=range(n))
+        words.crossing(mark=True)
+        words.full(4)
+    end = scenario.stream_words(edge, words.words)
+    for mark, (_, n) in zip(words.marks, leads):
+        launch = edge + mark + 2
+        scenario.expected_column0.append((launch, n, n >= 4))
+        scenario.accept(launch + 3)
+    scenario.expected_sequence_errors.append((edge, end + 8, 2))
     edge = end + 2 * US + 200
     scenario.ring_to_edge(edge)
     scenario.read_counters()

@@ -419,6 +419,8 @@ class Chip:
         self.state_history = []
         self.writes = {}
         self.accept_log = []
+        self.column0_launches = []
+        self.sequence_errors = []
 
     def ring_time(self, cycle):
         return self.ring_phase + cycle * self.ring_period
@@ -563,6 +565,7 @@ class Chip:
         advance = False
         if launched is not None and launched["column"] == 0:
             advance = core.since_advance + 1 >= 4
+            self.column0_launches.append((edge, core.since_advance + 1, advance))
             core.since_advance = 0
         elif core.since_advance == 7:
             advance = True
@@ -650,6 +653,7 @@ class Chip:
             if core.locked:
                 if seq == core.expected:
                     return self.release(edge, seq, enabled, link_enable, False)
+                self.sequence_errors.append(edge)
                 self.count(edge, REALIGNS)
                 self.hunt()
             if seq & 7 == 0:

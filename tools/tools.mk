@@ -8,3 +8,7 @@ LAYOUT = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Equivalence of a level's netlist against its RTL
 EQUIVALENCE = tools/equivalence.sh
+
+# Simulation: four-state runs of the testbench, and the random start of the reset run
+SIMULATOR = poppy sim
+SIMULATOR_RANDOM_START = --two-state=random:7 --two-state-module waal_fex

@@ -27,8 +27,8 @@ ENGINE_VIEWS := $(BUILD)/cluster_engine/abstract/cluster_engine_ss.lib $(BUILD)/
 define stamp
 $(1): FORCE $(2)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(@D) changed"; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $$(@D) changed"; fi
 endef
 
 # One layout stage: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS)

@@ -26,6 +26,13 @@ proc report_stage {stage} {
     global block build
     set out $build/$stage
     set figures [design_figures]
+
+    # Slack with scan free, as repaired, and in functional mode, with scan
+    # held off as sign-off's func mode holds it
+    dict set figures scan_free_wns_ss [format %.3f [worst_slack -max -corner ss]]
+    dict set figures scan_free_hold_ff [format %.3f [worst_slack -min -corner ff]]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
     dict set figures setup_wns_ss [format %.3f [worst_slack -max -corner ss]]
     dict set figures setup_tns_ss [format %.3f [total_negative_slack -max -corner ss]]
     dict set figures hold_wns_ss [format %.3f [worst_slack -min -corner ss]]
@@ -41,4 +48,6 @@ proc report_stage {stage} {
     report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/setup_ss.rpt
     report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $out/hold_ff.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
 }

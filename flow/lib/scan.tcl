@@ -71,19 +71,19 @@ proc clock_source {inst} {
 }
 
 # Stitch the scan flops of each clock into chains by location. chains maps
-# a clock port to the scan port bits of its chains. The flops are taken in
-# rows of 20 um from the north edge, where the scan ports are, alternating
-# west-east and east-west, and the path is cut into equal chains. A chain
+# a clock port to the scan port bits of its chains. The die is cut into one
+# upright stripe a chain, and each chain runs down the west half of its
+# stripe and back up the east half, in rows of 20 um taken alternately west
+# to east and east to west. Both ends of every chain then lie near the north
+# edge, where the scan ports are, which keeps the port paths short. A chain
 # never ends on a synchronizer's first stage, whose output would then be
 # observed at a port straight from a crossing.
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set top [[$block getDieArea] yMax]
-    set band [expr {20 * $units}]
+    set die [$block getDieArea]
+    set band [expr {20 * [$block getDbUnitsPerMicron]}]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCD] eq ""} continue
         if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
         dict lappend flops [clock_source $inst] $inst
     }
@@ -93,26 +93,32 @@ proc stitch_scan_chains {chains} {
         }
     }
     dict for {clock bits} $chains {
+        set count [llength $bits]
+        set stripe [expr {double([$die dx]) / $count}]
         set keyed {}
         foreach inst [dict get $flops $clock] {
             lassign [$inst getLocation] x y
-            set row [expr {($top - $y) / $band}]
+            set chain [expr {min(int(($x - [$die xMin]) / $stripe), $count - 1)}]
+            set middle [expr {[$die xMin] + ($chain + 0.5) * $stripe}]
+            if {$x < $middle} {
+                set half 0
+                set row [expr {([$die yMax] - $y) / $band}]
+            } else {
+                set half 1
+                set row [expr {($y - [$die yMin]) / $band}]
+            }
             set along [expr {$row % 2 ? -$x : $x}]
-            lappend keyed [list $row $along $inst]
+            lappend keyed [list $chain $half $row $along $inst]
         }
-        set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-        set count [llength $bits]
-        set size [expr {int(ceil(double([llength $ordered]) / $count))}]
-        set index 0
-        foreach bit $bits {
-            set chain [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-            incr index
+        set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]]
+        foreach bit $bits index [lsort -integer [lsort -unique [lmap item $ordered {lindex $item 0}]]] {
+            set chain [lmap item $ordered {expr {[lindex $item 0] == $index ? [lindex $item 4] : [continue]}}]
             if {[llength $chain] > 1 && [string match *first_stage* [[lindex $chain end] getName]]} {
                 set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
             }
             stitch_chain $chain scan_in\[$bit\] scan_out\[$bit\]
+            puts "scan: chain $bit on $clock, [llength $chain] flops"
         }
-        puts "scan: [llength $ordered] flops on $clock in $count chains of up to $size"
     }
 }
 

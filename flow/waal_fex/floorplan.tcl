@@ -87,7 +87,7 @@ set core_low [expr {double([[$block_db getCoreArea] yMin]) / $units}]
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -number_of_straps [expr {int(($sram_y - $core_low - 30.0) / 60.0)}]
 foreach strap [turned_supply_bands [lindex $srams 0] met4] {
     lassign $strap net low high
-    add_pdn_stripe -grid core -layer met5 -width 1.6 -nets $net -offset [expr {($low + $high) / 2 - 0.8 - $core_low}] -pitch 1000.0 -number_of_straps 1
+    add_pdn_stripe -grid core -layer met5 -width 1.6 -nets $net -offset [expr {($low + $high) / 2 - $core_low}] -pitch 2000.0 -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2 2 2 2} -grid_over_boundary

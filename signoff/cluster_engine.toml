@@ -19,3 +19,49 @@ sdc = ["constraints/cluster_engine/shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# Port budgets of the engine in its place at the top; the derivation is in
+# the integration notes and in the engine's functional constraints.
+[[timing.port]]
+name = ["col_*", "engine_id*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["cfg_apply"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["cand_*", "cfg_staged"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 50.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 10.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 10.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.5]
+output_ns = [0.0, 10.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10.0

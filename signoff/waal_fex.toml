@@ -36,3 +36,7 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through reset_sync"
+
+[[timing.macro_pin]]
+name = ["u_sram*.u_macro/addr0*", "u_sram*.u_macro/addr1*", "u_sram*.u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns slew limit on its address and mask pins that no cell of the kit meets; the SDC bounds their slew instead"

@@ -94,21 +94,23 @@ proc instances_of {master_name} {
     return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
-# Supply shapes of a placed macro on one layer, as {net y_low y_high} in um,
-# for a macro turned R90, whose pin x becomes y above its lower edge
-proc turned_supply_bands {inst layer} {
+# Horizontal supply bands of a placed macro on one layer, as {net y_low
+# y_high} in um, read from its pin shapes as placed (after the macro's turn)
+proc supply_bands {inst layer} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set base [[$inst getBBox] yMin]
+    set transform [$inst getTransform]
     set bands {}
-    foreach mterm [[$inst getMaster] getMTerms] {
-        set type [$mterm getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-        foreach mpin [$mterm getMPins] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [[$iterm getNet] getName]
+        foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne $layer} continue
-                if {[$box getDX] > [$box getDY]} continue
-                lappend bands [list $net [expr {double($base + [$box xMin]) / $units}] [expr {double($base + [$box xMax]) / $units}]]
+                set shape [odb::Rect]
+                $shape init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $shape
+                if {[$shape dx] < [$shape dy]} continue
+                lappend bands [list $net [expr {double([$shape yMin]) / $units}] [expr {double([$shape yMax]) / $units}]]
             }
         }
     }

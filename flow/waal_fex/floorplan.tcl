@@ -80,14 +80,35 @@ guide_instances readout_band {u_readout_controller.*} [expr {$width - $band}] 5 
 
 # Power grid: met5 straps east to west over the engine row and the spine,
 # and four more on the ring bands of the turned SRAMs, at the heights of
-# the macro's met4 supply pins. The engines' met4 straps and the SRAMs'
-# bands join met5 through via4.
+# the placed macros' met4 supply pins. The engines' met4 straps and the
+# SRAMs' bands join met5 through via4.
 source flow/lib/power.tcl
 set core_low [expr {double([[$block_db getCoreArea] yMin]) / $units}]
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -number_of_straps [expr {int(($sram_y - $core_low - 30.0) / 60.0)}]
-foreach strap [turned_supply_bands [lindex $srams 0] met4] {
-    lassign $strap net low high
-    add_pdn_stripe -grid core -layer met5 -width 1.6 -nets $net -offset [expr {($low + $high) / 2 - $core_low}] -pitch 2000.0 -number_of_straps 1
+
+# Every SRAM of the row must show the same bands, since one strap serves
+# the whole row. The bands come in pairs of both nets, 3.4 um apart, and
+# each pair gets one two-net stripe. With a single-net stripe for each band,
+# only the first band of each net got its strap.
+set bands {}
+foreach sram $srams {
+    lappend bands {*}[supply_bands $sram met4]
+}
+set bands [lsort -real -index 1 [lsort -unique $bands]]
+if {[llength $bands] != 4} {
+    error "SRAM row shows [llength $bands] met4 supply bands, not 4: $bands"
+}
+foreach {lower upper} $bands {
+    lassign $lower lower_net lower_low lower_high
+    lassign $upper upper_net upper_low upper_high
+    if {$lower_net eq $upper_net} {
+        error "SRAM supply bands at $lower_low and $upper_low um are both on $lower_net"
+    }
+    set lower_centre [expr {($lower_low + $lower_high) / 2}]
+    set upper_centre [expr {($upper_low + $upper_high) / 2}]
+    add_pdn_stripe -grid core -layer met5 -width 1.6 -nets [list $lower_net $upper_net] \
+        -spacing [expr {$upper_centre - $lower_centre - 1.6}] -offset [expr {$lower_centre - $core_low}] \
+        -pitch 2000.0 -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2 2 2 2} -grid_over_boundary

@@ -819,6 +819,21 @@ def apply_case():
     scenario.apply()
     scenario.wait_ring(30)
 
+    # A ring reset after the core has taken the set of the fourth apply since the last ring
+    # reset, whose generation is zero again; the set must not be applied
+    for offset in (11, 13, 14):
+        edge = scenario.edge_at_ring(scenario.ring_cursor) + 4
+        end_reset = reset_at(scenario, edge, length=33, core=False, ring=True)
+        scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 4
+        for _ in range(3):
+            scenario.apply()
+        scenario.wait_ring(8)
+        scenario.write(7, 0x00, 200 + offset)
+        scenario.apply()
+        load = apply_edge(scenario)
+        end_reset = reset_at(scenario, load + offset, length=33, core=False, ring=True)
+        scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 30
+
     # An apply that arrives flagged changes nothing; an apply is never flagged for its address
     scenario.write(7, 0x01, default_noise + 60)
     scenario.send([2 << 3 | 0, 0x80, 0, 0, 0, 0])

@@ -113,7 +113,8 @@ def engine_candidates(energy, engine, config):
         valid = tower > seed_threshold and total > 0 and weighted > 0
         passes = 256 * layer_sum[1] >= fraction_cut * total and 16 * ring <= isolation_cut * total
         candidate = valid and passes
-        result = {"valid": candidate, "energy": total, "tower": tower}
+        result = {"valid": candidate, "energy": total, "tower": tower, "seed_valid": valid,
+                  "front": layer_sum[1], "ring": ring, "layer_sum": layer_sum}
         if candidate:
             result["eta"] = signed_offset(eta_numerator, weighted)
             result["phi"] = signed_offset(phi_numerator, weighted)
@@ -248,7 +249,7 @@ class Ring:
         self.pending_loads = []
         self.outputs = {}
 
-    def assert_reset(self):
+    def assert_reset(self, time):
         self.in_reset = True
         self.active_from = None
         for node in self.nodes:
@@ -256,7 +257,7 @@ class Ring:
         self.generation = 0
         self.pending_loads = []
         self.last_applied = (DEFAULT_TOP, tuple([DEFAULT_ENGINE] * 4))
-        self.chip.ring_reset_event()
+        self.chip.ring_reset_event(time)
 
     def edge(self, cycle, in_valid, in_data):
         if self.in_reset and (self.active_from is None or cycle < self.active_from):
@@ -436,11 +437,17 @@ class Chip:
 
     def apply_event(self, time, new_set):
         self.open_windows.append({"start": time - CORE_PERIOD_PS, "end": time + APPLY_BOUND_PS,
-                                  "new": new_set, "reset_during": False})
+                                  "load": time, "new": new_set, "reset_during": False})
 
-    def ring_reset_event(self):
-        for window in self.open_windows:
-            window["reset_during"] = True
+    def ring_reset_event(self, time):
+        # The request of a transfer can fall only after two ring edges have passed the
+        # acknowledge, so a ring reset within two ring cycles of the load is during the
+        # transfer and keeps the applied set. Later ones may meet an applied set.
+        for window in list(self.open_windows):
+            if time - window["load"] < 2 * self.ring_period:
+                self.open_windows.remove(window)
+            else:
+                window["reset_during"] = True
 
     def close_windows(self, time):
         for window in list(self.open_windows):
@@ -491,7 +498,7 @@ class Chip:
                         self.release_edges.append(index)
                 if ring_rst_n != previous[1]:
                     if ring_rst_n == 0:
-                        self.ring.assert_reset()
+                        self.ring.assert_reset(time)
                         self.ring_reset_times.append(time)
                     else:
                         self.ring.active_from = self.first_ring_cycle_after(time) + 2

@@ -442,9 +442,18 @@ A taken accept counts in ``READOUTS``. Its 32 words are launched at edges a+8
 to a+39: word i holds link (i mod 4)'s word of column floor(i/4). ``ro_first``
 is high with word 0, ``ro_last`` with word 31, and ``ro_incomplete`` with
 every word if the slot's complete bit was clear at edge a+1, which
-``READOUTS_INCOMPLETE`` also counts. With L from 1 to 27 a readout never
-addresses the slot being written or the four after it, so a read and a write
-of one SRAM address cannot meet.
+``READOUTS_INCOMPLETE`` also counts.
+
+A readout latches the SRAM address of its column c for the last time at edge
+a+9+4c. Because a column 0 can advance the write slot after four edges, the
+write slot can reach the slot being read before that (with L = 27 from edge
+a+17 on). Column c of a crossing that is launched on the bus into the slot
+being read at an edge from a+1 to a+8+4c is therefore not written, so no
+address is rewritten before the readout has latched it for the last time.
+These addresses keep the words they held, and the crossing being written does
+not set the slot's complete bit, so a later readout of it has
+``ro_incomplete`` high. When the slot advances every eight edges, it reaches
+the slot being read at edge a+33 or later and no column is held back.
 
 Register ring
 -------------
@@ -719,7 +728,9 @@ Outcomes where requests meet
    * - accept before L slots are written
      - dropped, ``ACCEPTS_EARLY``
    * - SRAM read and write of one address
-     - cannot occur for L of 1 to 27
+     - column c launched into the slot being read at an edge from a+1 to
+       a+8+4c is not written, and its crossing leaves the slot's complete bit
+       clear
 
 Resets
 ------

@@ -1,7 +1,9 @@
 // Readout controller. An accept is taken when no readout is in progress and
 // the buffer has been filled for the accept latency; it then reads slot
 // (S - L) mod 32 one column every four cycles through the pair 0 read port,
-// and the readout path passes the column on from pair to pair.
+// and the readout path passes the column on from pair to pair. The columns
+// of the slot that pair 3 has still to read are reported as guarded, so that
+// the write slot does not write them before they are read.
 module readout_controller (
     input clk,
     input rst_n,
@@ -18,7 +20,10 @@ module readout_controller (
     output reg accept_too_close,
     output reg accept_early,
     output reg readout_taken,
-    output reg readout_incomplete
+    output reg readout_incomplete,
+    output guarded,
+    output [2:0] guarded_column,
+    output reg [4:0] guarded_slot
 );
 
     reg accept;
@@ -30,6 +35,7 @@ module readout_controller (
     wire take = accept & ~active & history_ready;
     wire [4:0] accept_slot = slot - latency;
     wire read_column = active & (step[1:0] == 2'd0);
+    wire guard_start = active & (step == 5'd3);
 
     // Accept register and sequencing
     always @(posedge clk or negedge rst_n) begin
@@ -87,5 +93,38 @@ module readout_controller (
 
     always @(posedge address_clk)
         read_address <= {target, step[4:2]};
+
+    // Guarded columns
+    // Pair 3 latches the address of column c 8 + 4c edges after the take, so
+    // a column of the slot read that is launched 7 + 4c edges after the take
+    // or earlier would be written no later than it is read. guard_step
+    // becomes 1 four edges after the take and counts up to 31, and a launch
+    // sees columns guard_step[4:2] to 7 as guarded. The slot has its own copy
+    // because the next take can come before pair 3 has finished. The write
+    // slot needs five advances, at least 16 edges, to reach the slot read.
+    reg [4:0] guard_step;
+    wire guard_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            guard_step <= 5'd0;
+        else if (guard_start)
+            guard_step <= 5'd1;
+        else if (guarded)
+            guard_step <= guard_step + 5'd1;
+    end
+
+    assign guarded = (guard_step != 5'd0);
+    assign guarded_column = guard_step[4:2];
+
+    clock_gate u_guard_gate (
+        .clk(clk),
+        .enable(guard_start),
+        .test_enable(scan_en),
+        .gated_clk(guard_clk)
+    );
+
+    always @(posedge guard_clk)
+        guarded_slot <= target;
 
 endmodule

@@ -145,6 +145,10 @@ module waal_fex (
     );
 
     // Latency buffer write slot
+    wire buffer_write;
+    wire guarded;
+    wire [2:0] guarded_column;
+    wire [4:0] guarded_slot;
     wire [4:0] slot;
     wire [31:0] complete;
     wire [4:0] slots_written;
@@ -155,8 +159,11 @@ module waal_fex (
         .scan_en(scan_en),
         .column_valid(column_valid),
         .column_number(column_number),
-        .col_valid(col_valid),
         .col_column(col_column),
+        .guarded(guarded),
+        .guarded_column(guarded_column),
+        .guarded_slot(guarded_slot),
+        .write_enable(buffer_write),
         .slot(slot),
         .complete(complete),
         .slots_written(slots_written)
@@ -187,7 +194,10 @@ module waal_fex (
         .accept_too_close(accept_too_close),
         .accept_early(accept_early),
         .readout_taken(readout_taken),
-        .readout_incomplete(readout_incomplete)
+        .readout_incomplete(readout_incomplete),
+        .guarded(guarded),
+        .guarded_column(guarded_column),
+        .guarded_slot(guarded_slot)
     );
 
     // Readout path
@@ -217,7 +227,7 @@ module waal_fex (
 
     sram_256x32 u_sram0 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[31:0]),
         .read_enable(pair_read_enable[0]),
@@ -227,7 +237,7 @@ module waal_fex (
 
     sram_256x32 u_sram1 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[59:32]}),
         .read_enable(pair_read_enable[0]),
@@ -237,7 +247,7 @@ module waal_fex (
 
     sram_256x32 u_sram2 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[91:60]),
         .read_enable(pair_read_enable[1]),
@@ -247,7 +257,7 @@ module waal_fex (
 
     sram_256x32 u_sram3 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[119:92]}),
         .read_enable(pair_read_enable[1]),
@@ -257,7 +267,7 @@ module waal_fex (
 
     sram_256x32 u_sram4 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[151:120]),
         .read_enable(pair_read_enable[2]),
@@ -267,7 +277,7 @@ module waal_fex (
 
     sram_256x32 u_sram5 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[179:152]}),
         .read_enable(pair_read_enable[2]),
@@ -277,7 +287,7 @@ module waal_fex (
 
     sram_256x32 u_sram6 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[211:180]),
         .read_enable(pair_read_enable[3]),
@@ -287,7 +297,7 @@ module waal_fex (
 
     sram_256x32 u_sram7 (
         .clk(clk),
-        .write_enable(col_valid),
+        .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[239:212]}),
         .read_enable(pair_read_enable[3]),

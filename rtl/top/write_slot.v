@@ -3,15 +3,20 @@
 // the last advance, and without one it advances every eight edges, so it
 // keeps counting while the links are lost. Each slot keeps a complete bit,
 // and the number of advances since the first locked column 0 tells the
-// readout when the accept latency has been filled.
+// readout when the accept latency has been filled. A column that a readout
+// has still to read is not written, and its crossing then leaves the complete
+// bit clear.
 module write_slot (
     input clk,
     input rst_n,
     input scan_en,
     input column_valid,
     input [2:0] column_number,
-    input col_valid,
     input [2:0] col_column,
+    input guarded,
+    input [2:0] guarded_column,
+    input [4:0] guarded_slot,
+    output reg write_enable,
     output reg [4:0] slot,
     output reg [31:0] complete,
     output reg [4:0] slots_written
@@ -22,7 +27,7 @@ module write_slot (
 
     wire launch_column0 = column_valid & (column_number == 3'd0);
     wire advance = launch_column0 ? (since_advance >= 3'd3) : (since_advance == 3'd7);
-    wire write_column7 = col_valid & (col_column == 3'd7);
+    wire [4:0] next_slot = slot + 5'd1;
 
     // Slot counter
     always @(posedge clk or negedge rst_n) begin
@@ -45,9 +50,26 @@ module write_slot (
         end
     end
 
+    // Buffer write enable
+    // A column launched on the bus at an edge is written at the next edge,
+    // into the slot that the launch edge leaves, so that slot is compared
+    // with the guarded slot here and the enable is a register. A crossing is
+    // written one column an edge and read one column every four edges, so
+    // once a column is held back so are the later ones, column 7 included,
+    // and the crossing never sets the complete bit.
+    wire [4:0] write_slot_next = advance ? next_slot : slot;
+    wire column_blocked = guarded & (write_slot_next == guarded_slot) & (column_number >= guarded_column);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_enable <= 1'b0;
+        else
+            write_enable <= column_valid & ~column_blocked;
+    end
+
     // Complete bits
+    wire write_column7 = write_enable & (col_column == 3'd7);
     wire complete_clk;
-    wire [4:0] next_slot = slot + 5'd1;
     integer i;
 
     clock_gate u_clock_gate (

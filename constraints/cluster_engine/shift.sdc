@@ -6,8 +6,11 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Mode: shift
+# Shift mode holds scan shift on in every cycle.
 set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode takes the resets straight from the pins, bypassing their
+# synchronizers as test_mode does during scan.
 set_case_analysis 1 [get_ports test_mode]
 
 # Variation

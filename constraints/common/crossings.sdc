@@ -3,19 +3,28 @@
 # clk and ring_clk are asynchronous. Every path between them ends at a
 # two-stage synchronizer or at a register that loads only after a
 # synchronized handshake, so the timer's edge alignment between the two
-# periods means nothing. Each such path is bounded to one core period
-# instead, without the clock latencies, so that handshake data settle
-# before the synchronized request that qualifies them. Hold between
-# unrelated edges is not a check, so it is dropped on the same paths only.
+# periods means nothing.
 
+# Bound core to ring paths to one core period, without the clock
+# latencies, so that handshake data settle before the synchronized request
+# that qualifies them.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Drop hold on the same paths, since unrelated clock edges define no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Bound ring to core paths to one core period in the same way, for the
+# handshake data that the core side takes after its synchronized request.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Drop hold on the ring to core paths, again between unrelated edges.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Both resets assert asynchronously. Their release is synchronized at the
-# top, and reaches an engine as a register output of the top. We bound
-# the reset ports to one core period, and drop their hold check, which no
-# edge of either clock can define for an asynchronous input.
+# Both resets assert asynchronously and are released through reset_sync at
+# the top, so a reset port reaches an engine as a register output of the
+# top. Bound the reset ports to one core period without clock latencies.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# Drop the reset ports' hold check, which no edge of either clock can
+# define for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

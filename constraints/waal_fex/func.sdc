@@ -6,8 +6,10 @@ create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Mode: scan and the reset bypass held off
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode also keeps the reset synchronizers in the reset paths.
 set_case_analysis 0 [get_ports test_mode]
 
 # Variation

@@ -145,7 +145,10 @@ if {$block eq "cluster_engine"} {
 }
 
 # Scan: every scan flop on one chain from a scan_in port to a scan_out
-# port, one clock a chain, no chain ending on a synchronizer's first stage
+# port, one clock a chain, no chain ending on a synchronizer's first stage.
+# A chain that enters a hardened block's scan_in pin goes on from the same
+# bit of its scan_out pin, and one that meets a repeater goes on from its
+# output.
 set stitched {}
 foreach bterm [$block_db getBTerms] {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
@@ -155,10 +158,21 @@ foreach bterm [$block_db getBTerms] {
     set last ""
     while {1} {
         set next ""
+        set through ""
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
                 set next [$iterm getInst]
+            } elseif {[[$iterm getInst] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> index]} {
+                set through [[$iterm getInst] findITerm scan_out$index]
+            } elseif {$pin eq "A" && [regexp {__(buf|inv|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+                set through [[$iterm getInst] findITerm [expr {[string match *inv* [[[$iterm getInst] getMaster] getName]] ? "Y" : "X"}]]
             }
+        }
+        if {$next eq "" && $through ne ""} {
+            set net [$through getNet]
+            if {$net eq "NULL" || $net eq ""} break
+            continue
         }
         if {$next eq ""} break
         set source [clock_source $next]

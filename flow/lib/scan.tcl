@@ -85,6 +85,8 @@ proc stitch_scan_chains {chains} {
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+        set scan_data [[$inst findITerm SCD] getNet]
+        if {$scan_data ne "NULL" && $scan_data ne ""} continue
         dict lappend flops [clock_source $inst] $inst
     }
     dict for {clock members} $flops {
@@ -182,4 +184,68 @@ proc remove_unloaded_tie {net} {
         }
     }
     odb::dbNet_destroy $net
+}
+
+# Retime the scan chains of hardened blocks at this level. retimed maps a
+# block's master to its clock pins, and each clock pin to the block's chain
+# bits on that clock. A scan flop beside each scan port takes the chain
+# between the port and the block's pin, so the port's budget covers only
+# the short way to that flop, and the long wire to the block gets a whole
+# clock period in every mode. Each flop adds one bit to its chain, is
+# clocked like the chain, and holds its value in functional mode. The flops
+# are returned fixed beside their ports, for placement to work around.
+proc retime_block_chains {retimed} {
+    set block [ord::get_db_block]
+    set flop [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
+    set enable [[$block findBTerm scan_en] getNet]
+    set added {}
+    dict for {master clocks} $retimed {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            dict for {clock_pin bits} $clocks {
+                set clock [[$inst findITerm $clock_pin] getNet]
+                foreach bit $bits {
+                    lappend added [retime_scan_pin $inst scan_in\[$bit\] $flop $clock $enable]
+                    lappend added [retime_scan_pin $inst scan_out\[$bit\] $flop $clock $enable]
+                }
+            }
+        }
+    }
+    puts "scan: [llength $added] retiming flops beside the scan ports"
+    return $added
+}
+
+# Put one retiming flop between a block's scan pin and the port that its
+# net reaches, in the top row beside the port
+proc retime_scan_pin {inst pin flop clock enable} {
+    set block [ord::get_db_block]
+    set iterm [$inst findITerm $pin]
+    set port_net [$iterm getNet]
+    if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+        error "[$inst getName]/$pin does not reach a port alone"
+    }
+    set port [lindex [$port_net getBTerms] 0]
+    set name scan_retime_[string map {[ _ ] {}} [$port getName]]
+    set retime [odb::dbInst_create $block $flop $name]
+    set block_net [odb::dbNet_create $block ${name}_[string map {[ _ ] {}} $pin]]
+    $iterm connect $block_net
+    [$retime findITerm SCE] connect $enable
+    [$retime findITerm CLK] connect $clock
+    if {[$port getIoType] eq "INPUT"} {
+        [$retime findITerm SCD] connect $port_net
+        [$retime findITerm D] connect $block_net
+        [$retime findITerm Q] connect $block_net
+    } else {
+        [$retime findITerm SCD] connect $block_net
+        [$retime findITerm D] connect $port_net
+        [$retime findITerm Q] connect $port_net
+    }
+
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set master [$retime getMaster]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+    $retime setLocation $x $y
+    $retime setPlacementStatus FIRM
+    return $retime
 }

@@ -206,9 +206,14 @@ class Scenario:
             value = rst_n << 71 | ring_rst_n << 70 | l1a << 69 | (edge in markers) << 68
             for link, (valid, parity, column, crossing) in enumerate(links):
                 value |= (valid << 15 | parity << 14 | column << 11 | crossing) << (16 * link)
-            core_lines.append(f"{value:018x}")
+            if core_lines and core_lines[-1][0] == value and core_lines[-1][1] < 0xFFFF:
+                core_lines[-1][1] += 1
+            else:
+                core_lines.append([value, 0])
+        core_lines = [f"{repeat << 72 | value:018x}" for value, repeat in core_lines]
         params = [len(self.core), len(self.ring), self.ring_phase, self.ring_period,
-                  len(frame_lines), len(head_lines), len(checks), int(self.figures)]
+                  len(frame_lines), len(head_lines), len(checks), int(self.figures),
+                  len(core_lines)]
         files = {
             "param": [f"{value:08x}" for value in params],
             "core": core_lines,

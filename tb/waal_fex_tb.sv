@@ -62,7 +62,8 @@ module waal_fex_tb;
     );
 
     // Case files
-    logic [31:0] parameters [8];
+    logic [31:0] parameters [9];
+    logic [87:0] core_runs [CORE_DEPTH];
     logic [71:0] core_lines [CORE_DEPTH];
     logic [59:0] energies [TABLE_DEPTH];
     logic [31:0] ring_lines [RING_DEPTH];
@@ -79,6 +80,7 @@ module waal_fex_tb;
     real ring_period_ns;
     real ring_phase_ns;
     int core_cycles;
+    int core_run_count;
     int ring_cycles;
     int frame_count;
     int readout_count;
@@ -103,6 +105,22 @@ module waal_fex_tb;
         return $sformatf("tests/cases/%s_%s.hex", case_name, suffix);
     endfunction
 
+    // A core line holds for 1 + bits 87:72 cycles
+    task automatic expand_core();
+        int position = 0;
+        for (int index = 0; index < core_run_count; index++) begin
+            for (int count = 0; count <= int'(core_runs[index][87:72]) && position < CORE_DEPTH;
+                 count++) begin
+                core_lines[position] = core_runs[index][71:0];
+                position++;
+            end
+        end
+        if (position != core_cycles) begin
+            report("case", $sformatf("core stimulus holds %0d of %0d cycles", position,
+                                     core_cycles));
+        end
+    endtask
+
     // Setup
     initial begin
         for (int link = 0; link < 4; link++) begin
@@ -122,7 +140,7 @@ module waal_fex_tb;
             period_ns = 12.5;
         end
         case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
-        for (int index = 0; index < 8; index++) begin
+        for (int index = 0; index < 9; index++) begin
             parameters[index] = 32'd0;
         end
         $readmemh(case_file("param"), parameters);
@@ -134,11 +152,13 @@ module waal_fex_tb;
         readout_count = int'(parameters[5]);
         check_count = int'(parameters[6]);
         figures = parameters[7][0];
+        core_run_count = int'(parameters[8]);
         if (core_cycles == 0 || ring_period_ns == 0.0) begin
             $display("BENCH FAIL: no case %s", case_name);
             $finish;
         end
-        $readmemh(case_file("core"), core_lines);
+        $readmemh(case_file("core"), core_runs);
+        expand_core();
         $readmemh(case_file("xtab"), energies);
         $readmemh(case_file("ring"), ring_lines);
         $readmemh(case_file("frame"), frames);

@@ -13,7 +13,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 
 
 ENGINE_RTL := $(sort $(wildcard rtl/common/*.v rtl/engine/*.v))
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/engine/*.v))
-COMMON_SDC := constraints/common/derates.sdc constraints/common/crossings.sdc
+COMMON_SDC := constraints/common/derates.sdc constraints/common/crossings.sdc constraints/common/resets.sdc
 ENGINE_SDC := $(COMMON_SDC) $(wildcard constraints/cluster_engine/*.sdc)
 TOP_SDC := $(COMMON_SDC) $(wildcard constraints/waal_fex/*.sdc)
 SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl

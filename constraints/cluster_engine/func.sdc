@@ -91,3 +91,4 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
 
 # Crossings and resets
 source [file join [file dirname [info script]] .. common crossings.sdc]
+source [file join [file dirname [info script]] .. common resets.sdc]

@@ -39,5 +39,12 @@ set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max 10.5 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
-# Crossings and resets
+# Resets. In shift, test_mode bypasses the top's reset synchronizers, so
+# the resets are inputs that the tester drives against the shift clocks.
+set_input_delay {*}$core -max 10.5 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -max 10.5 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+
+# Crossings
 source [file join [file dirname [info script]] .. common crossings.sdc]

@@ -1,4 +1,4 @@
-# Clock crossings and asynchronous resets, shared by both levels and modes
+# Clock crossings, shared by both levels and modes
 #
 # clk and ring_clk are asynchronous. Every path between them ends at a
 # two-stage synchronizer or at a register that loads only after a
@@ -19,12 +19,3 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 
 # Drop hold on the ring to core paths, again between unrelated edges.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Both resets assert asynchronously and are released through reset_sync at
-# the top, so a reset port reaches an engine as a register output of the
-# top. Bound the reset ports to one core period without clock latencies.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-
-# Drop the reset ports' hold check, which no edge of either clock can
-# define for an asynchronous input.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -59,3 +59,4 @@ for {set bit 0} {$bit < 25} {incr bit} {
 
 # Crossings and resets
 source [file join [file dirname [info script]] .. common crossings.sdc]
+source [file join [file dirname [info script]] .. common resets.sdc]

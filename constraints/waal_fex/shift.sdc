@@ -48,5 +48,12 @@ for {set bit 0} {$bit < 25} {incr bit} {
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
 
-# Crossings and resets
+# Resets. In shift, test_mode bypasses the top's reset synchronizers, so
+# the resets are inputs that the tester drives against the shift clocks.
+set_input_delay {*}$core -max 10.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -max 10.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+
+# Crossings
 source [file join [file dirname [info script]] .. common crossings.sdc]

@@ -114,6 +114,10 @@ top-clock: $(BUILD)/waal_fex/clock/waal_fex.odb
 top-groute: $(BUILD)/waal_fex/groute/waal_fex.odb
 top-eco: $(BUILD)/waal_fex/eco/waal_fex.odb
 
+# Track use of the top's spine and SRAM gaps in global route, with a picture
+top-route-usage: $(BUILD)/waal_fex/groute/waal_fex.odb
+	FLOW_STAGE=groute $(LAYOUT) scripts/flow_route_usage.tcl > $(BUILD)/waal_fex/groute/route_usage.log
+
 # Checks of a placed level: floorplan and scan targets, then constraints,
 # macros and supplies in each mode
 FLOOR_CHECK = FLOW_STAGE=global_place $(LAYOUT) scripts/check_floorplan.tcl
@@ -145,4 +149,4 @@ flow-ci: floorplan-check-engine floorplan-check-case
 FORCE:
 
 .PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-eco engine-abstract \
-	top-synth top-floorplan top-global-place top-place top-clock top-groute top-eco
+	top-synth top-floorplan top-global-place top-place top-clock top-groute top-eco top-route-usage

@@ -10,7 +10,7 @@ set scan_chains {clk {0 1 2 3} ring_clk {4}}
 # The engines' clk chains pass a retiming flop beside each scan port. The
 # 10 ns budget of a scan port leaves 2.1 ns of a functional-mode period for
 # the engine's chain end and 1.1 mm of wire to the north edge, which is too
-# little; ring_clk chains have 90 ns and go without.
+# little. The ring_clk chains have 90 ns and go without.
 set retimed_chains {cluster_engine {clk {0 1 2 3}}}
 
 # The SRAMs and the engine, until it is routed, from its placed abstract

@@ -85,7 +85,8 @@
       "+test=ring",
       "+test=apply",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=cluster"
+      "+test=cluster",
+      "+test=cuts"
     ],
     "instance": "dut.u_engine0"
   },

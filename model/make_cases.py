@@ -992,6 +992,190 @@ def cluster():
     return scenario
 
 
+def blank_energy():
+    return [[[0] * 6 for _ in range(4)] for _ in range(8)]
+
+
+def layer_alone_energy(rand, engine, seed, layer, total):
+    """A cluster of the given total in one layer; the seed tower reaches the seed threshold
+    through the other layers, which stay below noise."""
+    energy = blank_energy()
+    column = engine + 2
+    eta = 2 + seed
+    for other in range(4):
+        if other != layer:
+            energy[column][other][eta] = 1000
+    faces = [(column + dc, eta + de) for dc, de in ((-1, 0), (1, 0), (0, -1), (0, 1))]
+    corners = [(column + dc, eta + de) for dc in (-1, 1) for de in (-1, 1)]
+    needed = -(-total // 1023)
+    if needed > 5:
+        cells = [(column, eta)] + faces + corners
+    else:
+        count = min(rand.randint(needed, 5), total)
+        cells = [(column, eta)] + rand.sample(faces, 4)
+        cells = cells[:count]
+    values = [1] * len(cells)
+    remaining = total - len(cells)
+    while remaining:
+        index = rand.randrange(len(cells))
+        step = min(remaining, 1023 - values[index], rand.randint(1, 1023))
+        values[index] += step
+        remaining -= step
+    for (cell_column, cell_eta), value in zip(cells, values):
+        energy[cell_column][layer][cell_eta] = value
+    return energy
+
+
+def distribute(energy, cells, change):
+    """Adds change over cells (column, layer, eta), each kept in 1 to 1023; returns the rest."""
+    for column, layer, eta in cells:
+        value = energy[column][layer][eta]
+        new = min(max(value + change, 1), 1023)
+        energy[column][layer][eta] = new
+        change -= new - value
+    return change
+
+
+def boundary_energy(rand, config, targets, kind, sides):
+    """A crossing whose targets (engine, seed) sit just inside (side True) or just outside
+    the fraction or isolation cut, with every other seed below the seed threshold."""
+    cut = config[9] if kind == "fraction" else config[10]
+    front_scale = 300
+    other_scale = front_scale * (256 - cut) // (3 * cut) if kind == "fraction" else 150
+    core_scale = 150 if kind == "fraction" or cut < 100 else 75
+    ring_scale = 15 if kind == "fraction" else cut * (36 * core_scale + 1100) // (16 * 64)
+    for _ in range(200):
+        energy = [[[rand.randint(max(2 * ring_scale - 1023, 0), min(2 * ring_scale, 1023))
+                    for _ in range(6)] for _ in range(4)] for _ in range(8)]
+        for engine, seed in targets:
+            for column in range(engine + 1, engine + 4):
+                for eta in range(1 + seed, 4 + seed):
+                    for layer in range(4):
+                        if kind == "fraction":
+                            scale = front_scale if layer == 1 else other_scale
+                        else:
+                            scale = core_scale
+                        energy[column][layer][eta] = rand.randint(0, 2 * scale)
+        # Seed towers: above the threshold of 600 for targets, at most 600 elsewhere
+        for engine in range(4):
+            for seed in range(2):
+                for layer in range(4):
+                    if (engine, seed) not in targets:
+                        value = min(energy[engine + 2][layer][2 + seed], 150)
+                    elif kind == "isolation":
+                        value = rand.randint(160, 400)
+                    elif layer == 1:
+                        value = rand.randint(620, 1000)
+                    else:
+                        value = energy[engine + 2][layer][2 + seed]
+                    energy[engine + 2][layer][2 + seed] = value
+
+        # Each target is tuned through cells of a column that no other target's window holds
+        for (engine, seed), passes in zip(targets, sides):
+            if kind == "isolation":
+                result = model.engine_candidates(energy, engine, config)[seed]
+                target = cut * result["energy"] // 16 + (0 if passes else 1)
+                column = {0: 0, 1: 1, 2: 6, 3: 7}[engine]
+                cells = [(column, layer, eta) for eta in range(seed, seed + 5)
+                         for layer in range(4)]
+                rand.shuffle(cells)
+                distribute(energy, cells, target - result["ring"])
+                continue
+            column = {0: 1, 1: 2, 2: 5, 3: 6}[engine]
+            towers = {(2 + other, eta) for other in range(4) for eta in (2, 3)}
+            cells = [(column, layer, eta) for eta in range(1 + seed, 4 + seed) for layer in range(4)
+                     if (column, eta) not in towers]
+            low, high = (0, 256 - cut) if passes else (cut - 256, 0)
+            for _ in range(24):
+                result = model.engine_candidates(energy, engine, config)[seed]
+                margin = 256 * result["front"] - cut * result["energy"]
+                if low <= margin < high:
+                    break
+                column, layer, eta = rand.choice(cells)
+                if margin < low:
+                    steps = -(-(low - margin) // (256 - cut if layer == 1 else cut))
+                    change = steps if layer == 1 else -steps
+                else:
+                    steps = -(-(margin - high + 1) // (256 - cut if layer == 1 else cut))
+                    change = -steps if layer == 1 else steps
+                distribute(energy, [(column, layer, eta)], change)
+
+        good = True
+        for engine in range(4):
+            results = model.engine_candidates(energy, engine, config)
+            for seed in range(2):
+                if (engine, seed) not in targets:
+                    good = good and not results[seed]["seed_valid"]
+                    continue
+                result = results[seed]
+                passes = sides[targets.index((engine, seed))]
+                total = result["energy"]
+                if kind == "isolation":
+                    edge = cut * total // 16 + (0 if passes else 1)
+                    good = good and result["ring"] == edge
+                else:
+                    margin = 256 * result["front"] - cut * total
+                    good = good and (0 <= margin < 256 - cut if passes
+                                     else -(256 - cut) <= margin < 0)
+                good = good and result["seed_valid"] and result["valid"] == passes
+        if good:
+            return energy
+    raise ValueError(f"no {kind} boundary crossing for {targets} at cut {cut}")
+
+
+def cuts():
+    scenario = Scenario("cuts", 1000, ring_phase=58_817, seed=81)
+    rand = scenario.random
+    release = startup(scenario)
+    edge = release + 40
+    scenario.ring_cursor = scenario.ring_cycle_at(edge)
+
+    # Each layer alone holds a cluster of 2^k, k = 0 to 13, so E > 0 and W > 0 rest on
+    # every bit of its sum; then the same layer with a zero weight gives no candidate
+    for layer in range(4):
+        noise = [1023] * 4
+        noise[layer] = 0
+        for weighted in (True, False):
+            weights = [rand.choice([0, 16, 255]) for _ in range(4)]
+            weights[layer] = rand.randint(1, 255) if weighted else 0
+            weights[(layer + 1) % 4] = weights[(layer + 1) % 4] or 7
+            scenario.ring_to_edge(edge)
+            configure(scenario, engine_writes(7, noise + [2999] + weights + [0, 255]))
+            edge = apply_edge(scenario) + 2 * US + 40
+            sequence = []
+            for bit in range(14) if weighted else rand.sample(range(14), 4):
+                for seed in range(2):
+                    for engine in range(4):
+                        energy = layer_alone_energy(rand, engine, seed, layer, 1 << bit)
+                        sequence.append(scenario.crossing(energy))
+            scenario.extend_to(edge + 8 * len(sequence) + 24)
+            edge = scenario.stream(edge, sequence) + 24
+
+    # Fraction and isolation cuts met exactly and missed by one, two engines at a time
+    blank = scenario.crossing(blank_energy())
+    for kind, cut in (("fraction", 64), ("fraction", 128), ("fraction", 192),
+                      ("isolation", 16), ("isolation", 100), ("isolation", 160)):
+        weights = [rand.randint(1, 255) for _ in range(4)]
+        fraction = cut if kind == "fraction" else 0
+        isolation = cut if kind == "isolation" else 255
+        config = [0, 0, 0, 0, 600] + weights + [fraction, isolation]
+        scenario.ring_to_edge(edge)
+        configure(scenario, engine_writes(7, config))
+        edge = apply_edge(scenario) + 2 * US + 40
+        sequence = [blank]
+        for index in range(32):
+            seed = index // 2 % 2
+            targets = [(0, seed), (3, seed)] if index % 2 == 0 else [(1, seed), (2, seed)]
+            sides = [rand.random() < 0.5 for _ in targets]
+            energy = boundary_energy(rand, config, targets, kind, sides)
+            sequence += [scenario.crossing(energy), blank]
+        scenario.extend_to(edge + 8 * len(sequence) + 24)
+        edge = scenario.stream(edge, sequence) + 24
+    scenario.ring_to_edge(edge + 2 * US)
+    scenario.read_counters()
+    return scenario
+
+
 def random_case(seed):
     scenario = Scenario(f"random_{seed}", 16000, ring_phase=50_001 + 7919 * seed, seed=seed)
     rand = scenario.random
@@ -1052,6 +1236,7 @@ SCENARIOS = {
     "apply": apply_case,
     "reset": reset_case,
     "cluster": cluster,
+    "cuts": cuts,
     "random_1": lambda: random_case(1),
     "random_2": lambda: random_case(2),
 }

@@ -30,6 +30,8 @@ class Scenario:
         self.figures = False
         self.expected_column0 = []
         self.expected_sequence_errors = []
+        self.expected_held = []
+        self.after_run = []
 
     # Crossing data
 
@@ -182,11 +184,21 @@ class Scenario:
             if launches.get(edge) != (n, advance):
                 raise ValueError(f"{self.name}: column 0 at edge {edge} has (n, advance) "
                                  f"{launches.get(edge)}, planned {(n, advance)}")
+        for accept, columns in self.expected_held:
+            held = {column for _, column, _, held_accept in chip.held_back if held_accept == accept}
+            if held != set(columns):
+                raise ValueError(f"{self.name}: readout at edge {accept} holds back columns "
+                                 f"{sorted(held)}, planned {sorted(columns)}")
         for first, last, count in self.expected_sequence_errors:
             found = sum(first <= edge <= last for edge in chip.sequence_errors)
             if found != count:
                 raise ValueError(f"{self.name}: {found} sequence errors in edges {first} to "
                                  f"{last}, planned {count}")
+        if self.after_run:
+            hooks, self.after_run = self.after_run, []
+            for hook in hooks:
+                hook(chip)
+            return self.run()
         return chip
 
     def write_files(self):
@@ -676,6 +688,40 @@ def readout():
         scenario.expected_column0.append((launch, n, n >= 4))
         scenario.accept(launch + 3)
     scenario.expected_sequence_errors.append((edge, end + 8, 2))
+    edge = end + 2 * US + 200
+    scenario.ring_to_edge(edge)
+    scenario.read_counters()
+
+    # L = 27, and the aligner locks again in a new phase one to five times during a readout,
+    # so the write slot reaches the slot being read; a later readout of that slot follows
+    configure(scenario, [(0, model.REG_LATENCY, 27)])
+    edge = max(scenario.edge_at_ring(scenario.ring_cursor), apply_edge(scenario)) + 2 * US + 40
+    words = WordList(scenario)
+    words.full(34)
+    plans = []
+    for jumps, held in ((1, [7]), (2, [6, 7]), (4, [3, 4, 5, 6, 7]), (5, [3])):
+        words.crossing(mark=True)
+        for _ in range(jumps):
+            words.crossing(columns=range(4))
+        words.full(40)
+        plans.append(held)
+    end = scenario.stream_words(edge, words.words)
+    accepts = []
+    for mark, held in zip(words.marks, plans):
+        accept = edge + mark + 2 + 7
+        scenario.accept(accept)
+        scenario.expected_held.append((accept, held))
+        accepts.append(accept)
+
+    def read_again(chip):
+        for accept in accepts:
+            slot = next(held_slot for _, _, held_slot, held_accept in chip.held_back
+                        if held_accept == accept)
+            advance = next(advance_edge for advance_edge, new_slot in chip.advances
+                           if advance_edge > accept + 40 and new_slot == (slot + 27) % 32)
+            scenario.accept(advance + 3)
+
+    scenario.after_run.append(read_again)
     edge = end + 2 * US + 200
     scenario.ring_to_edge(edge)
     scenario.read_counters()

@@ -392,6 +392,7 @@ class Core:
         self.advances_since_first = 0
         self.written = set()
         self.pending_incomplete = None
+        self.readout_slots = []
 
 
 class Chip:
@@ -421,6 +422,8 @@ class Chip:
         self.writes = {}
         self.accept_log = []
         self.column0_launches = []
+        self.held_back = []
+        self.advances = []
         self.sequence_errors = []
 
     def ring_time(self, cycle):
@@ -581,6 +584,7 @@ class Chip:
             core.since_advance += 1
         if advance:
             core.slot = (core.slot + 1) % 32
+            self.advances.append((edge, core.slot))
             core.complete[core.slot] = False
             if core.first_column0_edge is not None:
                 core.advances_since_first += 1
@@ -705,6 +709,12 @@ class Chip:
                 words.append(bus["words"][link])
             else:
                 words.append((bus["seq"] >> 3) << 63 | bus["column"] << 60)
+        # A column launched into the slot being read before the readout has latched its
+        # address for the last time is not written, and leaves the complete bit clear
+        for accept, slot in core.readout_slots:
+            if slot == bus["slot"] and accept + 1 <= bus["launch"] <= accept + 8 + 4 * bus["column"]:
+                self.held_back.append((bus["launch"], bus["column"], slot, accept))
+                return
         address = bus["slot"] * 8 + bus["column"]
         core.sram[address] = words
         core.written.add(address)
@@ -742,6 +752,7 @@ class Chip:
         self.readouts.append(readout)
         core.pending_incomplete = readout
         core.readout_until = edge + 31
+        core.readout_slots = core.readout_slots[-1:] + [(edge, slot)]
         self.accept_log.append((edge, "taken"))
 
     # Expected outputs
@@ -811,7 +822,7 @@ class Chip:
                 column = index // 4
                 address = readout["slot"] * 8 + column
                 later = [edge for edge in self.writes.get(address, [])
-                         if readout["accept"] < edge <= start + 31]
+                         if readout["accept"] < edge <= readout["accept"] + 9 + 4 * column]
                 words.append((known and not later, value))
             result.append({"start": start, "count": count, "incomplete": readout["incomplete"],
                            "words": words})

@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -86,7 +86,8 @@
       "+test=apply",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cluster",
-      "+test=cuts"
+      "+test=cuts",
+      "+test=saturate"
     ],
     "instance": "dut.u_engine0"
   },

@@ -31,6 +31,7 @@ class Scenario:
         self.expected_column0 = []
         self.expected_sequence_errors = []
         self.expected_held = []
+        self.expected_overshoot = []
         self.after_run = []
 
     # Crossing data
@@ -184,6 +185,16 @@ class Scenario:
             if launches.get(edge) != (n, advance):
                 raise ValueError(f"{self.name}: column 0 at edge {edge} has (n, advance) "
                                  f"{launches.get(edge)}, planned {(n, advance)}")
+        totals = [0] * 9
+        overshoot = set()
+        for _, index, amount, _ in sorted(chip.counter_events, key=lambda event: event[0]):
+            if totals[index] < model.COUNTER_MAX < totals[index] + amount:
+                overshoot.add(index)
+            totals[index] += amount
+        for index in self.expected_overshoot:
+            if index not in overshoot:
+                raise ValueError(f"{self.name}: no step of {model.COUNTER_NAMES[index]} "
+                                 "passes 0xFFFF")
         for accept, columns in self.expected_held:
             held = {column for _, column, _, held_accept in chip.held_back if held_accept == accept}
             if held != set(columns):
@@ -1222,6 +1233,43 @@ def cuts():
     return scenario
 
 
+def saturate():
+    scenario = Scenario("saturate", 1000, ring_phase=52_411, seed=91)
+    release = startup(scenario)
+    edge = release + SETTLE
+    crossing = scenario.crossing(blank_energy())
+
+    # Link 0 alone overflows, then one of its words is dropped behind link 1, whose FIFO
+    # then overflows, so the three-step counts below cross 0xFFFF
+    scenario.extend_to(edge + 20)
+    for link_edge in range(edge, edge + 6):
+        scenario.set_word(link_edge, 0, (1, 0, 3, crossing))
+    for link_edge in range(edge + 5, edge + 10):
+        scenario.set_word(link_edge, 1, (1, 0, 4, crossing))
+    edge += 10
+
+    # Links 0 to 2 repeat one word and link 3 stays silent, so each of the three FIFOs
+    # overflows every fifth cycle; every cycle has an accept, which is early without a lock
+    end = edge + 110_000
+    scenario.extend_to(end + 1)
+    for link_edge in range(edge, end):
+        for link in range(3):
+            scenario.set_word(link_edge, link, (1, 0, 3, crossing))
+        scenario.accept(link_edge)
+
+    # Link 3 repeats the next word, which drops the heads of the other three
+    edge = end
+    end = edge + 33_000
+    scenario.extend_to(end + 1)
+    for link_edge in range(edge, end):
+        for link in range(4):
+            scenario.set_word(link_edge, link, (1, 0, 3 + (link == 3), crossing))
+    scenario.ring_cursor = scenario.ring_cycle_at(end + 2 * US + 100)
+    scenario.read_counters()
+    scenario.expected_overshoot = [model.FIFO_OVERFLOWS, model.WORDS_DROPPED]
+    return scenario
+
+
 def random_case(seed):
     scenario = Scenario(f"random_{seed}", 16000, ring_phase=50_001 + 7919 * seed, seed=seed)
     rand = scenario.random
@@ -1283,6 +1331,7 @@ SCENARIOS = {
     "reset": reset_case,
     "cluster": cluster,
     "cuts": cuts,
+    "saturate": saturate,
     "random_1": lambda: random_case(1),
     "random_2": lambda: random_case(2),
 }

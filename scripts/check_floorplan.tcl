@@ -142,6 +142,17 @@ if {$block eq "cluster_engine"} {
     if {$blocked < 10} {
         fail "$blocked soft blockages, the 7 SRAM gaps and 3 channels need 10"
     }
+
+    # Placement guides of the west and east bands, each with its instances
+    set groups [$block_db getGroups]
+    if {[llength $groups] == 0} {
+        fail "no placement guides for the west and east bands"
+    }
+    foreach group $groups {
+        if {[llength [$group getInsts]] == 0} {
+            fail "placement guide [$group getName] holds no instance"
+        }
+    }
 }
 
 # Scan: every scan flop on one chain from a scan_in port to a scan_out

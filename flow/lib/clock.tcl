@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+join_guides
 detailed_placement
 check_placement
 global_connect

@@ -122,10 +122,10 @@ proc soft_blockage {x1 y1 x2 y2} {
     create_blockage -region [list $x1 $y1 $x2 $y2] -soft
 }
 
-# Placement region for the instances whose names match a pattern. Clock
-# gates stay free: the legalizer could not bring them into a region, and
-# the clock tree places them by their registers anyway.
-proc guide_instances {name pattern x1 y1 x2 y2} {
+# Placement region for the instances whose names match any of the
+# patterns. Clock gates stay free: the legalizer could not bring them into
+# a region, and the clock tree places them by their registers anyway.
+proc guide_instances {name patterns x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -134,10 +134,13 @@ proc guide_instances {name pattern x1 y1 x2 y2} {
     set count 0
     foreach inst [$block getInsts] {
         if {[string match *sdlclkp* [[$inst getMaster] getName]]} continue
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr count
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
         }
     }
-    puts "floorplan: $count instances of $pattern kept in $name"
+    puts "floorplan: $count instances of $patterns kept in $name"
 }

@@ -24,6 +24,7 @@ foreach flop $retimed {
     $flop setPlacementStatus PLACED
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_guides
 detailed_placement
 global_connect
 

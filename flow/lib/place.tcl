@@ -10,6 +10,7 @@ estimate_parasitics -placement
 repair_design
 buffer_ports -inputs -outputs
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_guides
 detailed_placement
 
 # Setup, which binds at ss, then hold, which binds at ff; the clock tree
@@ -17,6 +18,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold
+join_guides
 detailed_placement
 optimize_mirroring
 check_placement

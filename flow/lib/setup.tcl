@@ -56,6 +56,34 @@ proc load_design {stage} {
     set_dont_use $barred
 }
 
+# Cells that a step adds or moves inside a placement guide (buffers, tree
+# cells, clock gates) join its group before legalization, which otherwise
+# keeps every cell that is not a member out of the guide
+proc join_guides {} {
+    set block [ord::get_db_block]
+    set guides {}
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            lappend guides [list $group $box]
+        }
+    }
+    if {[llength $guides] == 0} return
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach guide $guides {
+            lassign $guide group area
+            if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+}
+
 # Save a stage as a database, a DEF and a netlist
 proc save_design {stage} {
     global block build

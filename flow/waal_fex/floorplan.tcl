@@ -6,6 +6,10 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 load_design synth
 
+# Scan flops in place of plain ones before placement sees their size. This
+# comes ahead of the placement groups, which a swap would empty.
+swap_scan_flops
+
 set block_db [ord::get_db_block]
 set srams [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
 set engines [instances_of cluster_engine]
@@ -69,14 +73,10 @@ for {set index 1} {$index < 4} {incr index} {
     soft_blockage $x 5 [expr {$x + $channel}] $spine_low
 }
 
-# The aligner and bus launch next to the link pins, the sorter, serializer
-# and readout next to the object and readout pins
-guide_instances west_band {u_link_input.*} 5 5 $band [expr {$spine_low + $spine / 2}]
-guide_instances aligner_band {u_link_aligner.*} 5 5 $band [expr {$spine_low + $spine / 2}]
-guide_instances launch_band {u_column_bus_launch.*} 5 5 [expr {$band + 60}] [expr {$spine_low + $spine / 2}]
-guide_instances sorter_band {u_candidate_sorter.*} [expr {$width - $band}] 5 [expr {$width - 5}] [expr {$spine_low + $spine / 2}]
-guide_instances serializer_band {u_object_serializer.*} [expr {$width - $band}] 5 [expr {$width - 5}] [expr {$spine_low + $spine / 2}]
-guide_instances readout_band {u_readout_controller.*} [expr {$width - $band}] 5 [expr {$width - 5}] $sram_y
+# The link registers in a strip along the west edge, next to their pins;
+# the sorter, serializer and readout next to the object and readout pins
+guide_instances west_strip {u_link_input.*} 5 $margin 100 $sram_y
+guide_instances east_band {u_candidate_sorter.* u_object_serializer.* u_readout_controller.*} [expr {$width - $band}] 5 [expr {$width - 5}] $sram_y
 
 # Power grid: met5 straps east to west over the engine row and the spine,
 # and four more on the ring bands of the turned SRAMs, at the heights of
@@ -129,8 +129,5 @@ set north_east [concat [bus_order [signal_ports {ring_in_* ring_out_*}]] [bus_or
 place_edge_pins north $north_west {met2 met4} [expr {$centre - 420}] [expr {$centre - 25}]
 place_edge_pins north $north_centre {met4} [expr {$centre - 20}] [expr {$centre + 20}]
 place_edge_pins north $north_east {met2 met4} [expr {$centre + 25}] [expr {$centre + 420}]
-
-# Scan flops in place of plain ones before placement sees their size
-swap_scan_flops
 
 save_design floorplan

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Landing checks: each step must pass; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# A sign-off run passes when its verdict is PARTIAL or PASS.
+signoff_step() {
+    local name="$1"
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL)"' _ "$@" --out "$out/$name"
+}
+
+
+# Function: bench on the RTL, then mutants
+signoff_step engine-function signoff/cluster_engine.toml --only lock,design,bench,mutants -j 8
+signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,mutants -j 8
+
+# Engine through global placement, floorplan targets (and a case they must reject), equivalence
+step engine-flow make flow-ci
+
+# Constraints and taps of every level
+signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engine/global_place/cluster_engine.def -j 8
+step top-synth make top-synth
+signoff_step top-early signoff/waal_fex.toml --early build/waal_fex/synth/waal_fex.v -j 8
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

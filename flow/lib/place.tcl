@@ -7,7 +7,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # Slew, capacitance and fanout first, then the ports' buffers
 estimate_parasitics -placement
-repair_design
+repair_design {*}[expr {[info exists repair_design_margins] ? $repair_design_margins : {}}]
 buffer_ports -inputs -outputs
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 join_guides

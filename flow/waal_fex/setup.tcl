@@ -13,6 +13,10 @@ set scan_chains {clk {0 1 2 3} ring_clk {4}}
 # little. The ring_clk chains have 90 ns and go without.
 set retimed_chains {cluster_engine {clk {0 1 2 3}}}
 
+# Global routes of the SRAMs' read nets came out longer than placement
+# estimated them, and the read pins' 27.6 fF limit was then passed.
+set repair_design_margins {-cap_margin 20}
+
 # The SRAMs and the engine, until it is routed, from its placed abstract
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set engine_views build/cluster_engine/abstract/cluster_engine

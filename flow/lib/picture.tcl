@@ -15,4 +15,7 @@ if {$block ne "cluster_engine"} {
     read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 }
 read_def build/$block/$stage/$block.def
-save_image -resolution [expr {$block eq "cluster_engine" ? 0.5 : 2.0}] build/$block/$stage/$block.png
+# Supply straps hidden, so that the cells show
+save_image -resolution [expr {$block eq "cluster_engine" ? 0.5 : 1.5}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    build/$block/$stage/$block.png

@@ -59,10 +59,11 @@ around the 3 x 3. The exact definitions are in the interface's Cluster engine
 function section. The fraction and isolation cuts are applied by
 cross-multiplication, so a candidate's validity and energy are known before
 any division. The three quotients of each seed are computed afterwards by a
-bank of ``DIVIDERS`` pipelined restoring dividers. As an example, a cluster
-with E = 150 and S_1 = 60 has a front fraction of floor(32 x 60 / 150) = 12,
-or 12/32 of its energy in the front layer, and it passes a ``FRACTION_CUT``
-of 96 (3/8) because 256 x 60 = 15,360 is not below 96 x 150 = 14,400.
+bank of ``DIVIDERS`` pipelined restoring dividers, two in this design. As
+an example, a cluster with E = 150 and S_1 = 60 has a front fraction of
+floor(32 x 60 / 150) = 12, or 12/32 of its energy in the front layer, and it
+passes a ``FRACTION_CUT`` of 96 (3/8) because 256 x 60 = 15,360 is not below
+96 x 150 = 14,400.
 
 The top sums the four layers of each of the eight seed towers for every
 crossing, straight from the aligner's output. A candidate survives the peak
@@ -366,7 +367,9 @@ Throughput and latency figures
 The testbench's sustained workload run measures the crossing rate and the
 latency and prints them as ``FIGURE cycles_per_crossing`` and
 ``FIGURE latency_cycles``. Sign-off holds both to the specification's limits
-given above.
+given above. ``make test-dividers`` builds the testbench at every legal
+``DIVIDERS``, and every build reports 8 cycles per crossing and a latency of
+17 cycles (run record Engine size against DIVIDERS).
 
 Readout pipeline
 ~~~~~~~~~~~~~~~~
@@ -450,7 +453,21 @@ through ``clock_gate``, whose test enable is ``scan_en``, so they shift in
 scan mode like the others. A chain never mixes the two clocks, so no lockup
 latch is needed. Each level has four ``clk`` chains and one ``ring_clk``
 chain, which gives the chip 25 chains. The chains are stitched by location
-after the first placement.
+after global placement. Each chain runs down one vertical stripe of its
+level and back up, so both of its ends lie near the north edge, where the
+scan ports are.
+
+The engines' ``clk`` chains pass one more scan flop at each end at the top.
+The specification's limits give every scan port 10 ns outside the block in
+every mode, and the scan paths are timed in ``func`` mode as well. That
+leaves about 2 ns of the 12.5 ns period for more than 1 mm of wire from a
+north-edge scan pin down to an engine, and the top's first placement missed
+it by about 1 ns on these ports (run record First placements of both
+levels). A scan flop therefore stands beside each of the 32 top scan pins
+that lead to an engine's ``clk`` chain, clocked like the chain, and the long
+wire to the engine gets a whole period. Each engine's ``clk`` chain is two
+bits longer at the top than in the engine alone. The ``ring_clk`` chains
+have 90 ns for the same wire and go without.
 
 Resets
 ~~~~~~
@@ -559,9 +576,29 @@ after their crossing, and the remaining five slots give the readout its
 
 The four edges of margin assume that the links keep their phase. After a
 loss of alignment, a column 0 that returns in a new phase advances the slot
-as soon as four cycles after the previous advance. If that happens during a
-readout with L = 27 that began in the worst phase, pair 3 reads column 7 in
-the same edge as the new crossing writes it, and that word is undefined.
+as soon as four edges after the previous advance. With L = 27 the write slot
+can then reach the slot being read while pair 3 still has columns of it to
+read, and a new crossing would overwrite them first.
+
+We hold those writes back (Waal-FEX interface, Latency buffer and readout).
+The readout controller counts the edges since it took the accept and
+reports the slot being read together with the first column that pair 3 has
+still to latch. The write slot turns this into a registered SRAM write
+enable, which drops every column of that slot that would be written before
+pair 3 has latched its address. The readout in progress therefore reads the
+words the slot held when the accept was taken. Column 7 is always among the
+dropped columns, so the new crossing never sets the slot's complete bit, and
+a later readout of that slot carries ``ro_incomplete``. While the links keep
+their phase, the slot advances every eight edges and nothing is dropped.
+
+For example, take L = 27 and an accept sampled at edge a, and let the
+aligner lock again in a new phase so that column 0 of a new crossing is
+launched into the slot being read at edge a+17. Its column c is launched at
+a+17+c, and pair 3 latches column c for the last time at a+9+4c. Columns 0
+to 2 are written after they have been read, and columns 3 to 7 are not
+written. The testbench's readout run (``+test=readout``) relocks the
+aligner one to five times during readouts at L = 27 and reads each such
+slot again later.
 
 Read timing
 ~~~~~~~~~~~
@@ -571,6 +608,11 @@ the following falling edge. A rising-edge register at the foot of each SRAM
 gap captures the data half a cycle later, which leaves the long run east to
 the readout pins to ordinary registered stages. The macro's timing view
 exists only at the typical corner, so this path is reported as an estimate.
+
+A static timing report of the top's placement at ss (commit ``d88f69c``,
+the SRAMs on their typical-only view) gives these estimates: +3.76 ns of
+slack from the SRAM read pins to the capture registers, and +3.51 ns to the
+readout ports.
 
 Floorplan
 ---------
@@ -614,7 +656,17 @@ gaps are 50 um. The two outer ports face the die's west and east edges, so
 the row ends 50 um from each edge for the same reason.
 
 The row is 8 x 397.5 + 7 x 50 = 3,530 um long, and with its two end margins
-the die is 3,630 um wide.
+the die is 3,630 um wide. The floorplan builds it this way, every macro
+turned R90, and the top's floorplan check (``make floorplan-check-top``)
+holds the orientation, the single row and the soft blockages that keep
+ordinary placement out of the gaps.
+
+After the top's placement no SRAM read pin is over its capacitance limit.
+After global route two are (``u_sram7`` bit 7 and ``u_sram0`` bit 26 of the
+read data), because the global routes came out longer than placement had
+estimated. The placement repair now works to a 20% capacitance margin,
+which took the count after global route from five to two (commit
+``d88f69c``). Detailed routing and extraction will give the final count.
 
 Engines
 ~~~~~~~
@@ -626,19 +678,25 @@ products and dividers, and we take them at an average of 7.3 um². That gives
 about 181,000 um² of cells. At 54% utilization the engine needs
 335,000 um², so it is planned at 580 x 580 um. The engine's floorplan
 repeats this calculation on the synthesized cells, so the real outline
-follows the engine as it is built. The engines stand in a row along
+follows the engine as it is built. The engine has more cells than planned
+(see Cell estimates), and its first placement came out 642 um square at 54% starting utilization (run record First
+placements of both levels). The engines stand in a row along
 the south edge, ``u_engine0`` in the west, with 30 um channels between them.
 The channels are plain and carry only the power straps, which keeps them
 within the specification's limit of 40 um.
 
 An engine has 355 signal pins (272 inputs, most of them the column bus, and
-83 outputs). They all stand on its north edge, on met2 and met4, about 1.6 um
-apart, facing the spine. The engine routes on met1 to met4.
+83 outputs). They all stand on its north edge, on met2 and met4, about
+1.8 um apart on the 642 um outline, facing the spine. The engine routes on
+met1 to met4.
 
-The row of engines is 4 x 580 + 3 x 30 = 2,410 um long. The remaining
-610 um at each end of the south band take the aligner and bus launch in the
-west, next to the link pins, and the sorter, serializer and readout output
-registers in the east, next to their pins.
+The row of engines is 4 x 642 + 3 x 30 = 2,658 um long (2,410 um as
+planned). The row is centred, and the remaining 486 um at each end of the
+south band take the aligner and bus launch in the west, next to the link
+pins, and the sorter, serializer and readout output registers in the east,
+next to their pins. Placement guides keep the link registers in a strip
+along the west edge and the sorter, serializer and readout controller in
+the east band.
 
 Spine
 ~~~~~
@@ -652,6 +710,19 @@ horizontal layers give about 2.3 tracks per um (met3 at 0.68 um pitch gives
 the cells). At the specification's limit of 70% use, the wires need
 630 / (2.3 x 0.7) = 391 um.
 
+Global route of the placed top (``make top-groute top-route-usage`` at
+commit ``d88f69c``) counts about 870 signal wires across the busiest cut,
+from the router's guides, where we planned 630. They take 38% of all the
+horizontal tracks of met1 to met5 in the 480 um spine. Counted against the
+plan's 2.3 tracks per um, which leaves most of met1 to the cells, they would
+take about 79%. The router's own count, which adds its reserve on each
+layer and the blockages, reaches 100% at the busiest cut, and 38 horizontal
+gcell edges of the spine overflow. The spine therefore meets the 70% budget
+by wire count over all tracks, but with far less room than planned, and
+only detailed routing, which has not been run yet, will show whether it
+routes cleanly. In the SRAM gaps the signal wires take 2 to 3% of the
+horizontal tracks and 33 to 55% of the vertical ones.
+
 Die outline
 ~~~~~~~~~~~
 
@@ -662,27 +733,39 @@ the north and south edges for the north pins' wiring and the edge straps.
 The outline alone asks for a spine of at least 438 um, which is more than
 the wiring's 391 um. We plan the spine at 480 um.
 
-.. list-table:: Main sizes (planned)
+With a 480 um spine the ratio stays within 2.0 to 2.3 for any engine between
+about 540 and 775 um square. The floorplan computes the height from the
+engine's abstract, and the outline is fixed at RTL freeze from the engine's
+measured size. The top's floorplan check (``make floorplan-check-top``)
+fails a die outside 2.0 to 2.3 to 1.
+
+.. list-table:: Main sizes
    :header-rows: 1
 
    * - item
-     - size
-   * - SRAM macro, turned
+     - planned
+     - measured
+   * - SRAM macro, turned R90
      - 397.5 x 479.78 um
+     - as planned
    * - SRAM gaps and end margins
      - 50 um
+     - as planned
    * - engine
      - 580 x 580 um
+     - 642 um square at 54% starting utilization
    * - channels between engines
      - 30 um
+     - as planned
    * - spine height
      - 480 um, 57% of its horizontal tracks at the busiest cut
+     - 480 um, see Spine
    * - die
      - 3,630 x 1,620 um, 5.88 mm², 2.24 to 1
+     - 3,630 x 1,663.76 um, 2.18 to 1
 
-With a 480 um spine the ratio stays within 2.0 to 2.3 for any engine between
-about 540 and 775 um square. The outline is fixed at RTL freeze from the
-engine's measured size. The placed engine outline has not been measured yet.
+The measured outlines are those of the first placements of both levels (run
+record First placements of both levels).
 
 Pins
 ~~~~
@@ -722,14 +805,88 @@ for power, and join the engines' met4 straps through via4.
 
 The turned SRAMs bring their met4 supply rings round to four horizontal
 bands at the same heights in every macro of the row. A regular strap pitch
-would land on none of them, so four met5 straps are laid on those bands, at
-positions read from the macro's supply pins.
+would land on none of them, so four met5 straps are laid on those bands.
+The floorplan reads the band heights from the met4 supply pins of every
+placed macro and stops unless the whole row shows the same four bands, in
+two pairs of both nets. Each pair gets one two-net pair of met5 straps
+centred on its bands, and every SRAM supply pin joins the grid through
+via4. A first version laid one strap per band and only the first band of
+each net got its strap, which left the SRAM supplies open (run record First
+placements of both levels). The grid check in the top's floorplan check
+(``make floorplan-check-top``) now finds every shape of ``VDD`` and ``VSS``
+connected in both modes.
 
 A cell inside an engine sees the drop of the top's grid up to the engine's
 straps plus the drop of the engine's own grid, so the specification's limit
 of 3% per rail is shared between the levels. Each level is held to 1.5% per
 rail, 3% together. The analysis takes 6 mW for each SRAM, 48 mW for the row,
-and the other power from the sustained workload run's activity.
+and the other power from the sustained workload run's activity. Static IR
+drop has not been analysed yet at either level.
+
+Layout results so far
+---------------------
+
+Both levels have been placed, given clock trees and globally routed.
+Neither has been detail-routed, extracted or put through sign-off. The
+slack below is for ``func`` mode with scan held off, at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, with 5% OCV and scan flops in place. The
+top's figures rest on the placed engine's abstract and the typical-only SRAM
+view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - cells
+     - WNS at ss (ns)
+     - hold at ff (ns)
+     - run
+   * - engine, placement
+     - 20,995
+     - −0.611
+     - +0.099
+     - run record First placements of both levels
+   * - engine, clock tree
+     - 21,522
+     - −0.646
+     - +0.060
+     - same
+   * - engine, global route
+     - 21,522
+     - −0.871
+     - +0.012
+     - same
+   * - top, placement
+     - 14,466
+     - +0.672
+     - +0.056
+     - ``make top-groute`` at commit ``d88f69c``
+   * - top, clock tree
+     - 15,391
+     - +0.018
+     - +0.050
+     - same
+   * - top, global route
+     - 15,391
+     - +0.076
+     - +0.026
+     - same
+
+The engine's setup is still open. Its worst path runs from a stage valid
+register through the divider issue select into the first divider stage,
+whose three chained 25-bit subtract-and-select steps take the rest of the
+period, and after global route the isolation ring adder and the eta and phi
+numerators join it. These engine figures are the newest in the run
+records, and no change to these paths has landed since.
+
+At the top's first placement the worst paths were the engines' scan ports
+(run record First placements of both levels). Four changes brought the top to the figures above: the scan
+retiming flops (Clock gating and scan, commit ``a6f58a0``), placement guides
+that keep the link registers along the west edge and the sorter, serializer
+and readout controller in the east band (``87a8a1c``), a repair of the
+resets' removal at the reset synchronizers, which shift mode times against
+the tester's reset inputs (``d1647e1``), and the 20% capacitance margin at
+the SRAM read pins (``d88f69c``).
 
 Cell estimates
 --------------
@@ -787,26 +944,32 @@ adds, and exclude tap and fill cells. The specification's cell ceiling is
 
    * - ``DIVIDERS``
      - planned cells
-     - measured cells
+     - synthesized cells
    * - 2
      - 16,100
-     - not measured yet
+     - 19,066
    * - 3
      - 16,550
-     - not measured yet
+     - 20,191
    * - 4
      - 17,000
-     - not measured yet
+     - 21,109
    * - 5
      - 17,450
-     - not measured yet
+     - 21,499
    * - 6
      - 17,900
-     - not measured yet
+     - 22,104
 
-``DIVIDERS`` is planned at 4. The value is chosen from the measured counts
-and the engine's timing, and it does not change the latency or the crossing
-rate.
+The synthesized counts come from ``make engine-dividers`` (run record
+Engine size against DIVIDERS). They leave out the scan flops, the repair
+buffers and the clock tree, which placement adds. ``DIVIDERS`` is 2, the
+legal value nearest the planned 17,000 cells. Even so the engine is about
+12% over the plan, mainly in the depth weighting, whose 24 small multipliers
+for W, N_eta and N_phi of both seeds take about 5,300 cells. The function
+was neither padded nor cut to meet the figure, and the engine stays well
+under its ceiling. The value does not change the latency or the crossing
+rate (Throughput and latency figures).
 
 .. list-table:: Top level (planned)
    :header-rows: 1
@@ -864,7 +1027,9 @@ rate.
      -
 
 Across the chip this is about 80,000 cells (68,000 in the engines and
-12,000 at the top) and eight SRAMs.
+12,000 at the top) and eight SRAMs. As placed so far (Layout results so
+far), four engines and the top come to about 98,000 cells. The top's count
+includes the 32 scan retiming flops and the buffers that placement added.
 
 Later change
 ------------

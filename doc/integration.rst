@@ -12,7 +12,7 @@ Instantiation
 -------------
 
 The block has no parameters. The engine's one parameter, ``DIVIDERS``, is
-fixed when the engine is hardened, and every copy comes from the same
+fixed at 2 when the engine is hardened, and every copy comes from the same
 engine database. Software can read the value in each engine's
 ``ENGINE_INFO`` register. A chip instantiates the block like this:
 
@@ -50,11 +50,12 @@ engine database. Software can read the value in each engine's
 Outline and pins
 ----------------
 
-The block is a rectangle about twice as wide as it is tall. Its planned
-outline is 3,630 x 1,620 um, and the outline is fixed at RTL freeze from the
-engine's measured size. The block routes on met1 to met5 over its whole
-area, with met5 used mostly for its power straps, so the chip routes no
-signal across it.
+The block is a rectangle about twice as wide as it is tall. At the first
+placements it measured 3,630 x 1,663.76 um, 2.18 to 1 (run record First
+placements of both levels). The width is set by the SRAM row and stays,
+while the height follows the engine's size and is fixed at RTL freeze. The
+block routes on met1 to met5 over its whole area, with met5 used mostly for
+its power straps, so the chip routes no signal across it.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,95 @@ Timing is closed at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for
 hold, with 5% on-chip variation and extracted parasitics, and finally flat
 across both levels.
 
+Engine port budgets
+-------------------
+
+The engine is closed alone against budgets at its ports, which stand for
+the top around it. They are derived from the top's floorplan, with a
+repeated met3 wire counted at 0.4 ns per mm at ss_100C_1v60 and a register's
+clock to output at 0.5 ns. An input delay is the top's share of the period
+before the engine's pin, and an output delay the top's share after it. The
+engine keeps the rest, less the 375 ps of setup uncertainty. Every budget
+is taken from the mean clock arrival at the engine's registers, and every
+minimum delay is 0 ns. The same budgets stand in the engine's functional
+and shift constraints and in its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 12 50
+
+   * - engine ports
+     - mode
+     - budget outside
+     - left to the engine
+     - derivation of the top's share
+   * - ``col_*``, ``engine_id``
+     - ``func``
+     - input 6.0 ns
+     - 6.1 ns
+     - The launch register to ``u_engine3``'s farthest pin is about 2.5 mm
+       east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
+       0.4 ns for the taps to four engines and eight SRAM write registers,
+       with 5% derate about 2.0 ns. The other 4 ns cover the skew between
+       the top's tree and the engine's insertion delay until flat timing
+       measures it. ``engine_id`` is a strap and is budgeted with the bus
+       that it is compared against.
+   * - ``cfg_apply``
+     - ``func``
+     - input 5.0 ns
+     - 7.1 ns
+     - One register of the top, at most about 3 mm away: 0.5 ns clock to
+       output and 1.2 ns of wire, with the same margin as the bus. The
+       engine fans the pulse out to every stage.
+   * - ``cand_*``, ``cfg_staged``
+     - ``func``
+     - output 8.0 ns
+     - 4.1 ns
+     - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
+       at the east end, 1.0 ns of wire, and the top then selects the
+       candidates into those registers. ``cfg_staged`` goes back to the
+       apply control and is budgeted like the candidates.
+   * - ``ring_in_*``
+     - ``func``
+     - input 50 ns
+     - 49.6 ns
+     - A ring hop runs from one node's output register to the next node's
+       input register within one 100 ns ``ring_clk`` period, across a 30 um
+       channel or about 3 mm to or from the top's node. The sender has
+       about 40 ns to its pin and the receiver about 50 ns from its pin,
+       and the remaining 10 ns pay for about 2 ns of wire and the skew
+       between the ``ring_clk`` trees.
+   * - ``ring_out_*``
+     - ``func``
+     - output 60 ns
+     - 39.6 ns
+     - as ``ring_in_*``
+   * - ``scan_in``, ``scan_out``
+     - every mode
+     - 10.5 ns in and out
+     - 1.6 ns in ``func``
+     - The block's scan ports have 10 ns outside, and the wire from the
+       north edge down to an engine's north edge is at most 1.1 mm,
+       0.5 ns. Bits 3:0 are timed on ``clk`` and bit 4 on ``ring_clk``.
+   * - every port, ``rst_n`` and ``ring_rst_n`` included
+     - ``shift``
+     - 10.5 ns in and out
+     - 39.1 ns
+     - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
+       In ``shift`` the resets bypass their synchronizers and are timed as
+       tester inputs.
+
+Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+sees 10 fF, which stand for the repeater or register that the top places
+next to each pin.
+
+The shares were derived on the planned floorplan, with 580 um engines from
+x = 610 um to 3,020 um. With the measured 642 um engines the row runs from
+about x = 486 um to 3,144 um, so the bus and candidate runs are about
+0.25 mm longer, about 0.1 ns of wire, which the top's shares cover. Flat
+timing across both levels will show the real margin on each of these
+paths.
+
 Resets
 ------
 
@@ -177,7 +267,8 @@ four engines, so ``ring_out_*`` follows ``ring_in_*`` five ``ring_clk``
 cycles later with read data inserted. The chip can chain the block with
 other ring nodes. The frame format, every register and the apply command are
 in the interface's Register ring section, which is also the register map of
-the hand-off.
+the hand-off. No separate register map is kept, so every address, width and
+reset value is given in one place.
 
 A register write takes effect only after an apply command. A typical
 sequence writes the engines' thresholds and cuts to node 7 (all engines),
@@ -192,30 +283,52 @@ Every register is a scan flop, and every clock gate lets the clock through
 while ``scan_en`` is high. The chip has 25 chains, five for each level, and
 no chain mixes the two clocks. The chains are stitched in the layout, so
 ``scan_out`` is tied low in the RTL and carries the chains only in the
-final netlist.
+netlists from global placement on. Each chain's end reaches its
+``scan_out`` pin through an AND gate with ``scan_en``, so every
+``scan_out`` bit is low in ``func`` mode.
+
+Each engine's ``clk`` chain is longer at the block's pins than in the
+engine alone. A scan flop stands beside each of the 32 top scan pins
+that serve these chains, one between ``scan_in`` and the engine and one
+between the engine and ``scan_out``, clocked like the chain. This keeps the
+block's 10 ns scan port budgets, which hold in every mode, off the long
+wire down to the engines. Such a chain is therefore two bits longer than the
+engine's own chain. The ``ring_clk`` chains have no such flops.
 
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
-     - level
-     - clock of the chain
+     - clock
+     - chain, from ``scan_in`` to ``scan_out``
+     - flops at global placement
    * - 3:0
-     - top
      - ``clk``
+     - the top's own ``clk`` flops, one chain for each quarter of the die's
+       width, west to east
+     - 2,029, 561, 191, 610
    * - 4
-     - top
      - ``ring_clk``
-   * - 5j+8 : 5j+5
-     - ``u_engine<j>``
+     - the top's own ``ring_clk`` flops
+     - 243
+   * - 5j+5+k (k = 0 to 3)
      - ``clk``
+     - retiming flop, ``u_engine<j>`` chain k, retiming flop
+     - 733, 670, 619, 552
    * - 5j+9
-     - ``u_engine<j>``
      - ``ring_clk``
+     - ``u_engine<j>`` chain 4
+     - 365
+
+The lengths come from the global placements of both levels at commit
+``d88f69c`` (``make engine-global-place`` and ``make top-global-place``),
+where the top's floorplan check finds all 3,666 of its scan flops on
+chains. They change with the placement, and the final netlist gives the
+lengths for the tester. The top's ``clk`` chains are not balanced yet, and
+the longest of them sets the shift time.
 
 In ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``test_mode``
-are high, and both resets are held inactive at their pins. The chain lengths
-are reported with the final netlist.
+are high, and both resets are held inactive at their pins.
 
 Power
 -----
@@ -228,35 +341,57 @@ block is held to 1.5% per rail at the top level and 1.5% in each engine,
 3% together from the block's supply straps to any cell. The analysis takes
 6 mW for each SRAM and the rest from the activity of the testbench's
 sustained workload. The drop in the chip's own grid up to the block's
-straps is not part of these figures.
+straps is not part of these figures. Static IR drop has not been analysed
+yet at either level.
 
 Hand-off
 --------
 
-The Makefile builds the hand-off views from the block's own checkout, for
-both the signed-off database and the ECO database that follows it.
+The hand-off is the block's signed-off database, the database after the ECO
+that follows sign-off, and the views below of each, built by the Makefile
+from the block's own checkout. Neither database exists yet. Both levels
+have been taken through global route only (Waal-FEX specification, Layout
+results so far), and the Makefile builds none of the final views so far.
+The last column says what exists today.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 44 40
 
    * - view
      - content
+     - today
    * - GDS
      - the whole block, engines and SRAMs merged
+     - not built
    * - LEF
      - abstract of the block with its pins, obstructions and supply straps
+     - only the placed engine's abstract (``make engine-abstract``), which
+       the top reads until the engine is routed
    * - Liberty
      - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - only the placed engine's timing models at ss and ff, from the same
+       target
    * - netlist
      - Verilog of the top with the engines as instances, scan chains
        stitched, and each engine's own netlist
+     - written at every layout stage of both levels, with the chains
+       stitched from global placement on
    * - SPEF
      - parasitics of the top and of the engine at each corner's extraction
+     - not built, since no level is extracted yet
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - reports
-     - the flat timing report across both levels, the engine's port
-       budgets and the sign-off reports
+     - constraints of the ``func`` and ``shift`` modes of both levels
+     - in the repository, the engine's with the budgets above
+   * - engine port budgets
+     - Engine port budgets above, and the engine's sign-off configuration
+     - as delivered
+   * - register map
+     - the interface's Register ring section
+     - as delivered
+   * - flat timing report
+     - setup and hold across both levels with extracted parasitics
+     - not run
 
 SRAM timing is an estimate
 --------------------------
@@ -268,4 +403,5 @@ its figures are estimates. These are the write of the column bus into the
 SRAMs and the read from an SRAM into the capture register at the foot of
 its gap. No such path reaches a port of the block, so the port budgets do
 not depend on them, but the block's internal margin on them is not
-guaranteed to the same degree as on other paths.
+guaranteed to the same degree as on other paths. The estimates measured so
+far are given in the Waal-FEX specification (Read timing).

@@ -123,8 +123,12 @@ flow. A cell marked planned names a test or run that does not exist yet.
        one edge later, off the trigger path. It carries the 240 energy bits
        and their tags, and the spine is sized for at most 70% of its
        tracks.
-     - the top's first placement and global route, with overflow and track
-       use along the spine (planned)
+     - ``make top-groute top-route-usage`` at commit ``d88f69c``, the
+       top's placement and global route with the track use of the spine.
+       The signal wires stay within 70% of the spine's tracks, but the
+       router's own count overflows at the busiest cut (Waal-FEX
+       specification, Spine), so the finding stays open until detailed
+       routing.
    * - DR-8
      - With the macros turned, their read data pins sit 141 to 335 um up a
        30 um gap. The pins' limit of 27.6 fF allows about 170 um of wire,
@@ -135,8 +139,9 @@ flow. A cell marked planned names a test or run that does not exist yet.
      - The gaps are 50 um wide, with cell rows and taps for the buffers,
        and the row ends 50 um from the west and east die edges for the two
        outer ports.
-     - the top's first placement (capacitance at the SRAM pins) and global
-       route (overflow in the gaps) (planned)
+     - ``make top-groute top-route-usage`` at commit ``d88f69c``. No read
+       pin is over its limit after placement, two are after global route,
+       and no gap overflows (Waal-FEX specification, SRAM row and Spine).
    * - DR-9
      - The SRAM row fixes the width at 3,470 um and the height comes to
        1,380 um, 2.5 to 1 against an outline required to be about twice as
@@ -144,8 +149,9 @@ flow. A cell marked planned names a test or run that does not exist yet.
      - blocks a requirement
      - The spine takes the extra height, which also gives the wiring room.
        The outline must stay between 2.0 and 2.3 to 1.
-     - the floorplan check script (die width, height and ratio) and the
-       die-area goal set at RTL freeze (planned)
+     - ``make floorplan-check-top``, which fails a die outside 2.0 to 2.3
+       to 1 and passes on the measured outline (Waal-FEX specification,
+       Die outline), and the die-area goal set at RTL freeze (planned)
    * - DR-10
      - After the quarter turn the SRAMs' met4 supply stripes become
        horizontal bands 1.74 um tall, parallel to the east-west met5
@@ -154,8 +160,10 @@ flow. A cell marked planned names a test or run that does not exist yet.
      - blocks CI (unconnected supply)
      - Four met5 straps are laid on the supply bands of the SRAM row, at
        positions read from the macro's pins.
-     - the power grid check of the floorplan step and the sign-off grid
-       check (planned)
+     - the grid check in ``make floorplan-check-top``, which found the SRAM
+       supplies open at the first placements (run record First placements
+       of both levels) and finds every supply shape connected since the
+       band straps were rebuilt, and the sign-off grid check (planned)
    * - DR-11
      - Port 1 launches at the falling edge, and a chain of multiplexers
        from the link 0 pair to the output registers at the east end, about
@@ -164,8 +172,9 @@ flow. A cell marked planned names a test or run that does not exist yet.
      - costs a redesign later
      - Each macro's read data is captured by a rising-edge register at the
        foot of its gap, and the readout path east is registered.
-     - static timing of the SRAM-to-readout paths at ss after the top's
-       first placement, reported as estimates (planned)
+     - a static timing report of the SRAM read and readout paths at ss on
+       the top's placement at commit ``d88f69c``, with positive slack on
+       both, reported as estimates (Waal-FEX specification, Read timing)
    * - DR-12
      - The links are locked at skew 0 when link 2 loses one word (its
        ``link_valid`` is low where column 3 belonged, and column 4 follows
@@ -238,3 +247,9 @@ insertion on the ring, the size of the later ECO (about 70 cells against
 the 340 that 2% allows), the engine's pin count and pitch, the scan chain
 lengths, the port slack with registers at the pins, the cell totals and the
 split of the IR drop between the levels.
+
+Two later changes touch the architecture and have not yet had this review:
+the hold-back of SRAM writes into the slot being read (Waal-FEX interface,
+Latency buffer and readout) and the scan retiming flops at the top, which
+make each engine's ``clk`` chain two bits longer at the block's pins
+(Waal-FEX integration notes, Scan).

@@ -283,9 +283,12 @@ Every register is a scan flop, and every clock gate lets the clock through
 while ``scan_en`` is high. The chip has 25 chains, five for each level, and
 no chain mixes the two clocks. The chains are stitched in the layout, so
 ``scan_out`` is tied low in the RTL and carries the chains only in the
-netlists from global placement on. Each chain's end reaches its
-``scan_out`` pin through an AND gate with ``scan_en``, so every
-``scan_out`` bit is low in ``func`` mode.
+netlists from global placement on. The ends of the top's own chains reach
+their ``scan_out`` pins through an AND gate with ``scan_en``, so those bits
+are low in ``func`` mode. The bits of the engines' ``clk`` chains come from
+the retiming flops described below, which hold their value while
+``scan_en`` is low and have no reset. They are constant in ``func`` mode,
+but their value after power-on is undefined.
 
 Each engine's ``clk`` chain is longer at the block's pins than in the
 engine alone. A scan flop stands beside each of the 32 top scan pins

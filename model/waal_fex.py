@@ -115,7 +115,8 @@ def engine_candidates(energy, engine, config):
         candidate = valid and passes
         result = {"valid": candidate, "energy": total, "tower": tower, "seed_valid": valid,
                   "front": layer_sum[1], "ring": ring, "layer_sum": layer_sum}
-        if candidate:
+        # A valid seed that fails a cut keeps its quotient fields at the engine's outputs
+        if valid:
             result["eta"] = signed_offset(eta_numerator, weighted)
             result["phi"] = signed_offset(phi_numerator, weighted)
             result["fraction"] = quotient(layer_sum[1], total)

@@ -65,3 +65,37 @@ output_ns = [0.0, 10.5]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10.0
+
+# The engine alone at its own ports, for what the chip's ports do not show: the
+# error flags of each engine_id, cfg_apply outside column 0 and the withdrawal of
+# a staged set on a ring reset
+[[extra_bench]]
+top = "cluster_engine_tb"
+files = [
+    "rtl/common/clock_gate.v",
+    "rtl/engine/candidate_output.v",
+    "rtl/engine/cell_thresholds.v",
+    "rtl/engine/cluster_growth.v",
+    "rtl/engine/crossing_config.v",
+    "rtl/engine/cut_products.v",
+    "rtl/engine/depth_weighting.v",
+    "rtl/engine/restoring_divider.v",
+    "rtl/engine/divider_bank.v",
+    "rtl/common/sync_2ff.v",
+    "rtl/common/config_transfer.v",
+    "rtl/common/engine_registers.v",
+    "rtl/common/ring_node.v",
+    "rtl/common/engine_ring.v",
+    "rtl/engine/isolation_ring.v",
+    "rtl/engine/layer_sums.v",
+    "rtl/engine/window_capture.v",
+    "rtl/engine/cluster_engine.v",
+    "tb/cluster_engine_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+engine=0 +ring_phase_ns=37.1",
+    "+engine=1 +ring_phase_ns=58.1",
+    "+engine=2 +ring_phase_ns=79.1",
+    "+engine=3 +ring_phase_ns=11.3",
+]

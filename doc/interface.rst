@@ -702,7 +702,9 @@ reset also withdraws every staged set that has not been applied, and a node
 whose core has applied no set since its own reset then fetches again. During
 a core reset the applied set returns to the defaults, and it is used again
 only once the refetched set is applied. A set is applied at most 2 us after its apply load while the ring clock
-runs. Each crossing is processed with the set most recently applied at or
+runs. At an engine, ``cfg_staged`` falls within 100 ns of an apply load, rises
+for the new set no sooner than 200 ns and no later than 1.6 us after it,
+and a set withdrawn by a ring reset is gone before a 400 ns reset ends. Each crossing is processed with the set most recently applied at or
 before the cycle its column 0 is on the bus, in all five nodes.
 
 Outcomes where requests meet

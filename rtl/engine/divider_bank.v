@@ -32,15 +32,10 @@ module divider_bank #(
     genvar group;
 
     generate
-        // Operands of the six divisions
+        // Operands of the six divisions; the dividers take the signed numerators
         for (seed = 0; seed < 2; seed = seed + 1) begin : seed_operands
-            wire [22:0] eta_value = eta_numerator[23*seed +: 23];
-            wire [22:0] phi_value = phi_numerator[23*seed +: 23];
-            wire [22:0] eta_magnitude = eta_value[22] ? 23'd0 - eta_value : eta_value;
-            wire [22:0] phi_magnitude = phi_value[22] ? 23'd0 - phi_value : phi_value;
-
-            assign division_numerator[23*seed      +: 23] = eta_magnitude;
-            assign division_numerator[23*(2+seed)  +: 23] = phi_magnitude;
+            assign division_numerator[23*seed      +: 23] = eta_numerator[23*seed +: 23];
+            assign division_numerator[23*(2+seed)  +: 23] = phi_numerator[23*seed +: 23];
             assign division_numerator[23*(4+seed)  +: 23] = {9'd0, front_sum[14*seed +: 14]};
             assign division_divisor[24*seed        +: 24] = weighted_energy[24*seed +: 24];
             assign division_divisor[24*(2+seed)    +: 24] = weighted_energy[24*seed +: 24];
@@ -54,6 +49,7 @@ module divider_bank #(
             wire        issue;
             wire        step_load;
             wire [22:0] numerator;
+            wire [23:0] divisor_issue;
             wire [23:0] divisor_first;
             wire [23:0] divisor_second;
 
@@ -62,12 +58,14 @@ module divider_bank #(
                 assign issue          = schedule[0];
                 assign step_load      = schedule[1];
                 assign numerator      = division_numerator[23*divider +: 23];
+                assign divisor_issue  = division_divisor[24*divider +: 24];
                 assign divisor_first  = division_divisor[24*divider +: 24];
                 assign divisor_second = division_divisor[24*divider +: 24];
             end else begin : shared
                 reg        issue_any;
                 reg        step_any;
                 reg [22:0] numerator_select;
+                reg [23:0] issue_select;
                 reg [23:0] first_select;
                 reg [23:0] second_select;
 
@@ -77,6 +75,7 @@ module divider_bank #(
                     issue_any        = 1'b0;
                     step_any         = 1'b0;
                     numerator_select = 23'd0;
+                    issue_select     = 24'd0;
                     first_select     = 24'd0;
                     second_select    = 24'd0;
                     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
@@ -84,6 +83,8 @@ module divider_bank #(
                         step_any         = step_any | schedule[slot+1];
                         numerator_select = numerator_select
                                          | ({23{schedule[slot]}} & division_numerator[23*(slot*DIVIDERS+divider) +: 23]);
+                        issue_select     = issue_select
+                                         | ({24{schedule[slot]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
                         first_select     = first_select
                                          | ({24{schedule[slot+1]}} & division_divisor[24*(slot*DIVIDERS+divider) +: 24]);
                         second_select    = second_select
@@ -94,6 +95,7 @@ module divider_bank #(
                 assign issue          = issue_any;
                 assign step_load      = step_any;
                 assign numerator      = numerator_select;
+                assign divisor_issue  = issue_select;
                 assign divisor_first  = first_select;
                 assign divisor_second = second_select;
             end
@@ -103,6 +105,7 @@ module divider_bank #(
                 .scan_en        (scan_en),
                 .issue          (issue),
                 .numerator      (numerator),
+                .divisor_issue  (divisor_issue),
                 .step_load      (step_load),
                 .divisor_first  (divisor_first),
                 .divisor_second (divisor_second),

@@ -193,11 +193,12 @@ module cluster_engine #(
         .isolation (isolation)
     );
 
-    // Stage 3: depth weighting
+    // Stages 3 and 4: depth weighting
     depth_weighting u_weighting (
         .clk             (clk),
         .scan_en         (scan_en),
-        .load            (stage_valid[2]),
+        .load_first      (stage_valid[2]),
+        .load_second     (stage_valid[3]),
         .layer_sum       (layer_sum),
         .eta_difference  (eta_difference),
         .phi_difference  (phi_difference),
@@ -222,13 +223,13 @@ module cluster_engine #(
         .isolation_pass (isolation_pass)
     );
 
-    // Stages 5 to 8: quotients
+    // Stages 5 to 9: quotients
     divider_bank #(
         .DIVIDERS (DIVIDERS)
     ) u_dividers (
         .clk             (clk),
         .scan_en         (scan_en),
-        .schedule        (stage_valid[3 +: GROUPS+2]),
+        .schedule        (stage_valid[4 +: GROUPS+2]),
         .eta_numerator   (eta_numerator),
         .phi_numerator   (phi_numerator),
         .front_sum       (front_sum),

@@ -2,11 +2,13 @@
 //
 // Division i (eta of seeds 0 and 1, phi of seeds 0 and 1, front fraction of
 // seeds 0 and 1) goes to divider i mod DIVIDERS in issue group
-// i / DIVIDERS. Group g is issued at edge C+4+g, passes the first stage at
-// C+5+g and is held from C+6+g, so the last group of DIVIDERS = 2 is held at
-// C+8. schedule[t] is the pipeline valid of cycle C+3+t, for t up to the
-// number of groups plus one. The operands and divisors stay in the stage 3
-// registers until edge C+11.
+// i / DIVIDERS. The weighted sums are complete at edge C+4, so group g is
+// issued at edge C+5+g, passes the first stage at C+6+g and its quotients are
+// ready for edge C+7+g. They are held until the output edge C+9, except
+// those of the third group of DIVIDERS = 2, which go straight to the output
+// registers. schedule[t] is the pipeline valid of cycle C+4+t, for t up to
+// the number of groups plus one. The operands and divisors stay in the
+// stage 3 registers until edge C+11.
 module divider_bank #(
     parameter DIVIDERS = 4
 ) (
@@ -118,21 +120,27 @@ module divider_bank #(
             localparam FIRST = group * DIVIDERS;
             localparam COUNT = (6 - FIRST < DIVIDERS) ? 6 - FIRST : DIVIDERS;
 
-            wire hold_clk;
-            reg [5*COUNT-1:0] held;
+            // Group g is ready for edge C+7+g, so a third group is ready for
+            // the output edge itself
+            if (group < 2) begin : held_group
+                wire hold_clk;
+                reg [5*COUNT-1:0] held;
 
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (schedule[group+2]),
-                .test_enable (scan_en),
-                .gated_clk   (hold_clk)
-            );
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (schedule[group+2]),
+                    .test_enable (scan_en),
+                    .gated_clk   (hold_clk)
+                );
 
-            always @(posedge hold_clk) begin
-                held <= divider_quotient[5*COUNT-1:0];
+                always @(posedge hold_clk) begin
+                    held <= divider_quotient[5*COUNT-1:0];
+                end
+
+                assign quotient[5*FIRST +: 5*COUNT] = held;
+            end else begin : direct_group
+                assign quotient[5*FIRST +: 5*COUNT] = divider_quotient[5*COUNT-1:0];
             end
-
-            assign quotient[5*FIRST +: 5*COUNT] = held;
         end
     endgenerate
 

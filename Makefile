@@ -12,6 +12,5 @@ help:
 	@echo "make ci            checks run on every landing (see README)"
 	@echo "make bench         testbench runs on the RTL"
 	@echo "make test-dividers testbench at every legal DIVIDERS"
-	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
 
 .PHONY: help

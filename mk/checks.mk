@@ -29,3 +29,9 @@ $(BUILD)/dividers/d%/cluster_engine.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synthes
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1
 
 .PHONY: engine-dividers
+
+# Layout pictures for the run records, from a stage's DEF, scaled to 900
+# pixels by ImageMagick: make runs-picture-LEVEL.STAGE
+runs-picture-%:
+	FLOW_BLOCK=$(basename $*) FLOW_STAGE=$(subst .,,$(suffix $*)) $(PICTURE) flow/lib/picture.tcl > /dev/null
+	convert $(BUILD)/$(basename $*)/$(subst .,,$(suffix $*))/$(basename $*).png -resize 900x runs/$(basename $*)-$(subst .,,$(suffix $*)).png

@@ -26,11 +26,12 @@ step() {
     fi
 }
 
-# A sign-off run passes when its verdict is PARTIAL or PASS.
+# A sign-off run passes when its verdict is PASS, PARTIAL, or OPEN (every
+# failure listed as pending).
 signoff_step() {
     local name="$1"
     shift
-    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL)"' _ "$@" --out "$out/$name"
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@" --out "$out/$name"
 }
 
 

@@ -50,9 +50,9 @@ engine database. Software can read the value in each engine's
 Outline and pins
 ----------------
 
-The block is a rectangle about twice as wide as it is tall. At the first
-placements it measured 3,630 x 1,663.76 um, 2.18 to 1 (run record First
-placements of both levels). The width is set by the SRAM row and stays,
+The block is a rectangle about twice as wide as it is tall. At the latest
+placement it measures 3,630 x 1,619.0 um, 2.24 to 1 (run record Engine long
+paths fixed in the RTL). The width is set by the SRAM row and stays,
 while the height follows the engine's size and is fixed at RTL freeze. The
 block routes on met1 to met5 over its whole area, with met5 used mostly for
 its power straps, so the chip routes no signal across it.
@@ -235,9 +235,8 @@ sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
 The shares were derived on the planned floorplan, with 580 um engines from
-x = 610 um to 3,020 um. With the measured 642 um engines the row runs from
-about x = 486 um to 3,144 um, so the bus and candidate runs are about
-0.25 mm longer, about 0.1 ns of wire, which the top's shares cover. Flat
+x = 610 um to 3,020 um. With the measured 579.2 um engines the row runs from
+about x = 612 um to 3,019 um, as planned. Flat
 timing across both levels will show the real margin on each of these
 paths.
 

@@ -238,33 +238,34 @@ other values.
    * - 6
      -
      - C+3
-     - cluster energy, weighted sums, seed validity, isolation sum
+     - cluster energy, seed validity, isolation sum, weighted sums of
+       layers 0 and 1
    * - 7
      - aligner releases column 5 of crossing N + 1
      - C+4
-     - cut products decide ``cand_valid``, which is registered with
-       ``cand_energy``, first divider issue
+     - weighted sums of layers 2 and 3 added; cut products decide
+       ``cand_valid``, which is registered with ``cand_energy``
    * - 8
      - candidate headers captured, crossing N + 1's column 5 summed, peak
        flags of crossing N ready
      - C+5
-     - second divider issue (``DIVIDERS`` 2 to 5)
+     - first divider issue
    * - 9
      - selection by valid, peak flag and the locked window
      - C+6
-     - third divider issue (``DIVIDERS`` 2)
+     - second divider issue (``DIVIDERS`` 2 to 5)
    * - 10
      - 28 pair comparisons of the eight energies
      - C+7
-     - first divider stage of the third issue
+     - third divider issue (``DIVIDERS`` 2)
    * - 11
      - rank of each candidate (the comparisons it lost)
      - C+8
-     - second divider stage, last quotient
+     - first divider stage of the third issue
    * - 12
      - candidates of rank 0 to 3 picked for the slots
      - C+9
-     - ``cand_eta``, ``cand_phi``, ``cand_frac``
+     - last quotient into ``cand_eta``, ``cand_phi``, ``cand_frac``
    * - 13
      - slots joined with the engines' quotients
      -
@@ -306,12 +307,14 @@ Divider schedule
 ~~~~~~~~~~~~~~~~
 
 Each crossing needs six divisions (the eta offset, phi offset and front
-fraction of two seeds). The divider bank issues ``DIVIDERS`` of them per
-cycle from edge C+4 on, so it needs ceil(6 / ``DIVIDERS``) issue cycles. A
-divider registers its operand at the issue edge, its first three quotient
-bits at the next edge, and its whole quotient in a hold register one edge
-later. The quotients wait in the hold registers until C+9, so the engine's
-outputs change at the same edges at every legal value.
+fraction of two seeds). The weighted sums are complete at edge C+4, and the
+divider bank issues ``DIVIDERS`` divisions per cycle from edge C+5 on, so it
+needs ceil(6 / ``DIVIDERS``) issue cycles. A division issued at edge E makes
+its first restoring step at E, two more at E+1 and the last two at E+2. Its
+quotient waits in a hold register until the outputs change at C+9, so the
+engine's outputs change at the same edges at every legal value. At
+``DIVIDERS`` = 2 the third group's quotients go straight into the output
+registers at C+9.
 
 .. list-table::
    :header-rows: 1
@@ -319,47 +322,48 @@ outputs change at the same edges at every legal value.
    * - ``DIVIDERS``
      - divisions per issue
      - issue edges
-     - last quotient held
+     - last quotient
      - ``cand_eta``, ``cand_phi``, ``cand_frac``
    * - 2
      - 2, 2, 2
-     - C+4, C+5, C+6
-     - C+8
+     - C+5, C+6, C+7
+     - C+9
      - C+9
    * - 3
      - 3, 3
-     - C+4, C+5
-     - C+7
+     - C+5, C+6
+     - C+8
      - C+9
    * - 4
      - 4, 2
-     - C+4, C+5
-     - C+7
+     - C+5, C+6
+     - C+8
      - C+9
    * - 5
      - 5, 1
-     - C+4, C+5
-     - C+7
+     - C+5, C+6
+     - C+8
      - C+9
    * - 6
      - 6
-     - C+4
-     - C+6
+     - C+5
+     - C+7
      - C+9
 
 A single divider would need six issue cycles, and its last quotient would
-come three edges after C+9, which is why two is the lowest legal value. More
+come four edges after C+9, which is why two is the lowest legal value. More
 than six dividers would only stand idle. With at most three issue cycles per
 eight-cycle crossing, the bank is free long before the next crossing's first
 issue.
 
-A divider makes six restoring steps, one for each quotient bit from weight
-32 down to 1. The bit of weight 32 is set only when the numerator equals the
-divisor, and it saturates the quotient at 31. Each step is a 25-bit trial
-subtraction and a select, and three steps form one stage. These chains are
-the design's longest logic paths. The operands stay in the C+3 registers
-until the next crossing reaches that stage, so the dividers carry no copy
-of the divisor.
+Because the numerator never exceeds the divisor, five restoring steps give
+the quotient bits of weight 16 down to 1, and a numerator equal to the
+divisor gives 31 with no separate saturation. Each step is a 25-bit trial
+subtraction and a select, and at most two steps share a stage. These chains
+were the design's longest logic paths until they were split this way (run
+record Engine long paths fixed in the RTL). The operands and divisors stay
+in the C+3 and C+4 registers until the next crossing reaches those stages,
+so the dividers carry no copy of the divisor.
 
 Throughput and latency figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,20 +682,19 @@ products and dividers, and we take them at an average of 7.3 um². That gives
 about 181,000 um² of cells. At 54% utilization the engine needs
 335,000 um², so it is planned at 580 x 580 um. The engine's floorplan
 repeats this calculation on the synthesized cells, so the real outline
-follows the engine as it is built. The engine has more cells than planned
-(see Cell estimates), and its first placement came out 642 um square at 54% starting utilization (run record First
-placements of both levels). The engines stand in a row along
+follows the engine as it is built. Its latest placement came out 579.2 um square at
+54% starting utilization (run record Engine long paths fixed in the RTL). The engines stand in a row along
 the south edge, ``u_engine0`` in the west, with 30 um channels between them.
 The channels are plain and carry only the power straps, which keeps them
 within the specification's limit of 40 um.
 
 An engine has 355 signal pins (272 inputs, most of them the column bus, and
 83 outputs). They all stand on its north edge, on met2 and met4, about
-1.8 um apart on the 642 um outline, facing the spine. The engine routes on
+1.6 um apart on the 579.2 um outline, facing the spine. The engine routes on
 met1 to met4.
 
-The row of engines is 4 x 642 + 3 x 30 = 2,658 um long (2,410 um as
-planned). The row is centred, and the remaining 486 um at each end of the
+The row of engines is 4 x 579.2 + 3 x 30 = 2,407 um long. The row is
+centred, and the remaining 612 um at each end of the
 south band take the aligner and bus launch in the west, next to the link
 pins, and the sorter, serializer and readout output registers in the east,
 next to their pins. Placement guides keep the link registers in a strip
@@ -753,7 +756,7 @@ fails a die outside 2.0 to 2.3 to 1.
      - as planned
    * - engine
      - 580 x 580 um
-     - 642 um square at 54% starting utilization
+     - 579.2 um square at 54% starting utilization
    * - channels between engines
      - 30 um
      - as planned
@@ -762,10 +765,10 @@ fails a die outside 2.0 to 2.3 to 1.
      - 480 um, see Spine
    * - die
      - 3,630 x 1,620 um, 5.88 mm², 2.24 to 1
-     - 3,630 x 1,663.76 um, 2.18 to 1
+     - 3,630 x 1,619.0 um, 5.88 mm², 2.24 to 1
 
-The measured outlines are those of the first placements of both levels (run
-record First placements of both levels).
+The measured outlines are read from the placed DEFs of the run record Engine
+long paths fixed in the RTL.
 
 Pins
 ~~~~
@@ -842,42 +845,41 @@ view, so they are estimates.
      - hold at ff (ns)
      - run
    * - engine, placement
-     - 20,995
-     - −0.611
-     - +0.099
-     - run record First placements of both levels
+     - 17,235
+     - −0.182
+     - +0.088
+     - run record Engine long paths fixed in the RTL
    * - engine, clock tree
-     - 21,522
-     - −0.646
-     - +0.060
+     - 17,903
+     - +0.108
+     - +0.055
      - same
    * - engine, global route
-     - 21,522
-     - −0.871
-     - +0.012
+     - 17,903
+     - −0.096
+     - +0.055
      - same
    * - top, placement
-     - 14,466
-     - +0.672
-     - +0.056
-     - ``make top-groute`` at commit ``d88f69c``
+     - 14,502
+     - +0.658
+     - +0.069
+     - same
    * - top, clock tree
-     - 15,391
-     - +0.018
-     - +0.050
+     - 15,700
+     - +0.003
+     - +0.073
      - same
    * - top, global route
-     - 15,391
-     - +0.076
-     - +0.026
+     - 15,700
+     - +0.137
+     - +0.009
      - same
 
-The engine's setup is still open. Its worst path runs from a stage valid
-register through the divider issue select into the first divider stage,
-whose three chained 25-bit subtract-and-select steps take the rest of the
-period, and after global route the isolation ring adder and the eta and phi
-numerators join it. These engine figures are the newest in the run
-records, and no change to these paths has landed since.
+The engine's placed slack is within 5% of the period. Its worst paths, in
+the weighted sums, the divider hold registers and the layer sums, miss by
+up to 0.10 ns after global route. The divider, the depth weighting and the
+isolation ring were restructured for this (see Pipeline), and the margin is
+thin.
 
 At the top's first placement the worst paths were the engines' scan ports
 (run record First placements of both levels). Four changes brought the top to the figures above: the scan

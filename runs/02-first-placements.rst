@@ -58,8 +58,11 @@ estimates.
      - −1.122 / −24.4
      - −0.018
 
-The engine is 642 um square at 54% starting utilization and the top die is
-3,630 x 1,663.76 um (2.18 to 1). The top's utilization counts the macros in
+The engine was reported as 642 um square at 54% starting utilization and
+the top die as 3,630 x 1,663.76 um (2.18 to 1). These two figures do not fit
+the top's floorplan rule (height = 40 + engine + 480 + 479.78 + 40 um), so
+one of them comes from another build; run 04 gives outlines read from the
+DEFs. The top's utilization counts the macros in
 the core area.
 
 The engine's worst path at placement runs from the stage valid register

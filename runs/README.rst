@@ -1,0 +1,126 @@
+Runs
+====
+
+Each row is one layout run of a level, in functional mode with scan held
+off: setup at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV and the
+specification's clock uncertainty. Overflow counts gcell edges over capacity
+after global route (horizontal/vertical). No run has reached detailed
+routing, so there is no DRC count yet. The top's figures rest on the placed
+engine's abstract and the typical-only SRAM view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - die area
+   * - 02
+     - engine
+     - ``6d71d50``
+     - global route
+     - −0.871
+     - −66.8
+     - +0.012
+     - not read
+     - not routed
+     - not recorded
+   * - 02
+     - top
+     - ``6d71d50``
+     - global route
+     - −1.122
+     - −24.4
+     - −0.018
+     - not read
+     - not routed
+     - not recorded
+   * - 03
+     - top
+     - ``d88f69c``
+     - global route
+     - +0.076
+     - 0
+     - +0.026
+     - spine 38/2
+     - not routed
+     - not recorded
+   * - 04
+     - engine
+     - ``a3aa45f``
+     - global route
+     - −0.096
+     - −0.723
+     - +0.055
+     - not read
+     - not routed
+     - 579.2 x 579.2 um
+   * - 04
+     - top
+     - ``a3aa45f``
+     - global route
+     - +0.137
+     - 0
+     - +0.009
+     - spine 224/32, gaps up to 5/13
+     - not routed
+     - 3,630 x 1,619.0 um
+
+Placement figures (the issue's target, WNS no worse than −0.63 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - placed cells
+     - utilization
+     - WNS / TNS (ns)
+     - hold (ns)
+   * - 02
+     - engine
+     - 20,995
+     - 64.7%
+     - −0.611 / −15.9
+     - +0.099
+   * - 02
+     - top
+     - 14,020
+     - 55.0%
+     - −1.027 / −17.3
+     - +0.076
+   * - 03
+     - top
+     - 14,466
+     - 55.0%
+     - +0.672 / 0
+     - +0.056
+   * - 04
+     - engine
+     - 17,235
+     - 63.5%
+     - −0.182 / −0.646
+     - +0.088
+   * - 04
+     - top
+     - 14,502
+     - 53.1%
+     - +0.658 / 0
+     - +0.069
+
+Records:
+
+* 01, Engine size against DIVIDERS (synthesis only)
+* 02, First placements of both levels
+* 03, Top level closed at placement, grid joined to the SRAMs
+* 04, Engine long paths fixed in the RTL
+
+Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
+placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
+global route of the top).

@@ -23,19 +23,19 @@ complete and not yet frozen. Open items, with their figures, stand in
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| crossing rate | one every 8 cycles | 8 cycles | testbench `+test=workload`, MEASURED_COMMIT |
-| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | `make test-dividers`, MEASURED_COMMIT |
-| engine cells | about 17,000 | 19,066 synthesized, PLACED_ENGINE_CELLS placed (DIVIDERS 2) | runs 01 and ENGINE_RUN |
-| top cells | about 12,000 of its own | 14,466 placed, scan retiming flops included | run 03 |
-| engine setup at placement, ss | within 5% of 12.5 ns (−0.63 ns) | ENGINE_PLACE_WNS ns | ENGINE_RUN |
-| top setup at placement, ss | within 5% of 12.5 ns | +0.672 ns (+0.076 after global route) | run 03 |
-| hold at ff | met | top +0.056 ns, engine ENGINE_PLACE_HOLD ns at placement | runs 03 and ENGINE_RUN |
-| engine outline | square, 54% starting utilization | ENGINE_OUTLINE, 54% | ENGINE_RUN |
-| top outline | about 2 to 1, 2.0 to 2.3 | 3,630 x 1,663.76 um, 2.18 to 1 | run 03 |
+| crossing rate | one every 8 cycles | 8 cycles | testbench `+test=workload`, `a3aa45f` |
+| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | `make test-dividers`, `a3aa45f` |
+| engine cells | about 17,000 | 15,882 synthesized, 17,235 placed (DIVIDERS 2) | run 04 |
+| top cells | about 12,000 of its own | 14,502 placed, 32 scan retiming flops included | run 04 |
+| engine setup at placement, ss | within 5% of 12.5 ns (−0.63 ns) | −0.182 ns (−0.096 after global route) | run 04 |
+| top setup at placement, ss | within 5% of 12.5 ns | +0.658 ns (+0.137 after global route) | run 04 |
+| hold at ff | met | engine +0.088 ns, top +0.069 ns at placement | run 04 |
+| engine outline | roughly square, 54% starting utilization | 579.2 x 579.2 um, 54% | run 04 |
+| top outline | about 2 to 1, between 2.0 and 2.3 | 3,630 x 1,619.0 um, 2.24 to 1 | run 04 |
 | channels between engines | 40 um at most | 30 um | floorplan check |
-| spine wiring | 70% of tracks at most | 38% of met1 to met5 tracks in signal wires; 100% with the router's reserve, 38 edges overflowing | run 03 |
+| spine wiring | 70% of tracks at most | 39% of the met1 to met5 horizontal tracks in signal wires; with the router's reserve 100.9%, 224 horizontal edges overflowing | run 04 |
 | static IR drop | 1.5% per rail at each level | not analysed yet | |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20; engine 29 of 30 and 20 of 20 | CI, MEASURED_COMMIT |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20 (27 and 19 by the top's bench alone); top 27 of 30 and 20 of 20 | CI |
 | sign-off | SIGNOFF PASS at every level | not run | |
 
 Figures at the top that involve the SRAMs rest on their typical-only timing

@@ -742,6 +742,19 @@ Both resets are asserted asynchronously and released through
 rises. ``test_mode`` bypasses the synchronizers. Each reset must be held low
 for at least 400 ns (four ``ring_clk`` periods).
 
+The core reset sets the limit. Before the core leaves reset, every ring side
+must see the core side's acknowledge, refetch and status handshake signals at
+their reset values, or a transfer could complete against a core that has
+forgotten it. Those signals cross on two-stage synchronizers clocked by
+``ring_clk``, which need up to three periods (two stages and one period for a
+metastable first stage to resolve), 300 ns. One more period covers the
+unknown phase between the reset's assertion and ``ring_clk``, so 400 ns. The
+core pipelines themselves are cleared asynchronously, and the core's own
+release synchronizer needs two ``clk`` edges (25 ns). A ring reset needs the
+same for the core sides, three ``clk`` periods (37.5 ns) to see the ring
+sides' request, ring-ready and generation signals at their reset values, and
+is held to the same 400 ns so that one figure serves both resets.
+
 .. list-table::
    :header-rows: 1
 

@@ -141,12 +141,21 @@ floorplan-check-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
 	while read -r line; do grep -qF "$$line" $(BUILD)/cluster_engine/global_place/floorplan_case.log \
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan_bad_engine.expected
 
+# The constraint and grid check must fail on bad constraints and a cut
+# supply, with the expected lines
+constraint-check-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
+	! FLOW_BLOCK=cluster_engine FLOW_MODE=func FLOW_SDC=tests/cases/constraints_bad_engine.sdc \
+		FLOW_CASE=tests/cases/constraints_bad_engine.tcl $(MODE_CHECK) \
+		> $(BUILD)/cluster_engine/global_place/constraint_case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(BUILD)/cluster_engine/global_place/constraint_case.log \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/constraints_bad_engine.expected
+
 # Landing check of the flow: the engine through global placement, held to
 # its constraints, floorplan and grid, then proved equal to its RTL
-flow-ci: floorplan-check-engine floorplan-check-case
+flow-ci: floorplan-check-engine floorplan-check-case constraint-check-case
 	$(EQUIVALENCE) cluster_engine global_place
 
 FORCE:
 
-.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-eco engine-abstract \
+.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-eco engine-abstract \
 	top-synth top-floorplan top-global-place top-place top-clock top-groute top-eco top-route-usage

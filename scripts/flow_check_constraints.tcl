@@ -1,12 +1,20 @@
 # Landing check of a placed level in one mode: every constraint matches
 # something, no endpoint is unconstrained, every macro is legal and every
-# supply pin is connected. FLOW_BLOCK, FLOW_STAGE and FLOW_MODE name them.
+# supply pin is connected. FLOW_BLOCK, FLOW_STAGE and FLOW_MODE name them;
+# FLOW_SDC and FLOW_CASE give a bad case of constraints and database edits.
 
 source flow/lib/setup.tcl
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 read_db build/$block/$stage/$block.odb
 set block_db [ord::get_db_block]
+set sdc constraints/$block/$mode.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set sdc $::env(FLOW_SDC)
+}
+if {[info exists ::env(FLOW_CASE)]} {
+    source $::env(FLOW_CASE)
+}
 set failures 0
 proc fail {text} {
     global failures
@@ -16,14 +24,14 @@ proc fail {text} {
 
 # Constraints as sign-off reads them, with nothing unmatched
 sta::redirect_string_begin
-set read_error [catch {read_sdc constraints/$block/$mode.sdc} message]
+set read_error [catch {read_sdc $sdc} message]
 set text [sta::redirect_string_end]
 if {$read_error} {
-    fail "constraints/$block/$mode.sdc: $message"
+    fail "$sdc: $message"
 }
 foreach line [split $text "\n"] {
     if {[regexp {WARNING|ERROR|not found} $line]} {
-        fail "constraints/$block/$mode.sdc: $line"
+        fail "$sdc: $line"
     }
 }
 source $platform/setRC.tcl

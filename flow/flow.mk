@@ -21,7 +21,7 @@ SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEW := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 ENGINE_LEF := $(BUILD)/cluster_engine/abstract/cluster_engine.lef
-ENGINE_VIEWS := $(BUILD)/cluster_engine/abstract/cluster_engine_ss.lib $(BUILD)/cluster_engine/abstract/cluster_engine_ff.lib
+ENGINE_VIEWS := $(BUILD)/cluster_engine/abstract/cluster_engine_ss.lib $(BUILD)/cluster_engine/abstract/cluster_engine_ff.lib $(BUILD)/cluster_engine/abstract/cluster_engine_tt.lib
 
 # Stamp of a stage's inputs: $(call stamp,STAMP,INPUTS)
 define stamp
@@ -81,6 +81,7 @@ $(eval $(call stamp,$(BUILD)/cluster_engine/abstract/inputs.sha256,$(BUILD)/clus
 $(ENGINE_LEF) $(ENGINE_VIEWS) &: $(BUILD)/cluster_engine/abstract/inputs.sha256
 	FLOW_BLOCK=cluster_engine FLOW_CORNER=ss $(LAYOUT) -log $(@D)/abstract_ss.log flow/lib/abstract.tcl > /dev/null
 	FLOW_BLOCK=cluster_engine FLOW_CORNER=ff $(LAYOUT) -log $(@D)/abstract_ff.log flow/lib/abstract.tcl > /dev/null
+	FLOW_BLOCK=cluster_engine FLOW_CORNER=tt $(LAYOUT) -log $(@D)/abstract_tt.log flow/lib/abstract.tcl > /dev/null
 
 # Top layout
 TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_fex) $(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) \

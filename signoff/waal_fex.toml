@@ -22,9 +22,10 @@ model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "cluster_engine"
-lef = "build/cluster_engine/views/cluster_engine.lef"
+lef = "build/cluster_engine/abstract/cluster_engine.lef"
 gds = "build/cluster_engine/final/cluster_engine.gds"
-lib = { slow = "build/cluster_engine/views/cluster_engine_ss_100C_1v60.lib", typical = "build/cluster_engine/views/cluster_engine_tt_025C_1v80.lib", fast = "build/cluster_engine/views/cluster_engine_ff_n40C_1v95.lib" }
+# Views of the placed engine until the routed engine's views exist
+lib = { slow = "build/cluster_engine/abstract/cluster_engine_ss.lib", typical = "build/cluster_engine/abstract/cluster_engine_tt.lib", fast = "build/cluster_engine/abstract/cluster_engine_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

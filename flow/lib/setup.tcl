@@ -8,19 +8,22 @@ set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 # The level's macros, sizes and layers
 set macro_lefs {}
-set macro_views {ss {} ff {}}
+set macro_views {ss {} ff {} tt {}}
 source flow/$block/setup.tcl
 
 # Corners: setup is repaired at ss, hold at ss and ff. The macros' views
 # are typical only and stand in at both corners, under the SDC's derate.
-# A session that writes timing views loads one corner alone.
+# A session that writes timing views loads one corner alone, the typical
+# one included.
 set corner_libs [dict create ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib]
 if {[info exists ::env(FLOW_CORNER)]} {
+    dict set corner_libs tt sky130_fd_sc_hd__tt_025C_1v80.lib
     set corner_libs [dict filter $corner_libs key $::env(FLOW_CORNER)]
 }
 define_corners {*}[dict keys $corner_libs]
 dict for {corner lib} $corner_libs {
     read_liberty -corner $corner $cells/lib/$lib
+    if {![dict exists $macro_views $corner]} continue
     foreach view [dict get $macro_views $corner] {
         read_liberty -corner $corner $view
     }

@@ -72,7 +72,7 @@ engine's abstract and the typical-only SRAM view and are estimates.
      - not routed
      - 3,630 x 1,619.0 um
 
-Placement figures (the issue's target, WNS no worse than −0.63 ns):
+Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
 .. list-table::
    :header-rows: 1

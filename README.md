@@ -42,6 +42,15 @@ Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates, as are the top's figures through the engines, which
 come from the placed engine's abstract.
 
+Closed so far: the specification, interface and register map (the
+interface's Register ring section), the reference model, the RTL of both
+levels, the testbench with its mutants at both levels, constraints for both
+modes at both levels, and both levels placed on their designed floorplans
+within 5% of the period at ss. Open: the global-route overflow along the
+spine, detailed routing and GDS, the engines' routed views, flat timing,
+static IR drop, coverage, the scan shift and four-state simulations, RTL
+freeze and the full sign-off of both levels.
+
 ## Using it
 
 The checks that run on every landing:

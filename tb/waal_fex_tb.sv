@@ -20,6 +20,7 @@ module waal_fex_tb;
     logic l1a = 1'b0;
     logic ring_in_valid = 1'b0;
     logic [7:0] ring_in_data = 8'd0;
+    logic test_mode = 1'b0;
     wire obj_start;
     wire obj_valid;
     wire [31:0] obj_data;
@@ -56,7 +57,7 @@ module waal_fex_tb;
         .ring_out_valid(ring_out_valid),
         .ring_out_data(ring_out_data),
         .scan_en(1'b0),
-        .test_mode(1'b0),
+        .test_mode(test_mode),
         .scan_in(25'd0),
         .scan_out(scan_out)
     );
@@ -478,10 +479,62 @@ module waal_fex_tb;
         ring_done = 1'b1;
     end
 
+    // Reset synchronizer bypass
+    // A ring reset is released after a ring edge and an IDENT read starts at the second edge
+    // after it. The synchronizer holds the nodes in reset over that edge, so they first
+    // sample the frame's second byte and ignore the frame; test_mode lets them see the idle
+    // first edge and answer.
+    task automatic check_reset_bypass(logic bypass);
+        logic [7:0] request [6];
+        logic [7:0] expect_bytes [6];
+        logic [7:0] seen [6];
+        int count;
+        request = '{8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        expect_bytes = '{8'h08, 8'h00, 8'h57, 8'h46, 8'h00, 8'h01};
+        count = 0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        @(negedge ring_clk);
+        test_mode = bypass;
+        ring_rst_n = 1'b0;
+        repeat (5) begin
+            @(negedge ring_clk);
+        end
+        ring_rst_n = 1'b1;
+        @(negedge ring_clk);
+        for (int cycle = 0; cycle < 16; cycle++) begin
+            ring_in_valid = cycle < 6;
+            ring_in_data = (cycle < 6) ? request[cycle] : 8'd0;
+            @(negedge ring_clk);
+            if (ring_out_valid === 1'b1) begin
+                if (count < 6) begin
+                    seen[count] = ring_out_data;
+                end
+                count++;
+            end
+        end
+        test_mode = 1'b0;
+        if (bypass) begin
+            if (count != 6 || seen != expect_bytes) begin
+                ring_errors++;
+                report("ring", $sformatf("test_mode reset bypass: %0d bytes out, expected the IDENT read answered",
+                                         count));
+            end
+        end else if (count != 0) begin
+            ring_errors++;
+            report("ring", $sformatf("synchronized ring reset: %0d bytes out of a frame started at the second edge, expected none",
+                                     count));
+        end
+    endtask
+
     // Verdict
     initial begin
         #0.003;
         wait (core_done && ring_done);
+        if (test_name == "reset") begin
+            check_reset_bypass(1'b0);
+            check_reset_bypass(1'b1);
+        end
         if (frame_index != frame_count) begin
             report("frame", $sformatf("%0d of %0d frames reached", frame_index, frame_count));
         end

@@ -6,6 +6,8 @@ BUILD ?= build
 -include tools/tools.mk
 -include flow/flow.mk
 -include mk/verify.mk
+-include mk/gates.mk
+-include mk/timing.mk
 include mk/checks.mk
 
 help:

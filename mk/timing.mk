@@ -1,0 +1,38 @@
+# Flat timing across both levels, and clock reports of each level
+#
+# The inputs default to the final netlists and the sign-off extraction. Any
+# of them can be overridden, for example TOP_NETLIST=build/waal_fex/groute/waal_fex.v;
+# CORNER in a SPEF path stands for the corner's name, and a SPEF given as
+# none times that level without parasitics, which the reports then say.
+
+TOP_NETLIST ?= $(BUILD)/waal_fex/final/waal_fex.v
+ENGINE_NETLIST ?= $(BUILD)/cluster_engine/final/cluster_engine.v
+TOP_SPEF ?= $(BUILD)/signoff/waal_fex/parasitics/CORNER.spef
+ENGINE_SPEF ?= $(BUILD)/signoff/cluster_engine/parasitics/CORNER.spef
+TIMING_INPUTS = TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
+	TOP_SPEF=$(TOP_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) SRAM_VIEW=$(SRAM_VIEW)
+TIMER = sta -no_init -no_splash -exit
+
+# Flat timing: setup and hold in each mode at the slow and fast corners,
+# one session each (make -j4 runs them side by side)
+FLAT_MODES := func shift
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
+	@{ echo "Flat timing of waal_fex with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
+	   { printf 'mode\tcorner\tparasitics\tsetup_worst\tsetup_tns\tsetup_failing\thold_worst\thold_tns\thold_failing\n'; \
+	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.summary; done; } | column -t -s $$'\t'; } > $(BUILD)/flat/summary.txt
+	@{ echo "Engine port budgets against the flat run (ns): setup at the slow corner, minimum delays at the fast one."; \
+	   echo "The flat figure is the top's share, counted as the budget is. Margin is budget - figure (max) or figure - budget (min)."; \
+	   { printf 'mode\tports\tside\tbudget\tflat\tmargin\tworst pin\n'; \
+	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.boundary; done; } | column -t -s $$'\t'; } > $(BUILD)/flat/boundary.txt
+	@cat $(BUILD)/flat/summary.txt $(BUILD)/flat/boundary.txt
+
+flat-run-%: $(SRAM_VIEW)
+	@mkdir -p $(BUILD)/flat
+	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+		TIMING_OUT=$(BUILD)/flat $(TIMING_INPUTS) $(TIMER) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
+		|| { grep FAIL $(BUILD)/flat/$*.log || tail -5 $(BUILD)/flat/$*.log; exit 1; }
+
+.PHONY: flat-timing

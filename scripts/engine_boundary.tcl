@@ -1,0 +1,218 @@
+# Engine port budgets against the flat timing of the four engine copies
+#
+# The engine was closed alone with its port budgets counted from the mean
+# clock arrival at its own registers (sign-off's at_mean_arrival): an
+# input arrives at the pin a budget after that mean, and an output must
+# leave the pin a budget before the capturing edge at that mean, less the
+# setup uncertainty. The flat run counts every time from the edge at the
+# top's clock port, so each flat figure is taken back to the same origin:
+#
+#   input, max:   arrival at the pin - mean arrival at the engine copy
+#   output, max:  period + mean arrival - setup uncertainty - required at the pin
+#   input, min:   early arrival at the pin - mean arrival
+#   output, min:  mean arrival + hold uncertainty - hold required at the pin
+#
+# The mean arrival is that of the copy's own rising-edge registers on the
+# clock that launched the data, midway between early and late as
+# at_mean_arrival takes it. The pin is taken at the leaf cell next to it inside the engine
+# (its input buffer, or the driver of an output), so the short stub from the
+# engine's edge to that cell counts as outside. The flat run credits clock
+# reconvergence pessimism along the common part of the tree, which the
+# engine alone can't see, so a flat output figure can come out slightly
+# smaller than the same wiring would give against the budget.
+
+# [[timing.port]] entries of a sign-off configuration: {names modes input output}
+proc port_budgets {path} {
+    require_file $path "sign-off configuration"
+    set stream [open $path]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set entries {}
+    set entry ""
+    foreach line $lines {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {[string match {\[*} $line]} {
+            if {$entry ne ""} {
+                lappend entries $entry
+            }
+            set entry [expr {$line eq {[[timing.port]]} ? {names {} modes {} input {} output {}} : ""}]
+            continue
+        }
+        if {$entry eq "" || $line eq ""} continue
+        if {![regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} {
+            fail "unparsed line in $path: $line"
+        }
+        set items [lmap item [split [string trim $value {[]}] ,] { string trim [string trim $item] \" }]
+        switch $key {
+            name { dict set entry names $items }
+            modes { dict set entry modes $items }
+            input_ns { dict set entry input $items }
+            output_ns { dict set entry output $items }
+            driver - load_ff - against - optional - both_edges { }
+            default { fail "unknown key $key in $path" }
+        }
+    }
+    if {$entry ne ""} {
+        lappend entries $entry
+    }
+    return $entries
+}
+
+# Launch clock and transition times at a pin: {clock {rise time fall time}}
+proc pin_arrivals {pin side} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) [v^]} [$path tag] -> clock]} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {[dict exists $found $clock $transition]} {
+                set time [tcl::mathfunc::$side $time [dict get $found $clock $transition]]
+            }
+            dict set found $clock $transition $time
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Mean clock arrival at each engine copy's registers: {engine {clock seconds}}
+proc engine_latencies {clocks} {
+    set means {}
+    foreach clock $clocks {
+        dict for {group pins} [clock_sinks $clock] {
+            if {![string match u_engine* $group]} continue
+            set sum 0.0
+            dict for {pin times} $pins {
+                set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+            }
+            dict set means $group $clock [expr {$sum / [dict size $pins]}]
+        }
+    }
+    return $means
+}
+
+# The leaf pins inside an engine copy on one of its ports' nets
+proc inner_pins {engine port direction} {
+    set net [get_nets -quiet "$engine/$port"]
+    if {![llength $net]} {
+        fail "no net inside $engine for its port $port"
+    }
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical]} continue
+        if {[get_property $pin direction] eq $direction} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc uncertainty {sdc clock side} {
+    global uncertainties
+    if {![info exists uncertainties($sdc)]} {
+        set stream [open $sdc]
+        set uncertainties($sdc) [read $stream]
+        close $stream
+    }
+    if {![regexp -line "^set_clock_uncertainty -$side (\\S+) $clock\$" $uncertainties($sdc) -> value]} {
+        fail "no $side uncertainty on $clock in the constraints as read"
+    }
+    return $value
+}
+
+# Rows {mode group side budget figure margin pin} of one mode, at the slow
+# corner for setup budgets and at the fast corner for the minimum ones
+proc engine_boundary {configuration mode side written_sdc} {
+    global engines
+
+    # Arrivals and required times of the whole design, before they are read pin by pin
+    worst_slack -$side
+    set clocks [lmap clock [all_clocks] { get_name $clock }]
+    set means [engine_latencies $clocks]
+    set ports [lsort -dictionary [lmap pin [get_pins [lindex $engines 0]/*] { lindex [split [get_full_name $pin] /] end }]]
+    set bound {input {} output {}}
+    set rows {}
+    foreach entry [port_budgets $configuration] {
+        set modes [dict get $entry modes]
+        if {[llength $modes] && $mode ni $modes} continue
+        foreach direction {input output} {
+            set budget [dict get $entry $direction]
+            if {![llength $budget]} continue
+            set limit [lindex $budget [expr {$side eq "max" ? 1 : 0}]]
+            set group {}
+            foreach port $ports {
+                if {[dict exists $bound $direction $port]} continue
+                foreach pattern [dict get $entry names] {
+                    if {[string match $pattern $port]} {
+                        lappend group $port
+                        dict set bound $direction $port 1
+                        break
+                    }
+                }
+            }
+            set worst ""
+            foreach engine $engines {
+                foreach port $group {
+                    set inner [inner_pins $engine $port [expr {$direction eq "input" ? "input" : "output"}]]
+                    foreach pin $inner {
+                        if {[sta::is_clock $pin]} continue
+                        dict for {clock times} [pin_arrivals $pin $side] {
+                            if {![dict exists $means $engine $clock]} continue
+                            set mean [dict get $means $engine $clock]
+                            set figure [boundary_figure $direction $side $pin $clock $times $mean $written_sdc]
+                            if {$figure eq ""} continue
+                            set margin [expr {$side eq "max" ? $limit - $figure : $figure - $limit}]
+                            if {$worst eq "" || $margin < [lindex $worst 2]} {
+                                set worst [list $figure $limit $margin "$engine/$port"]
+                            }
+                        }
+                    }
+                }
+            }
+            set label "[join [dict get $entry names] " "] ($direction)"
+            if {$worst eq ""} {
+                lappend rows [list $mode $label $side $limit - - "no timed path"]
+            } else {
+                lassign $worst figure limit margin pin
+                lappend rows [list $mode $label $side $limit [format %.3f $figure] [format %.3f $margin] $pin]
+            }
+        }
+    }
+    return $rows
+}
+
+proc boundary_figure {direction side pin clock times mean written_sdc} {
+    # Only transitions that reach a timing check count; a scan input in
+    # functional mode, say, arrives but is checked nowhere.
+    set arrival ""
+    set required ""
+    dict for {transition time} $times {
+        set slack [get_property $pin slack_${side}_$transition]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        set need [expr {$side eq "max" ? $time + $slack : $time - $slack}]
+        if {$arrival eq ""} {
+            set arrival $time
+            set required $need
+        } elseif {$side eq "max"} {
+            set arrival [expr {max($arrival, $time)}]
+            set required [expr {min($required, $need)}]
+        } else {
+            set arrival [expr {min($arrival, $time)}]
+            set required [expr {max($required, $need)}]
+        }
+    }
+    if {$arrival eq ""} {
+        return ""
+    }
+    if {$direction eq "input"} {
+        return [expr {$arrival - $mean}]
+    }
+    if {$side eq "max"} {
+        set period [get_property [get_clocks $clock] period]
+        return [expr {$period + $mean - [uncertainty $written_sdc $clock setup] - $required}]
+    }
+    return [expr {$mean + [uncertainty $written_sdc $clock hold] - $required}]
+}

@@ -1,0 +1,91 @@
+# Flat timing of the top and its four engines, one mode and corner a session
+
+source [file join [file dirname [info script]] timing_design.tcl]
+source [file join [file dirname [info script]] engine_boundary.tcl]
+
+set mode [setting TIMING_MODE func]
+set corner [setting TIMING_CORNER ss_100C_1v60]
+set output [setting TIMING_OUT build/flat]
+set top_netlist [setting TOP_NETLIST build/waal_fex/final/waal_fex.v]
+set engine_netlist [setting ENGINE_NETLIST build/cluster_engine/final/cluster_engine.v]
+set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CORNER.spef] $corner]
+set engine_spef [corner_path [setting ENGINE_SPEF build/signoff/cluster_engine/parasitics/CORNER.spef] $corner]
+set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set sdc [setting TIMING_SDC constraints/waal_fex/$mode.sdc]
+set run ${mode}_$corner
+file mkdir $output
+set started [clock seconds]
+
+# Design, parasitics and constraints
+load_libraries $corner $sram_view
+load_netlists waal_fex [list $engine_netlist $top_netlist]
+set parasitics [read_parasitics waal_fex $top_spef $engine_spef $output/$run.annotation.rpt]
+read_constraints $sdc
+write_sdc $output/$run.sdc
+
+# The port budgets of the SDC count from the mean arrival over every
+# register that the flat run sees, the engines' included, where the top's
+# own sign-off counts only the top's registers. Both are reported so that
+# the shift is seen on the port paths.
+set stream [open $output/$run.sdc]
+set written [read $stream]
+close $stream
+set references {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set pattern [format {set_input_delay \S+ -clock \[get_clocks \{%s\}\] -max (?:-add_delay )?-reference_pin \[get_pins \{(\S+)\}\]} $clock]
+    if {![regexp $pattern $written -> pin]} {
+        set pin ""
+    }
+    set top_mean ""
+    set sinks [clock_sinks $clock]
+    if {[dict exists $sinks waal_fex]} {
+        set sum 0.0
+        dict for {sink times} [dict get $sinks waal_fex] {
+            set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+        }
+        set top_mean [format %.3f [expr {$sum / [dict size [dict get $sinks waal_fex]]}]]
+    }
+    if {$pin ne ""} {
+        set latency [format %.3f [expr {([get_property [get_pins $pin] arrival_min_rise] + [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]]
+        lappend references "$clock: port delays from $pin at $latency ns; the top's own registers average $top_mean ns"
+    } else {
+        lappend references "$clock: port delays without a reference pin; the top's own registers average $top_mean ns"
+    }
+}
+
+# Path reports
+set header [list "Flat timing of waal_fex, mode $mode, corner $corner" \
+    "netlists: $top_netlist, $engine_netlist" \
+    "parasitics: [expr {$parasitics eq "none" ? "none (wire load not counted)" : "$top_spef, $engine_spef"}]" \
+    {*}$references ""]
+foreach {check side} {setup max hold min} {
+    set report $output/$run.$check.rpt
+    set stream [open $report w]
+    puts $stream [join $header "\n"]
+    close $stream
+    report_checks -path_delay $side -format full_clock_expanded -group_path_count 5 \
+        -fields {slew cap input_pin fanout} -digits 3 >> $report
+}
+check_setup -verbose > $output/$run.check.rpt
+
+# Summary line: worst slack, total negative slack and failing endpoints
+set figures [list $mode $corner $parasitics]
+foreach side {max min} {
+    lappend figures [format %.3f [worst_slack -$side]] [format %.3f [total_negative_slack -$side]] \
+        [sta::endpoint_violation_count $side]
+}
+set stream [open $output/$run.summary w]
+puts $stream [join $figures "\t"]
+close $stream
+
+# Engine port budgets, setup at the slow and typical corners, minimum
+# delays at the fast one
+set side [expr {[string match ff_* $corner] ? "min" : "max"}]
+set rows [engine_boundary signoff/cluster_engine.toml $mode $side $output/$run.sdc]
+set stream [open $output/$run.boundary w]
+foreach row $rows {
+    puts $stream [join $row "\t"]
+}
+close $stream
+
+puts "$run: setup [lrange $figures 3 5], hold [lrange $figures 6 8], parasitics $parasitics, [expr {[clock seconds] - $started}] s"

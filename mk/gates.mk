@@ -31,4 +31,30 @@ scan-shift-case:
 	while read -r line; do grep -qF "$$line" $(GATES)/scan_case/scan_shift.log \
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/scan_bad_engine.expected
 
-.PHONY: scan-shift-engine scan-shift-top scan-shift-case
+# Four-state reset from an unknown start
+RESET_CHECK = SIMULATOR="$(SIMULATOR)" scripts/reset_check.py
+
+reset-check-engine: NETLIST ?= $(ENGINE_NETLIST)
+reset-check-engine:
+	@mkdir -p $(GATES)/reset_engine
+	set -o pipefail; $(RESET_CHECK) cluster_engine $(NETLIST) --work $(GATES)/reset_engine \
+		| tee $(GATES)/reset_engine/reset_check.log
+
+reset-check-top: NETLIST ?= $(TOP_NETLIST)
+reset-check-top:
+	@mkdir -p $(GATES)/reset_top
+	set -o pipefail; $(RESET_CHECK) waal_fex $(NETLIST) --block $(ENGINE_NETLIST) --model $(SRAM_MODEL) \
+		--work $(GATES)/reset_top | tee $(GATES)/reset_top/reset_check.log
+
+# The reset check must fail on an engine whose cand_valid register has lost
+# its reset, with the expected lines
+reset-check-case: NETLIST ?= $(ENGINE_NETLIST)
+reset-check-case:
+	@mkdir -p $(GATES)/reset_case/run
+	tests/cases/reset_bad_engine.py $(NETLIST) $(GATES)/reset_case/reset_bad_engine.v
+	! $(RESET_CHECK) cluster_engine $(GATES)/reset_case/reset_bad_engine.v --work $(GATES)/reset_case/run \
+		> $(GATES)/reset_case/reset_check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(GATES)/reset_case/reset_check.log \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/reset_bad_engine.expected
+
+.PHONY: scan-shift-engine scan-shift-top scan-shift-case reset-check-engine reset-check-top reset-check-case

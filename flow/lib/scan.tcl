@@ -71,13 +71,14 @@ proc clock_source {inst} {
 }
 
 # Stitch the scan flops of each clock into chains by location. chains maps
-# a clock port to the scan port bits of its chains. The die is cut into one
-# upright stripe a chain, and each chain runs down the west half of its
-# stripe and back up the east half, in rows of 20 um taken alternately west
-# to east and east to west. Both ends of every chain then lie near the north
-# edge, where the scan ports are, which keeps the port paths short. A chain
-# never ends on a synchronizer's first stage, whose output would then be
-# observed at a port straight from a crossing.
+# a clock port to the scan port bits of its chains. The flops are cut into
+# upright stripes of equal count, one a chain, so that the longest chain,
+# which sets the shift time, is no longer than it must be. Each chain runs
+# down the west half of its stripe and back up the east half, in rows of
+# 20 um taken alternately west to east and east to west. Both ends of every
+# chain then lie near the north edge, where the scan ports are, which keeps
+# the port paths short. A chain never ends on a synchronizer's first stage,
+# whose output would then be observed at a port straight from a crossing.
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -96,21 +97,25 @@ proc stitch_scan_chains {chains} {
     }
     dict for {clock bits} $chains {
         set count [llength $bits]
-        set stripe [expr {double([$die dx]) / $count}]
+        set by_x [lsort -integer -index 0 [lmap inst [dict get $flops $clock] {list [lindex [$inst getLocation] 0] $inst}]]
+        set total [llength $by_x]
         set keyed {}
-        foreach inst [dict get $flops $clock] {
-            lassign [$inst getLocation] x y
-            set chain [expr {min(int(($x - [$die xMin]) / $stripe), $count - 1)}]
-            set middle [expr {[$die xMin] + ($chain + 0.5) * $stripe}]
-            if {$x < $middle} {
-                set half 0
-                set row [expr {([$die yMax] - $y) / $band}]
-            } else {
-                set half 1
-                set row [expr {($y - [$die yMin]) / $band}]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set members [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+            set middle [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2}]
+            foreach item $members {
+                set inst [lindex $item 1]
+                lassign [$inst getLocation] x y
+                if {$x < $middle} {
+                    set half 0
+                    set row [expr {([$die yMax] - $y) / $band}]
+                } else {
+                    set half 1
+                    set row [expr {($y - [$die yMin]) / $band}]
+                }
+                set along [expr {$row % 2 ? -$x : $x}]
+                lappend keyed [list $chain $half $row $along $inst]
             }
-            set along [expr {$row % 2 ? -$x : $x}]
-            lappend keyed [list $chain $half $row $along $inst]
         }
         set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]]
         foreach bit $bits index [lsort -integer [lsort -unique [lmap item $ordered {lindex $item 0}]]] {

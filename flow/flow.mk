@@ -7,6 +7,7 @@
 # they differ.
 
 FLOW_THREADS ?= 4
+PYTHON_EXE ?= /opt/eda/bin/python
 export FLOW_THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1
@@ -20,6 +21,7 @@ SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEW := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 ENGINE_LEF := $(BUILD)/cluster_engine/abstract/cluster_engine.lef
 ENGINE_VIEWS := $(BUILD)/cluster_engine/abstract/cluster_engine_ss.lib $(BUILD)/cluster_engine/abstract/cluster_engine_ff.lib $(BUILD)/cluster_engine/abstract/cluster_engine_tt.lib
 
@@ -60,6 +62,13 @@ $(SRAM_VIEW): $(SRAM_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
+# Run-time copy of the SRAM's LEF with a gate area on every input pin. The
+# kit's LEF gives none, so antenna checks would pass long nets into it.
+GATE_AREA = sed -e '/DIRECTION INPUT *;/a\    ANTENNAGATEAREA 0.06 ;'
+$(SRAM_LEF): $(SRAM_KIT)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+	@mkdir -p $(@D)
+	$(GATE_AREA) $< > $@
+
 # Engine layout
 ENGINE_FLOORPLAN_INPUTS = $(BUILD)/cluster_engine/synth/cluster_engine.v $(call SETUP_TCL,cluster_engine) \
 	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/cluster_engine/floorplan.tcl $(ENGINE_SDC)
@@ -73,18 +82,49 @@ $(eval $(call layout_stage,cluster_engine,clock,flow/lib/clock.tcl,\
 $(eval $(call layout_stage,cluster_engine,groute,flow/lib/route.tcl,\
 	$(BUILD)/cluster_engine/clock/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/route.tcl $(ENGINE_SDC)))
 
+$(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
+	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/final.tcl $(ENGINE_SDC)))
+
 $(eval $(call layout_stage,cluster_engine,eco,flow/cluster_engine/eco.tcl,\
 	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/cluster_engine/eco.tcl $(ENGINE_SDC)))
 
-# Quick abstract of the placed engine, for the top until the engine is routed
-$(eval $(call stamp,$(BUILD)/cluster_engine/abstract/inputs.sha256,$(BUILD)/cluster_engine/place/cluster_engine.odb flow/lib/abstract.tcl $(ENGINE_SDC)))
+# Engine views for the top, from the routed engine: the LEF abstract with a
+# gate area on every input pin, and one timing view a corner, each written
+# in a session of its own from constraints without the driving cell, which
+# would otherwise be counted into every arc
+ENGINE_VIEW_SDC := $(BUILD)/cluster_engine/abstract/sdc
+$(eval $(call stamp,$(BUILD)/cluster_engine/abstract/inputs.sha256,$(BUILD)/cluster_engine/final/cluster_engine.odb flow/lib/setup.tcl flow/cluster_engine/setup.tcl flow/lib/abstract.tcl $(ENGINE_SDC)))
 $(ENGINE_LEF) $(ENGINE_VIEWS) &: $(BUILD)/cluster_engine/abstract/inputs.sha256
+	rm -rf $(ENGINE_VIEW_SDC) && mkdir -p $(ENGINE_VIEW_SDC)/cluster_engine $(ENGINE_VIEW_SDC)/common
+	for file in $(ENGINE_SDC); do grep -v set_driving_cell $$file > $(ENGINE_VIEW_SDC)/$${file#constraints/}; done
 	FLOW_BLOCK=cluster_engine FLOW_CORNER=ss $(LAYOUT) -log $(@D)/abstract_ss.log flow/lib/abstract.tcl > /dev/null
 	FLOW_BLOCK=cluster_engine FLOW_CORNER=ff $(LAYOUT) -log $(@D)/abstract_ff.log flow/lib/abstract.tcl > /dev/null
 	FLOW_BLOCK=cluster_engine FLOW_CORNER=tt $(LAYOUT) -log $(@D)/abstract_tt.log flow/lib/abstract.tcl > /dev/null
+	$(GATE_AREA) $(@D)/cluster_engine.raw.lef > $(ENGINE_LEF)
+
+# GDS of a level: the final DEF streamed with the layouts of the cells and
+# macros, then the pin shapes copied from datatype 16 to 20, where the top's
+# wires and the checks look for them
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+ENGINE_GDS := $(BUILD)/cluster_engine/final/cluster_engine.gds
+define level_gds
+$(BUILD)/$(1)/final/klayout.lyt: flow/flow.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--output $$@ --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(3) --reference-dir $(BUILD)/$(1)/final > /dev/null
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/klayout.lyt scripts/gds_pins.py $(2)
+	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def -rd in_files="$(CELL_GDS) $(2)" \
+		-rd seal_file= -rd out_file=$(BUILD)/$(1)/final/$(1).streamed.gds -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/final/gds.log 2>&1
+	! grep -E '\[ERROR\]|WARN.*(via|VIA)' $(BUILD)/$(1)/final/gds.log
+	$(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/$(1)/final/$(1).streamed.gds $$@
+endef
+$(eval $(call level_gds,cluster_engine,,))
+$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ENGINE_GDS),$(SRAM_LEF) $(ENGINE_LEF)))
 
 # Top layout
-TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_fex) $(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) \
+TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_fex) $(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) $(SRAM_LEF) \
 	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/waal_fex/floorplan.tcl $(TOP_SDC)
 $(eval $(call layout_stage,waal_fex,floorplan,flow/waal_fex/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,waal_fex,global_place,flow/lib/global_place.tcl,\
@@ -95,6 +135,8 @@ $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
 	$(BUILD)/waal_fex/place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/clock.tcl flow/waal_fex/clock.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
+$(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\
+	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/final.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
 	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
 
@@ -105,6 +147,8 @@ engine-global-place: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
 engine-place: $(BUILD)/cluster_engine/place/cluster_engine.odb
 engine-clock: $(BUILD)/cluster_engine/clock/cluster_engine.odb
 engine-groute: $(BUILD)/cluster_engine/groute/cluster_engine.odb
+engine-final: $(BUILD)/cluster_engine/final/cluster_engine.odb
+engine-gds: $(BUILD)/cluster_engine/final/cluster_engine.gds
 engine-eco: $(BUILD)/cluster_engine/eco/cluster_engine.odb
 engine-abstract: $(ENGINE_LEF) $(ENGINE_VIEWS)
 top-synth: $(BUILD)/waal_fex/synth/waal_fex.v
@@ -113,6 +157,8 @@ top-global-place: $(BUILD)/waal_fex/global_place/waal_fex.odb
 top-place: $(BUILD)/waal_fex/place/waal_fex.odb
 top-clock: $(BUILD)/waal_fex/clock/waal_fex.odb
 top-groute: $(BUILD)/waal_fex/groute/waal_fex.odb
+top-final: $(BUILD)/waal_fex/final/waal_fex.odb
+top-gds: $(BUILD)/waal_fex/final/waal_fex.gds
 top-eco: $(BUILD)/waal_fex/eco/waal_fex.odb
 
 # Track use of the top's spine and SRAM gaps in global route, with a picture
@@ -158,5 +204,5 @@ flow-ci: floorplan-check-engine floorplan-check-case constraint-check-case
 
 FORCE:
 
-.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-eco engine-abstract \
-	top-synth top-floorplan top-global-place top-place top-clock top-groute top-eco top-route-usage
+.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-final engine-gds engine-eco engine-abstract \
+	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-eco top-route-usage

@@ -5,5 +5,7 @@ set routing_layers met1-met4
 set clock_routing_layers met3-met4
 set grid_pin_layers {met1 met4}
 set place_density 0.62
+set global_route_reserve {met1 0.4 met2 0.2 met3 0.1 met4 0.1}
+set global_route_args {}
 set scan_chains {clk {0 1 2 3} ring_clk {4}}
 set top_routing_layer met4

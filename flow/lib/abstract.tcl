@@ -1,12 +1,16 @@
-# Abstract and timing view of the placed engine, for the top's early stages
+# Abstract and timing view of the routed engine, one corner a session
 
 source flow/lib/setup.tcl
-load_design place
 set corner $::env(FLOW_CORNER)
-file mkdir $build/abstract
+read_db $build/final/$block.odb
+read_sdc $build/abstract/sdc/$block/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-estimate_parasitics -placement
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build/abstract/$block.lef
+    write_abstract_lef -bloat_occupied_layers $build/abstract/$block.raw.lef
 }
 write_timing_model -corner $corner $build/abstract/${block}_$corner.lib

@@ -1,4 +1,4 @@
-# Global route and timing on its wires
+# Global route, timing repair on its wires and antenna repair
 
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
@@ -6,10 +6,29 @@ set clock_tree_built 1
 load_design clock
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-# Half of met1 serves the cells' own pins
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2-$top_routing_layer 0.3
-global_route -congestion_report_file $build/groute/congestion.rpt -allow_congestion
+# Track reserve for the detailed router, by layer
+foreach {layer share} $global_route_reserve {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $build/groute/congestion.rpt -allow_congestion {*}$global_route_args
+
+# Setup and hold on the routed estimates, with the changed nets routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+join_guides
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/groute/congestion_repaired.rpt
+
+# Long nets into gates, and into the macros' inputs, whose run-time LEF
+# copies carry a gate area, get diodes or repeaters while there is room
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+join_guides
+detailed_placement
+check_placement
+global_connect
 
 estimate_parasitics -global_routing
 save_design groute

@@ -1,0 +1,40 @@
+# Detailed route, timing repair on extracted wires, fillers
+
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+set clock_tree_built 1
+load_design groute
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set rules $platform/rcx_patterns.rules
+file mkdir $build/final
+
+detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+
+# Repair rounds route the changed nets again and cure new antenna faults
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 0.05
+
+# Fill cells only: decap cells placed after routing can break spacing to
+# the wires
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# Markers, opens and antennas as the router sees them
+detailed_route -check_only -output_drc $build/final/final_drc.rpt
+set report [open $build/final/final_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+set faults [check_wiring]
+check_antennas -report_file $build/final/antenna.rpt
+puts "final: $markers router markers, $faults wiring faults"
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches. The netlist leaves out the fill and tap cells.
+save_design final
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $build/final/$block.v
+
+# Timing from the written parasitics, as other tools will read them
+extract_parasitics -ext_model_file $rules
+write_spef $build/final/$block.spef
+read_spef $build/final/$block.spef
+report_stage final

@@ -21,23 +21,34 @@ set sram_width [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $units
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $units}]
 set engine_width [expr {double([[[lindex $engines 0] getMaster] getWidth]) / $units}]
 set engine_height [expr {double([[[lindex $engines 0] getMaster] getHeight]) / $units}]
-set gap 50.0
+set gap 56.0
 set channel 30.0
-set spine 480.0
 set margin 40.0
+set north_margin 60.0
 
-# Outline. The SRAM row with its seven gaps and two 50 um end margins sets
-# the width (8 x 397.5 + 9 x 50 = 3,630 um). The height is the south
-# margin, the engine, the spine, the SRAM row and the north margin, about
-# 1,680 um for a 640 um engine, 2.16 to 1.
+# Outline. The SRAM row with its seven gaps and two end margins of 56 um
+# sets the width (8 x 397.5 + 9 x 56 = 3,684 um). Each gap's mouth carries
+# about 150 nets (the two ports' inputs and the capture registers' outputs)
+# across about 155 tracks of met2 and met4 at 50 um, which overflowed in
+# global route; 56 um gives 12% more. The height is the south
+# margin, the engine, a spine of about 480 um, the SRAM row and the north
+# margin, about 1,640 um for a 580 um engine, 2.25 to 1. The engines' north
+# edge and the SRAM row's south edge each sit 0.1 um above a line of the
+# router's 6.9 um grid, since grid cells that these edges cut near their
+# middle overflowed in global route. The north margin carries the wires
+# from the north pins along the SRAMs to the central gap.
+set gcell 6.9
+set spine_low [expr {ceil(($margin + $engine_height) / $gcell) * $gcell + 0.1}]
+set engine_y [expr {$spine_low - $engine_height}]
+set sram_y [expr {floor(($spine_low + 480.0) / $gcell) * $gcell + 0.1}]
+set spine [expr {$sram_y - $spine_low}]
 set width [expr {8 * $sram_width + 9 * $gap}]
-set height [expr {$margin + $engine_height + $spine + $sram_height + $margin}]
-puts "floorplan: die $width x $height um, [format %.2f [expr {$width / $height}]] to 1"
+set height [expr {$sram_y + $sram_height + $north_margin}]
+puts "floorplan: die $width x $height um, [format %.2f [expr {$width / $height}]] to 1, spine $spine um"
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 5 5 [expr {$width - 5}] [expr {$height - 5}]] -site unithd
 source $platform/make_tracks.tcl
 
 # SRAM row along the north edge, each turned R90 so that both ports face a gap
-set sram_y [expr {$height - $margin - $sram_height}]
 set index 0
 foreach sram $srams {
     set x [expr {$gap + $index * ($sram_width + $gap)}]
@@ -53,10 +64,9 @@ set band [expr {($width - $engine_row) / 2}]
 set index 0
 foreach engine $engines {
     set x [expr {$band + $index * ($engine_width + $channel)}]
-    place_macro -macro_name [$engine getName] -location [list $x $margin] -orientation R0
+    place_macro -macro_name [$engine getName] -location [list $x $engine_y] -orientation R0
     incr index
 }
-set spine_low [expr {$margin + $engine_height}]
 
 # Taps every 14 um in the rows left between the macros
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2

@@ -4,7 +4,14 @@ set routing_layers met1-met5
 set clock_routing_layers met3-met5
 set top_routing_layer met5
 set grid_pin_layers {met5}
-set place_density 0.55
+set place_density 0.40
+
+# The spine's cells cover a small share of its area, so every layer keeps
+# a small reserve for pin access. Its buses are routed without regard to
+# slack: routed by slack, the critical ones kept to the shortest way along
+# the engines' north edges and overflowed there.
+set global_route_reserve {met1 0.2 met2 0.15 met3 0.1 met4 0.1 met5 0.1}
+set global_route_args {-critical_nets_percentage 0}
 set scan_chains {clk {0 1 2 3} ring_clk {4}}
 
 # The engines' clk chains pass a retiming flop beside each scan port. The
@@ -17,8 +24,8 @@ set retimed_chains {cluster_engine {clk {0 1 2 3}}}
 # estimated them, and the read pins' 27.6 fF limit was then passed.
 set repair_design_margins {-cap_margin 20}
 
-# The SRAMs and the engine, until it is routed, from its placed abstract
+# The SRAMs, with gate areas on their inputs, and the routed engine's views
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set engine_views build/cluster_engine/abstract/cluster_engine
-set macro_lefs [list $sram_kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
+set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib]]

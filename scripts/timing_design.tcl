@@ -143,13 +143,13 @@ proc driver_scope {name top} {
 
 proc has_load {driver} {
     set pin [get_pins -quiet $driver]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $driver]
-    }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $driver]]} {
+        set net [get_nets -quiet $driver]
+    } else {
         return 1
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {![llength $net] || $net eq "NULL"} {
         return 0
     }
@@ -205,27 +205,40 @@ proc read_constraints {sdc} {
     set_propagated_clock [all_clocks]
 }
 
-# Register clock pins of one clock, rising edge, with their early and late
-# arrival: {group {pin {early late}}}. Clock gates are no sinks and are
-# left out. The groups are the top's own registers, each engine copy and
-# the SRAMs' two clock pins.
+# Clock pins of one clock's rising-edge registers and of the SRAMs, with
+# their early and late arrival: {group {pin {early late}}}. Clock gates are
+# no sinks and are left out. The groups are the top's own registers, each
+# engine copy and the SRAMs' two clock pins.
 proc clock_sinks {clock} {
+    global sram_cells
     set top [current_design]
-    set found {}
+    set pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set instance [$pin instance]
         set gate 0
-        foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+        foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
             if {[sta::is_clock $output]} {
                 set gate 1
             }
         }
-        if {$gate} continue
+        if {!$gate} {
+            lappend pins $pin
+        }
+    }
+    foreach memory [get_cells -quiet -hierarchical -filter "ref_name =~ $sram_cells"] {
+        foreach pin [get_pins -quiet -of_objects $memory -filter "direction == input"] {
+            if {[sta::is_clock $pin] && $clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+                lappend pins $pin
+            }
+        }
+    }
+
+    set found {}
+    foreach pin $pins {
         set name [get_full_name $pin]
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
-        if {[string match $::sram_cells [get_property $instance ref_name]]} {
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        if {[string match $sram_cells [get_property [$pin instance] ref_name]]} {
             set group "SRAM [lindex [split $name /] end]"
         } else {
             set group [driver_scope $name $top]

@@ -9,3 +9,8 @@ set global_route_reserve {met1 0.4 met2 0.2 met3 0.1 met4 0.1}
 set global_route_args {}
 set scan_chains {clk {0 1 2 3} ring_clk {4}}
 set top_routing_layer met4
+
+# Repair may spend area for speed: the engine has room (about half its
+# cells' area free after the tree), and its slowest paths miss by a few
+# tens of picoseconds
+set repair_settings {-area_per_period 20}

@@ -15,7 +15,9 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+hold_scan_off
 repair_timing -setup
+free_scan
 
 # Shift mode times the resets as tester inputs of the clocks, where
 # functional mode bounds them as asynchronous and drops their hold. Hold

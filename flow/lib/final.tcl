@@ -10,8 +10,12 @@ file mkdir $build/final
 
 detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
 
-# Repair rounds route the changed nets again and cure new antenna faults
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 0.05
+# Repair rounds route the changed nets again and cure new antenna faults.
+# Hold in shift mode was repaired before routing.
+hold_scan_off
+repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0.05 -hold_margin 0.05
+
+free_scan
 
 # Fill cells only: decap cells placed after routing can break spacing to
 # the wires

@@ -16,7 +16,9 @@ detailed_placement
 # Setup, which binds at ss, then hold, which binds at ff; the clock tree
 # adds its own hold repair later
 estimate_parasitics -placement
+hold_scan_off
 repair_timing -setup
+free_scan
 repair_timing -hold
 join_guides
 detailed_placement

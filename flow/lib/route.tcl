@@ -16,7 +16,9 @@ global_route -congestion_report_file $build/groute/congestion.rpt -allow_congest
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+hold_scan_off
 repair_timing -setup
+free_scan
 repair_timing -hold -hold_margin 0.05
 join_guides
 detailed_placement

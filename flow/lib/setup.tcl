@@ -57,6 +57,23 @@ proc load_design {stage} {
     }
     source $platform/setRC.tcl
     set_dont_use $barred
+    if {[info exists ::repair_settings]} {
+        set_opt_config {*}$::repair_settings
+    }
+}
+
+# Setup is repaired in functional mode, with scan held off as sign-off's
+# func mode holds it: shift paths have a 50 ns period, and timed at the
+# functional period they would stand as the worst paths and stall repair.
+# Hold is repaired with scan free, over both modes.
+proc hold_scan_off {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+proc free_scan {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
 }
 
 # Cells that a step adds or moves inside a placement guide (buffers, tree

@@ -57,3 +57,44 @@ $(eval $(call clock_report,engine,cluster_engine))
 $(eval $(call clock_report,top,waal_fex))
 
 .PHONY: clock-report-engine clock-report-top
+
+# Bad cases: each run must fail with the lines of its .expected file
+ESTIMATE = openroad -no_init -no_splash -exit -threads 1
+FLAT_CASE = $(BUILD)/flat/case
+FLAT_CASE_RUN = TIMING_MODE=func TIMING_CORNER=ss_100C_1v60 TIMING_OUT=$(FLAT_CASE) $(TIMING_INPUTS)
+
+# $(call expect_failure,LOG,EXPECTED)
+define expect_failure
+while read -r line; do grep -qF "$$line" $(1) || { echo "missing in $(1): $$line"; exit 1; }; done < $(2)
+endef
+
+# Flat timing: a budget file it can't parse, a missing SPEF, an engine SPEF
+# with every twentieth net cut out of a placement estimate, and engines
+# without their netlist
+flat-timing-case: $(SRAM_VIEW)
+	@mkdir -p $(FLAT_CASE)
+	! $(FLAT_CASE_RUN) ENGINE_BUDGETS=tests/cases/flat_bad_budgets.toml \
+		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/bad_budgets.log 2>&1
+	$(call expect_failure,$(FLAT_CASE)/bad_budgets.log,tests/cases/flat_bad_budgets.expected)
+	! $(FLAT_CASE_RUN) TOP_SPEF=$(FLAT_CASE)/absent/CORNER.spef \
+		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/missing_spef.log 2>&1
+	$(call expect_failure,$(FLAT_CASE)/missing_spef.log,tests/cases/flat_missing_spef.expected)
+	ESTIMATE_DEF=$(ENGINE_NETLIST:.v=.def) ESTIMATE_SPEF=$(FLAT_CASE)/cluster_engine.spef \
+		$(ESTIMATE) scripts/estimate_spef.tcl > $(FLAT_CASE)/estimate.log 2>&1
+	awk '/^\*D_NET/ { count++; cut = count % 20 == 0 } !cut { print } /^\*END/ { cut = 0 }' \
+		$(FLAT_CASE)/cluster_engine.spef > $(FLAT_CASE)/cluster_engine_partial.spef
+	! $(FLAT_CASE_RUN) TOP_SPEF=none ENGINE_SPEF=$(FLAT_CASE)/cluster_engine_partial.spef \
+		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/partial_spef.log 2>&1
+	$(call expect_failure,$(FLAT_CASE)/partial_spef.log,tests/cases/flat_partial_spef.expected)
+	! $(FLAT_CASE_RUN) ENGINE_NETLIST=$(TOP_NETLIST) \
+		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/engine_missing.log 2>&1
+	$(call expect_failure,$(FLAT_CASE)/engine_missing.log,tests/cases/flat_engine_missing.expected)
+
+# Clock report: a clock-path slew limit that the engine's tree can't meet
+clock-report-case:
+	@mkdir -p $(BUILD)/clock/case
+	! CLOCK_LEVEL=cluster_engine TIMING_CORNER=ss_100C_1v60 TIMING_OUT=$(BUILD)/clock/case $(TIMING_INPUTS) \
+		TIMING_SDC=tests/cases/clock_slew_limit.sdc $(TIMER) scripts/clock_report.tcl > $(BUILD)/clock/case/slew_limit.log 2>&1
+	$(call expect_failure,$(BUILD)/clock/case/slew_limit.log,tests/cases/clock_slew_limit.expected)
+
+.PHONY: flat-timing-case clock-report-case

@@ -125,7 +125,7 @@ proc uncertainty {sdc clock side} {
 
 # Rows {mode group side budget figure margin pin} of one mode, at the slow
 # corner for setup budgets and at the fast corner for the minimum ones
-proc engine_boundary {configuration mode side written_sdc} {
+proc engine_boundary {budgets mode side written_sdc} {
     global engines
 
     # Arrivals and required times of the whole design, before they are read pin by pin
@@ -135,7 +135,7 @@ proc engine_boundary {configuration mode side written_sdc} {
     set ports [lsort -dictionary [lmap pin [get_pins [lindex $engines 0]/*] { lindex [split [get_full_name $pin] /] end }]]
     set bound {input {} output {}}
     set rows {}
-    foreach entry [port_budgets $configuration] {
+    foreach entry $budgets {
         set modes [dict get $entry modes]
         if {[llength $modes] && $mode ni $modes} continue
         foreach direction {input output} {

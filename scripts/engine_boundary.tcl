@@ -1,22 +1,24 @@
 # Engine port budgets against the flat timing of the four engine copies
 #
-# The engine was closed alone with its port budgets counted from the mean
-# clock arrival at its own registers (sign-off's at_mean_arrival): an
-# input arrives at the pin a budget after that mean, and an output must
-# leave the pin a budget before the capturing edge at that mean, less the
-# setup uncertainty. The flat run counts every time from the edge at the
-# top's clock port, so each flat figure is taken back to the same origin:
+# The engine was closed alone with its port delays referred to the
+# register nearest the mean clock arrival at its own registers (sign-off's
+# at_mean_arrival). The timer takes that register's late arrival for -max
+# delays and its early arrival for -min ones, so an input arrives at the pin
+# a budget after the reference, and an output must leave the pin a budget
+# before the capturing edge at the reference, less the uncertainty. The
+# flat run counts every time from the edge at the top's clock port, and each
+# flat figure is taken back to the same origin, with the mean late (max) or
+# early (min) arrival at the copy's own registers of the clock that
+# launched the data as the reference:
 #
-#   input, max:   arrival at the pin - mean arrival at the engine copy
-#   output, max:  period + mean arrival - setup uncertainty - required at the pin
-#   input, min:   early arrival at the pin - mean arrival
-#   output, min:  mean arrival + hold uncertainty - hold required at the pin
+#   input, max:   arrival at the pin - reference
+#   output, max:  period + reference - setup uncertainty - required at the pin
+#   input, min:   arrival at the pin - reference
+#   output, min:  reference + hold uncertainty - hold required at the pin
 #
-# The mean arrival is that of the copy's own rising-edge registers on the
-# clock that launched the data, midway between early and late as
-# at_mean_arrival takes it. The pin is taken at the leaf cell next to it inside the engine
-# (its input buffer, or the driver of an output), so the short stub from the
-# engine's edge to that cell counts as outside. The flat run credits clock
+# The pin is taken at the leaf cell next to it inside the engine (its input
+# buffer, or the driver of an output), so the short stub from the engine's
+# edge to that cell counts as outside. The flat run credits clock
 # reconvergence pessimism along the common part of the tree, which the
 # engine alone can't see, so a flat output figure can come out slightly
 # smaller than the same wiring would give against the budget.
@@ -78,17 +80,20 @@ proc pin_arrivals {pin side} {
     return $found
 }
 
-# Mean clock arrival at each engine copy's registers: {engine {clock seconds}}
+# Mean clock arrival at each engine copy's registers: {engine {clock {early late}}}
 proc engine_latencies {clocks} {
     set means {}
     foreach clock $clocks {
         dict for {group pins} [clock_sinks $clock] {
             if {![string match u_engine* $group]} continue
-            set sum 0.0
+            set early 0.0
+            set late 0.0
             dict for {pin times} $pins {
-                set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+                set early [expr {$early + [lindex $times 0]}]
+                set late [expr {$late + [lindex $times 1]}]
             }
-            dict set means $group $clock [expr {$sum / [dict size $pins]}]
+            set count [dict size $pins]
+            dict set means $group $clock [list [expr {$early / $count}] [expr {$late / $count}]]
         }
     }
     return $means
@@ -161,7 +166,7 @@ proc engine_boundary {budgets mode side written_sdc} {
                         if {[sta::is_clock $pin]} continue
                         dict for {clock times} [pin_arrivals $pin $side] {
                             if {![dict exists $means $engine $clock]} continue
-                            set mean [dict get $means $engine $clock]
+                            set mean [lindex [dict get $means $engine $clock] [expr {$side eq "max" ? 1 : 0}]]
                             set figure [boundary_figure $direction $side $pin $clock $times $mean $written_sdc]
                             if {$figure eq ""} continue
                             set margin [expr {$side eq "max" ? $limit - $figure : $figure - $limit}]

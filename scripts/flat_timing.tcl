@@ -48,7 +48,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     }
     if {$pin ne ""} {
         set latency [format %.3f [expr {([get_property [get_pins $pin] arrival_min_rise] + [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]]
-        lappend references "$clock: port delays from $pin at $latency ns; the top's own registers average $top_mean ns"
+        lappend references "$clock: port delays from $pin at $latency ns; the top's own registers average $top_mean ns (both midway between early and late)"
     } else {
         lappend references "$clock: port delays without a reference pin; the top's own registers average $top_mean ns"
     }

@@ -36,6 +36,23 @@ proc swap_scan_flops {} {
         incr swapped
     }
     puts "scan: $swapped flops swapped for their scan twins"
+
+    # Clock gates that synthesis inferred come with their test enable tied
+    # low, which would hold their registers still during shift
+    set opened 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SCE]
+        set net [$test_enable getNet]
+        if {$net eq $enable} continue
+        $test_enable disconnect
+        $test_enable connect $enable
+        if {$net ne "NULL" && $net ne ""} {
+            remove_unloaded_tie $net
+        }
+        incr opened
+    }
+    puts "scan: $opened inferred clock gates opened by scan_en"
 }
 
 # The port that clocks a flop, through clock gates and buffers

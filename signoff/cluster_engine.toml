@@ -20,10 +20,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+# The column bus reaches every engine and the SRAMs alike, and the engine
+# reads only the valid bit, the column and the energies: a disabled link's
+# energies are already zero on the bus. Resets come synchronized from the
+# top, so test_mode is not read inside the engine.
+[[allow]]
+what = "unread_input"
+names = ["col_parity", "col_link_valid", "test_mode"]
+reason = "bus fields that the engine does not need, and a test control that only the top's reset synchronizers use"
+
+# Crossings of the ring node's configuration transfer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_transfer.request", "u_ring.u_transfer.acknowledge", "u_ring.u_transfer.refetch", "u_ring.u_transfer.ring_ready", "u_ring.u_transfer.generation"]
+reason = "the transfer's four-phase request and acknowledge, the core's refetch request, the ring side's ready flag and the Gray-coded generation, each bit into a sync_2ff of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_transfer.holding", "u_ring.u_transfer.holding_generation"]
+reason = "loaded before the request rises and held until the acknowledge returns; the core copies them into its staged set only on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["engine_id"]
+reason = "a strap that the top ties to the engine's index and that never changes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset comes from the top's reset synchronizer of the clock whose registers it reaches (rst_n only clk's, ring_rst_n only ring_clk's); it asserts asynchronously and releases on that clock"
+
 # Port budgets of the engine in its place at the top; the derivation is in
 # the integration notes and in the engine's functional constraints.
+# engine_id is a strap that the top ties beside each engine
 [[timing.port]]
-name = ["col_*", "engine_id*"]
+name = ["engine_id*"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["col_*"]
 modes = ["func"]
 input_ns = [0.0, 6.0]
 

@@ -39,11 +39,17 @@ set ring [at_mean_arrival ring_clk]
 # derate, about 2.0 ns. The top gets 6.0 ns, which also covers the skew
 # between its tree and the engine's insertion delay until flat timing
 # measures it; the engine keeps 6.1 ns for its pin buffers, the column
-# compare and the capture enables. engine_id is a strap tied at the top and
-# is budgeted with the bus that it is compared against.
-set column_bus [get_ports {col_* engine_id*}]
+# compare and the capture enables.
+set column_bus [get_ports col_*]
 set_input_delay {*}$core -max 6.0 $column_bus
 set_input_delay {*}$core -min 0.0 $column_bus
+
+# engine_id is a strap that the top ties beside the engine and never
+# changes; 1.0 ns covers a tie cell and its wire. It also feeds the ring
+# node's address match, so its paths into ring_clk fall under the
+# crossing bound below.
+set_input_delay {*}$core -max 1.0 [get_ports engine_id*]
+set_input_delay {*}$core -min 0.0 [get_ports engine_id*]
 
 # Candidates. u_engine0's pins to the candidate registers at the east end
 # are about 2.4 mm, 1.0 ns of wire, and the top then selects them into its

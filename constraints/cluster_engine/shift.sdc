@@ -25,12 +25,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-set core_inputs [get_ports {col_* engine_id* cfg_apply scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {col_* cfg_apply scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {cand_* cfg_staged scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 10.5 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.5 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
+
+# engine_id is a strap tied beside the engine, as in func
+set_input_delay {*}$core -max 1.0 [get_ports engine_id*]
+set_input_delay {*}$core -min 0.0 [get_ports engine_id*]
 
 set ring_inputs [get_ports {ring_in_* scan_in[4]}]
 set ring_outputs [get_ports {ring_out_* scan_out[4]}]

@@ -16,15 +16,18 @@ sdc = ["constraints/waal_fex/func.sdc"]
 name = "shift"
 sdc = ["constraints/waal_fex/shift.sdc"]
 
+# The layout's run-time copy of the kit's LEF, with a gate area on every
+# input pin for the antenna rules
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "cluster_engine"
 lef = "build/cluster_engine/abstract/cluster_engine.lef"
 gds = "build/cluster_engine/final/cluster_engine.gds"
-# Views of the placed engine until the routed engine's views exist
+# Views of the routed engine, one corner a session
 lib = { slow = "build/cluster_engine/abstract/cluster_engine_ss.lib", typical = "build/cluster_engine/abstract/cluster_engine_tt.lib", fast = "build/cluster_engine/abstract/cluster_engine_ff.lib" }
 
 [[inserted]]

@@ -64,7 +64,7 @@ foreach {check side} {setup max hold min} {
     set stream [open $report w]
     puts $stream [join $header "\n"]
     close $stream
-    report_checks -path_delay $side -format full_clock_expanded -group_path_count 5 \
+    report_checks -path_delay $side -format full_clock_expanded -group_path_count 5 -sort_by_slack \
         -fields {slew cap input_pin fanout} -digits 3 >> $report
 }
 check_setup -verbose > $output/$run.check.rpt

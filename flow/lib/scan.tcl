@@ -237,11 +237,61 @@ proc retime_block_chains {retimed} {
     return $added
 }
 
+# Remove the buffers and inverter pairs that synthesis put between a
+# block's pin and its port, and join the pin to the port's net. The
+# retiming flop takes their place.
+proc strip_repeaters {iterm} {
+    set previous [$iterm getInst]
+    set net [$iterm getNet]
+    set repeaters {}
+    set inversions 0
+    while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+        set next ""
+        foreach term [$net getITerms] {
+            if {[[$term getInst] getName] ne [$previous getName]} {
+                set next [$term getInst]
+            }
+        }
+        set master [[$next getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind]} {
+            return
+        }
+        if {$kind eq "inv"} {
+            incr inversions
+        }
+        lappend repeaters $next [list $net]
+        set output ""
+        foreach term [$next getITerms] {
+            set other [$term getNet]
+            if {[$term isInputSignal] || [$term isOutputSignal]} {
+                if {$other ne "NULL" && $other ne "" && [$other getName] ne [$net getName]} {
+                    set output $other
+                }
+            }
+        }
+        if {$output eq ""} {
+            return
+        }
+        set previous $next
+        set net $output
+    }
+    if {[llength $repeaters] == 0 || $inversions % 2} {
+        return
+    }
+    $iterm disconnect
+    foreach {repeater inner} $repeaters {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy [lindex $inner 0]
+    }
+    $iterm connect $net
+}
+
 # Put one retiming flop between a block's scan pin and the port that its
 # net reaches, in the top row beside the port
 proc retime_scan_pin {inst pin flop clock enable} {
     set block [ord::get_db_block]
     set iterm [$inst findITerm $pin]
+    strip_repeaters $iterm
     set port_net [$iterm getNet]
     if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
         error "[$inst getName]/$pin does not reach a port alone"

@@ -137,7 +137,11 @@ proc engine_boundary {budgets mode side written_sdc} {
     worst_slack -$side
     set clocks [lmap clock [all_clocks] { get_name $clock }]
     set means [engine_latencies $clocks]
-    set ports [lsort -dictionary [lmap pin [get_pins [lindex $engines 0]/*] { lindex [split [get_full_name $pin] /] end }]]
+    set directions {}
+    foreach pin [get_pins [lindex $engines 0]/*] {
+        dict set directions [lindex [split [get_full_name $pin] /] end] [get_property $pin direction]
+    }
+    set ports [lsort -dictionary [dict keys $directions]]
     set bound {input {} output {}}
     set rows {}
     foreach entry $budgets {
@@ -149,7 +153,7 @@ proc engine_boundary {budgets mode side written_sdc} {
             set limit [lindex $budget [expr {$side eq "max" ? 1 : 0}]]
             set group {}
             foreach port $ports {
-                if {[dict exists $bound $direction $port]} continue
+                if {[dict get $directions $port] ne $direction || [dict exists $bound $direction $port]} continue
                 foreach pattern [dict get $entry names] {
                     if {[string match $pattern $port]} {
                         lappend group $port
@@ -159,11 +163,14 @@ proc engine_boundary {budgets mode side written_sdc} {
                 }
             }
             set worst ""
+            set constant 1
             foreach engine $engines {
                 foreach port $group {
-                    set inner [inner_pins $engine $port [expr {$direction eq "input" ? "input" : "output"}]]
-                    foreach pin $inner {
+                    foreach pin [inner_pins $engine $port $direction] {
                         if {[sta::is_clock $pin]} continue
+                        if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+                            set constant 0
+                        }
                         dict for {clock times} [pin_arrivals $pin $side] {
                             if {![dict exists $means $engine $clock]} continue
                             set mean [lindex [dict get $means $engine $clock] [expr {$side eq "max" ? 1 : 0}]]
@@ -178,7 +185,11 @@ proc engine_boundary {budgets mode side written_sdc} {
                 }
             }
             set label "[join [dict get $entry names] " "] ($direction)"
-            if {$worst eq ""} {
+            if {![llength $group]} {
+                lappend rows [list $mode $label $side $limit - - "no port matches"]
+            } elseif {$worst eq "" && $constant} {
+                lappend rows [list $mode $label $side $limit - - "constant, not timed"]
+            } elseif {$worst eq ""} {
                 lappend rows [list $mode $label $side $limit - - "no timed path"]
             } else {
                 lassign $worst figure limit margin pin

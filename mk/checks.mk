@@ -10,7 +10,12 @@ signoff-mutants-%:
 ci:
 	scripts/ci_checks.sh
 
-.PHONY: ci
+# Every level rebuilt to GDS and signed off, with the project's own checks;
+# outside CI
+signoff:
+	scripts/signoff_all.sh
+
+.PHONY: ci signoff
 
 # Engine cells at every legal DIVIDERS, synthesized as the flow does
 ENGINE_DIVIDERS := 2 3 4 5 6

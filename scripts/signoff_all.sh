@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Full sign-off of every level from the committed sources: layouts to GDS,
+# the sign-off command at each level, and the project's own checks of what
+# the command does not measure. Every step runs; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-all
+mkdir -p "$out"
+threads=${SIGNOFF_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Only SIGNOFF PASS signs a level off
+signoff_level() {
+    signoff run "signoff/$1.toml" -j "$threads" --record | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
+}
+
+# The spine's signal wires use at most 70% of its horizontal tracks in
+# global route
+spine_tracks() {
+    make top-route-usage || return 1
+    awk '$1 == "spine" { split($5, share, "/"); print "spine signal wires, busiest cut: " share[1] "% of the horizontal tracks";
+        found = 1; exit (share[1] + 0 > 70.0) } END { if (!found) { print "no spine row"; exit 1 } }' \
+        build/waal_fex/groute/route_usage.txt
+}
+
+# Layouts; without them nothing else can run
+if ! make FLOW_THREADS="$threads" engine-gds engine-abstract top-gds > "$out/layout.log" 2>&1; then
+    echo "layout build failed, last lines of $out/layout.log:"
+    tail -n 25 "$out/layout.log"
+    exit 1
+fi
+
+step engine-signoff signoff_level cluster_engine
+step top-signoff signoff_level waal_fex
+
+# Outline, placement and scan targets of each level at placement start
+step engine-floorplan make floorplan-check-engine
+step top-floorplan make floorplan-check-top
+step spine-tracks spine_tracks
+
+# Gate-level checks of the final netlists
+step engine-scan-shift make scan-shift-engine
+step top-scan-shift make scan-shift-top
+step engine-reset make reset-check-engine
+step top-reset make reset-check-top
+
+# Flat timing across the levels, and each level's clock trees
+step flat-timing make flat-timing
+step engine-clocks make clock-report-engine
+step top-clocks make clock-report-top
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -35,12 +35,17 @@ signoff_step() {
 }
 
 
-# Function: bench on the RTL, then mutants
-signoff_step engine-function signoff/cluster_engine.toml --only lock,design,bench,mutants -j 8
-signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,mutants -j 8
+# Function: bench on the RTL, coverage, then mutants
+signoff_step engine-function signoff/cluster_engine.toml --only lock,design,bench,coverage,mutants -j 8
+signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Engine through global placement, floorplan targets (and a case they must reject), equivalence
 step engine-flow make flow-ci
+
+# Scan shift and four-state reset on the placed engine, and the bad cases
+# that each must reject
+placed=build/cluster_engine/global_place/cluster_engine.v
+step engine-gates make scan-shift-engine reset-check-engine scan-shift-case reset-check-case NETLIST=$placed
 
 # Constraints and taps of every level
 signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engine/global_place/cluster_engine.def -j 8

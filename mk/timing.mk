@@ -11,6 +11,9 @@ TOP_SPEF ?= $(BUILD)/signoff/waal_fex/parasitics/CORNER.spef
 ENGINE_SPEF ?= $(BUILD)/signoff/cluster_engine/parasitics/CORNER.spef
 TIMING_INPUTS = TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
 	TOP_SPEF=$(TOP_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) SRAM_VIEW=$(SRAM_VIEW)
+
+# The timer runs without a start-up file, so that a user's settings can't
+# change the figures.
 TIMER = sta -no_init -no_splash -exit
 
 # Flat timing: setup and hold in each mode at the slow and fast corners,

@@ -35,7 +35,7 @@ worst_slack -max
 
 set lines [list "Clocks of $level, mode $mode, corner $corner" \
     "netlists: [expr {$level eq "waal_fex" ? "$top_netlist, $engine_netlist" : $engine_netlist}]" \
-    "parasitics: [expr {$parasitics eq "none" ? "none (wire load not counted)" : $spefs}]" \
+    "parasitics: [expr {$parasitics eq "none" ? "none (wires not counted)" : $spefs}]" \
     "constraints: $sdc" ""]
 
 proc aligned {rows} {
@@ -82,6 +82,12 @@ foreach clock $clocks {
     }
 }
 lappend lines {*}[aligned $table]
+foreach clock $clocks {
+    set falling [llength [all_registers -fall_clock [get_clocks $clock] -edge_triggered -clock_pins]]
+    if {$falling} {
+        lappend lines "$clock: $falling registers on the falling edge, not listed"
+    }
+}
 
 # Each engine copy's clock pins as the top's tree reaches them, and the
 # engine's own insertion delay behind them

@@ -57,7 +57,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 # Path reports
 set header [list "Flat timing of waal_fex, mode $mode, corner $corner" \
     "netlists: $top_netlist, $engine_netlist" \
-    "parasitics: [expr {$parasitics eq "none" ? "none (wire load not counted)" : "$top_spef, $engine_spef"}]" \
+    "parasitics: [expr {$parasitics eq "none" ? "none (wires not counted)" : "$top_spef, $engine_spef"}]" \
     {*}$references ""]
 foreach {check side} {setup max hold min} {
     set report $output/$run.$check.rpt

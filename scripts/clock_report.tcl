@@ -83,7 +83,12 @@ foreach clock $clocks {
 }
 lappend lines {*}[aligned $table]
 foreach clock $clocks {
-    set falling [llength [all_registers -fall_clock [get_clocks $clock] -edge_triggered -clock_pins]]
+    set falling 0
+    foreach pin [all_registers -fall_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {![string match $sram_cells [get_property [$pin instance] ref_name]]} {
+            incr falling
+        }
+    }
     if {$falling} {
         lappend lines "$clock: $falling registers on the falling edge, not listed"
     }

@@ -162,7 +162,7 @@ proc engine_boundary {budgets mode side written_sdc} {
                     }
                 }
             }
-            set worst ""
+            set candidates {}
             set constant 1
             foreach engine $engines {
                 foreach port $group {
@@ -174,16 +174,22 @@ proc engine_boundary {budgets mode side written_sdc} {
                         dict for {clock times} [pin_arrivals $pin $side] {
                             if {![dict exists $means $engine $clock]} continue
                             set mean [lindex [dict get $means $engine $clock] [expr {$side eq "max" ? 1 : 0}]]
-                            set figure [boundary_figure $direction $side $pin $clock $times $mean $written_sdc]
-                            if {$figure eq ""} continue
-                            set margin [expr {$side eq "max" ? $limit - $figure : $figure - $limit}]
-                            if {$worst eq "" || $margin < [lindex $worst 2]} {
-                                set worst [list $figure $limit $margin "$engine/$port"]
+                            dict for {transition time} $times {
+                                set slack [get_property $pin slack_${side}_$transition]
+                                set figure [boundary_figure $direction $side $clock $time $slack $mean $written_sdc]
+                                if {$figure eq ""} continue
+                                set margin [expr {$side eq "max" ? $limit - $figure : $figure - $limit}]
+                                lappend candidates [list $margin $figure $engine/$port $pin $transition $clock $mean]
                             }
                         }
                     }
                 }
             }
+            set candidates [lsort -real -index 0 $candidates]
+            if {$direction eq "output"} {
+                set candidates [retime_outputs $candidates $side $limit $written_sdc]
+            }
+            set worst [lindex $candidates 0]
             set label "[join [dict get $entry names] " "] ($direction)"
             if {![llength $group]} {
                 lappend rows [list $mode $label $side $limit - - "no port matches"]
@@ -192,43 +198,57 @@ proc engine_boundary {budgets mode side written_sdc} {
             } elseif {$worst eq ""} {
                 lappend rows [list $mode $label $side $limit - - "no timed path"]
             } else {
-                lassign $worst figure limit margin pin
-                lappend rows [list $mode $label $side $limit [format %.3f $figure] [format %.3f $margin] $pin]
+                lassign $worst margin figure port
+                lappend rows [list $mode $label $side $limit [format %.3f $figure] [format %.3f $margin] $port]
             }
         }
     }
     return $rows
 }
 
-proc boundary_figure {direction side pin clock times mean written_sdc} {
-    # Only transitions that reach a timing check count; a scan input in
-    # functional mode, say, arrives but is checked nowhere.
-    set arrival ""
-    set required ""
-    dict for {transition time} $times {
-        set slack [get_property $pin slack_${side}_$transition]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-        set need [expr {$side eq "max" ? $time + $slack : $time - $slack}]
-        if {$arrival eq ""} {
-            set arrival $time
-            set required $need
-        } elseif {$side eq "max"} {
-            set arrival [expr {max($arrival, $time)}]
-            set required [expr {min($required, $need)}]
-        } else {
-            set arrival [expr {min($arrival, $time)}]
-            set required [expr {max($required, $need)}]
-        }
-    }
-    if {$arrival eq ""} {
+# Figure of one transition at a pin from its arrival and slack; empty
+# where the transition reaches no timing check (a scan input in functional
+# mode, say, arrives but is checked nowhere)
+proc boundary_figure {direction side clock arrival slack mean written_sdc} {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
         return ""
     }
     if {$direction eq "input"} {
         return [expr {$arrival - $mean}]
     }
     if {$side eq "max"} {
+        set required [expr {$arrival + $slack}]
         set period [get_property [get_clocks $clock] period]
         return [expr {$period + $mean - [uncertainty $written_sdc $clock setup] - $required}]
     }
+    set required [expr {$arrival - $slack}]
     return [expr {$mean + [uncertainty $written_sdc $clock hold] - $required}]
+}
+
+# The timer's slack at a pin came out up to 0.3 ns better than the worst
+# path through it where that path is captured behind a clock gate, so the
+# output candidates within 1 ns of the worst are timed again as paths, at
+# most 40 of them, and only those are kept.
+proc retime_outputs {candidates side limit written_sdc} {
+    set first [lindex $candidates 0 0]
+    set retimed {}
+    foreach candidate [lrange $candidates 0 39] {
+        lassign $candidate margin figure port pin transition clock mean
+        if {$margin > $first + 1.0} break
+        set name [get_full_name $pin]
+        set ends [find_timing_paths -${transition}_through $pin -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+            fail "no path through $name, which the timer gives a slack"
+        }
+        foreach end $ends {
+            set slack [sta::time_sta_ui [$end slack]]
+            foreach point [get_property $end points] {
+                if {[get_full_name [get_property $point pin]] ne $name} continue
+                set figure [boundary_figure output $side $clock [get_property $point arrival] $slack $mean $written_sdc]
+                set margin [expr {$side eq "max" ? $limit - $figure : $figure - $limit}]
+                lappend retimed [list $margin $figure $port $pin $transition $clock $mean]
+            }
+        }
+    }
+    lsort -real -index 0 $retimed
 }

@@ -225,10 +225,12 @@ proc boundary_figure {direction side clock arrival slack mean written_sdc} {
     return [expr {$mean + [uncertainty $written_sdc $clock hold] - $required}]
 }
 
-# The timer's slack at a pin came out up to 0.3 ns better than the worst
-# path through it where that path is captured behind a clock gate, so the
-# output candidates within 1 ns of the worst are timed again as paths, at
-# most 40 of them, and only those are kept.
+# The timer's required time at an inner pin carries the clock
+# reconvergence credit of the worst path into its endpoint, which can share
+# far more of the tree than a path from the engine does (0.29 ns more on
+# the candidate paths into the object serializer). The output candidates
+# within 1 ns of the worst are therefore timed again as paths, at most 40
+# of them, and only those are kept.
 proc retime_outputs {candidates side limit written_sdc} {
     set first [lindex $candidates 0 0]
     set retimed {}

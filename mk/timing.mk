@@ -25,7 +25,9 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	@{ echo "Flat timing of waal_fex with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
 	   { printf 'mode\tcorner\tparasitics\tsetup_worst\tsetup_tns\tsetup_failing\thold_worst\thold_tns\thold_failing\n'; \
-	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.summary; done; } | column -t -s $$'\t'; } > $(BUILD)/flat/summary.txt
+	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.summary; done; } | column -t -s $$'\t'; \
+	   echo "Port delays of the top's SDC count from a register near the mean over every register of the flat design:"; \
+	   for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.references; done; } > $(BUILD)/flat/summary.txt
 	@{ echo "Engine port budgets against the flat run (ns): setup at the slow corner, minimum delays at the fast one."; \
 	   echo "The flat figure is the top's share, counted as the budget is. Margin is budget - figure (max) or figure - budget (min)."; \
 	   { printf 'mode\tports\tside\tbudget\tflat\tmargin\tworst pin\n'; \

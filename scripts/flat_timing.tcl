@@ -78,6 +78,9 @@ foreach side {max min} {
 set stream [open $output/$run.summary w]
 puts $stream [join $figures "\t"]
 close $stream
+set stream [open $output/$run.references w]
+puts $stream [join [lmap line $references { string cat "$run " $line }] "\n"]
+close $stream
 
 # Engine port budgets, setup at the slow and typical corners, minimum
 # delays at the fast one

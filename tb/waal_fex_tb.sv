@@ -13,8 +13,8 @@ module waal_fex_tb;
     // Ports
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
-    logic rst_n = 1'b0;
-    logic ring_rst_n = 1'b0;
+    logic rst_n = 1'b1;
+    logic ring_rst_n = 1'b1;
     logic [63:0] link_data [4];
     logic [3:0] link_valid = 4'd0;
     logic l1a = 1'b0;
@@ -80,6 +80,7 @@ module waal_fex_tb;
     real period_ns;
     real ring_period_ns;
     real ring_phase_ns;
+    real power_up_ns;
     int core_cycles;
     int core_run_count;
     int ring_cycles;
@@ -158,6 +159,13 @@ module waal_fex_tb;
             $display("BENCH FAIL: no case %s", case_name);
             $finish;
         end
+        // Power-up
+        // The case starts after power_up_ns, a whole number of core periods, with both
+        // resets asserted by its first line. Until then both resets are high, so that the
+        // reset synchronizers release and the assertion is an edge. A reset held low from
+        // time zero never wakes a register whose gated clock is stopped in reset, and such
+        // a register would keep its random start value.
+        power_up_ns = $ceil(4.0 * ring_period_ns / period_ns) * period_ns;
         $readmemh(case_file("core"), core_runs);
         expand_core();
         $readmemh(case_file("xtab"), energies);
@@ -178,9 +186,14 @@ module waal_fex_tb;
         end
     end
 
+    // The ring clock's power-up cycles end low before the case starts, so that the case
+    // sees the ring clock in the phase it was made for
     initial begin
         #0.001;
-        #(ring_phase_ns - 0.001) ring_clk = 1'b1;
+        repeat (6) begin
+            #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+        end
+        #(power_up_ns + ring_phase_ns - $realtime) ring_clk = 1'b1;
         forever begin
             #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
         end
@@ -189,6 +202,7 @@ module waal_fex_tb;
     // Watchdog
     initial begin
         #0.002;
+        #(power_up_ns);
         #(real'(core_cycles + 2000) * period_ns);
         $display("watchdog: core %0d ring %0d done", core_done, ring_done);
         $display("BENCH FAIL");
@@ -398,6 +412,7 @@ module waal_fex_tb;
     // Core loop: outputs of clock_edge k are read at the falling clock_edge that follows it
     initial begin
         #0.002;
+        #(power_up_ns);
         drive_core(0);
         for (int clock_edge = 0; clock_edge < core_cycles - 1; clock_edge++) begin
             @(negedge clk);
@@ -470,6 +485,7 @@ module waal_fex_tb;
 
     initial begin
         #0.002;
+        #(power_up_ns);
         drive_ring(0);
         for (int cycle = 0; cycle < ring_cycles - 1; cycle++) begin
             @(negedge ring_clk);

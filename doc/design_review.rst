@@ -231,6 +231,44 @@ flow. A cell marked planned names a test or run that does not exist yet.
        with the others.
      - ``+test=apply`` (a ring write to node 7 during the refetch after
        a core reset)
+   * - DR-16
+     - The block runs in ``func`` mode, so ``scan_en`` is held low. In the
+       RTL, pin ``scan_in[0]`` of ``u_engine0`` is the block's port
+       ``scan_in[5]``. In the netlist from global placement on, it is the
+       output of the retiming flop ``scan_retime_scan_in_5``, whose D pin
+       is tied to its own Q, so the pin keeps the flop's undefined
+       power-on value while the port may change in every cycle. Sign-off's
+       equivalence and RTL checks compare every macro input in functional
+       mode, and the top's sign-off configuration names only the scan ports
+       as inserted, which exempts outputs alone. The two designs therefore
+       differ at ``scan_in[3:0]`` of all four engines, 16 compared points.
+       The flow's equivalence job covers only the engine, so no
+       equivalence run has seen the retiming flops.
+     - blocks sign-off (equivalence)
+     - The top's sign-off configuration holds the engines' ``scan_in[3:0]``
+       pins at 0 in its inserted entry, with the reason that they reach
+       only the scan data pins of the engines' first chain flops, which
+       nothing observes while ``scan_en`` is low. An equivalence job of the
+       flow for the top treats them the same way.
+     - the top's equivalence and RTL sign-off checks on its first final
+       netlist, and the flow's equivalence job for the top (planned)
+   * - DR-17
+     - The integration notes say that the chip can chain the block with
+       other ring nodes. Take one more node with its own registers on the
+       same ring. Node addresses 0 to 4 belong to the block, address 7
+       writes every engine, and ``u_engine3`` sets the error flag on every
+       read or write of nodes 5 and 6. Placed after the block, the other
+       node receives each frame for 5 or 6 with the flag set, and such a
+       frame changes nothing. Placed before it, the node does the access
+       but the frame comes back flagged as an error. Every apply frame also
+       loads the block's nodes whatever its address. No address is left
+       for another node.
+     - blocks integration (ring addressing)
+     - The integration notes say that the block's nodes take every node
+       address and every apply command, so the block needs a ring of its
+       own. Sharing a ring would need a wider node address.
+     - ``+test=ring`` (the flags for nodes 5, 6 and 7 that the corrected
+       text relies on)
 
 Two results of the review are figures that the design must state rather
 than faults. The accept latency range of 1 to 27 crossings keeps a readout
@@ -248,8 +286,57 @@ the 340 that 2% allows), the engine's pin count and pitch, the scan chain
 lengths, the port slack with registers at the pins, the cell totals and the
 split of the IR drop between the levels.
 
-Two later changes touch the architecture and have not yet had this review:
-the hold-back of SRAM writes into the slot being read (Waal-FEX interface,
-Latency buffer and readout) and the scan retiming flops at the top, which
-make each engine's ``clk`` chain two bits longer at the block's pins
-(Waal-FEX integration notes, Scan).
+Four later changes to the architecture were read in the same way. These
+cases were worked for each:
+
+* The hold-back of SRAM writes into the slot being read (Waal-FEX
+  interface, Latency buffer and readout). An accept never reads the slot
+  being written, because the slot read lies at least five advances ahead of
+  the write slot and advances are at least four edges apart. The write slot
+  therefore reaches it at edge a+17 at the earliest, and the guard covers
+  launches from a+6 on. A column c launched into it at a+8+4c is held, and
+  one launched at a+9+4c is written one edge after pair 3 has latched its
+  address. A crossing that enters the slot at a+17, a+21 or a+29 loses
+  columns 3, 5 or 7 onwards, and one that enters at a+30 loses none. With
+  accepts 32 edges apart, the earlier readout's guard keeps its own copy of
+  the slot until a+36. Latency changes, a core reset during a readout and
+  accepts in the first cycles after it were also worked.
+* The 32 scan retiming flops at the top (Waal-FEX integration notes, Scan).
+  A shift passes two more bits in each engine ``clk`` chain, and the flops
+  take ``scan_en`` and the engine's clock net. In ``func`` mode and during
+  capture they hold their value. Their undefined power-on value reaches the
+  block's ``scan_out`` bits of these chains and the engines' ``scan_in``
+  pins. It was followed into the gate-level runs from random start states
+  and the four-state reset check, which it does not disturb, and into
+  equivalence (DR-16). The flops take about 840 um² of cells and give the
+  wire to each engine a whole period.
+* The error flag in byte 1 with 7-bit register addresses (Waal-FEX
+  interface, Register ring). The cases were reads and writes of unused and
+  read-only registers up to address 0x7F at the top and at an engine, of
+  nodes 5, 6 and 7, a frame that arrives flagged, command 3, frames of
+  three to five bytes and of eight and twelve, a ring reset at each byte
+  and a frame in the first ring cycle after it. The flag is decided in the
+  ring cycle in which byte 1 passes the node. Another node on the block's
+  ring was also worked (DR-17).
+* The output ``ro_incomplete`` and the counter ``READOUTS_INCOMPLETE``
+  (Waal-FEX interface, Latency buffer and readout). A slot half written
+  across a core reset is marked incomplete by the reset, and an accept can
+  reach it only L advances after the first locked column 0. Slots advanced
+  by time while the links are lost, a slot entered by a relock during its
+  own readout and back-to-back readouts each carry the flag that the
+  interface gives. The counter counts at the take and is cleared by a core
+  reset together with the readout it counted. The new pin falls under the
+  ``ro_*`` budgets and pin rules.
+
+Every run of the top-level testbench passes at commit ``c509be3`` in both
+simulators, among them ``+test=readout``, ``+test=ring`` and
+``+test=reset``. The hold-back and ``ro_incomplete`` were also run in a
+random test of the write slot, readout controller and readout path, which
+is not kept in the repository. It compared the slot counter, the held
+columns, every readout word and ``ro_incomplete`` with the interface's
+rules over 40 seeds of 400,000 cycles with relocks, latency changes and
+core resets. A guard that starts one edge early or late made it fail. The
+retiming flops and the sharing of the ring were checked by reading only.
+The hold-back, the ring node's error flag and ``ro_incomplete`` were found
+sound, and the reading added DR-16 and DR-17, whose fixes are not yet in
+the design.

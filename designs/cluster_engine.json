@@ -82,9 +82,9 @@
       "+test=random +seed=2",
       "+test=align",
       "+test=readout",
-      "+test=ring",
+      "+test=ring +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apply",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=cluster",
       "+test=cuts",
       "+test=saturate"

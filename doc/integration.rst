@@ -263,8 +263,11 @@ Register ring
 The ring is the block's only configuration path. It is an 8-bit bus with a
 valid bit on ``ring_clk``. Inside the block it passes the top's node and the
 four engines, so ``ring_out_*`` follows ``ring_in_*`` five ``ring_clk``
-cycles later with read data inserted. The chip can chain the block with
-other ring nodes. The frame format, every register and the apply command are
+cycles later with read data inserted. The block's nodes take every node
+address (0 to 4 for its own nodes, 7 for all engines, and 5 and 6 are
+flagged as errors) and act on every apply command, so the block needs a
+ring of its own. Sharing a ring with other nodes would need a wider node
+address. The frame format, every register and the apply command are
 in the interface's Register ring section, which is also the register map of
 the hand-off. No separate register map is kept, so every address, width and
 reset value is given in one place.

@@ -5,7 +5,10 @@ source flow/lib/report.tcl
 set clock_tree_built 1
 load_design groute
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set rules $platform/rcx_patterns.rules
+# Repair extracts with the kit's maximum wire rules, as sign-off times
+# setup at the slow corner
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set design_margins [expr {[info exists repair_design_margins] ? $repair_design_margins : {}}]
 file mkdir $build/final
 
 detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
@@ -13,7 +16,7 @@ detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1
 # Repair rounds route the changed nets again and cure new antenna faults.
 # Hold in shift mode was repaired before routing.
 hold_scan_off
-repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 0.05 -hold_margin 0.05
+repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args $design_margins -setup_margin 0.05 -hold_margin 0.05
 
 free_scan
 

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build/groute/congestion.rpt -allow_congest
 # Setup and hold on the routed estimates, with the changed nets routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}[expr {[info exists repair_design_margins] ? $repair_design_margins : {}}]
 hold_scan_off
 repair_timing -setup
 free_scan

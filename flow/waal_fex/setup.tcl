@@ -21,8 +21,10 @@ set scan_chains {clk {0 1 2 3} ring_clk {4}}
 set retimed_chains {cluster_engine {clk {0 1 2 3}}}
 
 # Global routes of the SRAMs' read nets came out longer than placement
-# estimated them, and the read pins' 27.6 fF limit was then passed.
-set repair_design_margins {-cap_margin 20}
+# estimated them, and the read pins' 27.6 fF limit was then passed. Long
+# nets with antenna diodes passed the 1 ns slew limit at sign-off's
+# maximum wire rules by up to 0.15 ns.
+set repair_design_margins {-cap_margin 20 -slew_margin 30}
 
 # The SRAMs, with gate areas on their inputs, and the routed engine's views
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

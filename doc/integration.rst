@@ -167,28 +167,37 @@ and shift constraints and in its sign-off configuration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 12 12 50
+   :widths: 16 8 11 10 12 43
 
    * - engine ports
      - mode
      - budget outside
      - left to the engine
+     - flat, run 05
      - derivation of the top's share
-   * - ``col_*``, ``engine_id``
+   * - ``col_*``
      - ``func``
      - input 6.0 ns
      - 6.1 ns
+     - 8.68 ns
      - The launch register to ``u_engine3``'s farthest pin is about 2.5 mm
        east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
        0.4 ns for the taps to four engines and eight SRAM write registers,
        with 5% derate about 2.0 ns. The other 4 ns cover the skew between
        the top's tree and the engine's insertion delay until flat timing
-       measures it. ``engine_id`` is a strap and is budgeted with the bus
-       that it is compared against.
+       measures it.
+   * - ``engine_id``
+     - every mode
+     - input 1.0 ns
+     - 11.1 ns
+     - tied
+     - A strap that the top ties beside each engine. It also feeds the ring
+       node's address match on ``ring_clk``.
    * - ``cfg_apply``
      - ``func``
      - input 5.0 ns
      - 7.1 ns
+     - 3.19 ns
      - One register of the top, at most about 3 mm away: 0.5 ns clock to
        output and 1.2 ns of wire, with the same margin as the bus. The
        engine fans the pulse out to every stage.
@@ -196,6 +205,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 8.0 ns
      - 4.1 ns
+     - 7.41 ns
      - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
        at the east end, 1.0 ns of wire, and the top then selects the
        candidates into those registers. ``cfg_staged`` goes back to the
@@ -204,6 +214,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 50 ns
      - 49.6 ns
+     - 3.76 ns
      - A ring hop runs from one node's output register to the next node's
        input register within one 100 ns ``ring_clk`` period, across a 30 um
        channel or about 3 mm to or from the top's node. The sender has
@@ -214,11 +225,13 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 60 ns
      - 39.6 ns
+     - 43.1 ns
      - as ``ring_in_*``
    * - ``scan_in``, ``scan_out``
      - every mode
      - 10.5 ns in and out
      - 1.6 ns in ``func``
+     - 13.06 ns in, 12.06 ns out (``shift``)
      - The block's scan ports have 10 ns outside, and the wire from the
        north edge down to an engine's north edge is at most 1.1 mm,
        0.5 ns. Bits 3:0 are timed on ``clk`` and bit 4 on ``ring_clk``.
@@ -226,6 +239,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - 10.5 ns in and out
      - 39.1 ns
+     - 16.9 ns in, 13.1 ns out
      - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
        In ``shift`` the resets bypass their synchronizers and are timed as
        tester inputs.
@@ -234,11 +248,18 @@ Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
 sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
-The shares were derived on the planned floorplan, with 580 um engines from
-x = 610 um to 3,020 um. With the measured 579.2 um engines the row runs from
-about x = 612 um to 3,019 um, as planned. Flat
-timing across both levels will show the real margin on each of these
-paths.
+The flat column is the top's share of the worst path through each group of
+pins in flat timing of run 05 (``make flat-timing``, setup at ss_100C_1v60,
+counted from the mean clock arrival at that engine's registers as the budget
+is). Where it exceeds the budget, the engine's side of the same paths was
+shorter than it was allowed to be, and every path still meets timing flat:
+the worst flat setup slack is +0.112 ns in ``func`` and +10.8 ns in
+``shift``, and the worst hold slack +0.057 ns at ff_n40C_1v95. The column
+bus takes 2.7 ns more than its share, mostly in the slew of its repeaters
+(0.6 to 0.9 ns), so any later change that lengthens the engine's column
+capture must be checked flat. The scan ports exceed theirs by 2.6 ns
+(``scan_in[4]``, the ``ring_clk`` chain, which has no retiming flop) against
+a 50 ns shift period.
 
 Resets
 ------
@@ -306,12 +327,12 @@ engine's own chain. The ``ring_clk`` chains have no such flops.
    * - ``scan_in`` and ``scan_out`` bits
      - clock
      - chain, from ``scan_in`` to ``scan_out``
-     - flops at global placement
+     - flops
    * - 3:0
      - ``clk``
-     - the top's own ``clk`` flops, one chain for each quarter of the die's
-       width, west to east
-     - 2,029, 561, 191, 610
+     - the top's own ``clk`` flops, cut by position into four chains of
+       equal count, west to east
+     - 847, 848, 848, 848
    * - 4
      - ``ring_clk``
      - the top's own ``ring_clk`` flops
@@ -319,18 +340,17 @@ engine's own chain. The ``ring_clk`` chains have no such flops.
    * - 5j+5+k (k = 0 to 3)
      - ``clk``
      - retiming flop, ``u_engine<j>`` chain k, retiming flop
-     - 733, 670, 619, 552
+     - 645, 645, 645, 646
    * - 5j+9
      - ``ring_clk``
      - ``u_engine<j>`` chain 4
      - 365
 
-The lengths come from the global placements of both levels at commit
-``d88f69c`` (``make engine-global-place`` and ``make top-global-place``),
-where the top's floorplan check finds all 3,666 of its scan flops on
-chains. They change with the placement, and the final netlist gives the
-lengths for the tester. The top's ``clk`` chains are not balanced yet, and
-the longest of them sets the shift time.
+The lengths are those of the final netlists of run 05, as the scan shift
+check (``make scan-shift-top``) traces them and sees them in simulation.
+The engine's own chains are 643, 643, 643, 644 and 365 flops. The longest
+chain, 848 flops, sets the shift time: 42.4 us at 20 MHz. The lengths
+change with the placement, and the final netlist gives them for the tester.
 
 In ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``test_mode``
 are high, and both resets are held inactive at their pins.

@@ -113,12 +113,12 @@ $(BUILD)/$(1)/final/klayout.lyt: flow/flow.mk
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--output $$@ --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(3) --reference-dir $(BUILD)/$(1)/final > /dev/null
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/klayout.lyt scripts/gds_pins.py $(2)
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/klayout.lyt scripts/gds_finish.py $(2)
 	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def -rd in_files="$(CELL_GDS) $(2)" \
 		-rd seal_file= -rd out_file=$(BUILD)/$(1)/final/$(1).streamed.gds -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/final/gds.log 2>&1
 	! grep -E '\[ERROR\]|WARN.*(via|VIA)' $(BUILD)/$(1)/final/gds.log
-	$(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/$(1)/final/$(1).streamed.gds $$@
+	$(PYTHON_EXE) scripts/gds_finish.py $(BUILD)/$(1)/final/$(1).streamed.gds $$@
 endef
 $(eval $(call level_gds,cluster_engine,,))
 $(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ENGINE_GDS),$(SRAM_LEF) $(ENGINE_LEF)))

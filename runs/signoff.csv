@@ -1,0 +1,31 @@
+name,figure,value
+cluster_engine,bench_cycles_per_crossing,8
+cluster_engine,bench_latency_cycles,17
+cluster_engine,cell_area_um2,216142
+cluster_engine,core_area_um2,327389
+cluster_engine,die_area_um2,333512
+cluster_engine,excepted_endpoints,1272
+cluster_engine,exceptions,10
+cluster_engine,hold_slack_ns,0.067848
+cluster_engine,max_delays_ns,12.5
+cluster_engine,period_ns,12.5
+cluster_engine,power_mw,4.84224
+cluster_engine,setup_slack_ns,0.194354
+cluster_engine,synth_cells,15449
+cluster_engine,timed_endpoints,12719
+cluster_engine,wire_length_um,804881
+waal_fex,bench_cycles_per_crossing,8
+waal_fex,bench_latency_cycles,17
+waal_fex,cell_area_um2,198555
+waal_fex,core_area_um2,5.96527e+06
+waal_fex,die_area_um2,6.03063e+06
+waal_fex,excepted_endpoints,672
+waal_fex,exceptions,10
+waal_fex,hold_slack_ns,0.060957
+waal_fex,max_delays_ns,12.5
+waal_fex,period_ns,12.5
+waal_fex,power_mw,93.1187
+waal_fex,setup_slack_ns,0.128985
+waal_fex,synth_cells,8302
+waal_fex,timed_endpoints,19191
+waal_fex,wire_length_um,2.82064e+06

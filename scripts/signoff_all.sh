@@ -50,9 +50,9 @@ if ! make FLOW_THREADS="$threads" engine-gds engine-abstract top-gds > "$out/lay
     exit 1
 fi
 
-# The engine's supply feed points follow the top's straps
-step engine-feed-points python3 scripts/engine_feed_points.py build/waal_fex/final/waal_fex.def \
-    build/cluster_engine/final/cluster_engine.def signoff/cluster_engine.toml
+# Supply feed points of both levels, from the final layouts
+step feed-points python3 scripts/feed_points.py build/waal_fex/final/waal_fex.def \
+    build/cluster_engine/final/cluster_engine.def signoff/cluster_engine.toml signoff/waal_fex.toml
 
 step engine-signoff signoff_level cluster_engine
 step top-signoff signoff_level waal_fex

@@ -176,7 +176,7 @@ foreach bterm [$block_db getBTerms] {
                 set next [$iterm getInst]
             } elseif {[[$iterm getInst] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> index]} {
                 set through [[$iterm getInst] findITerm scan_out$index]
-            } elseif {$pin eq "A" && [regexp {__(buf|inv|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
                 set through [[$iterm getInst] findITerm [expr {[string match *inv* [[[$iterm getInst] getMaster] getName]] ? "Y" : "X"}]]
             }
         }

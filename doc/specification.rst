@@ -195,7 +195,7 @@ The latency runs from edge 0, the rising edge of ``clk`` that samples the
 last link word of a crossing (column 7 of the slowest link), to the edge
 that launches the last of its four object slots. The specification's limit
 is 22 cycles. The design takes 17 at every legal ``DIVIDERS``, which leaves
-five edges for repeater registers that the layout may still need.
+five edges of margin. The routed layout needed no repeater registers.
 
 Let C be the edge at which the engines sample column 7 from the bus. At the
 top C is edge 3. The table shows what each edge registers for one crossing
@@ -457,9 +457,17 @@ through ``clock_gate``, whose test enable is ``scan_en``, so they shift in
 scan mode like the others. A chain never mixes the two clocks, so no lockup
 latch is needed. Each level has four ``clk`` chains and one ``ring_clk``
 chain, which gives the chip 25 chains. The chains are stitched by location
-after global placement. Each chain runs down one vertical stripe of its
-level and back up, so both of its ends lie near the north edge, where the
-scan ports are.
+after global placement. Each clock's flops are cut, west to east, into
+upright stripes of equal count, one for each chain, and each chain runs
+down its stripe and back up, so both of its ends lie near the north edge,
+where the scan ports are.
+
+In the final netlists of run 05 the top's ``clk`` chains hold 847, 848, 848
+and 848 flops and its ``ring_clk`` chain 243. Each engine's ``clk`` chains
+hold 643, 643, 643 and 644 flops and its ``ring_clk`` chain 365. The
+longest chain, 848 flops, shifts in 42.4 us at 20 MHz. The scan shift
+checks (``make scan-shift-engine``, ``make scan-shift-top``) shift through
+every chain of the final netlists.
 
 The engines' ``clk`` chains pass one more scan flop at each end at the top.
 The specification's limits give every scan port 10 ns outside the block in
@@ -616,19 +624,20 @@ exists only at the typical corner, so this path is reported as an estimate.
 A static timing report of the top's placement at ss (commit ``d88f69c``,
 the SRAMs on their typical-only view) gives these estimates: +3.76 ns of
 slack from the SRAM read pins to the capture registers, and +3.51 ns to the
-readout ports.
+readout ports. On the routed layout of run 05 these paths meet timing in
+flat timing with the rest (Flat timing), and they stay estimates.
 
 Floorplan
 ---------
 
 The eight SRAMs set the die's width, and the four engines with the spine set
-its height. The sketch shows the plan, north at the top.
+its height. The sketch shows the floorplan, north at the top.
 
 .. code-block:: text
 
                   north: l1a, ring, clocks, resets, scan
    +-------------------------------------------------------------------+
-   | S0 | S1 | S2 | S3 |c| S4 | S5 | S6 | S7 |   SRAM row, 50 um gaps   |
+   | S0 | S1 | S2 | S3 |c| S4 | S5 | S6 | S7 |   SRAM row, 56 um gaps   |
    |-------------------------------------------------------------------|
    |  spine: column bus, candidates and readout words, all running east |
    |-------------------------------------------------------------------|
@@ -649,28 +658,32 @@ so that both ports face the gaps beside it and lead straight down to the
 spine. Each gap then holds port 1 of the macro to its west and port 0 of the
 macro to its east, 90 signal pins in all.
 
-The gap width comes from the read pins. Their data pins sit 141 to 335 um up
-the gap from the spine. The pins' limit of 27.6 fF allows about 170 um of
-wire, so 27 of each macro's 32 read nets need a buffer inside the gap. The
-gap's wires take 84 vertical tracks. At 70% use they need 120 tracks, and
-met2 (0.46 um pitch) and met4 (0.92 um pitch) give 3.26 tracks per um, so
-the wires need about 37 um. The buffers and their tap cells need a column of
-cell rows about 10 um wide beside the read pins. That gives 47 um, and the
-gaps are 50 um. The two outer ports face the die's west and east edges, so
-the row ends 50 um from each edge for the same reason.
+The gap width comes from the read pins and from the wires at the gap's
+mouth. The read data pins sit 141 to 335 um up the gap from the spine. The
+pins' limit of 27.6 fF allows about 170 um of wire, so 27 of each macro's 32
+read nets need a buffer inside the gap. The gap's wires take 84 vertical
+tracks. At 70% use they need 120 tracks, and met2 (0.46 um pitch) and met4
+(0.92 um pitch) give 3.26 tracks per um, so the wires need about 37 um. The
+buffers and their tap cells need a column of cell rows about 10 um wide
+beside the read pins. That gives 47 um, and we planned the gaps at 50 um.
+At the mouth, where the gap meets the spine, about 150 nets cross the gap's
+width (the inputs of both ports and the outputs of the capture registers).
+A 50 um mouth has about 155 tracks of met2 and met4 for them, and global
+route overflowed there. The gaps are therefore 56 um wide, which gives 12%
+more tracks. The two outer ports face the die's west and east edges, so the
+row ends 56 um from each edge for the same reason.
 
-The row is 8 x 397.5 + 7 x 50 = 3,530 um long, and with its two end margins
-the die is 3,630 um wide. The floorplan builds it this way, every macro
+The row is 8 x 397.5 + 7 x 56 = 3,572 um long, and with its two end margins
+the die is 3,684 um wide. The floorplan builds it this way, every macro
 turned R90, and the top's floorplan check (``make floorplan-check-top``)
 holds the orientation, the single row and the soft blockages that keep
 ordinary placement out of the gaps.
 
-After the top's placement no SRAM read pin is over its capacitance limit.
-After global route two are (``u_sram7`` bit 7 and ``u_sram0`` bit 26 of the
-read data), because the global routes came out longer than placement had
-estimated. The placement repair now works to a 20% capacitance margin,
-which took the count after global route from five to two (commit
-``d88f69c``). Detailed routing and extraction will give the final count.
+After the top's placement no SRAM read pin was over its capacitance limit,
+but after global route two were, because the global routes came out longer
+than placement had estimated. The placement repair therefore works to a 20%
+capacitance margin (commit ``d88f69c``). On the routed and extracted layout
+of run 05 the top's sign-off finds no pin over its capacitance limit.
 
 Engines
 ~~~~~~~
@@ -682,24 +695,29 @@ products and dividers, and we take them at an average of 7.3 um². That gives
 about 181,000 um² of cells. At 54% utilization the engine needs
 335,000 um², so it is planned at 580 x 580 um. The engine's floorplan
 repeats this calculation on the synthesized cells, so the real outline
-follows the engine as it is built. Its latest placement came out 579.2 um square at
-54% starting utilization (run record Engine long paths fixed in the RTL). The engines stand in a row along
-the south edge, ``u_engine0`` in the west, with 30 um channels between them.
-The channels are plain and carry only the power straps, which keeps them
-within the specification's limit of 40 um.
+follows the engine as it is built. The frozen engine is 577.5 um square
+(577.505 um, with a core of 573.16 x 571.2 um) at 54% starting utilization,
+and after placement, clock tree and repair its cells fill 67.7% of the core.
+
+The engines stand in a row along the south edge, ``u_engine0`` in the west,
+with 30 um channels between them. The channels are plain and carry only the
+power straps, which keeps them within the specification's limit of 40 um.
 
 An engine has 355 signal pins (272 inputs, most of them the column bus, and
 83 outputs). They all stand on its north edge, on met2 and met4, about
-1.6 um apart on the 579.2 um outline, facing the spine. The engine routes on
+1.6 um apart on the 577.5 um outline, facing the spine. The engine routes on
 met1 to met4.
 
-The row of engines is 4 x 579.2 + 3 x 30 = 2,407 um long. The row is
-centred, and the remaining 612 um at each end of the
-south band take the aligner and bus launch in the west, next to the link
-pins, and the sorter, serializer and readout output registers in the east,
-next to their pins. Placement guides keep the link registers in a strip
-along the west edge and the sorter, serializer and readout controller in
-the east band.
+The row of engines is 4 x 577.5 + 3 x 30 = 2,400 um long. The row is
+centred, so it runs from x = 642.2 um at the west edge of ``u_engine0`` to
+x = 3,042.2 um at the east edge of ``u_engine3``, with ``u_engine1`` and
+``u_engine2`` starting at 1,250.3 and 1,857.5 um. The engines sit on the
+0.46 um placement sites, which makes the channels 29.7 to 30.6 um wide. The
+remaining 642 um at each end of the south band take the aligner and bus
+launch in the west, next to the link pins, and the sorter, serializer and
+readout output registers in the east, next to their pins. Placement guides
+keep the link registers in a strip along the west edge and the sorter,
+serializer and readout controller in the east band.
 
 Spine
 ~~~~~
@@ -713,62 +731,82 @@ horizontal layers give about 2.3 tracks per um (met3 at 0.68 um pitch gives
 the cells). At the specification's limit of 70% use, the wires need
 630 / (2.3 x 0.7) = 391 um.
 
-Global route of the placed top (``make top-groute top-route-usage`` at
-commit ``d88f69c``) counts about 870 signal wires across the busiest cut,
-from the router's guides, where we planned 630. They take 38% of all the
-horizontal tracks of met1 to met5 in the 480 um spine. Counted against the
-plan's 2.3 tracks per um, which leaves most of met1 to the cells, they would
-take about 79%. The router's own count, which adds its reserve on each
-layer and the blockages, reaches 100% at the busiest cut, and 38 horizontal
-gcell edges of the spine overflow. The spine therefore meets the 70% budget
-by wire count over all tracks, but with far less room than planned, and
-only detailed routing, which has not been run yet, will show whether it
-routes cleanly. In the SRAM gaps the signal wires take 2 to 3% of the
-horizontal tracks and 33 to 55% of the vertical ones.
+The first global routes of the top overflowed along the engines' north
+edges and at the mouths of the SRAM gaps (runs 03 and 04). Routed by slack,
+the critical bus wires kept to the shortest way along the engines' north
+edges and crowded there. Wider gaps, the grid alignment of the row edges
+(Die outline), a lower placement density (0.40 instead of 0.55) and smaller
+track reserves on every layer, with the buses routed without weighting by
+slack, removed nearly all of that overflow.
+
+In run 05 the spine's signal wires take at most 44.5% of the horizontal
+tracks of met1 to met5 at the busiest cut, and 17.5% on average, against
+the target of 70% (``make top-route-usage``, which ``make signoff`` holds
+to 70%). This share counts all the tracks of met1, where the plan above
+counted about a quarter of them. In the SRAM gaps the signal wires take at
+most 3.3% of the horizontal tracks and, depending on the gap, at most 29 to
+53% of the vertical ones.
+After repair at global route, 17 gcell edges of the top and 53 of the
+engine exceed the router's reserved capacity by about one track each. None
+of them exceeds the tracks themselves, and detailed routing ends with no
+router marker at either level. These edges stay on the sign-off's pending
+list.
 
 Die outline
 ~~~~~~~~~~~
 
 The die must be between 2.0 and 2.3 times as wide as it is tall, so a width
-of 3,630 um asks for a height between 1,578 and 1,815 um. The height is the
-SRAM row (479.78 um), the spine, the engines (580 um) and 40 um margins at
-the north and south edges for the north pins' wiring and the edge straps.
-The outline alone asks for a spine of at least 438 um, which is more than
-the wiring's 391 um. We plan the spine at 480 um.
+of 3,684 um asks for a height between 1,602 and 1,842 um. The height is the
+south margin, the engines, the spine, the SRAM row (479.78 um) and the north
+margin. The north margin is 60 um, since it carries the wires from the north
+pins along the SRAMs to the central gap. The south margin of about 40 um
+holds the edge straps. The outline alone then asks for a spine of at least
+1,602 − 40 − 577.5 − 479.78 − 60 = 445 um, which is more than the wiring's
+391 um, and we plan the spine at about 480 um.
 
-With a 480 um spine the ratio stays within 2.0 to 2.3 for any engine between
-about 540 and 775 um square. The floorplan computes the height from the
-engine's abstract, and the outline is fixed at RTL freeze from the engine's
-measured size. The top's floorplan check (``make floorplan-check-top``)
-fails a die outside 2.0 to 2.3 to 1.
+The floorplan puts the engines' north edge and the SRAM row's south edge
+each 0.1 um above a line of the router's 6.9 um grid, because a grid cell
+that a macro edge cut near its middle overflowed in global route. This makes
+the south margin 43.6 um and the spine 476.1 um, so the die is
+43.6 + 577.5 + 476.1 + 479.78 + 60 = 1,636.98 um tall. At 3,684.0 x
+1,636.98 um it covers 6.03 mm² and is 2.25 times as wide as it is tall.
+
+The ratio stays within 2.0 to 2.3 for any engine between about 550 and
+775 um square. The floorplan computes the height from the engine's abstract,
+and the top's floorplan check (``make floorplan-check-top``) fails a die
+outside 2.0 to 2.3 to 1. The outline is now fixed with the RTL (RTL freeze).
 
 .. list-table:: Main sizes
    :header-rows: 1
 
    * - item
      - planned
-     - measured
+     - built, run 05
    * - SRAM macro, turned R90
      - 397.5 x 479.78 um
      - as planned
    * - SRAM gaps and end margins
      - 50 um
-     - as planned
+     - 56 um
+   * - north and south margins
+     - 40 um
+     - 60 um and 43.6 um
    * - engine
      - 580 x 580 um
-     - 579.2 um square at 54% starting utilization
+     - 577.5 um square at 54% starting utilization
    * - channels between engines
      - 30 um
-     - as planned
+     - 30 um (29.7 to 30.6 um on the placement sites)
    * - spine height
      - 480 um, 57% of its horizontal tracks at the busiest cut
-     - 480 um, see Spine
+     - 476.1 um, signal wires on 44.5% of the horizontal tracks of met1 to
+       met5 at the busiest cut
    * - die
      - 3,630 x 1,620 um, 5.88 mm², 2.24 to 1
-     - 3,630 x 1,619.0 um, 5.88 mm², 2.24 to 1
+     - 3,684.0 x 1,636.98 um, 6.03 mm², 2.25 to 1
 
-The measured outlines are read from the placed DEFs of the run record Engine
-long paths fixed in the RTL.
+The built sizes are read from the final DEFs of run 05 (run record First
+routed layouts of both levels).
 
 Pins
 ~~~~
@@ -790,6 +828,37 @@ that the engine's registers and the top's registers see the same edge. That
 balance across the levels is only seen in flat timing. ``ring_clk`` has its
 own small tree, which reaches the top's ring registers and the engines'
 ``ring_clk`` pins.
+
+The engine's tree has an insertion delay of 2.87 ns at ss_100C_1v60,
+1.58 ns at tt_025C_1v80 and 1.04 ns at ff_n40C_1v95, the mean arrival at
+its registers from its ``clk`` pin in the engine's sign-off, with 0.21 ns
+of skew. The table gives the mean late arrival of ``clk`` in the routed
+layout at ss_100C_1v60, with extracted parasitics of both levels
+(``make clock-report-top``). The top's tree reaches the engines' ``clk``
+pins at 2.50 to 2.67 ns, so their registers see the edge within 0.1 ns of
+the top's own registers. At ff_n40C_1v95 the top's registers see it at
+2.03 ns and the engines' at 2.00 to 2.05 ns. The worst slew on a clock path
+is 0.36 ns, at ss, against the design limit of 1.0 ns.
+
+.. list-table:: Clock arrival at ss_100C_1v60, run 05
+   :header-rows: 1
+
+   * - sinks
+     - mean arrival (ns)
+     - skew (ns)
+   * - the top's registers
+     - 5.48
+     - 0.39
+   * - registers of ``u_engine0`` to ``u_engine3``
+     - 5.39, 5.57, 5.58, 5.46
+     - 0.22 in each
+   * - SRAM clock pins, port 0 and port 1
+     - 5.46 and 5.40
+     - 0.27 and 0.34
+
+In the routed layout the ``ring_clk`` tree reaches the top's ring
+registers at a mean of 3.51 ns and the engines' at 3.41 to 3.49 ns at ss.
+The ring's paths have a 100 ns period and need no closer match.
 
 The column bus is the main cross-level path. It is launched at the west end
 and captured in all four engines, and its one-cycle budget includes the
@@ -823,72 +892,137 @@ A cell inside an engine sees the drop of the top's grid up to the engine's
 straps plus the drop of the engine's own grid, so the specification's limit
 of 3% per rail is shared between the levels. Each level is held to 1.5% per
 rail, 3% together. The analysis takes 6 mW for each SRAM, 48 mW for the row,
-and the other power from the sustained workload run's activity. Static IR
-drop has not been analysed yet at either level.
+and the other power from the sustained workload run's activity. The SRAMs'
+share rests on that figure and not on a model, so the top's drop is an
+estimate.
 
-Layout results so far
----------------------
+Each level is fed in the analysis only where its supply really arrives. The
+engine is fed at the 266 points where the top's met5 straps cross its met4
+straps, and its worst static drop is 0.17 mV (0.01%). Met5 is the kit's
+highest metal, so the chip can join the top's straps only at the block's
+edges, and the top is fed only at the west and east ends of each met5
+strap. Its worst drop is then 22.0 mV (1.22%), against its 1.5%, and both
+levels together come to at most 1.23% against 3%. Fed along the whole
+length of every strap, the top showed 0.03%, a figure that says nothing
+about the block, since the chip cannot feed the straps there.
 
-Both levels have been placed, given clock trees and globally routed.
-Neither has been detail-routed, extracted or put through sign-off. The
-slack below is for ``func`` mode with scan held off, at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold, with 5% OCV and scan flops in place. The
-top's figures rest on the placed engine's abstract and the typical-only SRAM
-view, so they are estimates.
+Layout results
+--------------
 
-.. list-table::
+Both levels were routed, extracted and taken through sign-off in run 05
+(run record First routed layouts of both levels, ``make engine-gds
+top-gds``). The engine passes sign-off (SIGNOFF PASS, 27 checks). The top's
+figures below come from its sign-off run on the same routed layout before
+the GDS finish step filled one metal hole, and the top's final sign-off run
+is recorded in the run record. Slack is at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV. The top's
+figures rest on the typical-only SRAM view, so they are estimates.
+
+.. list-table:: Sign-off figures, run 05
    :header-rows: 1
 
-   * - level and stage
-     - cells
-     - WNS at ss (ns)
-     - hold at ff (ns)
-     - run
-   * - engine, placement
-     - 17,235
-     - −0.182
-     - +0.088
-     - run record Engine long paths fixed in the RTL
-   * - engine, clock tree
-     - 17,903
-     - +0.108
-     - +0.055
-     - same
-   * - engine, global route
-     - 17,903
-     - −0.096
-     - +0.055
-     - same
-   * - top, placement
-     - 14,502
-     - +0.658
-     - +0.069
-     - same
-   * - top, clock tree
-     - 15,700
-     - +0.003
-     - +0.073
-     - same
-   * - top, global route
-     - 15,700
-     - +0.137
-     - +0.009
-     - same
+   * - figure
+     - engine
+     - top
+   * - cells after synthesis
+     - 15,449
+     - 8,302
+   * - cells as routed, without fill and taps
+     - 18,369
+     - 18,966
+   * - flops
+     - 2,938
+     - 3,634
+   * - setup slack, ``func``
+     - +0.194 ns
+     - +0.129 ns
+   * - hold slack, ``func``
+     - +0.068 ns
+     - +0.061 ns
+   * - setup slack, ``shift``
+     - +5.17 ns
+     - +10.9 ns
+   * - clock skew
+     - 0.214 ns
+     - 0.373 ns
+   * - power, sustained workload
+     - 4.84 mW
+     - 93.1 mW
+   * - static IR drop
+     - 0.17 mV (0.01%)
+     - 22.0 mV (1.22%)
+   * - wire length
+     - 805 mm
+     - 2,821 mm
+   * - vias
+     - 155,622
+     - 183,820
+   * - router markers after detailed routing
+     - 0
+     - 0
+   * - DRC errors
+     - 0
+     - 1, filled since (see below)
+   * - lines and branches covered
+     - 100%
+     - 100%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 27 of 30, 20 of 20
 
-The engine's placed slack is within 5% of the period. Its worst paths, in
-the weighted sums, the divider hold registers and the layer sums, miss by
-up to 0.10 ns after global route. The divider, the depth weighting and the
-isolation ring were restructured for this (see Pipeline), and the margin is
-thin.
+The top's routed count excludes the engines and includes the 32 scan
+retiming flops, the clock tree and the repair and antenna cells. Its power
+covers the whole block, with each engine counted at its own 4.84 mW, and is
+an estimate, since the SRAMs' share rests on their typical-only view and the
+6 mW figure. The engine's LVS, antenna, equivalence and RTL checks pass,
+and its clock-pin slew is 113 ps.
 
-At the top's first placement the worst paths were the engines' scan ports
-(run record First placements of both levels). Four changes brought the top to the figures above: the scan
-retiming flops (Clock gating and scan, commit ``a6f58a0``), placement guides
-that keep the link registers along the west edge and the sorter, serializer
-and readout controller in the east band (``87a8a1c``), a repair of the
-resets' removal at the reset synchronizers, which shift mode times against
-the tester's reset inputs (``d1647e1``), and the 20% capacitance margin at
-the SRAM read pins (``d88f69c``).
+The top's one DRC error was a met4 hole of 0.139 um² between router wires
+of one net above ``u_engine2``, under the kit's minimum of 0.2 um². The
+router does not check hole areas, so the GDS finish step now fills such
+holes in the top cell.
+
+Before run 05 the levels were placed and globally routed only. Those runs
+have their own records, from First placements of both levels (run 02) to
+Engine long paths fixed in the RTL (run 04).
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the top with its four engines flat, from the
+final netlists and the sign-off parasitics of both levels, in both modes at
+both corners. No endpoint fails. Paths through the SRAMs rest on their
+typical-only view, so these figures are estimates.
+
+.. list-table:: Flat timing, run 05
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+   * - ``func``
+     - ss_100C_1v60
+     - +0.112
+     - +0.475
+   * - ``func``
+     - ff_n40C_1v95
+     - +1.425
+     - +0.057
+   * - ``shift``
+     - ss_100C_1v60
+     - +10.832
+     - +0.293
+   * - ``shift``
+     - ff_n40C_1v95
+     - +12.008
+     - +0.057
+
+On some engine ports the top's part of the path is longer than its budget,
+for example on the column bus (8.68 ns against 6.0 ns), on the scan ports
+and, in ``shift``, on the resets. The engine's part of those paths is shorter than its budget allows, so they
+still meet timing flat. The Waal-FEX integration notes (Engine port
+budgets) give the figures of every group of ports.
 
 Cell estimates
 --------------
@@ -966,11 +1100,15 @@ adds, and exclude tap and fill cells. The specification's cell ceiling is
 The synthesized counts come from ``make engine-dividers`` (run record
 Engine size against DIVIDERS). They leave out the scan flops, the repair
 buffers and the clock tree, which placement adds. ``DIVIDERS`` is 2, the
-legal value nearest the planned 17,000 cells. Even so the engine is about
-12% over the plan, mainly in the depth weighting, whose 24 small multipliers
-for W, N_eta and N_phi of both seeds take about 5,300 cells. The function
-was neither padded nor cut to meet the figure, and the engine stays well
-under its ceiling. The value does not change the latency or the crossing
+legal value nearest the planned 17,000 cells. In that run the engine was
+about 12% over the plan, mainly in the depth weighting, whose 24 small
+multipliers for W, N_eta and N_phi of both seeds took about 5,300 cells.
+The divider, the depth weighting and the isolation ring were restructured
+later for timing (run record Engine long paths fixed in the RTL), and the
+frozen engine synthesizes to 15,449 cells, 4% under the plan for
+``DIVIDERS`` = 2, and is 18,369 cells as routed. The function was neither
+padded nor cut to meet the figure, and the engine stays well under its
+ceiling. The value does not change the latency or the crossing
 rate (Throughput and latency figures).
 
 .. list-table:: Top level (planned)
@@ -1029,9 +1167,36 @@ rate (Throughput and latency figures).
      -
 
 Across the chip this is about 80,000 cells (68,000 in the engines and
-12,000 at the top) and eight SRAMs. As placed so far (Layout results so
-far), four engines and the top come to about 98,000 cells. The top's count
-includes the 32 scan retiming flops and the buffers that placement added.
+12,000 at the top) and eight SRAMs. The top synthesizes to 8,302 cells. As
+routed in run 05 (Layout results), four engines of 18,369 cells and the
+top's 18,966 come to about 92,000 cells. The top's count includes the 32
+scan retiming flops and the clock tree, repair and antenna cells that the
+layout added.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a3aa45f``, the last commit that changed it.
+At freeze the floorplans give the outline below, and the routed layouts of
+run 05 are built on it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - size
+   * - engine die
+     - 577.5 x 577.5 um at 54% starting utilization
+   * - top die
+     - 3,684.0 x 1,636.98 um, 2.25 to 1
+   * - channels between engines
+     - 30 um
+   * - SRAM gaps and end margins
+     - 56 um
+
+After freeze, a change to the RTL needs a reason from a report, a review or
+a failing test. The outline is fixed with the RTL, so such a change must fit
+the engine and the top as they are.
 
 Later change
 ------------
@@ -1039,8 +1204,9 @@ Later change
 After sign-off, the front fraction's numerator becomes S_1 + S_0 / 2, which
 adds the presampler at half weight. It is made as an ECO on the engine's
 database with its outline and pins untouched, and may change at most 2% of
-the engine's instances (about 340). The design keeps the change small. The
-per-layer sums are held in registers, so S_0 exists as a net next to S_1,
-and the numerator bus is as wide as the cluster energy. The change is one
+the engine's instances (about 370 of the routed engine's 18,369 cells). The
+design keeps the change small. The per-layer sums are held in registers, so
+S_0 exists as a net next to S_1, and the numerator bus is as wide as the
+cluster energy. The change is one
 adder of about 70 cells before the numerator register, and the engine's
 utilization leaves room for it there.

@@ -88,19 +88,24 @@ $(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
 $(eval $(call layout_stage,cluster_engine,eco,flow/cluster_engine/eco.tcl,\
 	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/cluster_engine/eco.tcl $(ENGINE_SDC)))
 
-# Engine views for the top, from the routed engine: the LEF abstract with a
+# Views of a routed level for the level above it: the LEF abstract with a
 # gate area on every input pin, and one timing view a corner, each written
 # in a session of its own from constraints without the driving cell, which
-# would otherwise be counted into every arc
-ENGINE_VIEW_SDC := $(BUILD)/cluster_engine/abstract/sdc
-$(eval $(call stamp,$(BUILD)/cluster_engine/abstract/inputs.sha256,$(BUILD)/cluster_engine/final/cluster_engine.odb flow/lib/setup.tcl flow/cluster_engine/setup.tcl flow/lib/abstract.tcl $(ENGINE_SDC)))
-$(ENGINE_LEF) $(ENGINE_VIEWS) &: $(BUILD)/cluster_engine/abstract/inputs.sha256
-	rm -rf $(ENGINE_VIEW_SDC) && mkdir -p $(ENGINE_VIEW_SDC)/cluster_engine $(ENGINE_VIEW_SDC)/common
-	for file in $(ENGINE_SDC); do grep -v set_driving_cell $$file > $(ENGINE_VIEW_SDC)/$${file#constraints/}; done
-	FLOW_BLOCK=cluster_engine FLOW_CORNER=ss $(LAYOUT) -log $(@D)/abstract_ss.log flow/lib/abstract.tcl > /dev/null
-	FLOW_BLOCK=cluster_engine FLOW_CORNER=ff $(LAYOUT) -log $(@D)/abstract_ff.log flow/lib/abstract.tcl > /dev/null
-	FLOW_BLOCK=cluster_engine FLOW_CORNER=tt $(LAYOUT) -log $(@D)/abstract_tt.log flow/lib/abstract.tcl > /dev/null
-	$(GATE_AREA) $(@D)/cluster_engine.raw.lef > $(ENGINE_LEF)
+# would otherwise be counted into every arc. The engine's serve the top;
+# the top's are hand-off views for the chip.
+# $(call level_views,LEVEL,SDC,EXTRA_INPUTS)
+define level_views
+$(eval $(call stamp,$(BUILD)/$(1)/abstract/inputs.sha256,$(BUILD)/$(1)/final/$(1).odb flow/lib/setup.tcl flow/$(1)/setup.tcl flow/lib/abstract.tcl $(2) $(3)))
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss ff tt,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: $(BUILD)/$(1)/abstract/inputs.sha256
+	rm -rf $(BUILD)/$(1)/abstract/sdc && mkdir -p $(BUILD)/$(1)/abstract/sdc/$(1) $(BUILD)/$(1)/abstract/sdc/common
+	for file in $(2); do grep -v set_driving_cell $$$$file > $(BUILD)/$(1)/abstract/sdc/$$$${file#constraints/}; done
+	FLOW_BLOCK=$(1) FLOW_CORNER=ss $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_ss.log flow/lib/abstract.tcl > /dev/null
+	FLOW_BLOCK=$(1) FLOW_CORNER=ff $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_ff.log flow/lib/abstract.tcl > /dev/null
+	FLOW_BLOCK=$(1) FLOW_CORNER=tt $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_tt.log flow/lib/abstract.tcl > /dev/null
+	$$(GATE_AREA) $(BUILD)/$(1)/abstract/$(1).raw.lef > $(BUILD)/$(1)/abstract/$(1).lef
+endef
+$(eval $(call level_views,cluster_engine,$(ENGINE_SDC),))
+$(eval $(call level_views,waal_fex,$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) $(SRAM_LEF)))
 
 # GDS of a level: the final DEF streamed with the layouts of the cells and
 # macros, then the pin shapes copied from datatype 16 to 20, where the top's
@@ -151,6 +156,7 @@ engine-final: $(BUILD)/cluster_engine/final/cluster_engine.odb
 engine-gds: $(BUILD)/cluster_engine/final/cluster_engine.gds
 engine-eco: $(BUILD)/cluster_engine/eco/cluster_engine.odb
 engine-abstract: $(ENGINE_LEF) $(ENGINE_VIEWS)
+top-abstract: $(BUILD)/waal_fex/abstract/waal_fex.lef
 top-synth: $(BUILD)/waal_fex/synth/waal_fex.v
 top-floorplan: $(BUILD)/waal_fex/floorplan/waal_fex.odb
 top-global-place: $(BUILD)/waal_fex/global_place/waal_fex.odb
@@ -205,4 +211,4 @@ flow-ci: floorplan-check-engine floorplan-check-case constraint-check-case
 FORCE:
 
 .PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-final engine-gds engine-eco engine-abstract \
-	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-eco top-route-usage
+	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-abstract top-eco top-route-usage

@@ -30,4 +30,5 @@ set repair_design_margins {-cap_margin 20 -slew_margin 30}
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set engine_views build/cluster_engine/abstract/cluster_engine
 set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
-set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib]]
+set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
+    tt [list $sram_view ${engine_views}_tt.lib]]

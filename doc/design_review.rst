@@ -251,7 +251,8 @@ flow. A cell marked planned names a test or run that does not exist yet.
        nothing observes while ``scan_en`` is low. An equivalence job of the
        flow for the top treats them the same way.
      - the top's equivalence and RTL sign-off checks on its first final
-       netlist, and the flow's equivalence job for the top (planned)
+       netlist (run 05), and the flow's equivalence job for the top
+       (planned)
    * - DR-17
      - The integration notes say that the chip can chain the block with
        other ring nodes. Take one more node with its own registers on the
@@ -338,5 +339,6 @@ rules over 40 seeds of 400,000 cycles with relocks, latency changes and
 core resets. A guard that starts one edge early or late made it fail. The
 retiming flops and the sharing of the ring were checked by reading only.
 The hold-back, the ring node's error flag and ``ro_incomplete`` were found
-sound, and the reading added DR-16 and DR-17, whose fixes are not yet in
-the design.
+sound, and the reading added DR-16 and DR-17. The fix of DR-16 stands in
+the top's sign-off configuration, whose equivalence and RTL checks pass with
+it in run 05, and that of DR-17 in the integration notes (Register ring).

@@ -50,10 +50,10 @@ engine database. Software can read the value in each engine's
 Outline and pins
 ----------------
 
-The block is a rectangle about twice as wide as it is tall. At the latest
-placement it measures 3,630 x 1,619.0 um, 2.24 to 1 (run record Engine long
-paths fixed in the RTL). The width is set by the SRAM row and stays,
-while the height follows the engine's size and is fixed at RTL freeze. The
+The block is a rectangle about twice as wide as it is tall. It measures
+3,684.0 x 1,636.98 um, 2.25 to 1 (run record First routed layouts of both
+levels). The width is set by the SRAM row and the height by the engine's
+size, and the outline is fixed with the RTL at its freeze. The
 block routes on met1 to met5 over its whole area, with met5 used mostly for
 its power straps, so the chip routes no signal across it.
 
@@ -366,18 +366,22 @@ block is held to 1.5% per rail at the top level and 1.5% in each engine,
 3% together from the block's supply straps to any cell. The analysis takes
 6 mW for each SRAM and the rest from the activity of the testbench's
 sustained workload. The drop in the chip's own grid up to the block's
-straps is not part of these figures. Static IR drop has not been analysed
-yet at either level.
+straps is not part of these figures. In run 05 the engine's worst static
+drop is 0.17 mV (0.01%), fed where the top's met5 straps cross its met4
+straps, and the top's 22.7 mV (1.26%), fed only at the west and east ends of
+each met5 strap, since met5 is the kit's highest metal and the chip can
+join the straps only at the block's edges.
 
 Hand-off
 --------
 
 The hand-off is the block's signed-off database, the database after the ECO
 that follows sign-off, and the views below of each, built by the Makefile
-from the block's own checkout. Neither database exists yet. Both levels
-have been taken through global route only (Waal-FEX specification, Layout
-results so far), and the Makefile builds none of the final views so far.
-The last column says what exists today.
+from the block's own checkout. The signed-off database exists (run 05,
+Waal-FEX specification, Layout results); the ECO has not been made yet.
+``make signoff`` builds and signs off both levels, and ``make handoff`` then
+gathers the views below into ``build/handoff``. The last column says what
+exists today.
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +392,14 @@ The last column says what exists today.
      - today
    * - GDS
      - the whole block, engines and SRAMs merged
-     - not built
+     - built (``make top-gds``), DRC and LVS clean in sign-off
    * - LEF
      - abstract of the block with its pins, obstructions and supply straps
-     - only the placed engine's abstract (``make engine-abstract``), which
-       the top reads until the engine is routed
+     - built (``make top-abstract``), with a gate area on every input pin
    * - Liberty
      - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - only the placed engine's timing models at ss and ff, from the same
-       target
+     - built by the same target, one corner a session, from the routed
+       block with each corner's wire rules
    * - netlist
      - Verilog of the top with the engines as instances, scan chains
        stitched, and each engine's own netlist
@@ -404,7 +407,7 @@ The last column says what exists today.
        stitched from global placement on
    * - SPEF
      - parasitics of the top and of the engine at each corner's extraction
-     - not built, since no level is extracted yet
+     - the sign-off runs' extraction at each corner
    * - SDC
      - constraints of the ``func`` and ``shift`` modes of both levels
      - in the repository, the engine's with the budgets above
@@ -416,7 +419,7 @@ The last column says what exists today.
      - as delivered
    * - flat timing report
      - setup and hold across both levels with extracted parasitics
-     - not run
+     - ``make flat-timing``, met in both modes at ss and ff in run 05
 
 SRAM timing is an estimate
 --------------------------

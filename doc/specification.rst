@@ -901,8 +901,8 @@ engine is fed at the 266 points where the top's met5 straps cross its met4
 straps, and its worst static drop is 0.17 mV (0.01%). Met5 is the kit's
 highest metal, so the chip can join the top's straps only at the block's
 edges, and the top is fed only at the west and east ends of each met5
-strap. Its worst drop is then 22.0 mV (1.22%), against its 1.5%, and both
-levels together come to at most 1.23% against 3%. Fed along the whole
+strap. Its worst drop is then 22.7 mV (1.26%), against its 1.5%, and both
+levels together come to at most 1.27% against 3%. Fed along the whole
 length of every strap, the top showed 0.03%, a figure that says nothing
 about the block, since the chip cannot feed the straps there.
 
@@ -911,10 +911,9 @@ Layout results
 
 Both levels were routed, extracted and taken through sign-off in run 05
 (run record First routed layouts of both levels, ``make engine-gds
-top-gds``). The engine passes sign-off (SIGNOFF PASS, 27 checks). The top's
-figures below come from its sign-off run on the same routed layout before
-the GDS finish step filled one metal hole, and the top's final sign-off run
-is recorded in the run record. Slack is at ss_100C_1v60 for setup and
+top-gds``). Both levels pass sign-off: the engine with 27 checks and the
+top with 30 (SIGNOFF PASS), the top's run after the GDS finish step had
+filled one metal hole that its first run found. Slack is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV. The top's
 figures rest on the typical-only SRAM view, so they are estimates.
 
@@ -947,10 +946,10 @@ figures rest on the typical-only SRAM view, so they are estimates.
      - 0.373 ns
    * - power, sustained workload
      - 4.84 mW
-     - 93.1 mW
+     - 112.5 mW
    * - static IR drop
      - 0.17 mV (0.01%)
-     - 22.0 mV (1.22%)
+     - 22.7 mV (1.26%)
    * - wire length
      - 805 mm
      - 2,821 mm
@@ -962,7 +961,7 @@ figures rest on the typical-only SRAM view, so they are estimates.
      - 0
    * - DRC errors
      - 0
-     - 1, filled since (see below)
+     - 0 (1 in the first run, see below)
    * - lines and branches covered
      - 100%
      - 100%
@@ -972,8 +971,9 @@ figures rest on the typical-only SRAM view, so they are estimates.
 
 The top's routed count excludes the engines and includes the 32 scan
 retiming flops, the clock tree and the repair and antenna cells. Its power
-covers the whole block, with each engine counted at its own 4.84 mW, and is
-an estimate, since the SRAMs' share rests on their typical-only view and the
+covers the whole block, 92.0 mW of it in the macros (the eight SRAMs at
+6 mW each and the four engines, as sign-off counts them), and is an
+estimate, since the SRAMs' share rests on their typical-only view and the
 6 mW figure. The engine's LVS, antenna, equivalence and RTL checks pass,
 and its clock-pin slew is 113 ps.
 

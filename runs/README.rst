@@ -4,9 +4,11 @@ Runs
 Each row is one layout run of a level, in functional mode with scan held
 off: setup at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV and the
 specification's clock uncertainty. Overflow counts gcell edges over capacity
-after global route (horizontal/vertical). No run has reached detailed
-routing, so there is no DRC count yet. The top's figures rest on the placed
-engine's abstract and the typical-only SRAM view and are estimates.
+after global route (horizontal/vertical) or, from run 05, gcell edges over
+the router's reserved capacity after repair. Up to run 04 the top's figures
+rest on the placed engine's abstract, and every top figure on the
+typical-only SRAM view, so they are estimates. Run 05 figures are sign-off's,
+on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,26 @@ engine's abstract and the typical-only SRAM view and are estimates.
      - spine 224/32, gaps up to 5/13
      - not routed
      - 3,630 x 1,619.0 um
+   * - 05
+     - engine
+     - ``bcf2efe``
+     - GDS, sign-off PASS
+     - +0.194
+     - 0
+     - +0.068
+     - 53 edges at reserve
+     - 0
+     - 577.5 x 577.5 um
+   * - 05
+     - top
+     - ``bcf2efe``
+     - GDS, sign-off PASS
+     - +0.129
+     - 0
+     - +0.061
+     - 17 edges at reserve
+     - 0
+     - 3,684.0 x 1,637.0 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -113,6 +135,18 @@ Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the perio
      - 53.1%
      - +0.658 / 0
      - +0.069
+   * - 05
+     - engine
+     - 17,490
+     - 66.5%
+     - +0.503 / 0
+     - +0.074
+   * - 05
+     - top
+     - 14,786
+     - 51.6%
+     - +0.687 / 0
+     - +0.068
 
 Records:
 
@@ -120,7 +154,9 @@ Records:
 * 02, First placements of both levels
 * 03, Top level closed at placement, grid joined to the SRAMs
 * 04, Engine long paths fixed in the RTL
+* 05, First routed layouts of both levels
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
-global route of the top).
+global route of the top), ``cluster_engine-final.png`` and
+``waal_fex-final.png`` (run 05 routed layouts).

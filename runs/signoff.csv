@@ -24,7 +24,7 @@ waal_fex,exceptions,10
 waal_fex,hold_slack_ns,0.060957
 waal_fex,max_delays_ns,12.5
 waal_fex,period_ns,12.5
-waal_fex,power_mw,93.1187
+waal_fex,power_mw,112.488
 waal_fex,setup_slack_ns,0.128985
 waal_fex,synth_cells,8302
 waal_fex,timed_endpoints,19191

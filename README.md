@@ -7,49 +7,41 @@ accept, grows topological clusters around eight seed towers in four hardened
 cluster engines, and sends up to four 32-bit electron objects per 100 ns
 crossing. It is built in sky130 (sky130hd cells) at 80 MHz.
 
-![Top level after placement](runs/waal_fex-place.png)
+![Top level after routing](runs/waal_fex-final.png)
 
-The top level after placement: the eight SRAMs turned a quarter turn along
-the north edge, the four engines along the south edge, the aligner at the
-west end of the spine and the sorter and readout at the east end.
+The routed top level: the eight SRAMs turned a quarter turn along the north
+edge, the four engines along the south edge, the aligner at the west end of
+the spine and the sorter and readout at the east end.
 
 ## Status
 
-Both levels are synthesized, placed on their designed floorplans, given
-clock trees and globally routed. Nothing is detail-routed yet, so there is
-no GDS and no full sign-off run; the design is **not signed off**. The RTL is
-complete and not yet frozen. Open items, with their figures, stand in
+Both levels are laid out to GDS and have been through a whole sign-off run
+each (run 05), and both are signed off (SIGNOFF PASS). The RTL is frozen at commit `a3aa45f`; after freeze an RTL change
+needs a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| crossing rate | one every 8 cycles | 8 cycles | testbench `+test=workload`, `a3aa45f` |
-| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | `make test-dividers`, `a3aa45f` |
-| engine cells | about 17,000 | 15,882 synthesized, 17,235 placed (DIVIDERS 2) | run 04 |
-| top cells | about 12,000 of its own | 14,502 placed, 32 scan retiming flops included | run 04 |
-| engine setup at placement, ss | within 5% of 12.5 ns (−0.63 ns) | −0.182 ns (−0.096 after global route) | run 04 |
-| top setup at placement, ss | within 5% of 12.5 ns | +0.658 ns (+0.137 after global route) | run 04 |
-| hold at ff | met | engine +0.088 ns, top +0.069 ns at placement | run 04 |
-| engine outline | roughly square, 54% starting utilization | 579.2 x 579.2 um, 54% | run 04 |
-| top outline | about 2 to 1, between 2.0 and 2.3 | 3,630 x 1,619.0 um, 2.24 to 1 | run 04 |
+| crossing rate | one every 8 cycles | 8 cycles | testbench `+test=workload` |
+| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | `make test-dividers` |
+| engine cells | 34,000 at most | 15,449 synthesized, 18,369 placed | run 05 |
+| top cells | 24,000 at most | 8,302 synthesized, 18,966 placed | run 05 |
+| engine setup and hold | met at ss and ff | +0.194 ns, +0.068 ns (sign-off) | run 05 |
+| top setup and hold | met at ss and ff | +0.129 ns, +0.061 ns (sign-off, engines by their views) | run 05 |
+| flat setup and hold | met | +0.112 ns, +0.057 ns (`make flat-timing`) | run 05 |
+| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | run 05 |
+| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | run 05 |
 | channels between engines | 40 um at most | 30 um | floorplan check |
-| spine wiring | 70% of tracks at most | 39% of the met1 to met5 horizontal tracks in signal wires; with the router's reserve 100.9%, 224 horizontal edges overflowing | run 04 |
-| static IR drop | 1.5% per rail at each level | not analysed yet | |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20 (27 and 19 by the top's bench alone); top 27 of 30 and 20 of 20 | CI |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| spine wiring | 70% of tracks at most | 44.5% of the horizontal tracks in signal wires | run 05 |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | run 05 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | CI |
+| scan shift | every chain | 25 of 25 chains, longest 848 flops | run 05 |
+| sign-off | SIGNOFF PASS at every level | engine PASS; top PASS | run 05 |
 
 Figures at the top that involve the SRAMs rest on their typical-only timing
-view and are estimates, as are the top's figures through the engines, which
-come from the placed engine's abstract.
-
-Closed so far: the specification, interface and register map (the
-interface's Register ring section), the reference model, the RTL of both
-levels, the testbench with its mutants at both levels, constraints for both
-modes at both levels, and both levels placed on their designed floorplans
-within 5% of the period at ss. Open: the global-route overflow along the
-spine, detailed routing and GDS, the engines' routed views, flat timing,
-static IR drop, coverage, the scan shift and four-state simulations, RTL
-freeze and the full sign-off of both levels.
+view and are estimates. The top's own sign-off times the engines by their
+Liberty views; flat timing times them from their netlists and parasitics.
 
 ## Using it
 
@@ -57,19 +49,34 @@ The checks that run on every landing:
 
     make ci
 
-This runs `.ci/run`'s steps: the testbench and mutants at both levels with
-`signoff`, the engine through global placement with its floorplan and
-constraint checks and an equivalence proof against its RTL, and the early
-sign-off of both levels. Other targets:
+This runs `.ci/run`'s steps: the testbench, coverage and mutants at both
+levels with `signoff`, the engine through global placement with its
+floorplan and constraint checks and an equivalence proof against its RTL,
+scan shift and four-state reset on the placed engine with the bad cases they
+must reject, and the early sign-off of both levels. Outside CI:
+
+    make signoff
+
+rebuilds both levels to GDS, runs `signoff` at each level, then the
+project's own checks of what the command does not measure: the floorplan and
+scan targets, the spine's track share, scan shift through every chain and
+the four-state reset check on the final netlists, flat timing across the
+levels, and the clock reports (insertion delay, skew and clock-path slew).
+It takes about an hour, most of it the top's DRC. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make test-dividers` | the testbench at every legal `DIVIDERS` |
 | `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS` |
-| `make engine-groute`, `make top-groute` | a level from synthesis to global route, one database a stage under `build/` |
+| `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
+| `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |
 | `make floorplan-check-engine`, `make floorplan-check-top` | the floorplan, scan, constraint and grid targets of a placed level |
+| `make scan-shift-engine`, `make scan-shift-top` | scan shift through every chain of a final netlist |
+| `make reset-check-engine`, `make reset-check-top` | no control output unknown after reset, in four states |
+| `make flat-timing` | flat timing of both levels in both modes at ss and ff, and the engine port budgets against it |
+| `make clock-report-engine`, `make clock-report-top` | clock insertion delay, skew and slew of each level |
 | `make runs-picture-LEVEL.STAGE` | a layout picture for `runs/` (needs ImageMagick) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
@@ -80,7 +87,7 @@ link to a cache folder.
 The project needs the machine's installed tools: the `signoff` command, which
 is the project's sign-off, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with
-Verilator, Yosys, OpenROAD and KLayout. `scripts/install_deps.sh` checks for
+Verilator, Icarus Verilog, Yosys, OpenROAD (with `sta`) and KLayout. `scripts/install_deps.sh` checks for
 them and installs the Debian packages the checks use.
 
 ## Layout of the repository

@@ -748,9 +748,9 @@ most 3.3% of the horizontal tracks and, depending on the gap, at most 29 to
 53% of the vertical ones.
 After repair at global route, 17 gcell edges of the top and 53 of the
 engine exceed the router's reserved capacity by about one track each. None
-of them exceeds the tracks themselves, and detailed routing ends with no
-router marker at either level. These edges stay on the sign-off's pending
-list.
+of them exceeds the tracks themselves, so the global route has no overflow,
+and the flow's global route stage now fails on any. Detailed routing ends
+with no router marker at either level.
 
 Die outline
 ~~~~~~~~~~~

@@ -58,7 +58,9 @@ and made the overflow worse (49 edges), so the guide stayed.
 
 None of the remaining edges exceeds the tracks themselves (the router
 reports that all have free tracks), and both levels route in detail with no
-marker. They stand in ``signoff/pending`` as open. The spine's signal wires
+marker. Global route without allowing congestion succeeds at both levels and
+gives the same layout, so the global route stage now runs that way and fails
+on any overflow. The spine's signal wires
 take at most 44.5% of its horizontal tracks at the busiest cut, against the
 70% target (``make top-route-usage``).
 
@@ -174,7 +176,7 @@ Not done or open
 ----------------
 
 * 17 top and 53 engine gcell edges over the router's reserved capacity
-  after repair (``signoff/pending``).
+  after repair, none over the tracks.
 * Metal density fill is not inserted; sign-off does not check density.
 * Four mutants survive. None of them changes a port under inputs that the
   interface allows: the refetch synchronizer's second stage without reset

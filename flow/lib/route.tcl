@@ -6,11 +6,12 @@ set clock_tree_built 1
 load_design clock
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-# Track reserve for the detailed router, by layer
+# Track reserve for the detailed router, by layer. Congestion is not
+# allowed: the stage fails if any gcell edge needs more tracks than it has.
 foreach {layer share} $global_route_reserve {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $build/groute/congestion.rpt -allow_congestion {*}$global_route_args
+global_route -congestion_report_file $build/groute/congestion.rpt {*}$global_route_args
 
 # Setup and hold on the routed estimates, with the changed nets routed again
 estimate_parasitics -global_routing
@@ -22,7 +23,7 @@ free_scan
 repair_timing -hold -hold_margin 0.05
 join_guides
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/groute/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
 
 # Long nets into gates, and into the macros' inputs, whose run-time LEF
 # copies carry a gate area, get diodes or repeaters while there is room

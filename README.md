@@ -17,8 +17,9 @@ the spine and the sorter and readout at the east end.
 
 Both levels are laid out to GDS and have been through a whole sign-off run
 each (run 05), and both are signed off (SIGNOFF PASS). The RTL is frozen at commit `a3aa45f`; after freeze an RTL change
-needs a reason from a report, a review or a failing test. Open items stand in
-`signoff/pending`.
+needs a reason from a report, a review or a failing test. No sign-off item
+is open, so `signoff/pending` is empty; what remains to be done is listed
+below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,6 +43,14 @@ needs a reason from a report, a review or a failing test. Open items stand in
 Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates. The top's own sign-off times the engines by their
 Liberty views; flat timing times them from their netlists and parasitics.
+
+Still to do: the ECO of the front-fraction numerator on the signed-off
+engine database, with its own sign-off configuration; the flow's own
+equivalence job for the top (the sign-off's equivalence and RTL checks of
+the top pass); metal density fill, which sign-off does not check. Four
+mutants survive with no test, since none of them changes a port under
+inputs that the interface allows (run record First routed layouts of both
+levels).
 
 ## Using it
 

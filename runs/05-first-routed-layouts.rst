@@ -172,6 +172,14 @@ lengths traced from them (longest 848 flops), and no control output of
 either level is unknown after a reset from an unknown start
 (``make scan-shift-top``, ``make reset-check-top`` and the engine targets).
 
+``make signoff`` ran end to end in a fresh clone at commit ``a82efe4``: it
+rebuilt both levels from the sources, signed both off (SIGNOFF PASS) and
+passed the floorplan and scan targets, the spine's share, scan shift, the
+reset check, flat timing and the clock reports, 13 steps in 42 minutes. Its
+sign-off figures and flat timing equal those above, and it left the
+generated feed points and ``runs/signoff.csv`` unchanged. A fresh clone with
+an empty HOME passed ``.ci/run`` at ``0569d37`` (7 steps, 7 minutes).
+
 Not done or open
 ----------------
 

@@ -38,7 +38,7 @@ below.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | CI |
 | scan shift | every chain | 25 of 25 chains, longest 848 flops | run 05 |
-| sign-off | SIGNOFF PASS at every level | engine PASS; top PASS | run 05 |
+| sign-off | SIGNOFF PASS at every level | engine PASS; top PASS | run 05, and `make signoff` from a fresh clone |
 
 Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates. The top's own sign-off times the engines by their
@@ -71,7 +71,9 @@ project's own checks of what the command does not measure: the floorplan and
 scan targets, the spine's track share, scan shift through every chain and
 the four-state reset check on the final netlists, flat timing across the
 levels, and the clock reports (insertion delay, skew and clock-path slew).
-It takes about an hour, most of it the top's DRC. Other targets:
+From a fresh clone it took 42 minutes at commit `a82efe4` (13 steps
+passed, 0 failed), most of it the top's sign-off run, and reproduced the
+figures of run 05 exactly. Other targets:
 
 | target | what it does |
 |---|---|

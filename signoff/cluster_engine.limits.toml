@@ -45,3 +45,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# Outline at RTL freeze: 577.5 um square at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 334000.0

@@ -109,3 +109,8 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22.0
+
+# Outline at RTL freeze: 3,684.0 x 1,636.98 um, the SRAM row, the engine row and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 6040000.0

@@ -1075,41 +1075,56 @@ adds, and exclude tap and fill cells. The specification's cell ceiling is
      - 17,000
      -
 
-.. list-table:: Engine by ``DIVIDERS``
+.. list-table:: Engine by ``DIVIDERS``, synthesized cells
    :header-rows: 1
 
    * - ``DIVIDERS``
-     - planned cells
-     - synthesized cells
+     - planned
+     - run 01, first synthesis (``f7764fc``)
+     - run 04, frozen RTL (``a3aa45f``)
+     - RTL and constraints of run 05 (``bcf2efe``)
    * - 2
      - 16,100
      - 19,066
+     - 15,882
+     - 15,449
    * - 3
      - 16,550
      - 20,191
+     - 16,509
+     - 16,055
    * - 4
      - 17,000
      - 21,109
+     - 17,082
+     - 16,289
    * - 5
      - 17,450
      - 21,499
+     - 16,869
+     - 16,407
    * - 6
      - 17,900
      - 22,104
+     - 16,494
+     - 17,411
 
-The synthesized counts come from ``make engine-dividers`` (run record
-Engine size against DIVIDERS). They leave out the scan flops, the repair
-buffers and the clock tree, which placement adds. ``DIVIDERS`` is 2, the
-legal value nearest the planned 17,000 cells. In that run the engine was
-about 12% over the plan, mainly in the depth weighting, whose 24 small
-multipliers for W, N_eta and N_phi of both seeds took about 5,300 cells.
-The divider, the depth weighting and the isolation ring were restructured
-later for timing (run record Engine long paths fixed in the RTL), and the
-frozen engine synthesizes to 15,449 cells, 4% under the plan for
-``DIVIDERS`` = 2, and is 18,369 cells as routed. The function was neither
-padded nor cut to meet the figure, and the engine stays well under its
-ceiling. The value does not change the latency or the crossing
-rate (Throughput and latency figures).
+The synthesized columns come from ``make engine-dividers`` and leave out the
+scan edits, repair buffers and clock tree that layout adds. The first
+synthesis (run record Engine size against DIVIDERS) was about 12% over the
+plan even at ``DIVIDERS`` = 2, mainly in the depth weighting, whose 24 small
+multipliers for W, N_eta and N_phi of both seeds took about 5,300 cells, so
+``DIVIDERS`` was set to 2, the legal value nearest the planned 17,000 cells.
+The divider, the depth weighting and the isolation ring were then
+restructured for timing (run record Engine long paths fixed in the RTL),
+which gives the frozen RTL's column. After the freeze only the engine's
+constraints changed (``engine_id`` budgeted as a strap, commit
+``40b80a0``). The last column was synthesized at commit ``374dcb0``, whose
+RTL, constraints and synthesis settings are those of ``bcf2efe``. Its 15,449
+cells at ``DIVIDERS`` = 2 are run 05's synthesized engine, 4% under the plan
+for that value, and that engine is placed as 18,369 cells. The function was
+neither padded nor cut to meet a figure. The value does not change the
+latency or the crossing rate (Throughput and latency figures).
 
 .. list-table:: Top level (planned)
    :header-rows: 1

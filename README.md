@@ -79,7 +79,8 @@ figures of run 05 exactly. Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make test-dividers` | the testbench at every legal `DIVIDERS` |
-| `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS` |
+| `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS`; the figures of each run are kept in one table (Waal-FEX specification, Cell counts) |
+| `make cells-engine`, `make cells-top` | a level's placed cells by kind, from its final database or the stage that `CELL_STAGE` names; `make cells-stages-engine` and `make cells-stages-top` count every stage |
 | `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
 | `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |

@@ -1024,13 +1024,173 @@ and, in ``shift``, on the resets. The engine's part of those paths is shorter th
 still meet timing flat. The Waal-FEX integration notes (Engine port
 budgets) give the figures of every group of ports.
 
-Cell estimates
---------------
+Cell counts
+-----------
 
-The figures below are planned estimates, made before synthesis. They count
-standard cells, including flops, clock gates and the buffers that placement
-adds, and exclude tap and fill cells. The specification's cell ceiling is
-34,000 per engine and 24,000 at the top.
+The block's size is taken from its layout. In run 05 (commit ``bcf2efe``)
+each engine is placed as 18,369 cells and the top as 18,966, without taps
+and fill, so the chip holds 4 x 18,369 + 18,966 = 92,442 standard cells and
+eight SRAMs. These placed counts are the reference for the block's size.
+They replace the plan's 80,000 cells (68,000 in the engines and 12,000 at
+the top), which counted too few of the cells that layout adds. The
+specification's ceiling stays at 34,000 cells per engine and 24,000 at the
+top.
+
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+``make cells-engine cells-top`` sorts every cell of a level's final
+database by the step that made it, from the cell's name and master, and
+prints one line per kind. Synthesis numbers its gates (``_05611_``) and keeps
+the names of registers and clock gates from the RTL. The flow's scan edits,
+the tree builder and each repair step name their cells in their own way,
+for example ``clkbuf_leaf_1_clk`` for a tree buffer or ``hold10532`` for a
+hold buffer. Repair names share one counter that runs on from stage to
+stage, and the count uses it to tell global placement's buffers from those
+of later timing repair, which carry the same prefix. The count fails on a
+cell that fits no kind or more than one, on a tree buffer that is on no
+clock net, and when the kinds do not add up to the placed count. ``make
+cells-case`` holds it to that on a bad engine. ``CELL_STAGE=place`` (or any
+other stage, ``synth`` included) counts an earlier database, and ``make
+cells-stages-engine`` and ``make cells-stages-top`` print every stage side by
+side.
+
+.. list-table:: Placed cells by kind, run 05 (commit ``bcf2efe``, ``make cells-engine cells-top``)
+   :header-rows: 1
+
+   * - kind
+     - engine
+     - top
+   * - logic from synthesis
+     - 11,713
+     - 4,507
+   * - logic rebuilt by timing repair
+     - 1,277
+     - 76
+   * - flops
+     - 2,938
+     - 3,634
+   * - clock gates
+     - 41
+     - 67
+   * - scan retiming flops
+     - 0
+     - 32
+   * - scan output gates
+     - 5
+     - 5
+   * - tie cells
+     - 1
+     - 64
+   * - clock tree buffers
+     - 572
+     - 994
+   * - global placement's repair buffers
+     - 838
+     - 4,480
+   * - design repair buffers
+     - 13
+     - 1,542
+   * - port buffers
+     - 346
+     - 423
+   * - timing repair buffers
+     - 321
+     - 1,135
+   * - hold buffers
+     - 302
+     - 1,608
+   * - antenna diodes
+     - 2
+     - 216
+   * - antenna repeaters and loads
+     - 0
+     - 183
+   * - placed cells
+     - 18,369
+     - 18,966
+   * - taps, apart
+     - 4,346
+     - 40,213
+   * - fill, apart
+     - 22,645
+     - 351,867
+
+Neither level has decap cells, and the top's twelve macros are not counted.
+Synthesis gives the engine 15,449 cells (12,468 logic, 2,938 flops, 41
+clock gates and 2 tie cells) and the top 8,302 (4,599 logic, 3,634 flops, 67
+clock gates and 2 tie cells). The floorplan swaps the flops for scan flops
+and adds only taps. The kinds then enter as follows, counted in each stage's
+database of run 05.
+
+* Global placement adds the scan output gates and, at the top, the 32
+  retiming flops. Timing-driven placement repairs slew, load and fanout as
+  it goes and keeps the buffers, 1,120 in the engine and 6,432 at the top.
+  That repair takes out 113 synthesized inverters in the engine and 7 at
+  the top, and the top's scan edits take out the 32 inverters that stood
+  between the engines' scan pins and the ports.
+* The place stage adds the port buffers (346 and 423) and repair's buffers
+  (11 in the engine, 840 at the top, with 47 tie cells copied so that no
+  tie drives many pins). Timing repair then rebuilds logic (1,277 cells in
+  place of 642 synthesized ones in the engine), adds 321 and 840 buffers and
+  removes 282 and 1,693 of global placement's buffers and 462 of the top's
+  design repair buffers.
+* The clock stage adds the trees (572 and 994 buffers) and the first hold
+  buffers (61 and 170). At the top, timing repair adds 295 buffers and
+  takes out 335 others.
+* The global route stage adds 887 design repair buffers at the top (3 in
+  the engine), 1,164 hold buffers (241), and 37 diodes and 119 antenna
+  repeaters and loads (2 diodes).
+* After detailed routing the top's repair adds 316 design repair buffers,
+  274 hold buffers and 15 tie cells, and the router's antenna repair adds
+  179 diodes and 64 repeaters and loads. The engine is unchanged there.
+
+Of the top's 1,542 design repair buffers, 318 are left from the place
+stage's repair, 21 were made by timing repair in the same stage, 887 come
+from the repair after global route, and 55 from the repair after detailed
+routing. The other 261 were put after detailed routing next to engine and
+SRAM pins whose nets a switching neighbour could upset.
+
+Several of these kinds follow from settings of the flow rather than from a
+failing path or limit of the design.
+
+* Hold buffers. After global route hold already passed on the routing
+  estimates (worst slack +0.020 ns at the top, +0.022 ns in the engine),
+  and the 1,164 and 241 hold buffers added there only serve the route
+  stage's 0.05 ns hold margin. Of the top's 274 hold buffers after detailed
+  routing, 273 pad endpoints that met hold narrowly, which the repair does
+  by default, and one repairs a real violation. Only the clock stage's hold
+  buffers (170 and 61) repair real violations, which reached 0.708 ns at
+  the top and 0.403 ns in the engine, both at reset pins.
+* Design repair buffers. The top's repair works to a 20% capacitance
+  margin and a 30% slew margin (SRAM row). Under these margins it found 728
+  slew violations at the place stage and 823 after global route. The
+  engine's repair, which works without a margin, added 11 and 3 buffers,
+  but the engine has no long nets, so the comparison does not separate the
+  margin from the top's wiring. How many of the top's 1,542 the margin
+  accounts for has not been measured in a layout.
+* Buffers at block pins. The 261 buffers that the repair after detailed
+  routing puts next to engine and SRAM pins are a default of that repair.
+  No limit of the specification asks for them.
+* Tie cells. 62 of the top's 64 are copies that repair makes by default.
+* Port buffers. The place stage buffers every input and output port,
+  whatever its load (423 at the top, 346 in each engine).
+* Global placement's repair buffers. Placement is timing driven, and in
+  that mode it keeps the buffers of its own repair. They largely stand for
+  repair that the place stage would otherwise do, and 4,480 of them are
+  left at the top and 838 in the engine.
+
+The logic, flops, clock gates, scan cells, clock trees, timing repair and
+antenna cells follow from the design, though the size of the trees and of
+timing repair also depends on their settings.
+
+Planned estimates
+~~~~~~~~~~~~~~~~~
+
+The figures below were estimated before synthesis. They count standard
+cells, including flops, clock gates and the buffers that placement adds,
+and exclude tap and fill cells. They are kept to show where the plan fell
+short of the layout.
 
 .. list-table:: Engine, at ``DIVIDERS`` = 4 (planned)
    :header-rows: 1
@@ -1181,12 +1341,14 @@ latency or the crossing rate (Throughput and latency figures).
      - 12,000
      -
 
-Across the chip this is about 80,000 cells (68,000 in the engines and
-12,000 at the top) and eight SRAMs. The top synthesizes to 8,302 cells. As
-routed in run 05 (Layout results), four engines of 18,369 cells and the
-top's 18,966 come to about 92,000 cells. The top's count includes the 32
-scan retiming flops and the clock tree, repair and antenna cells that the
-layout added.
+The plan's 12,000 cells at the top held 2,900 for the buffers that layout
+adds (the read-pin buffers and the spine repeaters). Layout added 10,664
+cells to the top's 8,302 synthesized ones, most of them global placement's
+repair buffers (4,480), hold buffers (1,608), design repair buffers
+(1,542), timing repair buffers (1,135) and the clock tree (994). The
+engine's plan named no separate share of its 17,000 for such cells, and
+layout added 2,920 to its 15,449. The placed counts at the head of this section
+replace these estimates.
 
 RTL freeze
 ----------

@@ -73,14 +73,17 @@ define expect_failure
 while read -r line; do grep -qF "$$line" $(1) || { echo "missing in $(1): $$line"; exit 1; }; done < $(2)
 endef
 
-# Flat timing: a budget file it can't parse, a missing SPEF, an engine SPEF
-# with every twentieth net cut out of a placement estimate, and engines
-# without their netlist
+# Flat timing: a budget file it can't parse, budgets that the layout
+# misses, a missing SPEF, an engine SPEF with every twentieth net cut out
+# of a placement estimate, and engines without their netlist
 flat-timing-case: $(SRAM_VIEW)
 	@mkdir -p $(FLAT_CASE)
 	! $(FLAT_CASE_RUN) ENGINE_BUDGETS=tests/cases/flat_bad_budgets.toml \
 		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/bad_budgets.log 2>&1
 	$(call expect_failure,$(FLAT_CASE)/bad_budgets.log,tests/cases/flat_bad_budgets.expected)
+	! $(FLAT_CASE_RUN) ENGINE_BUDGETS=tests/cases/flat_tight_budgets.toml \
+		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/tight_budgets.log 2>&1
+	$(call expect_failure,$(FLAT_CASE)/tight_budgets.log,tests/cases/flat_tight_budgets.expected)
 	! $(FLAT_CASE_RUN) TOP_SPEF=$(FLAT_CASE)/absent/CORNER.spef \
 		$(TIMER) scripts/flat_timing.tcl > $(FLAT_CASE)/missing_spef.log 2>&1
 	$(call expect_failure,$(FLAT_CASE)/missing_spef.log,tests/cases/flat_missing_spef.expected)

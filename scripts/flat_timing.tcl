@@ -93,3 +93,23 @@ foreach row $rows {
 close $stream
 
 puts "$run: setup [lrange $figures 3 5], hold [lrange $figures 6 8], parasitics $parasitics, [expr {[clock seconds] - $started}] s"
+
+# A failing endpoint, or an engine port group over its budget, fails the run
+# once every report is written
+set misses {}
+foreach {side name} {max setup min hold} index {5 8} {
+    set count [lindex $figures $index]
+    if {$count > 0} {
+        lappend misses "FAIL: $run: $count $name endpoints miss, worst [lindex $figures [expr {$index - 2}]] ns"
+    }
+}
+foreach row $rows {
+    lassign $row row_mode label row_side budget figure margin pin
+    if {[string is double -strict $margin] && $margin < 0} {
+        lappend misses "FAIL: $run: $label $row_side: flat $figure ns against the budget $budget ns ($pin)"
+    }
+}
+if {[llength $misses]} {
+    puts [join $misses "\n"]
+    exit 1
+}

@@ -1173,6 +1173,162 @@ top's 18,966 come to about 92,000 cells. The top's count includes the 32
 scan retiming flops and the clock tree, repair and antenna cells that the
 layout added.
 
+Verification
+------------
+
+The top-level testbench (``tb/waal_fex_tb.sv``) drives the chip's ports
+from a case file and checks every object frame, every readout word, every
+ring output byte and every register read against the reference model.
+``model/make_cases.py`` writes the cases into ``tests/cases`` from the model.
+Where a new set may or may not have been applied yet, the model gives both
+sets, and every frame must match exactly one of them, old before new. The
+engine's own testbench (``tb/cluster_engine_tb.sv``) checks one engine at
+its ports for what the chip's ports do not show, such as the error flags of
+each ``engine_id`` and the timing bounds of ``cfg_staged``. The runs below
+are the ones that sign-off and CI take, and each lasts a few seconds.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``+test=workload``
+     - 430 crossings at full rate with accepts every 40 to 72 cycles, new
+       thresholds and cuts applied in mid-run, the crossing rate and latency
+       figures
+   * - ``+test=random``, seeds 1 and 2
+     - random sets (zero depth weights among them), core resets, link skews,
+       lost words, accepts and register reads
+   * - ``+test=align``
+     - link skews, gaps and lost links, a core reset released in
+       mid-crossing, sequence errors while locked, link enables
+   * - ``+test=readout``
+     - accept latencies 1 and 27, accepts in every phase of a crossing and
+       too close together, incomplete crossings, the slot advance threshold,
+       relocks during a readout
+   * - ``+test=ring``
+     - every register of every node, the error flags, the clipping of
+       ``LATENCY``, short, long and back-to-back frames, a ring reset at each
+       byte of a frame
+   * - ``+test=apply``
+     - a ring reset and a ring write in every core cycle of a transfer, a
+       ring write during the refetch after a core reset, flagged applies
+   * - ``+test=reset``
+     - from a random start state, each reset alone and both together in
+       mid-traffic, a core reset and both resets in every core cycle of a
+       transfer, accesses in the first cycles after each reset, the
+       ``test_mode`` bypass
+   * - ``+test=cluster``
+     - the noise tower of DR-5, zero depth weights, cuts at their bounds,
+       saturated quotients, ties in the sort, a different set in each engine
+   * - ``+test=cuts``
+     - clusters of every power of two in a single layer, fraction and
+       isolation cuts met exactly and missed by one
+   * - ``+test=saturate``
+     - ``FIFO_OVERFLOWS`` and ``WORDS_DROPPED`` driven past 0xFFFF in steps
+       of up to three, an accept in every cycle
+   * - engine testbench, ``+engine=0`` to ``3``
+     - one engine alone: register access and error flags, ``cfg_apply`` at
+       columns 0, 1 and 7, between crossings and in each cycle after column
+       7, a ring reset swept across a transfer, partial crossings, both
+       resets
+
+Coverage and mutants are taken by sign-off over all runs together
+(``signoff run signoff/cluster_engine.toml --only bench,coverage,mutants``
+and the same for ``signoff/waal_fex.toml``). At commit ``374dcb0`` both
+levels reach 100% of lines and branches (engine 275 lines and 104
+branches, top 633 and 246).
+
+.. list-table:: Mutants caught, at commit ``374dcb0``
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - engine
+     - 29 of 30 (27 without the engine testbench)
+     - 20 of 20 (19 without the engine testbench)
+   * - top
+     - 27 of 30 (1 more proved equivalent)
+     - 20 of 20 (2 more proved equivalent)
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four mutants survive. For each we looked for an input sequence that the
+Waal-FEX interface allows and that tells the mutant from the design, and
+found none, so no run was added for them. They stay listed as weaknesses
+below.
+
+**Engine, refetch synchronizer.** ``rtl/common/sync_2ff.v`` line 12:
+``u_ring.u_transfer.u_refetch_sync.second_stage`` is never reset. The stage
+feeds only the ring side's condition for opening a transfer. While a ring
+reset holds the request and the pending load at zero, that condition reaches
+nothing but the gate of the holding register. At the first ring edge in
+reset the first stage's zero clears the second stage, as the reset does in
+the design, and a reset of the minimum 400 ns spans at least three ring
+edges. The mutant can therefore do one thing. It can reload the holding
+register with the defaults at that first edge, while the stage still shows
+the core's refetch request. The core side copies the holding register
+afterwards only if it saw the request rise just before the reset, which
+needs a core reset that ends less than about 40 ns before the ring reset
+begins. It then sees the request fall in the same core cycle as the ring
+side's ready flag, so that copy is never reported as staged. Every later
+transfer reloads the holding register in the ring cycle that raises its
+request. A comparison of the engine with and without the mutant, driven
+alike with random ring frames, columns and legal resets (52 seeds of 2,000
+resets each, half of them ring resets asserted within 60 ns of a core
+reset's release), saw the core take the changed holding register 402 times
+and no difference at any port. That comparison is not kept in the
+repository, because it needs a modified copy of the RTL.
+
+**Top, apply control.** ``rtl/top/config_apply.v`` line 19:
+``&engine_staged`` stuck at 1 in ``top_staged & (&engine_staged)``, so
+``cfg_apply`` waits for the top's own set alone. The five nodes run the same
+transfer logic on the same clocks, the same synchronized resets and the same
+``cfg_apply``, and an apply command loads all five in the same ring cycle.
+From the first reset on, every control register of the five transfers
+therefore holds the same value in every cycle, and only the set data differ,
+so each engine's ``cfg_staged`` equals the top's. A check of the five staged
+outputs in every core cycle of the eleven runs found them equal from the
+first reset on. The term matters in silicon, where each node's synchronizers
+resolve a request that meets a clock edge on their own, so one node can
+stage a core cycle after another. The RTL's synchronizers cannot spread like
+that, and the testbench drives ports only, so the wait for the engines is
+checked by reading.
+
+**Top, status counter gate.** ``rtl/top/status_counters.v`` line 20: ``count
+!= 16'hFFFF`` stuck at 1 in the clock gate enable of counter 1
+(``FIFO_OVERFLOWS``). At 0xFFFF any step of 1 to 7 overflows the 17-bit sum,
+and the saturating select loads 0xFFFF again, so a gate left open holds the
+same value. The term only saves clock power, and the mutant equals the
+design in every cycle. ``+test=saturate`` drives this counter past 0xFFFF
+and reads it back. Sign-off's proof that a mutant changes no output did not
+settle this one within its time limit.
+
+**Top, status acknowledge.** ``rtl/common/status_transfer.v`` line 84: the
+value after ``acknowledge <= 1'b0;`` stuck at 0 in ``acknowledge <= 1'b1;``.
+In the design the ring side's acknowledge rises with the copy and holds
+until the request is seen low. In the mutant it falls one ring cycle after
+each copy, and while the request is still seen the ring side copies again
+and raises it again. Each pulse lasts a ring period, eight core cycles,
+which the core's synchronizer always sees, so every handshake ends and the
+core takes its next snapshot sooner. In simulation each copy is a whole
+snapshot, because the snapshot register changes in one edge. Over the eleven
+runs, away from resets, the copy was at most 870 ns old in the design and
+270 ns with the mutant, against the interface's bound of 2 us. The interface
+bounds only the copy's age, so no port sequence tells the two apart. What
+the held acknowledge prevents is a copy taken while the core rewrites the
+snapshot, which only a ring edge and a core edge close enough to tear the
+copy would show, and zero-delay simulation has no such case.
+
+These survivors leave three parts of the design without a failing test: the
+reset of the refetch synchronizer's second stage, the apply control's wait
+for the engines, and the status handshake's protection of the copy against
+tearing. The last two guard against effects that only silicon synchronizers
+show, and all three are checked by reading only. The counter's gate term is
+equivalent to the design and needs no test.
+
 RTL freeze
 ----------
 

@@ -48,9 +48,9 @@ Still to do: the ECO of the front-fraction numerator on the signed-off
 engine database, with its own sign-off configuration; the flow's own
 equivalence job for the top (the sign-off's equivalence and RTL checks of
 the top pass); metal density fill, which sign-off does not check. Four
-mutants survive with no test, since none of them changes a port under
-inputs that the interface allows (run record First routed layouts of both
-levels).
+mutants survive with no test. None of them changes a port under inputs
+that the interface allows, and three of them leave a part of the design
+checked by reading only (Waal-FEX specification, Surviving mutants).
 
 ## Using it
 

@@ -1258,7 +1258,9 @@ Surviving mutants
 Four mutants survive. For each we looked for an input sequence that the
 Waal-FEX interface allows and that tells the mutant from the design, and
 found none, so no run was added for them. They stay listed as weaknesses
-below.
+below. The checks and comparisons named with them were run once on the RTL
+at commit ``374dcb0`` and are not kept in the repository, because they look
+inside the design or need a modified copy of it.
 
 **Engine, refetch synchronizer.** ``rtl/common/sync_2ff.v`` line 12:
 ``u_ring.u_transfer.u_refetch_sync.second_stage`` is never reset. The stage
@@ -1279,23 +1281,23 @@ request. A comparison of the engine with and without the mutant, driven
 alike with random ring frames, columns and legal resets (52 seeds of 2,000
 resets each, half of them ring resets asserted within 60 ns of a core
 reset's release), saw the core take the changed holding register 402 times
-and no difference at any port. That comparison is not kept in the
-repository, because it needs a modified copy of the RTL.
+and no difference at any port.
 
 **Top, apply control.** ``rtl/top/config_apply.v`` line 19:
 ``&engine_staged`` stuck at 1 in ``top_staged & (&engine_staged)``, so
 ``cfg_apply`` waits for the top's own set alone. The five nodes run the same
 transfer logic on the same clocks, the same synchronized resets and the same
 ``cfg_apply``, and an apply command loads all five in the same ring cycle.
-From the first reset on, every control register of the five transfers
+Once both resets have acted, every control register of the five transfers
 therefore holds the same value in every cycle, and only the set data differ,
-so each engine's ``cfg_staged`` equals the top's. A check of the five staged
-outputs in every core cycle of the eleven runs found them equal from the
-first reset on. The term matters in silicon, where each node's synchronizers
-resolve a request that meets a clock edge on their own, so one node can
-stage a core cycle after another. The RTL's synchronizers cannot spread like
-that, and the testbench drives ports only, so the wait for the engines is
-checked by reading.
+so each engine's ``cfg_staged`` equals the top's. The nodes can differ only
+in their power-on state, before a ring reset, where the interface gives no
+set at all. A check of the five staged outputs in every core cycle of the
+eleven runs found them equal from the power-on resets on. The term matters
+in silicon, where each node's synchronizers resolve a request that meets a
+clock edge on their own, so one node can stage a core cycle after another.
+The RTL's synchronizers cannot spread like that, and the testbench drives
+ports only, so the wait for the engines is checked by reading.
 
 **Top, status counter gate.** ``rtl/top/status_counters.v`` line 20: ``count
 != 16'hFFFF`` stuck at 1 in the clock gate enable of counter 1

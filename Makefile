@@ -9,6 +9,7 @@ BUILD ?= build
 -include mk/gates.mk
 -include mk/timing.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 help:
 	@echo "make ci            checks run on every landing (see README)"

@@ -40,20 +40,3 @@ $(BUILD)/dividers/d%/cluster_engine.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synthes
 runs-picture-%:
 	FLOW_BLOCK=$(basename $*) FLOW_STAGE=$(subst .,,$(suffix $*)) $(PICTURE) flow/lib/picture.tcl > /dev/null
 	convert $(BUILD)/$(basename $*)/$(subst .,,$(suffix $*))/$(basename $*).png -resize 900x runs/$(basename $*)-$(subst .,,$(suffix $*)).png
-
-# Hand-off views of the block, gathered from the final layouts, the
-# sign-off runs' extraction and flat timing: make signoff first
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/waal_fex/abstract/waal_fex.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/constraints $(HANDOFF)/timing
-	cp $(BUILD)/waal_fex/final/waal_fex.gds $(BUILD)/waal_fex/final/waal_fex.v $(HANDOFF)/
-	cp $(BUILD)/cluster_engine/final/cluster_engine.v $(HANDOFF)/
-	cp $(BUILD)/waal_fex/abstract/waal_fex.lef $(BUILD)/waal_fex/abstract/waal_fex_*.lib $(HANDOFF)/
-	for level in waal_fex cluster_engine; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; done; done
-	cp -r constraints/common constraints/waal_fex constraints/cluster_engine $(HANDOFF)/constraints/
-	cp $(BUILD)/flat/summary.txt $(BUILD)/flat/boundary.txt $(HANDOFF)/timing/
-	cp signoff/cluster_engine.toml $(HANDOFF)/cluster_engine_budgets.toml
-	ls -R $(HANDOFF)
-
-.PHONY: handoff

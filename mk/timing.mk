@@ -21,24 +21,25 @@ TIMER = sta -no_init -no_splash -exit
 FLAT_MODES := func shift
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_OUT ?= $(BUILD)/flat
 
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	@{ echo "Flat timing of waal_fex with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
 	   { printf 'mode\tcorner\tparasitics\tsetup_worst\tsetup_tns\tsetup_failing\thold_worst\thold_tns\thold_failing\n'; \
-	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.summary; done; } | column -t -s $$'\t'; \
+	     for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.summary; done; } | column -t -s $$'\t'; \
 	   echo "Port delays of the top's SDC count from a register near the mean over every register of the flat design:"; \
-	   for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.references; done; } > $(BUILD)/flat/summary.txt
+	   for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.references; done; } > $(FLAT_OUT)/summary.txt
 	@{ echo "Engine port budgets against the flat run (ns): setup at the slow corner, minimum delays at the fast one."; \
 	   echo "The flat figure is the top's share, counted as the budget is. Margin is budget - figure (max) or figure - budget (min)."; \
 	   { printf 'mode\tports\tside\tbudget\tflat\tmargin\tworst pin\n'; \
-	     for run in $(FLAT_RUNS); do cat $(BUILD)/flat/$$run.boundary; done; } | column -t -s $$'\t'; } > $(BUILD)/flat/boundary.txt
-	@cat $(BUILD)/flat/summary.txt $(BUILD)/flat/boundary.txt
+	     for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.boundary; done; } | column -t -s $$'\t'; } > $(FLAT_OUT)/boundary.txt
+	@cat $(FLAT_OUT)/summary.txt $(FLAT_OUT)/boundary.txt
 
 flat-run-%: $(SRAM_VIEW)
-	@mkdir -p $(BUILD)/flat
+	@mkdir -p $(FLAT_OUT)
 	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
-		TIMING_OUT=$(BUILD)/flat $(TIMING_INPUTS) $(TIMER) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
-		|| { grep FAIL $(BUILD)/flat/$*.log || tail -5 $(BUILD)/flat/$*.log; exit 1; }
+		TIMING_OUT=$(FLAT_OUT) $(TIMING_INPUTS) $(TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
+		|| { grep FAIL $(FLAT_OUT)/$*.log || tail -5 $(FLAT_OUT)/$*.log; exit 1; }
 
 .PHONY: flat-timing
 

@@ -44,7 +44,7 @@ spine_tracks() {
 }
 
 # Layouts; without them nothing else can run
-if ! make FLOW_THREADS="$threads" engine-gds engine-abstract top-gds > "$out/layout.log" 2>&1; then
+if ! make FLOW_THREADS="$threads" engine-gds engine-abstract top-gds top-abstract > "$out/layout.log" 2>&1; then
     echo "layout build failed, last lines of $out/layout.log:"
     tail -n 25 "$out/layout.log"
     exit 1

@@ -376,50 +376,154 @@ Hand-off
 --------
 
 The hand-off is the block's signed-off database, the database after the ECO
-that follows sign-off, and the views below of each, built by the Makefile
-from the block's own checkout. The signed-off database exists (run 05,
-Waal-FEX specification, Layout results); the ECO has not been made yet.
-``make signoff`` builds and signs off both levels, and ``make handoff`` then
-gathers the views below into ``build/handoff``. The last column says what
-exists today.
+that follows sign-off, and the views below of each. ``make handoff`` gathers
+one set of them into ``build/handoff/SET`` with a ``MANIFEST``, which gives
+the sha256 and the source of every file and whether sign-off read that very
+file. It builds nothing but the constraints, so ``make signoff`` (or the
+ECO's own build and sign-off) comes first. The target fails when an item is
+missing, when a constraint file does not read alone, and when a file differs
+from the one that sign-off read.
+
+The signed-off set is run 05, gathered by ``make handoff`` (``HANDOFF_SET``
+is ``signed`` by default) from ``build/``. The ECO has not been made yet.
+Its set is gathered by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``,
+which must hold the same folders as ``build/``: each level's ``final`` and
+``abstract``, ``signoff/LEVEL`` and ``flat``. Each of these can also be named
+on its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
+``HANDOFF_SIGNOFF_waal_fex``, ``HANDOFF_FLAT``), and flat timing writes into
+``build/eco/flat`` with ``FLAT_OUT=build/eco/flat`` and the ECO's netlists
+and SPEF given as ``TOP_NETLIST``, ``ENGINE_NETLIST``, ``TOP_SPEF`` and
+``ENGINE_SPEF``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 22 16 34 28
 
-   * - view
-     - content
-     - today
-   * - GDS
-     - the whole block, engines and SRAMs merged
-     - built (``make top-gds``), DRC and LVS clean in sign-off
-   * - LEF
-     - abstract of the block with its pins, obstructions and supply straps
-     - built (``make top-abstract``), with a gate area on every input pin
-   * - Liberty
-     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - built by the same target, one corner a session, from the routed
-       block with each corner's wire rules
-   * - netlist
-     - Verilog of the top with the engines as instances, scan chains
-       stitched, and each engine's own netlist
-     - written at every layout stage of both levels, with the chains
-       stitched from global placement on
-   * - SPEF
-     - parasitics of the top and of the engine at each corner's extraction
-     - the sign-off runs' extraction at each corner
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes of both levels
-     - in the repository, the engine's with the budgets above
-   * - engine port budgets
-     - Engine port budgets above, and the engine's sign-off configuration
-     - as delivered
-   * - register map
-     - the interface's Register ring section
-     - as delivered
-   * - flat timing report
-     - setup and hold across both levels with extracted parasitics
-     - ``make flat-timing``, met in both modes at ss and ff in run 05
+   * - file
+     - corners
+     - source
+     - note
+   * - ``database/LEVEL.def``, ``database/LEVEL.odb``
+     - all
+     - the final stage of the layout flow (``build/LEVEL/final``)
+     - The DEF is what sign-off read. The ``.odb`` is in the layout tool's
+       database revision (0.139), which the installed OpenROAD (0.129) can't
+       read, so the DEF with the LEFs is the portable form.
+   * - ``gds/LEVEL.gds``
+     - all
+     - the final DEF streamed with the kit's cell layouts, the top's with the
+       engine's GDS and the SRAMs' layouts merged
+     - DRC and LVS clean in sign-off. No metal fill, see below.
+   * - ``lef/LEVEL.lef``
+     - all
+     - ``make engine-abstract`` and ``make top-abstract`` on the final
+       database
+     - Pins, obstructions and supply straps, with a gate area on every input
+       pin.
+   * - ``lib/LEVEL_CORNER.lib``
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - the same targets, one corner a session, with the kit's wire rules of
+       that corner
+     - Not estimates. At the top only the clock reaches an SRAM from a
+       port, and no SRAM output reaches a port (traced by hand on run 05 at
+       ss_100C_1v60). The clock insertion delay is in the arcs.
+   * - ``netlist/LEVEL.v``
+     - all
+     - the final stage, without fill and tap cells
+     - Scan chains stitched. The top instantiates the engine four times.
+   * - ``spef/LEVEL_CORNER.spef``
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - sign-off's extraction (``build/signoff/LEVEL/parasitics``), with the
+       kit's maximum, nominal and minimum wire rules
+     - The top's SPEF holds the top's own nets, and each engine copy takes
+       the engine's SPEF.
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - the three corners, in ``func`` and ``shift``
+     - ``scripts/handoff_sdc.tcl`` on the committed constraints, sign-off's
+       export of the layout and its extraction
+     - Stand alone, see below. Each names its reference registers and the
+       level's worst slacks at its corner.
+   * - ``signoff/LEVEL.json``
+     - all three
+     - sign-off's report of each level
+     - Verdict, figures and checksums of what it read. The top's figures on
+       SRAM paths at ss and ff are estimates.
+   * - ``timing/engine_budgets.txt``
+     - setup at ss_100C_1v60, minimum delays at ff_n40C_1v95
+     - ``make flat-timing`` (its ``boundary.txt``)
+     - Each engine port group's budget against the flat figure, as in
+       Engine port budgets above.
+   * - ``timing/flat_summary.txt``, ``timing/flat_MODE_CORNER.setup.rpt``
+       and ``.hold.rpt``
+     - ss_100C_1v60 and ff_n40C_1v95, ``func`` and ``shift``
+     - ``make flat-timing``, both levels flat with sign-off's extraction
+     - Every path that starts or ends at an SRAM pin is an estimate.
+   * - ``register_map.rst``
+     - all
+     - the interface's Register ring section at the hand-off's commit
+     - The register map of the block.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count every port budget from the clock arrival at
+one register near the mean arrival over the level's registers, which
+sign-off's helper picks on the routed layout and names as a reference pin.
+The hand-off files instead give each port delay as a plain number against
+its clock at the block's own clock pin, with clocks propagated inside the
+block. The number is the budget plus that register's clock arrival, late for
+a maximum delay and early for a minimum one, as the timer applies a
+reference pin. For example, ``l1a`` has 5.6 ns outside the block, and its
+maximum input delay is 11.079 ns at ss_100C_1v60 (5.479 ns late arrival),
+8.645 ns at tt_025C_1v80 and 7.634 ns at ff_n40C_1v95. Every file is written
+with the sourced files expanded and the exceptions with their reasons.
+
+We chose numbers over a kept ``-reference_pin`` for three reasons. The chip
+sees the block through its LEF and Liberty views, where no inner register
+exists, and plans its clock tree and interface timing against the block's
+clock pin, which is where the numbers count from. Sign-off picks a different
+register at each corner (``u_readout_path.ro_data[58]`` at ss,
+``u_status_counters.g_counter[6].count[12]`` at tt and
+``u_link_aligner.g_fifo[2].u_link_fifo.entry0[19]`` at ff for the top's
+``clk``), so one file with one reference pin would not time the block as
+sign-off did at every corner. And the register names change with any new
+layout, the ECO's included. The cost is one file for each corner, since the
+insertion delay changes a lot between them (the top's ``clk`` arrives 5.5 ns
+late at ss and 2.0 ns at ff). At chip level the block is timed by its
+Liberty views, whose arcs already hold that insertion delay, so the SDC
+files serve for timing the block from its netlist and SPEF and as the record
+of its budgets. They must not be added on top of the Liberty views.
+
+Timed on sign-off's export of each level with its extraction, the hand-off
+files of run 05 give sign-off's worst setup and hold slack in every mode and
+at every corner to within 0.1 ps, which is the rounding of the written
+delays, and the writer picked the same reference registers as sign-off at
+every level, mode and corner. This comparison was run once by hand at commit
+``b594d35`` and is not part of ``make handoff``.
+
+``make handoff`` reads every file in a fresh ``sta`` session with only the
+kit's cells of its corner, the level's netlist and, for the top, the
+engine's Liberty view and the SRAMs' view from the kit. Any message while
+reading, any file that the SDC tries to read (the helper included), a
+missing clock and any finding of ``check_setup`` fail it. The reset ports
+have no input delay in ``func`` by design, so that finding is not counted.
+``make handoff-case`` shows the check rejecting a file that still leans on
+the helper, reads files of the repository and names objects that the
+netlist lacks. All twelve files of run 05 read alone.
+
+Metal fill
+~~~~~~~~~~
+
+The block carries no metal fill. Sign-off ran the kit's DRC deck without
+its density rules, so metal density was not checked at either level, and no
+fill step was run. The only metal added after routing fills holes smaller
+than the kit's minimum area that one net encloses. The chip must either add
+fill to the kit's density rules over the block before it places it, or run
+a fill step at chip level that covers the block's area, and check density
+there. The fill must be drawn against the block's merged GDS rather than
+its LEF, in which the block's metal shows only as obstructions. The block's
+SPEF and timing views leave out the coupling of that fill, so the chip's
+extraction should include it. None of this was done here.
 
 SRAM timing is an estimate
 --------------------------

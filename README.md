@@ -89,6 +89,9 @@ figures of run 05 exactly. Other targets:
 | `make flat-timing` | flat timing of both levels in both modes at ss and ff, and the engine port budgets against it |
 | `make clock-report-engine`, `make clock-report-top` | clock insertion delay, skew and slew of each level |
 | `make runs-picture-LEVEL.STAGE` | a layout picture for `runs/` (needs ImageMagick) |
+| `make top-abstract` | the routed top's LEF and timing views for the chip |
+| `make handoff` | the hand-off views of the signed-off block in `build/handoff/signed` with a manifest (`HANDOFF_SET=eco` for the ECO'd block), as in the integration notes (Hand-off) |
+| `make handoff-case` | the bad cases that the hand-off checks must reject |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -22,7 +22,7 @@ HANDOFF_FLAT ?= $(HANDOFF_FROM)/flat
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF := $(BUILD)/handoff/$(HANDOFF_SET)
 HANDOFF_SDC_OUT := $(BUILD)/handoff-sdc/$(HANDOFF_SET)
-HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo +changes)
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo +changes)
 
 HANDOFF_LEVELS := cluster_engine waal_fex
 HANDOFF_MODES := func shift

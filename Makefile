@@ -10,6 +10,7 @@ BUILD ?= build
 -include mk/timing.mk
 include mk/cells.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 help:
 	@echo "make ci            checks run on every landing (see README)"

@@ -17,7 +17,7 @@ TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/engine/*.v))
 COMMON_SDC := constraints/common/derates.sdc constraints/common/crossings.sdc constraints/common/resets.sdc
 ENGINE_SDC := $(COMMON_SDC) $(wildcard constraints/cluster_engine/*.sdc)
 TOP_SDC := $(COMMON_SDC) $(wildcard constraints/waal_fex/*.sdc)
-SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl
+SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/budgets.tcl)
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEW := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -83,7 +83,7 @@ $(eval $(call layout_stage,cluster_engine,groute,flow/lib/route.tcl,\
 	$(BUILD)/cluster_engine/clock/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/route.tcl $(ENGINE_SDC)))
 
 $(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
-	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/final.tcl $(ENGINE_SDC)))
+	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
 
 $(eval $(call layout_stage,cluster_engine,eco,flow/cluster_engine/eco.tcl,\
 	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/cluster_engine/eco.tcl $(ENGINE_SDC)))
@@ -141,7 +141,7 @@ $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
 $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\
-	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/final.tcl $(TOP_SDC)))
+	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
 	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
 

@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source tools/hooks/routed.tcl
 set clock_tree_built 1
 load_design groute
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
@@ -9,6 +10,9 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # setup at the slow corner
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set design_margins [expr {[info exists repair_design_margins] ? $repair_design_margins : {}}]
+if {[info exists routed_design_margins]} {
+    set design_margins $routed_design_margins
+}
 file mkdir $build/final
 
 detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
@@ -16,7 +20,7 @@ detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1
 # Repair rounds route the changed nets again and cure new antenna faults.
 # Hold in shift mode was repaired before routing.
 hold_scan_off
-repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args $design_margins -setup_margin 0.05 -hold_margin 0.05
+repair_extracted_timing $rules $design_margins [expr {max(0.05, $setup_margin)}] 0.05
 
 free_scan
 
@@ -31,7 +35,7 @@ detailed_route -check_only -output_drc $build/final/final_drc.rpt
 set report [open $build/final/final_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [wiring_faults]
 check_antennas -report_file $build/final/antenna.rpt
 puts "final: $markers router markers, $faults wiring faults"
 

@@ -10,6 +10,9 @@ set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set macro_lefs {}
 set macro_views {ss {} ff {} tt {}}
 source flow/$block/setup.tcl
+if {![info exists setup_margin]} {
+    set setup_margin 0.0
+}
 
 # Corners: setup is repaired at ss, hold at ss and ff. The macros' views
 # are typical only and stand in at both corners, under the SDC's derate.
@@ -52,6 +55,9 @@ proc load_design {stage} {
     read_sdc constraints/$block/func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    if {$stage ne "synth" && [file exists flow/$block/budgets.tcl]} {
+        source flow/$block/budgets.tcl
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

@@ -135,9 +135,14 @@ place_edge_pins east [concat [bus_order [signal_ports {obj_*}]] [bus_order [sign
 set centre [expr {$width / 2}]
 set north_west [concat [bus_order [signal_ports {scan_in*}]] [signal_ports {scan_en test_mode l1a}]]
 set north_centre [signal_ports {clk rst_n ring_clk ring_rst_n}]
-set north_east [concat [bus_order [signal_ports {ring_in_* ring_out_*}]] [bus_order [signal_ports {scan_out*}]]]
+set north_east [concat [bus_order [signal_ports {ring_in_*}]] [bus_order [signal_ports {scan_out*}]]]
 place_edge_pins north $north_west {met2 met4} [expr {$centre - 420}] [expr {$centre - 25}]
 place_edge_pins north $north_centre {met4} [expr {$centre - 20}] [expr {$centre + 20}]
 place_edge_pins north $north_east {met2 met4} [expr {$centre + 25}] [expr {$centre + 420}]
+
+# The ring leaves u_engine3 unregistered, so its output pins stand above
+# the SRAM gap over that engine, the shortest way up from it
+set ring_gap [expr {$gap + 6 * ($sram_width + $gap) - $gap}]
+place_edge_pins north [bus_order [signal_ports {ring_out_*}]] {met2 met4} [expr {$ring_gap + 4}] [expr {$ring_gap + $gap - 4}]
 
 save_design floorplan

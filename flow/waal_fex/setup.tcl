@@ -14,17 +14,26 @@ set global_route_reserve {met1 0.2 met2 0.15 met3 0.1 met4 0.1 met5 0.1}
 set global_route_args {-critical_nets_percentage 0}
 set scan_chains {clk {0 1 2 3} ring_clk {4}}
 
-# The engines' clk chains pass a retiming flop beside each scan port. The
-# 10 ns budget of a scan port leaves 2.1 ns of a functional-mode period for
-# the engine's chain end and 1.1 mm of wire to the north edge, which is too
-# little. The ring_clk chains have 90 ns and go without.
-set retimed_chains {cluster_engine {clk {0 1 2 3}}}
+# Every engine chain passes a retiming flop beside each of its scan ports.
+# A scan port's 10 ns leaves the engine's own scan budget of 10.5 ns only
+# 0.5 ns for the wire of up to 2.5 mm from the north edge to an engine, too
+# little on both clocks; behind the flop that wire has a whole period.
+set retimed_chains {cluster_engine {clk {0 1 2 3} ring_clk {4}}}
 
 # Global routes of the SRAMs' read nets came out longer than placement
-# estimated them, and the read pins' 27.6 fF limit was then passed. Long
-# nets with antenna diodes passed the 1 ns slew limit at sign-off's
-# maximum wire rules by up to 0.15 ns.
-set repair_design_margins {-cap_margin 20 -slew_margin 30}
+# estimated them, and the read pins' 27.6 fF limit was then passed, so
+# capacitance keeps a margin in every step. Long nets with antenna diodes
+# passed the 1 ns slew limit at sign-off's maximum wire rules by up to
+# 0.15 ns; the final repair, which times those rules on the routed wires,
+# keeps 10% of the slew limit in hand for them.
+set repair_design_margins {-cap_margin 20}
+set routed_design_margins {-cap_margin 20 -slew_margin 10}
+
+# The top's port budgets count from the mean clock arrival at its own
+# registers, and flat timing counts them from the mean over the engines'
+# registers too, about 0.12 ns earlier. Setup repair keeps 0.15 ns in hand
+# on every path, so that the ports meet flat as they meet alone.
+set setup_margin 0.15
 
 # The SRAMs, with gate areas on their inputs, and the routed engine's views
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

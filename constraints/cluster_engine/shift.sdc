@@ -37,17 +37,26 @@ set_input_delay {*}$core -max 1.0 [get_ports engine_id*]
 set_input_delay {*}$core -min 0.0 [get_ports engine_id*]
 
 set ring_inputs [get_ports {ring_in_* scan_in[4]}]
-set ring_outputs [get_ports {ring_out_* scan_out[4]}]
 set_input_delay {*}$ring -max 10.5 $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
-set_output_delay {*}$ring -max 10.5 $ring_outputs
-set_output_delay {*}$ring -min 0.0 $ring_outputs
+set_output_delay {*}$ring -max 10.5 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
+
+# u_engine3's ring output leaves the block unregistered, about 1.1 mm up
+# the SRAM gap above the engine to the north edge, so the ring outputs get
+# 2.0 ns for that wire beside the block's 10 ns.
+set_output_delay {*}$ring -max 12.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # Resets. In shift, test_mode bypasses the top's reset synchronizers, so
 # the resets are inputs that the tester drives against the shift clocks.
-set_input_delay {*}$core -max 10.5 [get_ports rst_n]
+# From the north edge each reset fans out to every register of the block,
+# over up to 2.5 mm, and carries the hold delay that the top's own
+# registers need there: the top takes 10 ns of the 50 ns period beside its
+# pins' 10 ns, and the engine keeps 29.6 ns.
+set_input_delay {*}$core -max 20.0 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ring -max 10.5 [get_ports ring_rst_n]
+set_input_delay {*}$ring -max 20.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
 # Crossings

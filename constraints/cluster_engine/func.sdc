@@ -1,11 +1,12 @@
 # Cluster engine, functional mode
 #
-# The port budgets come from the top's floorplan: a die of 3,630 x 1,620 um,
-# the engines in a row along the south edge (580 um square, 30 um channels,
-# u_engine0 from x = 610 um to u_engine3 ending at x = 3,020 um), every
-# engine pin on its north edge, the spine above them, the column bus
-# launched at the west end (x = 610 um at the latest) and the candidate
-# registers in the east band (from x = 3,020 um). A repeated met3 wire is
+# The port budgets come from the top's floorplan as built: a die of
+# 3,684.0 x 1,636.98 um, the engines in a row along the south edge
+# (577.5 um square, 30 um channels, u_engine0 from x = 642.2 um to
+# u_engine3 ending at x = 3,042.2 um), every engine pin on its north edge,
+# the spine above them, the column bus launched at the west end (x = 642 um
+# at the latest) and the candidate registers in the east band (from
+# x = 3,042 um). A repeated met3 wire is
 # counted at 0.4 ns/mm at ss_100C_1v60, and a register's clock to output at
 # 0.5 ns. Each input delay is the top's share of the period before the
 # pin, each output delay its share after the pin.
@@ -34,7 +35,7 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Column bus. The launch register to u_engine3's farthest pin is about
-# 2.5 mm east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire,
+# 2.4 mm east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire,
 # 0.4 ns for the taps to four engines and eight SRAM write registers, 5%
 # derate, about 2.0 ns. The top gets 6.0 ns, which also covers the skew
 # between its tree and the engine's insertion delay until flat timing

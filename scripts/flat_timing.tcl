@@ -12,7 +12,7 @@ set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CO
 set engine_spef [corner_path [setting ENGINE_SPEF build/signoff/cluster_engine/parasitics/CORNER.spef] $corner]
 set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set sdc [setting TIMING_SDC constraints/waal_fex/$mode.sdc]
-set budgets [port_budgets [setting ENGINE_BUDGETS signoff/cluster_engine.toml]]
+set budgets [port_budgets [setting ENGINE_BUDGETS signoff/cluster_engine.common.toml]]
 set run ${mode}_$corner
 file mkdir $output
 set started [clock seconds]

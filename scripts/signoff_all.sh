@@ -52,7 +52,7 @@ fi
 
 # Supply feed points of both levels, from the final layouts
 step feed-points python3 scripts/feed_points.py build/waal_fex/final/waal_fex.def \
-    build/cluster_engine/final/cluster_engine.def signoff/cluster_engine.toml signoff/waal_fex.toml
+    build/cluster_engine/final/cluster_engine.def signoff/cluster_engine.common.toml signoff/waal_fex.common.toml
 
 step engine-signoff signoff_level cluster_engine
 step top-signoff signoff_level waal_fex

@@ -27,7 +27,7 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	@{ echo "Flat timing of waal_fex with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
 	   { printf 'mode\tcorner\tparasitics\tsetup_worst\tsetup_tns\tsetup_failing\thold_worst\thold_tns\thold_failing\n'; \
 	     for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.summary; done; } | column -t -s $$'\t'; \
-	   echo "Port delays of the top's SDC count from a register near the mean over every register of the flat design:"; \
+	   echo "Port delays of the top's SDC count from the top's register nearest the mean over its own registers:"; \
 	   for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.references; done; } > $(FLAT_OUT)/summary.txt
 	@{ echo "Engine port budgets against the flat run (ns): setup at the slow corner, minimum delays at the fast one."; \
 	   echo "The flat figure is the top's share, counted as the budget is. Margin is budget - figure (max) or figure - budget (min)."; \

@@ -22,12 +22,44 @@ load_libraries $corner $sram_view
 load_netlists waal_fex [list $engine_netlist $top_netlist]
 set parasitics [read_parasitics waal_fex $top_spef $engine_spef $output/$run.annotation.rpt]
 read_constraints $sdc
-write_sdc $output/$run.sdc
 
-# The port budgets of the SDC count from the mean arrival over every
-# register that the flat run sees, the engines' included, where the top's
-# own sign-off counts only the top's registers. Both are reported so that
-# the shift is seen on the port paths.
+# The block's port budgets count from the mean clock arrival at the top's
+# own registers, as its sign-off counts them, where the engines show only
+# their views. The SDC's helper here takes the mean over the engines'
+# registers too, which moved the ports by 0.16 ns at ss in run 06. So each
+# delay given from an engine's register is given again from the top's
+# register nearest the top's own mean.
+write_sdc $output/$run.read.sdc
+set stream [open $output/$run.read.sdc]
+set read_lines [split [read $stream] "\n"]
+close $stream
+set referenced [llength [lsearch -all $read_lines *-reference_pin*]]
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set sinks [clock_sinks $clock]
+    if {![dict exists $sinks waal_fex]} continue
+    set top_sinks [dict get $sinks waal_fex]
+    set sum 0.0
+    dict for {sink times} $top_sinks {
+        set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    }
+    set mean [expr {$sum / [dict size $top_sinks]}]
+    set nearest ""
+    dict for {sink times} $top_sinks {
+        set gap [expr {abs(([lindex $times 0] + [lindex $times 1]) / 2.0 - $mean)}]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $sink
+            set best $gap
+        }
+    }
+    foreach line $read_lines {
+        if {![regexp [format {^set_(input|output)_delay .* -clock \[get_clocks \{%s\}\] .*-reference_pin \[get_pins \{(u_engine[^\}]*)\}\]} $clock] $line -> direction old]} continue
+        eval [string map [list "\{$old\}" "\{$nearest\}"] $line]
+    }
+}
+if {$referenced == 0} {
+    fail "no port delay of the top is given from a reference register, so the reference was not read"
+}
+write_sdc $output/$run.sdc
 set stream [open $output/$run.sdc]
 set written [read $stream]
 close $stream

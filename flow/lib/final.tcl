@@ -24,6 +24,15 @@ repair_extracted_timing $rules $design_margins [expr {max(0.05, $setup_margin)}]
 
 free_scan
 
+# Antenna faults that routing and repair leave get diodes, and their nets
+# are routed again; the stage fails on any that remain
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+    incr rounds
+}
+
 # Fill cells only: decap cells placed after routing can break spacing to
 # the wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -36,8 +45,15 @@ set report [open $build/final/final_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
 set faults [wiring_faults]
-check_antennas -report_file $build/final/antenna.rpt
-puts "final: $markers router markers, $faults wiring faults"
+set antennas [check_antennas -report_file $build/final/antenna.rpt]
+puts "final: $markers router markers, $faults wiring faults, $antennas antenna violations"
+
+# A level with router markers, wiring faults or antenna violations is not
+# handed on: its database is kept for inspection under another name
+if {$markers > 0 || $faults > 0 || $antennas > 0} {
+    write_db $build/final/$block.failed.odb
+    error "final: $markers router markers, $faults wiring faults, $antennas antenna violations"
+}
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches. The netlist leaves out the fill and tap cells.

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 free_scan
 
 # Shift mode times the resets as tester inputs of the clocks, where

@@ -18,9 +18,6 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Chains follow the placement, so stitching adds short wires only
 stitch_scan_chains $scan_chains
-if {[info exists retimed_inputs]} {
-    lappend retimed {*}[retime_chain_inputs $retimed_inputs]
-}
 
 # Legal rows, so that the stage's DEF can be checked for taps and supplies
 foreach flop $retimed {

@@ -17,7 +17,7 @@ detailed_placement
 # adds its own hold repair later
 estimate_parasitics -placement
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 free_scan
 repair_timing -hold
 join_guides

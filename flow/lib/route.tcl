@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}[expr {[info exists repair_design_margins] ? $repair_design_margins : {}}]
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 free_scan
 repair_timing -hold -hold_margin 0.05
 join_guides

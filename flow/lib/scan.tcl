@@ -286,30 +286,6 @@ proc strip_repeaters {iterm} {
     $iterm connect $net
 }
 
-# Put a retiming flop beside each of the level's own scan inputs, on the
-# chain's clock: after stitching, the first flop of a chain can stand far
-# from its port, and the port's budget leaves little of a functional-mode
-# period for that wire. Each flop adds one bit to its chain.
-proc retime_chain_inputs {chains} {
-    set block [ord::get_db_block]
-    set flop [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
-    set enable [[$block findBTerm scan_en] getNet]
-    set added {}
-    dict for {clock bits} $chains {
-        set clock_net [[$block findBTerm $clock] getNet]
-        foreach bit $bits {
-            set heads [[[$block findBTerm scan_in\[$bit\]] getNet] getITerms]
-            if {[llength $heads] != 1} {
-                error "scan_in\[$bit\] reaches [llength $heads] pins, not the head of one chain"
-            }
-            set head [lindex $heads 0]
-            lappend added [retime_scan_pin [$head getInst] [[$head getMTerm] getName] $flop $clock_net $enable]
-        }
-    }
-    puts "scan: [llength $added] retiming flops beside the level's own scan inputs"
-    return $added
-}
-
 # Put one retiming flop between a block's scan pin and the port that its
 # net reaches, in the top row beside the port
 proc retime_scan_pin {inst pin flop clock enable} {

@@ -10,9 +10,6 @@ set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set macro_lefs {}
 set macro_views {ss {} ff {} tt {}}
 source flow/$block/setup.tcl
-if {![info exists setup_margin]} {
-    set setup_margin 0.0
-}
 
 # Corners: setup is repaired at ss, hold at ss and ff. The macros' views
 # are typical only and stand in at both corners, under the SDC's derate.

@@ -20,11 +20,6 @@ set scan_chains {clk {0 1 2 3} ring_clk {4}}
 # little on both clocks; behind the flop that wire has a whole period.
 set retimed_chains {cluster_engine {clk {0 1 2 3} ring_clk {4}}}
 
-# The top's own chains start with a retiming flop beside their scan input
-# as well. In run 06 the head of the clk chain 2 stood 1 mm from its port,
-# and the path missed the port's 10 ns by 0.02 ns at sign-off.
-set retimed_inputs $scan_chains
-
 # Global routes of the SRAMs' read nets came out longer than placement
 # estimated them, and the read pins' 27.6 fF limit was then passed, so
 # capacitance keeps a margin in every step. Long nets with antenna diodes
@@ -33,10 +28,6 @@ set retimed_inputs $scan_chains
 # keeps 10% of the slew limit in hand for them.
 set repair_design_margins {-cap_margin 20}
 set routed_design_margins {-cap_margin 20 -slew_margin 10}
-
-# Sign-off's extraction read the top's port paths up to 0.06 ns slower than
-# the flow's own in run 06, so setup repair keeps 0.15 ns in hand.
-set setup_margin 0.15
 
 # The SRAMs, with gate areas on their inputs, and the routed engine's views
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

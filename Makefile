@@ -8,6 +8,7 @@ BUILD ?= build
 -include mk/verify.mk
 -include mk/gates.mk
 -include mk/timing.mk
+-include mk/eco.mk
 include mk/checks.mk
 
 help:

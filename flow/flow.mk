@@ -85,9 +85,6 @@ $(eval $(call layout_stage,cluster_engine,groute,flow/lib/route.tcl,\
 $(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
 	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/final.tcl $(ENGINE_SDC)))
 
-$(eval $(call layout_stage,cluster_engine,eco,flow/cluster_engine/eco.tcl,\
-	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/cluster_engine/eco.tcl $(ENGINE_SDC)))
-
 # Views of a routed level for the level above it: the LEF abstract with a
 # gate area on every input pin, and one timing view a corner, each written
 # in a session of its own from constraints without the driving cell, which
@@ -109,24 +106,25 @@ $(eval $(call level_views,waal_fex,$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_VIEWS) $(SR
 
 # GDS of a level: the final DEF streamed with the layouts of the cells and
 # macros, then the pin shapes copied from datatype 16 to 20, where the top's
-# wires and the checks look for them
+# wires and the checks look for them: $(call level_gds,LEVEL,GDS,LEF,FOLDER),
+# with the cells' and macros' GDS and LEF files and the DEF's folder
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 ENGINE_GDS := $(BUILD)/cluster_engine/final/cluster_engine.gds
 define level_gds
-$(BUILD)/$(1)/final/klayout.lyt: flow/flow.mk
+$(4)/klayout.lyt: flow/flow.mk
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--output $$@ --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(3) --reference-dir $(BUILD)/$(1)/final > /dev/null
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/klayout.lyt scripts/gds_finish.py $(2)
-	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def -rd in_files="$(CELL_GDS) $(2)" \
-		-rd seal_file= -rd out_file=$(BUILD)/$(1)/final/$(1).streamed.gds -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/final/gds.log 2>&1
-	! grep -E '\[ERROR\]|WARN.*(via|VIA)' $(BUILD)/$(1)/final/gds.log
-	$(PYTHON_EXE) scripts/gds_finish.py $(BUILD)/$(1)/final/$(1).streamed.gds $$@
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(3) --reference-dir $(4) > /dev/null
+$(4)/$(1).gds: $(4)/$(1).odb $(4)/klayout.lyt scripts/gds_finish.py $(2)
+	klayout -zz -rd design_name=$(1) -rd in_def=$(4)/$(1).def -rd in_files="$(CELL_GDS) $(2)" \
+		-rd seal_file= -rd out_file=$(4)/$(1).streamed.gds -rd tech_file=$(4)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(4)/gds.log 2>&1
+	! grep -E '\[ERROR\]|WARN.*(via|VIA)' $(4)/gds.log
+	$(PYTHON_EXE) scripts/gds_finish.py $(4)/$(1).streamed.gds $$@
 endef
-$(eval $(call level_gds,cluster_engine,,))
-$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ENGINE_GDS),$(SRAM_LEF) $(ENGINE_LEF)))
+$(eval $(call level_gds,cluster_engine,,,$(BUILD)/cluster_engine/final))
+$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ENGINE_GDS),$(SRAM_LEF) $(ENGINE_LEF),$(BUILD)/waal_fex/final))
 
 # Top layout
 TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_fex) $(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) $(SRAM_LEF) \
@@ -154,7 +152,6 @@ engine-clock: $(BUILD)/cluster_engine/clock/cluster_engine.odb
 engine-groute: $(BUILD)/cluster_engine/groute/cluster_engine.odb
 engine-final: $(BUILD)/cluster_engine/final/cluster_engine.odb
 engine-gds: $(BUILD)/cluster_engine/final/cluster_engine.gds
-engine-eco: $(BUILD)/cluster_engine/eco/cluster_engine.odb
 engine-abstract: $(ENGINE_LEF) $(ENGINE_VIEWS)
 top-abstract: $(BUILD)/waal_fex/abstract/waal_fex.lef
 top-synth: $(BUILD)/waal_fex/synth/waal_fex.v
@@ -210,5 +207,5 @@ flow-ci: floorplan-check-engine floorplan-check-case constraint-check-case
 
 FORCE:
 
-.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-final engine-gds engine-eco engine-abstract \
+.PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-final engine-gds engine-abstract \
 	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-abstract top-eco top-route-usage

@@ -1,0 +1,314 @@
+# Procedures of a functional ECO on a routed database
+
+# Cells of a gate netlist as {NAME {master MASTER pins {PIN NET ...}}}, with
+# escaped names written without their backslash
+proc eco_read_netlist {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set cells [dict create]
+    foreach statement [split $text ";"] {
+        set statement [string trim $statement]
+        if {![regexp {^(sky130_\w+)\s+(\S+)\s*\((.*)\)$} $statement -> master name body]} continue
+        set pins [dict create]
+        foreach {match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+            dict set pins $pin [string trimleft [string trim $net] \\]
+        }
+        dict set cells [string trimleft $name \\] [dict create master $master pins $pins]
+    }
+    if {[dict size $cells] == 0} {
+        error "no cells read from $path"
+    }
+    return $cells
+}
+
+# Name of the register that a flop holds: synthesis appends the kind of flop
+# ($_DFF_P_ and the like) to the register's name
+proc eco_register_name {name} {
+    regsub {\$_[A-Z0-9_]+$} [string map {\\ {}} $name] {} name
+    return $name
+}
+
+# Flops of the block by register name
+proc eco_block_registers {} {
+    set registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential]} {
+            dict set registers [eco_register_name [$inst getName]] $inst
+        }
+    }
+    return $registers
+}
+
+proc eco_output_pin {master_name pin} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "cell $master_name is not in the library"
+    }
+    set term [$master findMTerm $pin]
+    if {$term eq "NULL"} {
+        error "cell $master_name has no pin $pin"
+    }
+    return [expr {[$term getIoType] eq "OUTPUT"}]
+}
+
+# Copy the fan-in cones of the changed registers from the netlist of the
+# changed module into the block, and move the registers' D pins onto them.
+#   cells      the module's netlist, from eco_read_netlist
+#   changed    register buses of the module whose next state changed
+#   prefix     the module's instance path in the block, with its divider
+#   inputs     {MODULE_BUS BLOCK_REGISTER_BUS ...}: a cone input bit of the
+#              module's bus is read from the output net of the block's
+#              register of the same bit
+#   tag        start of the names of new cells and nets
+#   buffer     cell that drives the new logic from each input register, so
+#              that the register's own paths see one pin and not the new
+#              wire; empty for none
+# Returns a dict: cells (new instances), buffers ({buffer register} pairs,
+# the buffers also among cells), registers (reconnected flops), nets (every
+# net whose pins changed) and released (nets that lost a D pin).
+proc eco_copy_cones {cells changed prefix inputs tag {buffer {}}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set registers [eco_block_registers]
+
+    # Drivers in the netlist, and the changed registers' D nets
+    set driver [dict create]
+    set targets [dict create]
+    dict for {name cell} $cells {
+        set master [dict get $cell master]
+        dict for {pin net} [dict get $cell pins] {
+            if {[eco_output_pin $master $pin]} {
+                dict set driver $net $name
+            }
+        }
+        set register [eco_register_name $name]
+        regsub {\[\d+\]$} $register {} bus
+        if {$bus in $changed} {
+            if {![[$db findMaster $master] isSequential]} {
+                error "$name of a changed register is no flop"
+            }
+            if {![dict exists $registers $prefix$register]} {
+                error "register $prefix$register is not in the block"
+            }
+            dict set targets $register [dict get $cell pins D]
+        }
+    }
+    if {[dict size $targets] == 0} {
+        error "no register of $changed in the netlist"
+    }
+
+    # Fan-in cones, back to the module's inputs
+    set cone [dict create]
+    set sources [dict create]
+    set queue [dict values $targets]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[regexp {'[bhd]} $net]} {
+            error "constant $net in the new logic"
+        }
+        if {![dict exists $driver $net]} {
+            dict set sources $net 1
+            continue
+        }
+        set name [dict get $driver $net]
+        if {[dict exists $cone $name]} continue
+        set cell [dict get $cells $name]
+        if {[[$db findMaster [dict get $cell master]] isSequential]} {
+            error "the cone of the changed registers reaches register $name"
+        }
+        dict set cone $name 1
+        dict for {pin input} [dict get $cell pins] {
+            if {![eco_output_pin [dict get $cell master] $pin]} {
+                lappend queue $input
+            }
+        }
+    }
+
+    # Block nets of the cone inputs: the output nets of the registers named,
+    # or the nets of buffers next to them
+    set nets [dict create]
+    set buffers {}
+    set created {}
+    set count 0
+    foreach source [lsort -dictionary [dict keys $sources]] {
+        if {![regexp {^(.+)\[(\d+)\]$} $source -> bus bit] || ![dict exists $inputs $bus]} {
+            error "cone input $source is not among the mapped inputs"
+        }
+        set register "[dict get $inputs $bus]\[$bit\]"
+        if {![dict exists $registers $register]} {
+            error "register $register is not in the block"
+        }
+        set register_inst [dict get $registers $register]
+        set net [[$register_inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            error "register $register drives no net"
+        }
+        if {$buffer ne ""} {
+            incr count
+            set inst [odb::dbInst_create $block [$db findMaster $buffer] ${tag}_buffer_$count]
+            set buffered [odb::dbNet_create $block ${tag}_buffer_net_$count]
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $buffered
+            lappend buffers [list $inst $register_inst]
+            lappend created $inst
+            set net $buffered
+        }
+        dict set nets $source $net
+    }
+
+    # Nets inside the cone: those that a cone cell or a changed register reads
+    set loaded [dict create]
+    foreach net [dict values $targets] {
+        dict set loaded $net 1
+    }
+    foreach name [dict keys $cone] {
+        set cell [dict get $cells $name]
+        dict for {pin net} [dict get $cell pins] {
+            if {![eco_output_pin [dict get $cell master] $pin]} {
+                dict set loaded $net 1
+            }
+        }
+    }
+    set count 0
+    foreach net [lsort [dict keys $loaded]] {
+        if {[dict exists $nets $net]} continue
+        set name ${tag}_net_[incr count]
+        if {[$block findNet $name] ne "NULL"} {
+            error "net $name is already in the block"
+        }
+        dict set nets $net [odb::dbNet_create $block $name]
+    }
+
+    # New cells
+    set count 0
+    foreach name [lsort -dictionary [dict keys $cone]] {
+        set cell [dict get $cells $name]
+        set inst_name ${tag}_[incr count]
+        if {[$block findInst $inst_name] ne "NULL"} {
+            error "instance $inst_name is already in the block"
+        }
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] $inst_name]
+        dict for {pin net} [dict get $cell pins] {
+            if {[dict exists $nets $net]} {
+                [$inst findITerm $pin] connect [dict get $nets $net]
+            }
+        }
+        lappend created $inst
+    }
+
+    # Changed registers onto the new logic
+    set reconnected {}
+    set released {}
+    dict for {register net} $targets {
+        set inst [dict get $registers $prefix$register]
+        set pin [$inst findITerm D]
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect [dict get $nets $net]
+        lappend reconnected $inst
+        if {$old ne "NULL" && $old ni $released} {
+            lappend released $old
+        }
+    }
+
+    set touched [lsort -unique [concat [dict values $nets] $released]]
+    foreach pair $buffers {
+        lappend touched [[[lindex $pair 0] findITerm A] getNet]
+    }
+    return [dict create cells $created buffers $buffers registers $reconnected nets [lsort -unique $touched] released $released]
+}
+
+# Remove cells that no longer drive anything, back through their inputs.
+# Flops and nets on ports stay. Returns {removed NAMES nets NETS}, the nets
+# being those that lost a pin and are still in the block.
+proc eco_sweep {nets} {
+    set removed {}
+    set changed {}
+    set queue $nets
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[llength [$net getBTerms]] > 0} continue
+        set drivers {}
+        set sinks 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lappend drivers $pin
+            } elseif {[$pin isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} continue
+        set keep 0
+        foreach pin $drivers {
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isSequential]} {
+                set keep 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                set input_net [$input getNet]
+                if {$input_net ne "NULL" && [$input isInputSignal] && [$input_net getSigType] eq "SIGNAL"} {
+                    lappend queue $input_net
+                    lappend changed $input_net
+                }
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+        if {!$keep} {
+            set changed [lsearch -all -inline -not -exact $changed $net]
+            set queue [lsearch -all -inline -not -exact $queue $net]
+            odb::dbNet_destroy $net
+        }
+    }
+    return [dict create removed $removed nets [lsort -unique $changed]]
+}
+
+# Start each new cell at the mean position of its loads, and of the new
+# cells that drive it, in a few rounds. The registers that the new logic
+# reads do not pull it: it goes next to the registers it drives.
+proc eco_seed_places {insts} {
+    set new [dict create]
+    foreach inst $insts {
+        dict set new $inst 1
+    }
+    set places [dict create]
+    foreach round {1 2 3 4 5 6 7 8} {
+        foreach inst $insts {
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set output [$pin isOutputSignal]
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $new $neighbour]} {
+                        if {![dict exists $places $neighbour]} continue
+                        lassign [dict get $places $neighbour] neighbour_x neighbour_y
+                    } elseif {$output} {
+                        lassign [$neighbour getLocation] neighbour_x neighbour_y
+                    } else {
+                        continue
+                    }
+                    set x [expr {$x + $neighbour_x}]
+                    set y [expr {$y + $neighbour_y}]
+                    incr count
+                }
+            }
+            if {$count > 0} {
+                dict set places $inst [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+            }
+        }
+    }
+    foreach inst $insts {
+        if {![dict exists $places $inst]} {
+            error "[$inst getName] reaches no placed load"
+        }
+        $inst setLocation {*}[dict get $places $inst]
+        $inst setPlacementStatus PLACED
+    }
+}

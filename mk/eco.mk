@@ -1,0 +1,52 @@
+# ECOs on the signed-off databases
+
+# --- Engine ECO stage: the front numerator S1 + S0 / 2 on the signed-off engine ---
+#
+# The changed module comes from the patched copy of the sources that
+# eco-source writes into ECO_SOURCE. It is synthesized alone, and the stage
+# copies the new logic of front_sum into the final engine database and
+# writes the ECO'd database, DEF, netlist, extraction and GDS to ECO_ENGINE.
+ECO_SOURCE ?= $(BUILD)/eco/source
+ECO_ENGINE := $(BUILD)/eco/cluster_engine
+ECO_ENGINE_RTL := $(ECO_SOURCE)/rtl/engine/depth_weighting.v $(ECO_SOURCE)/rtl/common/clock_gate.v
+ECO_ENGINE_SDC := constraints/eco/depth_weighting.sdc constraints/common/derates.sdc
+ENGINE_FINAL := $(BUILD)/cluster_engine/final
+
+$(ECO_ENGINE_RTL): eco-source
+
+$(eval $(call stamp,$(ECO_ENGINE)/synth/inputs.sha256,$(ECO_ENGINE_RTL) $(ECO_ENGINE_SDC) tools/synthesis.tcl))
+$(ECO_ENGINE)/synth/depth_weighting.v: $(ECO_ENGINE)/synth/inputs.sha256
+	SYNTH_TOP=depth_weighting SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_RTL)" \
+	SYNTH_SDC=constraints/eco/depth_weighting.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+$(eval $(call stamp,$(ECO_ENGINE)/inputs.sha256,$(ENGINE_FINAL)/cluster_engine.odb $(ECO_ENGINE)/synth/depth_weighting.v \
+	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/cluster_engine/eco.tcl $(LAYOUT_HOOKS)/wiring_check.tcl $(ENGINE_SDC)))
+$(ECO_ENGINE)/cluster_engine.odb: $(ECO_ENGINE)/inputs.sha256
+	FLOW_BLOCK=cluster_engine ECO_NETLIST=$(ECO_ENGINE)/synth/depth_weighting.v ECO_OUT=$(ECO_ENGINE) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+		$(LAYOUT) -log $(ECO_ENGINE)/eco.log flow/cluster_engine/eco.tcl > /dev/null
+	@cat $(ECO_ENGINE)/summary.txt
+
+$(eval $(call level_gds,cluster_engine,,,$(ECO_ENGINE)))
+
+# Timing of the signed-off and the ECO'd engine in both modes, on the
+# flow's extraction at ss and ff; fails where the ECO'd engine misses
+ECO_TIMING = FLOW_BLOCK=cluster_engine $(LAYOUT) flow/lib/extracted_timing.tcl
+engine-eco-timing: $(ECO_ENGINE)/cluster_engine.odb
+	@mkdir -p $(ECO_ENGINE)/timing
+	for mode in func shift; do \
+	    TIMING_DB=$(ENGINE_FINAL)/cluster_engine.odb TIMING_MODE=$$mode TIMING_OUT=$(ECO_ENGINE)/timing/signed_off \
+	        $(ECO_TIMING) > $(ECO_ENGINE)/timing/signed_off_$$mode.log 2>&1 || { grep FAIL $(ECO_ENGINE)/timing/signed_off_$$mode.log; exit 1; }; \
+	    TIMING_DB=$(ECO_ENGINE)/cluster_engine.odb TIMING_MODE=$$mode TIMING_OUT=$(ECO_ENGINE)/timing/eco \
+	        $(ECO_TIMING) > $(ECO_ENGINE)/timing/eco_$$mode.log 2>&1 || { grep FAIL $(ECO_ENGINE)/timing/eco_$$mode.log; exit 1; }; \
+	done
+	@{ echo "mode figure signed_off eco"; \
+	   paste -d ' ' <(cat $(ECO_ENGINE)/timing/signed_off/func.txt $(ECO_ENGINE)/timing/signed_off/shift.txt) \
+	       <(cat $(ECO_ENGINE)/timing/eco/func.txt $(ECO_ENGINE)/timing/eco/shift.txt) | awk '{print $$1, $$2, $$3, $$6}'; } \
+	   | column -t | tee $(ECO_ENGINE)/timing/summary.txt
+
+engine-eco: $(ECO_ENGINE)/cluster_engine.odb
+engine-eco-gds: $(ECO_ENGINE)/cluster_engine.gds
+
+.PHONY: engine-eco engine-eco-gds engine-eco-timing
+# --- end of the engine ECO stage ---

@@ -45,8 +45,22 @@ engine-eco-timing: $(ECO_ENGINE)/cluster_engine.odb
 	       <(cat $(ECO_ENGINE)/timing/eco/func.txt $(ECO_ENGINE)/timing/eco/shift.txt) | awk '{print $$1, $$2, $$3, $$6}'; } \
 	   | column -t | tee $(ECO_ENGINE)/timing/summary.txt
 
+# Instances that the ECO touched, at most 2% of the engine's placed cells
+engine-eco-touched: $(ECO_ENGINE)/cluster_engine.odb
+	$(PYTHON_EXE) scripts/eco_touched.py $(ENGINE_FINAL)/cluster_engine.def $(ECO_ENGINE)/cluster_engine.def \
+		> $(ECO_ENGINE)/touched.txt; status=$$?; cat $(ECO_ENGINE)/touched.txt; exit $$status
+
+# The touched-instance check must reject a DEF with 400 moved cells
+engine-eco-touched-case: $(ENGINE_FINAL)/cluster_engine.odb
+	@mkdir -p $(BUILD)/eco/cases
+	$(PYTHON_EXE) tests/cases/eco_moved_cells.py $(ENGINE_FINAL)/cluster_engine.def $(BUILD)/eco/cases/moved_cells.def
+	! $(PYTHON_EXE) scripts/eco_touched.py $(ENGINE_FINAL)/cluster_engine.def $(BUILD)/eco/cases/moved_cells.def \
+		> $(BUILD)/eco/cases/moved_cells.log
+	while IFS= read -r line; do grep -qxF "$$line" $(BUILD)/eco/cases/moved_cells.log \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/eco_moved_cells.expected
+
 engine-eco: $(ECO_ENGINE)/cluster_engine.odb
 engine-eco-gds: $(ECO_ENGINE)/cluster_engine.gds
 
-.PHONY: engine-eco engine-eco-gds engine-eco-timing
+.PHONY: engine-eco engine-eco-gds engine-eco-timing engine-eco-touched engine-eco-touched-case
 # --- end of the engine ECO stage ---

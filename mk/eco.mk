@@ -4,10 +4,12 @@
 #
 # The changed module comes from the patched copy of the sources that
 # eco-source writes into ECO_SOURCE. It is synthesized alone, and the stage
-# copies the new logic of front_sum into the final engine database and
-# writes the ECO'd database, DEF, netlist, extraction and GDS to ECO_ENGINE.
+# copies the new logic of front_sum into the final engine database. The
+# ECO'd database, DEF, netlist, extraction and GDS go to ECO_FINAL, laid out
+# below build/eco as the final stage is below build.
 ECO_SOURCE ?= $(BUILD)/eco/source
 ECO_ENGINE := $(BUILD)/eco/cluster_engine
+ECO_FINAL := $(ECO_ENGINE)/final
 ECO_ENGINE_RTL := $(ECO_SOURCE)/rtl/engine/depth_weighting.v $(ECO_SOURCE)/rtl/common/clock_gate.v
 ECO_ENGINE_SDC := constraints/eco/depth_weighting.sdc constraints/common/derates.sdc
 ENGINE_FINAL := $(BUILD)/cluster_engine/final
@@ -20,24 +22,24 @@ $(ECO_ENGINE)/synth/depth_weighting.v: $(ECO_ENGINE)/synth/inputs.sha256
 	SYNTH_SDC=constraints/eco/depth_weighting.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1
 
-$(eval $(call stamp,$(ECO_ENGINE)/inputs.sha256,$(ENGINE_FINAL)/cluster_engine.odb $(ECO_ENGINE)/synth/depth_weighting.v \
+$(eval $(call stamp,$(ECO_FINAL)/inputs.sha256,$(ENGINE_FINAL)/cluster_engine.odb $(ECO_ENGINE)/synth/depth_weighting.v \
 	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/cluster_engine/eco.tcl $(LAYOUT_HOOKS)/wiring_check.tcl $(ENGINE_SDC)))
-$(ECO_ENGINE)/cluster_engine.odb: $(ECO_ENGINE)/inputs.sha256
-	FLOW_BLOCK=cluster_engine ECO_NETLIST=$(ECO_ENGINE)/synth/depth_weighting.v ECO_OUT=$(ECO_ENGINE) FLOW_HOOKS=$(LAYOUT_HOOKS) \
-		$(LAYOUT) -log $(ECO_ENGINE)/eco.log flow/cluster_engine/eco.tcl > /dev/null
-	@cat $(ECO_ENGINE)/summary.txt
+$(ECO_FINAL)/cluster_engine.odb: $(ECO_FINAL)/inputs.sha256
+	FLOW_BLOCK=cluster_engine ECO_NETLIST=$(ECO_ENGINE)/synth/depth_weighting.v ECO_OUT=$(ECO_FINAL) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+		$(LAYOUT) -log $(ECO_FINAL)/eco.log flow/cluster_engine/eco.tcl > /dev/null
+	@cat $(ECO_FINAL)/summary.txt
 
-$(eval $(call level_gds,cluster_engine,,,$(ECO_ENGINE)))
+$(eval $(call level_gds,cluster_engine,,,$(ECO_FINAL)))
 
 # Timing of the signed-off and the ECO'd engine in both modes, on the
 # flow's extraction at ss and ff; fails where the ECO'd engine misses
 ECO_TIMING = FLOW_BLOCK=cluster_engine $(LAYOUT) flow/lib/extracted_timing.tcl
-engine-eco-timing: $(ECO_ENGINE)/cluster_engine.odb
+engine-eco-timing: $(ECO_FINAL)/cluster_engine.odb
 	@mkdir -p $(ECO_ENGINE)/timing
 	for mode in func shift; do \
 	    TIMING_DB=$(ENGINE_FINAL)/cluster_engine.odb TIMING_MODE=$$mode TIMING_OUT=$(ECO_ENGINE)/timing/signed_off \
 	        $(ECO_TIMING) > $(ECO_ENGINE)/timing/signed_off_$$mode.log 2>&1 || { grep FAIL $(ECO_ENGINE)/timing/signed_off_$$mode.log; exit 1; }; \
-	    TIMING_DB=$(ECO_ENGINE)/cluster_engine.odb TIMING_MODE=$$mode TIMING_OUT=$(ECO_ENGINE)/timing/eco \
+	    TIMING_DB=$(ECO_FINAL)/cluster_engine.odb TIMING_MODE=$$mode TIMING_OUT=$(ECO_ENGINE)/timing/eco \
 	        $(ECO_TIMING) > $(ECO_ENGINE)/timing/eco_$$mode.log 2>&1 || { grep FAIL $(ECO_ENGINE)/timing/eco_$$mode.log; exit 1; }; \
 	done
 	@{ echo "mode figure signed_off eco"; \
@@ -46,9 +48,9 @@ engine-eco-timing: $(ECO_ENGINE)/cluster_engine.odb
 	   | column -t | tee $(ECO_ENGINE)/timing/summary.txt
 
 # Instances that the ECO touched, at most 2% of the engine's placed cells
-engine-eco-touched: $(ECO_ENGINE)/cluster_engine.odb
-	$(PYTHON_EXE) scripts/eco_touched.py $(ENGINE_FINAL)/cluster_engine.def $(ECO_ENGINE)/cluster_engine.def \
-		> $(ECO_ENGINE)/touched.txt; status=$$?; cat $(ECO_ENGINE)/touched.txt; exit $$status
+engine-eco-touched: $(ECO_FINAL)/cluster_engine.odb
+	$(PYTHON_EXE) scripts/eco_touched.py $(ENGINE_FINAL)/cluster_engine.def $(ECO_FINAL)/cluster_engine.def \
+		> $(ECO_FINAL)/touched.txt; status=$$?; cat $(ECO_FINAL)/touched.txt; exit $$status
 
 # The touched-instance check must reject a DEF with 400 moved cells
 engine-eco-touched-case: $(ENGINE_FINAL)/cluster_engine.odb
@@ -59,8 +61,8 @@ engine-eco-touched-case: $(ENGINE_FINAL)/cluster_engine.odb
 	while IFS= read -r line; do grep -qxF "$$line" $(BUILD)/eco/cases/moved_cells.log \
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/eco_moved_cells.expected
 
-engine-eco: $(ECO_ENGINE)/cluster_engine.odb
-engine-eco-gds: $(ECO_ENGINE)/cluster_engine.gds
+engine-eco: $(ECO_FINAL)/cluster_engine.odb
+engine-eco-gds: $(ECO_FINAL)/cluster_engine.gds
 
 .PHONY: engine-eco engine-eco-gds engine-eco-timing engine-eco-touched engine-eco-touched-case
 # --- end of the engine ECO stage ---

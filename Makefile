@@ -8,8 +8,10 @@ BUILD ?= build
 -include mk/verify.mk
 -include mk/gates.mk
 -include mk/timing.mk
+include mk/cells.mk
 -include mk/eco.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 help:
 	@echo "make ci            checks run on every landing (see README)"

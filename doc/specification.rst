@@ -1024,13 +1024,173 @@ and, in ``shift``, on the resets. The engine's part of those paths is shorter th
 still meet timing flat. The Waal-FEX integration notes (Engine port
 budgets) give the figures of every group of ports.
 
-Cell estimates
---------------
+Cell counts
+-----------
 
-The figures below are planned estimates, made before synthesis. They count
-standard cells, including flops, clock gates and the buffers that placement
-adds, and exclude tap and fill cells. The specification's cell ceiling is
-34,000 per engine and 24,000 at the top.
+The block's size is taken from its layout. In run 05 (commit ``bcf2efe``)
+each engine is placed as 18,369 cells and the top as 18,966, without taps
+and fill, so the chip holds 4 x 18,369 + 18,966 = 92,442 standard cells and
+eight SRAMs. These placed counts are the reference for the block's size.
+They replace the plan's 80,000 cells (68,000 in the engines and 12,000 at
+the top), which counted too few of the cells that layout adds. The
+specification's ceiling stays at 34,000 cells per engine and 24,000 at the
+top.
+
+Placed cells by kind
+~~~~~~~~~~~~~~~~~~~~
+
+``make cells-engine cells-top`` sorts every cell of a level's final
+database by the step that made it, from the cell's name and master, and
+prints one line per kind. Synthesis numbers its gates (``_05611_``) and keeps
+the names of registers and clock gates from the RTL. The flow's scan edits,
+the tree builder and each repair step name their cells in their own way,
+for example ``clkbuf_leaf_1_clk`` for a tree buffer or ``hold10532`` for a
+hold buffer. Repair names share one counter that runs on from stage to
+stage, and the count uses it to tell global placement's buffers from those
+of later timing repair, which carry the same prefix. The count fails on a
+cell that fits no kind or more than one, on a tree buffer that is on no
+clock net, and when the kinds do not add up to the placed count. ``make
+cells-case`` holds it to that on a bad engine. ``CELL_STAGE=place`` (or any
+other stage, ``synth`` included) counts an earlier database, and ``make
+cells-stages-engine`` and ``make cells-stages-top`` print every stage side by
+side.
+
+.. list-table:: Placed cells by kind, run 05 (commit ``bcf2efe``, ``make cells-engine cells-top``)
+   :header-rows: 1
+
+   * - kind
+     - engine
+     - top
+   * - logic from synthesis
+     - 11,713
+     - 4,507
+   * - logic rebuilt by timing repair
+     - 1,277
+     - 76
+   * - flops
+     - 2,938
+     - 3,634
+   * - clock gates
+     - 41
+     - 67
+   * - scan retiming flops
+     - 0
+     - 32
+   * - scan output gates
+     - 5
+     - 5
+   * - tie cells
+     - 1
+     - 64
+   * - clock tree buffers
+     - 572
+     - 994
+   * - global placement's repair buffers
+     - 838
+     - 4,480
+   * - design repair buffers
+     - 13
+     - 1,542
+   * - port buffers
+     - 346
+     - 423
+   * - timing repair buffers
+     - 321
+     - 1,135
+   * - hold buffers
+     - 302
+     - 1,608
+   * - antenna diodes
+     - 2
+     - 216
+   * - antenna repeaters and loads
+     - 0
+     - 183
+   * - placed cells
+     - 18,369
+     - 18,966
+   * - taps, apart
+     - 4,346
+     - 40,213
+   * - fill, apart
+     - 22,645
+     - 351,867
+
+Neither level has decap cells, and the top's twelve macros are not counted.
+Synthesis gives the engine 15,449 cells (12,468 logic, 2,938 flops, 41
+clock gates and 2 tie cells) and the top 8,302 (4,599 logic, 3,634 flops, 67
+clock gates and 2 tie cells). The floorplan swaps the flops for scan flops
+and adds only taps. The kinds then enter as follows, counted in each stage's
+database of run 05.
+
+* Global placement adds the scan output gates and, at the top, the 32
+  retiming flops. Timing-driven placement repairs slew, load and fanout as
+  it goes and keeps the buffers, 1,120 in the engine and 6,432 at the top.
+  That repair takes out 113 synthesized inverters in the engine and 7 at
+  the top, and the top's scan edits take out the 32 inverters that stood
+  between the engines' scan pins and the ports.
+* The place stage adds the port buffers (346 and 423) and repair's buffers
+  (11 in the engine, 840 at the top, with 47 tie cells copied so that no
+  tie drives many pins). Timing repair then rebuilds logic (1,277 cells in
+  place of 642 synthesized ones in the engine), adds 321 and 840 buffers and
+  removes 282 and 1,693 of global placement's buffers and 462 of the top's
+  design repair buffers.
+* The clock stage adds the trees (572 and 994 buffers) and the first hold
+  buffers (61 and 170). At the top, timing repair adds 295 buffers and
+  takes out 335 others.
+* The global route stage adds 887 design repair buffers at the top (3 in
+  the engine), 1,164 hold buffers (241), and 37 diodes and 119 antenna
+  repeaters and loads (2 diodes).
+* After detailed routing the top's repair adds 316 design repair buffers,
+  274 hold buffers and 15 tie cells, and the router's antenna repair adds
+  179 diodes and 64 repeaters and loads. The engine is unchanged there.
+
+Of the top's 1,542 design repair buffers, 318 are left from the place
+stage's repair, 21 were made by timing repair in the same stage, 887 come
+from the repair after global route, and 55 from the repair after detailed
+routing. The other 261 were put after detailed routing next to engine and
+SRAM pins whose nets a switching neighbour could upset.
+
+Several of these kinds follow from settings of the flow rather than from a
+failing path or limit of the design.
+
+* Hold buffers. After global route hold already passed on the routing
+  estimates (worst slack +0.020 ns at the top, +0.022 ns in the engine),
+  and the 1,164 and 241 hold buffers added there only serve the route
+  stage's 0.05 ns hold margin. Of the top's 274 hold buffers after detailed
+  routing, 273 pad endpoints that met hold narrowly, which the repair does
+  by default, and one repairs a real violation. Only the clock stage's hold
+  buffers (170 and 61) repair real violations, which reached 0.708 ns at
+  the top and 0.403 ns in the engine, both at reset pins.
+* Design repair buffers. The top's repair works to a 20% capacitance
+  margin and a 30% slew margin (SRAM row). Under these margins it found 728
+  slew violations at the place stage and 823 after global route. The
+  engine's repair, which works without a margin, added 11 and 3 buffers,
+  but the engine has no long nets, so the comparison does not separate the
+  margin from the top's wiring. How many of the top's 1,542 the margin
+  accounts for has not been measured in a layout.
+* Buffers at block pins. The 261 buffers that the repair after detailed
+  routing puts next to engine and SRAM pins are a default of that repair.
+  No limit of the specification asks for them.
+* Tie cells. 62 of the top's 64 are copies that repair makes by default.
+* Port buffers. The place stage buffers every input and output port,
+  whatever its load (423 at the top, 346 in each engine).
+* Global placement's repair buffers. Placement is timing driven, and in
+  that mode it keeps the buffers of its own repair. They largely stand for
+  repair that the place stage would otherwise do, and 4,480 of them are
+  left at the top and 838 in the engine.
+
+The logic, flops, clock gates, scan cells, clock trees, timing repair and
+antenna cells follow from the design, though the size of the trees and of
+timing repair also depends on their settings.
+
+Planned estimates
+~~~~~~~~~~~~~~~~~
+
+The figures below were estimated before synthesis. They count standard
+cells, including flops, clock gates and the buffers that placement adds,
+and exclude tap and fill cells. They are kept to show where the plan fell
+short of the layout.
 
 .. list-table:: Engine, at ``DIVIDERS`` = 4 (planned)
    :header-rows: 1
@@ -1075,41 +1235,56 @@ adds, and exclude tap and fill cells. The specification's cell ceiling is
      - 17,000
      -
 
-.. list-table:: Engine by ``DIVIDERS``
+.. list-table:: Engine by ``DIVIDERS``, synthesized cells
    :header-rows: 1
 
    * - ``DIVIDERS``
-     - planned cells
-     - synthesized cells
+     - planned
+     - run 01, first synthesis (``f7764fc``)
+     - run 04, frozen RTL (``a3aa45f``)
+     - RTL and constraints of run 05 (``bcf2efe``)
    * - 2
      - 16,100
      - 19,066
+     - 15,882
+     - 15,449
    * - 3
      - 16,550
      - 20,191
+     - 16,509
+     - 16,055
    * - 4
      - 17,000
      - 21,109
+     - 17,082
+     - 16,289
    * - 5
      - 17,450
      - 21,499
+     - 16,869
+     - 16,407
    * - 6
      - 17,900
      - 22,104
+     - 16,494
+     - 17,411
 
-The synthesized counts come from ``make engine-dividers`` (run record
-Engine size against DIVIDERS). They leave out the scan flops, the repair
-buffers and the clock tree, which placement adds. ``DIVIDERS`` is 2, the
-legal value nearest the planned 17,000 cells. In that run the engine was
-about 12% over the plan, mainly in the depth weighting, whose 24 small
-multipliers for W, N_eta and N_phi of both seeds took about 5,300 cells.
-The divider, the depth weighting and the isolation ring were restructured
-later for timing (run record Engine long paths fixed in the RTL), and the
-frozen engine synthesizes to 15,449 cells, 4% under the plan for
-``DIVIDERS`` = 2, and is 18,369 cells as routed. The function was neither
-padded nor cut to meet the figure, and the engine stays well under its
-ceiling. The value does not change the latency or the crossing
-rate (Throughput and latency figures).
+The synthesized columns come from ``make engine-dividers`` and leave out the
+scan edits, repair buffers and clock tree that layout adds. The first
+synthesis (run record Engine size against DIVIDERS) was about 12% over the
+plan even at ``DIVIDERS`` = 2, mainly in the depth weighting, whose 24 small
+multipliers for W, N_eta and N_phi of both seeds took about 5,300 cells, so
+``DIVIDERS`` was set to 2, the legal value nearest the planned 17,000 cells.
+The divider, the depth weighting and the isolation ring were then
+restructured for timing (run record Engine long paths fixed in the RTL),
+which gives the frozen RTL's column. After the freeze only the engine's
+constraints changed (``engine_id`` budgeted as a strap, commit
+``40b80a0``). The last column was synthesized at commit ``374dcb0``, whose
+RTL, constraints and synthesis settings are those of ``bcf2efe``. Its 15,449
+cells at ``DIVIDERS`` = 2 are run 05's synthesized engine, 4% under the plan
+for that value, and that engine is placed as 18,369 cells. The function was
+neither padded nor cut to meet a figure. The value does not change the
+latency or the crossing rate (Throughput and latency figures).
 
 .. list-table:: Top level (planned)
    :header-rows: 1
@@ -1166,12 +1341,172 @@ rate (Throughput and latency figures).
      - 12,000
      -
 
-Across the chip this is about 80,000 cells (68,000 in the engines and
-12,000 at the top) and eight SRAMs. The top synthesizes to 8,302 cells. As
-routed in run 05 (Layout results), four engines of 18,369 cells and the
-top's 18,966 come to about 92,000 cells. The top's count includes the 32
-scan retiming flops and the clock tree, repair and antenna cells that the
-layout added.
+The plan's 12,000 cells at the top held 2,900 for the buffers that layout
+adds (the read-pin buffers and the spine repeaters). Layout added 10,664
+cells to the top's 8,302 synthesized ones, most of them global placement's
+repair buffers (4,480), hold buffers (1,608), design repair buffers
+(1,542), timing repair buffers (1,135) and the clock tree (994). The
+engine's plan named no separate share of its 17,000 for such cells, and
+layout added 2,920 to its 15,449. The placed counts at the head of this section
+replace these estimates.
+
+Verification
+------------
+
+The top-level testbench (``tb/waal_fex_tb.sv``) drives the chip's ports
+from a case file and checks every object frame, every readout word, every
+ring output byte and every register read against the reference model.
+``model/make_cases.py`` writes the cases into ``tests/cases`` from the model.
+Where a new set may or may not have been applied yet, the model gives both
+sets, and every frame must match exactly one of them, old before new. The
+engine's own testbench (``tb/cluster_engine_tb.sv``) checks one engine at
+its ports for what the chip's ports do not show, such as the error flags of
+each ``engine_id`` and the timing bounds of ``cfg_staged``. The runs below
+are the ones that sign-off and CI take, and each lasts a few seconds.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``+test=workload``
+     - 430 crossings at full rate with accepts every 40 to 72 cycles, new
+       thresholds and cuts applied in mid-run, the crossing rate and latency
+       figures
+   * - ``+test=random``, seeds 1 and 2
+     - random sets (zero depth weights among them), core resets, link skews,
+       lost words, accepts and register reads
+   * - ``+test=align``
+     - link skews, gaps and lost links, a core reset released in
+       mid-crossing, sequence errors while locked, link enables
+   * - ``+test=readout``
+     - accept latencies 1 and 27, accepts in every phase of a crossing and
+       too close together, incomplete crossings, the slot advance threshold,
+       relocks during a readout
+   * - ``+test=ring``
+     - every register of every node, the error flags, the clipping of
+       ``LATENCY``, short, long and back-to-back frames, a ring reset at each
+       byte of a frame
+   * - ``+test=apply``
+     - a ring reset and a ring write in every core cycle of a transfer, a
+       ring write during the refetch after a core reset, flagged applies
+   * - ``+test=reset``
+     - from a random start state, each reset alone and both together in
+       mid-traffic, a core reset and both resets in every core cycle of a
+       transfer, accesses in the first cycles after each reset, the
+       ``test_mode`` bypass
+   * - ``+test=cluster``
+     - the noise tower of DR-5, zero depth weights, cuts at their bounds,
+       saturated quotients, ties in the sort, a different set in each engine
+   * - ``+test=cuts``
+     - clusters of every power of two in a single layer, fraction and
+       isolation cuts met exactly and missed by one
+   * - ``+test=saturate``
+     - ``FIFO_OVERFLOWS`` and ``WORDS_DROPPED`` driven past 0xFFFF in steps
+       of up to three, an accept in every cycle
+   * - engine testbench, ``+engine=0`` to ``3``
+     - one engine alone: register access and error flags, ``cfg_apply`` at
+       columns 0, 1 and 7, between crossings and in each cycle after column
+       7, a ring reset swept across a transfer, partial crossings, both
+       resets
+
+Coverage and mutants are taken by sign-off over all runs together
+(``signoff run signoff/cluster_engine.toml --only bench,coverage,mutants``
+and the same for ``signoff/waal_fex.toml``). At commit ``374dcb0`` both
+levels reach 100% of lines and branches (engine 275 lines and 104
+branches, top 633 and 246).
+
+.. list-table:: Mutants caught, at commit ``374dcb0``
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - engine
+     - 29 of 30 (27 without the engine testbench)
+     - 20 of 20 (19 without the engine testbench)
+   * - top
+     - 27 of 30 (1 more proved equivalent)
+     - 20 of 20 (2 more proved equivalent)
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four mutants survive. For each we looked for an input sequence that the
+Waal-FEX interface allows and that tells the mutant from the design, and
+found none, so no run was added for them. They stay listed as weaknesses
+below. The checks and comparisons named with them were run once on the RTL
+at commit ``374dcb0`` and are not kept in the repository, because they look
+inside the design or need a modified copy of it.
+
+**Engine, refetch synchronizer.** ``rtl/common/sync_2ff.v`` line 12:
+``u_ring.u_transfer.u_refetch_sync.second_stage`` is never reset. The stage
+feeds only the ring side's condition for opening a transfer. While a ring
+reset holds the request and the pending load at zero, that condition reaches
+nothing but the gate of the holding register. At the first ring edge in
+reset the first stage's zero clears the second stage, as the reset does in
+the design, and a reset of the minimum 400 ns spans at least three ring
+edges. The mutant can therefore do one thing. It can reload the holding
+register with the defaults at that first edge, while the stage still shows
+the core's refetch request. The core side copies the holding register
+afterwards only if it saw the request rise just before the reset, which
+needs a core reset that ends less than about 40 ns before the ring reset
+begins. It then sees the request fall in the same core cycle as the ring
+side's ready flag, so that copy is never reported as staged. Every later
+transfer reloads the holding register in the ring cycle that raises its
+request. A comparison of the engine with and without the mutant, driven
+alike with random ring frames, columns and legal resets (52 seeds of 2,000
+resets each, half of them ring resets asserted within 60 ns of a core
+reset's release), saw the core take the changed holding register 402 times
+and no difference at any port.
+
+**Top, apply control.** ``rtl/top/config_apply.v`` line 19:
+``&engine_staged`` stuck at 1 in ``top_staged & (&engine_staged)``, so
+``cfg_apply`` waits for the top's own set alone. The five nodes run the same
+transfer logic on the same clocks, the same synchronized resets and the same
+``cfg_apply``, and an apply command loads all five in the same ring cycle.
+Once both resets have acted, every control register of the five transfers
+therefore holds the same value in every cycle, and only the set data differ,
+so each engine's ``cfg_staged`` equals the top's. The nodes can differ only
+in their power-on state, before a ring reset, where the interface gives no
+set at all. A check of the five staged outputs in every core cycle of the
+eleven runs found them equal from the power-on resets on. The term matters
+in silicon, where each node's synchronizers resolve a request that meets a
+clock edge on their own, so one node can stage a core cycle after another.
+The RTL's synchronizers cannot spread like that, and the testbench drives
+ports only, so the wait for the engines is checked by reading.
+
+**Top, status counter gate.** ``rtl/top/status_counters.v`` line 20: ``count
+!= 16'hFFFF`` stuck at 1 in the clock gate enable of counter 1
+(``FIFO_OVERFLOWS``). At 0xFFFF any step of 1 to 7 overflows the 17-bit sum,
+and the saturating select loads 0xFFFF again, so a gate left open holds the
+same value. The term only saves clock power, and the mutant equals the
+design in every cycle. ``+test=saturate`` drives this counter past 0xFFFF
+and reads it back. Sign-off's proof that a mutant changes no output did not
+settle this one within its time limit.
+
+**Top, status acknowledge.** ``rtl/common/status_transfer.v`` line 84: the
+value after ``acknowledge <= 1'b0;`` stuck at 0 in ``acknowledge <= 1'b1;``.
+In the design the ring side's acknowledge rises with the copy and holds
+until the request is seen low. In the mutant it falls one ring cycle after
+each copy, and while the request is still seen the ring side copies again
+and raises it again. Each pulse lasts a ring period, eight core cycles,
+which the core's synchronizer always sees, so every handshake ends and the
+core takes its next snapshot sooner. In simulation each copy is a whole
+snapshot, because the snapshot register changes in one edge. Over the eleven
+runs, away from resets, the copy was at most 870 ns old in the design and
+270 ns with the mutant, against the interface's bound of 2 us. The interface
+bounds only the copy's age, so no port sequence tells the two apart. What
+the held acknowledge prevents is a copy taken while the core rewrites the
+snapshot, which only a ring edge and a core edge close enough to tear the
+copy would show, and zero-delay simulation has no such case.
+
+These survivors leave three parts of the design without a failing test: the
+reset of the refetch synchronizer's second stage, the apply control's wait
+for the engines, and the status handshake's protection of the copy against
+tearing. The last two guard against effects that only silicon synchronizers
+show, and all three are checked by reading only. The counter's gate term is
+equivalent to the design and needs no test.
 
 RTL freeze
 ----------

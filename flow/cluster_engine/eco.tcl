@@ -3,6 +3,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/eco.tcl
+source tools/hooks/routed.tcl
 set clock_tree_built 1
 load_design final
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
@@ -146,9 +147,9 @@ close $report
 if {$markers != [[$design findMarkerCategory DRC] getMarkerCount]} {
     error "the marker report of the routes does not match the database"
 }
-source $::env(FLOW_HOOKS)/wiring_check.tcl
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "eco: $markers router markers, $wiring_faults wiring faults, $antennas antenna violations"
+puts "eco: $markers router markers, $faults wiring faults, $antennas antenna violations"
 
 # Database, DEF and netlist ahead of extraction
 write_db $out/$block.odb
@@ -171,7 +172,7 @@ set figures [dict create \
     cells_removed [llength [dict get $swept removed]] \
     nets_rerouted [llength $touched] \
     sizing_rounds $sizing_rounds \
-    router_markers $markers wiring_faults $wiring_faults antenna_violations $antennas \
+    router_markers $markers wiring_faults $faults antenna_violations $antennas \
     setup_wns_ss [format %.3f [worst_slack -max -corner ss]] \
     setup_tns_ss [format %.3f [total_negative_slack -max -corner ss]] \
     hold_wns_ss [format %.3f [worst_slack -min -corner ss]] \
@@ -187,7 +188,7 @@ dict for {key value} $figures {
 close $summary
 puts "eco: $figures"
 
-if {$markers > 0 || $wiring_faults > 0 || $antennas > 0} {
+if {$markers > 0 || $faults > 0 || $antennas > 0} {
     error "the ECO'd routes are not clean"
 }
 foreach key {setup_wns_ss hold_wns_ss hold_wns_ff} {

@@ -6,9 +6,6 @@ SYNTHESIS = gatesyn tools/synthesis.tcl
 # Layout: OpenROAD's commands and Tcl, one stage script a run
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-# Hooks that hold the router's own commands, sourced by the layout scripts
-LAYOUT_HOOKS = tools/hooks
-
 # Equivalence of a level's netlist against its RTL
 EQUIVALENCE = tools/equivalence.sh
 

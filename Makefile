@@ -8,11 +8,13 @@ BUILD ?= build
 -include mk/verify.mk
 -include mk/gates.mk
 -include mk/timing.mk
+-include mk/eco.mk
 include mk/checks.mk
 
 help:
 	@echo "make ci            checks run on every landing (see README)"
 	@echo "make bench         testbench runs on the RTL"
 	@echo "make test-dividers testbench at every legal DIVIDERS"
+	@echo "make eco-bench     testbench runs of the presampler ECO's patched copy"
 
 .PHONY: help

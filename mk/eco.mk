@@ -1,0 +1,54 @@
+# Presampler ECO: the frozen sources with the patches of eco/ applied, in a copy
+
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/source
+ECO_FILES := $(shell git ls-files 2>/dev/null)
+ECO_LEVELS := waal_fex cluster_engine cluster_engine_own
+
+# Copy of the tracked files, patched, with its cases written by its own generators.
+# Untracked files never reach the copy, and neither do patches that are not tracked.
+$(eval $(call stamp,$(ECO)/inputs.sha256,$(ECO_FILES)))
+$(ECO)/source.done: $(ECO)/inputs.sha256
+	@test -n "$(ECO_FILES)" || { echo "no tracked files: the copy needs a git checkout"; exit 1; }
+	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
+	@patches=$$(ls $(ECO_SOURCE)/eco/*.patch 2>/dev/null | sort); \
+	test -n "$$patches" || { echo "no patch in eco/"; exit 1; }; \
+	for patch in $$patches; do \
+	    echo "applying $${patch#$(ECO_SOURCE)/}"; \
+	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
+	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO)
+	touch $@
+
+eco-source: $(ECO)/source.done
+
+# Every bench run of the copy at both levels, and the engine's own testbench, in
+# Verilator and in the simulator
+eco-bench: $(ECO)/source.done
+	@failed=0; for level in $(ECO_LEVELS); do \
+	    echo "== $$level"; \
+	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO)/bench/$$level \
+	    SIMULATOR="$(SIMULATOR)" SIMULATOR_RANDOM_START="$(SIMULATOR_RANDOM_START)" \
+	        scripts/run_bench.sh both || failed=1; \
+	done; exit $$failed
+
+# The copy's benches on the frozen RTL. The presampler run of the top and every run of
+# the engine's own testbench must fail, which shows that the new cases see the change.
+eco-bench-frozen: $(ECO)/source.done
+	@frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
+	echo "frozen RTL: $$frozen"; \
+	mkdir -p $(ECO)/bench; failed=0; \
+	for level in waal_fex cluster_engine_own; do \
+	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO)/bench/frozen-$$level \
+	        scripts/run_bench.sh verilator $$frozen > $(ECO)/bench/frozen-$$level.txt 2>&1; \
+	    runs=$$(grep -E '^verilator ' $(ECO)/bench/frozen-$$level.txt); \
+	    echo "== $$level"; echo "$$runs"; \
+	    if [ $$level = waal_fex ]; then expected=$$(echo "$$runs" | grep -e '+test=presampler '); \
+	    else expected=$$runs; fi; \
+	    if [ -z "$$expected" ] || echo "$$expected" | grep -q '  pass  '; then \
+	        echo "$$level: a run that must fail on the frozen RTL passed or did not run"; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: eco-source eco-bench eco-bench-frozen

@@ -17,5 +17,6 @@ help:
 	@echo "make ci            checks run on every landing (see README)"
 	@echo "make bench         testbench runs on the RTL"
 	@echo "make test-dividers testbench at every legal DIVIDERS"
+	@echo "make eco-bench     testbench runs of the presampler ECO's patched copy"
 
 .PHONY: help

@@ -90,16 +90,18 @@ $(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
 # in a session of its own from constraints without the driving cell, which
 # would otherwise be counted into every arc. The engine's serve the top;
 # the top's are hand-off views for the chip.
-# $(call level_views,LEVEL,SDC,EXTRA_INPUTS)
+# $(call level_views,LEVEL,SDC,EXTRA_INPUTS,ROUTED,VIEWS), where ROUTED and
+# VIEWS default to the level's final and abstract folders
 define level_views
-$(eval $(call stamp,$(BUILD)/$(1)/abstract/inputs.sha256,$(BUILD)/$(1)/final/$(1).odb flow/lib/setup.tcl flow/$(1)/setup.tcl flow/lib/abstract.tcl $(2) $(3)))
-$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss ff tt,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: $(BUILD)/$(1)/abstract/inputs.sha256
-	rm -rf $(BUILD)/$(1)/abstract/sdc && mkdir -p $(BUILD)/$(1)/abstract/sdc/$(1) $(BUILD)/$(1)/abstract/sdc/common
-	for file in $(2); do grep -v set_driving_cell $$$$file > $(BUILD)/$(1)/abstract/sdc/$$$${file#constraints/}; done
-	FLOW_BLOCK=$(1) FLOW_CORNER=ss $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_ss.log flow/lib/abstract.tcl > /dev/null
-	FLOW_BLOCK=$(1) FLOW_CORNER=ff $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_ff.log flow/lib/abstract.tcl > /dev/null
-	FLOW_BLOCK=$(1) FLOW_CORNER=tt $$(LAYOUT) -log $(BUILD)/$(1)/abstract/abstract_tt.log flow/lib/abstract.tcl > /dev/null
-	$$(GATE_AREA) $(BUILD)/$(1)/abstract/$(1).raw.lef > $(BUILD)/$(1)/abstract/$(1).lef
+$(eval $(call stamp,$(or $(5),$(BUILD)/$(1)/abstract)/inputs.sha256,$(or $(4),$(BUILD)/$(1)/final)/$(1).odb flow/lib/setup.tcl flow/$(1)/setup.tcl flow/lib/abstract.tcl $(2) $(3)))
+$(or $(5),$(BUILD)/$(1)/abstract)/$(1).lef $(foreach corner,ss ff tt,$(or $(5),$(BUILD)/$(1)/abstract)/$(1)_$(corner).lib) &: $(or $(5),$(BUILD)/$(1)/abstract)/inputs.sha256
+	rm -rf $(or $(5),$(BUILD)/$(1)/abstract)/sdc && mkdir -p $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$(1) $(or $(5),$(BUILD)/$(1)/abstract)/sdc/common
+	for file in $(2); do grep -v set_driving_cell $$$$file > $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$$$${file#constraints/}; done
+	for corner in ss ff tt; do \
+	    FLOW_BLOCK=$(1) FLOW_CORNER=$$$$corner FLOW_ROUTED=$(or $(4),$(BUILD)/$(1)/final) FLOW_VIEWS=$(or $(5),$(BUILD)/$(1)/abstract) \
+	        $$(LAYOUT) -log $(or $(5),$(BUILD)/$(1)/abstract)/abstract_$$$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; \
+	done
+	$$(GATE_AREA) $(or $(5),$(BUILD)/$(1)/abstract)/$(1).raw.lef > $(or $(5),$(BUILD)/$(1)/abstract)/$(1).lef
 endef
 $(eval $(call level_views,cluster_engine,$(ENGINE_SDC),))
 $(eval $(call level_views,waal_fex,$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_VIEWS) $(SRAM_VIEW) $(SRAM_LEF)))

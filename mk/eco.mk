@@ -119,3 +119,58 @@ engine-eco-gds: $(ECO_FINAL)/cluster_engine.gds
 
 .PHONY: engine-eco engine-eco-gds engine-eco-timing engine-eco-touched engine-eco-touched-case
 # --- end of the engine ECO stage ---
+
+# --- The chip reassembled with the ECO'd engine ---
+#
+# The whole engine is synthesized again from the patched copy for the
+# equivalence check of the ECO'd netlist. The ECO'd engine gets views like
+# the signed-off one's; the top's own database is not changed, so its final
+# stage is copied beside them and streamed with the ECO'd engine's GDS.
+ECO_ENGINE_FULL_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
+ECO_VIEWS := $(ECO_ENGINE)/abstract
+ECO_ENGINE_LEF := $(ECO_VIEWS)/cluster_engine.lef
+ECO_ENGINE_LIBS := $(foreach corner,ss ff tt,$(ECO_VIEWS)/cluster_engine_$(corner).lib)
+ECO_TOP := $(BUILD)/eco/waal_fex
+ECO_TOP_FINAL := $(ECO_TOP)/final
+ECO_TOP_VIEWS := $(ECO_TOP)/abstract
+
+$(ECO_ENGINE_FULL_RTL): eco-source
+
+$(eval $(call stamp,$(ECO_ENGINE)/synth_full/inputs.sha256,$(ECO_ENGINE_FULL_RTL) $(ENGINE_SDC) tools/synthesis.tcl))
+$(ECO_ENGINE)/synth_full/cluster_engine.v: $(ECO_ENGINE)/synth_full/inputs.sha256
+	SYNTH_TOP=cluster_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_FULL_RTL)" \
+	SYNTH_SDC=constraints/cluster_engine/func.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+$(eval $(call level_views,cluster_engine,$(ENGINE_SDC),,$(ECO_FINAL),$(ECO_VIEWS)))
+
+$(ECO_TOP_FINAL)/waal_fex.odb: $(BUILD)/waal_fex/final/waal_fex.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/waal_fex/final/waal_fex.def $(BUILD)/waal_fex/final/waal_fex.v $(BUILD)/waal_fex/final/waal_fex.spef $(@D)/
+	cp $< $@
+
+$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ECO_FINAL)/cluster_engine.gds,$(SRAM_LEF) $(ECO_ENGINE_LEF),$(ECO_TOP_FINAL)))
+
+$(ECO_TOP_VIEWS)/waal_fex.lef $(foreach corner,ss ff tt,$(ECO_TOP_VIEWS)/waal_fex_$(corner).lib): export FLOW_ENGINE_VIEWS := $(ECO_VIEWS)
+$(eval $(call level_views,waal_fex,$(TOP_SDC),$(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) $(SRAM_VIEW) $(SRAM_LEF),$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS)))
+
+# The ECO'd engine's LEF must equal the signed-off one in its outline and
+# pins, since the top is placed and routed against that
+engine-eco-lef: $(ECO_ENGINE_LEF) $(ENGINE_LEF)
+	$(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(ECO_ENGINE_LEF)
+
+engine-eco-lef-case: $(ENGINE_LEF)
+	@mkdir -p $(BUILD)/eco/cases
+	sed -e '0,/ RECT  /s/RECT  \([0-9.]*\) /RECT  0.5 /' $(ENGINE_LEF) > $(BUILD)/eco/cases/moved_pin.lef
+	! $(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(BUILD)/eco/cases/moved_pin.lef > $(BUILD)/eco/cases/moved_pin.log
+	grep -q '^FAIL: pin ' $(BUILD)/eco/cases/moved_pin.log
+
+eco-synth: $(ECO_ENGINE)/synth_full/cluster_engine.v
+eco-views: $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS)
+eco-top-gds: $(ECO_TOP_FINAL)/waal_fex.gds
+eco-top-abstract: $(ECO_TOP_VIEWS)/waal_fex.lef
+
+# Everything that the ECO's two sign-off configurations read
+eco-chip: eco-source eco-synth engine-eco-gds eco-views engine-eco-lef eco-top-gds eco-top-abstract
+
+.PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip

@@ -35,9 +35,13 @@ set routed_design_margins {-cap_margin 20 -slew_margin 10}
 # on every path, so that the ports meet flat as they meet alone.
 set setup_margin 0.15
 
-# The SRAMs, with gate areas on their inputs, and the routed engine's views
+# The SRAMs, with gate areas on their inputs, and the routed engine's views;
+# FLOW_ENGINE_VIEWS names the ECO'd engine's for the reassembled chip
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set engine_views build/cluster_engine/abstract/cluster_engine
+if {[info exists ::env(FLOW_ENGINE_VIEWS)]} {
+    set engine_views $::env(FLOW_ENGINE_VIEWS)/cluster_engine
+}
 set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]

@@ -1,0 +1,59 @@
+# Cluster engine after the presampler ECO, on the patched copy of the
+# sources that make eco-source writes
+include = ["signoff/cluster_engine.limits.toml", "signoff/cluster_engine.common.toml"]
+design = "build/eco/cluster_engine.json"
+
+[files]
+synth = "build/eco/cluster_engine/synth_full/cluster_engine.v"
+def = "build/eco/cluster_engine/final/cluster_engine.def"
+gds = "build/eco/cluster_engine/final/cluster_engine.gds"
+
+# The ECO adds the new adders beside their loads and reconnects the
+# numerator registers. Every signed-off cell keeps its place, the clock tree
+# is not touched, and the pins and outline stay as the top sees them.
+[frozen]
+start = "build/cluster_engine/final/cluster_engine.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the signed-off engine: new logic in free sites, only the touched nets routed again"
+
+# At most 2% of the 18,369 cells placed at sign-off (taps and fill apart)
+# are added, removed, resized or moved; the ECO's own count
+# (make engine-eco-touched) adds the reconnected cells
+[[goal]]
+figure = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 367
+
+# The patched engine alone at its own ports, for what the chip's ports do not show: the
+# error flags of each engine_id, cfg_apply outside column 0 and the withdrawal of
+# a staged set on a ring reset
+[[extra_bench]]
+top = "cluster_engine_tb"
+files = [
+    "build/eco/case_folder.sv",
+    "build/eco/source/rtl/common/clock_gate.v",
+    "build/eco/source/rtl/engine/candidate_output.v",
+    "build/eco/source/rtl/engine/cell_thresholds.v",
+    "build/eco/source/rtl/engine/cluster_growth.v",
+    "build/eco/source/rtl/engine/crossing_config.v",
+    "build/eco/source/rtl/engine/cut_products.v",
+    "build/eco/source/rtl/engine/depth_weighting.v",
+    "build/eco/source/rtl/engine/restoring_divider.v",
+    "build/eco/source/rtl/engine/divider_bank.v",
+    "build/eco/source/rtl/common/sync_2ff.v",
+    "build/eco/source/rtl/common/config_transfer.v",
+    "build/eco/source/rtl/common/engine_registers.v",
+    "build/eco/source/rtl/common/ring_node.v",
+    "build/eco/source/rtl/common/engine_ring.v",
+    "build/eco/source/rtl/engine/isolation_ring.v",
+    "build/eco/source/rtl/engine/layer_sums.v",
+    "build/eco/source/rtl/engine/window_capture.v",
+    "build/eco/source/rtl/engine/cluster_engine.v",
+    "build/eco/source/tb/cluster_engine_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+engine=0 +ring_phase_ns=37.1",
+    "+engine=1 +ring_phase_ns=58.1",
+    "+engine=2 +ring_phase_ns=79.1",
+    "+engine=3 +ring_phase_ns=11.3",
+]

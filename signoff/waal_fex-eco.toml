@@ -1,0 +1,25 @@
+# Waal-FEX reassembled after the presampler ECO: the top's own database as
+# signed off, with the ECO'd engine's views and GDS
+include = ["signoff/waal_fex.limits.toml", "signoff/waal_fex.common.toml"]
+design = "build/eco/waal_fex.json"
+patience = 4
+
+[files]
+synth = "build/waal_fex/synth/waal_fex.v"
+def = "build/eco/waal_fex/final/waal_fex.def"
+gds = "build/eco/waal_fex/final/waal_fex.gds"
+
+[[macro]]
+name = "cluster_engine"
+lef = "build/eco/cluster_engine/abstract/cluster_engine.lef"
+gds = "build/eco/cluster_engine/final/cluster_engine.gds"
+# Views of the ECO'd engine, one corner a session, and its own sign-off
+lib = { slow = "build/eco/cluster_engine/abstract/cluster_engine_ss.lib", typical = "build/eco/cluster_engine/abstract/cluster_engine_tt.lib", fast = "build/eco/cluster_engine/abstract/cluster_engine_ff.lib" }
+report = "build/signoff/cluster_engine-eco/report.json"
+
+# The ECO changes the engine alone: the top's netlist, placement, clock
+# tree and wiring are those of the signed-off top
+[frozen]
+start = "build/waal_fex/final/waal_fex.def"
+keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "no timing ECO was needed at the top, so its database is the signed-off one"

@@ -36,14 +36,16 @@ eco-bench: $(ECO)/source.done
 
 # The copy's benches on the frozen RTL. The presampler run of the top and every run of
 # the engine's own testbench must fail, which shows that the new cases see the change.
+ECO_FROZEN_OUT ?= $(ECO)/bench/frozen
 eco-bench-frozen: $(ECO)/source.done
-	@frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
-	echo "frozen RTL: $$frozen"; \
-	mkdir -p $(ECO)/bench; failed=0; \
+	@frozen="$(ECO_FROZEN_RTL)"; \
+	[ -n "$$frozen" ] || frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
+	echo "RTL in place of the copy's:" $$frozen; \
+	mkdir -p $(ECO_FROZEN_OUT); failed=0; \
 	for level in waal_fex cluster_engine_own; do \
-	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO)/bench/frozen-$$level \
-	        scripts/run_bench.sh verilator $$frozen > $(ECO)/bench/frozen-$$level.txt 2>&1; \
-	    runs=$$(grep -E '^verilator ' $(ECO)/bench/frozen-$$level.txt); \
+	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO_FROZEN_OUT)/$$level \
+	        scripts/run_bench.sh verilator $$frozen > $(ECO_FROZEN_OUT)/$$level.txt 2>&1; \
+	    runs=$$(grep -E '^verilator ' $(ECO_FROZEN_OUT)/$$level.txt); \
 	    echo "== $$level"; echo "$$runs"; \
 	    if [ $$level = waal_fex ]; then expected=$$(echo "$$runs" | grep -e '+test=presampler '); \
 	    else expected=$$runs; fi; \
@@ -51,4 +53,13 @@ eco-bench-frozen: $(ECO)/source.done
 	        echo "$$level: a run that must fail on the frozen RTL passed or did not run"; failed=1; fi; \
 	done; exit $$failed
 
-.PHONY: eco-source eco-bench eco-bench-frozen
+# Bad case: the copy's own RTL in place of the frozen one, on which the new cases pass
+eco-bench-frozen-case: $(ECO)/source.done
+	! $(MAKE) --no-print-directory eco-bench-frozen ECO_FROZEN_OUT=$(ECO)/bench/frozen-case \
+		ECO_FROZEN_RTL="$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|$(ECO_SOURCE)/\1|p' $(ECO_SOURCE)/eco/*.patch | tr '\n' ' ')" \
+		> $(ECO)/bench/frozen-case.log 2>&1
+	@while read -r line; do grep -qF -- "$$line" $(ECO)/bench/frozen-case.log \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/eco_frozen_patched.expected
+	@echo "eco-bench-frozen rejects the copy's own RTL"
+
+.PHONY: eco-source eco-bench eco-bench-frozen eco-bench-frozen-case

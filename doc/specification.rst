@@ -1210,3 +1210,185 @@ S_0 exists as a net next to S_1, and the numerator bus is as wide as the
 cluster energy. The change is one
 adder of about 70 cells before the numerator register, and the engine's
 utilization leaves room for it there.
+
+ECO: presampler in the front fraction
+-------------------------------------
+
+This section describes the ECO database. The frozen design above stays as
+it is, and ``make`` still rebuilds its signed-off databases from the frozen
+RTL. The change lives in a patch (``eco/presampler.patch``) that ``make
+eco-source`` applies to a copy of the tracked files in ``build/eco/source``,
+and the copy is what the ECO is built and signed off from.
+
+Front numerator
+~~~~~~~~~~~~~~~
+
+The front fraction's numerator becomes F = S_1 + floor(S_0 / 2), which is
+S_1 + (S_0 >> 1) in the RTL. Halving S_0 by truncation toward zero is the
+cheapest choice, because the shift is only wiring and the adder needs no
+carry-in. Rounding half up would add S_0 bit 0 as a carry-in, and an exact
+half would need a 15-bit numerator (2·S_1 + S_0) with new cut products and a
+new divider operand.
+
+Each layer sum of a cluster covers the nine towers of its 3 x 3, and each
+cell is at most 1023, so S_l ≤ 9 x 1023 = 9,207. Then F ≤ 9,207 + 4,603 =
+13,810, which is below 2^14 = 16,384. The numerator register ``front_sum``
+therefore keeps its 14 bits a seed. Note that it is two bits narrower than
+the cluster energy, not as wide as the plan in Later change says. Because
+floor(S_0 / 2) ≤ S_0, F ≤ S_0 + S_1 ≤ E, so the fraction still lies between
+0 and 1. F equals E only for a cluster in layer 1 alone, as before.
+
+.. list-table:: Numerator in the frozen design and in the ECO
+   :header-rows: 1
+
+   * - item
+     - frozen
+     - ECO
+   * - numerator
+     - S_1
+     - F = S_1 + floor(S_0 / 2)
+   * - largest value
+     - 9,207
+     - 13,810
+   * - register
+     - ``front_sum``, 14 bits a seed
+     - unchanged
+   * - fraction cut
+     - 256·S_1 ≥ ``FRACTION_CUT``·E
+     - 256·F ≥ ``FRACTION_CUT``·E
+   * - front fraction
+     - q(S_1, E)
+     - q(F, E)
+
+The cut products and the divider bank read ``front_sum`` as before and need
+no change. The cut compares 256·F, at most 3,535,360, in the same 24 bits
+as ``FRACTION_CUT``·E (at most 255 x 36,828 = 9,391,140). The divider's
+numerator stays 23 bits with F in its low 14, and F ≤ E keeps the five
+restoring steps exact, so a fraction of 31 still needs no saturation.
+
+Continuing the example of the data flow, a cluster with E = 150 and S_1 = 60
+that holds S_0 = 25 gets F = 60 + 12 = 72. Its front fraction becomes
+floor(32 x 72 / 150) = 15 instead of 12, and it now passes a
+``FRACTION_CUT`` of 120, since 256 x 72 = 18,432 is not below 120 x 150 =
+18,000, where the frozen design's 15,360 fails.
+
+Where the result changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+E, W, the offsets, the isolation cut, the seed validity, the peak check and
+the sort are unchanged. Against the frozen design:
+
+* With S_0 of 0 or 1, F = S_1 and nothing changes.
+* The front fraction of a valid seed can only rise, and it rises when
+  floor(S_0 / 2) carries 32·F / E past a whole number.
+* A seed with 256·S_1 < ``FRACTION_CUT``·E ≤ 256·F now passes the fraction
+  cut, so ``cand_valid`` can rise. Since F ≥ S_1 and E is unchanged, no
+  seed that passed the frozen cut fails the new one, so no cut fails only
+  with the presampler.
+* At the top, a candidate that now passes can outrank one of the four
+  objects that the frozen design sent. That object loses its slot and
+  ``CANDIDATES_DROPPED`` counts it, which is the only way an object of the
+  frozen design disappears.
+* With an odd S_0 the numerator is half a count below S_1 + S_0 / 2. The
+  cluster with every layer at its largest sum (E = 36,828) would meet a
+  ``FRACTION_CUT`` of 96 exactly with the exact half (256 x 13,810.5 =
+  3,535,488 = 96 x 36,828), but with F = 13,810 it misses by 128 and fails.
+  It passes 95.
+
+Timing
+~~~~~~
+
+The adder sits between the layer-sum registers (edge C+2) and the
+numerator register (edge C+3), beside the four-input adder of the cluster
+energy, whose path from the same registers is longer. The numerator
+register keeps its clock gate, and the cut products at C+4 and the divider
+issues from C+5 read it as before, so the pipeline, the latency and the
+crossing rate are unchanged.
+
+Tests
+~~~~~
+
+The patch changes the reference model and both case generators to use F,
+and the copy's cases are all generated again by the patched generators,
+with a header that says so. Every case whose result changes (``workload``,
+``random_1``, ``random_2``, ``align``, ``readout``, ``apply``, ``reset``,
+``cluster``, ``cuts`` and the engine's own cases) therefore has its ECO
+version in the copy. The generator of the cut boundaries tunes only layers
+1 to 3, since a step of layer 0 moves the margin by about 128 −
+``FRACTION_CUT``. Both testbenches take the case folder from a
+``CASE_FOLDER`` define, so that a bench built from the project's root reads
+the copy's cases.
+
+.. list-table:: New directed cases
+   :header-rows: 1
+
+   * - case
+     - what it shows
+   * - ``presampler``, cuts 64, 128, 192 and 200
+     - clusters of engines 0 and 3 with odd S_0 that pass only with the
+       presampler, meet 256·F = ``FRACTION_CUT``·E exactly, miss it by less
+       than one count of F (rounding S_0 / 2 up would pass), or pass in both
+       designs with a fraction apart from q(S_1, E) and q(F + 1, E)
+   * - ``presampler``, S_0 alone
+     - only layer 0 above its noise threshold, S_0 of 1, 2, 3, 4, 9,206,
+       9,207 and two random values; at a cut of 128 even S_0 passes at the
+       bound and odd S_0 fails, and at a cut of 0 the fraction is 16 for even
+       S_0 and 0, 10 or 15 for odd
+   * - ``presampler``, largest sums
+     - every layer at 9,207, so F = 13,810 sets the register's top bit;
+       cuts of 95 (passes only with the presampler) and 96 (fails by the
+       truncation)
+   * - ``presampler``, displaced object
+     - more than four candidates pass, and one that passes only with the
+       presampler takes the slot of an object of the frozen design
+   * - engine bench, sets 8 to 10
+     - cuts of 128, 95 and 96 over the special crossings, with a new
+       crossing of layer 0 alone (S_0 of 900 for seed 0 and 903 for seed 1)
+
+``make eco-bench`` runs every bench run of the copy at both levels
+(``+test=presampler`` is added to both lists) and the engine's own bench,
+in Verilator and in the simulator, with the pass rules of ``make bench``.
+``make eco-bench-frozen`` builds the copy's benches on the frozen RTL and
+passes only if the ``presampler`` run and every run of the engine's own
+bench fail, which shows that the new cases see the change. ``make
+eco-bench-frozen-case`` gives that check the copy's own RTL instead, on
+which it must fail.
+
+At commit ``bba0bff`` all 56 runs of ``make eco-bench`` pass (12 runs at
+each level and 4 of the engine's own bench, each in Verilator and in the
+simulator), and ``make bench`` still passes all 22 runs of the frozen
+design. On the frozen RTL the ``presampler`` run fails with 48 frame
+mismatches and one ring mismatch (a register read back), and the
+engine's own bench fails in all four runs, between 27,216 and 28,934
+mismatches each. Nine of the other eleven top-level runs fail there too,
+and only ``ring`` and ``saturate``, which send no objects, pass.
+
+ECO plan
+~~~~~~~~
+
+The patch changes the data input of the 28 ``front_sum`` registers and
+nothing else in the engine: a 14-bit adder a seed, from the S_0 and S_1
+layer-sum registers to the numerator register. No register, port or width
+is added or removed. Synthesis of the adder alone (Yosys and ABC at the
+typical corner, an estimate) gives 53 cells a seed, 106 in all, against
+the 367 instances (2% of the routed engine's 18,369) that the ECO may
+touch.
+
+The ECO is applied to the signed-off routed engine database. The patched
+RTL is synthesized, and the fan-in cones of the ``front_sum`` registers are
+taken from the new netlist, whose register names match the database's.
+Their gates are inserted next to their loads, between the layer-sum and
+numerator registers, with every existing cell locked so that only the new
+cells are legalized. The old connections from the S_1 registers to the
+numerator registers are removed. Only the nets whose pins changed are
+routed again, incrementally, followed by antenna repair and fill. The
+outline, the pins, the power grid and the clock tree are untouched, and any
+timing repair counts into the 2%.
+
+The ECO is signed off in its own configurations, one for the engine and one
+for the top, with the same limits as the frozen design. The engine's checks
+its function with the copy's bench lists at both levels, proves its final
+netlist equal to the synthesized patched RTL, and holds the ports, pins,
+outline and placement of the frozen database, new cells excepted. The top
+is then reassembled with the ECO engine's views, signed off in its own
+configuration, and timed flat across both levels.

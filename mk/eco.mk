@@ -3,12 +3,13 @@
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_FILES := $(shell git ls-files 2>/dev/null)
+ECO_DESIGNS := $(ECO)/designs
 ECO_LEVELS := waal_fex cluster_engine cluster_engine_own
 
 # Copy of the tracked files, patched, with its cases written by its own generators.
 # Untracked files never reach the copy, and neither do patches that are not tracked.
-$(eval $(call stamp,$(ECO)/inputs.sha256,$(ECO_FILES)))
-$(ECO)/source.done: $(ECO)/inputs.sha256
+$(eval $(call stamp,$(ECO)/source.sha256,$(ECO_FILES)))
+$(ECO)/source.done: $(ECO)/source.sha256
 	@test -n "$(ECO_FILES)" || { echo "no tracked files: the copy needs a git checkout"; exit 1; }
 	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
@@ -19,7 +20,7 @@ $(ECO)/source.done: $(ECO)/inputs.sha256
 	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
-	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO)
+	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
 	touch $@
 
 eco-source: $(ECO)/source.done
@@ -29,7 +30,7 @@ eco-source: $(ECO)/source.done
 eco-bench: $(ECO)/source.done
 	@failed=0; for level in $(ECO_LEVELS); do \
 	    echo "== $$level"; \
-	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO)/bench/$$level \
+	    BENCH_DESIGN=$(ECO_DESIGNS)/$$level.json BENCH_BUILD=$(ECO)/bench/$$level \
 	    SIMULATOR="$(SIMULATOR)" SIMULATOR_RANDOM_START="$(SIMULATOR_RANDOM_START)" \
 	        scripts/run_bench.sh both || failed=1; \
 	done; exit $$failed
@@ -43,7 +44,7 @@ eco-bench-frozen: $(ECO)/source.done
 	echo "RTL in place of the copy's:" $$frozen; \
 	mkdir -p $(ECO_FROZEN_OUT); failed=0; \
 	for level in waal_fex cluster_engine_own; do \
-	    BENCH_DESIGN=$(ECO)/$$level.json BENCH_BUILD=$(ECO_FROZEN_OUT)/$$level \
+	    BENCH_DESIGN=$(ECO_DESIGNS)/$$level.json BENCH_BUILD=$(ECO_FROZEN_OUT)/$$level \
 	        scripts/run_bench.sh verilator $$frozen > $(ECO_FROZEN_OUT)/$$level.txt 2>&1; \
 	    runs=$$(grep -E '^verilator ' $(ECO_FROZEN_OUT)/$$level.txt); \
 	    echo "== $$level"; echo "$$runs"; \

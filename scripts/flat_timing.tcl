@@ -12,7 +12,7 @@ set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CO
 set engine_spef [corner_path [setting ENGINE_SPEF build/signoff/cluster_engine/parasitics/CORNER.spef] $corner]
 set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set sdc [setting TIMING_SDC constraints/waal_fex/$mode.sdc]
-set budgets [port_budgets [setting ENGINE_BUDGETS signoff/cluster_engine.toml]]
+set budgets [port_budgets [setting ENGINE_BUDGETS signoff/cluster_engine.common.toml]]
 set run ${mode}_$corner
 file mkdir $output
 set started [clock seconds]
@@ -93,3 +93,23 @@ foreach row $rows {
 close $stream
 
 puts "$run: setup [lrange $figures 3 5], hold [lrange $figures 6 8], parasitics $parasitics, [expr {[clock seconds] - $started}] s"
+
+# A failing endpoint, or an engine port group over its budget, fails the run
+# once every report is written
+set misses {}
+foreach {side name} {max setup min hold} index {5 8} {
+    set count [lindex $figures $index]
+    if {$count > 0} {
+        lappend misses "FAIL: $run: $count $name endpoints miss, worst [lindex $figures [expr {$index - 2}]] ns"
+    }
+}
+foreach row $rows {
+    lassign $row row_mode label row_side budget figure margin pin
+    if {[string is double -strict $margin] && $margin < 0} {
+        lappend misses "FAIL: $run: $label $row_side: flat $figure ns against the budget $budget ns ($pin)"
+    }
+}
+if {[llength $misses]} {
+    puts [join $misses "\n"]
+    exit 1
+}

@@ -48,9 +48,9 @@ Still to do: the ECO of the front-fraction numerator on the signed-off
 engine database, with its own sign-off configuration; the flow's own
 equivalence job for the top (the sign-off's equivalence and RTL checks of
 the top pass); metal density fill, which sign-off does not check. Four
-mutants survive with no test, since none of them changes a port under
-inputs that the interface allows (run record First routed layouts of both
-levels).
+mutants survive with no test. None of them changes a port under inputs
+that the interface allows, and three of them leave a part of the design
+checked by reading only (Waal-FEX specification, Surviving mutants).
 
 ## Using it
 
@@ -79,7 +79,8 @@ figures of run 05 exactly. Other targets:
 |---|---|
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make test-dividers` | the testbench at every legal `DIVIDERS` |
-| `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS` |
+| `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS`; the figures of each run are kept in one table (Waal-FEX specification, Cell counts) |
+| `make cells-engine`, `make cells-top` | a level's placed cells by kind, from its final database or the stage that `CELL_STAGE` names; `make cells-stages-engine` and `make cells-stages-top` count every stage |
 | `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
 | `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |
@@ -89,6 +90,9 @@ figures of run 05 exactly. Other targets:
 | `make flat-timing` | flat timing of both levels in both modes at ss and ff, and the engine port budgets against it |
 | `make clock-report-engine`, `make clock-report-top` | clock insertion delay, skew and slew of each level |
 | `make runs-picture-LEVEL.STAGE` | a layout picture for `runs/` (needs ImageMagick) |
+| `make top-abstract` | the routed top's LEF and timing views for the chip |
+| `make handoff` | the hand-off views of the signed-off block in `build/handoff/signed` with a manifest (`HANDOFF_SET=eco` for the ECO'd block), as in the integration notes (Hand-off) |
+| `make handoff-case` | the bad cases that the hand-off checks must reject |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -1,7 +1,7 @@
 # Cluster engine after the presampler ECO, on the patched copy of the
 # sources that make eco-source writes
 include = ["signoff/cluster_engine.limits.toml", "signoff/cluster_engine.common.toml"]
-design = "build/eco/cluster_engine.json"
+design = "build/eco/designs/cluster_engine.json"
 
 [files]
 synth = "build/eco/cluster_engine/synth_full/cluster_engine.v"
@@ -29,7 +29,7 @@ max = 367
 [[extra_bench]]
 top = "cluster_engine_tb"
 files = [
-    "build/eco/case_folder.sv",
+    "build/eco/designs/case_folder.sv",
     "build/eco/source/rtl/common/clock_gate.v",
     "build/eco/source/rtl/engine/candidate_output.v",
     "build/eco/source/rtl/engine/cell_thresholds.v",

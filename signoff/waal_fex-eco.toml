@@ -1,7 +1,7 @@
 # Waal-FEX reassembled after the presampler ECO: the top's own database as
 # signed off, with the ECO'd engine's views and GDS
 include = ["signoff/waal_fex.limits.toml", "signoff/waal_fex.common.toml"]
-design = "build/eco/waal_fex.json"
+design = "build/eco/designs/waal_fex.json"
 patience = 4
 
 [files]

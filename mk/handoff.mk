@@ -2,9 +2,10 @@
 #
 # One set of databases a hand-off: make handoff HANDOFF_SET=signed (the
 # default) gathers the signed-off layouts from build/, and HANDOFF_SET=eco
-# the ECO'd ones from build/eco/, laid out below it as build/ is. Each root
-# can also be given on its own, for example
-# HANDOFF_SIGNOFF_cluster_engine=build/signoff/cluster_engine-eco. Nothing
+# the ECO'd ones from build/eco/, laid out below it as build/ is, with the
+# sign-off runs of the ECO's configurations (build/signoff/LEVEL-eco). Each
+# root can also be given on its own, for example
+# HANDOFF_SIGNOFF_cluster_engine=build/signoff/cluster_engine. Nothing
 # but the SDC files is made here: make signoff (or the ECO's own targets)
 # comes first, and a missing item fails the target.
 
@@ -15,9 +16,10 @@ HANDOFF_FROM ?= $(HANDOFF_FROM_$(HANDOFF_SET))
 ifeq ($(strip $(HANDOFF_FROM)),)
 $(error HANDOFF_SET=$(HANDOFF_SET) names no build folder: give HANDOFF_FROM too)
 endif
-HANDOFF_SIGNOFF ?= $(HANDOFF_FROM)/signoff
-HANDOFF_SIGNOFF_cluster_engine ?= $(HANDOFF_SIGNOFF)/cluster_engine
-HANDOFF_SIGNOFF_waal_fex ?= $(HANDOFF_SIGNOFF)/waal_fex
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_NAME_eco := -eco
+HANDOFF_SIGNOFF_cluster_engine ?= $(HANDOFF_SIGNOFF)/cluster_engine$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_SET))
+HANDOFF_SIGNOFF_waal_fex ?= $(HANDOFF_SIGNOFF)/waal_fex$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_SET))
 HANDOFF_FLAT ?= $(HANDOFF_FROM)/flat
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF := $(BUILD)/handoff/$(HANDOFF_SET)

@@ -47,17 +47,18 @@ flat-run-%: $(SRAM_VIEW)
 # insertion delay and skew by group of sinks, and the clock-path slew
 # against the SDC's limits, which fails the run where a pin is over
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_OUT ?= $(BUILD)/clock
 
 define clock_report
 clock-report-$(1): $(addprefix clock-run-$(2)-,$(CLOCK_CORNERS))
-	@for corner in $(CLOCK_CORNERS); do cat $(BUILD)/clock/$(2)_$$$$corner.txt; echo; done > $(BUILD)/clock/$(2).txt
-	@cat $(BUILD)/clock/$(2).txt
+	@for corner in $(CLOCK_CORNERS); do cat $(CLOCK_OUT)/$(2)_$$$$corner.txt; echo; done > $(CLOCK_OUT)/$(2).txt
+	@cat $(CLOCK_OUT)/$(2).txt
 
 clock-run-$(2)-%: $(if $(filter waal_fex,$(2)),$(SRAM_VIEW))
-	@mkdir -p $(BUILD)/clock
-	CLOCK_LEVEL=$(2) TIMING_CORNER=$$* TIMING_OUT=$(BUILD)/clock $(TIMING_INPUTS) \
-		$(TIMER) scripts/clock_report.tcl > $(BUILD)/clock/$(2)_$$*.log 2>&1 \
-		|| { grep FAIL $(BUILD)/clock/$(2)_$$*.log || tail -5 $(BUILD)/clock/$(2)_$$*.log; exit 1; }
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_LEVEL=$(2) TIMING_CORNER=$$* TIMING_OUT=$(CLOCK_OUT) $(TIMING_INPUTS) \
+		$(TIMER) scripts/clock_report.tcl > $(CLOCK_OUT)/$(2)_$$*.log 2>&1 \
+		|| { grep FAIL $(CLOCK_OUT)/$(2)_$$*.log || tail -5 $(CLOCK_OUT)/$(2)_$$*.log; exit 1; }
 endef
 $(eval $(call clock_report,engine,cluster_engine))
 $(eval $(call clock_report,top,waal_fex))

@@ -72,6 +72,34 @@ step top-reset make reset-check-top
 step flat-timing make flat-timing
 step engine-clocks make clock-report-engine
 step top-clocks make clock-report-top
+step handoff make handoff HANDOFF_SET=signed
+
+# The presampler ECO on the signed-off engine, and the chip reassembled
+# with it: the ECO's own layout checks, both ECO configurations, and the
+# same scripts on the ECO'd chip
+if ! make FLOW_THREADS="$threads" eco-chip > "$out/eco-layout.log" 2>&1; then
+    echo "ECO layout failed, last lines of $out/eco-layout.log:"
+    tail -n 25 "$out/eco-layout.log"
+    failed=$((failed + 1))
+    failures+=("eco-layout")
+else
+    eco=(GATES=build/eco/gates FLAT_OUT=build/eco/flat CLOCK_OUT=build/eco/clock
+        TOP_NETLIST=build/eco/waal_fex/final/waal_fex.v ENGINE_NETLIST=build/eco/cluster_engine/final/cluster_engine.v
+        TOP_SPEF=build/signoff/waal_fex-eco/parasitics/CORNER.spef
+        ENGINE_SPEF=build/signoff/cluster_engine-eco/parasitics/CORNER.spef)
+    step eco-touched make engine-eco-touched
+    step eco-lef make engine-eco-lef
+    step eco-engine-signoff signoff_level cluster_engine-eco
+    step eco-top-signoff signoff_level waal_fex-eco
+    step eco-engine-scan-shift make scan-shift-engine "${eco[@]}"
+    step eco-top-scan-shift make scan-shift-top "${eco[@]}"
+    step eco-engine-reset make reset-check-engine "${eco[@]}"
+    step eco-top-reset make reset-check-top "${eco[@]}"
+    step eco-flat-timing make flat-timing "${eco[@]}"
+    step eco-engine-clocks make clock-report-engine "${eco[@]}"
+    step eco-top-clocks make clock-report-top "${eco[@]}"
+    step eco-handoff make handoff HANDOFF_SET=eco
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -25,7 +25,7 @@ free_scan
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports ring_rst_n]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 join_guides
 detailed_placement
 check_placement

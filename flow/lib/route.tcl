@@ -20,7 +20,7 @@ repair_design {*}[expr {[info exists repair_design_margins] ? $repair_design_mar
 hold_scan_off
 repair_timing -setup
 free_scan
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 join_guides
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt

@@ -11,6 +11,11 @@ set macro_lefs {}
 set macro_views {ss {} ff {} tt {}}
 source flow/$block/setup.tcl
 
+# Hold slack that repair keeps in hand, unless the level sets its own
+if {![info exists hold_margin]} {
+    set hold_margin 0.05
+}
+
 # Corners: setup is repaired at ss, hold at ss and ff. The macros' views
 # are typical only and stand in at both corners, under the SDC's derate.
 # A session that writes timing views loads one corner alone, the typical

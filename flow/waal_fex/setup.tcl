@@ -29,6 +29,15 @@ set retimed_chains {cluster_engine {clk {0 1 2 3} ring_clk {4}}}
 set repair_design_margins {-cap_margin 20}
 set routed_design_margins {-cap_margin 20 -slew_margin 10}
 
+# Hold repair keeps 0.02 ns in hand at the top. The scan inputs' retiming
+# flops hang on the ungated tree, which at ss arrives 0.66 ns before the
+# mean of the mostly gated registers that the port budgets count from and
+# at ff 0.24 ns after it, so a port's path has to be delayed for hold at ff
+# and then barely meets its 10 ns at ss; the 0.05 ns of the engines left
+# one of them 0.02 ns short in run 06. The margin also padded about 1,100
+# endpoints that met hold.
+set hold_margin 0.02
+
 # The SRAMs, with gate areas on their inputs, and the routed engine's views;
 # FLOW_ENGINE_VIEWS names the ECO'd engine's for the reassembled chip
 set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

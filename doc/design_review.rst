@@ -342,3 +342,184 @@ The hold-back, the ring node's error flag and ``ro_incomplete`` were found
 sound, and the reading added DR-16 and DR-17. The fix of DR-16 stands in
 the top's sign-off configuration, whose equivalence and RTL checks pass with
 it in run 05, and that of DR-17 in the integration notes (Register ring).
+
+Presampler ECO
+--------------
+
+The change of the front fraction's numerator to S_1 + S_0 / 2 (Waal-FEX
+specification, ECO: presampler in the front fraction) was read in the same
+way before its sign-off, by readers who had no part in it. They read the
+requirements, the specification's ECO section with its ECO plan, and the
+parts of the specification and the Waal-FEX interface that give the layer
+sums, the cluster energy, the cuts, the divider and the candidate and
+object formats. They then checked the plan against the patch, the ECO
+scripts and constraints, and the ECO'd engine that ``make engine-eco``
+builds at commit ``1573632`` (DEF sha256 ``b0928908``). DR-18 to DR-23 come
+from that reading. Each row names the fix that the ECO needs, and none of
+them has been applied yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-18
+     - The engine's ECO configuration bounds the 2% count with
+       ``figure = "cells_added + cells_removed + cells_resized +
+       cells_moved"``. Sign-off reads ``figure`` as the name of one
+       measured figure, so on the ECO'd DEF the goal ends in an error
+       ("this run measured no figure cells_added + cells_removed + ...")
+       although the same run measured all four (128, 0, 0 and 0). The
+       engine's ECO sign-off can therefore never pass. ``signoff
+       validate`` accepts the file, so only a run with the goals check
+       shows the fault.
+     - blocks sign-off (ECO engine)
+     - The goal names a figure of its own and gives the sum as its value
+       (``figure = "cells_touched"``, ``value = "cells_added +
+       cells_removed + cells_resized + cells_moved"``, ``max = 367``). In
+       a scratch copy of the configuration the goal then reads 128 of at
+       most 367, and a bound of 100 fails it.
+     - ``signoff run signoff/cluster_engine-eco.toml --only
+       frozen,goals``, whose goal item must read 128 (at most 367), and
+       the whole ECO sign-off (planned)
+   * - DR-19
+     - From a clean checkout ``make signoff`` builds and signs off the
+       frozen levels only. Its script builds neither the ECO'd engine nor
+       the reassembled top and runs neither ECO configuration. It also
+       leaves out ``make engine-eco-touched``, the only count of the 2%
+       that includes the 28 reconnected registers (sign-off's goal leaves
+       them out), and its flat timing, scan shift and reset checks read the
+       frozen engine's netlist and parasitics. No run therefore shows that
+       the ECO'd chip passes flat sign-off, which the requirements set as
+       the end of the work.
+     - blocks sign-off (ECO chip)
+     - After the frozen levels, ``make signoff`` runs ``make eco-chip``
+       and ``make eco-bench``, ``make engine-eco-touched``, sign-off of
+       ``cluster_engine-eco`` and then of ``waal_fex-eco``, flat timing
+       with the ECO'd engine's netlist and the ECO runs' parasitics
+       (``ENGINE_NETLIST``, ``ENGINE_SPEF`` and ``TOP_SPEF``, into an
+       output folder of its own), and the scan shift and reset checks on
+       the ECO'd engine's netlist.
+     - ``make signoff`` with these steps (planned)
+   * - DR-20
+     - The ECO plan says that only the nets whose pins changed are routed
+       again and that the clock tree is untouched. Against the signed-off
+       DEF, the ECO'd DEF has 144 new nets, 57 nets with changed pins and
+       66 more whose wires alone changed, six of them leaf nets of the
+       clock tree (``clknet_leaf_1__00014_`` and ``clknet_leaf_15__00015_``
+       among them). The new wires also add up to 5.2 fF to 71 clock nets
+       (0.65 fF on ``clknet_0_clk``, 1.7 fF on ``clknet_1_0__f_clk``). At
+       ss_100C_1v60 the clock reaches ``u_output.cand_valid[0]`` 7.8 ps
+       later, and the ECO'd engine's timing views move at every ``clk``
+       port. Outputs come 6.0 to 7.5 ps later, hold constraints rise by
+       4.3 to 9.5 ps and setup constraints change by −9.9 to +15.9 ps
+       (for ``scan_en`` against ``ring_clk`` by +26.6 ps). At
+       ff_n40C_1v95 the outputs move by at most 1.8 ps and the hold
+       constraints by at most 2.4 ps. The change thus reaches the
+       top through the engine's clock latency, while the top keeps its
+       signed-off tree and database. The ECO's own summary counts 201
+       rerouted nets where sign-off's frozen check counts 265.
+     - minor (no limit missed, since flat timing of run 05 kept +0.112 ns
+       of setup and +0.057 ns of hold)
+     - No design change. The ECO plan says that the router also rewires
+       neighbouring nets, clock leaves included, and gives the shift of
+       the views. The top's frozen reason (no timing ECO needed at the
+       top) holds only once the top's ECO sign-off and the ECO's flat
+       timing pass. The summary's figure is named for what it counts, the
+       nets whose wires the ECO removed.
+     - the top's ECO sign-off with the ECO'd engine's views, and flat
+       timing with the ECO'd engine (planned, DR-19)
+   * - DR-21
+     - The plan and the specification's Later change section say that the
+       numerator bus is as wide as the cluster energy, 16 bits.
+       ``front_sum`` holds 14 bits a seed in the frozen RTL and in the
+       patch, and the ECO section says so, so the specification gives two
+       widths for one register. No value is lost, because F ≤ 9,207 +
+       4,603 = 13,810 < 16,384.
+     - minor (documents)
+     - Later change says that the 14 bits of ``front_sum`` hold F up to
+       13,810, and the ECO section's note on the plan is dropped.
+     - the ``presampler`` case with every layer at 9,207, where F = 13,810
+       sets the register's top bit (``make eco-bench``)
+   * - DR-22
+     - Later change gives one adder of about 70 cells, and the ECO plan
+       gives 53 cells a seed, 106 in all, inserted next to their loads.
+       The ECO'd database adds 128 cells. 74 are the adders (37 a seed)
+       beside ``front_sum``, and 54 are ``buf_4`` buffers placed at the
+       layer-sum registers that the adders read (S_0 bits 13 to 1 and S_1
+       bits 13 to 0 of both seeds), about 350 um away. The plan mentions
+       neither the buffers nor their reason. With the 28 reconnected
+       registers the ECO touches 156 instances. The first reading of the
+       plan above also took about 70 cells against 340.
+     - minor (documents)
+     - The ECO plan gives the built counts (74 adder cells, 54 buffers,
+       28 reconnected registers, 156 of at most 367) and the reason for
+       the buffers. Without them the wire to the adders loaded the
+       layer-sum registers and slowed their paths into the weighted sums
+       by 0.5 ns.
+     - ``make engine-eco-touched`` (156 of at most 367) and sign-off's
+       frozen figures (128 added, none removed, resized or moved)
+   * - DR-23
+     - The ECO section prefers truncation partly because an exact half
+       would need a 15-bit numerator 2·S_1 + S_0 with new cut products.
+       Since 256·(S_1 + S_0 / 2) = 128·(2·S_1 + S_0), the exact cut
+       compares ``{1'b0, N, 7'h00}`` against the same ``FRACTION_CUT``·E
+       product. The divider takes 2·S_1 + S_0 over 2·E (at most 27,621
+       over 73,656, within its 23-bit numerator and 24-bit divisor). The
+       exact half costs one flop more a seed and a doubled divisor, but no
+       new product.
+     - minor (documents)
+     - The sentence gives the real cost. A new numerator flop would also
+       have to join a scan chain, while truncation changes only the D
+       inputs of existing registers, so the choice stands, with its bias
+       of half a count for odd S_0 stated as it is now.
+     - none needed. The ``presampler`` clusters that miss the cut by less
+       than one count of F show the truncation.
+
+The reading found these parts of the ECO sound. At the largest sums every
+width holds, with S_l ≤ 9,207, E ≤ 36,828 and F ≤ 13,810 in the 14-bit
+register, 256·F ≤ 3,535,360 and ``FRACTION_CUT``·E ≤ 9,391,140 in the
+24-bit compare, and F in the low 14 bits of the divider's 23-bit numerator,
+and a model of the five restoring steps gave q(F, E) in all of 200,007
+cases, the extremes included. The shift S_0 >> 1 is floor(S_0 / 2), so S_0
+of 0 and 1 leave F = S_1, S_0 alone gives a fraction of 16 when even and 0,
+10 and 15 for S_0 of 1, 3 and 9,207, and the largest sums miss a cut of 96
+by exactly 128, as the section says. F never exceeds E, since floor(S_0 /
+2) ≤ S_0, and F equals E only for layer 1 alone, so the quotient needs no
+saturation. The new path meets timing at ss_100C_1v60 with the 0.375 ns
+uncertainty and the 5% derate, by +1.035 ns from ``layer_sum[58]`` to
+``front_sum[27]``, and holds by +0.342 ns at ff_n40C_1v95, while the
+cluster energy's adder from the same registers keeps +0.493 ns and the
+engine +0.191 ns of setup and +0.068 ns of hold (signed off +0.194 ns and
++0.068 ns). That margin rests on the ECO synthesis constraint that gives
+the layer sums 4.0 ns of input delay, which buys a carry chain shorter than
+a ripple of 14 full adders at about 1 ns each. The ECO touches 156 of the
+367 instances that 2% of 18,369 allows (128 added, 28 reconnected, none
+removed, resized or moved), and sign-off's frozen check finds the ports,
+pins, pin order, outline, placement and clock tree cells unchanged. The
+ECO'd LEF keeps the outline of 577.505 um and all 357 pins. No engine port
+path passes the new adder, which lies between two register stages inside
+the engine, and the engine's port budgets hold in the ECO's sign-off
+timing. The directed cases exist as listed, their generator checks each
+cluster against the frozen, truncated and rounded-up numerators, and the
+``presampler`` run and every run of the engine's own testbench fail on the
+frozen RTL and on two changed adders (S_0 / 2 rounded up, and S_0 bit 0
+wrapped into bit 13). The copy's interface defines F with 14 bits and uses
+it in the cut and the fraction, as the section does.
+
+These were run at commit ``1573632``: ``make eco-bench`` (all 56 runs
+pass), ``make eco-bench-frozen`` and the same check on the two changed
+adders, ``signoff run signoff/cluster_engine-eco.toml`` with ``--only
+timing`` and with ``--only frozen,goals`` on the ECO'd DEF, the latter also
+with the goal of DR-18 corrected in a scratch copy, and
+``scripts/eco_touched.py`` and ``scripts/lef_compare.py`` on the ECO'd DEF
+and LEF. The nets of both DEFs, the clock nets' capacitance in both SPEF
+files, the clock arrivals in both databases and the timing views of both
+engines were compared once with scripts that are not kept, and the widths
+and the divider were checked in a short Python model, also not kept. The
+whole ECO sign-off of either level, the top's timing with the ECO'd views
+and flat timing with the ECO'd engine were not run.

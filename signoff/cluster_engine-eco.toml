@@ -20,7 +20,8 @@ reason = "a functional ECO on the signed-off engine: new logic in free sites, on
 # are added, removed, resized or moved; the ECO's own count
 # (make engine-eco-touched) adds the reconnected cells
 [[goal]]
-figure = "cells_added + cells_removed + cells_resized + cells_moved"
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 367
 
 # The patched engine alone at its own ports, for what the chip's ports do not show: the

@@ -1541,10 +1541,10 @@ adds the presampler at half weight. It is made as an ECO on the engine's
 database with its outline and pins untouched, and may change at most 2% of
 the engine's instances (about 370 of the routed engine's 18,369 cells). The
 design keeps the change small. The per-layer sums are held in registers, so
-S_0 exists as a net next to S_1, and the numerator bus is as wide as the
-cluster energy. The change is one
-adder of about 70 cells before the numerator register, and the engine's
-utilization leaves room for it there.
+S_0 exists as a net next to S_1, and the numerator register's 14 bits a
+seed hold S_1 + S_0 / 2 up to 13,810. The change is one 14-bit adder a seed
+before the numerator register, and the engine's utilization leaves room
+for it there.
 
 ECO: presampler in the front fraction
 -------------------------------------
@@ -1561,15 +1561,16 @@ Front numerator
 The front fraction's numerator becomes F = S_1 + floor(S_0 / 2), which is
 S_1 + (S_0 >> 1) in the RTL. Halving S_0 by truncation toward zero is the
 cheapest choice, because the shift is only wiring and the adder needs no
-carry-in. Rounding half up would add S_0 bit 0 as a carry-in, and an exact
-half would need a 15-bit numerator (2·S_1 + S_0) with new cut products and a
-new divider operand.
+carry-in. Rounding half up would add S_0 bit 0 as a carry-in. An exact
+half would keep the cut product, since 256·(S_1 + S_0 / 2) = 128·(2·S_1 +
+S_0), but it needs a 15-bit numerator 2·S_1 + S_0 divided by 2·E, and one
+more flop a seed in a scan chain.
 
 Each layer sum of a cluster covers the nine towers of its 3 x 3, and each
 cell is at most 1023, so S_l ≤ 9 x 1023 = 9,207. Then F ≤ 9,207 + 4,603 =
 13,810, which is below 2^14 = 16,384. The numerator register ``front_sum``
-therefore keeps its 14 bits a seed. Note that it is two bits narrower than
-the cluster energy, not as wide as the plan in Later change says. Because
+therefore keeps its 14 bits a seed, two bits narrower than the cluster
+energy. Because
 floor(S_0 / 2) ≤ S_0, F ≤ S_0 + S_1 ≤ E, so the fraction still lies between
 0 and 1. F equals E only for a cluster in layer 1 alone, as before.
 
@@ -1704,10 +1705,13 @@ ECO plan
 The patch changes the data input of the 28 ``front_sum`` registers and
 nothing else in the engine: a 14-bit adder a seed, from the S_0 and S_1
 layer-sum registers to the numerator register. No register, port or width
-is added or removed. Synthesis of the adder alone (Yosys and ABC at the
-typical corner, an estimate) gives 53 cells a seed, 106 in all, against
-the 367 instances (2% of the routed engine's 18,369) that the ECO may
-touch.
+is added or removed. Synthesis of the changed module alone gives 74 cells
+for the two adders. Each layer-sum bit reaches them through a ``buf_4``
+beside its register (54 buffers), since the new wires of about 350 um
+slowed the layer sums' existing paths into the weighted sums by about
+0.5 ns without them. The ECO adds 128 cells and reconnects the 28 numerator
+registers, 156 instances against the 367 (2% of the routed engine's 18,369)
+that it may touch (``make engine-eco-touched``).
 
 The ECO is applied to the signed-off routed engine database. The patched
 RTL is synthesized, and the fan-in cones of the ``front_sum`` registers are
@@ -1715,9 +1719,11 @@ taken from the new netlist, whose register names match the database's.
 Their gates are inserted next to their loads, between the layer-sum and
 numerator registers, with every existing cell locked so that only the new
 cells are legalized. The old connections from the S_1 registers to the
-numerator registers are removed. Only the nets whose pins changed are
+numerator registers are removed. The 201 nets whose pins changed are
 routed again, incrementally, followed by antenna repair and fill. The
-outline, the pins, the power grid and the clock tree are untouched, and any
+router also rewires 66 neighbouring nets, six of them clock leaf nets, so
+the engine's timing views move by up to 7.5 ps at ss (DR-20); the clock
+tree's cells and the outline, pins and power grid are untouched, and any
 timing repair counts into the 2%.
 
 The ECO is signed off in its own configurations, one for the engine and one

@@ -173,14 +173,14 @@ and shift constraints and in its sign-off configuration.
      - mode
      - budget outside
      - left to the engine
-     - flat, run 05
+     - flat, run 06
      - derivation of the top's share
    * - ``col_*``
      - ``func``
      - input 6.0 ns
      - 6.1 ns
-     - 8.68 ns
-     - The launch register to ``u_engine3``'s farthest pin is about 2.5 mm
+     - 5.61 ns
+     - The launch register to ``u_engine3``'s farthest pin is about 2.4 mm
        east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
        0.4 ns for the taps to four engines and eight SRAM write registers,
        with 5% derate about 2.0 ns. The other 4 ns cover the skew between
@@ -197,7 +197,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 5.0 ns
      - 7.1 ns
-     - 3.19 ns
+     - 3.66 ns
      - One register of the top, at most about 3 mm away: 0.5 ns clock to
        output and 1.2 ns of wire, with the same margin as the bus. The
        engine fans the pulse out to every stage.
@@ -205,7 +205,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 8.0 ns
      - 4.1 ns
-     - 7.41 ns
+     - 7.60 ns
      - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
        at the east end, 1.0 ns of wire, and the top then selects the
        candidates into those registers. ``cfg_staged`` goes back to the
@@ -214,7 +214,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 50 ns
      - 49.6 ns
-     - 3.76 ns
+     - 3.17 ns
      - A ring hop runs from one node's output register to the next node's
        input register within one 100 ns ``ring_clk`` period, across a 30 um
        channel or about 3 mm to or from the top's node. The sender has
@@ -225,41 +225,56 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 60 ns
      - 39.6 ns
-     - 43.1 ns
+     - 41.06 ns
      - as ``ring_in_*``
    * - ``scan_in``, ``scan_out``
      - every mode
      - 10.5 ns in and out
      - 1.6 ns in ``func``
-     - 13.06 ns in, 12.06 ns out (``shift``)
-     - The block's scan ports have 10 ns outside, and the wire from the
-       north edge down to an engine's north edge is at most 1.1 mm,
-       0.5 ns. Bits 3:0 are timed on ``clk`` and bit 4 on ``ring_clk``.
-   * - every port, ``rst_n`` and ``ring_rst_n`` included
+     - 3.42 ns in, 3.32 ns out (``shift``)
+     - A retiming flop beside each of the block's scan ports takes its
+       10 ns; the engine's 10.5 ns is then the flop's clock to output and
+       up to 2.5 mm of wire. Bits 3:0 are timed on ``clk`` and bit 4 on
+       ``ring_clk``.
+   * - ``rst_n``, ``ring_rst_n``
+     - ``shift``
+     - input 20 ns
+     - 29.6 ns
+     - 17.29 ns
+     - In ``shift`` the resets bypass their synchronizers and pass the
+       block unregistered to every register, over up to 2.5 mm from the
+       north edge, with the hold delay that the top's registers need: the
+       block's 10 ns at its pins and up to 10 ns inside it.
+   * - ``ring_out_*``
+     - ``shift``
+     - output 12 ns
+     - 37.6 ns
+     - 11.06 ns
+     - ``u_engine3``'s ring output leaves the block unregistered, about
+       1.1 mm up the SRAM gap above the engine to the north edge: the
+       block's 10 ns and 2 ns of wire. Between engines the hop crosses a
+       30 um channel.
+   * - every other port
      - ``shift``
      - 10.5 ns in and out
      - 39.1 ns
-     - 16.9 ns in, 13.1 ns out
+     - 5.61 ns in, 7.60 ns out
      - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
-       In ``shift`` the resets bypass their synchronizers and are timed as
-       tester inputs.
 
 Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
 sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
 The flat column is the top's share of the worst path through each group of
-pins in flat timing of run 05 (``make flat-timing``, setup at ss_100C_1v60,
+pins in flat timing of run 06 (``make flat-timing``, setup at ss_100C_1v60,
 counted from the mean clock arrival at that engine's registers as the budget
-is). Where it exceeds the budget, the engine's side of the same paths was
-shorter than it was allowed to be, and every path still meets timing flat:
-the worst flat setup slack is +0.112 ns in ``func`` and +10.8 ns in
-``shift``, and the worst hold slack +0.057 ns at ff_n40C_1v95. The column
-bus takes 2.7 ns more than its share, mostly in the slew of its repeaters
-(0.6 to 0.9 ns), so any later change that lengthens the engine's column
-capture must be checked flat. The scan ports exceed theirs by 2.6 ns
-(``scan_in[4]``, the ``ring_clk`` chain, which has no retiming flop) against
-a 50 ns shift period.
+is). Every group is within its budget in every mode, and every minimum
+figure at ff_n40C_1v95 is above 0 ns. The block is closed against these
+budgets, not only the engine: its layout steps time the top's side of the
+column bus, ``cfg_apply``, the candidates, ``cfg_staged`` and
+``u_engine3``'s ring output against each budget less 0.3 ns for clock skew
+(run record Engines closed in their context). The worst flat slack is
++0.024 ns for setup in ``func`` and +0.002 ns for hold at ff.
 
 Resets
 ------
@@ -313,13 +328,13 @@ the retiming flops described below, which hold their value while
 ``scan_en`` is low and have no reset. They are constant in ``func`` mode,
 but their value after power-on is undefined.
 
-Each engine's ``clk`` chain is longer at the block's pins than in the
-engine alone. A scan flop stands beside each of the 32 top scan pins
-that serve these chains, one between ``scan_in`` and the engine and one
-between the engine and ``scan_out``, clocked like the chain. This keeps the
-block's 10 ns scan port budgets, which hold in every mode, off the long
-wire down to the engines. Such a chain is therefore two bits longer than the
-engine's own chain. The ``ring_clk`` chains have no such flops.
+Each engine's chains are longer at the block's pins than in the engine
+alone. A scan flop stands beside each of the 40 top scan pins that serve
+them, one between ``scan_in`` and the engine and one between the engine and
+``scan_out``, clocked like the chain. This keeps the block's 10 ns scan
+port budgets, which hold in every mode, off the long wire down to the
+engines. Such a chain is therefore two bits longer than the engine's own
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +358,7 @@ engine's own chain. The ``ring_clk`` chains have no such flops.
      - 645, 645, 645, 646
    * - 5j+9
      - ``ring_clk``
-     - ``u_engine<j>`` chain 4
+     - retiming flop, ``u_engine<j>`` chain 4, retiming flop
      - 365
 
 The lengths are those of the final netlists of run 05, as the scan shift

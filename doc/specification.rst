@@ -1027,10 +1027,10 @@ budgets) give the figures of every group of ports.
 Cell counts
 -----------
 
-The block's size is taken from its layout. In run 05 (commit ``bcf2efe``)
-each engine is placed as 18,369 cells and the top as 18,966, without taps
-and fill, so the chip holds 4 x 18,369 + 18,966 = 92,442 standard cells and
-eight SRAMs. These placed counts are the reference for the block's size.
+The block's size is taken from its layout. In run 06 each engine is placed
+as 18,369 cells and the top as 18,916, without taps and fill, so the chip
+holds 4 x 18,369 + 18,916 = 92,392 standard cells and eight SRAMs (92,442
+in run 05). These placed counts are the reference for the block's size.
 They replace the plan's 80,000 cells (68,000 in the engines and 12,000 at
 the top), which counted too few of the cells that layout adds. The
 specification's ceiling stays at 34,000 cells per engine and 24,000 at the
@@ -1055,66 +1055,85 @@ other stage, ``synth`` included) counts an earlier database, and ``make
 cells-stages-engine`` and ``make cells-stages-top`` print every stage side by
 side.
 
-.. list-table:: Placed cells by kind, run 05 (commit ``bcf2efe``, ``make cells-engine cells-top``)
+.. list-table:: Placed cells by kind, run 05 (commit ``bcf2efe``) and the top of run 06 (flow of ``a4d5e29``), ``make cells-engine cells-top``
    :header-rows: 1
 
    * - kind
      - engine
      - top
+     - top, run 06
    * - logic from synthesis
      - 11,713
      - 4,507
+     - 4,492
    * - logic rebuilt by timing repair
      - 1,277
      - 76
+     - 161
    * - flops
      - 2,938
+     - 3,634
      - 3,634
    * - clock gates
      - 41
      - 67
+     - 67
    * - scan retiming flops
      - 0
      - 32
+     - 40
    * - scan output gates
+     - 5
      - 5
      - 5
    * - tie cells
      - 1
      - 64
+     - 65
    * - clock tree buffers
      - 572
      - 994
+     - 973
    * - global placement's repair buffers
      - 838
      - 4,480
+     - 4,663
    * - design repair buffers
      - 13
      - 1,542
+     - 1,111
    * - port buffers
      - 346
      - 423
+     - 415
    * - timing repair buffers
      - 321
      - 1,135
+     - 986
    * - hold buffers
      - 302
      - 1,608
+     - 1,838
    * - antenna diodes
      - 2
      - 216
+     - 245
    * - antenna repeaters and loads
      - 0
      - 183
+     - 221
    * - placed cells
      - 18,369
      - 18,966
+     - 18,916
    * - taps, apart
      - 4,346
+     - 40,213
      - 40,213
    * - fill, apart
      - 22,645
      - 351,867
+     - 351,532
 
 Neither level has decap cells, and the top's twelve macros are not counted.
 Synthesis gives the engine 15,449 cells (12,468 logic, 2,938 flops, 41
@@ -1183,6 +1202,16 @@ failing path or limit of the design.
 The logic, flops, clock gates, scan cells, clock trees, timing repair and
 antenna cells follow from the design, though the size of the trees and of
 timing repair also depends on their settings.
+
+In run 06 the top's slew margin moved from every repair step to the final
+repair on extracted wires, as 10%, and sign-off's slew, capacitance and
+fanout checks still pass. Design repair buffers at the top fell from 1,542
+to 1,111. The hold margin at the top went from 0.05 to 0.02 ns for the
+scan inputs' port paths (run record Engines closed in their context), yet
+hold buffers rose from 1,608 to 1,838 with that layout's clock tree, so the
+hold margin is not what sets their number there. The engine's count is
+unchanged in run 06, since its layout did not change. The top's run 06
+count adds the 8 retiming flops of the ``ring_clk`` chains.
 
 Planned estimates
 ~~~~~~~~~~~~~~~~~

@@ -14,18 +14,34 @@ cluster_engine,setup_slack_ns,0.194354
 cluster_engine,synth_cells,15449
 cluster_engine,timed_endpoints,12719
 cluster_engine,wire_length_um,804881
+cluster_engine-eco,bench_cycles_per_crossing,8
+cluster_engine-eco,bench_latency_cycles,17
+cluster_engine-eco,cell_area_um2,217182
+cluster_engine-eco,cells_touched,128
+cluster_engine-eco,core_area_um2,327389
+cluster_engine-eco,die_area_um2,333512
+cluster_engine-eco,excepted_endpoints,1272
+cluster_engine-eco,exceptions,10
+cluster_engine-eco,hold_slack_ns,0.068099
+cluster_engine-eco,max_delays_ns,12.5
+cluster_engine-eco,period_ns,12.5
+cluster_engine-eco,power_mw,4.86433
+cluster_engine-eco,setup_slack_ns,0.190976
+cluster_engine-eco,synth_cells,15636
+cluster_engine-eco,timed_endpoints,12719
+cluster_engine-eco,wire_length_um,821719
 waal_fex,bench_cycles_per_crossing,8
 waal_fex,bench_latency_cycles,17
-waal_fex,cell_area_um2,198555
+waal_fex,cell_area_um2,204949
 waal_fex,core_area_um2,5.96527e+06
 waal_fex,die_area_um2,6.03063e+06
 waal_fex,excepted_endpoints,672
 waal_fex,exceptions,10
-waal_fex,hold_slack_ns,0.060957
+waal_fex,hold_slack_ns,0.002063
 waal_fex,max_delays_ns,12.5
 waal_fex,period_ns,12.5
-waal_fex,power_mw,112.488
-waal_fex,setup_slack_ns,0.128985
+waal_fex,power_mw,112.472
+waal_fex,setup_slack_ns,0.02353
 waal_fex,synth_cells,8302
-waal_fex,timed_endpoints,19191
-waal_fex,wire_length_um,2.82064e+06
+waal_fex,timed_endpoints,19223
+waal_fex,wire_length_um,2.73768e+06

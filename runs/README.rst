@@ -7,8 +7,8 @@ specification's clock uncertainty. Overflow counts gcell edges over capacity
 after global route (horizontal/vertical) or, from run 05, gcell edges over
 the router's reserved capacity after repair. Up to run 04 the top's figures
 rest on the placed engine's abstract, and every top figure on the
-typical-only SRAM view, so they are estimates. Run 05 figures are sign-off's,
-on extracted parasitics.
+typical-only SRAM view, so they are estimates. From run 05 the figures are
+sign-off's, on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,36 @@ on extracted parasitics.
      - 17 edges at reserve
      - 0
      - 3,684.0 x 1,637.0 um
+   * - 06
+     - engine
+     - ``a4d5e29``
+     - GDS, sign-off PASS
+     - +0.194
+     - 0
+     - +0.068
+     - 53 edges at reserve
+     - 0
+     - 577.5 x 577.5 um
+   * - 06
+     - top
+     - ``a4d5e29``
+     - GDS, sign-off PASS
+     - +0.024
+     - 0
+     - +0.002
+     - 5 edges at reserve
+     - 0
+     - 3,684.0 x 1,637.0 um
+   * - 07
+     - engine ECO
+     - ``aa70a49``
+     - ECO stage, sign-off PASS
+     - +0.191
+     - 0
+     - +0.068
+     - incremental
+     - 0
+     - 577.5 x 577.5 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -155,8 +185,10 @@ Records:
 * 03, Top level closed at placement, grid joined to the SRAMs
 * 04, Engine long paths fixed in the RTL
 * 05, First routed layouts of both levels
+* 06, Engines closed in their context
+* 07, Presampler ECO
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
-global route of the top), ``cluster_engine-final.png`` and
-``waal_fex-final.png`` (run 05 routed layouts).
+global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
+``waal_fex-final.png`` (run 06 routed top).

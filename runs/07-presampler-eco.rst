@@ -1,0 +1,95 @@
+Presampler ECO
+==============
+
+The front fraction's numerator changed from S_1 to S_1 + floor(S_0 / 2)
+after sign-off (Waal-FEX specification, ECO: presampler in the front
+fraction). The change is a patch in ``eco/``, applied by ``make eco-source``
+to a copy of the tracked files, and made as a scripted stage on the
+signed-off engine database of run 06 (``make engine-eco``). The top's own
+database is not changed: the chip is reassembled from it, the ECO'd
+engine's views and its GDS (``make eco-chip``), and signed off in its own
+configuration. Before anything was built the change was reviewed (DR-18 to
+DR-23 in the design review). Two findings had to be fixed first: the 2%
+goal was written so that sign-off could not measure it, and ``make
+signoff`` did not yet build or sign off the ECO.
+
+The figures come from the layouts of run 06 with the ECO stage of commit
+``aa70a49``, and from the sign-off runs recorded in ``runs/signoff.csv``.
+
+The stage
+---------
+
+The patched ``depth_weighting`` is synthesized alone, and the fan-in of the
+28 ``front_sum`` registers (74 cells) is copied into the routed database by
+register name. Each layer-sum bit reaches the new adders through a
+``buf_4`` placed beside its register. A first try without these buffers
+slowed the layer sums' existing paths into the weighted sums by about
+0.5 ns (engine setup -0.47 ns), since the new wires run about 350 um to the
+numerator registers. The new cells are placed in free sites next to their
+loads with every signed-off cell locked, fill is removed and laid again,
+and the 201 nets whose pins changed are routed again incrementally. The
+adders meet their timing without sizing.
+
+Synthesis first built a ripple adder for the new logic, because it counts
+a full adder's carry at about half of the 1.0 ns that the routed cell takes
+at ss. With the layer sums' input delay honest at 2.5 ns, that adder needed
+two sizing rounds and met by only 0.11 ns. The ECO's synthesis constraint
+gives the layer sums 4.0 ns instead (its reason is written there), which
+gives a shorter carry chain that meets by 0.84 ns with no sizing.
+
+.. list-table:: Instances touched (``make engine-eco-touched``)
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - added
+     - 128 (74 adder cells, 54 buffers)
+   * - removed, resized, moved
+     - 0
+   * - reconnected
+     - 28 numerator registers
+   * - touched
+     - 156 of at most 367 (2% of 18,369)
+
+Fill is counted apart: 254 fill cells were removed or moved and 147 laid.
+Sign-off's own figures agree (128 added, nothing removed, resized or moved)
+and its goal ``cells_touched`` passes at 128 of 367; it counts no
+reconnected cell, so the project's count is the binding one. The router
+rewired 265 nets in all by sign-off's count, 66 of them neighbours whose
+pins did not change, six of those clock leaf nets (DR-20).
+
+Sign-off
+--------
+
+.. list-table:: Engine before and after the ECO (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - run 06
+     - ECO
+   * - SIGNOFF
+     - PASS, 28 checks
+     - PASS, 29 checks (``frozen`` added)
+   * - setup at ss, hold at ff
+     - +0.194, +0.068 ns
+     - +0.191, +0.068 ns
+   * - placed cells
+     - 18,369
+     - 18,497
+   * - power
+     - 4.842 mW
+     - 4.864 mW
+   * - IR drop
+     - 0.174 mV (0.01%)
+     - 0.174 mV (0.01%)
+   * - clock latency, skew
+     - 2.871, 0.214 ns
+     - 2.878, 0.213 ns
+
+The ``frozen`` check holds the ports, pins, pin order, outline, placement
+and clock tree of the signed-off engine. The equivalence check proves the
+ECO'd netlist equal to the whole patched engine synthesized again; the
+``rtl`` check compares it with the patched RTL, 555 of its 8,892 points
+on random cycles. Mutants: 29 of 30 caught (27 by the engine's own bench),
+the same survivor as the frozen design. The ECO'd engine's LEF has the
+signed-off outline and all 357 pins (``make engine-eco-lef``).

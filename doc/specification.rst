@@ -909,15 +909,17 @@ about the block, since the chip cannot feed the straps there.
 Layout results
 --------------
 
-Both levels were routed, extracted and taken through sign-off in run 05
-(run record First routed layouts of both levels, ``make engine-gds
-top-gds``). Both levels pass sign-off: the engine with 27 checks and the
-top with 30 (SIGNOFF PASS), the top's run after the GDS finish step had
-filled one metal hole that its first run found. Slack is at ss_100C_1v60 for setup and
+Both levels were first routed, extracted and taken through sign-off in
+run 05 (run record First routed layouts of both levels), and laid out again
+in run 06 with the top closed against the engines' port budgets (run
+record Engines closed in their context, ``make engine-gds top-gds``). In
+run 06 both levels pass sign-off, the engine with 28 checks and the top
+with 30 (SIGNOFF PASS), the die-area goals included. The engine's layout is
+the same as in run 05. Slack is at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV. The top's
 figures rest on the typical-only SRAM view, so they are estimates.
 
-.. list-table:: Sign-off figures, run 05
+.. list-table:: Sign-off figures, run 06
    :header-rows: 1
 
    * - figure
@@ -928,40 +930,40 @@ figures rest on the typical-only SRAM view, so they are estimates.
      - 8,302
    * - cells as routed, without fill and taps
      - 18,369
-     - 18,966
+     - 18,916
    * - flops
      - 2,938
      - 3,634
    * - setup slack, ``func``
      - +0.194 ns
-     - +0.129 ns
+     - +0.024 ns
    * - hold slack, ``func``
      - +0.068 ns
-     - +0.061 ns
+     - +0.002 ns
    * - setup slack, ``shift``
      - +5.17 ns
-     - +10.9 ns
+     - +10.89 ns
    * - clock skew
      - 0.214 ns
-     - 0.373 ns
+     - 0.322 ns
    * - power, sustained workload
      - 4.84 mW
      - 112.5 mW
    * - static IR drop
      - 0.17 mV (0.01%)
-     - 22.7 mV (1.26%)
+     - 22.8 mV (1.27%)
    * - wire length
      - 805 mm
-     - 2,821 mm
+     - 2,738 mm
    * - vias
      - 155,622
-     - 183,820
+     - 174,588
    * - router markers after detailed routing
      - 0
      - 0
    * - DRC errors
      - 0
-     - 0 (1 in the first run, see below)
+     - 0
    * - lines and branches covered
      - 100%
      - 100%
@@ -969,7 +971,7 @@ figures rest on the typical-only SRAM view, so they are estimates.
      - 29 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
-The top's routed count excludes the engines and includes the 32 scan
+The top's routed count excludes the engines and includes the 40 scan
 retiming flops, the clock tree and the repair and antenna cells. Its power
 covers the whole block, 92.0 mW of it in the macros (the eight SRAMs at
 6 mW each and the four engines, as sign-off counts them), and is an
@@ -977,10 +979,10 @@ estimate, since the SRAMs' share rests on their typical-only view and the
 6 mW figure. The engine's LVS, antenna, equivalence and RTL checks pass,
 and its clock-pin slew is 113 ps.
 
-The top's one DRC error was a met4 hole of 0.139 um² between router wires
-of one net above ``u_engine2``, under the kit's minimum of 0.2 um². The
-router does not check hole areas, so the GDS finish step now fills such
-holes in the top cell.
+In run 05 the top's first sign-off found one DRC error, a met4 hole of
+0.139 um² between router wires of one net, under the kit's minimum of
+0.2 um². The router does not check hole areas, so the GDS finish step fills
+such holes in the top cell.
 
 Before run 05 the levels were placed and globally routed only. Those runs
 have their own records, from First placements of both levels (run 02) to
@@ -994,7 +996,7 @@ final netlists and the sign-off parasitics of both levels, in both modes at
 both corners. No endpoint fails. Paths through the SRAMs rest on their
 typical-only view, so these figures are estimates.
 
-.. list-table:: Flat timing, run 05
+.. list-table:: Flat timing, run 06
    :header-rows: 1
 
    * - mode
@@ -1003,26 +1005,27 @@ typical-only view, so these figures are estimates.
      - worst hold slack (ns)
    * - ``func``
      - ss_100C_1v60
-     - +0.112
-     - +0.475
+     - +0.024
+     - +0.200
    * - ``func``
      - ff_n40C_1v95
      - +1.425
-     - +0.057
+     - +0.002
    * - ``shift``
      - ss_100C_1v60
      - +10.832
-     - +0.293
+     - +0.200
    * - ``shift``
      - ff_n40C_1v95
      - +12.008
-     - +0.057
+     - +0.002
 
-On some engine ports the top's part of the path is longer than its budget,
-for example on the column bus (8.68 ns against 6.0 ns), on the scan ports
-and, in ``shift``, on the resets. The engine's part of those paths is shorter than its budget allows, so they
-still meet timing flat. The Waal-FEX integration notes (Engine port
-budgets) give the figures of every group of ports.
+The top's port delays count from the top's register nearest the mean over
+its own registers, as the top's sign-off counts them. Every group of engine
+ports is within its budget in every mode (the column bus at 5.61 ns against
+6.0 ns); the Waal-FEX integration notes (Engine port budgets) give the
+figures of every group. In run 05 the column bus had taken 8.68 ns and the
+engines' ``ring_clk`` scan inputs 13.06 ns against 10.5 ns.
 
 Cell counts
 -----------

@@ -359,9 +359,9 @@ chain.
    * - 5j+9
      - ``ring_clk``
      - retiming flop, ``u_engine<j>`` chain 4, retiming flop
-     - 365
+     - 367
 
-The lengths are those of the final netlists of run 05, as the scan shift
+The lengths are those of the final netlists of run 06, as the scan shift
 check (``make scan-shift-top``) traces them and sees them in simulation.
 The engine's own chains are 643, 643, 643, 644 and 365 flops. The longest
 chain, 848 flops, sets the shift time: 42.4 us at 20 MHz. The lengths

@@ -462,24 +462,27 @@ upright stripes of equal count, one for each chain, and each chain runs
 down its stripe and back up, so both of its ends lie near the north edge,
 where the scan ports are.
 
-In the final netlists of run 05 the top's ``clk`` chains hold 847, 848, 848
+In the final netlists of run 06 the top's ``clk`` chains hold 847, 848, 848
 and 848 flops and its ``ring_clk`` chain 243. Each engine's ``clk`` chains
-hold 643, 643, 643 and 644 flops and its ``ring_clk`` chain 365. The
+hold 643, 643, 643 and 644 flops and its ``ring_clk`` chain 365, and at
+the block's pins 645, 645, 645, 646 and 367 with the retiming flops. The
 longest chain, 848 flops, shifts in 42.4 us at 20 MHz. The scan shift
 checks (``make scan-shift-engine``, ``make scan-shift-top``) shift through
 every chain of the final netlists.
 
-The engines' ``clk`` chains pass one more scan flop at each end at the top.
+The engines' chains pass one more scan flop at each end at the top.
 The specification's limits give every scan port 10 ns outside the block in
 every mode, and the scan paths are timed in ``func`` mode as well. That
 leaves about 2 ns of the 12.5 ns period for more than 1 mm of wire from a
 north-edge scan pin down to an engine, and the top's first placement missed
 it by about 1 ns on these ports (run record First placements of both
-levels). A scan flop therefore stands beside each of the 32 top scan pins
-that lead to an engine's ``clk`` chain, clocked like the chain, and the long
-wire to the engine gets a whole period. Each engine's ``clk`` chain is two
-bits longer at the top than in the engine alone. The ``ring_clk`` chains
-have 90 ns for the same wire and go without.
+levels). A scan flop therefore stands beside each of the 40 top scan pins
+that lead to an engine's chain, clocked like the chain, and the long wire
+to the engine gets a whole period. Each engine chain is two bits longer at
+the top than in the engine alone. Up to run 05 the ``ring_clk`` chains went
+without, but in ``shift`` their 10.5 ns budget at the engine left the top
+0.5 ns for the same wire, which took 3.1 ns (run record Engines closed in
+their context).
 
 Resets
 ~~~~~~

@@ -323,8 +323,8 @@ no chain mixes the two clocks. The chains are stitched in the layout, so
 ``scan_out`` is tied low in the RTL and carries the chains only in the
 netlists from global placement on. The ends of the top's own chains reach
 their ``scan_out`` pins through an AND gate with ``scan_en``, so those bits
-are low in ``func`` mode. The bits of the engines' ``clk`` chains come from
-the retiming flops described below, which hold their value while
+are low in ``func`` mode. The bits of the engines' chains come from the
+retiming flops described below, which hold their value while
 ``scan_en`` is low and have no reset. They are constant in ``func`` mode,
 but their value after power-on is undefined.
 

@@ -23,10 +23,10 @@ CLOCK_PERIOD = 12.5
 RING_PERIOD = 100.0
 RING_DELAY = 37.0
 
-# Top scan_out bits: the top's own chains and the engines' ring_clk chains
-# end in an AND with scan_en, the engines' clk chains in a retiming flop
-GATED_SCAN_BITS = [0, 1, 2, 3, 4, 9, 14, 19, 24]
-RETIMED_SCAN_BITS = [5 * engine + 5 + chain for engine in range(4) for chain in range(4)]
+# Top scan_out bits: the top's own chains end in an AND with scan_en, the
+# engines' chains in a retiming flop
+GATED_SCAN_BITS = [0, 1, 2, 3, 4]
+RETIMED_SCAN_BITS = [5 * engine + 5 + chain for engine in range(4) for chain in range(5)]
 
 # Outputs that must be known from the reset's release on: (port, bits or None
 # for all, value they must hold or None, reason)
@@ -50,7 +50,7 @@ CONTROL = {
         ("ring_out_valid", None, None, "frames the ring bytes for the chip"),
         ("ring_out_data", None, None, "held low by the ring reset, idle bytes pass through as zero"),
         ("scan_out", GATED_SCAN_BITS, 0,
-         "the top's own chains and the engines' ring_clk chains end in an AND with scan_en"),
+         "the top's own chains end in an AND with scan_en"),
     ],
 }
 
@@ -64,7 +64,7 @@ DATA = {
     ],
     "waal_fex": [
         ("scan_out", RETIMED_SCAN_BITS,
-         "the engines' clk chains end in retiming flops without reset, undefined after power-on"),
+         "the engines' chains end in retiming flops without reset, undefined after power-on"),
     ],
 }
 

@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
 threads=${SIGNOFF_THREADS:-8}
-# SIGNOFF_ARGS=--release holds every level to the release bars
+# SIGNOFF_ARGS=--release holds every level to the release bars, against
+# the figures that runs/signoff.csv records, so that run records nothing
 passed=0
 failed=0
 failures=()
@@ -32,7 +33,11 @@ step() {
 
 # Only SIGNOFF PASS signs a level off
 signoff_level() {
-    signoff run "signoff/$1.toml" -j "$threads" --record ${SIGNOFF_ARGS:-} | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
+    local record=--record
+    case " ${SIGNOFF_ARGS:-} " in
+        *" --release "*) record="" ;;
+    esac
+    signoff run "signoff/$1.toml" -j "$threads" $record ${SIGNOFF_ARGS:-} | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
 # The spine's signal wires use at most 70% of its horizontal tracks in

@@ -15,42 +15,50 @@ the spine and the sorter and readout at the east end.
 
 ## Status
 
-Both levels are laid out to GDS and have been through a whole sign-off run
-each (run 05), and both are signed off (SIGNOFF PASS). The RTL is frozen at commit `a3aa45f`; after freeze an RTL change
-needs a reason from a report, a review or a failing test. No sign-off item
-is open, so `signoff/pending` is empty; what remains to be done is listed
-below.
+Release 1.0 is commit `RELEASE_COMMIT`. Both chips are signed off: the
+signed-off design (run 06) and the design after the presampler ECO (run
+07), in which the front fraction's numerator is S_1 + S_0 / 2. All four
+sign-off configurations give SIGNOFF PASS under the release bars
+(`signoff run --release`), and `make signoff` passes from a fresh clone
+(FRESH_CLONE_LINE). `signoff/pending` is empty. The RTL of the signed-off
+design is frozen at commit `a3aa45f`; the ECO's change is the patch in
+`eco/`.
 
-| target | limit | measured | run |
+| target | limit | signed-off chip (run 06) | ECO'd chip (run 07) |
 |---|---|---|---|
-| crossing rate | one every 8 cycles | 8 cycles | testbench `+test=workload` |
-| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | `make test-dividers` |
-| engine cells | 34,000 at most | 15,449 synthesized, 18,369 placed | run 05 |
-| top cells | 24,000 at most | 8,302 synthesized, 18,966 placed | run 05 |
-| engine setup and hold | met at ss and ff | +0.194 ns, +0.068 ns (sign-off) | run 05 |
-| top setup and hold | met at ss and ff | +0.129 ns, +0.061 ns (sign-off, engines by their views) | run 05 |
-| flat setup and hold | met | +0.112 ns, +0.057 ns (`make flat-timing`) | run 05 |
-| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | run 05 |
-| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | run 05 |
-| channels between engines | 40 um at most | 30 um | floorplan check |
-| spine wiring | 70% of tracks at most | 44.5% of the horizontal tracks in signal wires | run 05 |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | run 05 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | CI |
-| scan shift | every chain | 25 of 25 chains, longest 848 flops | run 05 |
-| sign-off | SIGNOFF PASS at every level | engine PASS; top PASS | run 05, and `make signoff` from a fresh clone |
+| crossing rate | one every 8 cycles | 8 cycles | 8 cycles |
+| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | 17 cycles |
+| engine cells | 34,000 at most | 15,449 synthesized, 18,369 placed | 15,636 synthesized, 18,497 placed |
+| top cells | 24,000 at most | 8,302 synthesized, 18,916 placed | unchanged |
+| engine setup and hold (sign-off) | met at ss and ff | +0.194 ns, +0.068 ns | +0.191 ns, +0.068 ns |
+| top setup and hold (sign-off, engines by their views) | met at ss and ff | +0.024 ns, +0.002 ns | ECO_TOP_SLACK |
+| flat setup and hold (`make flat-timing`) | met | +0.024 ns, +0.002 ns | ECO_FLAT |
+| engine port budgets, flat | every group within its budget | met, column bus 5.61 of 6.0 ns | ECO_BUDGET |
+| ECO instances touched | 2% of 18,369 at most (367) | | 156 (`make engine-eco-touched`) |
+| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged (`frozen`) |
+| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged |
+| die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same |
+| channels between engines | 40 um at most | 30 um | 30 um |
+| spine wiring | 70% of tracks at most | 44.5% of the horizontal tracks (run 05 floorplan) | unchanged |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.27% | engine 0.01%, top ECO_IR |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% |
+| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | the same |
+| scan shift | every chain | 25 of 25 chains, longest 848 flops | 25 of 25 |
 
 Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates. The top's own sign-off times the engines by their
 Liberty views; flat timing times them from their netlists and parasitics.
+The top's margins are thin in run 06: 2 ps of hold at ff on the scan
+inputs' retiming flops, in its sign-off and flat. The run records in
+`runs/` give the paths and causes.
 
-Still to do: the ECO of the front-fraction numerator on the signed-off
-engine database, with its own sign-off configuration; the flow's own
-equivalence job for the top (the sign-off's equivalence and RTL checks of
-the top pass); metal density fill, which sign-off does not check. Four
-mutants survive with no test. None of them changes a port under inputs
-that the interface allows, and three of them leave a part of the design
-checked by reading only (Waal-FEX specification, Surviving mutants).
+Open, and not part of the release: the block carries no metal fill, and
+sign-off does not check density, so the chip must fill over the block
+(integration notes, Hand-off). Four mutants survive with no test; none of
+them changes a port under inputs that the interface allows, and three leave
+a part of the design checked by reading only (Waal-FEX specification,
+Surviving mutants). The flow's own equivalence job covers the engine in CI;
+the top's equivalence rests on sign-off's checks.
 
 ## Using it
 
@@ -62,7 +70,10 @@ This runs `.ci/run`'s steps: the testbench, coverage and mutants at both
 levels with `signoff`, the engine through global placement with its
 floorplan and constraint checks and an equivalence proof against its RTL,
 scan shift and four-state reset on the placed engine with the bad cases they
-must reject, and the early sign-off of both levels. Outside CI:
+must reject, the early sign-off of both levels, and for the ECO's patched
+copy the testbench, coverage and mutants at both levels with the check that
+its new cases fail on the frozen RTL. From a fresh clone with an empty HOME
+it took 13.5 minutes at commit `203ea9f` (11 steps passed). Outside CI:
 
     make signoff
 
@@ -70,10 +81,12 @@ rebuilds both levels to GDS, runs `signoff` at each level, then the
 project's own checks of what the command does not measure: the floorplan and
 scan targets, the spine's track share, scan shift through every chain and
 the four-state reset check on the final netlists, flat timing across the
-levels, and the clock reports (insertion delay, skew and clock-path slew).
-From a fresh clone it took 42 minutes at commit `a82efe4` (13 steps
-passed, 0 failed), most of it the top's sign-off run, and reproduced the
-figures of run 05 exactly. Other targets:
+levels with the engine budget table, the clock reports (insertion delay,
+skew and clock-path slew) and the hand-off. It then applies the ECO to the
+signed-off engine database, reassembles the chip, and runs the ECO's
+touched-instance and LEF checks, both ECO sign-off configurations and the
+same scripts on the ECO'd chip. `SIGNOFF_ARGS=--release make signoff` holds
+every sign-off run to the release bars. Other targets:
 
 | target | what it does |
 |---|---|
@@ -93,6 +106,11 @@ figures of run 05 exactly. Other targets:
 | `make top-abstract` | the routed top's LEF and timing views for the chip |
 | `make handoff` | the hand-off views of the signed-off block in `build/handoff/signed` with a manifest (`HANDOFF_SET=eco` for the ECO'd block), as in the integration notes (Hand-off) |
 | `make handoff-case` | the bad cases that the hand-off checks must reject |
+| `make eco-source`, `make eco-bench` | the sources with the patches of `eco/` applied in `build/eco/source`, and every testbench run of that copy at both levels |
+| `make eco-bench-frozen` | the copy's testbenches on the frozen RTL, where its new cases must fail |
+| `make engine-eco`, `make engine-eco-gds` | the ECO as a scripted stage on the signed-off engine database |
+| `make engine-eco-touched`, `make engine-eco-lef` | the instances that the ECO touched (2% at most), and its LEF against the signed-off one |
+| `make eco-chip` | the ECO'd engine's views and the chip reassembled with it, as the ECO's sign-off configurations read them |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -399,16 +399,17 @@ ECO's own build and sign-off) comes first. The target fails when an item is
 missing, when a constraint file does not read alone, and when a file differs
 from the one that sign-off read.
 
-The signed-off set is run 05, gathered by ``make handoff`` (``HANDOFF_SET``
-is ``signed`` by default) from ``build/``. The ECO has not been made yet.
-Its set is gathered by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``,
-which must hold the same folders as ``build/``: each level's ``final`` and
-``abstract``, ``signoff/LEVEL`` and ``flat``. Each of these can also be named
-on its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
-``HANDOFF_SIGNOFF_waal_fex``, ``HANDOFF_FLAT``), and flat timing writes into
-``build/eco/flat`` with ``FLAT_OUT=build/eco/flat`` and the ECO's netlists
-and SPEF given as ``TOP_NETLIST``, ``ENGINE_NETLIST``, ``TOP_SPEF`` and
-``ENGINE_SPEF``.
+The signed-off set is run 06, gathered by ``make handoff`` (``HANDOFF_SET``
+is ``signed`` by default) from ``build/``. The ECO'd set is run 07, gathered
+by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``, which holds the
+same folders as ``build/`` (each level's ``final`` and ``abstract``, and
+``flat``), with the sign-off runs of the ECO's configurations in
+``build/signoff/LEVEL-eco``. In the ECO'd set the top's database, DEF,
+netlist and SPEF are the signed-off top's, since the ECO changes the engine
+alone, and the top's GDS and views are written again with the ECO'd
+engine's. ``make signoff`` writes both sets. Each folder can also be named on
+its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
+``HANDOFF_SIGNOFF_waal_fex``, ``HANDOFF_FLAT``).
 
 .. list-table::
    :header-rows: 1

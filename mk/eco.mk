@@ -177,6 +177,22 @@ engine-eco-lef-case: $(ENGINE_LEF)
 	! $(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(BUILD)/eco/cases/moved_pin.lef > $(BUILD)/eco/cases/moved_pin.log
 	grep -q '^FAIL: pin ' $(BUILD)/eco/cases/moved_pin.log
 
+# The reassembled chip's top must be the signed-off top byte for byte
+ECO_TOP_FILES := waal_fex.def waal_fex.v waal_fex.spef waal_fex.odb
+eco-top-same: $(ECO_TOP_FINAL)/waal_fex.odb
+	@for file in $(ECO_TOP_FILES); do \
+	    cmp -s $(BUILD)/waal_fex/final/$$file $(ECO_TOP_FINAL)/$$file \
+	        && echo "same: $$file" || { echo "FAIL: $(ECO_TOP_FINAL)/$$file differs from the signed-off top's"; exit 1; }; \
+	done
+
+# The same check must reject a top whose DEF gained one line
+eco-top-same-case: $(ECO_TOP_FINAL)/waal_fex.odb
+	@mkdir -p $(BUILD)/eco/cases/top
+	cp $(ECO_TOP_FINAL)/waal_fex.* $(BUILD)/eco/cases/top/
+	echo "# changed" >> $(BUILD)/eco/cases/top/waal_fex.def
+	! $(MAKE) --no-print-directory eco-top-same ECO_TOP_FINAL=$(BUILD)/eco/cases/top > $(BUILD)/eco/cases/top.log 2>&1
+	grep -q "^FAIL: .*waal_fex.def differs" $(BUILD)/eco/cases/top.log
+
 eco-synth: $(ECO_ENGINE)/synth_full/cluster_engine.v
 eco-views: $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS)
 eco-top-gds: $(ECO_TOP_FINAL)/waal_fex.gds
@@ -185,4 +201,4 @@ eco-top-abstract: $(ECO_TOP_VIEWS)/waal_fex.lef
 # Everything that the ECO's two sign-off configurations read
 eco-chip: eco-source eco-synth engine-eco-gds eco-views engine-eco-lef eco-top-gds eco-top-abstract
 
-.PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip
+.PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip eco-top-same eco-top-same-case

@@ -45,3 +45,18 @@ waal_fex,setup_slack_ns,0.02353
 waal_fex,synth_cells,8302
 waal_fex,timed_endpoints,19223
 waal_fex,wire_length_um,2.73768e+06
+waal_fex-eco,bench_cycles_per_crossing,8
+waal_fex-eco,bench_latency_cycles,17
+waal_fex-eco,cell_area_um2,204949
+waal_fex-eco,core_area_um2,5.96527e+06
+waal_fex-eco,die_area_um2,6.03063e+06
+waal_fex-eco,excepted_endpoints,672
+waal_fex-eco,exceptions,10
+waal_fex-eco,hold_slack_ns,0.002063
+waal_fex-eco,max_delays_ns,12.5
+waal_fex-eco,period_ns,12.5
+waal_fex-eco,power_mw,112.584
+waal_fex-eco,setup_slack_ns,0.02353
+waal_fex-eco,synth_cells,8302
+waal_fex-eco,timed_endpoints,19223
+waal_fex-eco,wire_length_um,2.73768e+06

@@ -95,6 +95,7 @@ else
         ENGINE_SPEF=build/signoff/cluster_engine-eco/parasitics/CORNER.spef)
     step eco-touched make engine-eco-touched
     step eco-lef make engine-eco-lef
+    step eco-top-same make eco-top-same
     step eco-engine-signoff signoff_level cluster_engine-eco
     step eco-top-signoff signoff_level waal_fex-eco
     step eco-engine-scan-shift make scan-shift-engine "${eco[@]}"

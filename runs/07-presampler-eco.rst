@@ -90,6 +90,57 @@ The ``frozen`` check holds the ports, pins, pin order, outline, placement
 and clock tree of the signed-off engine. The equivalence check proves the
 ECO'd netlist equal to the whole patched engine synthesized again; the
 ``rtl`` check compares it with the patched RTL, 555 of its 8,892 points
-on random cycles. Mutants: 29 of 30 caught (27 by the engine's own bench),
-the same survivor as the frozen design. The ECO'd engine's LEF has the
+on random cycles. Mutants: 90% caught by the engine's own bench, with the
+refetch synchronizer's second stage as the survivor, as in the frozen
+design. The ECO'd engine's LEF has the
 signed-off outline and all 357 pins (``make engine-eco-lef``).
+
+The reassembled chip
+--------------------
+
+The top's database, DEF, netlist and extraction are the signed-off top's,
+byte for byte (``make eco-top-same``). Its GDS is streamed again with the
+ECO'd engine's, and its views are written again with the ECO'd engine's
+views. Its configuration ``signoff/waal_fex-eco.toml`` takes the ECO'd
+engine's LEF, Liberty, GDS and sign-off report. Its ``[frozen]`` table
+first started from the signed-off DEF, and sign-off refused it ("frozen.start
+is the final layout itself"), since the two files are equal. The table now
+starts from the signed-off netlist and holds the ports, netlist and clock
+tree, and ``make eco-top-same`` holds the rest.
+
+.. list-table:: The chip before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - run 06
+     - ECO
+   * - top setup, hold (sign-off, engines by their views)
+     - +0.024, +0.002 ns
+     - +0.024, +0.002 ns
+   * - flat ``func`` setup at ss, hold at ff
+     - +0.024, +0.002 ns
+     - +0.024, +0.002 ns
+   * - flat ``shift`` setup at ss, hold at ff
+     - +10.83, +0.002 ns
+     - +10.83, +0.002 ns
+   * - column bus, flat (budget 6.0 ns)
+     - 5.61 ns
+     - 5.61 ns
+   * - candidates, flat (budget 8.0 ns)
+     - 7.60 ns
+     - 7.61 ns
+   * - power
+     - 112.47 mW
+     - 112.58 mW
+   * - top IR drop
+     - 22.8 mV (1.27%)
+     - 22.8 mV (1.27%)
+
+Every engine port group stays within its budget in every mode (``make
+flat-timing`` into ``build/eco/flat`` with the ECO'd netlists and sign-off
+extraction). The worst flat paths are the same as before the ECO; the new
+adders' own paths keep +1.0 ns of setup at ss inside the engine. All of
+the ECO's checks pass in the sign-off run of the reassembled chip but
+``frozen``, which ran again once its start was the netlist.
+
+Not run: a timing ECO at the top, which no path needed.

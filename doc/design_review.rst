@@ -355,8 +355,8 @@ sums, the cluster energy, the cuts, the divider and the candidate and
 object formats. They then checked the plan against the patch, the ECO
 scripts and constraints, and the ECO'd engine that ``make engine-eco``
 builds at commit ``1573632`` (DEF sha256 ``b0928908``). DR-18 to DR-23 come
-from that reading. Each row names the fix that the ECO needs, and none of
-them has been applied yet.
+from that reading. Each row names the fix that the ECO needed; all six were
+applied before the ECO's sign-off runs of run 07.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ them has been applied yet.
        most 367, and a bound of 100 fails it.
      - ``signoff run signoff/cluster_engine-eco.toml --only
        frozen,goals``, whose goal item must read 128 (at most 367), and
-       the whole ECO sign-off (planned)
+       the ECO engine's sign-off of run 07 (SIGNOFF PASS, 128 of 367)
    * - DR-19
      - From a clean checkout ``make signoff`` builds and signs off the
        frozen levels only. Its script builds neither the ECO'd engine nor
@@ -404,7 +404,7 @@ them has been applied yet.
        (``ENGINE_NETLIST``, ``ENGINE_SPEF`` and ``TOP_SPEF``, into an
        output folder of its own), and the scan shift and reset checks on
        the ECO'd engine's netlist.
-     - ``make signoff`` with these steps (planned)
+     - ``make signoff`` with these steps (run 07, from a fresh clone)
    * - DR-20
      - The ECO plan says that only the nets whose pins changed are routed
        again and that the clock tree is untouched. Against the signed-off
@@ -432,7 +432,8 @@ them has been applied yet.
        timing pass. The summary's figure is named for what it counts, the
        nets whose wires the ECO removed.
      - the top's ECO sign-off with the ECO'd engine's views, and flat
-       timing with the ECO'd engine (planned, DR-19)
+       timing with the ECO'd engine (run 07: +0.024 ns setup and +0.002 ns
+       hold, as before the ECO)
    * - DR-21
      - The plan and the specification's Later change section say that the
        numerator bus is as wide as the cluster energy, 16 bits.

@@ -429,8 +429,9 @@ applied before the ECO's sign-off runs of run 07.
        neighbouring nets, clock leaves included, and gives the shift of
        the views. The top's frozen reason (no timing ECO needed at the
        top) holds only once the top's ECO sign-off and the ECO's flat
-       timing pass. The summary's figure is named for what it counts, the
-       nets whose wires the ECO removed.
+       timing pass. The ECO summary's ``nets_rerouted`` (201) counts the
+       nets whose wires the stage removed, and sign-off's (265) every net
+       whose wires changed; the run record says so.
      - the top's ECO sign-off with the ECO'd engine's views, and flat
        timing with the ECO'd engine (run 07: +0.024 ns setup and +0.002 ns
        hold, as before the ECO)

@@ -9,7 +9,7 @@ crossing. It is built in sky130 (sky130hd cells) at 80 MHz.
 
 ![Top level after routing](runs/waal_fex-final.png)
 
-The routed top level: the eight SRAMs turned a quarter turn along the north
+The routed top level of run 06: the eight SRAMs turned a quarter turn along the north
 edge, the four engines along the south edge, the aligner at the west end of
 the spine and the sorter and readout at the east end.
 
@@ -31,16 +31,16 @@ design is frozen at commit `a3aa45f`; the ECO's change is the patch in
 | engine cells | 34,000 at most | 15,449 synthesized, 18,369 placed | 15,636 synthesized, 18,497 placed |
 | top cells | 24,000 at most | 8,302 synthesized, 18,916 placed | unchanged |
 | engine setup and hold (sign-off) | met at ss and ff | +0.194 ns, +0.068 ns | +0.191 ns, +0.068 ns |
-| top setup and hold (sign-off, engines by their views) | met at ss and ff | +0.024 ns, +0.002 ns | ECO_TOP_SLACK |
-| flat setup and hold (`make flat-timing`) | met | +0.024 ns, +0.002 ns | ECO_FLAT |
-| engine port budgets, flat | every group within its budget | met, column bus 5.61 of 6.0 ns | ECO_BUDGET |
+| top setup and hold (sign-off, engines by their views) | met at ss and ff | +0.024 ns, +0.002 ns | +0.024 ns, +0.002 ns |
+| flat setup and hold (`make flat-timing`) | met | +0.024 ns, +0.002 ns | +0.024 ns, +0.002 ns |
+| engine port budgets, flat | every group within its budget | met, column bus 5.61 of 6.0 ns | met, column bus 5.61 of 6.0 ns |
 | ECO instances touched | 2% of 18,369 at most (367) | | 156 (`make engine-eco-touched`) |
 | engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged (`frozen`) |
 | top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged |
 | die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same |
 | channels between engines | 40 um at most | 30 um | 30 um |
 | spine wiring | 70% of tracks at most | 44.5% of the horizontal tracks (run 05 floorplan) | unchanged |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.27% | engine 0.01%, top ECO_IR |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.27% | engine 0.01%, top 1.27% |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | the same |
 | scan shift | every chain | 25 of 25 chains, longest 848 flops | 25 of 25 |

@@ -837,30 +837,33 @@ The engine's tree has an insertion delay of 2.87 ns at ss_100C_1v60,
 its registers from its ``clk`` pin in the engine's sign-off, with 0.21 ns
 of skew. The table gives the mean late arrival of ``clk`` in the routed
 layout at ss_100C_1v60, with extracted parasitics of both levels
-(``make clock-report-top``). The top's tree reaches the engines' ``clk``
-pins at 2.50 to 2.67 ns, so their registers see the edge within 0.1 ns of
-the top's own registers. At ff_n40C_1v95 the top's registers see it at
-2.03 ns and the engines' at 2.00 to 2.05 ns. The worst slew on a clock path
-is 0.36 ns, at ss, against the design limit of 1.0 ns.
+(``make clock-report-top``, run 06). The top's tree reaches the engines'
+``clk`` pins at 3.41 to 3.61 ns, so their registers see the edge 0.14 to
+0.33 ns before the top's own registers. At ff_n40C_1v95 the top's registers
+see it at 2.44 ns and the engines' at 2.31 to 2.38 ns. In run 05 the top's
+tree was about 1.2 ns shorter at ss (its registers at 5.48 ns); the run
+record Engines closed in their context gives what is known of the cause.
+The worst slew on a clock path
+is 0.39 ns, at ss, against the design limit of 1.0 ns.
 
-.. list-table:: Clock arrival at ss_100C_1v60, run 05
+.. list-table:: Clock arrival at ss_100C_1v60, run 06
    :header-rows: 1
 
    * - sinks
      - mean arrival (ns)
      - skew (ns)
    * - the top's registers
-     - 5.48
-     - 0.39
+     - 6.66
+     - 0.34
    * - registers of ``u_engine0`` to ``u_engine3``
-     - 5.39, 5.57, 5.58, 5.46
+     - 6.48, 6.36, 6.52, 6.33
      - 0.22 in each
    * - SRAM clock pins, port 0 and port 1
-     - 5.46 and 5.40
-     - 0.27 and 0.34
+     - 6.64 and 6.66
+     - 0.30 and 0.30
 
 In the routed layout the ``ring_clk`` tree reaches the top's ring
-registers at a mean of 3.51 ns and the engines' at 3.41 to 3.49 ns at ss.
+registers at a mean of 3.50 ns and the engines' at 3.47 to 3.62 ns at ss.
 The ring's paths have a 100 ns period and need no closer match.
 
 The column bus is the main cross-level path. It is launched at the west end

@@ -39,7 +39,7 @@ design is frozen at commit `a3aa45f`; the ECO's change is the patch in
 | top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged |
 | die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same |
 | channels between engines | 40 um at most | 30 um | 30 um |
-| spine wiring | 70% of tracks at most | 44.5% of the horizontal tracks (run 05 floorplan) | unchanged |
+| spine wiring | 70% of tracks at most | 43.6% of the horizontal tracks in signal wires | unchanged |
 | static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.27% | engine 0.01%, top 1.27% |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | the same |

@@ -15,12 +15,14 @@ the spine and the sorter and readout at the east end.
 
 ## Status
 
-Release 1.0 is commit `RELEASE_COMMIT`. Both chips are signed off: the
+Release 1.0 is commit `da297b5`; the commits after it change documents
+only. Both chips are signed off: the
 signed-off design (run 06) and the design after the presampler ECO (run
 07), in which the front fraction's numerator is S_1 + S_0 / 2. All four
 sign-off configurations give SIGNOFF PASS under the release bars
 (`signoff run --release`), and `make signoff` passes from a fresh clone
-(FRESH_CLONE_LINE). `signoff/pending` is empty. The RTL of the signed-off
+(`SIGNOFF_ARGS=--release make signoff` at `da297b5`: 27 steps passed, 0
+failed, in 94 minutes, with the figures below). `signoff/pending` is empty. The RTL of the signed-off
 design is frozen at commit `a3aa45f`; the ECO's change is the patch in
 `eco/`.
 
@@ -73,7 +75,7 @@ scan shift and four-state reset on the placed engine with the bad cases they
 must reject, the early sign-off of both levels, and for the ECO's patched
 copy the testbench, coverage and mutants at both levels with the check that
 its new cases fail on the frozen RTL. From a fresh clone with an empty HOME
-it took 13.5 minutes at commit `203ea9f` (11 steps passed). Outside CI:
+it took 16 minutes at commit `911dcc6` (11 steps passed). Outside CI:
 
     make signoff
 

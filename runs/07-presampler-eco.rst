@@ -143,4 +143,10 @@ adders' own paths keep +1.0 ns of setup at ss inside the engine. All of
 the ECO's checks pass in the sign-off run of the reassembled chip but
 ``frozen``, which ran again once its start was the netlist.
 
+From a fresh clone at commit ``da297b5``, ``SIGNOFF_ARGS=--release make
+signoff`` rebuilt both levels and the ECO and passed all 27 steps in 94
+minutes: all four configurations SIGNOFF PASS under the release bars, each
+run's figures within 2% of the record, and the project's scripts on both
+chips, the hand-off of both sets included.
+
 Not run: a timing ECO at the top, which no path needed.

@@ -26,6 +26,19 @@ lappend barred sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf
 lappend barred sky130_fd_sc_hd__dl* sky130_fd_sc_hd__dlclkp*
 set_dont_use -quiet $barred
 
+# A change mapped onto spare cells may use only the spares' masters: every
+# other combinational cell is barred, flops and clock gates stay as above
+if {[info exists env(SYNTH_CELLS_ONLY)] && $env(SYNTH_CELLS_ONLY) ne ""} {
+    set allowed $env(SYNTH_CELLS_ONLY)
+    set others {}
+    foreach lib_cell [get_lib_cells *] {
+        set name [get_name $lib_cell]
+        if {$name in $allowed || [regexp {__(s?df|s?dl|conb|fill|tap|decap|diode)} $name]} continue
+        lappend others $name
+    }
+    set_dont_use -quiet $others
+}
+
 # Registers hold the source's value under the source's name, and none is
 # joined or dropped for being constant or equal, so that the sign-off's
 # register mapping and the equivalence check can pair them.

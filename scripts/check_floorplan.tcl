@@ -200,8 +200,13 @@ foreach bterm [$block_db getBTerms] {
     }
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block_db getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {[dict size $stitched] > 0 && ![dict exists $stitched [$inst getName]]} {
         fail "scan flop [$inst getName] is on no chain"
@@ -212,7 +217,7 @@ foreach inst [$block_db getInsts] {
         fail "flop [$inst getName] has no scan"
     }
 }
-puts "check: [dict size $stitched] of $flops scan flops on chains"
+puts "check: [dict size $stitched] of $flops scan flops on chains, $spare_flops spare flops off them"
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures"

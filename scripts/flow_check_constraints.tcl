@@ -38,9 +38,47 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Endpoints and clocks
+# Spare flops have their clock tied low, so they stand apart here
+proc tied_spare_pin {name} {
+    if {![regexp {^(spare_[^/]+)/([A-Z_]+)$} $name -> inst_name pin_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            return 1
+        }
+    }
+    return 0
+}
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock
-set text [string trim [sta::redirect_string_end]]
+check_setup -verbose -unconstrained_endpoints -no_clock
+set groups {}
+set spare_pins 0
+foreach line [split [string trim [sta::redirect_string_end]] \n] {
+    if {![string match " *" $line]} {
+        lappend groups $line {}
+    } elseif {[tied_spare_pin [string trim $line]]} {
+        incr spare_pins
+    } else {
+        lset groups end [concat [lindex $groups end] [list $line]]
+    }
+}
+set text ""
+foreach {header pins} $groups {
+    if {[llength $pins] || ![string match "*unclocked*" $header]} {
+        append text $header \n [join $pins \n] \n
+    }
+}
+set text [string trim $text]
+puts "check: $spare_pins unclocked pins of spare flops with their clock tied"
 if {$text ne ""} {
     fail "unconstrained in $mode: [lindex [split $text \n] 0]"
     puts $text

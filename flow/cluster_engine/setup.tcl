@@ -19,3 +19,6 @@ set repair_settings {-area_per_period 20}
 # wire rules, and sign-off, on the minimum ones, finds up to 0.035 ns less
 # hold slack on the inputs into the window banks, so repair keeps 0.1 ns.
 set hold_margin 0.1
+
+# Spare clusters: about 2% of the placed cells, 20 spares a cluster
+set spare_clusters 18

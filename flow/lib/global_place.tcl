@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/report.tcl
 load_design floorplan
 
@@ -18,6 +19,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Chains follow the placement, so stitching adds short wires only
 stitch_scan_chains $scan_chains
+
+# Spare clusters over the placed logic, off every chain
+place_spares $spare_clusters
 
 # Legal rows, so that the stage's DEF can be checked for taps and supplies
 foreach flop $retimed {

@@ -56,3 +56,6 @@ if {[info exists ::env(FLOW_ENGINE_VIEWS)]} {
 set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]
+
+# Spare clusters: the engine change's mix twice over
+set spare_clusters 16

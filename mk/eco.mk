@@ -81,14 +81,19 @@ ENGINE_FINAL := $(BUILD)/cluster_engine/final
 
 $(ECO_ENGINE_RTL): eco-source
 
-$(eval $(call stamp,$(ECO_ENGINE)/synth/inputs.sha256,$(ECO_ENGINE_RTL) $(ECO_ENGINE_SDC) tools/synthesis.tcl))
+# The change is synthesized with the logic masters of the spare clusters
+# only: flops, delay cells and diodes of the clusters are not for synthesis
+SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/lib/spares.tcl | grep -v -e __sdf -e __dlygate -e __diode)
+
+$(eval $(call stamp,$(ECO_ENGINE)/synth/inputs.sha256,$(ECO_ENGINE_RTL) $(ECO_ENGINE_SDC) tools/synthesis.tcl flow/lib/spares.tcl))
 $(ECO_ENGINE)/synth/depth_weighting.v: $(ECO_ENGINE)/synth/inputs.sha256
-	SYNTH_TOP=depth_weighting SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_RTL)" \
+	@test -n "$(SPARE_LOGIC)" || { echo "no spare masters read from flow/lib/spares.tcl"; exit 1; }
+	SYNTH_TOP=depth_weighting SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_RTL)" SYNTH_CELLS_ONLY="$(SPARE_LOGIC)" \
 	SYNTH_SDC=constraints/eco/depth_weighting.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1
 
 $(eval $(call stamp,$(ECO_FINAL)/inputs.sha256,$(ENGINE_FINAL)/cluster_engine.odb $(ECO_ENGINE)/synth/depth_weighting.v \
-	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/cluster_engine/eco.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
+	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/lib/spares.tcl flow/cluster_engine/eco.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
 $(ECO_FINAL)/cluster_engine.odb: $(ECO_FINAL)/inputs.sha256
 	FLOW_BLOCK=cluster_engine ECO_NETLIST=$(ECO_ENGINE)/synth/depth_weighting.v ECO_OUT=$(ECO_FINAL) \
 		$(LAYOUT) -log $(ECO_FINAL)/eco.log flow/cluster_engine/eco.tcl > /dev/null

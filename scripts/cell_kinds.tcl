@@ -4,6 +4,7 @@
 # design first (tests/cases).
 
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "final"}]
 load_design $stage
 if {[info exists ::env(FLOW_CASE)]} {
@@ -49,6 +50,8 @@ set kinds {
     hold           "hold buffers"
     diodes         "antenna diodes"
     antenna        "antenna repeaters and loads"
+    spares         "spare cells"
+    spare_ties     "spare tie cells"
 }
 
 # Masters by function
@@ -79,6 +82,8 @@ set rules [list \
     hold        {^hold[0-9]+$}                                  $repeater \
     diodes      {^ANTENNA_[0-9]+$}                              "${cell}diode_2$" \
     antenna     {^(antbuf|antload)[0-9]+$}                      $repeater \
+    spares      "^${spare_prefix}\[0-9\]+_\[a-z0-9_\]+_\[0-9\]+\$" "^([join [dict keys $spare_cluster] |])\$" \
+    spare_ties  "^${spare_prefix}\[0-9\]+_tie\$"                "^$spare_tie\$" \
 ]
 
 # Clock nets: from each clock's source port through repeaters and clock

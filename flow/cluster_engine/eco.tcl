@@ -1,8 +1,9 @@
-# Engine ECO on the signed-off database: the front numerator becomes
-# S1 + S0 / 2, from the changed module's netlist
+# Engine ECO on the signed-off database, in the metal layers only: the
+# front numerator becomes S1 + S0 / 2, built from spare cells
 
 source flow/lib/setup.tcl
 source flow/lib/eco.tcl
+source flow/lib/spares.tcl
 source tools/hooks/routed.tcl
 set clock_tree_built 1
 load_design final
@@ -15,61 +16,29 @@ file mkdir $out
 set design [ord::get_db_block]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# Fill gives way to the new cells; from here on every changed net is noted
-# for the incremental global route
-remove_fillers
-set start_cells [dict create]
+# Every cell keeps its master, place and orientation, and fill stays
+set base [dict create]
 foreach inst [$design getInsts] {
-    dict set start_cells [$inst getName] 1
+    dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# New logic: the cones of the front_sum registers, synthesized with the
+# spares' masters only, each cell on a free spare. The old D nets keep
+# their other loads.
 global_route -start_incremental
-
-# New logic: the cones of the front_sum registers, which read the layer sum
-# registers. Each layer sum reaches the new adders through a buffer of its
-# own: the presampler sums stand about 350 um from front_sum, and that wire
-# on the registers' outputs slowed their paths into the weighted sums by
-# 0.5 ns. The old D nets stay on their other loads, so the sweep finds
-# nothing to remove unless a repeater fed only a front_sum register.
 set cells [eco_read_netlist $::env(ECO_NETLIST)]
-set patch [eco_copy_cones $cells {front_sum} u_weighting. {layer_sum u_layer_sums.layer_sum} eco_front sky130_fd_sc_hd__buf_4]
+set patch [eco_spare_patch $cells {front_sum} u_weighting. {layer_sum u_layer_sums.layer_sum} eco_front]
 set touched [lmap net [dict get $patch nets] {$net getName}]
-set swept [eco_sweep [dict get $patch released]]
-lappend touched {*}[lmap net [dict get $swept nets] {$net getName}]
-global_connect
-puts "eco: [llength [dict get $patch cells]] cells added, [llength [dict get $patch registers]] registers reconnected, [llength [dict get $swept removed]] cells removed"
+puts "eco: [dict size [dict get $patch spares]] spares used, [llength [dict get $patch registers]] registers reconnected"
 
-# Placement of the new cells next to their loads. Every cell of the
-# signed-off database is locked, so legalization moves none of them.
-proc place_new_cells {} {
-    global design start_cells
-    set held {}
-    foreach inst [$design getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
+# Spares given, with the distance to the pins they connect
+set report [open $out/spares_used.txt w]
+puts $report "cell master spare x_um y_um"
+dict for {name spare} [dict get $patch spares] {
+    lassign [eco_centre $spare] x y
+    puts $report "$name [[$spare getMaster] getName] [$spare getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
-set buffers {}
-foreach pair [dict get $patch buffers] {
-    lassign $pair buffer register
-    $buffer setLocation {*}[$register getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
-}
-set logic {}
-foreach inst [dict get $patch cells] {
-    if {$inst ni $buffers} {
-        lappend logic $inst
-    }
-}
-eco_seed_places $logic
-place_new_cells
+close $report
 
 # Routes of the nets whose pins changed
 proc destroy_wires {names} {
@@ -96,54 +65,147 @@ proc time_routes {} {
     }
 }
 set changed_pins [concat {*}[lmap inst [dict get $patch registers] {get_pins "[$inst getName]/D"}]]
-proc changed_setup {} {
+proc late_changed_pins {margin} {
     global changed_pins
     hold_scan_off
-    set worst [tcl::mathfunc::min {*}[lmap pin $changed_pins {get_property $pin slack_max}]]
-    free_scan
-    return $worst
-}
-
-# Synthesis alone counts the new adders faster than the routed cells turn
-# out, since the full adders' carry takes about 1 ns at ss. Where the
-# changed paths miss, only the new cells are sized, and their nets routed
-# again; every other cell is held by dont_touch.
-set sizing_rounds 0
-time_routes
-while {[changed_setup] < 0.05} {
-    if {[incr sizing_rounds] > 3} {
-        error "the changed paths miss setup after three rounds of sizing"
-    }
-    global_route -start_incremental
-    foreach inst [$design getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
-            $inst setDoNotTouch 1
+    set late {}
+    foreach pin $changed_pins {
+        if {[get_property $pin slack_max] < $margin} {
+            lappend late [get_full_name $pin]
         }
     }
-    hold_scan_off
-    repair_timing -setup -sequence size -setup_margin 0.05
     free_scan
-    foreach inst [$design getInsts] {
-        $inst setDoNotTouch 0
+    return $late
+}
+
+# A changed register that misses the margin is driven through a free spare
+# buffer: the one with the least detour between the net's driver and the
+# register, so that the long wire has a strong driver. The register's net
+# and the buffer's cluster tie net are routed again.
+set buffers {}
+set buffer_rounds 0
+time_routes
+while {[llength [set late [late_changed_pins 0.2]]]} {
+    if {[incr buffer_rounds] > 3} break
+    global_route -start_incremental
+    foreach name $late {
+        lassign [split $name /] inst_name pin_name
+        set pin [[$design findInst $inst_name] findITerm $pin_name]
+        set net [$pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} continue
+        lassign [eco_centre $driver] from_x from_y
+        lassign [eco_centre [$pin getInst]] to_x to_y
+        set best ""
+        foreach spare [dict get [eco_free_spares] sky130_fd_sc_hd__buf_4] {
+            lassign [eco_centre $spare] x y
+            set detour [expr {abs($x - $from_x) + abs($y - $from_y) + abs($x - $to_x) + abs($y - $to_y)}]
+            if {$best eq "" || $detour < $best_detour} {
+                set best $spare
+                set best_detour $detour
+            }
+        }
+        if {$best eq ""} {
+            error "no free spare buffer for $name"
+        }
+        set low [[$best findITerm A] getNet]
+        $best setDoNotTouch 0
+        $low setDoNotTouch 0
+        [$best findITerm A] disconnect
+        set buffered [odb::dbNet_create $design eco_front_buffer_net_[expr {[llength $buffers] + 1}]]
+        [$best findITerm A] connect $net
+        [$best findITerm X] connect $buffered
+        $pin disconnect
+        $pin connect $buffered
+        $best setDoNotTouch 1
+        $low setDoNotTouch 1
+        lappend buffers [$best getName]
+        lappend touched [$net getName] [$buffered getName] [$low getName]
+        destroy_wires [list [$net getName] [$buffered getName] [$low getName]]
     }
-    place_new_cells
-    destroy_wires $touched
     global_route -end_incremental
     detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
     time_routes
 }
+puts "eco: [llength $buffers] spare buffers in $buffer_rounds rounds"
 
-# Fill cells only, as in the final stage
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
+# Antenna faults on the new routes: a free spare diode of the nearest
+# cluster joins the net, which is routed again
+proc nearest_free {master x y} {
+    set best ""
+    set best_distance 0
+    foreach spare [dict get [eco_free_spares] $master] {
+        lassign [eco_centre $spare] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare of $master"
+    }
+    return $best
+}
+set diodes {}
+set rounds 0
+while {[check_antennas -report_file $out/antenna.rpt] > 0} {
+    if {[incr rounds] > 3} {
+        error "antenna faults left after three rounds of spare diodes"
+    }
+    set file [open $out/antenna.rpt]
+    set names [lsort -unique [regexp -all -inline -line {^Net: (\S+)} [read $file]]]
+    close $file
+    global_route -start_incremental
+    foreach {line name} $names {
+        set net [$design findNet $name]
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [$iterm getInst]
+            }
+        }
+        lassign [eco_centre $sink] x y
+        set diode [nearest_free sky130_fd_sc_hd__diode_2 $x $y]
+        set pin [$diode findITerm DIODE]
+        set low [$pin getNet]
+        $diode setDoNotTouch 0
+        $low setDoNotTouch 0
+        $pin disconnect
+        $pin connect $net
+        $diode setDoNotTouch 1
+        $low setDoNotTouch 1
+        lappend diodes [$diode getName]
+        lappend touched $name [$low getName]
+        destroy_wires [list $name [$low getName]]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+}
+set touched [lsort -unique $touched]
 
-# Markers, opens and antennas. The router cures antennas of the new routes
-# itself, so none may be left here.
+# Nothing below the first metal may have changed
+set moved 0
+foreach inst [$design getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name] || [dict get $base $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+if {$moved > 0 || [llength [$design getInsts]] != [dict size $base]} {
+    error "$moved cells were changed, added or moved"
+}
+
+# Markers, opens and antennas
 drt::check_drc -output_file $out/eco_drc.rpt
-set report [open $out/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
+set file [open $out/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
 if {$markers != [[$design findMarkerCategory DRC] getMarkerCount]} {
     error "the marker report of the routes does not match the database"
 }
@@ -166,19 +228,29 @@ foreach {corner model} {ss max tt nom ff min} {
 read_spef -corner ss $out/${block}_ss.spef
 read_spef -corner ff $out/${block}_ff.spef
 hold_scan_off
+set source_pins {}
+foreach net [dict get $patch nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend source_pins [get_pins "[[$iterm getInst] getName]/CLK"]
+        }
+    }
+}
 set figures [dict create \
-    cells_added [llength [dict get $patch cells]] \
+    spares_used [dict size [dict get $patch spares]] \
+    spare_buffers [llength $buffers] \
+    spare_diodes [llength $diodes] \
     registers_reconnected [llength [dict get $patch registers]] \
-    cells_removed [llength [dict get $swept removed]] \
     nets_rerouted [llength $touched] \
-    sizing_rounds $sizing_rounds \
     router_markers $markers wiring_faults $faults antenna_violations $antennas \
+    changed_setup_ss [format %.3f [tcl::mathfunc::min {*}[lmap pin $changed_pins {get_property $pin slack_max}]]] \
     setup_wns_ss [format %.3f [worst_slack -max -corner ss]] \
     setup_tns_ss [format %.3f [total_negative_slack -max -corner ss]] \
     hold_wns_ss [format %.3f [worst_slack -min -corner ss]] \
     hold_wns_ff [format %.3f [worst_slack -min -corner ff]]]
 report_checks -path_delay max -corner ss -to $changed_pins -format full_clock_expanded -fields {capacitance slew fanout} > $out/changed_setup_ss.rpt
 report_checks -path_delay min -corner ff -to $changed_pins -format full_clock_expanded > $out/changed_hold_ff.rpt
+report_checks -path_delay max -corner ss -from [lsort -unique $source_pins] -format full_clock_expanded -fields {capacitance slew fanout} > $out/source_setup_ss.rpt
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $out/hold_ff.rpt
 set summary [open $out/summary.txt w]

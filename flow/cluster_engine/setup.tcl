@@ -20,5 +20,5 @@ set repair_settings {-area_per_period 20}
 # hold slack on the inputs into the window banks, so repair keeps 0.1 ns.
 set hold_margin 0.1
 
-# Spare clusters: about 2% of the placed cells, 20 spares a cluster
-set spare_clusters 18
+# Spare clusters: about 2% of the placed cells, 40 spares a cluster
+set spare_clusters 9

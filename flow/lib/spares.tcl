@@ -4,21 +4,21 @@
 # every input of the cluster
 set spare_prefix spare_
 set spare_cluster {
-    sky130_fd_sc_hd__fa_2          3
-    sky130_fd_sc_hd__buf_4         3
-    sky130_fd_sc_hd__inv_2         2
-    sky130_fd_sc_hd__nand2_2       1
-    sky130_fd_sc_hd__nor2_2        1
-    sky130_fd_sc_hd__and2_2        1
-    sky130_fd_sc_hd__or2_2         1
-    sky130_fd_sc_hd__xor2_2        1
-    sky130_fd_sc_hd__xnor2_2       1
-    sky130_fd_sc_hd__mux2_2        1
-    sky130_fd_sc_hd__a21oi_2       1
-    sky130_fd_sc_hd__o21ai_2       1
-    sky130_fd_sc_hd__sdfxtp_1      1
-    sky130_fd_sc_hd__dlygate4sd3_1 1
-    sky130_fd_sc_hd__diode_2       1
+    sky130_fd_sc_hd__fa_2          10
+    sky130_fd_sc_hd__buf_4          3
+    sky130_fd_sc_hd__inv_2          4
+    sky130_fd_sc_hd__nand2_2        4
+    sky130_fd_sc_hd__nor2_2         2
+    sky130_fd_sc_hd__and2_2         1
+    sky130_fd_sc_hd__or2_2          1
+    sky130_fd_sc_hd__xor2_2         1
+    sky130_fd_sc_hd__xnor2_2        3
+    sky130_fd_sc_hd__mux2_2         3
+    sky130_fd_sc_hd__a21oi_2        1
+    sky130_fd_sc_hd__o21ai_2        4
+    sky130_fd_sc_hd__sdfxtp_1       1
+    sky130_fd_sc_hd__dlygate4sd3_1  1
+    sky130_fd_sc_hd__diode_2        1
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 

@@ -57,5 +57,5 @@ set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $e
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]
 
-# Spare clusters: the engine change's mix twice over
-set spare_clusters 16
+# Spare clusters: four changes of the engine change's size
+set spare_clusters 8

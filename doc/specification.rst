@@ -819,6 +819,133 @@ readout on the east edge, and ``l1a``, the ring, the clocks, the resets and
 the scan ports on the north edge. Every pin sits next to the unit that
 registers it.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers of a chip are made, a change can only go into the
+metal layers. Both levels therefore carry a pool of unused cells in
+clusters, and a later change is mapped onto them by rewiring only (ECO
+plan). The pool is sized by the presampler change, which we synthesize with
+the pool's logic masters alone (``make engine-eco``, synthesis of the
+changed module). It takes 56 cells in two independent parts of 28, one for
+each seed's 14-bit adder.
+
+.. list-table:: Spare mix of one cluster
+   :header-rows: 1
+
+   * - type
+     - master
+     - in a cluster
+     - sizing case, whole (larger part)
+   * - full adder
+     - ``fa_2``
+     - 10
+     - 20 (10)
+   * - two-input NAND
+     - ``nand2_2``
+     - 4
+     - 7 (4)
+   * - OAI
+     - ``o21ai_2``
+     - 4
+     - 7 (4)
+   * - inverter
+     - ``inv_2``
+     - 4
+     - 6 (3)
+   * - multiplexer
+     - ``mux2_2``
+     - 3
+     - 4 (3)
+   * - XNOR
+     - ``xnor2_2``
+     - 3
+     - 3 (3)
+   * - buffer
+     - ``buf_4``
+     - 3
+     - 0, one more for a long wire
+   * - two-input NOR
+     - ``nor2_2``
+     - 2
+     - 2 (1)
+   * - AOI
+     - ``a21oi_2``
+     - 1
+     - 2 (1)
+   * - AND, OR, XOR
+     - ``and2_2``, ``or2_2``, ``xor2_2``
+     - 1 each
+     - 2, 2, 1 (1 each)
+   * - scan flop
+     - ``sdfxtp_1``
+     - 1
+     - 0
+   * - delay cell for hold repair
+     - ``dlygate4sd3_1``
+     - 1
+     - 0
+   * - antenna diode
+     - ``diode_2``
+     - 1
+     - 0
+   * - tie cell
+     - ``conb_1``
+     - 1
+     - (holds the inputs)
+
+A cluster holds the larger part of the sizing case whole (32 cells) and
+adds three buffers, one more inverter and NOR, a flop, a delay cell and a
+diode, 40 spares in all. The drive strengths are one step above the
+smallest because a spare usually drives a longer wire than a placed gate.
+Each part goes into one cluster because the change is a chain: at ss a
+full adder's carry takes about 0.8 ns, and the adder's longest path passes
+nine of them and seven other gates. Spread over several clusters, each hop
+between clusters added 0.2 to 0.4 ns, and the first trials, whose parts
+were spread over several clusters, missed setup by 0.5 to 3.3 ns (run
+record Spare cells).
+
+The engine carries 9 clusters, 360 spares, which is 2.0% of the 17,802
+cells placed in release 1.1. A change of the sizing case's size takes two
+clusters, so the top, whose own logic is about as large, gets 8 clusters,
+320 spares: room for four such changes, or for one at the nearest of eight
+places.
+
+The clusters are found by query from the placed database, after global
+placement. The placed standard cells are cut at the median of the longer
+side of their box, by logic area, and each part gets clusters in
+proportion until every part holds one. Each cluster goes to the centre of
+gravity of its part, so the clusters follow the logic: a 3 x 3 grid in the
+engine, and a row along the spine and the SRAM gaps at the top. No cluster
+is aimed at the cells of a known change. The clusters are legalized and
+held while the logic is placed again around them by an incremental global
+placement, since a cluster dropped into dense logic pushed its neighbours
+aside and cost the engine 2,200 cells of timing repair. ``make
+spares-engine`` and ``make spares-top`` give the largest distance from any
+standard cell to the nearest free spare of each type on the final layout,
+and fail above the limits of ``mk/targets.mk``.
+
+Every input of a spare, the diode's included, is tied to the low output of
+its cluster's tie cell, and every output is open. The spare flop's clock,
+data and scan pins are tied low, and it is on no scan chain: a clocked
+spare would cost clock power every cycle, add a sink to the tree and need a
+place in a chain. A change that needs a register connects the flop's clock
+to the nearest leaf net of its clock and its scan input into a chain.
+
+Spares are created after global placement under the prefix ``spare_``.
+Every spare but the flop, the tie cells and their low nets are dont_touch,
+so no later sizing, buffering or removal step takes them, and fill is laid
+around them. The flop stays free of dont_touch, since a dont_touch flop
+stops the tree builder. With its clock tied it is no sink, and no step
+times or sizes it. The floorplan and constraint checks count the spare
+flops apart.
+
+Both outlines stay as frozen at the RTL freeze. The spares take 4,493 um²
+in the engine, which raises its starting utilization from 54.3% to 55.7%,
+and 3,994 um² at the top (50.1% to 50.2%). Cell figures in this document and
+the README give the function's cells and the spares apart, since the spares
+are not part of the planned size.
+
 Clocking
 --------
 

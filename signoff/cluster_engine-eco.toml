@@ -8,21 +8,22 @@ synth = "build/eco/cluster_engine/synth_full/cluster_engine.v"
 def = "build/eco/cluster_engine/final/cluster_engine.def"
 gds = "build/eco/cluster_engine/final/cluster_engine.gds"
 
-# The ECO adds the new adders beside their loads and reconnects the
-# numerator registers. Every signed-off cell keeps its place, the clock tree
-# is not touched, and the pins and outline stay as the top sees them.
+# The ECO builds the new adders from spare cells that the signed-off engine
+# already holds and changes only the metal layers: every cell, fill
+# included, keeps its master and place, the clock tree is not touched, and
+# the pins and outline stay as the top sees them.
 [frozen]
 start = "build/cluster_engine/final/cluster_engine.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the signed-off engine: new logic in free sites, only the touched nets routed again"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only functional ECO on the signed-off engine: spare cells reconnected, only the touched nets routed again"
 
-# At most 2% of the 17,802 cells placed at sign-off (taps and fill apart)
-# are added, removed, resized or moved; the ECO's own count
-# (make engine-eco-touched) adds the reconnected cells
+# No cell is added, removed, resized or moved. The ECO's own count (make
+# engine-eco-touched) adds the reconnected cells, every spare used among
+# them, against 2% of the 17,903 cells placed at sign-off.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 356
+max = 0
 
 # The patched engine alone at its own ports, for what the chip's ports do not show: the
 # error flags of each engine_id, cfg_apply outside column 0 and the withdrawal of

@@ -1,5 +1,6 @@
-# Clock, cell and power targets of the layouts. make clock-report-*,
-# cells-* and clock-power-* fail above them; an empty value sets no limit.
+# Clock, cell, spare and power targets of the layouts. make clock-report-*,
+# cells-*, spares-* and clock-power-* fail above them; an empty value sets
+# no limit.
 
 # Arrival of clk at ss_100C_1v60 over the level's own registers (ns): the
 # mean, and the skew of the late arrival as max - min. Each mean is of the
@@ -18,6 +19,11 @@ ENGINE_TREE_BUFFERS_MAX ?= 300
 ENGINE_HOLD_BUFFERS_MAX ?=
 TOP_TREE_BUFFERS_MAX ?= 500
 TOP_HOLD_BUFFERS_MAX ?= 1200
+
+# Distance from any placed cell to the nearest free spare of each type
+# (um, Manhattan, between cell centres)
+ENGINE_SPARE_DISTANCE_MAX ?= 150
+TOP_SPARE_DISTANCE_MAX ?= 400
 
 # Clock network power from sign-off's instance table (mW)
 ENGINE_CLOCK_POWER_MAX ?= 1.0

@@ -1,0 +1,57 @@
+# Bad spare pool of the engine: a spare and a tie cell deleted, cluster 5
+# tied to cluster 6's low net, a spare without dont_touch, a spare flop
+# with it, a spare taken out of its row, and two spares of cluster 2 used
+# (an inverter of the low net into a buffer that drives a flop's D). The
+# database refuses edits to dont_touch cells and nets, so it is lifted
+# around each edit.
+set block_db [ord::get_db_block]
+
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+    }
+    set new_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $new_kept
+    $inst setDoNotTouch $kept
+}
+
+foreach {name low_name} {spare_4_nand2_2_1 spare_4_low spare_10_tie spare_10_low} {
+    set inst [$block_db findInst $name]
+    set low [$block_db findNet $low_name]
+    $inst setDoNotTouch 0
+    $low setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    $low setDoNotTouch 1
+}
+
+set other_low [$block_db findNet spare_6_low]
+foreach iterm [[$block_db findNet spare_5_low] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        move_pin $iterm $other_low
+    }
+}
+
+[$block_db findInst spare_7_buf_4_2] setDoNotTouch 0
+[$block_db findInst spare_8_sdfxtp_1_1] setDoNotTouch 1
+[$block_db findInst spare_9_inv_2_2] setPlacementStatus UNPLACED
+
+set inverted [odb::dbNet_create $block_db case_inverted]
+set driven [odb::dbNet_create $block_db case_driven]
+move_pin [[$block_db findInst spare_2_inv_2_1] findITerm Y] $inverted
+move_pin [[$block_db findInst spare_2_buf_4_1] findITerm A] $inverted
+move_pin [[$block_db findInst spare_2_buf_4_1] findITerm X] $driven
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdfxtp_1" && ![string match spare_* [$inst getName]]} {
+        move_pin [$inst findITerm D] $driven
+        break
+    }
+}

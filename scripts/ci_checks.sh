@@ -54,6 +54,9 @@ step engine-flow make flow-ci
 placed=build/cluster_engine/global_place/cluster_engine.v
 step engine-gates make scan-shift-engine reset-check-engine scan-shift-case reset-check-case NETLIST=$placed
 
+# Spare cells of the placed engine, and the bad cases that their check must reject
+step engine-spares make spares-engine spares-case SPARE_STAGE=global_place
+
 # Constraints and taps of every level
 signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engine/global_place/cluster_engine.def -j 8
 step top-synth make top-synth

@@ -79,10 +79,12 @@ This runs `.ci/run`'s steps: the testbench, coverage and mutants at both
 levels with `signoff`, the engine through global placement with its
 floorplan and constraint checks and an equivalence proof against its RTL,
 scan shift and four-state reset on the placed engine with the bad cases they
-must reject, the early sign-off of both levels, and for the ECO's patched
-copy the testbench, coverage and mutants at both levels with the check that
-its new cases fail on the frozen RTL. From a fresh clone with an empty HOME
-it took 15 minutes at commit `9856e84` (11 steps passed). Outside CI:
+must reject, the placed engine's spare cells with the bad cases that their
+check must reject, the early sign-off of both levels, and for the ECO's
+patched copy the testbench, coverage and mutants at both levels with the
+check that its new cases fail on the frozen RTL. From a fresh clone with an
+empty HOME it took 15 minutes at commit `9856e84` (11 steps passed). Outside
+CI:
 
     make signoff
 
@@ -106,6 +108,8 @@ every sign-off run to the release bars. Other targets:
 | `make test-dividers` | the testbench at every legal `DIVIDERS` |
 | `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS`; the figures of each run are kept in one table (Waal-FEX specification, Cell counts) |
 | `make cells-engine`, `make cells-top` | a level's placed cells by kind, from its final database or the stage that `CELL_STAGE` names, failing above the tree and hold buffer limits of `mk/targets.mk`; `make cells-stages-engine` and `make cells-stages-top` count every stage |
+| `make spares-engine`, `make spares-top` | a level's spare cells, from its final database or the stage that `SPARE_STAGE` names: the counts against the plan, the tie cells, the used spares and, for each type, the largest distance from a placed cell to a free spare, failing above the limits of `mk/targets.mk`; `make spares-eco-engine` checks the ECO'd engine |
+| `make spares-case` | the bad cases that the spare check must reject |
 | `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
 | `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |

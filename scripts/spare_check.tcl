@@ -26,15 +26,19 @@ if {[info exists ::env(SPARE_DISTANCE_MAX)] && $::env(SPARE_DISTANCE_MAX) ne ""}
     }
 }
 
-# Plan
+# Plan: every spare's name and master
 if {![info exists spare_clusters] || ![string is integer -strict $spare_clusters] || $spare_clusters < 1} {
     puts "FAIL no spare clusters planned in flow/$block/setup.tcl"
     exit 1
 }
-set types [dict create]
-foreach {master number} $spare_cluster {
-    regsub {^sky130_fd_sc_hd__} $master {} short
-    dict set types $short $master
+set planned [dict create]
+for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
+    foreach {master number} $spare_cluster {
+        regsub {^sky130_fd_sc_hd__} $master {} short
+        for {set copy 1} {$copy <= $number} {incr copy} {
+            dict set planned ${spare_prefix}${cluster}_${short}_$copy $master
+        }
+    }
 }
 
 # Database
@@ -67,15 +71,16 @@ proc net_name {net} {
     expr {$net eq "NULL" || $net eq "" ? "" : [$net getName]}
 }
 
-# Spares and tie cells by name
+# Spares and tie cells by name against the plan
 set spares {}
 set ties [dict create]
 set found [dict create]
+set counts [dict create]
 foreach inst [$block_db getInsts] {
     set name [$inst getName]
     if {![string match $spare_prefix* $name]} continue
     set master [[$inst getMaster] getName]
-    if {[regexp "^${spare_prefix}(\[0-9\]+)_tie\$" $name -> cluster]} {
+    if {[regexp "^${spare_prefix}(\[0-9\]+)_tie\$" $name -> cluster] && $cluster >= 1 && $cluster <= $spare_clusters} {
         if {$master ne $spare_tie} {
             fail "tie cell $name is a $master, not a $spare_tie"
             continue
@@ -83,37 +88,31 @@ foreach inst [$block_db getInsts] {
         dict set ties $cluster $inst
         continue
     }
-    if {![regexp "^${spare_prefix}(\[0-9\]+)_(.+)_(\[0-9\]+)\$" $name -> cluster short copy] \
-        || ![dict exists $types $short]} {
-        fail "spare $name ($master) has a name outside the plan"
+    if {![dict exists $planned $name]} {
+        fail "spare $name ($master) is outside the plan"
         continue
     }
-    if {[dict get $types $short] ne $master} {
-        fail "spare $name is a $master, not a [dict get $types $short]"
+    dict set found $name 1
+    if {[dict get $planned $name] ne $master} {
+        fail "spare $name is a $master, not a [dict get $planned $name]"
         continue
     }
-    if {$cluster < 1 || $cluster > $spare_clusters} {
-        fail "spare $name is outside clusters 1 to $spare_clusters"
-        continue
-    }
-    dict incr found "$master $cluster"
+    regexp "^${spare_prefix}(\[0-9\]+)_" $name -> cluster
+    dict incr counts $master
     lappend spares [list $inst $master $cluster]
 }
-
-# Counts against the plan
-foreach {master number} $spare_cluster {
-    set total 0
-    set off {}
-    for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
-        set count [expr {[dict exists $found "$master $cluster"] ? [dict get $found "$master $cluster"] : 0}]
-        incr total $count
-        if {$count != $number} {
-            lappend off "$cluster ($count of $number)"
-        }
+set missing [dict create]
+dict for {name master} $planned {
+    if {![dict exists $found $name]} {
+        dict lappend missing $master $name
     }
-    if {[llength $off]} {
-        fail "$master: $total spares, [expr {$spare_clusters * $number}] planned; off the plan in cluster [join $off {, }]"
+}
+dict for {master names} $missing {
+    set shown [join [lrange $names 0 3] {, }]
+    if {[llength $names] > 4} {
+        append shown " and [expr {[llength $names] - 4}] more"
     }
+    fail "$master spares missing: $shown"
 }
 set missing {}
 for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
@@ -129,10 +128,6 @@ if {[llength $missing]} {
 # spares of their own cluster
 dict for {cluster tie} $ties {
     set low_name ${spare_prefix}${cluster}_low
-    if {$cluster < 1 || $cluster > $spare_clusters} {
-        fail "tie cell [$tie getName] is outside clusters 1 to $spare_clusters"
-        continue
-    }
     set low [[$tie findITerm LO] getNet]
     if {[net_name $low] ne $low_name} {
         fail "tie cell [$tie getName] drives [expr {[net_name $low] eq "" ? "nothing" : [net_name $low]}], not $low_name"
@@ -157,7 +152,7 @@ dict for {cluster tie} $ties {
         if {[llength $outside] > 3} {
             lappend shown ...
         }
-        fail "$low_name reaches [llength $outside] pins outside cluster $cluster: [join $shown {, }]"
+        fail "$low_name reaches pins outside cluster $cluster: [join $shown {, }]"
     }
     if {![$low isDoNotTouch]} {
         fail "$low_name is not dont_touch"
@@ -334,15 +329,11 @@ proc largest_distance {spare_points} {
 # Table, then the types beyond the limit
 puts ""
 puts "spares of $block in $database: $spare_clusters clusters, [dict size $ties] tie cells, [llength $cells] placed cells"
-puts [format "%-30s %6s %5s %5s %14s %10s  %s" type count used free "distance (um)" "limit (um)" "farthest cell at (um)"]
+puts [format "%-30s %7s %6s %5s %5s %14s %10s  %s" type planned count used free "distance (um)" "limit (um)" \
+    "farthest cell at (um)"]
 set beyond {}
 foreach {master number} $spare_cluster {
-    set count 0
-    for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
-        if {[dict exists $found "$master $cluster"]} {
-            incr count [dict get $found "$master $cluster"]
-        }
-    }
+    set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
     set used_count [expr {[dict exists $used $master] ? [llength [dict get $used $master]] : 0}]
     set free_spares [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
     set spare_points [concat {*}[lmap inst $free_spares {centre $inst}]]
@@ -359,8 +350,8 @@ foreach {master number} $spare_cluster {
             lappend beyond "$master: largest distance to a free spare above the limit of $limit um"
         }
     }
-    puts [format "%-30s %6d %5d %5d %14s %10s  %s" $master $count $used_count [llength $free_spares] $shown \
-        [expr {$limit eq "" ? "-" : $limit}] $at]
+    puts [format "%-30s %7d %6d %5d %5d %14s %10s  %s" $master [expr {$spare_clusters * $number}] $count $used_count \
+        [llength $free_spares] $shown [expr {$limit eq "" ? "-" : $limit}] $at]
 }
 foreach text $beyond {
     fail $text

@@ -1,6 +1,6 @@
-# Bad spare pool of the engine: a spare and a tie cell deleted, cluster 5
-# tied to cluster 6's low net, a spare without dont_touch, a spare flop
-# with it, a spare taken out of its row, and two spares of cluster 2 used
+# Bad spare pool of the engine: a spare and a tie cell deleted, cluster 1
+# tied to cluster 2's low net, a spare without dont_touch, a spare flop
+# with it, a spare taken out of its row, and two spares of cluster 4 used
 # (an inverter of the low net into a buffer that drives a flop's D). The
 # database refuses edits to dont_touch cells and nets, so it is lifted
 # around each edit.
@@ -24,7 +24,7 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch $kept
 }
 
-foreach {name low_name} {spare_4_nand2_2_1 spare_4_low spare_10_tie spare_10_low} {
+foreach {name low_name} {spare_1_nand2_2_1 spare_1_low spare_3_tie spare_3_low} {
     set inst [$block_db findInst $name]
     set low [$block_db findNet $low_name]
     $inst setDoNotTouch 0
@@ -33,22 +33,22 @@ foreach {name low_name} {spare_4_nand2_2_1 spare_4_low spare_10_tie spare_10_low
     $low setDoNotTouch 1
 }
 
-set other_low [$block_db findNet spare_6_low]
-foreach iterm [[$block_db findNet spare_5_low] getITerms] {
+set other_low [$block_db findNet spare_2_low]
+foreach iterm [[$block_db findNet spare_1_low] getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
         move_pin $iterm $other_low
     }
 }
 
-[$block_db findInst spare_7_buf_4_2] setDoNotTouch 0
-[$block_db findInst spare_8_sdfxtp_1_1] setDoNotTouch 1
-[$block_db findInst spare_9_inv_2_2] setPlacementStatus UNPLACED
+[$block_db findInst spare_2_buf_4_1] setDoNotTouch 0
+[$block_db findInst spare_2_sdfxtp_1_1] setDoNotTouch 1
+[$block_db findInst spare_2_inv_2_1] setPlacementStatus UNPLACED
 
 set inverted [odb::dbNet_create $block_db case_inverted]
 set driven [odb::dbNet_create $block_db case_driven]
-move_pin [[$block_db findInst spare_2_inv_2_1] findITerm Y] $inverted
-move_pin [[$block_db findInst spare_2_buf_4_1] findITerm A] $inverted
-move_pin [[$block_db findInst spare_2_buf_4_1] findITerm X] $driven
+move_pin [[$block_db findInst spare_4_inv_2_1] findITerm Y] $inverted
+move_pin [[$block_db findInst spare_4_buf_4_1] findITerm A] $inverted
+move_pin [[$block_db findInst spare_4_buf_4_1] findITerm X] $driven
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdfxtp_1" && ![string match spare_* [$inst getName]]} {
         move_pin [$inst findITerm D] $driven

@@ -19,13 +19,14 @@ spares-$(1):
 endef
 $(eval $(call spare_pool,engine,cluster_engine,ENGINE_SPARE_DISTANCE_MAX,,$(BUILD)/cluster_engine/$$(SPARE_STAGE)))
 $(eval $(call spare_pool,top,waal_fex,TOP_SPARE_DISTANCE_MAX,,$(BUILD)/waal_fex/$$(SPARE_STAGE)))
-$(eval $(call spare_pool,eco-engine,cluster_engine,ENGINE_SPARE_DISTANCE_MAX,$(BUILD)/eco/cluster_engine/final/cluster_engine.odb,$(BUILD)/eco/cluster_engine/final))
+$(eval $(call spare_pool,eco-engine,cluster_engine,ENGINE_ECO_SPARE_DISTANCE_MAX,$(BUILD)/eco/cluster_engine/final/cluster_engine.odb,$(BUILD)/eco/cluster_engine/final))
 
 # The check must fail on a bad engine, on spares moved away from the
 # logic, on a limit it can't read and on a database it can't read, each
 # with the expected lines. The cases run on the engine after global
 # placement, which CI builds. Spares moved away are held to 300 um, about
-# twice what the placed engine measures, so that the moved type alone fails.
+# 1.4 times what the placed engine measures, so that the moved type alone
+# fails.
 SPARE_CASE = FLOW_BLOCK=cluster_engine FLOW_STAGE=global_place $(SPARE_CHECK)
 SPARE_CASE_LOG = $(BUILD)/cluster_engine/global_place/spares_case
 

@@ -16,12 +16,10 @@ set inputs [list [get_ports load_first] [get_ports load_second] [get_ports layer
 set_input_delay -clock clk 1.0 $inputs
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $inputs
 
-# The layer sums' registers stand up to 350 um from the front_sum registers
-# in the routed engine, behind a buffer of the ECO, and their clock comes
-# from another gated tree: a layer sum reaches the new adders about 2.5 ns
-# after the front_sum registers' edge. Synthesis alone counts a full
-# adder's carry at about half the 1.0 ns that the routed cell takes at ss.
-# With 2.5 ns it built a ripple of full adders, which once routed met setup
-# by 0.11 ns only after two rounds of sizing. With 4.0 ns it builds a
-# shorter carry chain, which meets by 0.84 ns once routed.
+# The change is built from spare cells, a cluster a seed, which stand up to
+# 250 um from the layer sums' registers, and those registers' clock comes
+# from another gated tree: a layer sum reaches the spares about 3.5 ns after
+# the front_sum registers' edge. With 4.0 ns synthesis builds each adder as
+# a chain of nine full adders and seven gates, which meets setup on the
+# routed spares by 0.75 ns. A full adder's carry takes about 0.8 ns there.
 set_input_delay -clock clk 4.0 [get_ports layer_sum*]

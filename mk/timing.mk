@@ -68,10 +68,11 @@ $(eval $(call clock_report,top,waal_fex,TOP))
 
 .PHONY: clock-report-engine clock-report-top
 
-# Picture of each level's clk tree from its final layout, kept in runs/
+# Picture of each level's routed clock wires from its final layout, kept
+# in runs/
 define clock_picture
 clock-picture-$(1):
-	PICTURE_LEVEL=$(1) PICTURE_DB=$(BUILD)/$(2)/final/$(2).odb PICTURE_OUT=runs/$(2)-clock.svg \
+	PICTURE_LEVEL=$(1) PICTURE_DB=$(BUILD)/$(2)/final/$(2).odb PICTURE_OUT=runs/$(2)-clock.svg PICTURE_CLOCKS="$$(CLOCK_PORTS)" \
 		$$(LAYOUT) scripts/clock_picture.tcl > $(BUILD)/$(2)/final/clock_picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/$(2)/final/clock_picture.log; exit 1; }
 endef

@@ -224,7 +224,8 @@ Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
 ``waal_fex-final.png`` (run 09 routed top), and ``waal_fex-clock.svg`` and
-``cluster_engine-clock.svg`` (run 09 clock trees, ``make clock-picture-top``
-and ``clock-picture-engine``: the trunk in red, the tree builder's buffers in
-blue, clock gates in green and registers in grey, each line from a cell to a
-cell that it clocks).
+``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
+cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
+wires of both clocks where they lie, the designed trunk in red, clock gate
+outputs in green, the tree builder's upper levels in purple and its leaves in
+blue, with each tree cell as a square).

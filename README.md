@@ -115,7 +115,7 @@ every sign-off run to the release bars. Other targets:
 | `make flat-timing` | flat timing of both levels in both modes at ss and ff, and the engine port budgets against it |
 | `make clock-report-engine`, `make clock-report-top` | clock insertion delay, skew and slew of each level, failing above the clock arrival limits of `mk/targets.mk` at ss |
 | `make clock-trace-engine`, `make clock-trace-top` | each level's `clk` tree traced cell by cell from the pin to every group of sinks at ss, with each level's delay and the buffers that only pad delay (`TRACE_BUILD` names another build folder) |
-| `make clock-picture-engine`, `make clock-picture-top` | the picture of a level's `clk` tree in `runs/`, from its final layout |
+| `make clock-picture-engine`, `make clock-picture-top` | the picture of a level's routed clock wires in `runs/`, from its final layout |
 | `make clock-power-engine`, `make clock-power-top` | the power of a level's clock network (buffers, inverters and clock gates traced from its clock ports) from sign-off's instance power table, against its limit in `mk/targets.mk` |
 | `make runs-picture-LEVEL.STAGE` | a layout picture for `runs/` (needs ImageMagick) |
 | `make top-abstract` | the routed top's LEF and timing views for the chip |

@@ -2101,34 +2101,47 @@ and only ``ring`` and ``saturate``, which send no objects, pass.
 ECO plan
 ~~~~~~~~
 
-The patch changes the data input of the 28 ``front_sum`` registers and
-nothing else in the engine: a 14-bit adder a seed, from the S_0 and S_1
-layer-sum registers to the numerator register. No register, port or width
-is added or removed. Synthesis of the changed module alone gives 74 cells
-for the two adders. Each layer-sum bit reaches them through a ``buf_4``
-beside its register (54 buffers), since the new wires of about 350 um
-slowed the layer sums' existing paths into the weighted sums by about
-0.5 ns without them. The ECO adds 128 cells and reconnects the 28 numerator
-registers, 156 instances against the 367 (2% of the routed engine's 18,369)
-that it may touch (``make engine-eco-touched``).
+The change is made in the metal layers only, on spare cells that the
+signed-off engine already holds (Floorplan, Spare cells). Every cell keeps
+its master, place and orientation, fill stays, and nothing below the first
+metal changes.
 
-The ECO is applied to the signed-off routed engine database. The patched
-RTL is synthesized, and the fan-in cones of the ``front_sum`` registers are
-taken from the new netlist, whose register names match the database's.
-Their gates are inserted next to their loads, between the layer-sum and
-numerator registers, with every existing cell locked so that only the new
-cells are legalized. The old connections from the S_1 registers to the
-numerator registers are removed. The 201 nets whose pins changed are
-routed again, incrementally, followed by antenna repair and fill. The
-router also rewires 66 neighbouring nets, six of them clock leaf nets, so
-the engine's timing views move by up to 7.5 ps at ss (DR-20); the clock
-tree's cells and the outline, pins and power grid are untouched, and any
-timing repair counts into the 2%.
+The patched ``depth_weighting`` is synthesized alone with the spares' logic
+masters only, and the fan-in cones of the 28 ``front_sum`` registers are
+taken from that netlist by register name. They hold 56 cells in two parts
+of 28, one for each seed, and read the S_0 and S_1 layer-sum registers
+directly. Each part goes whole into the cluster nearest to the centre of
+the registers that it reads and feeds, among the clusters that still hold
+a free spare of every master it needs. A part that no cluster can hold
+takes the nearest free spare of each master. Each spare used is taken off
+its tie net and connected as the netlist says, and the numerator registers'
+data pins move to the new logic. The old connections from the S_1
+registers to the numerator registers are removed, and the nets whose pins
+changed are routed again, incrementally.
+
+Repair uses spares and routing only. A numerator register whose setup
+slack on the extracted routes is below 0.2 ns gets a free spare buffer on
+its data net, the one with the least detour between the net's driver and
+the register. Antenna faults are cured by a free spare diode of the
+nearest cluster, never by a new one, and hold is repaired, if ever needed,
+with the clusters' delay cells. The stage fails if any cell was added,
+removed, resized or moved, if a route is not clean, or if slack is negative
+at ss or ff.
+
+In the release 1.2 engine the two parts went to clusters 2 and 5, and one
+numerator register took a spare buffer: 57 spares used and 28 registers
+reconnected, 85 instances touched against the 358 (2% of the 17,903 placed
+cells) that the ECO may touch (``make engine-eco-touched``). Run record
+Metal-only presampler ECO gives the figures.
 
 The ECO is signed off in its own configurations, one for the engine and one
-for the top, with the same limits as the frozen design. The engine's checks
-its function with the copy's bench lists at both levels, proves its final
-netlist equal to the synthesized patched RTL, and holds the ports, pins,
-outline and placement of the frozen database, new cells excepted. The top
-is then reassembled with the ECO engine's views, signed off in its own
-configuration, and timed flat across both levels.
+for the top, with the same limits as the frozen design. The engine's
+configuration checks its function with the copy's bench lists at both
+levels, proves its final netlist equal to the synthesized patched RTL, and
+holds the ports, pins, pin order, outline, base layers and clock tree of
+the signed-off database. The top is then reassembled with the ECO engine's
+views, signed off in its own configuration, and timed flat across both
+levels.
+
+The all-layer ECO of releases 1.0 and 1.1, which added 128 cells in free
+sites, stays buildable at release 1.1's commit.

@@ -81,6 +81,10 @@ step top-clock-power make clock-power-top
 step engine-cells make cells-engine
 step top-cells make cells-top
 
+# Spare pool of each level against the plan
+step engine-spares make spares-engine
+step top-spares make spares-top
+
 # Outline, placement and scan targets of each level at placement start
 step engine-floorplan make floorplan-check-engine
 step top-floorplan make floorplan-check-top
@@ -112,6 +116,7 @@ else
         TOP_SPEF=build/signoff/waal_fex-eco/parasitics/CORNER.spef
         ENGINE_SPEF=build/signoff/cluster_engine-eco/parasitics/CORNER.spef)
     step eco-touched make engine-eco-touched
+    step eco-engine-spares make spares-eco-engine
     step eco-lef make engine-eco-lef
     step eco-top-same make eco-top-same
     step eco-engine-signoff signoff_level cluster_engine-eco

@@ -82,12 +82,13 @@ ENGINE_FINAL := $(BUILD)/cluster_engine/final
 $(ECO_ENGINE_RTL): eco-source
 
 # The change is synthesized with the logic masters of the spare clusters
-# only: flops, delay cells and diodes of the clusters are not for synthesis
-SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/lib/spares.tcl | grep -v -e __sdf -e __dlygate -e __diode)
+# only (the engine's settings give them): flops, delay cells and diodes
+# of the clusters are not for synthesis
+SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/cluster_engine/setup.tcl | grep -v -e __sdf -e __dlygate -e __diode)
 
-$(eval $(call stamp,$(ECO_ENGINE)/synth/inputs.sha256,$(ECO_ENGINE_RTL) $(ECO_ENGINE_SDC) tools/synthesis.tcl flow/lib/spares.tcl))
+$(eval $(call stamp,$(ECO_ENGINE)/synth/inputs.sha256,$(ECO_ENGINE_RTL) $(ECO_ENGINE_SDC) tools/synthesis.tcl flow/cluster_engine/setup.tcl))
 $(ECO_ENGINE)/synth/depth_weighting.v: $(ECO_ENGINE)/synth/inputs.sha256
-	@test -n "$(SPARE_LOGIC)" || { echo "no spare masters read from flow/lib/spares.tcl"; exit 1; }
+	@test -n "$(SPARE_LOGIC)" || { echo "no spare masters read from flow/cluster_engine/setup.tcl"; exit 1; }
 	SYNTH_TOP=depth_weighting SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_RTL)" SYNTH_CELLS_ONLY="$(SPARE_LOGIC)" \
 	SYNTH_SDC=constraints/eco/depth_weighting.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1

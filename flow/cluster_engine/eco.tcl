@@ -78,55 +78,149 @@ proc late_changed_pins {margin} {
     return $late
 }
 
-# A changed register that misses the margin is driven through a free spare
-# buffer: the one with the least detour between the net's driver and the
-# register, so that the long wire has a strong driver. The register's net
-# and the buffer's cluster tie net are routed again.
+# Pins over their slew or capacitance limit at ss on the touched nets
+proc electrical_violators {} {
+    global touched design
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -corner ss -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+.*VIOLATED} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [$design findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && [$net getName] in $touched} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Registers that the change reads, whose own paths its new loads have
+# slowed below a margin: their nets, where spares are among the loads
+proc slowed_sources {margin} {
+    global patch spare_prefix
+    hold_scan_off
+    set nets {}
+    foreach net [dict get $patch nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} continue
+        set new_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match ${spare_prefix}* [[$iterm getInst] getName]]} {
+                set new_loads 1
+            }
+        }
+        if {!$new_loads} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {[get_property $pin slack_max] < $margin} {
+            lappend nets $net
+        }
+    }
+    free_scan
+    return $nets
+}
+
+# A free spare buffer takes over some loads of a net: the one nearest to
+# the net's driver, so that the long wire has a strong driver, and of
+# those the one with the least detour to the loads' centre
 set buffers {}
+proc buffer_loads {net loads} {
+    global design buffers touched
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [eco_centre $driver] from_x from_y
+    set to_x 0
+    set to_y 0
+    foreach load $loads {
+        lassign [eco_centre [$load getInst]] x y
+        incr to_x $x
+        incr to_y $y
+    }
+    set to_x [expr {$to_x / [llength $loads]}]
+    set to_y [expr {$to_y / [llength $loads]}]
+    set best ""
+    foreach spare [dict get [eco_free_spares] sky130_fd_sc_hd__buf_4] {
+        lassign [eco_centre $spare] x y
+        set cost [list [expr {abs($x - $from_x) + abs($y - $from_y)}] [expr {abs($x - $to_x) + abs($y - $to_y)}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] \
+            || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+            set best $spare
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare buffer for [$net getName]"
+    }
+    set low [[$best findITerm A] getNet]
+    $best setDoNotTouch 0
+    $low setDoNotTouch 0
+    [$best findITerm A] disconnect
+    set buffered [odb::dbNet_create $design eco_front_buffer_net_[expr {[llength $buffers] + 1}]]
+    [$best findITerm A] connect $net
+    [$best findITerm X] connect $buffered
+    foreach load $loads {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $buffered
+        $inst setDoNotTouch $kept
+    }
+    $best setDoNotTouch 1
+    $low setDoNotTouch 1
+    lappend buffers [$best getName]
+    lappend touched [$net getName] [$buffered getName] [$low getName]
+    destroy_wires [list [$net getName] [$buffered getName] [$low getName]]
+}
+
+# Repair with spares: a changed register short of 0.2 ns of setup gets a
+# buffer on its data net, unless a spare buffer drives it already. A
+# touched net over a slew or capacitance limit, and a register that the
+# change reads whose own paths fell below 0.1 ns, get one for their new
+# loads, the spares that the change connected (or for every load, where a
+# spare drives the net). Each round routes the changed nets again.
 set buffer_rounds 0
 time_routes
-while {[llength [set late [late_changed_pins 0.2]]]} {
-    if {[incr buffer_rounds] > 3} break
+while {1} {
+    set late [late_changed_pins 0.2]
+    set overloaded [electrical_violators]
+    set slowed [slowed_sources 0.1]
+    puts "eco: round $buffer_rounds, [llength $late] late registers, [llength $overloaded] nets over their limits, [llength $slowed] slowed sources"
+    if {[llength $late] + [llength $overloaded] + [llength $slowed] == 0 || [incr buffer_rounds] > 3} break
     global_route -start_incremental
+    set jobs [dict create]
     foreach name $late {
         lassign [split $name /] inst_name pin_name
         set pin [[$design findInst $inst_name] findITerm $pin_name]
-        set net [$pin getNet]
-        set driver ""
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        if {[$driver getName] in $buffers} continue
+        dict lappend jobs [$pin getNet] $pin
+    }
+    foreach net [lsort -unique [concat $overloaded $slowed]] {
+        set driver_spare 0
+        set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+                set driver_spare [string match ${spare_prefix}* [[$iterm getInst] getName]]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
             }
         }
-        if {$driver eq "" || [[$driver getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} continue
-        lassign [eco_centre $driver] from_x from_y
-        lassign [eco_centre [$pin getInst]] to_x to_y
-        set best ""
-        foreach spare [dict get [eco_free_spares] sky130_fd_sc_hd__buf_4] {
-            lassign [eco_centre $spare] x y
-            set detour [expr {abs($x - $from_x) + abs($y - $from_y) + abs($x - $to_x) + abs($y - $to_y)}]
-            if {$best eq "" || $detour < $best_detour} {
-                set best $spare
-                set best_detour $detour
-            }
+        if {!$driver_spare} {
+            set loads [lmap iterm $loads {expr {[string match ${spare_prefix}* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
         }
-        if {$best eq ""} {
-            error "no free spare buffer for $name"
+        if {[llength $loads] && ![dict exists $jobs $net]} {
+            dict set jobs $net $loads
         }
-        set low [[$best findITerm A] getNet]
-        $best setDoNotTouch 0
-        $low setDoNotTouch 0
-        [$best findITerm A] disconnect
-        set buffered [odb::dbNet_create $design eco_front_buffer_net_[expr {[llength $buffers] + 1}]]
-        [$best findITerm A] connect $net
-        [$best findITerm X] connect $buffered
-        $pin disconnect
-        $pin connect $buffered
-        $best setDoNotTouch 1
-        $low setDoNotTouch 1
-        lappend buffers [$best getName]
-        lappend touched [$net getName] [$buffered getName] [$low getName]
-        destroy_wires [list [$net getName] [$buffered getName] [$low getName]]
+    }
+    dict for {net loads} $jobs {
+        buffer_loads $net $loads
     }
     global_route -end_incremental
     detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
@@ -239,6 +333,7 @@ foreach net [dict get $patch nets] {
 set figures [dict create \
     spares_used [dict size [dict get $patch spares]] \
     spare_buffers [llength $buffers] \
+    electrical_violations [llength [electrical_violators]] \
     spare_diodes [llength $diodes] \
     registers_reconnected [llength [dict get $patch registers]] \
     nets_rerouted [llength $touched] \
@@ -262,6 +357,9 @@ puts "eco: $figures"
 
 if {$markers > 0 || $faults > 0 || $antennas > 0} {
     error "the ECO'd routes are not clean"
+}
+if {[dict get $figures electrical_violations] > 0} {
+    error "touched nets are over their slew or capacitance limits"
 }
 foreach key {setup_wns_ss hold_wns_ss hold_wns_ff} {
     if {[dict get $figures $key] < 0} {

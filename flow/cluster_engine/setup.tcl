@@ -20,5 +20,26 @@ set repair_settings {-area_per_period 20}
 # hold slack on the inputs into the window banks, so repair keeps 0.1 ns.
 set hold_margin 0.1
 
-# Spare clusters: about 2% of the placed cells, 40 spares a cluster
-set spare_clusters 9
+# Spare clusters: about 2% of the placed cells. A cluster holds either
+# part of the presampler change in each of its synthesized forms, and a
+# few buffers, reset flops, a delay cell and a diode.
+set spare_clusters 6
+set spare_cluster {
+    sky130_fd_sc_hd__fa_2          11
+    sky130_fd_sc_hd__inv_2          8
+    sky130_fd_sc_hd__nand2_2        6
+    sky130_fd_sc_hd__o21ai_2        6
+    sky130_fd_sc_hd__a21oi_2        3
+    sky130_fd_sc_hd__buf_4          5
+    sky130_fd_sc_hd__mux2_2         3
+    sky130_fd_sc_hd__xnor2_2        3
+    sky130_fd_sc_hd__nor2_2         2
+    sky130_fd_sc_hd__xor2_2         2
+    sky130_fd_sc_hd__and2_2         2
+    sky130_fd_sc_hd__or2_2          2
+    sky130_fd_sc_hd__a22oi_2        1
+    sky130_fd_sc_hd__nand3_2        1
+    sky130_fd_sc_hd__sdfrtp_1       2
+    sky130_fd_sc_hd__dlygate4sd3_1  1
+    sky130_fd_sc_hd__diode_2        1
+}

@@ -54,7 +54,8 @@ proc eco_output_pin {master_name pin} {
 
 # Fan-in cones of the changed registers in the netlist of the changed
 # module: {driver {NET CELL} targets {REGISTER D_NET} cone {CELL 1}
-# sources {NET 1}}, the sources being the cone's inputs
+# sources {NET 1} constants {NET 0_OR_1}}, the sources being the cone's
+# inputs and the constants its tie cells' outputs and literal bits
 proc eco_cone {cells changed prefix} {
     set db [ord::get_db]
     set registers [eco_block_registers]
@@ -84,11 +85,21 @@ proc eco_cone {cells changed prefix} {
     }
     set cone [dict create]
     set sources [dict create]
+    set constants [dict create]
     set queue [dict values $targets]
     while {[llength $queue]} {
         set queue [lassign $queue net]
+        if {[regexp {^1'[bhd]([01])$} $net -> level]} {
+            dict set constants $net $level
+            continue
+        }
         if {[regexp {'[bhd]} $net]} {
-            error "constant $net in the new logic"
+            error "constant $net of more than one bit in the new logic"
+        }
+        if {[dict exists $driver $net] && [dict get $cells [dict get $driver $net] master] eq "sky130_fd_sc_hd__conb_1"} {
+            set tie_cell [dict get $cells [dict get $driver $net]]
+            dict set constants $net [expr {[dict exists $tie_cell pins HI] && [dict get $tie_cell pins HI] eq $net}]
+            continue
         }
         if {![dict exists $driver $net]} {
             dict set sources $net 1
@@ -107,23 +118,22 @@ proc eco_cone {cells changed prefix} {
             }
         }
     }
-    dict create driver $driver targets $targets cone $cone sources $sources
+    dict create driver $driver targets $targets cone $cone sources $sources constants $constants
 }
 
 # Free spares by master: {MASTER {INST ...}}. A spare is free while every
-# input is on its cluster's low net.
+# input is on its cluster's tie net.
 proc eco_free_spares {} {
-    global spare_prefix
+    global spare_prefix spare_tie
     set free [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp "^${spare_prefix}(\[0-9\]+)_" [$inst getName]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
-        set low ${spare_prefix}[lindex [split [string range [$inst getName] [string length $spare_prefix] end] _] 0]_low
+        if {![regexp "^${spare_prefix}(\[0-9\]+)_" [$inst getName] -> cluster] || [[$inst getMaster] getName] eq $spare_tie} continue
         set tied 1
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getName] ne $low} {
+            if {$net eq "NULL" || [$net getName] ne [spare_tie_net $cluster [$mterm getName]]} {
                 set tied 0
             }
         }
@@ -139,6 +149,36 @@ proc eco_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Tie a pin to a cluster's low or high net, which its tie cell drives, and
+# return the net
+proc eco_tie {inst pin cluster level} {
+    global spare_prefix
+    set net [[ord::get_db_block] findNet ${spare_prefix}${cluster}_[expr {$level ? "high" : "low"}]]
+    if {$net eq "NULL"} {
+        error "cluster $cluster has no [expr {$level ? "high" : "low"}] tie net"
+    }
+    $net setDoNotTouch 0
+    [$inst findITerm $pin] connect $net
+    return $net
+}
+
+# Cluster of the spare tie cell nearest to an instance
+proc eco_nearest_cluster {inst} {
+    global spare_prefix spare_tie
+    lassign [eco_centre $inst] x y
+    set best ""
+    foreach tie [[ord::get_db_block] getInsts] {
+        if {[[$tie getMaster] getName] ne $spare_tie || ![regexp "^${spare_prefix}(\[0-9\]+)_tie\$" [$tie getName] -> cluster]} continue
+        lassign [eco_centre $tie] tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $cluster
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Map the cones of the changed registers onto free spares and connect them.
 #   cells      the module's netlist, from eco_read_netlist
 #   changed    register buses of the module whose next state changed
@@ -147,9 +187,11 @@ proc eco_centre {inst} {
 #              module's bus is read from the output net of the block's
 #              register of the same bit
 #   tag        start of the names of new nets
-# Returns a dict: spares ({CELL SPARE}), registers (reconnected flops),
-# nets (every net whose pins changed) and released (nets that lost a D
-# pin).
+# A constant in the cone, a literal bit or a tie cell's output, is taken
+# from the tie net of the cluster of the spare that reads it, or of the
+# nearest cluster for a register. Returns a dict: spares ({CELL SPARE}),
+# registers (reconnected flops), nets (every net whose pins changed) and
+# released (nets that lost a D pin).
 proc eco_spare_patch {cells changed prefix inputs tag} {
     set block [ord::get_db_block]
     set found [eco_cone $cells $changed $prefix]
@@ -237,10 +279,11 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
         dict set centres $cluster [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
 
-    # Each part, largest first, goes whole into the cluster nearest to the
-    # centre of the registers that it reads and feeds, among those that
-    # still hold a free spare of every master it needs. A part that no
-    # cluster can hold takes the nearest free spare of each master.
+    # Each part, largest first, goes to the cluster nearest to the centre of
+    # the registers that it reads and feeds, among those that still hold a
+    # free spare of every master it needs. Where no cluster holds it whole,
+    # it goes to the cluster that holds most of it, nearest first, and the
+    # rest come from the clusters nearest to that one.
     set given [dict create]
     set order [lsort -integer -decreasing -index 1 [lmap {part names} $parts {list $part [llength $names]}]]
     foreach entry $order {
@@ -272,28 +315,40 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
             list $cluster [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
         }]]
         set home ""
+        set home_fit -1
+        set whole [llength $names]
         foreach candidate $nearest {
             set cluster [lindex $candidate 0]
-            set fits 1
+            set fit 0
             dict for {master count} $need {
-                if {![dict exists $free $cluster $master] || [llength [dict get $free $cluster $master]] < $count} {
-                    set fits 0
+                if {[dict exists $free $cluster $master]} {
+                    incr fit [expr {min($count, [llength [dict get $free $cluster $master]])}]
                 }
             }
-            if {$fits} {
+            if {$fit > $home_fit} {
                 set home $cluster
-                break
+                set home_fit $fit
             }
+            if {$fit == $whole} break
         }
+        set from_home [lsort -integer -index 1 [lmap {cluster centre} $centres {
+            lassign $centre x y
+            lassign [dict get $centres $home] home_x home_y
+            list $cluster [expr {abs($x - $home_x) + abs($y - $home_y)}]
+        }]]
+        set overflow 0
         foreach name $names {
             set master [dict get $cells $name master]
-            set clusters [expr {$home ne "" ? [list $home] : [lmap candidate $nearest {lindex $candidate 0}]}]
             set spare ""
-            foreach cluster $clusters {
+            foreach candidate $from_home {
+                set cluster [lindex $candidate 0]
                 if {[dict exists $free $cluster $master] && [llength [dict get $free $cluster $master]]} {
                     set spares [dict get $free $cluster $master]
                     set spare [lindex $spares 0]
                     dict set free $cluster $master [lrange $spares 1 end]
+                    if {$cluster ne $home} {
+                        incr overflow
+                    }
                     break
                 }
             }
@@ -302,13 +357,14 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
             }
             dict set given $name $spare
         }
-        puts "eco: a part of [llength $names] cells goes to [expr {$home ne "" ? "cluster $home" : "the nearest clusters"}]"
+        puts "eco: a part of $whole cells goes to cluster $home, [expr {$whole - $overflow}] of them there and $overflow in the clusters nearest to it"
     }
 
     # New nets inside the cone
     set count 0
+    set constants [dict get $found constants]
     foreach net [lsort [dict keys $net_cells]] {
-        if {[dict exists $nets $net]} continue
+        if {[dict exists $nets $net] || [dict exists $constants $net]} continue
         set name ${tag}_net_[incr count]
         if {[$block findNet $name] ne "NULL"} {
             error "net $name is already in the block"
@@ -331,8 +387,13 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
                 $iterm disconnect
             }
         }
+        regexp {^[a-z]+_([0-9]+)_} [$spare getName] -> cluster
         dict for {pin net} [dict get $cells $name pins] {
-            [$spare findITerm $pin] connect [dict get $nets $net]
+            if {[dict exists $constants $net]} {
+                lappend touched [eco_tie $spare $pin $cluster [dict get $constants $net]]
+            } else {
+                [$spare findITerm $pin] connect [dict get $nets $net]
+            }
         }
         $spare setDoNotTouch 1
     }
@@ -345,14 +406,18 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
         set pin [$inst findITerm D]
         set old [$pin getNet]
         $pin disconnect
-        $pin connect [dict get $nets $net]
+        if {[dict exists $constants $net]} {
+            lappend touched [eco_tie $inst D [eco_nearest_cluster $inst] [dict get $constants $net]]
+        } else {
+            $pin connect [dict get $nets $net]
+        }
         lappend reconnected $inst
         if {$old ne "NULL" && $old ni $released} {
             lappend released $old
         }
     }
     foreach net [lsort -unique $touched] {
-        if {[string match *_low [$net getName]]} {
+        if {[regexp {_(low|high)$} [$net getName]]} {
             $net setDoNotTouch 1
         }
     }

@@ -1,26 +1,16 @@
 # Spare cells for changes in the metal layers only
 
-# One cluster: master and count, then the tie cell whose low output holds
-# every input of the cluster
+# Each level's settings give its cluster ($spare_cluster: master and count)
+# and the number of clusters. The tie cell's low output holds every input,
+# and its high output the active-low resets of the flops.
 set spare_prefix spare_
-set spare_cluster {
-    sky130_fd_sc_hd__fa_2          10
-    sky130_fd_sc_hd__buf_4          3
-    sky130_fd_sc_hd__inv_2          4
-    sky130_fd_sc_hd__nand2_2        4
-    sky130_fd_sc_hd__nor2_2         2
-    sky130_fd_sc_hd__and2_2         1
-    sky130_fd_sc_hd__or2_2          1
-    sky130_fd_sc_hd__xor2_2         1
-    sky130_fd_sc_hd__xnor2_2        3
-    sky130_fd_sc_hd__mux2_2         3
-    sky130_fd_sc_hd__a21oi_2        1
-    sky130_fd_sc_hd__o21ai_2        4
-    sky130_fd_sc_hd__sdfxtp_1       1
-    sky130_fd_sc_hd__dlygate4sd3_1  1
-    sky130_fd_sc_hd__diode_2        1
-}
 set spare_tie sky130_fd_sc_hd__conb_1
+
+# Tie net of a spare's input: the high one for active-low resets and sets
+proc spare_tie_net {cluster pin} {
+    global spare_prefix
+    return ${spare_prefix}${cluster}_[expr {$pin in {RESET_B SET_B} ? "high" : "low"}]
+}
 
 # Cells that count as placed logic: standard cells, without taps, fill and
 # earlier spares
@@ -41,8 +31,9 @@ proc spare_logic_cells {} {
 
 # Regions of equal logic area: the cells are cut at the median of the
 # longer side of their box, and each part gets clusters in proportion to
-# its area, until every part holds one. Returns the centre of gravity of
-# each part.
+# its area, until every part holds one. Returns, for each part, the place
+# of its cell nearest to its centre of gravity, since the centre itself
+# may fall on a macro.
 proc spare_regions {cells count} {
     if {$count == 1} {
         set x 0.0
@@ -54,7 +45,15 @@ proc spare_regions {cells count} {
             set y [expr {$y + $cell_y * $cell_area}]
             set area [expr {$area + $cell_area}]
         }
-        return [list [list [expr {round($x / $area)}] [expr {round($y / $area)}]]]
+        set x [expr {$x / $area}]
+        set y [expr {$y / $area}]
+        set best [lindex $cells 0]
+        foreach cell $cells {
+            if {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) < abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y)} {
+                set best $cell
+            }
+        }
+        return [list [lrange $best 0 1]]
     }
     set xs [lmap cell $cells {lindex $cell 0}]
     set ys [lmap cell $cells {lindex $cell 1}]
@@ -93,8 +92,12 @@ proc place_spares {count} {
     foreach centre $centres {
         incr index
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${spare_prefix}${index}_tie]
-        set low [odb::dbNet_create $block ${spare_prefix}${index}_low]
-        [$tie findITerm LO] connect $low
+        set ties [dict create]
+        foreach {pin level} {LO low HI high} {
+            set net [odb::dbNet_create $block ${spare_prefix}${index}_$level]
+            [$tie findITerm $pin] connect $net
+            dict set ties [$net getName] $net
+        }
         set members [list $tie]
         foreach {master_name number} $spare_cluster {
             set master [$db findMaster $master_name]
@@ -103,7 +106,7 @@ proc place_spares {count} {
                 set inst [odb::dbInst_create $block $master ${spare_prefix}${index}_${short}_$copy]
                 foreach mterm [$master getMTerms] {
                     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-                        [$inst findITerm [$mterm getName]] connect $low
+                        [$inst findITerm [$mterm getName]] connect [dict get $ties [spare_tie_net $index [$mterm getName]]]
                     }
                 }
                 lappend members $inst
@@ -116,7 +119,7 @@ proc place_spares {count} {
                 set_dont_touch [get_cells [$inst getName]]
             }
         }
-        set_dont_touch [get_nets [$low getName]]
+        set_dont_touch [get_nets [dict keys $ties]]
     }
     puts "spares: $count clusters of [expr {[llength $spare_cluster] / 2}] types"
 }

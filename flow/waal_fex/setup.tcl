@@ -57,5 +57,27 @@ set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $e
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]
 
-# Spare clusters: four changes of the engine change's size
+# Spare clusters. The top's logic is built of AOI, OAI, NAND and inverters
+# more than of adders, so its cluster holds one seed's part of a change of
+# the peak rule, and a few adders, buffers, reset flops, delay cells and a
+# diode.
 set spare_clusters 8
+set spare_cluster {
+    sky130_fd_sc_hd__inv_2         12
+    sky130_fd_sc_hd__o21ai_2       10
+    sky130_fd_sc_hd__or2_2          7
+    sky130_fd_sc_hd__a21oi_2        6
+    sky130_fd_sc_hd__nand2_2        6
+    sky130_fd_sc_hd__and2_2         4
+    sky130_fd_sc_hd__nor2_2         4
+    sky130_fd_sc_hd__buf_4          4
+    sky130_fd_sc_hd__a22oi_2        2
+    sky130_fd_sc_hd__nand3_2        2
+    sky130_fd_sc_hd__xor2_2         2
+    sky130_fd_sc_hd__xnor2_2        2
+    sky130_fd_sc_hd__mux2_2         2
+    sky130_fd_sc_hd__fa_2           2
+    sky130_fd_sc_hd__sdfrtp_1       2
+    sky130_fd_sc_hd__dlygate4sd3_1  2
+    sky130_fd_sc_hd__diode_2        1
+}

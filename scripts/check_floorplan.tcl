@@ -203,7 +203,8 @@ set flops 0
 set spare_flops 0
 foreach inst [$block_db getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster] && $clock_net ne "NULL" && [$clock_net getName] eq "${cluster}_low"} {
         incr spare_flops
         continue
     }

@@ -124,38 +124,46 @@ if {[llength $missing]} {
     fail "no tie cell in cluster [join $missing { }]"
 }
 
-# Tie cells and their low nets: driven by LO alone, and reaching only the
-# spares of their own cluster
+# Tie cells and their nets: the low net driven by LO alone and the high
+# net by HI alone, each reaching only the spares of its own cluster and
+# the inputs of the logic that a change tied to it
+set tie_uses {}
 dict for {cluster tie} $ties {
-    set low_name ${spare_prefix}${cluster}_low
-    set low [[$tie findITerm LO] getNet]
-    if {[net_name $low] ne $low_name} {
-        fail "tie cell [$tie getName] drives [expr {[net_name $low] eq "" ? "nothing" : [net_name $low]}], not $low_name"
-        continue
-    }
-    set outside {}
-    foreach iterm [$low getITerms] {
-        set inst [$iterm getInst]
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {$inst eq $tie && [[$iterm getMTerm] getName] eq "LO"} continue
-        if {![regexp "^${spare_prefix}(\[0-9\]+)_" [$inst getName] -> owner] || $owner != $cluster \
-            || [[$iterm getMTerm] getIoType] ne "INPUT"} {
-            lappend outside $pin
+    foreach {tie_pin level} {LO low HI high} {
+        set tie_name ${spare_prefix}${cluster}_$level
+        set tie_net [[$tie findITerm $tie_pin] getNet]
+        if {[net_name $tie_net] ne $tie_name} {
+            fail "tie cell [$tie getName] drives [expr {[net_name $tie_net] eq "" ? "nothing" : [net_name $tie_net]}] from $tie_pin, not $tie_name"
+            continue
         }
-    }
-    foreach bterm [$low getBTerms] {
-        lappend outside "port [$bterm getName]"
-    }
-    if {[llength $outside]} {
-        set outside [lsort -dictionary $outside]
-        set shown [lrange $outside 0 2]
-        if {[llength $outside] > 3} {
-            lappend shown ...
+        set outside {}
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$inst eq $tie && [[$iterm getMTerm] getName] eq $tie_pin} continue
+            if {![string match ${spare_prefix}* [$inst getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend tie_uses "used tie $tie_name: $pin"
+                continue
+            }
+            if {![regexp "^${spare_prefix}(\[0-9\]+)_" [$inst getName] -> owner] || $owner != $cluster \
+                || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                lappend outside $pin
+            }
         }
-        fail "$low_name reaches pins outside cluster $cluster: [join $shown {, }]"
-    }
-    if {![$low isDoNotTouch]} {
-        fail "$low_name is not dont_touch"
+        foreach bterm [$tie_net getBTerms] {
+            lappend outside "port [$bterm getName]"
+        }
+        if {[llength $outside]} {
+            set outside [lsort -dictionary $outside]
+            set shown [lrange $outside 0 2]
+            if {[llength $outside] > 3} {
+                lappend shown ...
+            }
+            fail "$tie_name reaches pins outside cluster $cluster: [join $shown {, }]"
+        }
+        if {![$tie_net isDoNotTouch]} {
+            fail "$tie_name is not dont_touch"
+        }
     }
     if {![$tie isDoNotTouch]} {
         fail "tie cell [$tie getName] is not dont_touch"
@@ -194,7 +202,7 @@ foreach spare $spares {
     }
     if {[llength $outputs] == 0} {
         foreach {pin net} $inputs {
-            if {$net ne "" && ![regexp "^${spare_prefix}\[0-9\]+_low\$" $net]} {
+            if {$net ne "" && ![regexp "^${spare_prefix}\[0-9\]+_(low|high)\$" $net]} {
                 set loaded 1
             }
         }
@@ -229,8 +237,9 @@ foreach spare $spares {
     }
     set off [dict create]
     foreach {pin net} $inputs {
-        if {$net ne $low_name} {
-            dict lappend off [expr {$net eq "" ? "open" : "on $net"}] $pin
+        set tie_name [spare_tie_net $cluster $pin]
+        if {$net ne $tie_name} {
+            dict lappend off "[expr {$net eq "" ? "open" : "on $net"}], not on $tie_name" $pin
         }
     }
     if {[dict size $off]} {
@@ -238,14 +247,14 @@ foreach spare $spares {
         dict for {where pins} $off {
             lappend text "[join $pins { }] $where"
         }
-        fail "free spare $name: [join $text {, }], not on $low_name"
+        fail "free spare $name: [join $text {; }]"
         continue
     }
     if {$loaded == 0} {
         dict lappend free $master $inst
     }
 }
-foreach line $used_lines {
+foreach line [concat $used_lines $tie_uses] {
     puts $line
 }
 

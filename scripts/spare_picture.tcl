@@ -52,7 +52,7 @@ proc used {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm isOutputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} {
+        if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]]} {
             return 1
         }
     }

@@ -1,9 +1,9 @@
-# Bad spare pool of the engine: a spare and a tie cell deleted, cluster 1
-# tied to cluster 2's low net, a spare without dont_touch, a spare flop
-# with it, a spare taken out of its row, and two spares of cluster 4 used
-# (an inverter of the low net into a buffer that drives a flop's D). The
-# database refuses edits to dont_touch cells and nets, so it is lifted
-# around each edit.
+# Bad spare pool of the engine: a spare and a tie cell deleted, four
+# spares of cluster 1 tied to cluster 2's low net, a spare without
+# dont_touch, a spare flop with it, a spare taken out of its row, and two
+# spares of cluster 4 used (an inverter of the low net into a buffer that
+# drives a flop's D). The database refuses edits to dont_touch cells and
+# nets, so it is lifted around each edit.
 set block_db [ord::get_db_block]
 
 proc move_pin {iterm net} {
@@ -24,24 +24,30 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch $kept
 }
 
-foreach {name low_name} {spare_1_nand2_2_1 spare_1_low spare_3_tie spare_3_low} {
+foreach name {spare_1_nand2_2_1 spare_3_tie} {
     set inst [$block_db findInst $name]
-    set low [$block_db findNet $low_name]
+    set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
     $inst setDoNotTouch 0
-    $low setDoNotTouch 0
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
     odb::dbInst_destroy $inst
-    $low setDoNotTouch 1
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
 }
 
 set other_low [$block_db findNet spare_2_low]
-foreach iterm [[$block_db findNet spare_1_low] getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        move_pin $iterm $other_low
+foreach name {spare_1_fa_2_1 spare_1_inv_2_1 spare_1_sdfrtp_1_1 spare_1_diode_2_1} {
+    foreach iterm [[$block_db findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "spare_1_low"} {
+            move_pin $iterm $other_low
+        }
     }
 }
 
 [$block_db findInst spare_2_buf_4_1] setDoNotTouch 0
-[$block_db findInst spare_2_sdfxtp_1_1] setDoNotTouch 1
+[$block_db findInst spare_2_sdfrtp_1_1] setDoNotTouch 1
 [$block_db findInst spare_2_inv_2_1] setPlacementStatus UNPLACED
 
 set inverted [odb::dbNet_create $block_db case_inverted]

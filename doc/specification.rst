@@ -825,124 +825,169 @@ Spare cells
 Once the base layers of a chip are made, a change can only go into the
 metal layers. Both levels therefore carry a pool of unused cells in
 clusters, and a later change is mapped onto them by rewiring only (ECO
-plan). The pool is sized by the presampler change, which we synthesize with
-the pool's logic masters alone (``make engine-eco``, synthesis of the
-changed module). It takes 56 cells in two independent parts of 28, one for
-each seed's 14-bit adder.
+plan). A change's gates form chains, and on sky130 at ss a full adder's
+carry takes about 0.8 ns, so a part of a change must find its cells in one
+place: each hop between clusters added 0.2 to 0.4 ns, and the first trials,
+whose parts were spread over several clusters, missed setup by 0.5 to
+3.3 ns (run record Spare cells). We therefore size each cluster to hold a
+whole part of a typical change, and size the pool by the number of such
+clusters.
+
+The sizing case is the presampler change, synthesized with the engine's
+spare masters alone (``make engine-eco``). It takes 56 cells in two
+independent parts of 28, one for each seed's 14-bit adder. We also
+synthesized it in three other forms, with the layer sums' input delay at
+3.5 and 4.5 ns and with the half rounded up, which give parts of 22 to 33
+cells. The top's logic is built of AOI, OAI, NAND and inverters rather
+than adders (102 full adders among 4,604 gates), so its case is a change
+of the peak rule to "not less than the previous crossing", which takes 8
+parts of 49 cells, one for each seed.
 
 .. list-table:: Spare mix of one cluster
    :header-rows: 1
 
    * - type
      - master
-     - in a cluster
-     - sizing case, whole (larger part)
+     - engine
+     - engine cases, largest part
+     - top
+     - top case, a part
    * - full adder
      - ``fa_2``
-     - 10
-     - 20 (10)
-   * - two-input NAND
-     - ``nand2_2``
-     - 4
-     - 7 (4)
-   * - OAI
-     - ``o21ai_2``
-     - 4
-     - 7 (4)
+     - 11
+     - 10 (4.0 ns), 11 (3.5 ns, rounded up)
+     - 2
+     - 0
    * - inverter
      - ``inv_2``
+     - 8
+     - 3 (4.0 ns), 12 (rounded up)
+     - 12
+     - 12
+   * - two-input NAND
+     - ``nand2_2``
+     - 6
+     - 4 (4.0 ns), 8 (4.5 ns)
+     - 6
+     - 6
+   * - OAI
+     - ``o21ai_2``
+     - 6
+     - 4 (4.0 ns), 5 (4.5 ns)
+     - 10
+     - 10
+   * - AOI
+     - ``a21oi_2``, ``a22oi_2``
+     - 3, 1
+     - 1 (4.0 ns), 2 (3.5 ns)
+     - 6, 2
+     - 6, 0
+   * - buffer
+     - ``buf_4``
+     - 5
+     - 0, used for long wires
      - 4
-     - 6 (3)
+     - 0
    * - multiplexer
      - ``mux2_2``
      - 3
-     - 4 (3)
-   * - XNOR
-     - ``xnor2_2``
      - 3
-     - 3 (3)
-   * - buffer
-     - ``buf_4``
-     - 3
-     - 0, one more for a long wire
-   * - two-input NOR
-     - ``nor2_2``
      - 2
-     - 2 (1)
-   * - AOI
-     - ``a21oi_2``
+     - 0
+   * - XNOR, XOR
+     - ``xnor2_2``, ``xor2_2``
+     - 3, 2
+     - 3, 1
+     - 2, 2
+     - 0, 0
+   * - NOR, AND, OR
+     - ``nor2_2``, ``and2_2``, ``or2_2``
+     - 2, 2, 2
+     - 1, 1, 1
+     - 4, 4, 7
+     - 4, 4, 7
+   * - three-input NAND
+     - ``nand3_2``
      - 1
-     - 2 (1)
-   * - AND, OR, XOR
-     - ``and2_2``, ``or2_2``, ``xor2_2``
-     - 1 each
-     - 2, 2, 1 (1 each)
-   * - scan flop
-     - ``sdfxtp_1``
-     - 1
+     - 0
+     - 2
+     - 0
+   * - flop with reset
+     - ``sdfrtp_1``
+     - 2
+     - 0
+     - 2
      - 0
    * - delay cell for hold repair
      - ``dlygate4sd3_1``
      - 1
      - 0
+     - 2
+     - 0
    * - antenna diode
      - ``diode_2``
+     - 1
+     - 0
      - 1
      - 0
    * - tie cell
      - ``conb_1``
      - 1
-     - (holds the inputs)
+     - holds the inputs
+     - 1
+     - holds the inputs
 
-A cluster holds the larger part of the sizing case whole (32 cells) and
-adds three buffers, one more inverter and NOR, a flop, a delay cell and a
-diode, 40 spares in all. The drive strengths are one step above the
-smallest because a spare usually drives a longer wire than a placed gate.
-Each part goes into one cluster because the change is a chain: at ss a
-full adder's carry takes about 0.8 ns, and the adder's longest path passes
-nine of them and seven other gates. Spread over several clusters, each hop
-between clusters added 0.2 to 0.4 ns, and the first trials, whose parts
-were spread over several clusters, missed setup by 0.5 to 3.3 ns (run
-record Spare cells).
+An engine cluster holds 59 spares. It takes either part of the change in
+its synthesized form (4.0 ns) and of the 3.5 ns form whole, and the
+4.5 ns and rounded forms with up to four cells from the next cluster. A
+top cluster holds 70 spares and takes one seed's part of the peak rule
+change whole. Both add buffers for long wires, two flops, delay cells for
+hold repair and a diode. The drive strengths are one step above the
+smallest, because a spare usually drives a longer wire than a placed gate.
+The flop is ``sdfrtp_1``, since 363 of the engine's 2,938 registers and
+622 of the top's reset on ``rst_n``; with its reset tied inactive it also
+serves as a plain register.
 
-The engine carries 9 clusters, 360 spares, which is 2.0% of the 17,802
-cells placed in release 1.1. A change of the sizing case's size takes two
-clusters, so the top, whose own logic is about as large, gets 8 clusters,
-320 spares: room for four such changes, or for one at the nearest of eight
-places.
+The engine carries 6 clusters, 354 spares, which is 2.0% of the 17,802
+cells placed in release 1.1. The top gets 8 clusters, 560 spares, one for
+each of its seeds' parts of the peak rule change and room for eight
+changes of the sizing case's size, one a cluster, wherever they fall.
 
 The clusters are found by query from the placed database, after global
 placement. The placed standard cells are cut at the median of the longer
 side of their box, by logic area, and each part gets clusters in
-proportion until every part holds one. Each cluster goes to the centre of
-gravity of its part, so the clusters follow the logic: a 3 x 3 grid in the
-engine, and a row along the spine and the SRAM gaps at the top. No cluster
-is aimed at the cells of a known change. The clusters are legalized and
-held while the logic is placed again around them by an incremental global
-placement, since a cluster dropped into dense logic pushed its neighbours
-aside and cost the engine 2,200 cells of timing repair. ``make
-spares-engine`` and ``make spares-top`` give the largest distance from any
-standard cell to the nearest free spare of each type on the final layout,
-and fail above the limits of ``mk/targets.mk``.
+proportion until every part holds one. Each cluster goes to the cell of
+its part nearest to the part's centre of gravity, so the clusters follow
+the logic and never land on a macro. No cluster is aimed at the cells of a
+known change, though the mix is sized from known changes. The clusters are
+legalized and held while the logic is placed again around them by an
+incremental global placement, since a cluster dropped into dense logic
+pushed its neighbours aside and cost the engine 2,200 cells of timing
+repair. ``make spares-engine`` and ``make spares-top`` give the largest
+distance from any standard cell to the nearest free spare of each type on
+the final layout, and fail above the limits of ``mk/targets.mk``.
 
 Every input of a spare, the diode's included, is tied to the low output of
-its cluster's tie cell, and every output is open. The spare flop's clock,
-data and scan pins are tied low, and it is on no scan chain: a clocked
-spare would cost clock power every cycle, add a sink to the tree and need a
-place in a chain. A change that needs a register connects the flop's clock
-to the nearest leaf net of its clock and its scan input into a chain.
+its cluster's tie cell, the flop's reset to its high output, and every
+output is open. The spare flops' clock, data and scan pins are tied low,
+and they are on no scan chain: a clocked spare would cost clock power every
+cycle, add a sink to the tree and need a place in a chain. A change that
+needs a register connects a spare flop's clock to a leaf net of its clock,
+its reset to the level's reset net, its scan enable to ``scan_en`` and its
+scan input into a chain. The ECO stage does not do this yet (design review
+DR-31).
 
 Spares are created after global placement under the prefix ``spare_``.
-Every spare but the flop, the tie cells and their low nets are dont_touch,
-so no later sizing, buffering or removal step takes them, and fill is laid
-around them. The flop stays free of dont_touch, since a dont_touch flop
-stops the tree builder. With its clock tied it is no sink, and no step
-times or sizes it. The floorplan and constraint checks count the spare
-flops apart.
+Every spare but the flops, the tie cells and their tie nets are
+dont_touch, so no later sizing, buffering or removal step takes them, and
+fill is laid around them. The flops stay free of dont_touch, since a
+dont_touch flop stops the tree builder. With the clock tied a spare flop
+is no sink, and no step times or sizes it. The floorplan and constraint
+checks count such flops apart.
 
-Both outlines stay as frozen at the RTL freeze. The spares take 4,493 um²
-in the engine, which raises its starting utilization from 54.3% to 55.7%,
-and 3,994 um² at the top (50.1% to 50.2%). Cell figures in this document and
+Both outlines stay as frozen at the RTL freeze. The spares take 4,129 um²
+in the engine, which raises its starting utilization from 54.3% to 55.6%,
+and 4,945 um² at the top (50.1% to 50.2%). Cell figures in this document and
 the README give the function's cells and the spares apart, since the spares
 are not part of the planned size.
 

@@ -74,7 +74,7 @@ ENGINE_FLOORPLAN_INPUTS = $(BUILD)/cluster_engine/synth/cluster_engine.v $(call 
 	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/cluster_engine/floorplan.tcl $(ENGINE_SDC)
 $(eval $(call layout_stage,cluster_engine,floorplan,flow/cluster_engine/floorplan.tcl,$(ENGINE_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,cluster_engine,global_place,flow/lib/global_place.tcl,\
-	$(BUILD)/cluster_engine/floorplan/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(ENGINE_SDC)))
+	$(BUILD)/cluster_engine/floorplan/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(ENGINE_SDC)))
 $(eval $(call layout_stage,cluster_engine,place,flow/lib/place.tcl,\
 	$(BUILD)/cluster_engine/global_place/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/place.tcl $(ENGINE_SDC)))
 $(eval $(call layout_stage,cluster_engine,clock,flow/lib/clock.tcl,\
@@ -83,7 +83,7 @@ $(eval $(call layout_stage,cluster_engine,groute,flow/lib/route.tcl,\
 	$(BUILD)/cluster_engine/clock/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/route.tcl $(ENGINE_SDC)))
 
 $(eval $(call layout_stage,cluster_engine,final,flow/lib/final.tcl,\
-	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
+	$(BUILD)/cluster_engine/groute/cluster_engine.odb $(call SETUP_TCL,cluster_engine) flow/lib/report.tcl flow/lib/spares.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
 
 # Views of a routed level for the level above it: the LEF abstract with a
 # gate area on every input pin that the layout tool gave none (it gives the
@@ -134,7 +134,7 @@ TOP_FLOORPLAN_INPUTS = $(BUILD)/waal_fex/synth/waal_fex.v $(call SETUP_TCL,waal_
 	flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl flow/waal_fex/floorplan.tcl $(TOP_SDC)
 $(eval $(call layout_stage,waal_fex,floorplan,flow/waal_fex/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,waal_fex,global_place,flow/lib/global_place.tcl,\
-	$(BUILD)/waal_fex/floorplan/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(TOP_SDC)))
+	$(BUILD)/waal_fex/floorplan/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/global_place.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,place,flow/lib/place.tcl,\
 	$(BUILD)/waal_fex/global_place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/place.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
@@ -142,7 +142,7 @@ $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
 $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\
-	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
+	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/spares.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
 	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
 

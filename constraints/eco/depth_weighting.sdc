@@ -19,7 +19,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $inputs
 # The change is built from spare cells, a cluster a seed, which stand up to
 # 250 um from the layer sums' registers, and those registers' clock comes
 # from another gated tree: a layer sum reaches the spares about 3.5 ns after
-# the front_sum registers' edge. With 4.0 ns synthesis builds each adder as
-# a chain of nine full adders and seven gates, which meets setup on the
-# routed spares by 0.75 ns. A full adder's carry takes about 0.8 ns there.
+# the front_sum registers' edge, and later behind a spare buffer. With
+# 4.0 ns synthesis builds each adder as a chain of nine full adders and
+# seven gates, which fits one cluster and meets setup on the routed spares.
+# A full adder's carry takes about 0.8 ns there. Larger values gave parts
+# that no cluster holds, with more inverters, and no shorter chain.
 set_input_delay -clock clk 4.0 [get_ports layer_sum*]

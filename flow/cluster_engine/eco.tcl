@@ -22,6 +22,21 @@ foreach inst [$design getInsts] {
     dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Setup slack of the registers that the change reads, before it, on the
+# signed-off routes
+set rules_before $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -ext_model_file $rules_before
+write_spef $out/before_ss.spef
+read_spef -corner ss $out/before_ss.spef
+hold_scan_off
+set source_slack [dict create]
+foreach inst [$design getInsts] {
+    if {[string match u_layer_sums.layer_sum* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set source_slack [$inst getName]/Q [get_property [get_pins [$inst getName]/Q] slack_max]
+    }
+}
+free_scan
+
 # New logic: the cones of the front_sum registers, synthesized with the
 # spares' masters only, each cell on a free spare. The old D nets keep
 # their other loads.
@@ -40,7 +55,8 @@ dict for {name spare} [dict get $patch spares] {
 }
 close $report
 
-# Routes of the nets whose pins changed
+# Routes of the nets whose pins changed. The router cures antenna faults
+# with metal bridges alone, since its diodes would be new cells.
 proc destroy_wires {names} {
     global design
     foreach name $names {
@@ -52,7 +68,7 @@ proc destroy_wires {names} {
 }
 destroy_wires $touched
 global_route -end_incremental
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer -bridge_antennas
 
 # Changed paths on extracted wires, at the corners where sign-off times
 # them
@@ -100,7 +116,7 @@ proc electrical_violators {} {
 # Registers that the change reads, whose own paths its new loads have
 # slowed below a margin: their nets, where spares are among the loads
 proc slowed_sources {margin} {
-    global patch spare_prefix
+    global patch spare_prefix buffers source_slack
     hold_scan_off
     set nets {}
     foreach net [dict get $patch nets] {
@@ -108,13 +124,15 @@ proc slowed_sources {margin} {
         if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} continue
         set new_loads 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match ${spare_prefix}* [[$iterm getInst] getName]]} {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isInputSignal] && [string match ${spare_prefix}* $name] && $name ni $buffers} {
                 set new_loads 1
             }
         }
         if {!$new_loads} continue
-        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        if {[get_property $pin slack_max] < $margin} {
+        set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        set slack [get_property [get_pins $name] slack_max]
+        if {$slack < min($margin, [dict get $source_slack $name] - 0.01)} {
             lappend nets $net
         }
     }
@@ -175,6 +193,7 @@ proc buffer_loads {net loads} {
     $best setDoNotTouch 1
     $low setDoNotTouch 1
     lappend buffers [$best getName]
+    puts "eco: [$best getName] takes [llength $loads] loads of [$net getName]"
     lappend touched [$net getName] [$buffered getName] [$low getName]
     destroy_wires [list [$net getName] [$buffered getName] [$low getName]]
 }
@@ -182,9 +201,9 @@ proc buffer_loads {net loads} {
 # Repair with spares: a changed register short of 0.2 ns of setup gets a
 # buffer on its data net, unless a spare buffer drives it already. A
 # touched net over a slew or capacitance limit, and a register that the
-# change reads whose own paths fell below 0.1 ns, get one for their new
-# loads, the spares that the change connected (or for every load, where a
-# spare drives the net). Each round routes the changed nets again.
+# change reads whose own paths fell below 0.1 ns and below their slack
+# before the change, get one for their new loads, the spares that the
+# change connected (or for every load, where a spare drives the net). Each round routes the changed nets again.
 set buffer_rounds 0
 time_routes
 while {1} {
@@ -213,7 +232,10 @@ while {1} {
             }
         }
         if {!$driver_spare} {
-            set loads [lmap iterm $loads {expr {[string match ${spare_prefix}* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+            set loads [lmap iterm $loads {
+                set name [[$iterm getInst] getName]
+                expr {[string match ${spare_prefix}* $name] && $name ni $buffers ? $iterm : [continue]}
+            }]
         }
         if {[llength $loads] && ![dict exists $jobs $net]} {
             dict set jobs $net $loads
@@ -223,7 +245,7 @@ while {1} {
         buffer_loads $net $loads
     }
     global_route -end_incremental
-    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer -bridge_antennas
     time_routes
 }
 puts "eco: [llength $buffers] spare buffers in $buffer_rounds rounds"
@@ -279,20 +301,20 @@ while {[check_antennas -report_file $out/antenna.rpt] > 0} {
         destroy_wires [list $name [$low getName]]
     }
     global_route -end_incremental
-    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer -bridge_antennas
 }
 set touched [lsort -unique $touched]
 
 # Nothing below the first metal may have changed
-set moved 0
+set moved {}
 foreach inst [$design getInsts] {
     set name [$inst getName]
     if {![dict exists $base $name] || [dict get $base $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr moved
+        lappend moved $name
     }
 }
-if {$moved > 0 || [llength [$design getInsts]] != [dict size $base]} {
-    error "$moved cells were changed, added or moved"
+if {[llength $moved] > 0 || [llength [$design getInsts]] != [dict size $base]} {
+    error "[llength $moved] cells were changed, added or moved: [lrange $moved 0 9]"
 }
 
 # Markers, opens and antennas

@@ -22,15 +22,18 @@ set hold_margin 0.1
 
 # Spare clusters: about 2% of the placed cells. A cluster holds either
 # part of the presampler change in each of its synthesized forms, and a
-# few buffers, reset flops, a delay cell and a diode.
+# few buffers, reset flops, a delay cell and a diode. A grid of single
+# buffers, about 70 um apart, isolates a register that a change reads from
+# the long wire to a cluster.
 set spare_clusters 6
+set spare_grid {sky130_fd_sc_hd__buf_4 8 8}
 set spare_cluster {
     sky130_fd_sc_hd__fa_2          11
     sky130_fd_sc_hd__inv_2          8
     sky130_fd_sc_hd__nand2_2        6
     sky130_fd_sc_hd__o21ai_2        6
     sky130_fd_sc_hd__a21oi_2        3
-    sky130_fd_sc_hd__buf_4          5
+    sky130_fd_sc_hd__buf_4          2
     sky130_fd_sc_hd__mux2_2         3
     sky130_fd_sc_hd__xnor2_2        3
     sky130_fd_sc_hd__nor2_2         2

@@ -280,8 +280,10 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
     }
 
     # Each part, largest first, goes to the cluster nearest to the centre of
-    # the registers that it reads and feeds, among those that still hold a
-    # free spare of every master it needs. Where no cluster holds it whole,
+    # the registers that it feeds, among those that still hold a free spare
+    # of every master it needs: the change's own paths end there, while the
+    # registers that it reads can be isolated from the long wire by spare
+    # buffers. Where no cluster holds it whole,
     # it goes to the cluster that holds most of it, nearest first, and the
     # rest come from the clusters nearest to that one.
     set given [dict create]
@@ -293,9 +295,6 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
         foreach name $names {
             dict incr need [dict get $cells $name master]
             dict for {pin net} [dict get $cells $name pins] {
-                if {[dict exists $places $net]} {
-                    lappend points [dict get $places $net]
-                }
                 if {[dict exists $places "D:$net"]} {
                     lappend points [dict get $places "D:$net"]
                 }

@@ -2,7 +2,6 @@
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
-source flow/lib/spares.tcl
 source flow/lib/report.tcl
 load_design floorplan
 
@@ -16,25 +15,6 @@ if {[info exists retimed_chains]} {
 # Placement is timing driven against the slow corner.
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# Spare clusters over the placed logic, off every chain. The logic is
-# spread again around the legalized clusters, since a cluster dropped into
-# dense logic pushes its neighbours aside and stretches their paths.
-place_spares $spare_clusters
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-join_guides
-detailed_placement
-set spares {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${spare_prefix}* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        lappend spares $inst
-    }
-}
-global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
-foreach inst $spares {
-    $inst setPlacementStatus PLACED
-}
 
 # Chains follow the placement, so stitching adds short wires only
 stitch_scan_chains $scan_chains

@@ -12,6 +12,52 @@ proc spare_tie_net {cluster pin} {
     return ${spare_prefix}${cluster}_[expr {$pin in {RESET_B SET_B} ? "high" : "low"}]
 }
 
+# Mix of every cluster, by index: the logic clusters first, then one
+# cluster for each point of the buffer grid, where a level has one
+proc spare_plan {} {
+    set plan {}
+    for {set cluster 1} {$cluster <= $::spare_clusters} {incr cluster} {
+        lappend plan $::spare_cluster
+    }
+    if {[info exists ::spare_grid]} {
+        lassign $::spare_grid master columns rows
+        for {set point 0} {$point < $columns * $rows} {incr point} {
+            lappend plan [list $master 1]
+        }
+    }
+    return $plan
+}
+
+# Points of the buffer grid over the placed logic, each moved to the
+# logic cell nearest to it
+proc spare_grid_points {cells} {
+    if {![info exists ::spare_grid]} {
+        return {}
+    }
+    lassign $::spare_grid master columns rows
+    set xs [lmap cell $cells {lindex $cell 0}]
+    set ys [lmap cell $cells {lindex $cell 1}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $x_low}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - $y_low}]
+    set points {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$x_low + ($column + 0.5) * $width / $columns}]
+            set y [expr {$y_low + ($row + 0.5) * $height / $rows}]
+            set best [lindex $cells 0]
+            foreach cell $cells {
+                if {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) < abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y)} {
+                    set best $cell
+                }
+            }
+            lappend points [lrange $best 0 1]
+        }
+    }
+    return $points
+}
+
 # Cells that count as placed logic: standard cells, without taps, fill and
 # earlier spares
 proc spare_logic_cells {} {
@@ -78,18 +124,111 @@ proc spare_regions {cells count} {
         [spare_regions [lrange $sorted $cut end] [expr {$count - $lower_count}]]
 }
 
-# Spares after global placement, at the centre of each region, before
-# legalization. Every input is tied low, outputs stay open, and every spare
-# but the flop is dont_touch, so that no later repair, buffering or removal
-# step takes it. A dont_touch flop would stop the tree builder; the spare
-# flop's clock is tied, so no step sees it as a sink.
-proc place_spares {count} {
-    global spare_prefix spare_cluster spare_tie
+# Free stretches of each row on the legalized placement: {Y {ORIENT
+# {X_LOW X_HIGH} ...}}, with one site kept clear on each side of every
+# placed cell
+proc spare_free_rows {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    set taken [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set rows [$box yMin] [list [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+        dict set taken [$box yMin] {}
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    set first_y [lindex $row_ys 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "UNPLACED"} continue
+        set box [$inst getBBox]
+        set y [expr {$first_y + max(0, ([$box yMin] - $first_y) / $row_height) * $row_height}]
+        for {} {$y < [$box yMax]} {incr y $row_height} {
+            if {![dict exists $rows $y]} continue
+            set site [lindex [dict get $rows $y] 3]
+            dict lappend taken $y [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
+        }
+    }
+    set free [dict create]
+    dict for {y row} $rows {
+        lassign $row orient low high site
+        set gaps {}
+        set start $low
+        foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+            lassign $span from to
+            if {$from > $start} {
+                lappend gaps [list $start $from]
+            }
+            set start [expr {max($start, $to)}]
+        }
+        if {$high > $start} {
+            lappend gaps [list $start $high]
+        }
+        dict set free $y [list $orient $site $gaps]
+    }
+    return $free
+}
+
+# Place an instance in the free site nearest to a point and take the site
+# out of the free rows
+proc spare_take_site {inst x y} {
+    upvar free free
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    dict for {row_y row} $free {
+        set row_distance [expr {abs($row_y - $y)}]
+        if {[llength $best] && $row_distance >= [lindex $best 0]} continue
+        lassign $row orient site gaps
+        set index 0
+        foreach gap $gaps {
+            lassign $gap low high
+            set left [expr {int(ceil(double($low) / $site)) * $site}]
+            set right [expr {int(floor(double($high - $width) / $site)) * $site}]
+            if {$right >= $left} {
+                set place [expr {min(max($x - $width / 2, $left), $right)}]
+                set place [expr {$left + (($place - $left) / $site) * $site}]
+                set distance [expr {$row_distance + abs($place + $width / 2 - $x)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $row_y $index $place $orient $site]
+                }
+            }
+            incr index
+        }
+    }
+    if {![llength $best]} {
+        error "no free site for [$inst getName]"
+    }
+    lassign $best distance row_y index place orient site
+    $inst setOrient $orient
+    $inst setLocation $place $row_y
+    $inst setPlacementStatus PLACED
+    lassign [dict get $free $row_y] orient site gaps
+    lassign [lindex $gaps $index] low high
+    set pieces {}
+    if {$place - $site > $low} {
+        lappend pieces [list $low [expr {$place - $site}]]
+    }
+    if {$high > $place + $width + $site} {
+        lappend pieces [list [expr {$place + $width + $site}] $high]
+    }
+    dict set free $row_y [list $orient $site [lreplace $gaps $index $index {*}$pieces]]
+}
+
+# Spares on a routed layout, each in the free site nearest to its
+# cluster's centre, so that no placed cell moves. Every input
+# is tied low, outputs stay open, and every spare but the flop is
+# dont_touch, so that no later repair, buffering or removal step takes it.
+# A dont_touch flop would stop the tree builder; the spare flop's clock is
+# tied, so no step sees it as a sink.
+proc place_spares {centres} {
+    global spare_prefix spare_tie
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set centres [spare_regions [spare_logic_cells] $count]
+    set centres [concat $centres [spare_grid_points [spare_logic_cells]]]
+    set count [llength $centres]
+    set free [spare_free_rows]
     set index 0
-    foreach centre $centres {
+    foreach centre $centres mix [spare_plan] {
         incr index
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${spare_prefix}${index}_tie]
         set ties [dict create]
@@ -99,7 +238,7 @@ proc place_spares {count} {
             dict set ties [$net getName] $net
         }
         set members [list $tie]
-        foreach {master_name number} $spare_cluster {
+        foreach {master_name number} $mix {
             set master [$db findMaster $master_name]
             regsub {^sky130_fd_sc_hd__} $master_name {} short
             for {set copy 1} {$copy <= $number} {incr copy} {
@@ -113,13 +252,12 @@ proc place_spares {count} {
             }
         }
         foreach inst $members {
-            $inst setLocation {*}$centre
-            $inst setPlacementStatus PLACED
+            spare_take_site $inst {*}$centre
             if {![[$inst getMaster] isSequential]} {
                 set_dont_touch [get_cells [$inst getName]]
             }
         }
         set_dont_touch [get_nets [dict keys $ties]]
     }
-    puts "spares: $count clusters of [expr {[llength $spare_cluster] / 2}] types"
+    puts "spares: $count clusters"
 }

@@ -21,16 +21,18 @@ $(eval $(call spare_pool,engine,cluster_engine,ENGINE_SPARE_DISTANCE_MAX,,$(BUIL
 $(eval $(call spare_pool,top,waal_fex,TOP_SPARE_DISTANCE_MAX,,$(BUILD)/waal_fex/$$(SPARE_STAGE)))
 $(eval $(call spare_pool,eco-engine,cluster_engine,ENGINE_ECO_SPARE_DISTANCE_MAX,$(BUILD)/eco/cluster_engine/final/cluster_engine.odb,$(BUILD)/eco/cluster_engine/final))
 
-# The check must fail on a bad engine, on spares moved away from the
-# logic, on a limit it can't read and on a database it can't read, each
-# with the expected lines. The cases run on the engine after global
-# placement, which CI builds. Spares moved away are held to 300 um, about
-# 1.4 times what the placed engine measures, so that the moved type alone
-# fails.
+# The pool placed on the engine after global placement, which CI builds,
+# by the final stage's own procedure must pass. The check must then fail
+# on a bad pool, on spares moved away from the logic, on a limit it can't
+# read and on a database it can't read, each with the expected lines.
+# Spares moved away are held to 300 um, a little above what the placed
+# engine measures, so that the moved type alone fails.
 SPARE_CASE = FLOW_BLOCK=cluster_engine FLOW_STAGE=global_place $(SPARE_CHECK)
 SPARE_CASE_LOG = $(BUILD)/cluster_engine/global_place/spares_case
 
 spares-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
+	SPARE_DB= SPARE_DISTANCE_MAX=$(ENGINE_SPARE_DISTANCE_MAX) FLOW_CASE=tests/cases/spares_placed.tcl $(SPARE_CASE) > $(SPARE_CASE_LOG)_placed.log 2>&1 \
+		|| { grep FAIL $(SPARE_CASE_LOG)_placed.log; exit 1; }
 	! SPARE_DB= SPARE_DISTANCE_MAX= FLOW_CASE=tests/cases/spares_bad_engine.tcl $(SPARE_CASE) > $(SPARE_CASE_LOG).log 2>&1
 	$(call expect_lines,$(SPARE_CASE_LOG).log,tests/cases/spares_bad_engine.expected)
 	! SPARE_DB= SPARE_DISTANCE_MAX=300 FLOW_CASE=tests/cases/spares_far.tcl $(SPARE_CASE) > $(SPARE_CASE_LOG)_far.log 2>&1

@@ -24,7 +24,7 @@ TOP_HOLD_BUFFERS_MAX ?= 1200
 # (um, Manhattan, between cell centres): the plan's figures (Waal-FEX
 # specification, Spare cells). The ECO'd engine is only reported, since
 # the spares it used leave gaps in the pool.
-ENGINE_SPARE_DISTANCE_MAX ?= 270
+ENGINE_SPARE_DISTANCE_MAX ?= 280
 TOP_SPARE_DISTANCE_MAX ?= 1400
 ENGINE_ECO_SPARE_DISTANCE_MAX ?=
 

@@ -57,7 +57,7 @@ set kinds {
 # Masters by function
 set cell {^sky130_fd_sc_hd__}
 set repeater "${cell}(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate4sd\[0-9\]|dlymetal6s\[0-9\]s|clkdlybuf4s\[0-9\]+)_\[0-9\]+$"
-set gates "${cell}(a\[0-9\]\[0-9a-z\]*|o\[0-9\]\[0-9a-z\]*|nand\[2-4\]b?|nor\[2-4\]b?|and\[2-4\]b?|or\[2-4\]b?|xor\[23\]|xnor\[23\]|mux2i?|mux4|maj3|fa|ha|buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp)_\[0-9\]+$"
+set gates "${cell}(a\[0-9\]\[0-9a-z\]*|o\[0-9\]\[0-9a-z\]*|nand\[2-4\]b{0,2}|nor\[2-4\]b{0,2}|and\[2-4\]b{0,2}|or\[2-4\]b{0,2}|xor\[23\]|xnor\[23\]|mux2i?|mux4|maj3|fa|ha|buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp)_\[0-9\]+$"
 set flop_masters [expr {$stage eq "synth" ? "${cell}s?df\[a-z\]+_\[0-9\]+$" : "${cell}sdf\[a-z\]+_\[0-9\]+$"}]
 
 # Rules: kind, name, master. Every cell must match exactly one. The names
@@ -82,7 +82,7 @@ set rules [list \
     hold        {^hold[0-9]+$}                                  $repeater \
     diodes      {^ANTENNA_[0-9]+$}                              "${cell}diode_2$" \
     antenna     {^(antbuf|antload)[0-9]+$}                      $repeater \
-    spares      "^${spare_prefix}\[0-9\]+_\[a-z0-9_\]+_\[0-9\]+\$" "^([join [dict keys $spare_cluster] |])\$" \
+    spares      "^${spare_prefix}\[0-9\]+_\[a-z0-9_\]+_\[0-9\]+\$" "^([join [lsort -unique [concat {*}[lmap mix [spare_plan] {dict keys $mix}]]] |])\$" \
     spare_ties  "^${spare_prefix}\[0-9\]+_tie\$"                "^$spare_tie\$" \
 ]
 

@@ -55,7 +55,7 @@ placed=build/cluster_engine/global_place/cluster_engine.v
 step engine-gates make scan-shift-engine reset-check-engine scan-shift-case reset-check-case NETLIST=$placed
 
 # Spare cells of the placed engine, and the bad cases that their check must reject
-step engine-spares make spares-engine spares-case SPARE_STAGE=global_place
+step engine-spares make spares-case
 
 # Constraints and taps of every level
 signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engine/global_place/cluster_engine.def -j 8

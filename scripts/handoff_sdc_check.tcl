@@ -51,20 +51,21 @@ foreach line [split $messages "\n"] {
     }
 }
 
-# Clocks, loops and constrained endpoints. In func the reset ports have no
-# input delay, only a bound from the port, so missing input delays are not
-# counted.
+# Clocks, loops and constrained endpoints, the spare flops' tied clocks
+# apart. In func the reset ports have no input delay, only a bound from the
+# port, so missing input delays are not counted.
 if {![llength [all_clocks]]} {
     lappend faults "no clock is defined"
 }
 set result [sta::with_output_to_variable report {
     check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }]
-if {$result ne "1"} {
+set kept [without_tied_spares $report]
+if {$result ne "1" && ([llength $kept] || ($result ne "0" && $result ne ""))} {
     lappend faults "check_setup: [expr {$result eq "0" ? "not clean" : $result}]"
 }
-foreach line [split [string trim $report] "\n"] {
-    if {[string trim $line] ne ""} {
+foreach {header pins} $kept {
+    foreach line [concat [list $header] $pins] {
         lappend faults "check_setup: $line"
     }
 }

@@ -32,14 +32,19 @@ if {![info exists spare_clusters] || ![string is integer -strict $spare_clusters
     exit 1
 }
 set planned [dict create]
-for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
-    foreach {master number} $spare_cluster {
+set planned_counts [dict create]
+set cluster 0
+foreach mix [spare_plan] {
+    incr cluster
+    foreach {master number} $mix {
         regsub {^sky130_fd_sc_hd__} $master {} short
+        dict incr planned_counts $master $number
         for {set copy 1} {$copy <= $number} {incr copy} {
             dict set planned ${spare_prefix}${cluster}_${short}_$copy $master
         }
     }
 }
+set cluster_count $cluster
 
 # Database
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "final"}]
@@ -80,7 +85,7 @@ foreach inst [$block_db getInsts] {
     set name [$inst getName]
     if {![string match $spare_prefix* $name]} continue
     set master [[$inst getMaster] getName]
-    if {[regexp "^${spare_prefix}(\[0-9\]+)_tie\$" $name -> cluster] && $cluster >= 1 && $cluster <= $spare_clusters} {
+    if {[regexp "^${spare_prefix}(\[0-9\]+)_tie\$" $name -> cluster] && $cluster >= 1 && $cluster <= $cluster_count} {
         if {$master ne $spare_tie} {
             fail "tie cell $name is a $master, not a $spare_tie"
             continue
@@ -115,7 +120,7 @@ dict for {master names} $missing {
     fail "$master spares missing: $shown"
 }
 set missing {}
-for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
+for {set cluster 1} {$cluster <= $cluster_count} {incr cluster} {
     if {![dict exists $ties $cluster]} {
         lappend missing $cluster
     }
@@ -337,11 +342,11 @@ proc largest_distance {spare_points} {
 
 # Table, then the types beyond the limit
 puts ""
-puts "spares of $block in $database: $spare_clusters clusters, [dict size $ties] tie cells, [llength $cells] placed cells"
+puts "spares of $block in $database: $cluster_count clusters, [dict size $ties] tie cells, [llength $cells] placed cells"
 puts [format "%-30s %7s %6s %5s %5s %14s %10s  %s" type planned count used free "distance (um)" "limit (um)" \
     "farthest cell at (um)"]
 set beyond {}
-foreach {master number} $spare_cluster {
+foreach {master number} $planned_counts {
     set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
     set used_count [expr {[dict exists $used $master] ? [llength [dict get $used $master]] : 0}]
     set free_spares [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
@@ -359,11 +364,30 @@ foreach {master number} $spare_cluster {
             lappend beyond "$master: largest distance to a free spare above the limit of $limit um"
         }
     }
-    puts [format "%-30s %7d %6d %5d %5d %14s %10s  %s" $master [expr {$spare_clusters * $number}] $count $used_count \
+    puts [format "%-30s %7d %6d %5d %5d %14s %10s  %s" $master $number $count $used_count \
         [llength $free_spares] $shown [expr {$limit eq "" ? "-" : $limit}] $at]
 }
 foreach text $beyond {
     fail $text
+}
+
+# Clusters: the centre of the tie cell, and the spares used in each
+puts ""
+puts [format "%-8s %18s %6s %5s" cluster "tie cell at (um)" spares used]
+dict for {cluster tie} $ties {
+    set members 0
+    set taken 0
+    foreach spare $spares {
+        if {[lindex $spare 2] != $cluster} continue
+        incr members
+        set master [lindex $spare 1]
+        if {[dict exists $used $master] && [lindex $spare 0] in [dict get $used $master]} {
+            incr taken
+        }
+    }
+    if {$members > 1 || $taken > 0} {
+        puts [format "%-8s %18s %6d %5d" $cluster [format "%.1f, %.1f" {*}[lmap value [centre $tie] {expr {double($value) / $units}}]] $members $taken]
+    }
 }
 
 if {$failures} {

@@ -33,7 +33,9 @@ foreach inst [$design getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match *tap* [$master getName]]} continue
     if {[string match spare_* [$inst getName]]} {
-        lappend spares $inst
+        if {[$master getName] ne "sky130_fd_sc_hd__conb_1"} {
+            lappend spares $inst
+        }
         continue
     }
     set box [$inst getBBox]

@@ -269,3 +269,30 @@ proc statistics {values} {
     set sum [tcl::mathop::+ {*}$values]
     list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
+
+# Pins of check_setup's report without the spare flops' clocks, which are
+# tied low on purpose: {HEADER {PIN ...} ...}, a group left empty dropped
+proc without_tied_spares {report} {
+    set groups {}
+    foreach line [split [string trim $report] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![string match " *" $line]} {
+            lappend groups $line {}
+            continue
+        }
+        set pin [get_pins -quiet [string trim $line]]
+        if {$pin ne "" && [string match spare_* [get_full_name $pin]]} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $drivers] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $drivers]] name] eq "sky130_fd_sc_hd__conb_1"} continue
+        }
+        lset groups end [concat [lindex $groups end] [list $line]]
+    }
+    set kept {}
+    foreach {header pins} $groups {
+        if {[llength $pins] || ![string match "*unclocked*" $header]} {
+            lappend kept $header $pins
+        }
+    }
+    return $kept
+}
+

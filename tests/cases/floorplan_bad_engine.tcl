@@ -9,6 +9,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
+source flow/lib/spares.tcl
+source tests/cases/spares_placed.tcl
 set spare [[ord::get_db_block] findInst spare_1_sdfrtp_1_1]
 set low [[$spare findITerm CLK] getNet]
 $low setDoNotTouch 0

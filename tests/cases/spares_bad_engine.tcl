@@ -4,6 +4,7 @@
 # spares of cluster 4 used (an inverter of the low net into a buffer that
 # drives a flop's D). The database refuses edits to dont_touch cells and
 # nets, so it is lifted around each edit.
+source tests/cases/spares_placed.tcl
 set block_db [ord::get_db_block]
 
 proc move_pin {iterm net} {

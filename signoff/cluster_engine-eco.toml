@@ -17,9 +17,19 @@ start = "build/cluster_engine/final/cluster_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 reason = "a metal-only functional ECO on the signed-off engine: spare cells reconnected, only the touched nets routed again"
 
+# The ECO'd engine keeps at least 0.10 ns of setup at ss and 0.03 ns of
+# hold at ff.
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_func_ff_n40C_1v95_ns"
+min = 0.03
+
 # No cell is added, removed, resized or moved. The ECO's own count (make
 # engine-eco-touched) adds the reconnected cells, every spare used among
-# them, against 2% of the 17,903 cells placed at sign-off.
+# them, against 2% of the cells placed at sign-off, spares included.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

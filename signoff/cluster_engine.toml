@@ -7,28 +7,26 @@ synth = "build/cluster_engine/synth/cluster_engine.v"
 def = "build/cluster_engine/final/cluster_engine.def"
 gds = "build/cluster_engine/final/cluster_engine.gds"
 
-# Release 1.1 may shorten the engine's clock tree, but its timing may not
-# fall below release 1.0's (run 06: +0.1944 ns setup at ss, +0.0678 ns hold
-# at ff), truncated to the picosecond. Shift setup at ss has over 5 ns and
-# is left out.
+# Release 1.2 adds spare cells to the engine of release 1.1. It keeps at
+# least 0.10 ns of setup at ss and 0.03 ns of hold at ff, and its power
+# within 1% of release 1.1's 4.526 mW. Shift setup at ss has over 5 ns and
+# is left out. The clock network's own share is held by make
+# clock-power-engine.
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.194
+min = 0.10
 
 [[goal]]
 figure = "hold_slack_func_ff_n40C_1v95_ns"
-min = 0.067
+min = 0.03
 
 [[goal]]
 figure = "hold_slack_shift_ff_n40C_1v95_ns"
-min = 0.067
+min = 0.03
 
-# A shorter tree with fewer buffers must lower the engine's power below
-# release 1.0's 4.8422 mW. The clock network's own share is held by make
-# clock-power-engine.
 [[goal]]
 figure = "power_mw"
-max = 4.842
+max = 4.571
 
 # The engine alone at its own ports, for what the chip's ports do not show: the
 # error flags of each engine_id, cfg_apply outside column 0 and the withdrawal of

@@ -10,8 +10,8 @@ gds = "build/waal_fex/final/waal_fex.gds"
 
 # Release 1.0 closed the top with +0.024 ns of setup and +0.002 ns of hold
 # (run 06), too little to absorb a small change of the tree or the
-# extraction. Release 1.1 keeps 0.10 ns of setup at ss and 0.03 ns of hold
-# at ff in both modes.
+# extraction. Releases 1.1 and 1.2 keep 0.10 ns of setup at ss and 0.03 ns
+# of hold at ff in both modes.
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
 min = 0.10
@@ -29,12 +29,12 @@ figure = "hold_slack_shift_ff_n40C_1v95_ns"
 min = 0.03
 
 # The top's power counts each engine at the power of its own sign-off and
-# the SRAMs at their stated figure, so this goal follows both levels. A
-# shorter tree and fewer hold buffers must bring it below release 1.0's
-# 112.472 mW. The clock network's share is held by make clock-power-top.
+# the SRAMs at their stated figure, so this goal follows both levels.
+# Release 1.2 keeps it within 1% of release 1.1's 110.72 mW. The clock
+# network's share is held by make clock-power-top.
 [[goal]]
 figure = "power_mw"
-max = 112.47
+max = 111.83
 
 [[macro]]
 name = "cluster_engine"

@@ -78,6 +78,45 @@ if {[llength $left]} {
     }
 }
 
+# At a level that sets clock_pin_slew_max, the leaf buffers whose
+# registers see a clock slew above it at ss on the extracted routes become
+# clkbuf_16, and their nets are routed again. The tree builder can leave a
+# long leaf that passes sign-off's limit on register clock slew at tt.
+if {[info exists clock_pin_slew_max]} {
+    extract_parasitics -ext_model_file $rules -for_timing
+    set design [ord::get_db_block]
+    set slow_leaves {}
+    foreach inst [$design getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] > $clock_pin_slew_max} {
+            set driver [[[$pin getNet] getFirstOutput] getInst]
+            if {$driver ni $slow_leaves && [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+                lappend slow_leaves $driver
+            }
+        }
+    }
+    if {[llength $slow_leaves]} {
+        global_route -start_incremental
+        foreach driver $slow_leaves {
+            puts "final: [$driver getName] becomes clkbuf_16"
+            $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+            foreach iterm [$driver getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        join_guides
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer
+    }
+}
+
 # Spare clusters in the free sites at the centres of regions of equal
 # logic area, off every chain, and their tie nets routed. They come after
 # routing and repair, so that the logic, its trees and its routes stay as

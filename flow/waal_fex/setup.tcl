@@ -57,6 +57,11 @@ set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $e
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]
 
+# Clock slew at the registers that the final stage holds at ss: sign-off
+# holds register clock slew at tt to 150 ps, and the top's leaves show about
+# 1.6 times that at ss.
+set clock_pin_slew_max 0.24
+
 # Spare clusters. The top's logic is built of AOI, OAI, NAND and inverters
 # more than of adders, so its cluster holds one seed's part of a change of
 # the peak rule, and a few adders, buffers, reset flops, delay cells and a

@@ -1,19 +1,19 @@
 name,figure,value
 cluster_engine,bench_cycles_per_crossing,8
 cluster_engine,bench_latency_cycles,17
-cluster_engine,cell_area_um2,213388
+cluster_engine,cell_area_um2,218103
 cluster_engine,core_area_um2,327389
 cluster_engine,die_area_um2,333512
 cluster_engine,excepted_endpoints,1272
 cluster_engine,exceptions,10
-cluster_engine,hold_slack_ns,0.070729
+cluster_engine,hold_slack_ns,0.070972
 cluster_engine,max_delays_ns,12.5
 cluster_engine,period_ns,12.5
-cluster_engine,power_mw,4.526
-cluster_engine,setup_slack_ns,0.244355
+cluster_engine,power_mw,4.52868
+cluster_engine,setup_slack_ns,0.244625
 cluster_engine,synth_cells,15449
 cluster_engine,timed_endpoints,12719
-cluster_engine,wire_length_um,794911
+cluster_engine,wire_length_um,798568
 cluster_engine-eco,bench_cycles_per_crossing,8
 cluster_engine-eco,bench_latency_cycles,17
 cluster_engine-eco,cell_area_um2,214428
@@ -32,19 +32,19 @@ cluster_engine-eco,timed_endpoints,12719
 cluster_engine-eco,wire_length_um,811957
 waal_fex,bench_cycles_per_crossing,8
 waal_fex,bench_latency_cycles,17
-waal_fex,cell_area_um2,198772
+waal_fex,cell_area_um2,205761
 waal_fex,core_area_um2,5.96527e+06
 waal_fex,die_area_um2,6.03063e+06
-waal_fex,excepted_endpoints,674
+waal_fex,excepted_endpoints,672
 waal_fex,exceptions,10
-waal_fex,hold_slack_ns,0.098756
+waal_fex,hold_slack_ns,0.111849
 waal_fex,max_delays_ns,12.5
 waal_fex,period_ns,12.5
-waal_fex,power_mw,110.718
-waal_fex,setup_slack_ns,0.120208
-waal_fex,synth_cells,8308
-waal_fex,timed_endpoints,19224
-waal_fex,wire_length_um,2.7129e+06
+waal_fex,power_mw,110.644
+waal_fex,setup_slack_ns,0.124395
+waal_fex,synth_cells,8340
+waal_fex,timed_endpoints,19223
+waal_fex,wire_length_um,2.69032e+06
 waal_fex-eco,bench_cycles_per_crossing,8
 waal_fex-eco,bench_latency_cycles,17
 waal_fex-eco,cell_area_um2,198772

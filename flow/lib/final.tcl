@@ -79,9 +79,10 @@ if {[llength $left]} {
 }
 
 # At a level that sets clock_pin_slew_max, the leaf buffers whose
-# registers see a clock slew above it at ss on the extracted routes become
-# clkbuf_16, and their nets are routed again. The tree builder can leave a
-# long leaf that passes sign-off's limit on register clock slew at tt.
+# registers see a clock slew above it at ss on the extracted routes move to
+# the centre of their registers and become clkbuf_16, and their nets are
+# routed again. The tree builder can leave a leaf at one end of a long
+# column of registers, past sign-off's limit on register clock slew at tt.
 if {[info exists clock_pin_slew_max]} {
     extract_parasitics -ext_model_file $rules -for_timing
     set design [ord::get_db_block]
@@ -101,7 +102,18 @@ if {[info exists clock_pin_slew_max]} {
     if {[llength $slow_leaves]} {
         global_route -start_incremental
         foreach driver $slow_leaves {
-            puts "final: [$driver getName] becomes clkbuf_16"
+            set x 0
+            set y 0
+            set sinks 0
+            foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set box [[$iterm getInst] getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr sinks
+            }
+            $driver setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+            puts "final: [$driver getName] moves to its $sinks registers' centre and becomes clkbuf_16"
             $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
             foreach iterm [$driver getITerms] {
                 set net [$iterm getNet]

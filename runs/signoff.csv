@@ -16,47 +16,47 @@ cluster_engine,timed_endpoints,12719
 cluster_engine,wire_length_um,798568
 cluster_engine-eco,bench_cycles_per_crossing,8
 cluster_engine-eco,bench_latency_cycles,17
-cluster_engine-eco,cell_area_um2,214428
-cluster_engine-eco,cells_touched,128
+cluster_engine-eco,cell_area_um2,218103
+cluster_engine-eco,cells_touched,0
 cluster_engine-eco,core_area_um2,327389
 cluster_engine-eco,die_area_um2,333512
 cluster_engine-eco,excepted_endpoints,1272
 cluster_engine-eco,exceptions,10
-cluster_engine-eco,hold_slack_ns,0.07129
+cluster_engine-eco,hold_slack_ns,0.071504
 cluster_engine-eco,max_delays_ns,12.5
 cluster_engine-eco,period_ns,12.5
-cluster_engine-eco,power_mw,4.54764
-cluster_engine-eco,setup_slack_ns,0.242085
+cluster_engine-eco,power_mw,4.55
+cluster_engine-eco,setup_slack_ns,0.242292
 cluster_engine-eco,synth_cells,15636
 cluster_engine-eco,timed_endpoints,12719
-cluster_engine-eco,wire_length_um,811957
+cluster_engine-eco,wire_length_um,818280
 waal_fex,bench_cycles_per_crossing,8
 waal_fex,bench_latency_cycles,17
-waal_fex,cell_area_um2,205761
+waal_fex,cell_area_um2,205766
 waal_fex,core_area_um2,5.96527e+06
 waal_fex,die_area_um2,6.03063e+06
 waal_fex,excepted_endpoints,672
 waal_fex,exceptions,10
-waal_fex,hold_slack_ns,0.111849
+waal_fex,hold_slack_ns,0.112013
 waal_fex,max_delays_ns,12.5
 waal_fex,period_ns,12.5
-waal_fex,power_mw,110.644
-waal_fex,setup_slack_ns,0.124395
+waal_fex,power_mw,110.645
+waal_fex,setup_slack_ns,0.123952
 waal_fex,synth_cells,8340
 waal_fex,timed_endpoints,19223
-waal_fex,wire_length_um,2.69032e+06
+waal_fex,wire_length_um,2.69035e+06
 waal_fex-eco,bench_cycles_per_crossing,8
 waal_fex-eco,bench_latency_cycles,17
-waal_fex-eco,cell_area_um2,198772
+waal_fex-eco,cell_area_um2,205766
 waal_fex-eco,core_area_um2,5.96527e+06
 waal_fex-eco,die_area_um2,6.03063e+06
-waal_fex-eco,excepted_endpoints,674
+waal_fex-eco,excepted_endpoints,672
 waal_fex-eco,exceptions,10
-waal_fex-eco,hold_slack_ns,0.098756
+waal_fex-eco,hold_slack_ns,0.112013
 waal_fex-eco,max_delays_ns,12.5
 waal_fex-eco,period_ns,12.5
-waal_fex-eco,power_mw,110.829
-waal_fex-eco,setup_slack_ns,0.120208
-waal_fex-eco,synth_cells,8308
-waal_fex-eco,timed_endpoints,19224
-waal_fex-eco,wire_length_um,2.7129e+06
+waal_fex-eco,power_mw,110.754
+waal_fex-eco,setup_slack_ns,0.123952
+waal_fex-eco,synth_cells,8340
+waal_fex-eco,timed_endpoints,19223
+waal_fex-eco,wire_length_um,2.69035e+06

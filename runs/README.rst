@@ -153,6 +153,36 @@ sign-off's, on extracted parasitics.
      - incremental
      - 0
      - 577.5 x 577.5 um
+   * - 10
+     - engine
+     - ``43f96ae``
+     - GDS, sign-off PASS
+     - +0.245
+     - 0
+     - +0.071
+     - as run 09
+     - 0
+     - 577.5 x 577.5 um
+   * - 10
+     - top
+     - ``43f96ae``
+     - GDS, sign-off PASS
+     - +0.124
+     - 0
+     - +0.112
+     - not read
+     - 0
+     - 3,684.0 x 1,637.0 um
+   * - 11
+     - engine ECO
+     - ``43f96ae``
+     - metal-only ECO stage, sign-off PASS
+     - +0.242
+     - 0
+     - +0.072
+     - not read
+     - 0
+     - 577.5 x 577.5 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -219,11 +249,13 @@ Records:
 * 07, Presampler ECO
 * 08, Clock trees of release 1.0 (a diagnosis, no layout row)
 * 09, Designed clock trees
+* 10, Spare cells
+* 11, Metal-only presampler ECO
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
-``waal_fex-final.png`` (run 09 routed top), and ``waal_fex-clock.svg`` and
+``waal_fex-final.png`` and ``cluster_engine-final.png`` (run 10 routed top and engine), ``cluster_engine-spares.svg``, ``waal_fex-spares.svg`` and ``cluster_engine-eco.svg`` (the spare pools of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), and ``waal_fex-clock.svg`` and
 ``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
 cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate

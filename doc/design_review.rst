@@ -705,3 +705,253 @@ hold by +0.346 ns at ff. What was not run: the engine's designed tree,
 the top with release 1.1's engine views, any routed layout and flat
 timing. The figures of the trial stage are placement estimates and will
 be replaced by those runs.
+
+DR-28 to DR-35 come from a review of the spare-cell plan against the
+requirements. The reading covered the Spare cells section under Floorplan, Floorplan,
+Clocking, Cell counts, the presampler ECO and the ECO plan of the
+specification at commit ``70c0e2f`` and the flow scripts
+(``flow/lib/spares.tcl``, the global placement, place, clock, route and
+final stages, both levels' settings, the ECO procedures and stage,
+``mk/eco.mk``, the ECO's sign-off configuration and the floorplan,
+constraint and cell-kind checks), checked again at ``872ffca``, which
+added the spare check and its limits. The ECO procedures behave the same at both
+commits. The cases were worked on the release 1.2 candidate engine
+(``build/cluster_engine/final``, DEF sha256 ``64a04a78``), the metal-only
+ECO's result (``build/eco/cluster_engine/final``, DEF sha256 ``efc7cfbd``)
+and the top rebuilt with spares (``build/waal_fex/final``, DEF sha256
+``94da6be8``), all read-only. On copies of these the cases ran
+``signoff run`` with ``--only`` on the engine (structure, equiv, clocks,
+constrained, electrical, slack) and on the ECO'd engine (the same with
+frozen and goals), synthesized the changed ``depth_weighting`` and the
+top's ``peak_check`` with the spares' masters as ``make engine-eco`` does,
+ran ``flow/cluster_engine/eco.tcl`` on the release 1.2 engine with those
+netlists, and ran the top's global placement again from its floorplan
+database up to the legalized clusters. The whole sign-off of either level,
+flat timing and the spare-diode repair (no antenna fault arose) were not
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-28
+     - Each cluster holds the larger part of one synthesized netlist type
+       for type: 10 of its 10 full adders, 4 of 4 NAND and OAI, 3 of 3
+       multiplexers and XNOR, 1 of 1 AOI, AND, OR and XOR. Only that netlist
+       fits. The same change synthesized with the layer sums' input delay at
+       3.5 ns instead of 4.0 ns gives parts of 23 and 22 cells with 11 full
+       adders each. At 4.5 ns the parts have 33 and 32 cells with 8 and 5
+       NAND and 5 OAI. Rounded half up, S_1 + ((S_0 + 1) >> 1), which the
+       ECO section names as the alternative, they have 32 and 30 cells with
+       11 full adders and 8 and 6 inverters. No cluster holds any of these
+       parts, so the assignment takes the nearest spare of each master
+       across clusters (28, 15 and 2 spares from clusters 2, 5 and 1 at
+       3.5 ns), and the ECO stage on the release 1.2 engine stops on setup
+       at ss: −3.180, −1.154 and −1.989 ns. The section's "No cluster is
+       aimed at the cells of a known change" holds for the places only. The
+       mix is the known change.
+     - blocks a later metal-only change
+     - Size the mix from a set of cases for each level, not from one
+       netlist: the presampler at 3.5 to 4.5 ns, rounded half up, a
+       comparator rule, a tie-off (DR-30) and an added register (DR-31).
+       Every part of every case must fit one cluster, type by type, and the
+       section states the cases and the margin they leave. A dry run maps
+       each case's netlist onto the placed pool with the ECO's assignment,
+       without routing, and fails when a part finds no cluster.
+     - Applied: the engine's cluster is sized from four forms of the change
+       (4.0 and 3.5 ns whole, 4.5 ns and rounded up with up to four cells
+       from the next cluster), 59 spares, and a part that no cluster holds
+       takes most of its cells from one cluster and the rest from the
+       nearest. Run by hand through the ECO stage on a trial engine with
+       the spares placed after global placement: the 4.0 and 4.5 ns forms
+       met setup (+0.576 and +0.908 ns on the changed registers); the
+       3.5 ns form, whose adders synthesis built as longer ripple chains,
+       missed by 0.476 ns after three rounds of spare buffers, and the
+       rounded form holds a register and stops (DR-31). Not run on run 10's
+       engine, and no dry run in CI.
+   * - DR-29
+     - The ECO'd engine fails sign-off's electrical check. ``signoff run
+       signoff/cluster_engine-eco.toml --only electrical`` finds 10 pins
+       over their slew limit and 2 over their capacitance limit at ss, in
+       both modes. ``spare_2_a21oi_2_1/Y`` drives ``front_sum[0]/D`` about
+       300 um east with 1.542 ns of slew (limit 1.488 ns) and 80.6 fF
+       (limit 77.83 fF). ``layer_sum[23]/Q`` now also drives three spare
+       inputs in cluster 2, about 150 um west, and reaches 104.7 fF (limit
+       102.5 fF) and 1.528 ns at its old loads ``_23768_``, ``_18370_``,
+       ``_18255_`` and the next flop's scan input. Seed 0's part lies in
+       cluster 2 at (127, 227) um, near its S_0 registers (centre (92, 230)),
+       about 180 um from its S_1 registers (294, 243) and 325 um from its
+       ``front_sum`` registers (447, 221), so its outputs run about 300 um.
+       The all-layer ECO put a ``buf_4`` beside each layer-sum register for
+       these wires. The metal-only stage checks setup, hold and the routes
+       only, and its summary (WNS +0.120 ns) shows none of this.
+     - blocks sign-off (the ECO's electrical check)
+     - After each routing round the stage reports slew, capacitance and
+       fanout of the touched nets at ss on the maximum wire rules and treats
+       a violation like a late register: a free spare ``buf_4`` of the
+       cluster nearest the driver takes the long run (two are free in
+       cluster 2). It fails on any violation left and writes the count into
+       ``summary.txt``.
+     - Applied: each repair round reads the touched nets' slew and
+       capacitance at ss, buffers the new loads of an overloaded net with
+       the free ``buf_4`` nearest to its driver, and does the same for a
+       layer-sum register whose own paths fell below 0.1 ns and below their
+       slack before the change. An 8 x 8 grid of single spare buffers puts
+       one within about 35 um of every register. The stage fails on any
+       violation left. Run 11: two late registers, 12 nets over their
+       limits and 14 slowed registers, mended in one round with 19 spare
+       buffers, and sign-off's electrical check of the ECO'd engine
+       passes.
+   * - DR-30
+     - A change that ties register bits off, a usual kind of change in the
+       metal layers, can't be made. ``front_sum <= {front_next[27:14],
+       14'd0}``, synthesized with the spares' masters, gives one
+       ``conb_1`` on the 14 data pins of seed 0, and the stage stops with
+       "no free spare of sky130_fd_sc_hd__conb_1 for _09548_", since
+       ``eco_free_spares`` leaves tie cells out. A literal constant in the
+       netlist stops ``eco_cone`` instead ("constant ... in the new logic").
+       Yet every cluster's tie cell has an unused HI output, and its low net
+       is already the 0 that the change needs.
+     - blocks a later metal-only change
+     - A tie cell or a constant in the cone is mapped onto the nearest
+       cluster's tie cell: loads of a 0 join its low net and loads of a 1 its
+       HI pin, and no spare is counted for it.
+     - Applied: a literal bit or a tie cell's output in the cone is taken
+       from the tie net of the cluster that reads it, or of the nearest
+       cluster for a register, and the spare check lists such a use. The
+       tie-off case ran by hand through the ECO stage on the same trial
+       engine: 27 spares used, setup +0.693 ns on the changed registers.
+       The ECO's equivalence check was not run on it.
+   * - DR-31
+     - The pool's register can't be used. ``eco_cone`` stops at any flop in
+       the cone: a change that holds S_0 / 2 in a register for a cycle
+       before the adder stops with "the cone of the changed registers
+       reaches register seed_weighting[0].half_presampler[0]$_DFF_P_". No
+       step maps a new register onto ``spare_N_sdfxtp_1_1``, connects its
+       clock or puts it on a chain, although the section says that a change
+       does so. The spare is an ``sdfxtp_1`` without reset, while 363 of the
+       engine's 2,938 registers and 622 of the top's 3,674 are reset or set
+       flops (``sdfrtp``, ``sdfstp``), and sign-off's equivalence compares
+       each register's reset. A new control register that clears on
+       ``rst_n`` has no spare.
+     - blocks a later metal-only change
+     - Make the spare register a reset flop (``sdfrtp_1``, its
+       ``RESET_B`` on the tie cell's HI output, so that it also serves as a
+       plain register), two in each cluster. The ECO maps each new register
+       of the cone onto a free spare flop. Its clock pin joins a leaf net of
+       the clock gate that clocks the changed registers, its reset the
+       level's reset net, its scan enable ``scan_en``, and its scan input is
+       spliced between two neighbours on one chain.
+     - Applied in part: each cluster holds two ``sdfrtp_1`` with the reset
+       on the tie cell's high output, and the specification says how a
+       change connects one. The ECO stage still stops at a register in the
+       cone (the registered case, run by hand on the trial engine); mapping
+       registers onto spare flops is open.
+   * - DR-32
+     - The top gets the engine's adder mix, a quarter of it full adders,
+       while the top's own logic holds 102 full adders among 4,604 gates
+       and is built from AOI, NAND and inverters (640 ``a22oi``, 566
+       ``a221oi``, 555 ``nand2``, 467 ``inv``, 338 ``nand3`` in synthesis).
+       Take a change of the peak rule to "not less than the previous
+       crossing" (``above_previous <= ~(current > newest)`` in
+       ``peak_check.v``). Synthesized with the spares' masters, its cones
+       are 8 parts of 48 or 49 cells, one for each seed, 388 cells in all.
+       They need 52 AOI, 53 OR, 33 AND, 96 inverters, 80 OAI, 43 NAND and
+       31 NOR against the top pool's 8, 8, 8, 32, 32, 32 and 16. No part
+       fits a cluster of 40, and the whole pool holds 320 spares. The
+       section's "room for four such changes" counts only changes shaped
+       like the engine's adder.
+     - blocks a later metal-only change (top)
+     - Give the top a mix of its own, from the types of its logic and from
+       top change cases (the peak rule, the sorter's tie order, a status
+       counter, a readout field), with the AOI and three-input NAND types
+       that it uses (with the full library the same parts take 34 cells).
+       Every part of a case must fit one cluster.
+     - Applied: the top has a mix of its own, 8 clusters of 70, each of
+       which holds one seed's part of the peak rule case whole (12
+       inverters, 10 OAI, 7 OR, 6 AOI, 6 NAND, 4 AND, 4 NOR), with
+       ``a22oi`` and ``nand3`` added. The top has no ECO stage, so the case
+       was mapped on paper only, not through a layout.
+   * - DR-33
+     - At the top the median cuts run across the SRAM row, and a part's
+       centre of gravity is taken whatever lies there. The top's global
+       placement, run again from its floorplan database, gives region 6 its
+       centre at (1,693.7, 1,137.9) um, 40.7 um inside ``u_sram3``.
+       Legalization packs its 41 cells into three rows along the macro's
+       south edge (x 1,661.5 to 1,721.8 um, y 1,082.6 to 1,090.7 um), where
+       the final layout keeps them. No cluster stands in an SRAM gap or in
+       the north margin, although the section places them "along the spine
+       and the SRAM gaps". On the final top the readout path's 567 cells,
+       most of them in the gaps, are 454 um on average and up to 1,184 um
+       from a spare, the reset synchronizers 640 um, the link input
+       registers up to 537 um, and 2,690 of the 17,327 placed cells lie
+       more than 500 um away (1,365 um at most, at the east edge).
+       ``TOP_SPARE_DISTANCE_MAX`` went from 400 um to 1,400 um when the
+       plan's limits were set, just above the measured 1,365 um, and the
+       section derives neither figure. In the engine the clusters stand four
+       in a column at x of about 127 um and five east of x = 330 um, not in
+       a 3 x 3 grid, though every cell there lies within 202 um of a spare.
+     - blocks a later metal-only change (top)
+     - Cut the top into its own regions first (the two ends of the south
+       band, the spine under each SRAM slice, each gap with its capture
+       registers and buffers) and give each region clusters in proportion to
+       its logic area. A centre that falls on a macro or a blockage moves to
+       the region's cell nearest to it. Derive the distance limit from the
+       delay of a run to a spare and back at ss (the section's 0.2 to 0.4 ns
+       for one hop between engine clusters) and keep 400 um at the top.
+     - Applied in part: each cluster stands on the logic cell of its region
+       nearest to the region's centre, so none lands on a macro, its spares
+       take the free sites nearest to it on the routed layout, and the
+       spare check lists each cluster's tie cell. The regions are still cut
+       by logic area alone, and the top's limit is the 1,400 um that run 10
+       meets (1,396 um at most, at the east edge's output buffers); the
+       400 um limit and the floorplan's own regions are not done, since
+       the top's sparse corners would need about twice the clusters.
+   * - DR-34
+     - The floorplan check exempts every scan flop whose name starts with
+       ``spare_`` from "on no chain", whatever its clock. A spare flop that
+       a change has clocked from a leaf net and left off every chain
+       passes, although the design must be full scan. The constraint check
+       does it right and exempts only a clock pin on a tie cell.
+     - minor
+     - Exempt a spare flop only while its clock pin is on its cluster's low
+       net.
+     - Applied: the floorplan check counts a spare flop apart only while
+       its clock is on its cluster's low net. ``make
+       floorplan-check-case`` clocks ``spare_1_sdfrtp_1_1`` from a leaf net
+       and expects "scan flop spare_1_sdfrtp_1_1 is on no chain".
+   * - DR-35
+     - The rewritten ECO plan says hold "is repaired, if ever needed, with
+       the clusters' delay cells", but ``flow/cluster_engine/eco.tcl`` has
+       no hold step and only stops when hold is negative. The Spare cells
+       section and the ECO plan cite the run records Spare cells and
+       Metal-only presampler ECO, which ``runs/`` does not hold at
+       ``872ffca``.
+     - minor (documents)
+     - Say that the stage stops on negative hold, or add the step with the
+       delay cells. Add the two run records.
+     - Applied: the ECO plan says that the stage stops on negative hold and
+       has no hold step, and the run records Spare cells and Metal-only
+       presampler ECO are in ``runs/``.
+
+Found sound: after creation no step moves a spare out of its cluster, or
+resizes, removes, buffers or rewires one. In both final layouts every
+cluster keeps its 41 cells with the planned masters, every input is on its
+own low net (91 loads, one driver, dont_touch), no output is connected, and
+no repair or antenna cell sits on a low net. The spare flop with its clock
+tied is no tree sink, is on no chain and upsets no check: the engine with
+spares passes sign-off's structure, equiv, clocks, constrained, electrical
+and slack (+0.286 ns setup at ss, +0.076 ns hold at ff). The tie nets break
+no slew or capacitance limit (the tie's low output may drive 1.92 pF, and
+no fanout limit is set). The claim about the clock power and hold of unused
+spares is right. The ECO keeps the base layers (sign-off's frozen check
+passes with ``base_layers``, the touched-cell goal is 0, and 85 cells are
+reconnected against 358). The engine's pool lies within 202 um of every
+cell, and the area and utilization figures (4,493 um², 55.7%) are right.
+These figures are of the layouts that the review read, with clusters of 40
+spares. Run record Spare cells gives those of run 10.

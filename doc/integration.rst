@@ -433,10 +433,10 @@ ECO's own build and sign-off) comes first. The target fails when an item is
 missing, when a constraint file does not read alone, and when a file differs
 from the one that sign-off read.
 
-The signed-off set is run 09, gathered by ``make handoff`` (``HANDOFF_SET``
-is ``signed`` by default) from ``build/``. The ECO'd set is run 09's ECO
-(the presampler ECO of run record Presampler ECO, applied to run 09's
-engine), gathered
+The signed-off set is run 10, gathered by ``make handoff`` (``HANDOFF_SET``
+is ``signed`` by default) from ``build/``. The ECO'd set is run 11 (the
+metal-only presampler ECO of run record Metal-only presampler ECO, applied
+to run 10's engine), gathered
 by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``, which holds the
 same folders as ``build/`` (each level's ``final`` and ``abstract``, and
 ``flat``), with the sign-off runs of the ECO's configurations in
@@ -514,6 +514,53 @@ its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
      - all
      - the interface's Register ring section at the hand-off's commit
      - The register map of the block.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry unused cells for changes in the metal layers (Waal-FEX
+specification, Floorplan, Spare cells). In the hand-off views they appear
+in the DEF, the netlist and the GDS, and not in the LEF or the timing
+views, since no spare reaches a port. Every spare is named
+``spare_C_TYPE_N`` (cluster C, master TYPE without the kit's prefix, copy
+N), and each cluster has one tie cell ``spare_C_tie`` whose nets
+``spare_C_low`` and ``spare_C_high`` hold the spares' inputs and the flops'
+resets. A spare is free while every input is on its own cluster's tie net.
+``make spares-engine`` and ``make spares-top`` list the free and used
+spares of a level, the largest distance from any cell to a free spare of
+each type, and each cluster's place.
+
+.. list-table:: Spare clusters of release 1.2 (tie cell's place, um)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares in a cluster
+     - places
+   * - ``cluster_engine`` (each copy)
+     - 6, and 64 grid buffers (clusters 7 to 70)
+     - 56, and one ``buf_4`` each
+     - (144, 102), (147, 301), (142, 494), (436, 102), (435, 301),
+       (433, 494), from the engine's lower left corner; the grid buffers
+       about 70 um apart over the whole engine
+   * - ``waal_fex``
+     - 8
+     - 70
+     - (252, 627), (628, 627), (288, 812), (918, 929), (1,860, 725),
+       (1,864, 1,092), (2,949, 692), (2,983, 1,070), from the die's lower
+       left corner
+
+A later change is made as the presampler ECO was (Waal-FEX specification,
+ECO plan). The changed module is synthesized with the level's spare masters
+only, its cones are mapped onto free spares cluster by cluster, and the
+touched nets are routed again. Repair uses spare buffers, spare diodes and
+routing only. The ECO's sign-off holds the base layers with ``[frozen]``,
+so any added, removed, resized or moved cell fails it. A change that needs
+a register connects a spare ``sdfrtp_1`` by hand today: its clock to a leaf
+net of its clock, its reset to the level's reset, its scan enable to
+``scan_en`` and its scan input into a chain, and ``make floorplan-check-*``
+then checks the chain. Each engine copy holds the same pool, so a change in
+the engine uses the same spares in all four copies.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~

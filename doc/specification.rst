@@ -884,7 +884,7 @@ parts of 49 cells, one for each seed.
      - 6, 0
    * - buffer
      - ``buf_4``
-     - 5
+     - 2, and 64 on a grid
      - 0, used for long wires
      - 4
      - 0
@@ -937,7 +937,7 @@ parts of 49 cells, one for each seed.
      - 1
      - holds the inputs
 
-An engine cluster holds 59 spares. It takes either part of the change in
+An engine cluster holds 56 spares. It takes either part of the change in
 its synthesized form (4.0 ns) and of the 3.5 ns form whole, and the
 4.5 ns and rounded forms with up to four cells from the next cluster. A
 top cluster holds 70 spares and takes one seed's part of the peak rule
@@ -948,24 +948,42 @@ The flop is ``sdfrtp_1``, since 363 of the engine's 2,938 registers and
 622 of the top's reset on ``rst_n``; with its reset tied inactive it also
 serves as a plain register.
 
-The engine carries 6 clusters, 354 spares, which is 2.0% of the 17,802
-cells placed in release 1.1. The top gets 8 clusters, 560 spares, one for
-each of its seeds' parts of the peak rule change and room for eight
-changes of the sizing case's size, one a cluster, wherever they fall.
+The engine also carries a grid of 8 x 8 single ``buf_4`` spares, each with
+its own tie cell, about 70 um apart. A register that a change reads must
+drive the long wire to the change's cluster, and on the engine's slowest
+paths (the layer sums into the weighted sums) that cost up to 0.6 ns; a
+grid buffer within about 35 um of the register takes the wire over.
 
-The clusters are found by query from the placed database, after global
-placement. The placed standard cells are cut at the median of the longer
-side of their box, by logic area, and each part gets clusters in
-proportion until every part holds one. Each cluster goes to the cell of
-its part nearest to the part's centre of gravity, so the clusters follow
-the logic and never land on a macro. No cluster is aimed at the cells of a
-known change, though the mix is sized from known changes. The clusters are
-legalized and held while the logic is placed again around them by an
-incremental global placement, since a cluster dropped into dense logic
-pushed its neighbours aside and cost the engine 2,200 cells of timing
-repair. ``make spares-engine`` and ``make spares-top`` give the largest
-distance from any standard cell to the nearest free spare of each type on
-the final layout, and fail above the limits of ``mk/targets.mk``.
+The engine carries 6 clusters and the grid, 400 spares, which is 2.2% of
+the 17,802 cells placed in release 1.1. The top gets 8 clusters, 560
+spares, one for each of its seeds' parts of the peak rule change and room
+for eight changes of the sizing case's size, one a cluster, wherever they
+fall.
+
+The clusters are found by query from the placed database. The placed
+standard cells are cut at the median of the longer side of their box, by
+logic area, and each part gets clusters in proportion until every part
+holds one. Each cluster's centre is the cell of its part nearest to the
+part's centre of gravity, so the clusters follow the logic and never
+centre on a macro. No cluster is aimed at the cells of a known change,
+though the mix is sized from known changes. The spares take the free
+sites nearest to their centre, one site apart from every placed cell, so
+no placed cell moves.
+
+The spares are placed in the final stage, after routing and timing repair
+and before fill, and their tie nets are then routed. The logic, its clock
+trees and its routes therefore stay as they were closed. Two ways that
+placed them after global placement were tried first. Clusters dropped
+onto the logic and legalized pushed their neighbours aside and cost the
+engine 2,200 cells of timing repair. Clusters in the free sites of the
+legalized placement left every cell in place, but every later stage then
+ran on other free space and gave other trees and repairs: the engine
+needed 250 more hold buffers (1.2% more power), and its views moved the
+top's placement so far that the top's tree grew to 535 buffers and its
+setup slack fell to 0.003 ns. ``make spares-engine`` and ``make
+spares-top`` give the largest distance from any standard cell to the
+nearest free spare of each type on the final layout, and fail above the
+limits of ``mk/targets.mk``.
 
 Every input of a spare, the diode's included, is tied to the low output of
 its cluster's tie cell, the flop's reset to its high output, and every
@@ -977,19 +995,19 @@ its reset to the level's reset net, its scan enable to ``scan_en`` and its
 scan input into a chain. The ECO stage does not do this yet (design review
 DR-31).
 
-Spares are created after global placement under the prefix ``spare_``.
-Every spare but the flops, the tie cells and their tie nets are
-dont_touch, so no later sizing, buffering or removal step takes them, and
-fill is laid around them. The flops stay free of dont_touch, since a
-dont_touch flop stops the tree builder. With the clock tied a spare flop
-is no sink, and no step times or sizes it. The floorplan and constraint
-checks count such flops apart.
+Spares are named under the prefix ``spare_``. Every spare but the flops,
+the tie cells and their tie nets are dont_touch, so no later step sizes,
+buffers or removes them, and fill is laid around them. The flops stay free
+of dont_touch, since a dont_touch flop stops the tree builder in a later
+build that places them earlier. With the clock tied a spare flop is no
+sink, and no step times or sizes it. The floorplan and constraint checks
+count such flops apart.
 
-Both outlines stay as frozen at the RTL freeze. The spares take 4,129 um²
-in the engine, which raises its starting utilization from 54.3% to 55.6%,
-and 4,945 um² at the top (50.1% to 50.2%). Cell figures in this document and
-the README give the function's cells and the spares apart, since the spares
-are not part of the planned size.
+Both outlines stay as frozen at the RTL freeze. The spares take 4,715 um²
+in the engine, 1.4% of its core, which the starting utilization of 54%
+leaves free, and 4,945 um² at the top, 0.1% of its core. Cell figures in
+this document and the README give the function's cells and the spares
+apart, since the spares are not part of the planned size.
 
 Clocking
 --------
@@ -2151,33 +2169,42 @@ signed-off engine already holds (Floorplan, Spare cells). Every cell keeps
 its master, place and orientation, fill stays, and nothing below the first
 metal changes.
 
-The patched ``depth_weighting`` is synthesized alone with the spares' logic
-masters only, and the fan-in cones of the 28 ``front_sum`` registers are
-taken from that netlist by register name. They hold 56 cells in two parts
-of 28, one for each seed, and read the S_0 and S_1 layer-sum registers
-directly. Each part goes whole into the cluster nearest to the centre of
-the registers that it reads and feeds, among the clusters that still hold
-a free spare of every master it needs. A part that no cluster can hold
-takes the nearest free spare of each master. Each spare used is taken off
-its tie net and connected as the netlist says, and the numerator registers'
-data pins move to the new logic. The old connections from the S_1
-registers to the numerator registers are removed, and the nets whose pins
-changed are routed again, incrementally.
+The patched ``depth_weighting`` is synthesized alone with the engine's
+spare logic masters only, and the fan-in cones of the 28 ``front_sum``
+registers are taken from that netlist by register name. They hold 56
+cells in two parts of 28, one for each seed, and read the S_0 and S_1
+layer-sum registers directly. Each part goes to the cluster nearest to the
+centre of the registers that it feeds, among the clusters that still hold
+a free spare of every master it needs, since the change's own paths end
+there. Where no cluster holds a part whole, it goes to the cluster that
+holds most of it, and the rest comes from the clusters nearest to that
+one. A constant in the cone is taken from the tie net of the cluster that
+reads it. Each spare used is taken off its tie net and connected as the
+netlist says, and the numerator registers' data pins move to the new
+logic. The old connections from the
+S_1 registers to the numerator registers are removed, and the nets whose
+pins changed are routed again, incrementally.
 
-Repair uses spares and routing only. A numerator register whose setup
-slack on the extracted routes is below 0.2 ns gets a free spare buffer on
-its data net, the one with the least detour between the net's driver and
-the register. Antenna faults are cured by a free spare diode of the
-nearest cluster, never by a new one, and hold is repaired, if ever needed,
-with the clusters' delay cells. The stage fails if any cell was added,
-removed, resized or moved, if a route is not clean, or if slack is negative
-at ss or ff.
+Repair uses spares and routing only, in up to three rounds on the
+extracted routes at ss. A numerator register whose setup slack is below
+0.2 ns gets a free spare buffer on its data net. A touched net over a slew
+or capacitance limit, and a layer-sum register whose own paths the new
+loads slowed below 0.1 ns and below their slack before the change, get
+one for their new loads. The buffer is the free ``buf_4`` nearest to the
+net's driver, so that the long wire has a strong driver; beside a
+register that is usually one of the grid's. The router cures antenna
+faults with metal bridges alone, and any left get a free spare diode of
+the nearest cluster, never a new one. The stage has no hold repair: it
+stops on negative hold, as it does on negative setup, on an unclean route
+and on any cell that was added, removed, resized or moved. Hold repair
+with the clusters' delay cells is left for a change that needs it.
 
-In the release 1.2 engine the two parts went to clusters 2 and 5, and one
-numerator register took a spare buffer: 57 spares used and 28 registers
-reconnected, 85 instances touched against the 358 (2% of the 17,903 placed
-cells) that the ECO may touch (``make engine-eco-touched``). Run record
-Metal-only presampler ECO gives the figures.
+In the release 1.2 engine the two parts went whole to clusters 5 and 4,
+and repair took 19 spare buffers in one round, 17 of them from the grid:
+75 spares used and 28 registers reconnected, 103 instances touched against
+the 365 (2% of the 18,272 placed cells, spares included) that the ECO may
+touch (``make engine-eco-touched``). Run record Metal-only presampler ECO
+gives the figures.
 
 The ECO is signed off in its own configurations, one for the engine and one
 for the top, with the same limits as the frozen design. The engine's

@@ -9,11 +9,21 @@ crossing. It is built in sky130 (sky130hd cells) at 80 MHz.
 
 ![Top level after routing](runs/waal_fex-final.png)
 
-The routed top level of run 09: the eight SRAMs turned a quarter turn along the north
+The routed top level of run 10: the eight SRAMs turned a quarter turn along the north
 edge, the four engines along the south edge, the aligner at the west end of
 the spine and the sorter and readout at the east end.
 
 ## Status
+
+The head carries release 1.2's design: release 1.1 with spare cells at
+both levels (Waal-FEX specification, Floorplan, Spare cells; run record
+Spare cells) and the presampler ECO made again in the metal layers only,
+on the engine's spares (run record Metal-only presampler ECO). Every
+configuration gives SIGNOFF PASS on the layouts of commit `43f96ae`, each
+signed off on its own with `--record`. Release 1.2 is not declared yet:
+`SIGNOFF_ARGS=--release make signoff` from a fresh clone has not been run
+on it. The metal-only ECO is the ECO of record; the all-layer ECO of
+releases 1.0 and 1.1 stays buildable at their commits.
 
 Release 1.1 is commit `658bf2d`: the frozen RTL (commit `a3aa45f`, with the
 ECO's patch in `eco/`) with clock trees designed from the floorplan at both
@@ -22,39 +32,38 @@ trees). `SIGNOFF_ARGS=--release make signoff` from a fresh clone at
 `658bf2d` passed: all four sign-off configurations give SIGNOFF PASS under
 the release bars, 30 steps passed, 1 open and 0 failed, in 75 minutes. The
 open step is the top's clock network power, 5.776 mW against its 5.0 mW
-target, which stands in `signoff/pending` after three attempts. The
-commits after `658bf2d` change documents and move two report helpers.
+target, which stands in `signoff/pending` after three attempts.
 
 Release 1.0 is commit `da297b5`, signed off with the tree builder's own
 clock trees (run 06, and run 07 after the presampler ECO), where
 `SIGNOFF_ARGS=--release make signoff` passed from a fresh clone (27 steps,
-94 minutes). Its figures stand beside release 1.1's below (run 09 is the
-layout of release 1.1).
+94 minutes).
 
-| target | limit | release 1.0 (run 06) | release 1.1 (run 09) | ECO'd chip on run 09 |
+Placed cells are the function's cells; the spares are counted apart.
+
+| target | limit | release 1.1 (run 09) | release 1.2 (run 10) | ECO'd chip on run 10 (run 11) |
 |---|---|---|---|---|
 | crossing rate | one every 8 cycles | 8 cycles | 8 cycles | 8 cycles |
-| latency, last link word to last object | 22 cycles at most | 17 cycles at every DIVIDERS 2 to 6 | 17 cycles | 17 cycles |
-| engine cells | 34,000 at most | 15,449 synthesized, 18,369 placed | 15,449 synthesized, 17,802 placed | 15,636 synthesized, 17,930 placed |
-| top cells | 24,000 at most | 8,302 synthesized, 18,916 placed | 8,308 synthesized, 17,295 placed | unchanged |
-| engine setup and hold (sign-off) | met at ss and ff | +0.194 ns, +0.068 ns | +0.244 ns, +0.071 ns | +0.242 ns, +0.071 ns |
-| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns from release 1.1 | +0.024 ns, +0.002 ns | +0.120 ns, +0.099 ns | +0.120 ns, +0.099 ns |
-| flat setup and hold (`make flat-timing`) | +0.10 and +0.03 ns from release 1.1 | +0.024 ns, +0.002 ns | +0.107 ns, +0.099 ns | +0.104 ns, +0.099 ns |
-| engine port budgets, flat | every group within its budget | met, column bus 5.61 of 6.0 ns | met, column bus 5.47 of 6.0 ns | met, column bus 5.46 of 6.0 ns |
-| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns from release 1.1 | 2.871 ns, 6.660 ns | 2.218 ns, 4.239 ns | the same |
-| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 from release 1.1 | 572, 973 and 1,838 | 285, 489 and 625 | the same |
-| clock network power, engine and top | 1.0 and 5.0 mW from release 1.1 | 1.083 and 6.299 mW | 0.889 and 5.776 mW (open) | |
-| power, engine and top (sign-off) | below release 1.0 from release 1.1 | 4.842 and 112.47 mW | 4.526 and 110.72 mW | |
-| ECO instances touched | 2% of the placed engine at most | 156 of 367 (run 07) | | 156 of 356 (`make engine-eco-touched`) |
+| latency, last link word to last object | 22 cycles at most | 17 cycles | 17 cycles | 17 cycles |
+| engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed | 15,449 synthesized, 17,802 placed, 400 spares | 15,636 synthesized, the same cells, 75 spares used |
+| top cells | 24,000 at most | 8,308 synthesized, 17,295 placed | 8,340 synthesized, 17,340 placed, 560 spares | unchanged |
+| engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.244 ns, +0.071 ns | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns |
+| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.120 ns, +0.099 ns | +0.124 ns, +0.112 ns | +0.124 ns, +0.112 ns |
+| flat setup and hold (`make flat-timing`) | +0.10 and +0.03 ns | +0.107 ns, +0.099 ns | +0.124 ns, +0.112 ns | +0.108 ns, +0.112 ns |
+| engine port budgets, flat | every group within its budget | met, column bus 5.47 of 6.0 ns | met, column bus 5.18 of 6.0 ns | met, column bus 5.18 of 6.0 ns |
+| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns | 2.218 ns, 4.239 ns | 2.219 ns, 4.262 ns | the same |
+| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 | 285, 489 and 625 | 285, 500 and 895 | the same |
+| clock network power, engine and top | 1.0 and 5.0 mW; no higher than release 1.1 | 0.889 and 5.776 mW (open) | 0.8898 and 5.838 mW (both missed, open) | |
+| power, engine and top (sign-off) | within 1% of release 1.1 | 4.526 and 110.72 mW | 4.529 and 110.65 mW | 4.550 and 110.75 mW |
+| ECO instances touched | 2% of the placed engine at most | 156 of 356 (all-layer) | | 103 of 365, no cell added, removed, resized or moved |
+| spare pool (`make spares-engine`, `make spares-top`) | the plan's counts; distance 280 and 1,400 um | none | 400 and 560 spares, 271 and 1,396 um | 325 free in each engine |
 | engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged | unchanged (`frozen`) |
 | top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged | unchanged |
 | die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same | the same |
 | channels between engines | 40 um at most | 30 um | 30 um | 30 um |
-| spine wiring | 70% of tracks at most | 43.6% of the horizontal tracks | 41.2% | unchanged |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.27% | engine 0.01%, top 1.26% | engine 0.01%, top 1.26% |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | engine 0.01%, top 1.26% | |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | the same RTL | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | the same RTL | the same |
-| scan shift | every chain | 25 of 25 chains, longest 848 flops | 25 of 25 | 25 of 25 |
 
 Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates. The top's own sign-off times the engines by their
@@ -79,8 +88,9 @@ This runs `.ci/run`'s steps: the testbench, coverage and mutants at both
 levels with `signoff`, the engine through global placement with its
 floorplan and constraint checks and an equivalence proof against its RTL,
 scan shift and four-state reset on the placed engine with the bad cases they
-must reject, the placed engine's spare cells with the bad cases that their
-check must reject, the early sign-off of both levels, and for the ECO's
+must reject, the spare pool placed on the placed engine by the final
+stage's own procedure with the bad cases that its check must reject, the
+early sign-off of both levels, and for the ECO's
 patched copy the testbench, coverage and mutants at both levels with the
 check that its new cases fail on the frozen RTL. From a fresh clone with an
 empty HOME it took 15 minutes at commit `9856e84` (11 steps passed). Outside
@@ -94,7 +104,8 @@ scan targets, the spine's track share, scan shift through every chain and
 the four-state reset check on the final netlists, flat timing across the
 levels with the engine budget table, the clock reports (insertion delay,
 skew and clock-path slew), the clock network power and the tree and hold
-buffer counts against the targets of `mk/targets.mk`, and the hand-off.
+buffer counts against the targets of `mk/targets.mk`, the spare pools
+against the plan, and the hand-off.
 A failing step of its own that `signoff/pending` lists under the step's
 name counts as open, not failed. It then applies the ECO to the
 signed-off engine database, reassembles the chip, and runs the ECO's
@@ -109,7 +120,7 @@ every sign-off run to the release bars. Other targets:
 | `make engine-dividers` | the engine's synthesized cells at every legal `DIVIDERS`; the figures of each run are kept in one table (Waal-FEX specification, Cell counts) |
 | `make cells-engine`, `make cells-top` | a level's placed cells by kind, from its final database or the stage that `CELL_STAGE` names, failing above the tree and hold buffer limits of `mk/targets.mk`; `make cells-stages-engine` and `make cells-stages-top` count every stage |
 | `make spares-engine`, `make spares-top` | a level's spare cells, from its final database or the stage that `SPARE_STAGE` names: the counts against the plan, the tie cells, the used spares and, for each type, the largest distance from a placed cell to a free spare, failing above the limits of `mk/targets.mk`; `make spares-eco-engine` checks the ECO'd engine |
-| `make spares-case` | the bad cases that the spare check must reject |
+| `make spares-case` | the spare check on the pool placed on the placed engine, which must pass, and the bad cases that it must reject |
 | `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
 | `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |
@@ -127,7 +138,7 @@ every sign-off run to the release bars. Other targets:
 | `make handoff-case` | the bad cases that the hand-off checks must reject |
 | `make eco-source`, `make eco-bench` | the sources with the patches of `eco/` applied in `build/eco/source`, and every testbench run of that copy at both levels |
 | `make eco-bench-frozen` | the copy's testbenches on the frozen RTL, where its new cases must fail |
-| `make engine-eco`, `make engine-eco-gds` | the ECO as a scripted stage on the signed-off engine database |
+| `make engine-eco`, `make engine-eco-gds` | the ECO as a scripted stage on the signed-off engine database, in the metal layers only, on its spare cells |
 | `make engine-eco-touched`, `make engine-eco-lef` | the instances that the ECO touched (2% at most), and its LEF against the signed-off one |
 | `make eco-chip` | the ECO'd engine's views and the chip reassembled with it, as the ECO's sign-off configurations read them |
 

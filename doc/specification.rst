@@ -1000,8 +1000,9 @@ the tie cells and their tie nets are dont_touch, so no later step sizes,
 buffers or removes them, and fill is laid around them. The flops stay free
 of dont_touch, since a dont_touch flop stops the tree builder in a later
 build that places them earlier. With the clock tied a spare flop is no
-sink, and no step times or sizes it. The floorplan and constraint checks
-count such flops apart.
+sink, and no step times or sizes it. The floorplan, constraint and scan
+shift checks count such flops apart; a spare flop clocked from any other
+net counts as a scan flop and must be on a chain.
 
 Both outlines stay as frozen at the RTL freeze. The spares take 4,715 um²
 in the engine, 1.4% of its core, which the starting utilization of 54%

@@ -19,6 +19,7 @@ ANDS = re.compile(r"^and2_")
 SCAN_FLOPS = re.compile(r"^sdf")
 PLAIN_FLOPS = re.compile(r"^(df|edf)")
 CLOCK_GATES = re.compile(r"^(sdlclkp|dlclkp)_")
+SPARE = re.compile(r"^(spare_[0-9]+)_")
 MARKER = "0011"
 PATTERN_BITS = 64
 MARGIN_CYCLES = 64
@@ -180,21 +181,35 @@ class Level:
             self.chains[bit] = self.trace(bit)
         return self.chains
 
+    def is_spare_flop(self, name):
+        """A spare flop: named under a spare cluster and clocked from that cluster's low tie net.
+
+        Spare flops are kept off every chain by design (Waal-FEX specification,
+        Floorplan, Spare cells). One whose clock is on any other net counts as a
+        scan flop, so a spare that a change has put to use must be on a chain.
+        """
+        match = SPARE.match(name)
+        return match is not None and self.net.net_of(name, "CLK") == f"{match.group(1)}_low"
+
     def flops_off_chains(self):
         on_chains = set()
         for chain in self.chains.values():
             on_chains.update(chain["flops"])
         off = []
         plain = []
+        spares = []
         for instance in self.module.instances:
             cell = gate_netlist.kit_cell(instance.cell)
             if cell is None:
                 continue
             if SCAN_FLOPS.match(cell) and instance.name not in on_chains:
-                off.append(instance.name)
+                if self.is_spare_flop(instance.name):
+                    spares.append(instance.name)
+                else:
+                    off.append(instance.name)
             elif PLAIN_FLOPS.match(cell):
                 plain.append(instance.name)
-        return off, plain
+        return off, plain, spares
 
 
 def load_level(netlist, block_netlists):
@@ -440,7 +455,8 @@ def main():
             print(f"chain {bit} on {clock}: pass, traced {chain['length']}, seen {seen}")
 
     failures = chain_failures
-    off_chains, plain = level.flops_off_chains()
+    off_chains, plain, spares = level.flops_off_chains()
+    print(f"{len(spares)} spare flops off the chains, each clocked from its cluster's low tie net")
     if off_chains:
         failures += 1
         print(f"FAIL: {len(off_chains)} scan flops on no chain, first {off_chains[0]}")

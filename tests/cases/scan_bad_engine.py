@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad engine netlist for the scan shift check: chain 2 cut, one chain 1 flop out of shift."""
+"""Bad engine netlist for the scan shift check: chain 2 cut, one chain 1 flop out of shift,
+and a spare cluster of two flops, one tied off as the spare plan says and one clocked by clk."""
 
 import os
 import re
@@ -32,6 +33,21 @@ text = reconnect(text, level.chains[2]["flops"][99], "SCD", "1'b0")
 # The 50th flop of chain 1 keeps its functional input in shift, which the
 # netlist's structure does not show and only the simulation finds
 text = reconnect(text, level.chains[1]["flops"][49], "SCE", "1'b0")
+
+# A spare cluster: spare_1_sdfrtp_1_1 is tied off as planned and stays off
+# the chains; spare_1_sdfrtp_1_2 is clocked by clk, as a change that used it
+# would clock it, and so must be reported as a scan flop on no chain
+spares = """
+  wire spare_1_low;
+  wire spare_1_high;
+  sky130_fd_sc_hd__conb_1 spare_1_tie (.HI(spare_1_high), .LO(spare_1_low));
+  sky130_fd_sc_hd__sdfrtp_1 spare_1_sdfrtp_1_1 (.D(spare_1_low), .RESET_B(spare_1_high),
+    .SCD(spare_1_low), .SCE(spare_1_low), .CLK(spare_1_low));
+  sky130_fd_sc_hd__sdfrtp_1 spare_1_sdfrtp_1_2 (.D(spare_1_low), .RESET_B(spare_1_high),
+    .SCD(spare_1_low), .SCE(spare_1_low), .CLK(clk));
+"""
+end = text.rindex("endmodule")
+text = text[:end] + spares + text[end:]
 
 with open(target, "w") as handle:
     handle.write(text)

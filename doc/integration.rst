@@ -145,8 +145,9 @@ of that edge to the SRAMs, the top's registers and the four engines, whose
 own trees start at their clock pins. The insertion delay from the ``clk``
 pin to the registers is given by the block's Liberty views, and the chip's
 clock tree should balance against it. The figures below are the late
-arrival from the block's ``clk`` pin in run 09 (``make clock-report-top``
-and ``make clock-report-engine`` on sign-off's extraction). Inside the
+arrival from the block's ``clk`` pin in run 10, the layouts of release 1.2
+(``make clock-report-top`` and ``make clock-report-engine`` on sign-off's
+extraction, in the release run from a fresh clone). Inside the
 block the engines' registers see the edge with the top's own.
 
 .. list-table::
@@ -157,24 +158,28 @@ block the engines' registers see the edge with the top's own.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - the top's registers, mean
-     - 4.24 ns
-     - 2.36 ns
-     - 1.57 ns
+     - 4.26 ns
+     - 2.37 ns
+     - 1.59 ns
    * - the engines' registers, mean
-     - 4.25 to 4.27 ns
-     - 2.35 to 2.37 ns
-     - 1.55 to 1.56 ns
+     - 4.26 to 4.30 ns
+     - 2.36 to 2.38 ns
+     - 1.56 to 1.57 ns
    * - the engines' ``clk`` pins
-     - 1.90 to 1.93 ns
-     - 1.06 to 1.09 ns
-     - 0.70 to 0.72 ns
+     - 1.92 to 1.95 ns
+     - 1.08 to 1.10 ns
+     - 0.71 to 0.73 ns
    * - each engine's registers from its own ``clk`` pin
-     - 2.33 ns
-     - 1.28 ns
-     - 0.85 ns
-   * - spread over the block's registers
-     - 0.36 ns
-     - 0.21 ns
+     - 2.34 to 2.35 ns
+     - 1.28 to 1.29 ns
+     - 0.84 to 0.85 ns
+   * - SRAM clock pins, port 0 and port 1
+     - 4.25 and 4.25 ns
+     - 2.39 and 2.39 ns
+     - 1.60 and 1.60 ns
+   * - spread over the top's registers
+     - 0.34 ns
+     - 0.20 ns
      - 0.16 ns
 
 The engines' own insertion is given for integrators who use the engine
@@ -207,13 +212,13 @@ and shift constraints and in its sign-off configuration.
      - mode
      - budget outside
      - left to the engine
-     - flat, run 09
+     - flat, run 10
      - derivation of the top's share
    * - ``col_*``
      - ``func``
      - input 6.0 ns
      - 6.1 ns
-     - 5.47 ns
+     - 5.18 ns
      - The launch register to ``u_engine3``'s farthest pin is about 2.4 mm
        east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
        0.4 ns for the taps to four engines and eight SRAM write registers,
@@ -231,7 +236,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 5.0 ns
      - 7.1 ns
-     - 3.41 ns
+     - 2.74 ns
      - One register of the top, at most about 3 mm away: 0.5 ns clock to
        output and 1.2 ns of wire, with the same margin as the bus. The
        engine fans the pulse out to every stage.
@@ -239,7 +244,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 8.0 ns
      - 4.1 ns
-     - 7.18 ns
+     - 7.36 ns
      - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
        at the east end, 1.0 ns of wire, and the top then selects the
        candidates into those registers. ``cfg_staged`` goes back to the
@@ -248,7 +253,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 50 ns
      - 49.6 ns
-     - 3.61 ns
+     - 3.56 ns
      - A ring hop runs from one node's output register to the next node's
        input register within one 100 ns ``ring_clk`` period, across a 30 um
        channel or about 3 mm to or from the top's node. The sender has
@@ -259,13 +264,13 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 60 ns
      - 39.6 ns
-     - 40.78 ns
+     - 40.72 ns
      - as ``ring_in_*``
    * - ``scan_in``, ``scan_out``
      - every mode
      - 10.5 ns in and out
      - 1.6 ns in ``func``
-     - 3.43 ns in, 3.75 ns out (``shift``)
+     - 3.10 ns in, 4.00 ns out (``shift``)
      - A retiming flop beside each of the block's scan ports takes its
        10 ns; the engine's 10.5 ns is then the flop's clock to output and
        up to 2.5 mm of wire. Bits 3:0 are timed on ``clk`` and bit 4 on
@@ -274,7 +279,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - input 20 ns
      - 29.6 ns
-     - 16.29 ns
+     - 17.28 ns
      - In ``shift`` the resets bypass their synchronizers and pass the
        block unregistered to every register, over up to 2.5 mm from the
        north edge, with the hold delay that the top's registers need: the
@@ -283,7 +288,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - output 12 ns
      - 37.6 ns
-     - 10.78 ns
+     - 10.72 ns
      - ``u_engine3``'s ring output leaves the block unregistered, about
        1.1 mm up the SRAM gap above the engine to the north edge: the
        block's 10 ns and 2 ns of wire. Between engines the hop crosses a
@@ -292,7 +297,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - 10.5 ns in and out
      - 39.1 ns
-     - 5.47 ns in, 7.18 ns out
+     - 5.18 ns in, 7.36 ns out
      - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
 
 Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
@@ -300,7 +305,7 @@ sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
 The flat column is the top's share of the worst path through each group of
-pins in flat timing of run 09 (``make flat-timing``, setup at ss_100C_1v60,
+pins in flat timing of run 10 (``make flat-timing``, setup at ss_100C_1v60,
 counted from the mean clock arrival at that engine's registers as the budget
 is). Every group is within its budget in every mode, and every minimum
 figure at ff_n40C_1v95 is above 0 ns. The block is closed against these
@@ -308,7 +313,8 @@ budgets, not only the engine: its layout steps time the top's side of the
 column bus, ``cfg_apply``, the candidates, ``cfg_staged`` and
 ``u_engine3``'s ring output against each budget less 0.3 ns for clock skew
 (run record Engines closed in their context). The worst flat slack is
-+0.107 ns for setup in ``func`` and +0.099 ns for hold at ff (run 09).
++0.124 ns for setup in ``func`` and +0.112 ns for hold at ff (run 10; on
+the ECO'd engines of run 11, +0.108 and +0.112 ns).
 
 Resets
 ------
@@ -395,8 +401,10 @@ chain.
      - retiming flop, ``u_engine<j>`` chain 4, retiming flop
      - 367
 
-The lengths are those of the final netlists of run 09, as the scan shift
+The lengths are those of the final netlists of run 10, as the scan shift
 check (``make scan-shift-top``) traces them and sees them in simulation.
+The spare flops, 16 at the top and 12 in each engine, are on no chain
+(Hand-off, Spare cells).
 The engine's own chains are 643, 643, 643, 644 and 365 flops. The longest
 chain, 848 flops, sets the shift time: 42.4 us at 20 MHz. The lengths
 change with the placement, and the final netlist gives them for the tester.

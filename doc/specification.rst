@@ -1005,8 +1005,8 @@ shift checks count such flops apart; a spare flop clocked from any other
 net counts as a scan flop and must be on a chain.
 
 Both outlines stay as frozen at the RTL freeze. The spares take 4,715 um²
-in the engine, 1.4% of its core, which the starting utilization of 54%
-leaves free, and 4,945 um² at the top, 0.1% of its core. Cell figures in
+in the engine, 1.4% of its core: its starting utilization is 54% without
+them and 55.4% with them, which leaves them room, and 4,945 um² at the top, 0.1% of its core. Cell figures in
 this document and the README give the function's cells and the spares
 apart, since the spares are not part of the planned size.
 
@@ -1146,6 +1146,11 @@ The worst slew on the top's clock paths is 0.58 ns at ss, at the input of
 a pair buffer above the engines, against the design limit of 1.0 ns.
 ``ring_clk`` reaches the top's ring registers at 4.26 ns (0.12 ns spread)
 and the engines' at 4.10 to 4.28 ns at ss.
+
+In release 1.2 (run 10, layouts rebuilt with the spares) the top's
+registers see ``clk`` at 4.26 ns (0.34 ns spread), the engines' registers
+at 4.26 to 4.30 ns, their pins at 1.92 to 1.95 ns and the SRAM pins at
+4.25 ns at ss; the integration notes give every corner.
 
 Engine
 ~~~~~~

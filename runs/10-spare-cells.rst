@@ -140,6 +140,13 @@ at ss and the check passes.
 Release 1.2 against release 1.1
 -------------------------------
 
+The counts of checks passed are those of each figure's own run: release
+1.1's from its release run, in a clone whose parent held no lock (``lock``
+not applicable, ``record`` counted); release 1.2's from the runs with
+``--record`` at ``43f96ae``, whose checkout's parent held the lock
+(``lock`` counted, ``record`` not). The release run of release 1.2 counts
+both and gives one more at each level (Release run, below).
+
 .. list-table::
    :header-rows: 1
 
@@ -148,8 +155,7 @@ Release 1.2 against release 1.1
      - release 1.2 (run 10)
    * - engine: SIGNOFF, checks passed
      - PASS, 28
-     - PASS, 28 (``lock`` among them, which passes where the checkout's
-       parent holds the specification's lock)
+     - PASS, 28
    * - engine: setup at ss, hold at ff (sign-off)
      - +0.244, +0.071 ns
      - +0.245, +0.071 ns
@@ -207,8 +213,38 @@ Failed or not checked
 * The top's tree came out at exactly its limit of 500 buffers.
 * The top's limit on the distance to a spare (1,400 um) is the figure that
   the layout meets, not one derived from timing (DR-33).
-* The ``make signoff`` run of all four configurations and every project
-  step on this build was not made in one piece: the engine and top
-  sign-offs, flat timing, the clock reports and the spare checks were run
-  one by one at ``43f96ae``. The release run from a fresh clone was not
-  made in this run.
+* The figures above were signed off one configuration at a time at
+  ``43f96ae``; the release run below rebuilt the same layouts and gave the
+  same figures.
+
+Release run
+-----------
+
+The first ``SIGNOFF_ARGS=--release make signoff`` from a fresh clone, at
+``a3844ec``, failed four of its steps: the scan shift checks of both levels
+and of the ECO'd chip counted the spare flops, which are on no chain by
+design, as scan flops on no chain. The check now counts a flop apart when
+it is named under a spare cluster and clocked from that cluster's low tie
+net, as the floorplan check does, and its bad case holds one such flop and
+one clocked by ``clk``, which must still be reported (``473c6e5``). Every
+other step of that run passed.
+
+``SIGNOFF_ARGS=--release make signoff`` from a fresh clone at ``3d4b772``
+rebuilt the layouts of ``43f96ae`` and passed in 97 minutes, with every
+sign-off figure equal to ``runs/signoff.csv``. The clone's parent held the
+specification's lock, so each count includes ``lock``, and under
+``--release`` also ``record``; the checks that were not applicable are
+listed beside each count.
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS waal_fex: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS cluster_engine-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS waal_fex-eco: 32 passed; not applicable: rebuilt, faults
+   open, listed in signoff/pending: top-clock-power
+   33 passed, 1 open, 0 failed
+
+The scan shift checks passed every chain, 5 in the engine and 25 at the
+top, with 12 and 16 spare flops counted apart, on the base and on the
+ECO'd chip alike.

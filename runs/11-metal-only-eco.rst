@@ -102,6 +102,11 @@ cells).
 Before and after
 ----------------
 
+Counts of checks passed: release 1.1's from its release run (``lock`` not
+applicable), run 11's from the runs with ``--record`` (``lock`` counted,
+``record`` not); the release run of release 1.2 gives 30 and 32 (run
+record Spare cells, Release run).
+
 .. list-table::
    :header-rows: 1
 
@@ -159,6 +164,9 @@ Failed or not checked
   register onto a spare flop.
 * No spare diode and no delay cell was needed, so those repairs ran on no
   real case.
-* The whole ``make signoff`` over both ECO configurations and the ECO'd
-  chip's scan-shift, reset and clock steps was not run on this build; the
-  release run from a fresh clone was not made.
+* The figures above were signed off one configuration at a time. The
+  release run from a fresh clone at ``3d4b772`` (run record Spare cells,
+  Release run) rebuilt the ECO and gave the same figures: the ECO'd engine
+  SIGNOFF PASS with 30 checks, the ECO'd chip with 32, flat setup and hold
+  +0.108 and +0.112 ns, and the ECO'd chip's scan shift, reset and clock
+  steps passed.

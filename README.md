@@ -15,22 +15,29 @@ the spine and the sorter and readout at the east end.
 
 ## Status
 
-The head carries release 1.2's design: release 1.1 with spare cells at
-both levels (Waal-FEX specification, Floorplan, Spare cells; run record
-Spare cells) and the presampler ECO made again in the metal layers only,
-on the engine's spares (run record Metal-only presampler ECO). Every
-configuration gives SIGNOFF PASS on the layouts of commit `43f96ae`, each
-signed off on its own with `--record`. Release 1.2 is not declared yet:
-`SIGNOFF_ARGS=--release make signoff` from a fresh clone has not been run
-on it. The metal-only ECO is the ECO of record; the all-layer ECO of
-releases 1.0 and 1.1 stays buildable at their commits.
+Release 1.2 is commit `3d4b772`: release 1.1 with spare cells at both
+levels (Waal-FEX specification, Floorplan, Spare cells; run record Spare
+cells) and the presampler ECO made again in the metal layers only, on the
+engine's spares (run record Metal-only presampler ECO).
+`SIGNOFF_ARGS=--release make signoff` from a fresh clone at `3d4b772`
+passed in 97 minutes: 33 steps passed, 1 open and 0 failed. All four
+sign-off configurations give SIGNOFF PASS under the release bars, with 29,
+31, 30 and 32 checks passed (engine, top, ECO'd engine, ECO'd chip; `lock`
+and `record` among them, since the clone's parent holds the specification's
+lock). The open step is the top's clock network power, 5.838 mW against
+its 5.0 mW target (`signoff/pending`); clock network power is also above
+release 1.1's at both levels (table below). The metal-only ECO is the ECO
+of record; the all-layer ECO of releases 1.0 and 1.1 stays buildable at
+their commits.
 
 Release 1.1 is commit `658bf2d`: the frozen RTL (commit `a3aa45f`, with the
 ECO's patch in `eco/`) with clock trees designed from the floorplan at both
 levels (Waal-FEX specification, Clocking; run record Designed clock
 trees). `SIGNOFF_ARGS=--release make signoff` from a fresh clone at
 `658bf2d` passed: all four sign-off configurations give SIGNOFF PASS under
-the release bars, 30 steps passed, 1 open and 0 failed, in 75 minutes. The
+the release bars (28, 30, 29 and 31 checks, in a clone whose parent held no
+lock, so `lock` was not applicable), 30 steps passed, 1 open and 0 failed,
+in 75 minutes. The
 open step is the top's clock network power, 5.776 mW against its 5.0 mW
 target, which stands in `signoff/pending` after three attempts.
 

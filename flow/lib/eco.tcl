@@ -179,6 +179,156 @@ proc eco_nearest_cluster {inst} {
     return $best
 }
 
+# Mean of a list of points, or the origin for none
+proc eco_mean {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / max(1, [llength $points])}] [expr {$sum_y / max(1, [llength $points])}]
+}
+
+# Parts of a change: the named cells of a netlist joined by the nets
+# between them, apart from the nets listed as its inputs
+proc eco_parts {cells names inputs} {
+    set net_cells [dict create]
+    foreach name $names {
+        dict for {pin net} [dict get $cells $name pins] {
+            dict lappend net_cells $net $name
+        }
+    }
+    set part_of [dict create]
+    set parts [dict create]
+    foreach name [lsort -dictionary $names] {
+        dict set part_of $name $name
+        dict set parts $name [list $name]
+    }
+    dict for {net members} $net_cells {
+        if {$net in $inputs || [llength $members] < 2} continue
+        set first [dict get $part_of [lindex $members 0]]
+        foreach other [lrange $members 1 end] {
+            set second [dict get $part_of $other]
+            if {$second eq $first} continue
+            foreach moved [dict get $parts $second] {
+                dict set part_of $moved $first
+                dict lappend parts $first $moved
+            }
+            dict unset parts $second
+        }
+    }
+    dict values $parts
+}
+
+# Free spares of the placed pool: {free {CLUSTER {MASTER {INST ...}}}
+# centres {CLUSTER {X Y}}}, each centre the mean of its free spares
+proc eco_pool {} {
+    set free [dict create]
+    set points [dict create]
+    dict for {master insts} [eco_free_spares] {
+        foreach inst $insts {
+            regexp {^[a-z]+_([0-9]+)_} [$inst getName] -> cluster
+            set listed {}
+            if {[dict exists $free $cluster $master]} {
+                set listed [dict get $free $cluster $master]
+            }
+            dict set free $cluster $master [lappend listed $inst]
+            dict lappend points $cluster [eco_centre $inst]
+        }
+    }
+    set centres [dict create]
+    dict for {cluster list} $points {
+        dict set centres $cluster [eco_mean $list]
+    }
+    dict create free $free centres $centres
+}
+
+# Assignment of the parts of a change to spares. Each part is {cells
+# {NAME MASTER ...} centre {X Y}}. Each part, largest first, goes to the
+# cluster nearest to its centre among those that still hold a free spare
+# of every master it needs, since the change's own paths end there. Where
+# no cluster holds it whole, it goes to the cluster that holds most of
+# it, nearest first, and the rest come from the clusters nearest to that
+# one. With a reach, only clusters within it of the part's centre count,
+# and a cell that finds no free spare there stops the assignment.
+# Returns {NAME SPARE ...}.
+proc eco_assign {parts pool reach} {
+    set free [dict get $pool free]
+    set centres [dict get $pool centres]
+    set given [dict create]
+    set order [lsort -integer -decreasing -index 1 [lmap part $parts {list $part [expr {[llength [dict get $part cells]] / 2}]}]]
+    foreach entry $order {
+        set part [lindex $entry 0]
+        set need [dict create]
+        foreach {name master} [dict get $part cells] {
+            dict incr need $master
+        }
+        lassign [dict get $part centre] centre_x centre_y
+        set nearest {}
+        foreach {cluster centre} $centres {
+            lassign $centre x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$reach eq "" || $distance <= $reach} {
+                lappend nearest [list $cluster $distance]
+            }
+        }
+        set nearest [lsort -integer -index 1 $nearest]
+        if {![llength $nearest]} {
+            error "no cluster within reach of a part of [lindex $entry 1] cells at ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}]) um"
+        }
+        set home ""
+        set home_fit -1
+        set whole [lindex $entry 1]
+        foreach candidate $nearest {
+            set cluster [lindex $candidate 0]
+            set fit 0
+            dict for {master count} $need {
+                if {[dict exists $free $cluster $master]} {
+                    incr fit [expr {min($count, [llength [dict get $free $cluster $master]])}]
+                }
+            }
+            if {$fit > $home_fit} {
+                set home $cluster
+                set home_fit $fit
+            }
+            if {$fit == $whole} break
+        }
+        lassign [dict get $centres $home] home_x home_y
+        set within [lmap candidate $nearest {lindex $candidate 0}]
+        set from_home {}
+        foreach {cluster centre} $centres {
+            if {$cluster ni $within} continue
+            lassign $centre x y
+            lappend from_home [list $cluster [expr {abs($x - $home_x) + abs($y - $home_y)}]]
+        }
+        set from_home [lsort -integer -index 1 $from_home]
+        set overflow 0
+        foreach {name master} [dict get $part cells] {
+            set spare ""
+            foreach candidate $from_home {
+                set cluster [lindex $candidate 0]
+                if {[dict exists $free $cluster $master] && [llength [dict get $free $cluster $master]]} {
+                    set spares [dict get $free $cluster $master]
+                    set spare [lindex $spares 0]
+                    dict set free $cluster $master [lrange $spares 1 end]
+                    if {$cluster ne $home} {
+                        incr overflow
+                    }
+                    break
+                }
+            }
+            if {$spare eq ""} {
+                error "no free spare of $master for $name within reach"
+            }
+            dict set given $name $spare
+        }
+        puts "eco: a part of $whole cells goes to cluster $home, [expr {$whole - $overflow}] of them there and $overflow in the clusters nearest to it"
+    }
+    return $given
+}
+
 # Map the cones of the changed registers onto free spares and connect them.
 #   cells      the module's netlist, from eco_read_netlist
 #   changed    register buses of the module whose next state changed
@@ -187,12 +337,14 @@ proc eco_nearest_cluster {inst} {
 #              module's bus is read from the output net of the block's
 #              register of the same bit
 #   tag        start of the names of new nets
+#   reach      the farthest a part's cluster may stand from the registers
+#              that it feeds (database units), or empty for no limit
 # A constant in the cone, a literal bit or a tie cell's output, is taken
 # from the tie net of the cluster of the spare that reads it, or of the
 # nearest cluster for a register. Returns a dict: spares ({CELL SPARE}),
 # registers (reconnected flops), nets (every net whose pins changed) and
 # released (nets that lost a D pin).
-proc eco_spare_patch {cells changed prefix inputs tag} {
+proc eco_spare_patch {cells changed prefix inputs tag {reach {}}} {
     set block [ord::get_db_block]
     set found [eco_cone $cells $changed $prefix]
     set driver [dict get $found driver]
@@ -223,143 +375,30 @@ proc eco_spare_patch {cells changed prefix inputs tag} {
         dict set places "D:$net" [eco_centre [dict get $registers $prefix$register]]
     }
 
-    # Netlist nets of each cone cell, and the cells on each net
-    set cell_nets [dict create]
-    set net_cells [dict create]
-    foreach name [dict keys $cone] {
-        dict for {pin net} [dict get $cells $name pins] {
-            dict lappend cell_nets $name $net
-            dict lappend net_cells $net $name
-        }
-    }
-
-    # Parts of the change: cone cells joined by the nets between them
-    set part_of [dict create]
-    set parts [dict create]
-    foreach name [lsort -dictionary [dict keys $cone]] {
-        dict set part_of $name $name
-        dict set parts $name [list $name]
-    }
-    dict for {net names} $net_cells {
-        if {[dict exists $nets $net] || [llength $names] < 2} continue
-        set first [dict get $part_of [lindex $names 0]]
-        foreach other [lrange $names 1 end] {
-            set second [dict get $part_of $other]
-            if {$second eq $first} continue
-            foreach moved [dict get $parts $second] {
-                dict set part_of $moved $first
-                dict lappend parts $first $moved
-            }
-            dict unset parts $second
-        }
-    }
-
-    # Free spares by cluster, and the centre of each cluster
-    set free [dict create]
-    set centres [dict create]
-    dict for {master insts} [eco_free_spares] {
-        foreach inst $insts {
-            regexp {^[a-z]+_([0-9]+)_} [$inst getName] -> cluster
-            set listed {}
-            if {[dict exists $free $cluster $master]} {
-                set listed [dict get $free $cluster $master]
-            }
-            dict set free $cluster $master [lappend listed $inst]
-            dict lappend centres $cluster [eco_centre $inst]
-        }
-    }
-    dict for {cluster points} $centres {
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            lassign $point x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        dict set centres $cluster [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-    }
-
-    # Each part, largest first, goes to the cluster nearest to the centre of
-    # the registers that it feeds, among those that still hold a free spare
-    # of every master it needs: the change's own paths end there, while the
-    # registers that it reads can be isolated from the long wire by spare
-    # buffers. Where no cluster holds it whole,
-    # it goes to the cluster that holds most of it, nearest first, and the
-    # rest come from the clusters nearest to that one.
-    set given [dict create]
-    set order [lsort -integer -decreasing -index 1 [lmap {part names} $parts {list $part [llength $names]}]]
-    foreach entry $order {
-        set names [dict get $parts [lindex $entry 0]]
+    # Parts of the change, each placed at the registers that it feeds
+    set parts {}
+    foreach names [eco_parts $cells [dict keys $cone] [dict keys $nets]] {
         set points {}
-        set need [dict create]
+        set members {}
         foreach name $names {
-            dict incr need [dict get $cells $name master]
+            lappend members $name [dict get $cells $name master]
             dict for {pin net} [dict get $cells $name pins] {
                 if {[dict exists $places "D:$net"]} {
                     lappend points [dict get $places "D:$net"]
                 }
             }
         }
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            lassign $point x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set centre_x [expr {$sum_x / max(1, [llength $points])}]
-        set centre_y [expr {$sum_y / max(1, [llength $points])}]
-        set nearest [lsort -integer -index 1 [lmap {cluster centre} $centres {
-            lassign $centre x y
-            list $cluster [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        }]]
-        set home ""
-        set home_fit -1
-        set whole [llength $names]
-        foreach candidate $nearest {
-            set cluster [lindex $candidate 0]
-            set fit 0
-            dict for {master count} $need {
-                if {[dict exists $free $cluster $master]} {
-                    incr fit [expr {min($count, [llength [dict get $free $cluster $master]])}]
-                }
-            }
-            if {$fit > $home_fit} {
-                set home $cluster
-                set home_fit $fit
-            }
-            if {$fit == $whole} break
-        }
-        set from_home [lsort -integer -index 1 [lmap {cluster centre} $centres {
-            lassign $centre x y
-            lassign [dict get $centres $home] home_x home_y
-            list $cluster [expr {abs($x - $home_x) + abs($y - $home_y)}]
-        }]]
-        set overflow 0
-        foreach name $names {
-            set master [dict get $cells $name master]
-            set spare ""
-            foreach candidate $from_home {
-                set cluster [lindex $candidate 0]
-                if {[dict exists $free $cluster $master] && [llength [dict get $free $cluster $master]]} {
-                    set spares [dict get $free $cluster $master]
-                    set spare [lindex $spares 0]
-                    dict set free $cluster $master [lrange $spares 1 end]
-                    if {$cluster ne $home} {
-                        incr overflow
-                    }
-                    break
-                }
-            }
-            if {$spare eq ""} {
-                error "no free spare of $master for $name"
-            }
-            dict set given $name $spare
-        }
-        puts "eco: a part of $whole cells goes to cluster $home, [expr {$whole - $overflow}] of them there and $overflow in the clusters nearest to it"
+        lappend parts [dict create cells $members centre [eco_mean $points]]
     }
+    set given [eco_assign $parts [eco_pool] $reach]
 
     # New nets inside the cone
+    set net_cells [dict create]
+    foreach name [dict keys $cone] {
+        dict for {pin net} [dict get $cells $name pins] {
+            dict lappend net_cells $net $name
+        }
+    }
     set count 0
     set constants [dict get $found constants]
     foreach net [lsort [dict keys $net_cells]] {

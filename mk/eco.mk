@@ -208,3 +208,23 @@ eco-top-abstract: $(ECO_TOP_VIEWS)/waal_fex.lef
 eco-chip: eco-source eco-synth engine-eco-gds eco-views engine-eco-lef eco-top-gds eco-top-abstract
 
 .PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip eco-top-same eco-top-same-case
+
+# --- Top ECO stage: the plateau rule of the peak check on the signed-off top ---
+#
+# The logic that the stage adds for each seed is synthesized alone with the
+# top's spare logic masters, as the engine's change is with the engine's.
+TOP_SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/waal_fex/setup.tcl | grep -v -e __sdf -e __dlygate -e __diode)
+ECO_TOP_SYNTH := $(BUILD)/eco/waal_fex/synth
+ECO_TOP_PLATEAU := eco/peak_plateau_spares.v
+ECO_TOP_PLATEAU_SDC := constraints/eco/peak_plateau_spares.sdc constraints/common/derates.sdc
+
+$(eval $(call stamp,$(ECO_TOP_SYNTH)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
+$(ECO_TOP_SYNTH)/peak_plateau_spares.v: $(ECO_TOP_SYNTH)/inputs.sha256
+	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	SYNTH_TOP=peak_plateau_spares SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$(TOP_SPARE_LOGIC)" \
+	SYNTH_SDC=constraints/eco/peak_plateau_spares.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+top-eco-synth: $(ECO_TOP_SYNTH)/peak_plateau_spares.v
+
+.PHONY: top-eco-synth

@@ -142,7 +142,7 @@ $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
 $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\
-	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/spares.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
+	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/spares.tcl flow/waal_fex/spares.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
 	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
 

@@ -129,13 +129,13 @@ if {[info exists clock_pin_slew_max]} {
     }
 }
 
-# Spare clusters in the free sites at the centres of regions of equal
-# logic area, off every chain, and their tie nets routed. They come after
+# Spare clusters in the free sites at the centres of the level's regions,
+# off every chain, and their tie nets routed. They come after
 # routing and repair, so that the logic, its trees and its routes stay as
 # they were closed: spares placed after global placement moved every later
 # stage's result, and the trees, hold buffers and power with it.
 global_route -start_incremental
-place_spares [spare_regions [spare_logic_cells] $spare_clusters]
+place_spares [spare_centres]
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_routing_layer

@@ -124,6 +124,16 @@ proc spare_regions {cells count} {
         [spare_regions [lrange $sorted $cut end] [expr {$count - $lower_count}]]
 }
 
+# Centres of the clusters: regions of equal logic area, unless the level
+# has rules of its own in flow/LEVEL/spares.tcl, which then defines this
+# procedure again
+proc spare_centres {} {
+    spare_regions [spare_logic_cells] $::spare_clusters
+}
+if {[file exists flow/$block/spares.tcl]} {
+    source flow/$block/spares.tcl
+}
+
 # Free stretches of each row on the legalized placement: {Y {ORIENT
 # {X_LOW X_HIGH} ...}}, with one site kept clear on each side of every
 # placed cell

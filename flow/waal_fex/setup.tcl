@@ -62,24 +62,32 @@ set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [lis
 # 1.6 times that at ss.
 set clock_pin_slew_max 0.24
 
-# Spare clusters. The top's logic is built of AOI, OAI, NAND and inverters
-# more than of adders, so its cluster holds one seed's part of a change of
-# the peak rule, and a few adders, buffers, reset flops, delay cells and a
-# diode.
-set spare_clusters 8
+# Spare clusters, placed by floorplan region (flow/waal_fex/spares.tcl).
+# The mix holds one part of each of the top's change cases whole: a seed's
+# plateau or peak rule, a pair of the sorter's tie order, a status counter
+# and a readout field, with buffers for long wires, reset flops, delay
+# cells and a diode. The drive strengths are one step above the smallest,
+# because a spare usually drives a longer wire than a placed gate. XOR and
+# XNOR are the smallest, since inside a part they drive only the next gate
+# of their own cluster; with the larger ones synthesis builds an equality
+# from OAI and NAND pairs, and the plateau rule took 30 cells a seed
+# instead of 17.
+set spare_clusters 24
 set spare_cluster {
+    sky130_fd_sc_hd__xnor2_1       16
     sky130_fd_sc_hd__inv_2         12
-    sky130_fd_sc_hd__o21ai_2       10
-    sky130_fd_sc_hd__or2_2          7
+    sky130_fd_sc_hd__xor2_1         8
+    sky130_fd_sc_hd__o21ai_2        8
     sky130_fd_sc_hd__a21oi_2        6
     sky130_fd_sc_hd__nand2_2        6
+    sky130_fd_sc_hd__or2_2          6
     sky130_fd_sc_hd__and2_2         4
     sky130_fd_sc_hd__nor2_2         4
+    sky130_fd_sc_hd__nand4_2        4
     sky130_fd_sc_hd__buf_4          4
-    sky130_fd_sc_hd__a22oi_2        2
+    sky130_fd_sc_hd__a22oi_2        3
     sky130_fd_sc_hd__nand3_2        2
-    sky130_fd_sc_hd__xor2_2         2
-    sky130_fd_sc_hd__xnor2_2        2
+    sky130_fd_sc_hd__nor3_2         2
     sky130_fd_sc_hd__mux2_2         2
     sky130_fd_sc_hd__fa_2           2
     sky130_fd_sc_hd__sdfrtp_1       2

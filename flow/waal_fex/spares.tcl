@@ -1,0 +1,118 @@
+# Spare clusters of the top by floorplan region
+
+# Region of a cell at (x, y), from the placed macros: the north margin
+# above the SRAM row, each SRAM gap with the foot of the spine below it,
+# the aligner's band west of the engine row and the sorter's band east of
+# it, and the spine under each SRAM slice between them. A gap's foot is
+# as deep as two gap widths and one gap width to either side of its
+# centre, which takes in the capture registers below the gap.
+proc spare_region_of {x y} {
+    upvar rows rows
+    dict with rows {
+        if {$y > $row_high} {
+            return north
+        }
+        if {$y >= $row_low - 2 * $gap_width} {
+            set index 0
+            foreach gap $gaps {
+                lassign $gap low high
+                if {abs(2 * $x - $low - $high) <= 2 * ($high - $low)} {
+                    return gap$index
+                }
+                incr index
+            }
+        }
+        if {$x < $engine_low} {
+            return west
+        }
+        if {$x > $engine_high} {
+            return east
+        }
+        set index 0
+        foreach gap [lrange $gaps 1 end-1] {
+            lassign $gap low high
+            if {2 * $x < $low + $high} break
+            incr index
+        }
+        return spine$index
+    }
+}
+
+# Centres of the clusters. Every region gets one cluster, and each further
+# cluster goes to the region with the most logic area per cluster. Within
+# a region the clusters follow spare_regions.
+proc spare_centres {} {
+    set design [ord::get_db_block]
+    set units [$design getDbUnitsPerMicron]
+    set srams {}
+    set engines {}
+    foreach inst [$design getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        set extent [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        if {[string match sky130_sram_* [$master getName]]} {
+            lappend srams $extent
+        } else {
+            lappend engines $extent
+        }
+    }
+    if {[llength $srams] < 2 || ![llength $engines]} {
+        error "spares: [llength $srams] SRAMs and [llength $engines] engines placed, no floorplan regions"
+    }
+    set srams [lsort -integer -index 0 $srams]
+    set core [$design getCoreArea]
+    set gaps [list [list [$core xMin] [lindex $srams 0 0]]]
+    foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+        lappend gaps [list [lindex $west 1] [lindex $east 0]]
+    }
+    lappend gaps [list [lindex $srams end 1] [$core xMax]]
+    set rows [dict create \
+        row_low [tcl::mathfunc::min {*}[lmap sram $srams {lindex $sram 2}]] \
+        row_high [tcl::mathfunc::max {*}[lmap sram $srams {lindex $sram 3}]] \
+        engine_low [tcl::mathfunc::min {*}[lmap engine $engines {lindex $engine 0}]] \
+        engine_high [tcl::mathfunc::max {*}[lmap engine $engines {lindex $engine 1}]] \
+        gap_width [expr {[lindex $gaps 1 1] - [lindex $gaps 1 0]}] \
+        gaps $gaps]
+
+    set members [dict create]
+    set areas [dict create]
+    foreach cell [spare_logic_cells] {
+        set region [spare_region_of {*}[lrange $cell 0 1]]
+        dict lappend members $region $cell
+        dict incr areas $region [lindex $cell 2]
+    }
+    set regions [lsort -dictionary [dict keys $members]]
+    if {$::spare_clusters < [llength $regions]} {
+        error "spares: $::spare_clusters clusters for [llength $regions] regions"
+    }
+    set counts [dict create]
+    foreach region $regions {
+        dict set counts $region 1
+    }
+    for {set cluster [llength $regions]} {$cluster < $::spare_clusters} {incr cluster} {
+        set best ""
+        foreach region $regions {
+            set share [expr {double([dict get $areas $region]) / [dict get $counts $region]}]
+            if {$best eq "" || $share > $best_share} {
+                set best $region
+                set best_share $share
+            }
+        }
+        dict incr counts $best
+    }
+
+    set centres {}
+    set area_unit [expr {double($units) * $units}]
+    foreach region $regions {
+        set count [dict get $counts $region]
+        set points [spare_regions [dict get $members $region] $count]
+        foreach point $points {
+            lappend centres $point
+            puts [format "spares: cluster %d in %s (%d cells, %.0f um2, %d clusters) at %.1f, %.1f um" [llength $centres] $region \
+                [llength [dict get $members $region]] [expr {[dict get $areas $region] / $area_unit}] $count \
+                {*}[lmap value $point {expr {double($value) / $units}}]]
+        }
+    }
+    return $centres
+}

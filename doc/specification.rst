@@ -833,119 +833,88 @@ whose parts were spread over several clusters, missed setup by 0.5 to
 whole part of a typical change, and size the pool by the number of such
 clusters.
 
+Engine pool
+^^^^^^^^^^^
+
 The sizing case is the presampler change, synthesized with the engine's
 spare masters alone (``make engine-eco``). It takes 56 cells in two
 independent parts of 28, one for each seed's 14-bit adder. We also
 synthesized it in three other forms, with the layer sums' input delay at
 3.5 and 4.5 ns and with the half rounded up, which give parts of 22 to 33
-cells. The top's logic is built of AOI, OAI, NAND and inverters rather
-than adders (102 full adders among 4,604 gates), so its case is a change
-of the peak rule to "not less than the previous crossing", which takes 8
-parts of 49 cells, one for each seed.
+cells.
 
-.. list-table:: Spare mix of one cluster
+.. list-table:: Spare mix of an engine cluster
    :header-rows: 1
 
    * - type
      - master
-     - engine
-     - engine cases, largest part
-     - top
-     - top case, a part
+     - a cluster
+     - cases, largest part
    * - full adder
      - ``fa_2``
      - 11
      - 10 (4.0 ns), 11 (3.5 ns, rounded up)
-     - 2
-     - 0
    * - inverter
      - ``inv_2``
      - 8
      - 3 (4.0 ns), 12 (rounded up)
-     - 12
-     - 12
    * - two-input NAND
      - ``nand2_2``
      - 6
      - 4 (4.0 ns), 8 (4.5 ns)
-     - 6
-     - 6
    * - OAI
      - ``o21ai_2``
      - 6
      - 4 (4.0 ns), 5 (4.5 ns)
-     - 10
-     - 10
    * - AOI
      - ``a21oi_2``, ``a22oi_2``
      - 3, 1
      - 1 (4.0 ns), 2 (3.5 ns)
-     - 6, 2
-     - 6, 0
    * - buffer
      - ``buf_4``
      - 2, and 64 on a grid
      - 0, used for long wires
-     - 4
-     - 0
    * - multiplexer
      - ``mux2_2``
      - 3
      - 3
-     - 2
-     - 0
    * - XNOR, XOR
      - ``xnor2_2``, ``xor2_2``
      - 3, 2
      - 3, 1
-     - 2, 2
-     - 0, 0
    * - NOR, AND, OR
      - ``nor2_2``, ``and2_2``, ``or2_2``
      - 2, 2, 2
      - 1, 1, 1
-     - 4, 4, 7
-     - 4, 4, 7
    * - three-input NAND
      - ``nand3_2``
      - 1
      - 0
-     - 2
-     - 0
    * - flop with reset
      - ``sdfrtp_1``
-     - 2
-     - 0
      - 2
      - 0
    * - delay cell for hold repair
      - ``dlygate4sd3_1``
      - 1
      - 0
-     - 2
-     - 0
    * - antenna diode
      - ``diode_2``
-     - 1
-     - 0
      - 1
      - 0
    * - tie cell
      - ``conb_1``
      - 1
      - holds the inputs
-     - 1
-     - holds the inputs
 
 An engine cluster holds 56 spares. It takes either part of the change in
 its synthesized form (4.0 ns) and of the 3.5 ns form whole, and the
-4.5 ns and rounded forms with up to four cells from the next cluster. A
-top cluster holds 70 spares and takes one seed's part of the peak rule
-change whole. Both add buffers for long wires, two flops, delay cells for
-hold repair and a diode. The drive strengths are one step above the
-smallest, because a spare usually drives a longer wire than a placed gate.
-The flop is ``sdfrtp_1``, since 363 of the engine's 2,938 registers and
-622 of the top's reset on ``rst_n``; with its reset tied inactive it also
+4.5 ns and rounded forms with up to four cells from the next cluster. It
+adds buffers for long wires, two flops, delay cells for hold repair and a
+diode. The drive strengths are one step above the smallest, because a
+spare usually drives a longer wire than a placed gate. The flop is
+``sdfrtp_1`` at both levels, since 363 of the engine's 2,938 registers and
+622 of the top's reset on ``rst_n``. With its reset tied inactive it also
 serves as a plain register.
 
 The engine also carries a grid of 8 x 8 single ``buf_4`` spares, each with
@@ -955,20 +924,374 @@ paths (the layer sums into the weighted sums) that cost up to 0.6 ns; a
 grid buffer within about 35 um of the register takes the wire over.
 
 The engine carries 6 clusters and the grid, 400 spares, which is 2.2% of
-the 17,802 cells placed in release 1.1. The top gets 8 clusters, 560
-spares, one for each of its seeds' parts of the peak rule change and room
-for eight changes of the sizing case's size, one a cluster, wherever they
-fall.
+the 17,802 cells placed in release 1.1.
 
-The clusters are found by query from the placed database. The placed
+The engine's clusters are found by query from the placed database. The placed
 standard cells are cut at the median of the longer side of their box, by
 logic area, and each part gets clusters in proportion until every part
 holds one. Each cluster's centre is the cell of its part nearest to the
 part's centre of gravity, so the clusters follow the logic and never
 centre on a macro. No cluster is aimed at the cells of a known change,
-though the mix is sized from known changes. The spares take the free
-sites nearest to their centre, one site apart from every placed cell, so
-no placed cell moves.
+though the mix is sized from known changes. On the engine every cell lies
+within 280 um of a free spare of each type (``ENGINE_SPARE_DISTANCE_MAX``
+in ``mk/targets.mk``; run 10 measured 271 um).
+
+Top pool
+^^^^^^^^
+
+The top's logic lies in bands along a die 3,684 um wide, between macros
+that cover half of its core. Cut by logic area alone, its clusters fell on
+the aligner and the spine, one region's centre of gravity lay inside an
+SRAM, no cluster stood in an SRAM gap or in the north margin, and the
+readout path's cells in the gaps were up to 1,184 um from a spare (design
+review DR-33). The top's clusters therefore
+follow its floorplan. The final stage reads the regions from the placed
+macros, so they move with the floorplan, and puts every placed standard
+cell into the first region that holds it, in the order of the table.
+
+.. list-table:: Regions of the top's spare pool
+   :header-rows: 1
+
+   * - region
+     - rule, from the placed macros
+     - holds
+   * - north margin
+     - above the SRAM row's north edge
+     - readout path cells above the row, scan retiming flops
+   * - SRAM gap 0 to 8
+     - between two neighbouring SRAMs, or an end SRAM and the core edge
+       (gaps 0 and 8), from the row's north edge down to two gap widths
+       below its south edge, and within one gap width of the gap's centre
+     - read buffers, and the capture registers at the gap's foot
+   * - west band
+     - west of the engine row's west edge
+     - link inputs, aligner, column bus launch
+   * - east band
+     - east of the engine row's east edge
+     - sorter, serializer, readout output registers
+   * - spine 1 to 6
+     - the rest, cut at the centres of the gaps, so that spine k lies
+       under SRAM k
+     - peak check, status counters, ring, readout chain
+
+Every region gets one cluster, and each further cluster goes to the region
+with the most logic area per cluster. Where a region holds more than one,
+its cells are cut at medians as in the engine. Each cluster is centred on
+the cell of its region (or part of it) nearest to the centre of gravity of
+its logic, so no cluster centres on a macro. The floorplan has 18
+regions, and we give the top 24 clusters, so that the six most loaded
+regions get a second cluster or more. With 24 clusters the logic of release
+1.2's top gives:
+
+.. list-table:: Clusters by region, on the logic of release 1.2's top
+   :header-rows: 1
+
+   * - region
+     - cells
+     - logic area (um²)
+     - clusters
+   * - west band
+     - 5,498
+     - 75,122
+     - 5
+   * - spine 1, 2
+     - 776, 730
+     - 9,169, 6,840
+     - 1, 1
+   * - spine 3, 4
+     - 1,944, 1,242
+     - 23,758, 13,096
+     - 2, 1
+   * - spine 5, 6
+     - 736, 2,921
+     - 5,499, 24,981
+     - 1, 2
+   * - east band
+     - 929
+     - 14,804
+     - 1
+   * - north margin
+     - 804
+     - 10,516
+     - 1
+   * - SRAM gaps 0 to 8
+     - 95 to 393 each, 1,760 in all
+     - 643 to 4,308 each, 17,035 in all
+     - 1 each, 9
+
+The mix is sized from five change cases of the top. Each is a small module
+under ``tests/cases`` (the plateau rule is the ECO's own module in
+``eco/``), synthesized with the top's spare logic masters alone, and each
+copy of it is one part, centred on the registers that it feeds, as the ECO
+places its parts.
+
+.. list-table:: Change cases of the top
+   :header-rows: 1
+
+   * - case
+     - change
+     - copies, centred on
+     - cells a part
+   * - plateau rule
+     - a seed peaks when its sum is not less than the previous crossing's
+       and greater than the next one's: the frozen comparison OR a 12-bit
+       equality of the two sums
+     - 8, each seed's ``above_previous`` and ``selected`` registers
+     - 17
+   * - peak rule (DR-32)
+     - ``above_previous`` takes ``~(current > newest)``, built anew
+     - 8, each seed's ``above_previous``
+     - 38
+   * - sorter tie order
+     - a tie between the two seeds of one engine goes to eta 3: the frozen
+       comparison AND the inequality of the two 17-bit keys
+     - 4, ``wins_pair`` 0, 13, 22 and 27
+     - 26
+   * - status counter
+     - counter 4 counts crossings with dropped candidates, the count plus
+       one
+     - 1, the counter's 16 registers
+     - 31
+   * - readout field
+     - bit 63 of a readout's first word carries the incomplete flag
+     - 1, ``ro_data[63]``
+     - 6
+
+.. list-table:: Spare mix of a top cluster, against one part of each case
+   :header-rows: 1
+
+   * - master
+     - a cluster
+     - plateau
+     - peak rule
+     - tie order
+     - counter
+     - field
+   * - ``xnor2_1``
+     - 16
+     - 12
+     - 0
+     - 15
+     - 7
+     - 0
+   * - ``xor2_1``
+     - 8
+     - 0
+     - 0
+     - 2
+     - 8
+     - 0
+   * - ``inv_2``
+     - 12
+     - 0
+     - 12
+     - 0
+     - 2
+     - 1
+   * - ``o21ai_2``
+     - 8
+     - 0
+     - 8
+     - 0
+     - 0
+     - 1
+   * - ``a21oi_2``
+     - 6
+     - 0
+     - 5
+     - 0
+     - 0
+     - 0
+   * - ``a22oi_2``
+     - 3
+     - 0
+     - 3
+     - 0
+     - 0
+     - 1
+   * - ``nand2_2``
+     - 6
+     - 0
+     - 4
+     - 0
+     - 3
+     - 0
+   * - ``nand3_2``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - ``nand4_2``
+     - 4
+     - 3
+     - 0
+     - 4
+     - 0
+     - 0
+   * - ``nor2_2``
+     - 4
+     - 0
+     - 3
+     - 1
+     - 3
+     - 0
+   * - ``nor3_2``
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``or2_2``
+     - 6
+     - 1
+     - 3
+     - 3
+     - 3
+     - 0
+   * - ``and2_2``
+     - 4
+     - 0
+     - 0
+     - 1
+     - 4
+     - 0
+   * - ``mux2_2``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+   * - ``fa_2``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``buf_4``
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``sdfrtp_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``dlygate4sd3_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``diode_2``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``conb_1``
+     - 1
+     - ties
+     - ties
+     - ties
+     - ties
+     - ties
+   * - all
+     - 95
+     - 17
+     - 38
+     - 26
+     - 31
+     - 6
+
+A cluster holds 94 spares and its tie cell (822 um²), and takes one part
+of every case whole. The flops, delay cells, diode and buffers serve a new
+register, hold repair, antennas and long wires, as in the engine. The
+plateau rule, which the top's metal-only ECO uses, fits in any cluster
+with 4 ``xnor2_1`` to spare. XOR and XNOR are the smallest size, because
+inside a part they drive only the next gate of their own cluster. With the
+``_2`` sizes synthesis builds each XOR from an OAI and a NAND, which
+together are smaller than one ``xor2_2``, and the plateau rule took 30
+cells a seed instead of 17. The other drive strengths follow the engine's
+reasoning.
+
+The reach of a spare comes from timing at ss. A change that uses a spare
+runs from a placed gate to the spare and back. We take a ``buf_4`` of the
+pool beside the placed gate driving d um of wire to the spare, a ``nand2_2``
+as the spare, and a second ``buf_4`` beside it driving d um back to a gate
+input. The wire has the platform's layer RC of met3 and met4, averaged
+(0.1567 ohm and 0.1815 fF per um), as an RC line, and the cells have their
+delays and transitions from the ss Liberty, the worse edge, under
+sign-off's 5% late derate. The run must fit in the slack of the paths that
+the cases touch, less the 0.10 ns of setup slack that the specification
+asks of the top: the worst setup slack at ss, on the routed top's own
+extraction, at the outputs of the registers that a case reads and the
+inputs of those that it writes.
+
+.. list-table:: Reach of the top's spares, release 1.2's routed top
+   :header-rows: 1
+
+   * - case
+     - worst slack at ss
+     - at
+   * - plateau rule, peak rule
+     - 2.612 ns
+     - ``newest`` of a seed, output
+   * - sorter tie order
+     - 1.890 ns
+     - ``header_energy[16]``, output
+   * - status counter
+     - 3.250 ns
+     - ``count[0]`` of counter 4, input
+   * - readout field
+     - 5.322 ns
+     - ``chain_valid[2]``, output
+
+The tie order leaves 1.79 ns for the run. The run takes 0.54 ns at no
+distance and 1.89 ns at 1,000 um, and stays within 1.79 ns up to 920 um.
+Its worst transition reaches the top's 1.0 ns limit at 1,250 um, so timing
+sets the reach at 920 um. ``make spares-reach`` prints this derivation
+from the kit's data and the routed top, and ``mk/targets.mk`` holds
+``TOP_SPARE_DISTANCE_MAX`` at 920 um. ``make spares-top`` measures, for
+each spare type, the largest Manhattan distance from the centre of any
+placed standard cell of the function (taps, fill and spares aside) to the
+centre of the nearest free spare of that type, and fails above the limit.
+``make spares-top-case`` moves every ``nand4_2`` spare to the core's
+south-west corner and must see it fail.
+
+The top carries 24 clusters, 2,256 spares and 24 tie cells in 19,729 um².
+Its placed cells of the function cover 200,821 um², 6.5% of the core
+outside the macros (3,105,525 um²), and 7.1% with the spares. Release 1.2's
+eight clusters of 70 took 4,945 um².
+
+A dry run shows that every case fits. ``make spares-dry-run-top`` maps
+every part of every case onto the final top's free spares with the ECO's
+own assignment, each case on the whole pool, with the reach of 920 um
+between a part's centre and the centre of its cluster's free spares. It
+prints each part's cluster and distance and fails when a part finds no
+cluster within reach. ``make spares-dry-run-engine`` does the same for the
+engine's four forms of the presampler change on the pool placed on the
+globally placed engine, and ``make spares-dry-run-case`` must see that dry
+run fail on the engine's pool cut down to its first cluster. The engine's dry run
+runs in CI and the top's in ``make signoff``. Their results are in the run
+record Top spares by floorplan region.
+
+Placement and tie-offs
+^^^^^^^^^^^^^^^^^^^^^^
+
+At both levels the spares take the free sites nearest to their cluster's
+centre, one site apart from every placed cell, so no placed cell moves.
 
 The spares are placed in the final stage, after routing and timing repair
 and before fill, and their tie nets are then routed. The logic, its clock
@@ -1006,9 +1329,10 @@ net counts as a scan flop and must be on a chain.
 
 Both outlines stay as frozen at the RTL freeze. The spares take 4,715 um²
 in the engine, 1.4% of its core: its starting utilization is 54% without
-them and 55.4% with them, which leaves them room, and 4,945 um² at the top, 0.1% of its core. Cell figures in
-this document and the README give the function's cells and the spares
-apart, since the spares are not part of the planned size.
+them and 55.4% with them, which leaves them room. The top's figures are
+given under Top pool. Cell figures in this document and the README give
+the function's cells and the spares apart, since the spares are not part
+of the planned size.
 
 Clocking
 --------

@@ -136,14 +136,20 @@ if {[file exists flow/$block/spares.tcl]} {
 
 # Free stretches of each row on the legalized placement: {Y {ORIENT
 # {X_LOW X_HIGH} ...}}, with one site kept clear on each side of every
-# placed cell
+# placed cell. A row that macros cut into pieces (the top's south band)
+# has one piece for each stretch between them.
 proc spare_free_rows {} {
     set block [ord::get_db_block]
     set rows [dict create]
     set taken [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        dict set rows [$box yMin] [list [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+        set pieces {}
+        if {[dict exists $rows [$box yMin]]} {
+            set pieces [lindex [dict get $rows [$box yMin]] 1]
+        }
+        lappend pieces [list [$box xMin] [$box xMax]]
+        dict set rows [$box yMin] [list [$row getOrient] $pieces [[$row getSite] getWidth]]
         dict set taken [$box yMin] {}
     }
     set row_ys [lsort -integer [dict keys $rows]]
@@ -155,24 +161,28 @@ proc spare_free_rows {} {
         set y [expr {$first_y + max(0, ([$box yMin] - $first_y) / $row_height) * $row_height}]
         for {} {$y < [$box yMax]} {incr y $row_height} {
             if {![dict exists $rows $y]} continue
-            set site [lindex [dict get $rows $y] 3]
+            set site [lindex [dict get $rows $y] 2]
             dict lappend taken $y [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
         }
     }
     set free [dict create]
     dict for {y row} $rows {
-        lassign $row orient low high site
+        lassign $row orient pieces site
         set gaps {}
-        set start $low
-        foreach span [lsort -integer -index 0 [dict get $taken $y]] {
-            lassign $span from to
-            if {$from > $start} {
-                lappend gaps [list $start $from]
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece low high
+            set start $low
+            foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+                lassign $span from to
+                if {$to <= $low || $from >= $high} continue
+                if {$from > $start} {
+                    lappend gaps [list $start $from]
+                }
+                set start [expr {max($start, $to)}]
             }
-            set start [expr {max($start, $to)}]
-        }
-        if {$high > $start} {
-            lappend gaps [list $start $high]
+            if {$high > $start} {
+                lappend gaps [list $start $high]
+            }
         }
         dict set free $y [list $orient $site $gaps]
     }

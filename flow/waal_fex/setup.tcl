@@ -73,19 +73,24 @@ set clock_pin_slew_max 0.24
 # from OAI and NAND pairs, and the plateau rule took 30 cells a seed
 # instead of 17.
 set spare_clusters 24
+
+# Reach of a spare (um): the longest run to a spare and back that the top's
+# change cases carry at ss (make spares-reach, which also holds this figure
+# and TOP_SPARE_DISTANCE_MAX in mk/targets.mk to its derivation)
+set spare_reach 920
 set spare_cluster {
-    sky130_fd_sc_hd__xnor2_1       16
-    sky130_fd_sc_hd__inv_2         12
+    sky130_fd_sc_hd__xnor2_1       24
+    sky130_fd_sc_hd__inv_2         18
     sky130_fd_sc_hd__xor2_1         8
-    sky130_fd_sc_hd__o21ai_2        8
-    sky130_fd_sc_hd__a21oi_2        6
+    sky130_fd_sc_hd__o21ai_2        12
+    sky130_fd_sc_hd__a21oi_2        8
     sky130_fd_sc_hd__nand2_2        6
     sky130_fd_sc_hd__or2_2          6
     sky130_fd_sc_hd__and2_2         4
     sky130_fd_sc_hd__nor2_2         4
-    sky130_fd_sc_hd__nand4_2        4
+    sky130_fd_sc_hd__nand4_2        6
     sky130_fd_sc_hd__buf_4          4
-    sky130_fd_sc_hd__a22oi_2        3
+    sky130_fd_sc_hd__a22oi_2        4
     sky130_fd_sc_hd__nand3_2        2
     sky130_fd_sc_hd__nor3_2         2
     sky130_fd_sc_hd__mux2_2         2

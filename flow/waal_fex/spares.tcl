@@ -38,9 +38,13 @@ proc spare_region_of {x y} {
     }
 }
 
-# Centres of the clusters. Every region gets one cluster, and each further
-# cluster goes to the region with the most logic area per cluster. Within
-# a region the clusters follow spare_regions.
+# Centres of the clusters. Every region gets one cluster. While some cell
+# lies beyond the reach of every cluster, one cluster goes to the cell
+# nearest to the centre of gravity of all such cells. Each further cluster
+# goes to the region with the most logic area per cluster, and within a
+# region the clusters follow spare_regions. The reach is kept 60 um short,
+# since a cluster's spares spread up to about 110 um (x and y extent
+# together) around its centre.
 proc spare_centres {} {
     set design [ord::get_db_block]
     set units [$design getDbUnitsPerMicron]
@@ -83,36 +87,68 @@ proc spare_centres {} {
         dict incr areas $region [lindex $cell 2]
     }
     set regions [lsort -dictionary [dict keys $members]]
+    set area_unit [expr {double($units) * $units}]
     if {$::spare_clusters < [llength $regions]} {
         error "spares: $::spare_clusters clusters for [llength $regions] regions"
     }
-    set counts [dict create]
-    foreach region $regions {
-        dict set counts $region 1
-    }
-    for {set cluster [llength $regions]} {$cluster < $::spare_clusters} {incr cluster} {
-        set best ""
+    set cover [expr {($::spare_reach - 60) * $units}]
+    set all_cells [concat {*}[dict values $members]]
+    set uncovered {}
+    set extra 0
+    while {1} {
+        set counts [dict create]
         foreach region $regions {
-            set share [expr {double([dict get $areas $region]) / [dict get $counts $region]}]
-            if {$best eq "" || $share > $best_share} {
-                set best $region
-                set best_share $share
+            dict set counts $region 1
+        }
+        for {set cluster [expr {[llength $regions] + $extra}]} {$cluster < $::spare_clusters} {incr cluster} {
+            set best ""
+            foreach region $regions {
+                set share [expr {double([dict get $areas $region]) / [dict get $counts $region]}]
+                if {$best eq "" || $share > $best_share} {
+                    set best $region
+                    set best_share $share
+                }
+            }
+            dict incr counts $best
+        }
+        set centres {}
+        set lines {}
+        foreach region $regions {
+            set count [dict get $counts $region]
+            foreach point [spare_regions [dict get $members $region] $count] {
+                lappend centres $point
+                lappend lines [format "in %s (%d cells, %.0f um2, %d clusters)" $region [llength [dict get $members $region]] \
+                    [expr {[dict get $areas $region] / $area_unit}] $count]
             }
         }
-        dict incr counts $best
-    }
-
-    set centres {}
-    set area_unit [expr {double($units) * $units}]
-    foreach region $regions {
-        set count [dict get $counts $region]
-        set points [spare_regions [dict get $members $region] $count]
-        foreach point $points {
-            lappend centres $point
-            puts [format "spares: cluster %d in %s (%d cells, %.0f um2, %d clusters) at %.1f, %.1f um" [llength $centres] $region \
-                [llength [dict get $members $region]] [expr {[dict get $areas $region] / $area_unit}] $count \
-                {*}[lmap value $point {expr {double($value) / $units}}]]
+        foreach group $uncovered {
+            lappend centres {*}[spare_regions $group 1]
+            lappend lines "for [llength $group] cells beyond the reach"
         }
+        set beyond {}
+        foreach cell $all_cells {
+            lassign $cell x y
+            set near 0
+            foreach centre $centres {
+                if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $cover} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend beyond $cell
+            }
+        }
+        if {![llength $beyond]} break
+        incr extra
+        if {[llength $regions] + $extra > $::spare_clusters} {
+            error "spares: [llength $beyond] cells beyond the reach of $::spare_clusters clusters"
+        }
+        lappend uncovered $beyond
+    }
+    set index 0
+    foreach point $centres line $lines {
+        puts [format "spares: cluster %d %s at %.1f, %.1f um" [incr index] $line {*}[lmap value $point {expr {double($value) / $units}}]]
     }
     return $centres
 }

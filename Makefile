@@ -11,8 +11,8 @@ include mk/targets.mk
 -include mk/timing.mk
 include mk/power.mk
 include mk/cells.mk
-include mk/spares.mk
 -include mk/eco.mk
+include mk/spares.mk
 include mk/checks.mk
 include mk/handoff.mk
 

@@ -43,3 +43,91 @@ spares-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
 	$(call expect_lines,$(SPARE_CASE_LOG)_missing.log,tests/cases/spares_missing.expected)
 
 .PHONY: spares-engine spares-top spares-eco-engine spares-case
+
+# --- Reach and dry runs of the spare pools ---
+#
+# Reach of the top's spares from timing at ss on the routed top: a run to
+# a spare and back against the slack of the top's change cases (Waal-FEX
+# specification, Spare cells). TOP_SPARE_DISTANCE_MAX takes its figure.
+SPARE_TOP_FINAL := $(BUILD)/waal_fex/final
+SPARE_TOP_CASES := tests/cases/spares_top_cases.tcl
+spares-reach: $(SPARE_TOP_FINAL)/waal_fex.odb
+	@FLOW_BLOCK=waal_fex SPARE_DB=$< SPARE_SPEF=$(SPARE_TOP_FINAL)/waal_fex.spef SPARE_CASES=$(SPARE_TOP_CASES) \
+		SPARE_SETUP_KEEP=$(FLAT_SETUP_MIN) SPARE_LIMIT=$(TOP_SPARE_DISTANCE_MAX) $(LAYOUT) scripts/spare_reach.tcl > $(SPARE_TOP_FINAL)/spare_reach.log 2>&1; \
+	status=$$?; grep '^FAIL ' $(SPARE_TOP_FINAL)/spare_reach.log; \
+	sed -n '/^case /,$$p' $(SPARE_TOP_FINAL)/spare_reach.log | grep -v '^\['; exit $$status
+
+# The top's limit must fail on its pool with every nand4_2 spare moved to
+# the core's south-west corner
+spares-top-case: $(SPARE_TOP_FINAL)/waal_fex.odb
+	! FLOW_BLOCK=waal_fex FLOW_STAGE=final SPARE_DB= SPARE_DISTANCE_MAX=$(TOP_SPARE_DISTANCE_MAX) FLOW_CASE=tests/cases/spares_top_far.tcl \
+		$(SPARE_CHECK) > $(SPARE_TOP_FINAL)/spares_far.log 2>&1
+	$(call expect_lines,$(SPARE_TOP_FINAL)/spares_far.log,tests/cases/spares_top_far.expected)
+
+# Netlists of the change cases, each synthesized alone with its level's
+# spare logic masters, one folder a case
+DRY_TOP := $(BUILD)/spares/top
+DRY_ENGINE := $(BUILD)/spares/engine
+TOP_CASE_NAMES := peak_rule tie_order status_counter readout_field
+DRY_CASE_SYNTH = SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" $(SYNTHESIS)
+
+$(eval $(call stamp,$(DRY_TOP)/inputs.sha256,$(foreach name,$(TOP_CASE_NAMES),tests/cases/spares_top_$(name).v) \
+	tests/cases/spares_top_cases.sdc constraints/common/derates.sdc flow/waal_fex/setup.tcl tools/synthesis.tcl))
+$(DRY_TOP)/netlists.done: $(DRY_TOP)/inputs.sha256 $(ECO_TOP_SYNTH)/peak_plateau_spares.v
+	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	@for name in $(TOP_CASE_NAMES); do \
+	    mkdir -p $(DRY_TOP)/$$name; \
+	    SYNTH_TOP=spares_top_$$name SYNTH_OUT=$(DRY_TOP)/$$name SYNTH_FILES=tests/cases/spares_top_$$name.v \
+	    SYNTH_CELLS_ONLY="$(TOP_SPARE_LOGIC)" SYNTH_SDC=tests/cases/spares_top_cases.sdc \
+	        $(DRY_CASE_SYNTH) > $(DRY_TOP)/$$name/synth.log 2>&1 || { echo "synthesis of $$name failed"; exit 1; }; \
+	done
+	mkdir -p $(DRY_TOP)/plateau && cp $(ECO_TOP_SYNTH)/peak_plateau_spares.v $(DRY_TOP)/plateau/
+	touch $@
+
+# The presampler's four forms: the ECO's own netlist, the layer sums at
+# 3.5 and 4.5 ns, and the half rounded up (a patch to the ECO's copy)
+$(eval $(call stamp,$(DRY_ENGINE)/inputs.sha256,$(ECO_ENGINE_RTL) constraints/eco/depth_weighting.sdc \
+	tests/cases/spares_presampler_3_5.sdc tests/cases/spares_presampler_4_5.sdc tests/cases/spares_presampler_rounded.patch \
+	constraints/common/derates.sdc flow/cluster_engine/setup.tcl tools/synthesis.tcl))
+$(DRY_ENGINE)/netlists.done: $(DRY_ENGINE)/inputs.sha256 $(ECO_ENGINE)/synth/depth_weighting.v
+	@test -n "$(SPARE_LOGIC)" || { echo "no spare masters read from flow/cluster_engine/setup.tcl"; exit 1; }
+	rm -rf $(DRY_ENGINE)/rounded_source && mkdir -p $(DRY_ENGINE)/rounded_source $(DRY_ENGINE)/presampler_4_0
+	cp $(ECO_SOURCE)/rtl/engine/depth_weighting.v $(DRY_ENGINE)/rounded_source/
+	patch -d $(DRY_ENGINE)/rounded_source -p3 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/spares_presampler_rounded.patch
+	@for form in 3_5 4_5 rounded; do \
+	    mkdir -p $(DRY_ENGINE)/presampler_$$form; \
+	    sdc=tests/cases/spares_presampler_$$form.sdc; rtl=$(ECO_SOURCE)/rtl/engine/depth_weighting.v; \
+	    if [ $$form = rounded ]; then sdc=constraints/eco/depth_weighting.sdc; rtl=$(DRY_ENGINE)/rounded_source/depth_weighting.v; fi; \
+	    SYNTH_TOP=depth_weighting SYNTH_OUT=$(DRY_ENGINE)/presampler_$$form SYNTH_FILES="$$rtl $(ECO_SOURCE)/rtl/common/clock_gate.v" \
+	    SYNTH_CELLS_ONLY="$(SPARE_LOGIC)" SYNTH_SDC=$$sdc \
+	        $(DRY_CASE_SYNTH) > $(DRY_ENGINE)/presampler_$$form/synth.log 2>&1 || { echo "synthesis of form $$form failed"; exit 1; }; \
+	done
+	cp $(ECO_ENGINE)/synth/depth_weighting.v $(DRY_ENGINE)/presampler_4_0/
+	touch $@
+
+# Dry runs: every part of every case of a level mapped onto the level's
+# free spares by the ECO's own assignment, each case on the whole pool,
+# without routing; a part with no cluster within reach fails. The engine's
+# runs on the pool placed on the globally placed engine, as spares-case
+# places it. $(call dry_run,NAME,LEVEL,STAGE,CASES,NETLISTS,REACH,EDIT,LOG)
+define dry_run
+	@FLOW_BLOCK=$(2) FLOW_STAGE=$(3) SPARE_DB= FLOW_CASE=$(7) DRY_CASES=$(4) DRY_NETLISTS=$(5) DRY_REACH=$(6) \
+		$(LAYOUT) scripts/spare_dry_run.tcl > $(8) 2>&1; status=$$?; \
+	sed -n '/^dry run of/,$$p' $(8) | grep -v -e '^eco: ' -e '^\['; grep '^FAIL .*is not set\|^FAIL can' $(8); exit $$status
+endef
+
+spares-dry-run-top: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done
+	$(call dry_run,top,waal_fex,final,$(SPARE_TOP_CASES),$(DRY_TOP),$(TOP_SPARE_DISTANCE_MAX),,$(DRY_TOP)/dry_run.log)
+
+spares-dry-run-engine: $(BUILD)/cluster_engine/global_place/cluster_engine.odb $(DRY_ENGINE)/netlists.done
+	$(call dry_run,engine,cluster_engine,global_place,tests/cases/spares_engine_cases.tcl,$(DRY_ENGINE),$(ENGINE_SPARE_DISTANCE_MAX),tests/cases/spares_placed.tcl,$(DRY_ENGINE)/dry_run.log)
+
+# The engine's dry run must fail on its pool cut down to the first cluster
+# and the buffer grid
+spares-dry-run-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb $(DRY_ENGINE)/netlists.done
+	! FLOW_BLOCK=cluster_engine FLOW_STAGE=global_place SPARE_DB= FLOW_CASE=tests/cases/spares_dry_small.tcl \
+		DRY_CASES=tests/cases/spares_engine_cases.tcl DRY_NETLISTS=$(DRY_ENGINE) DRY_REACH=$(ENGINE_SPARE_DISTANCE_MAX) \
+		$(LAYOUT) scripts/spare_dry_run.tcl > $(DRY_ENGINE)/dry_run_small.log 2>&1
+	$(call expect_lines,$(DRY_ENGINE)/dry_run_small.log,tests/cases/spares_dry_small.expected)
+
+.PHONY: spares-reach spares-top-case spares-dry-run-top spares-dry-run-engine spares-dry-run-case

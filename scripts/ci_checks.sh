@@ -54,8 +54,11 @@ step engine-flow make flow-ci
 placed=build/cluster_engine/global_place/cluster_engine.v
 step engine-gates make scan-shift-engine reset-check-engine scan-shift-case reset-check-case NETLIST=$placed
 
-# Spare cells of the placed engine, and the bad cases that their check must reject
+# Spare cells of the placed engine, and the bad cases that their check must
+# reject; the presampler's forms mapped onto that pool, and a pool too small
+# on which the mapping must fail
 step engine-spares make spares-case
+step engine-spares-dry-run make spares-dry-run-engine spares-dry-run-case
 
 # Constraints and taps of every level
 signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engine/global_place/cluster_engine.def -j 8

@@ -1,0 +1,59 @@
+# Change cases of the top for its spare pool. Each case is one module,
+# synthesized with the top's spare masters, and placed once for each copy:
+# a copy's part stands at the registers that it feeds (centre), and its
+# paths start or end at the registers that it reads or writes (touched).
+# Register names are those of the placed top without the flop's suffix.
+
+proc seed_registers {pattern} {
+    set names {}
+    for {set column 0} {$column < 4} {incr column} {
+        for {set seed 0} {$seed < 2} {incr seed} {
+            lappend names [string map [list @c $column @s $seed @n [expr {2 * $column + $seed}]] $pattern]
+        }
+    }
+    return $names
+}
+
+set spare_cases {}
+
+# Plateau rule of the peak check: the ECO of record
+set copies {}
+foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previous}] \
+    selected [seed_registers {u_candidate_sorter.selected[@n]}] \
+    current [seed_registers {u_peak_check.g_column[@c].g_seed[@s].current[*]}] \
+    newest [seed_registers {u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
+    lappend copies [list centre [list $above $selected] reads [list $current $newest] writes [list $above $selected]]
+}
+lappend spare_cases plateau [dict create module peak_plateau_spares netlist build/eco/waal_fex/synth/peak_plateau_spares.v copies $copies]
+
+# Peak rule of design review DR-32, the comparison built anew
+set copies {}
+foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previous}] \
+    current [seed_registers {u_peak_check.g_column[@c].g_seed[@s].current[*]}] \
+    newest [seed_registers {u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
+    lappend copies [list centre [list $above] reads [list $current $newest] writes [list $above]]
+}
+lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies]
+
+# Sorter tie order within each engine: pairs (0, 1), (2, 3), (4, 5), (6, 7)
+set copies {}
+foreach {pair lower higher} {0 0 1 13 2 3 22 4 5 27 6 7} {
+    set reads [list "u_candidate_sorter.selected\[$lower\]" "u_candidate_sorter.selected\[$higher\]"]
+    for {set bit [expr {16 * $lower}]} {$bit < 16 * ($higher + 1)} {incr bit} {
+        lappend reads "u_candidate_sorter.header_energy\[$bit\]"
+    }
+    lappend copies [list centre [list "u_candidate_sorter.wins_pair\[$pair\]"] reads $reads \
+        writes [list "u_candidate_sorter.wins_pair\[$pair\]"]]
+}
+lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies]
+
+# Status counter 4 counting by one
+lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
+    copies [list [list centre [list {u_status_counters.g_counter[4].count[*]}] \
+    reads [list {u_status_counters.g_counter[4].count[*]}] writes [list {u_status_counters.g_counter[4].count[*]}]]]]
+
+# Readout field: the incomplete flag in bit 63 of the first word
+lappend spare_cases readout_field [dict create module spares_top_readout_field source tests/cases/spares_top_readout_field.v \
+    copies [list [list centre [list {u_readout_path.ro_data[63]}] \
+    reads [list {u_readout_path.word_count[*]} {u_readout_path.chain2[63]} {u_readout_path.g_capture[3].pair_data[63]} \
+    u_readout_path.insert_last {u_readout_path.chain_valid[2]}] writes [list {u_readout_path.ro_data[63]}]]]]

@@ -974,14 +974,19 @@ cell into the first region that holds it, in the order of the table.
        under SRAM k
      - peak check, status counters, ring, readout chain
 
-Every region gets one cluster, and each further cluster goes to the region
-with the most logic area per cluster. Where a region holds more than one,
-its cells are cut at medians as in the engine. Each cluster is centred on
-the cell of its region (or part of it) nearest to the centre of gravity of
-its logic, so no cluster centres on a macro. The floorplan has 18
-regions, and we give the top 24 clusters, so that the six most loaded
-regions get a second cluster or more. With 24 clusters the logic of release
-1.2's top gives:
+Every region gets one cluster. Where some cells then lie beyond the reach
+(below) of every cluster, less 60 um for the spread of a cluster's spares
+around its centre, one cluster goes to those cells, and this repeats until
+every cell is covered. Each further cluster goes to the region with the
+most logic area per cluster. Where a region holds more than one, its cells
+are cut at medians as in the engine. Each cluster is centred on the cell
+of its region (or part of it) nearest to the centre of gravity of its
+logic, so no cluster centres on a macro. The floorplan has 18 regions, and
+we give the top 24 clusters. On the top of release 1.2's logic, rebuilt
+with the new pool (run record Top spares by floorplan region), one
+cluster covers 32 output buffers at the east edge, which stand up to
+1,150 um from the east band's own cluster, and five go to the most loaded
+regions:
 
 .. list-table:: Clusters by region, on the logic of release 1.2's top
    :header-rows: 1
@@ -993,10 +998,10 @@ regions get a second cluster or more. With 24 clusters the logic of release
    * - west band
      - 5,498
      - 75,122
-     - 5
+     - 4
    * - spine 1, 2
-     - 776, 730
-     - 9,169, 6,840
+     - 775, 730
+     - 9,166, 6,840
      - 1, 1
    * - spine 3, 4
      - 1,944, 1,242
@@ -1018,6 +1023,10 @@ regions get a second cluster or more. With 24 clusters the logic of release
      - 95 to 393 each, 1,760 in all
      - 643 to 4,308 each, 17,035 in all
      - 1 each, 9
+   * - east edge, beyond the reach
+     - 32 of the east band's
+     -
+     - 1
 
 The mix is sized from five change cases of the top. Each is a small module
 under ``tests/cases`` (the plateau rule is the ECO's own module in
@@ -1068,7 +1077,7 @@ places its parts.
      - counter
      - field
    * - ``xnor2_1``
-     - 16
+     - 24
      - 12
      - 0
      - 15
@@ -1082,28 +1091,28 @@ places its parts.
      - 8
      - 0
    * - ``inv_2``
-     - 12
+     - 18
      - 0
      - 12
      - 0
      - 2
      - 1
    * - ``o21ai_2``
-     - 8
+     - 12
      - 0
      - 8
      - 0
      - 0
      - 1
    * - ``a21oi_2``
-     - 6
+     - 8
      - 0
      - 5
      - 0
      - 0
      - 0
    * - ``a22oi_2``
-     - 3
+     - 4
      - 0
      - 3
      - 0
@@ -1124,7 +1133,7 @@ places its parts.
      - 1
      - 0
    * - ``nand4_2``
-     - 4
+     - 6
      - 3
      - 0
      - 4
@@ -1208,18 +1217,22 @@ places its parts.
      - ties
      - ties
    * - all
-     - 95
+     - 118
      - 17
      - 38
      - 26
      - 31
      - 6
 
-A cluster holds 94 spares and its tie cell (822 um²), and takes one part
-of every case whole. The flops, delay cells, diode and buffers serve a new
-register, hold repair, antennas and long wires, as in the engine. The
-plateau rule, which the top's metal-only ECO uses, fits in any cluster
-with 4 ``xnor2_1`` to spare. XOR and XNOR are the smallest size, because
+A cluster holds 117 spares and its tie cell (1,004.7 um²), and takes one
+part of every case whole. The peak check's registers stand at the east
+end of the spine, and six clusters lie within reach of them (the east
+band's, spine 5 and 6 and gaps 6 and 7). The mix therefore also lets
+those six hold the eight seeds' parts of the two peak check cases: two
+plateau parts a cluster (24 ``xnor2_1`` and 6 ``nand4_2``), and the peak
+rule's 96 inverters, 64 OAI and 40 AOI with a few to spare (18, 12 and 8 a
+cluster). The flops, delay cells, diode and buffers serve a new register,
+hold repair, antennas and long wires, as in the engine. XOR and XNOR are the smallest size, because
 inside a part they drive only the next gate of their own cluster. With the
 ``_2`` sizes synthesis builds each XOR from an OAI and a NAND, which
 together are smaller than one ``xor2_2``, and the plateau rule took 30
@@ -1261,29 +1274,46 @@ inputs of those that it writes.
 The tie order leaves 1.79 ns for the run. The run takes 0.54 ns at no
 distance and 1.89 ns at 1,000 um, and stays within 1.79 ns up to 920 um.
 Its worst transition reaches the top's 1.0 ns limit at 1,250 um, so timing
-sets the reach at 920 um. ``make spares-reach`` prints this derivation
-from the kit's data and the routed top, and ``mk/targets.mk`` holds
-``TOP_SPARE_DISTANCE_MAX`` at 920 um. ``make spares-top`` measures, for
+sets the reach at 920 um. The distance is that of the run's each way, from
+the placed gate to the spare. ``make spares-reach`` prints this derivation
+from the kit's data and the routed top, and fails where the flow's
+``spare_reach`` or ``TOP_SPARE_DISTANCE_MAX`` in ``mk/targets.mk`` exceed
+it. Both hold 920 um. On the top rebuilt with the new pool the tie order's
+slack is 1.906 ns and the derivation gives 930 um, so 920 um keeps 10 um
+in hand. ``make spares-top`` measures, for
 each spare type, the largest Manhattan distance from the centre of any
 placed standard cell of the function (taps, fill and spares aside) to the
 centre of the nearest free spare of that type, and fails above the limit.
 ``make spares-top-case`` moves every ``nand4_2`` spare to the core's
 south-west corner and must see it fail.
 
-The top carries 24 clusters, 2,256 spares and 24 tie cells in 19,729 um².
-Its placed cells of the function cover 200,821 um², 6.5% of the core
-outside the macros (3,105,525 um²), and 7.1% with the spares. Release 1.2's
-eight clusters of 70 took 4,945 um².
+The top carries 24 clusters, 2,808 spares and 24 tie cells in 24,113 um².
+Its placed cells of the function cover 200,819 um², 6.5% of the core
+outside the macros (3,105,525 um²), and 7.2% with the spares. Release 1.2's
+eight clusters of 70 took 4,945 um², and their farthest cell stood
+1,396 um from a spare. On the rebuilt top every cell lies within 712 um of
+a free spare of each type.
 
 A dry run shows that every case fits. ``make spares-dry-run-top`` maps
 every part of every case onto the final top's free spares with the ECO's
 own assignment, each case on the whole pool, with the reach of 920 um
 between a part's centre and the centre of its cluster's free spares. It
 prints each part's cluster and distance and fails when a part finds no
-cluster within reach. ``make spares-dry-run-engine`` does the same for the
-engine's four forms of the presampler change on the pool placed on the
-globally placed engine, and ``make spares-dry-run-case`` must see that dry
-run fail on the engine's pool cut down to its first cluster. The engine's dry run
+cluster within reach. On the rebuilt top every part fits: the plateau
+rule's eight parts each whole in one of four clusters, 156 to 554 um from
+their registers, the peak rule's six whole and two split over three and
+four clusters (up to 743 um), and the tie order, the counter and the field
+each whole. ``make spares-dry-run-engine`` does the same for the engine's
+four forms of the presampler change on the pool placed on the globally
+placed engine, within the engine's 280 um. The 4.0, 3.5 and 4.5 ns forms
+fit (one cell of the 4.5 ns form from the next cluster). The rounded form,
+whose parts now synthesize to 38 and 35 cells with 21 and 15 inverters and
+13 and 12 full adders against a cluster's 8 and 11 (the table above gives
+the figures of release 1.2's synthesis), needs spares 302 um away, and
+stays a listed miss of the engine's pool, which this release keeps as
+released. Its dry run reports it and would fail once it fits, so that the
+list is kept true. ``make spares-dry-run-case`` must see that dry run fail
+on the engine's pool cut down to its first cluster. The engine's dry run
 runs in CI and the top's in ``make signoff``. Their results are in the run
 record Top spares by floorplan region.
 

@@ -24,7 +24,8 @@ The top carries eight clusters of 70, 560 spares. Every cluster has one
 tie cell, whose low output holds the spares' inputs and whose high output
 holds the reset flops' resets. The pictures show the pool over each
 level's logic density, the free spares as rings:
-``runs/cluster_engine-spares.svg`` and ``runs/waal_fex-spares.svg``.
+``runs/cluster_engine-spares.svg`` and ``runs/waal_fex-spares.svg`` (which
+now shows run 12's pool; run 10's is at commit ``22b3557``).
 
 The clusters follow the logic. In the engine they stand in two columns of
 three, and at the top three sit in the aligner's west band, two at the

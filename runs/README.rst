@@ -183,6 +183,16 @@ sign-off's, on extracted parasitics.
      - not read
      - 0
      - 577.5 x 577.5 um
+   * - 12
+     - top
+     - ``6bfed38``
+     - final stage, flow's extraction (sign-off to come)
+     - +0.097
+     - 0
+     - +0.129
+     - as run 10
+     - 0 router markers
+     - 3,684.0 x 1,637.0 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -251,11 +261,12 @@ Records:
 * 09, Designed clock trees
 * 10, Spare cells
 * 11, Metal-only presampler ECO
+* 12, Top spares by floorplan region
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
-``waal_fex-final.png`` and ``cluster_engine-final.png`` (run 10 routed top and engine), ``cluster_engine-spares.svg``, ``waal_fex-spares.svg`` and ``cluster_engine-eco.svg`` (the spare pools of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), and ``waal_fex-clock.svg`` and
+``waal_fex-final.png`` and ``cluster_engine-final.png`` (run 10 routed top and engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` (the top's pool by floorplan region of run 12, the same script), and ``waal_fex-clock.svg`` and
 ``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
 cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate

@@ -1,0 +1,192 @@
+Top spares by floorplan region
+==============================
+
+Release 1.2 gave the top eight clusters of 70 spares, cut by logic area
+alone, with a distance limit of 1,400 um that run 10 measured rather than
+derived (design review DR-32 and DR-33). This run places the top's pool by
+the regions of its floorplan, derives the reach from timing at ss, sizes the
+mix from five change cases of the top, and maps every case onto the placed
+pool with the ECO's own assignment (Waal-FEX specification, Spare cells).
+
+The figures come from the top's final stage run again in its own build on
+release 1.2's databases up to global route (commit ``3d4b772``, the engine's
+views of run 10), with ``flow/lib/final.tcl`` and the settings of this
+record, and from ``make spares-top``, ``make spares-reach``, ``make
+spares-dry-run-top`` and ``make spares-dry-run-engine`` on that build. The
+top's sign-off, flat timing, clock and power reports were not run on it.
+
+The regions
+-----------
+
+The final stage reads the regions from the placed macros: the north margin
+above the SRAM row, the nine SRAM gaps (the two end margins among them) with
+the foot of the spine below each, the bands west and east of the engine
+row, and the spine under SRAMs 1 to 6 between them. Every region gets one
+cluster. Where cells are then out of reach of every cluster, one more goes
+to them; the rest go by logic area per cluster. From the final stage's log:
+
+.. code-block:: text
+
+   spares: cluster 1 in east (929 cells, 14804 um2, 1 clusters) at 3101.6, 776.6 um
+   spares: cluster 2 in gap0 (95 cells, 872 um2, 1 clusters) at 34.5, 1094.8 um
+   spares: cluster 7 in gap5 (182 cells, 1941 um2, 1 clusters) at 2286.2, 1143.8 um
+   spares: cluster 11 in north (804 cells, 10516 um2, 1 clusters) at 1925.8, 1584.4 um
+   spares: cluster 18 in spine6 (2921 cells, 24981 um2, 2 clusters) at 2927.9, 714.0 um
+   spares: cluster 20 in west (5498 cells, 75122 um2, 4 clusters) at 260.1, 436.6 um
+   spares: cluster 24 for 32 cells beyond the reach at 3677.9, 199.9 um
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - region
+     - clusters
+   * - west band (aligner, link inputs, bus launch)
+     - 4
+   * - spine 3 and spine 6
+     - 2 each
+   * - spine 1, 2, 4 and 5, east band, north margin
+     - 1 each
+   * - SRAM gaps 0 to 8
+     - 1 each
+   * - output buffers at the east edge, beyond the reach
+     - 1
+
+Two faults showed in the first builds. The free rows of the final stage
+kept only the last piece of a row that macros cut, so the south band's rows
+west of the engines and in the channels were never offered: the west
+band's clusters landed up to 220 um north of their centres, at the engine
+row's height. The rows now keep every piece, and the engine, whose rows
+are whole, gives release 1.2's final DEF and netlist byte for byte
+(``cmp`` against ``build/cluster_engine/final`` of run 10). With 24
+clusters by region and logic area alone, the output buffers along the east
+edge stood 1,136 to 1,178 um from a spare of each type, above the reach. A
+second cluster in the east band, cut at its median by area, still left
+1,123 to 1,147 um, since the band's logic lies in its northern half. The cluster for cells beyond the reach
+took them to 712 um.
+
+The reach
+---------
+
+``make spares-reach`` on the rebuilt top:
+
+.. code-block:: text
+
+   case             copies   slack (ns)  worst register pin
+   plateau               8        2.604  u_peak_check.g_column\[1\].g_seed\[0\].newest\[0\]$_DFF_P_/Q
+   tie_order             4        1.906  u_candidate_sorter.header_energy\[16\]$_DFF_P_/Q
+   status_counter        1        3.250  u_status_counters.g_counter\[4\].count\[0\]$_DFF_PP0_/D
+   readout_field         1        5.322  u_readout_path.chain_valid\[2\]$_DFF_PP0_/Q
+   least slack 1.906 ns (case tie_order), 0.10 ns kept, 1.806 ns for the run
+         800      1.617            0.650
+        1000      1.888            0.803
+   reach by timing 930 um, by slew 1250 um
+   flow and targets: 920 and 920 um
+
+On release 1.2's routed top the tie order's slack was 1.890 ns and the
+reach 920 um, which the flow and ``mk/targets.mk`` keep. ``make
+spares-reach`` with ``TOP_SPARE_DISTANCE_MAX=1400`` fails ("FAIL
+TOP_SPARE_DISTANCE_MAX is 1400, above the reach of 930 um").
+
+The mix and the pool
+--------------------
+
+Synthesized with release 1.2's masters, the plateau rule took 30 cells a
+seed, because synthesis builds each XOR from an OAI and a NAND, which
+together are smaller than an ``xor2_2``. With ``xnor2_1`` and ``xor2_1``
+and with ``nand4_2`` and ``nor3_2`` added it takes 17 (12 ``xnor2_1``, 3
+``nand4_2``, 1 ``nor3_2``, 1 ``or2_2``); the other cases take 38, 26, 31 and
+6 cells. A first mix of 94 holds one part of each case, but only six
+clusters lie within reach of the peak check, and its dry run split two of
+the plateau rule's parts over three clusters and found no inverters for
+the peak rule's seventh part. The mix of 117 holds two plateau parts a
+cluster and the peak rule's 96 inverters in those six.
+
+.. list-table:: Release 1.2 against this run
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 10)
+     - this run
+   * - clusters, spares a cluster
+     - 8, 70, by logic area
+     - 24, 117, by floorplan region
+   * - spares, area
+     - 560, 4,945 um²
+     - 2,808 and 24 tie cells, 24,113 um²
+   * - utilization of the core outside the macros
+     - 6.5%, 6.6% with spares
+     - 6.5%, 7.2% with spares
+   * - farthest cell from a free spare of a type
+     - 1,396 um (limit 1,400 um)
+     - 712 um, ``nand3_2`` (limit 920 um)
+   * - clusters in SRAM gaps and the north margin
+     - none
+     - 9 and 1
+   * - plateau rule, cells a seed
+     - 30
+     - 17
+   * - setup and hold, flow's extraction at the final stage
+     - +0.098 ns, +0.129 ns
+     - +0.097 ns, +0.129 ns
+
+``make spares-top`` passes, every type within 655 to 712 um. ``make
+spares-top-case``, with every ``nand4_2`` spare moved to the core's
+south-west corner, fails as it must ("FAIL sky130_fd_sc_hd__nand4_2: largest
+distance to a free spare above the limit of 920 um"). The picture is
+``runs/waal_fex-spares.svg`` (``scripts/spare_picture.tcl`` on the final
+database), in place of run 10's.
+
+The dry runs
+------------
+
+``make spares-dry-run-top`` on the rebuilt top, each case on the whole
+pool:
+
+.. code-block:: text
+
+   plateau                  part  1 at 2976.8, 831.0 um: 17 cells in cluster 18 (17), 164.4 um
+   plateau                  part  8 at 2985.6, 829.6 um: 17 cells in cluster 8 (17), 553.6 um
+   plateau                  8 parts, 136 cells, farthest cluster 553.6 um
+   peak_rule                part  7 at 2894.8, 806.5 um: 38 cells in cluster 18 (20), 1 (16), 19 (2), 238.1 um
+   peak_rule                part  8 at 2897.3, 776.6 um: 38 cells in cluster 17 (20), 8 (15), 9 (2), 1 (1), 714.4 um
+   peak_rule                8 parts, 304 cells, farthest cluster 742.8 um
+   tie_order                4 parts, 104 cells, farthest cluster 376.7 um
+   status_counter           3 parts, 31 cells, farthest cluster 163.5 um
+   readout_field            1 parts, 6 cells, farthest cluster 526.0 um
+   DRY RUN PASSED
+
+The plateau rule's eight parts each stand whole in one of four clusters
+(the east band's, spine 6's two and gap 6's). The peak rule, built anew as
+a whole comparator, takes six parts whole and two over three and four
+clusters.
+
+``make spares-dry-run-engine`` on the pool placed on the globally placed
+engine, at the engine's 280 um:
+
+.. code-block:: text
+
+   presampler_4_0           2 parts, 56 cells, farthest cluster 187.2 um
+   presampler_3_5           2 parts, 52 cells, farthest cluster 187.2 um
+   presampler_4_5           part  1 at 433.3, 222.4 um: 30 cells in cluster 5 (29), 6 (1), 257.9 um
+   MISS case presampler_rounded, listed: parts of 38 and 35 cells, spares needed up to 302 um away against 280 um
+     no free spare of sky130_fd_sc_hd__inv_2 for _09291_ within reach
+   DRY RUN PASSED
+
+The rounded form now synthesizes to parts of 38 and 35 cells, with 21 and
+15 inverters and 13 and 12 full adders against a cluster's 8 and 11, where
+design review DR-28 counted 32 and 30. With a reach of 350 um it fits, its
+second part taking 8 cells from a cluster 302 um away. The engine's pool
+stays as released, so the form stays a listed miss. ``make
+spares-dry-run-case``, on the engine's pool cut down to its first cluster
+and the buffer grid, fails on the other three forms, as it must.
+
+Not done
+--------
+
+The top's sign-off, flat timing, clock reports, hold and tree buffer
+counts, power and the gate-level checks were not run on the rebuilt top;
+they come with the release's build. The spares add 2,832 cells to the top,
+so its placed instances rise from 17,908 to 20,171 with the pool, within
+the 24,000 cells of its limits should sign-off count the spares. No change was mapped through a
+layout here: the dry runs assign spares without routing, and the top's
+metal-only ECO is a later run.

@@ -12,8 +12,10 @@ The figures come from the top's final stage run again in its own build on
 release 1.2's databases up to global route (commit ``3d4b772``, the engine's
 views of run 10), with ``flow/lib/final.tcl`` and the settings of this
 record, and from ``make spares-top``, ``make spares-reach``, ``make
-spares-dry-run-top`` and ``make spares-dry-run-engine`` on that build. The
-top's sign-off, flat timing, clock and power reports were not run on it.
+spares-dry-run-top`` and ``make spares-dry-run-engine`` on that build, and
+from sign-off's ``slack`` and ``electrical`` groups alone (``signoff run
+signoff/waal_fex.toml --only slack,electrical``). The rest of the top's
+sign-off, flat timing, clock and power reports were not run on it.
 
 The regions
 -----------
@@ -128,6 +130,15 @@ cluster and the peak rule's 96 inverters in those six.
    * - setup and hold, flow's extraction at the final stage
      - +0.098 ns, +0.129 ns
      - +0.097 ns, +0.129 ns
+   * - setup and hold, sign-off's slack group
+     - +0.124 ns, +0.112 ns
+     - +0.124 ns, +0.112 ns (PASS, 48 of 48 items)
+   * - sign-off's electrical group
+     - PASS
+     - PASS, 19 of 19 items
+   * - tree and hold buffers (``make cells-top``)
+     - 500 and 895
+     - 500 and 895
 
 ``make spares-top`` passes, every type within 655 to 712 um. ``make
 spares-top-case``, with every ``nand4_2`` spare moved to the core's
@@ -183,9 +194,10 @@ and the buffer grid, fails on the other three forms, as it must.
 Not done
 --------
 
-The top's sign-off, flat timing, clock reports, hold and tree buffer
-counts, power and the gate-level checks were not run on the rebuilt top;
-they come with the release's build. The spares add 2,832 cells to the top,
+The top's whole sign-off, flat timing, clock reports, power and the
+gate-level checks were not run on the rebuilt top; they come with the
+release's build. Of sign-off, only the slack and electrical groups ran,
+and both pass. The spares add 2,832 cells to the top,
 so its placed instances rise from 17,908 to 20,171 with the pool, within
 the 24,000 cells of its limits should sign-off count the spares. No change was mapped through a
 layout here: the dry runs assign spares without routing, and the top's

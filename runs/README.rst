@@ -186,10 +186,10 @@ sign-off's, on extracted parasitics.
    * - 12
      - top
      - ``6bfed38``
-     - final stage, flow's extraction (sign-off to come)
-     - +0.097
+     - final stage, sign-off's slack group (full sign-off to come)
+     - +0.124
      - 0
-     - +0.129
+     - +0.112
      - as run 10
      - 0 router markers
      - 3,684.0 x 1,637.0 um

@@ -94,7 +94,7 @@ $(ECO_ENGINE)/synth/depth_weighting.v: $(ECO_ENGINE)/synth/inputs.sha256
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1
 
 $(eval $(call stamp,$(ECO_FINAL)/inputs.sha256,$(ENGINE_FINAL)/cluster_engine.odb $(ECO_ENGINE)/synth/depth_weighting.v \
-	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/lib/spares.tcl flow/cluster_engine/eco.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
+	$(call SETUP_TCL,cluster_engine) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/cluster_engine/eco.tcl tools/hooks/routed.tcl $(ENGINE_SDC)))
 $(ECO_FINAL)/cluster_engine.odb: $(ECO_FINAL)/inputs.sha256
 	FLOW_BLOCK=cluster_engine ECO_NETLIST=$(ECO_ENGINE)/synth/depth_weighting.v ECO_OUT=$(ECO_FINAL) \
 		$(LAYOUT) -log $(ECO_FINAL)/eco.log flow/cluster_engine/eco.tcl > /dev/null

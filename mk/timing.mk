@@ -181,3 +181,72 @@ clock-trace-case:
 	$(call expect_failure,$(TRACE_CASE)/partial_spef.log,tests/cases/clock_trace_partial_spef.expected)
 
 .PHONY: flat-timing-case clock-report-case clock-trace-case
+
+# SRAM timing sensitivity: the SRAM paths of the routed top at ss and ff in
+# both modes, first with the typical view as sign-off reads it, then with
+# the view's delays and checks scaled by the corner ratios of the kit's own
+# flops and buffers. The engines are timed by their views. SRAM_INPUTS
+# points at another build folder, for example a release's.
+SRAM_INPUTS ?= $(BUILD)
+SRAM_OUT ?= $(BUILD)/sram_sensitivity
+SRAM_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SRAM_TYPICAL_VIEW ?= $(SRAM_INPUTS)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SRAM_RUN_INPUTS = TOP_NETLIST=$(SRAM_INPUTS)/waal_fex/final/waal_fex.v \
+	TOP_SPEF=$(SRAM_INPUTS)/signoff/waal_fex/parasitics/CORNER.spef \
+	ENGINE_VIEW=$(SRAM_INPUTS)/cluster_engine/abstract/cluster_engine_CORNER.lib
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_SCALE = $(PYTHON_EXE) scripts/sram_sensitivity.py
+
+sram-sensitivity: $(foreach corner,$(SRAM_CORNERS),sram-run-scaled-func-$(corner) sram-run-scaled-shift-$(corner))
+	$(SRAM_SCALE) summary --directory $(SRAM_OUT) --output $(SRAM_OUT)/summary.txt
+
+# $(call sram_run,LABEL,MODE,CORNER,VIEW)
+define sram_run
+sram-run-$(1)-$(2)-$(3): $(4)
+	@mkdir -p $(SRAM_OUT)
+	SRAM_LABEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(SRAM_OUT) SRAM_VIEW=$(4) $(SRAM_RUN_INPUTS) \
+		$(TIMER) scripts/sram_timing.tcl > $(SRAM_OUT)/$(1)_$(2)_$(3).log 2>&1 \
+		|| { grep FAIL $(SRAM_OUT)/$(1)_$(2)_$(3).log || tail -5 $(SRAM_OUT)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+# The ratios are taken at the SRAM pins' slews and loads of the unscaled
+# functional run at the same corner.
+define sram_corner
+$(eval $(call sram_run,unscaled,func,$(1),$(SRAM_TYPICAL_VIEW)))
+$(eval $(call sram_run,unscaled,shift,$(1),$(SRAM_TYPICAL_VIEW)))
+$(SRAM_OUT)/$(1).lib: sram-run-unscaled-func-$(1) sram-run-unscaled-shift-$(1)
+	$(SRAM_SCALE) ratios --corner $(1) --pins $(SRAM_OUT)/unscaled_func_$(1).pins --kit $(KIT_CELLS) \
+		--sram $(SRAM_TYPICAL_VIEW) --scaled $$@ --report $(SRAM_OUT)/$(1).ratios --picks $(SRAM_OUT)/$(1).picks \
+		> $(SRAM_OUT)/$(1).ratios.log || { cat $(SRAM_OUT)/$(1).ratios.log; exit 1; }
+$(eval $(call sram_run,scaled,func,$(1),$(SRAM_OUT)/$(1).lib))
+$(eval $(call sram_run,scaled,shift,$(1),$(SRAM_OUT)/$(1).lib))
+endef
+$(foreach corner,$(SRAM_CORNERS),$(eval $(call sram_corner,$(corner))))
+
+# Bad cases: a missing SRAM view, constraints that leave the SRAM paths
+# untimed, a view whose read arcs lost their timing type and a pin figure
+# that can't be parsed
+SRAM_CASE = $(SRAM_OUT)/case
+SRAM_CASE_RUN = SRAM_LABEL=case TIMING_MODE=func TIMING_CORNER=ss_100C_1v60 TIMING_OUT=$(SRAM_CASE) $(SRAM_RUN_INPUTS)
+
+sram-sensitivity-case: $(SRAM_TYPICAL_VIEW)
+	@mkdir -p $(SRAM_CASE)
+	! $(SRAM_CASE_RUN) SRAM_VIEW=$(SRAM_CASE)/absent.lib \
+		$(TIMER) scripts/sram_timing.tcl > $(SRAM_CASE)/missing_view.log 2>&1
+	$(call expect_failure,$(SRAM_CASE)/missing_view.log,tests/cases/sram_missing_view.expected)
+	! $(SRAM_CASE_RUN) SRAM_VIEW=$(SRAM_TYPICAL_VIEW) TIMING_SDC=tests/cases/sram_untimed.sdc \
+		$(TIMER) scripts/sram_timing.tcl > $(SRAM_CASE)/untimed.log 2>&1
+	$(call expect_failure,$(SRAM_CASE)/untimed.log,tests/cases/sram_untimed.expected)
+	sed -e '/timing_type *: *falling_edge/d' $(SRAM_TYPICAL_VIEW) > $(SRAM_CASE)/no_timing_type.lib
+	! $(SRAM_SCALE) ratios --corner ss_100C_1v60 --pins $(SRAM_CASE)/case_func_ss_100C_1v60.pins --kit $(KIT_CELLS) \
+		--sram $(SRAM_CASE)/no_timing_type.lib --scaled $(SRAM_CASE)/no_timing_type_scaled.lib \
+		--report $(SRAM_CASE)/no_timing_type.ratios --picks $(SRAM_CASE)/no_timing_type.picks > $(SRAM_CASE)/no_timing_type.log 2>&1
+	$(call expect_failure,$(SRAM_CASE)/no_timing_type.log,tests/cases/sram_no_timing_type.expected)
+	{ cat $(SRAM_CASE)/case_func_ss_100C_1v60.pins; echo "ss_100C_1v60 input_slew u_sram0.u_macro/din0[0] 0.4 ns"; } \
+		> $(SRAM_CASE)/unparsed.pins
+	! $(SRAM_SCALE) ratios --corner ss_100C_1v60 --pins $(SRAM_CASE)/unparsed.pins --kit $(KIT_CELLS) \
+		--sram $(SRAM_TYPICAL_VIEW) --scaled $(SRAM_CASE)/unparsed.lib \
+		--report $(SRAM_CASE)/unparsed.ratios --picks $(SRAM_CASE)/unparsed.picks > $(SRAM_CASE)/unparsed.log 2>&1
+	$(call expect_failure,$(SRAM_CASE)/unparsed.log,tests/cases/sram_unparsed_pins.expected)
+
+.PHONY: sram-sensitivity sram-sensitivity-case

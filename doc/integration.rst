@@ -421,13 +421,19 @@ out as the block's met5 straps, which run east to west over the whole
 block, and the chip's grid joins them there. Static IR drop inside the
 block is held to 1.5% per rail at the top level and 1.5% in each engine,
 3% together from the block's supply straps to any cell. The analysis takes
-6 mW for each SRAM and the rest from the activity of the testbench's
-sustained workload. The drop in the chip's own grid up to the block's
-straps is not part of these figures. In run 05 the engine's worst static
-drop is 0.17 mV (0.01%), fed where the top's met5 straps cross its met4
-straps, and the top's 22.7 mV (1.26%), fed only at the west and east ends of
-each met5 strap, since met5 is the kit's highest metal and the chip can
-join the straps only at the block's edges.
+the power of the testbench's sustained workload. Each SRAM carries 9.08 mW
+in it, the 3.08 mW that its typical view gives at the workload's activity
+and the specification's 6 mW, which sign-off adds to every instance. The
+specification asks for 6 mW for each SRAM, so the analysis carries 24.6 mW
+more than that for the row, and both the drop and the power figure are
+pessimistic. Sign-off gives the top 110.65 mW in release 1.2 and 110.75 mW
+for its ECO'd chip, or 86.01 and 86.12 mW with the SRAMs at 6 mW in all
+(Waal-FEX specification, Power grid and IR drop). The drop in the chip's
+own grid up to the block's straps is not part of these figures. In run 05
+the engine's worst static drop is 0.17 mV (0.01%), fed where the top's met5
+straps cross its met4 straps, and the top's 22.7 mV (1.26%), fed only at
+the west and east ends of each met5 strap, since met5 is the kit's highest
+metal and the chip can join the straps only at the block's edges.
 
 Hand-off
 --------

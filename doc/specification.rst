@@ -1267,8 +1267,8 @@ kept in ``mk/targets.mk`` and each make target below fails above them.
      - ``make clock-power-engine clock-power-top``
    * - power, engine and top
      - below run 06
-     - 4.842 and 112.47 mW
-     - 4.526 and 110.72 mW
+     - 4.842 and 112.47 mW (top 87.84 mW with the SRAMs at 6 mW)
+     - 4.526 and 110.72 mW (top 86.09 mW with the SRAMs at 6 mW)
      - sign-off's goals
 
 The top's clock network misses its 5.0 mW and stands in ``signoff/pending``.
@@ -1327,10 +1327,53 @@ connected in both modes.
 A cell inside an engine sees the drop of the top's grid up to the engine's
 straps plus the drop of the engine's own grid, so the specification's limit
 of 3% per rail is shared between the levels. Each level is held to 1.5% per
-rail, 3% together. The analysis takes 6 mW for each SRAM, 48 mW for the row,
-and the other power from the sustained workload run's activity. The SRAMs'
-share rests on that figure and not on a model, so the top's drop is an
-estimate.
+rail, 3% together. The analysis takes the power of the sustained workload
+run, and it counts each SRAM twice. The SRAM's typical view gives it
+3.08 mW at the workload's activity, and sign-off then adds the
+specification's 6 mW to every instance (``macro_mw`` in the ``[power]``
+table of ``signoff/waal_fex.limits.toml``), so each SRAM carries 9.08 mW
+and the row 72.6 mW. The specification asks for 6 mW for each SRAM, 48 mW
+for the row, so the analysis carries 24.6 mW more than that, and both the
+top's drop and its power figure are pessimistic. The stated figure and the
+drop limit stay as they are, since the error lies on the safe side. The
+SRAMs' share still rests on a stated figure and a typical-only view, so
+the top's drop is an estimate.
+
+The table gives sign-off's power of the top beside the same figure with
+the SRAMs at 6 mW in all, which is sign-off's figure less the eight SRAMs'
+own view power in the instance table of the same run
+(``build/signoff/waal_fex/power/instances.tsv``). The engines count at the
+power of their own sign-off in both.
+
+.. list-table:: The top's power at the sustained workload
+   :header-rows: 1
+
+   * - run
+     - sign-off (SRAMs at 9.08 mW)
+     - SRAMs at 6 mW
+     - SRAMs' own view power, all eight
+   * - run 06 (release 1.0)
+     - 112.47 mW
+     - 87.84 mW
+     - 24.63 mW, taken from run 09
+   * - run 09 (release 1.1)
+     - 110.72 mW
+     - 86.09 mW
+     - 24.63 mW
+   * - run 10 (release 1.2)
+     - 110.65 mW
+     - 86.01 mW
+     - 24.63 mW
+   * - run 11 (ECO'd chip on run 10)
+     - 110.75 mW
+     - 86.12 mW
+     - 24.63 mW
+
+The sign-off record of run 06 keeps only its total, so its row takes the
+SRAMs' power of run 09. Run 06's macro share of 92.0 mW agrees with it (four
+engines at 4.842 mW and eight SRAMs at 9.08 mW). The SRAMs' share moves by
+less than 1 uW between the runs, since the workload and their view are the
+same.
 
 Each level is fed in the analysis only where its supply really arrives. The
 engine is fed at the 266 points where the top's met5 straps cross its met4
@@ -1384,7 +1427,7 @@ figures rest on the typical-only SRAM view, so they are estimates.
      - 0.322 ns
    * - power, sustained workload
      - 4.84 mW
-     - 112.5 mW
+     - 112.5 mW (87.8 mW with the SRAMs at 6 mW)
    * - static IR drop
      - 0.17 mV (0.01%)
      - 22.8 mV (1.27%)
@@ -1409,10 +1452,13 @@ figures rest on the typical-only SRAM view, so they are estimates.
 
 The top's routed count excludes the engines and includes the 40 scan
 retiming flops, the clock tree and the repair and antenna cells. Its power
-covers the whole block, 92.0 mW of it in the macros (the eight SRAMs at
-6 mW each and the four engines, as sign-off counts them), and is an
-estimate, since the SRAMs' share rests on their typical-only view and the
-6 mW figure. The engine's LVS, antenna, equivalence and RTL checks pass,
+covers the whole block, 92.0 mW of it in the macros as sign-off counts
+them: the four engines at 4.84 mW and the eight SRAMs at 9.08 mW, which is
+their typical view's 3.08 mW at the workload with the specification's
+6 mW added. With the SRAMs at 6 mW in all the top takes 87.8 mW (Power
+grid and IR drop). The figure is an estimate, since the SRAMs' share rests
+on their typical-only view and a stated figure, and it is pessimistic by
+24.6 mW. The engine's LVS, antenna, equivalence and RTL checks pass,
 and its clock-pin slew is 113 ps.
 
 In run 05 the top's first sign-off found one DRC error, a met4 hole of

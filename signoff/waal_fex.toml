@@ -29,7 +29,8 @@ figure = "hold_slack_shift_ff_n40C_1v95_ns"
 min = 0.03
 
 # The top's power counts each engine at the power of its own sign-off and
-# the SRAMs at their stated figure, so this goal follows both levels.
+# each SRAM at its typical view's power with the stated 6 mW added, so this
+# goal follows both levels.
 # Release 1.2 keeps it within 1% of release 1.1's 110.72 mW. The clock
 # network's share is held by make clock-power-top.
 [[goal]]

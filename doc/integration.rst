@@ -650,3 +650,180 @@ its gap. No such path reaches a port of the block, so the port budgets do
 not depend on them, but the block's internal margin on them is not
 guaranteed to the same degree as on other paths. The estimates measured so
 far are given in the Waal-FEX specification (Read timing).
+
+Sensitivity to the SRAM's corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see how much these paths depend on the missing corners, ``make
+sram-sensitivity`` times every SRAM path of the routed top at ss and ff in
+both modes twice. The first run reads the typical view as sign-off does.
+The second reads a copy of it whose delays and checks are scaled by the
+ratio that the kit's own flops and buffers show between that corner and
+tt_025C_1v80. The figures below are an estimate and not sign-off. They
+assume that the SRAM's read delay and its setup and hold change with the
+corner as logic cells do, and the kit gives no data on this macro to
+confirm it.
+
+The ratios are read from the kit's Liberty (``sky130_fd_sc_hd``,
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95) for four flops
+(``dfxtp_1``, ``sdfxtp_1``, ``sdfxtp_2`` and ``sdfrtp_1``, with their
+clock-to-Q delay and output transition and their setup and hold on ``D``)
+and four buffers (``buf_1`` to ``buf_8``, delay and output transition),
+for the rising and the falling edge. Each table is read at the SRAM pins'
+median figures in the routed top at the same corner. The clock-to-Q arcs
+take the slew at the SRAM clock pins and the load on the read data pins,
+the checks take the clock slew and the slew at the SRAM's input pins, and
+the buffers take that input slew and the read data load. The lookup
+interpolates between the table's neighbouring points, and the script's
+report gives the points for every arc. Pins held by a tie cell and the
+unconnected read data of port 0 are left out.
+
+.. list-table:: SRAM pins in the routed top (medians) and the kit table points read
+   :header-rows: 1
+
+   * - corner
+     - clock slew
+     - input slew
+     - read data load
+     - clock-to-Q table points
+     - buffer table points
+     - check table points
+   * - ss_100C_1v60
+     - 0.119 ns
+     - 0.398 ns
+     - 3.1 fF
+     - 0.053 to 0.122 ns, 1.3 to 3.4 fF
+     - 0.22 to 0.65 ns, 1.3 to 10.8 fF
+     - 0.01 to 0.5 ns on both axes
+   * - ff_n40C_1v95
+     - 0.055 ns
+     - 0.166 ns
+     - 3.0 fF
+     - 0.053 to 0.122 ns, 1.3 to 3.4 fF
+     - 0.08 to 0.28 ns, 1.3 to 10.8 fF
+     - 0.01 to 0.5 ns on both axes
+
+The slews lie above the SRAM view's own table range (1.25 to 40 ps), so
+the timer extrapolates the view in both runs alike. The ratios spread
+between the cells, and we take for each measure the one that costs the
+SRAM paths most. At ss that is the largest ratio of delay, transition and
+setup. At ff it is the smallest ratio of delay and transition and the
+largest of setup. The SRAM's hold is negative (−0.056 ns), so the
+smallest hold ratio leaves it nearest zero, the harder requirement, at
+both corners.
+
+.. list-table:: Ratios applied to the SRAM view
+   :header-rows: 1
+
+   * - measure
+     - ss_100C_1v60 / tt (range over the cells)
+     - ff_n40C_1v95 / tt (range over the cells)
+     - SRAM view at tt, ss and ff
+   * - delay
+     - 1.979 (1.411 to 1.979)
+     - 0.562 (0.562 to 0.757)
+     - read data 0.339 to 0.484 ns, 0.671 to 0.958 ns, 0.191 to 0.272 ns
+   * - output transition
+     - 1.939 (1.343 to 1.939)
+     - 0.700 (0.700 to 0.854)
+     - 0.002 to 0.016 ns, scaled alike
+   * - setup
+     - 1.811 (1.583 to 1.811)
+     - 0.717 (0.501 to 0.717)
+     - 0.103 ns, 0.187 ns, 0.074 ns
+   * - hold
+     - 1.180 (1.180 to 1.629)
+     - 0.475 (0.475 to 0.818)
+     - −0.056 ns, −0.066 ns, −0.027 ns
+
+The scaled copy is written at run time under
+``build/sram_sensitivity/``, with only its delay, transition and check
+tables changed and its power tables left alone. We scale the view rather
+than set a derate on the SRAM cells for two reasons. A derate set on those
+cells replaces the SDC's own 10% on them instead of adding to it, and a
+derate changes no slew and gives setup, hold and delay no separate
+factors. The constraints are the committed ones, so the scaled runs keep
+the SDC's 10% derate on the SRAMs and 5% on every other cell. Each corner
+has one scaled view, so at ss the hold checks see the late delay ratio,
+which makes the read paths' hold there look slightly better than it is. Hold at ss is not the
+closing corner, and the read paths' hold margin is over 6 ns.
+
+The table gives the worst slack of each SRAM path group, unscaled and then
+scaled, measured with ``make sram-sensitivity
+SRAM_INPUTS=FOLDER`` on release 1.2's routed top (run 10), where FOLDER
+holds that release's build: the final netlist, sign-off's extraction at
+each corner and the engines' views, by which the engines are timed as in
+the top's own sign-off. The write group is the column bus into port 0
+(``din0``, ``addr0``, ``wmask0``, ``csb0`` and ``web0``), the request group
+the read address and select of port 1 (``addr1`` and ``csb1``), and the
+read group the read data of port 1 into the capture registers.
+
+.. list-table:: Worst slack of the SRAM paths, release 1.2 (ns, typical view then scaled view)
+   :header-rows: 1
+
+   * - group
+     - check
+     - endpoints
+     - ``func`` at ss
+     - ``func`` at ff
+     - ``shift`` at ss
+     - ``shift`` at ff
+   * - write
+     - setup
+     - 328
+     - +5.373, +5.289
+     - +9.961, +9.990
+     - +42.873, +42.789
+     - +47.461, +47.490
+   * - write
+     - hold
+     - 328
+     - +0.681, +0.691
+     - +0.168, +0.139
+     - +0.681, +0.691
+     - +0.168, +0.139
+   * - request
+     - setup
+     - 72
+     - +4.088, +4.005
+     - +9.314, +9.343
+     - +41.588, +41.505
+     - +46.814, +46.843
+   * - request
+     - hold
+     - 72
+     - +0.635, +0.645
+     - +0.190, +0.161
+     - +0.635, +0.645
+     - +0.190, +0.161
+   * - read
+     - setup
+     - 256
+     - +3.557, +3.185
+     - +4.808, +4.973
+     - +22.307, +21.935
+     - +23.558, +23.723
+   * - read
+     - hold
+     - 256
+     - +6.339, +6.642
+     - +6.486, +6.351
+     - +25.089, +25.392
+     - +25.236, +25.101
+
+No scaled slack is negative. The closest is the hold of the column bus
+into ``u_sram0`` at ff, +0.139 ns against +0.168 ns from the typical view
+(``u_column_bus_launch.col_energy[26]`` to ``din0[26]``), and the
+read address into port 1 follows at +0.161 ns. Both stay above the top's
+hold goal of 0.03 ns. Setup moves most on the read data at ss, from
++3.557 to +3.185 ns, since the read delay doubles there. The unscaled
+figures agree with sign-off's slack of release 1.2 at the same endpoints
+to the picosecond, where we compared them (the worst write setup at ss,
+write hold at ff in both modes, request hold at ff and read setup at ss).
+
+The run fails when a view, netlist or SPEF is missing, when a net of the
+top lacks parasitics, when a group with connected pins has no timed path
+and when a line of its pin figures or of the SRAM view can't be read.
+``make sram-sensitivity-case`` shows it failing on a missing view, on
+constraints that cut every SRAM path, on a view whose read arcs have lost
+their timing type and on a pin figure that can't be parsed.

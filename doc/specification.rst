@@ -629,6 +629,10 @@ the SRAMs on their typical-only view) gives these estimates: +3.76 ns of
 slack from the SRAM read pins to the capture registers, and +3.51 ns to the
 readout ports. On the routed layout of run 05 these paths meet timing in
 flat timing with the rest (Flat timing), and they stay estimates.
+With the SRAM's delays and checks scaled by the corner ratios of the kit's
+flops and buffers, release 1.2's read paths keep +3.19 ns of setup at ss,
+and the SRAM paths' smallest hold is +0.139 ns at ff (Waal-FEX integration
+notes, SRAM timing is an estimate).
 
 Floorplan
 ---------

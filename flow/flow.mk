@@ -143,8 +143,6 @@ $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\
 	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/spares.tcl flow/lib/final.tcl tools/hooks/routed.tcl $(TOP_SDC)))
-$(eval $(call layout_stage,waal_fex,eco,flow/waal_fex/eco.tcl,\
-	$(BUILD)/waal_fex/groute/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/waal_fex/eco.tcl $(TOP_SDC)))
 
 # Targets by level and stage
 engine-synth: $(BUILD)/cluster_engine/synth/cluster_engine.v
@@ -165,7 +163,6 @@ top-clock: $(BUILD)/waal_fex/clock/waal_fex.odb
 top-groute: $(BUILD)/waal_fex/groute/waal_fex.odb
 top-final: $(BUILD)/waal_fex/final/waal_fex.odb
 top-gds: $(BUILD)/waal_fex/final/waal_fex.gds
-top-eco: $(BUILD)/waal_fex/eco/waal_fex.odb
 
 # Track use of the top's spine and SRAM gaps in global route, with a picture
 top-route-usage: $(BUILD)/waal_fex/groute/waal_fex.odb
@@ -211,4 +208,4 @@ flow-ci: floorplan-check-engine floorplan-check-case constraint-check-case
 FORCE:
 
 .PHONY: FORCE flow-ci floorplan-check-engine floorplan-check-top floorplan-check-case constraint-check-case engine-synth engine-floorplan engine-global-place engine-place engine-clock engine-groute engine-final engine-gds engine-abstract \
-	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-abstract top-eco top-route-usage
+	top-synth top-floorplan top-global-place top-place top-clock top-groute top-final top-gds top-abstract top-route-usage

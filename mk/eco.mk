@@ -138,77 +138,6 @@ engine-eco-gds: $(ECO_FINAL)/cluster_engine.gds
 .PHONY: engine-eco engine-eco-gds engine-eco-timing engine-eco-touched engine-eco-touched-case
 # --- end of the engine ECO stage ---
 
-# --- The chip reassembled with the ECO'd engine ---
-#
-# The whole engine is synthesized again from the patched copy for the
-# equivalence check of the ECO'd netlist. The ECO'd engine gets views like
-# the signed-off one's; the top's own database is not changed, so its final
-# stage is copied beside them and streamed with the ECO'd engine's GDS.
-ECO_ENGINE_FULL_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
-ECO_VIEWS := $(ECO_ENGINE)/abstract
-ECO_ENGINE_LEF := $(ECO_VIEWS)/cluster_engine.lef
-ECO_ENGINE_LIBS := $(foreach corner,ss ff tt,$(ECO_VIEWS)/cluster_engine_$(corner).lib)
-ECO_TOP := $(BUILD)/eco/waal_fex
-ECO_TOP_FINAL := $(ECO_TOP)/final
-ECO_TOP_VIEWS := $(ECO_TOP)/abstract
-
-$(ECO_ENGINE_FULL_RTL): eco-source
-
-$(eval $(call stamp,$(ECO_ENGINE)/synth_full/inputs.sha256,$(ECO_ENGINE_FULL_RTL) $(ENGINE_SDC) tools/synthesis.tcl))
-$(ECO_ENGINE)/synth_full/cluster_engine.v: $(ECO_ENGINE)/synth_full/inputs.sha256
-	SYNTH_TOP=cluster_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_FULL_RTL)" \
-	SYNTH_SDC=constraints/cluster_engine/func.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
-	$(SYNTHESIS) > $(@D)/synth.log 2>&1
-
-$(eval $(call level_views,cluster_engine,$(ENGINE_SDC),,$(ECO_FINAL),$(ECO_VIEWS)))
-
-$(ECO_TOP_FINAL)/waal_fex.odb: $(BUILD)/waal_fex/final/waal_fex.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/waal_fex/final/waal_fex.def $(BUILD)/waal_fex/final/waal_fex.v $(BUILD)/waal_fex/final/waal_fex.spef $(@D)/
-	cp $< $@
-
-$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ECO_FINAL)/cluster_engine.gds,$(SRAM_LEF) $(ECO_ENGINE_LEF),$(ECO_TOP_FINAL)))
-
-$(ECO_TOP_VIEWS)/waal_fex.lef $(foreach corner,ss ff tt,$(ECO_TOP_VIEWS)/waal_fex_$(corner).lib): export FLOW_ENGINE_VIEWS := $(ECO_VIEWS)
-$(eval $(call level_views,waal_fex,$(TOP_SDC),$(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) $(SRAM_VIEW) $(SRAM_LEF),$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS)))
-
-# The ECO'd engine's LEF must equal the signed-off one in its outline and
-# pins, since the top is placed and routed against that
-engine-eco-lef: $(ECO_ENGINE_LEF) $(ENGINE_LEF)
-	$(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(ECO_ENGINE_LEF)
-
-engine-eco-lef-case: $(ENGINE_LEF)
-	@mkdir -p $(BUILD)/eco/cases
-	sed -e '0,/ RECT  /s/RECT  \([0-9.]*\) /RECT  0.5 /' $(ENGINE_LEF) > $(BUILD)/eco/cases/moved_pin.lef
-	! $(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(BUILD)/eco/cases/moved_pin.lef > $(BUILD)/eco/cases/moved_pin.log
-	grep -q '^FAIL: pin ' $(BUILD)/eco/cases/moved_pin.log
-
-# The reassembled chip's top must be the signed-off top byte for byte
-ECO_TOP_FILES := waal_fex.def waal_fex.v waal_fex.spef waal_fex.odb
-eco-top-same: $(ECO_TOP_FINAL)/waal_fex.odb
-	@for file in $(ECO_TOP_FILES); do \
-	    cmp -s $(BUILD)/waal_fex/final/$$file $(ECO_TOP_FINAL)/$$file \
-	        && echo "same: $$file" || { echo "FAIL: $(ECO_TOP_FINAL)/$$file differs from the signed-off top's"; exit 1; }; \
-	done
-
-# The same check must reject a top whose DEF gained one line
-eco-top-same-case: $(ECO_TOP_FINAL)/waal_fex.odb
-	@mkdir -p $(BUILD)/eco/cases/top
-	cp $(ECO_TOP_FINAL)/waal_fex.* $(BUILD)/eco/cases/top/
-	echo "# changed" >> $(BUILD)/eco/cases/top/waal_fex.def
-	! $(MAKE) --no-print-directory eco-top-same ECO_TOP_FINAL=$(BUILD)/eco/cases/top > $(BUILD)/eco/cases/top.log 2>&1
-	grep -q "^FAIL: .*waal_fex.def differs" $(BUILD)/eco/cases/top.log
-
-eco-synth: $(ECO_ENGINE)/synth_full/cluster_engine.v
-eco-views: $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS)
-eco-top-gds: $(ECO_TOP_FINAL)/waal_fex.gds
-eco-top-abstract: $(ECO_TOP_VIEWS)/waal_fex.lef
-
-# Everything that the ECO's two sign-off configurations read
-eco-chip: eco-source eco-synth engine-eco-gds eco-views engine-eco-lef eco-top-gds eco-top-abstract
-
-.PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip eco-top-same eco-top-same-case
-
 # --- Top ECO stage: the plateau rule of the peak check on the signed-off top ---
 #
 # The logic that the stage adds for each seed is synthesized alone with the
@@ -228,3 +157,79 @@ $(ECO_TOP_SYNTH)/peak_plateau_spares.v: $(ECO_TOP_SYNTH)/inputs.sha256
 top-eco-synth: $(ECO_TOP_SYNTH)/peak_plateau_spares.v
 
 .PHONY: top-eco-synth
+
+# --- The chip reassembled with the ECO'd engine ---
+#
+# Both levels are synthesized again from the patched copy for the
+# equivalence checks of the ECO'd netlists. The ECO'd engine gets views like
+# the signed-off one's, the top's ECO stage runs on the signed-off top with
+# them, and the ECO'd top is streamed with the ECO'd engine's GDS.
+ECO_ENGINE_FULL_RTL := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
+ECO_VIEWS := $(ECO_ENGINE)/abstract
+ECO_ENGINE_LEF := $(ECO_VIEWS)/cluster_engine.lef
+ECO_ENGINE_LIBS := $(foreach corner,ss ff tt,$(ECO_VIEWS)/cluster_engine_$(corner).lib)
+ECO_TOP := $(BUILD)/eco/waal_fex
+ECO_TOP_FINAL := $(ECO_TOP)/final
+ECO_TOP_VIEWS := $(ECO_TOP)/abstract
+
+$(ECO_ENGINE_FULL_RTL): eco-source
+
+$(eval $(call stamp,$(ECO_ENGINE)/synth_full/inputs.sha256,$(ECO_ENGINE_FULL_RTL) $(ENGINE_SDC) tools/synthesis.tcl))
+$(ECO_ENGINE)/synth_full/cluster_engine.v: $(ECO_ENGINE)/synth_full/inputs.sha256
+	SYNTH_TOP=cluster_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_ENGINE_FULL_RTL)" \
+	SYNTH_SDC=constraints/cluster_engine/func.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+$(eval $(call level_views,cluster_engine,$(ENGINE_SDC),,$(ECO_FINAL),$(ECO_VIEWS)))
+
+ECO_TOP_FULL_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+$(ECO_TOP_FULL_RTL): eco-source
+$(eval $(call stamp,$(ECO_TOP)/synth_full/inputs.sha256,$(ECO_TOP_FULL_RTL) $(TOP_SDC) tools/synthesis.tcl $(SRAM_VIEW) $(ECO_ENGINE_LIBS)))
+$(ECO_TOP)/synth_full/waal_fex.v: $(ECO_TOP)/synth_full/inputs.sha256
+	SYNTH_TOP=waal_fex SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_TOP_FULL_RTL)" \
+	SYNTH_SDC=constraints/waal_fex/func.sdc SYNTH_MACRO_LIBS="$(SRAM_VIEW) $(firstword $(ECO_ENGINE_LIBS))" \
+	SYNTH_BLACKBOXES=cluster_engine \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+
+# The top's ECO stage: the plateau logic of every seed on the top's spares,
+# in the metal layers only, timed with the ECO'd engine's views
+$(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+	$(call SETUP_TCL,waal_fex) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/waal_fex/plateau.tcl flow/waal_fex/eco.tcl tools/hooks/routed.tcl \
+	$(TOP_SDC) $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) mk/targets.mk))
+$(ECO_TOP_FINAL)/waal_fex.odb: $(ECO_TOP_FINAL)/inputs.sha256
+	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLIST=$(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+		ECO_OUT=$(ECO_TOP_FINAL) ECO_REACH_UM=$(TOP_SPARE_DISTANCE_MAX) \
+		$(LAYOUT) -log $(ECO_TOP_FINAL)/eco.log flow/waal_fex/eco.tcl > /dev/null
+	@cat $(ECO_TOP_FINAL)/summary.txt
+
+$(eval $(call level_gds,waal_fex,$(SRAM_GDS) $(ECO_FINAL)/cluster_engine.gds,$(SRAM_LEF) $(ECO_ENGINE_LEF),$(ECO_TOP_FINAL)))
+
+$(ECO_TOP_VIEWS)/waal_fex.lef $(foreach corner,ss ff tt,$(ECO_TOP_VIEWS)/waal_fex_$(corner).lib): export FLOW_ENGINE_VIEWS := $(ECO_VIEWS)
+$(eval $(call level_views,waal_fex,$(TOP_SDC),$(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) $(SRAM_VIEW) $(SRAM_LEF),$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS)))
+
+# The ECO'd engine's LEF must equal the signed-off one in its outline and
+# pins, since the top is placed and routed against that
+engine-eco-lef: $(ECO_ENGINE_LEF) $(ENGINE_LEF)
+	$(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(ECO_ENGINE_LEF)
+
+engine-eco-lef-case: $(ENGINE_LEF)
+	@mkdir -p $(BUILD)/eco/cases
+	sed -e '0,/ RECT  /s/RECT  \([0-9.]*\) /RECT  0.5 /' $(ENGINE_LEF) > $(BUILD)/eco/cases/moved_pin.lef
+	! $(PYTHON_EXE) scripts/lef_compare.py $(ENGINE_LEF) $(BUILD)/eco/cases/moved_pin.lef > $(BUILD)/eco/cases/moved_pin.log
+	grep -q '^FAIL: pin ' $(BUILD)/eco/cases/moved_pin.log
+
+# Instances that the top's ECO touched, at most 2% of the top's placed cells
+top-eco-touched: $(ECO_TOP_FINAL)/waal_fex.odb
+	$(PYTHON_EXE) scripts/eco_touched.py $(BUILD)/waal_fex/final/waal_fex.def $(ECO_TOP_FINAL)/waal_fex.def \
+		> $(ECO_TOP_FINAL)/touched.txt; status=$$?; cat $(ECO_TOP_FINAL)/touched.txt; exit $$status
+
+eco-synth: $(ECO_ENGINE)/synth_full/cluster_engine.v $(ECO_TOP)/synth_full/waal_fex.v
+top-eco: $(ECO_TOP_FINAL)/waal_fex.odb
+eco-views: $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS)
+eco-top-gds: $(ECO_TOP_FINAL)/waal_fex.gds
+eco-top-abstract: $(ECO_TOP_VIEWS)/waal_fex.lef
+
+# Everything that the ECO's two sign-off configurations read
+eco-chip: eco-source eco-synth engine-eco-gds eco-views engine-eco-lef eco-top-gds eco-top-abstract
+
+.PHONY: eco-synth eco-views eco-top-gds eco-top-abstract engine-eco-lef engine-eco-lef-case eco-chip top-eco top-eco-touched

@@ -98,13 +98,14 @@ step top-reset make reset-check-top
 
 # Flat timing across the levels, and each level's clock trees
 step flat-timing make flat-timing
+step sram-sensitivity make sram-sensitivity
 step engine-clocks make clock-report-engine
 step top-clocks make clock-report-top
 step handoff make handoff HANDOFF_SET=signed
 
-# The presampler ECO on the signed-off engine, and the chip reassembled
-# with it: the ECO's own layout checks, both ECO configurations, and the
-# same scripts on the ECO'd chip
+# The presampler ECO on the signed-off engine and the plateau ECO on the
+# signed-off top, both in the metal layers only: the ECOs' own layout
+# checks, both ECO configurations, and the same scripts on the ECO'd chip
 if ! make FLOW_THREADS="$threads" eco-chip > "$out/eco-layout.log" 2>&1; then
     echo "ECO layout failed, last lines of $out/eco-layout.log:"
     tail -n 25 "$out/eco-layout.log"
@@ -118,7 +119,7 @@ else
     step eco-touched make engine-eco-touched
     step eco-engine-spares make spares-eco-engine
     step eco-lef make engine-eco-lef
-    step eco-top-same make eco-top-same
+    step eco-top-touched make top-eco-touched
     step eco-engine-signoff signoff_level cluster_engine-eco
     step eco-top-signoff signoff_level waal_fex-eco
     step eco-engine-scan-shift make scan-shift-engine "${eco[@]}"

@@ -1,11 +1,11 @@
-# Waal-FEX reassembled after the presampler ECO: the top's own database as
-# signed off, with the ECO'd engine's views and GDS
+# Waal-FEX after both ECOs: the top's metal-only plateau ECO on the
+# signed-off top, with the ECO'd engine's views and GDS
 include = ["signoff/waal_fex.limits.toml", "signoff/waal_fex.common.toml"]
 design = "build/eco/designs/waal_fex.json"
 patience = 4
 
 [files]
-synth = "build/waal_fex/synth/waal_fex.v"
+synth = "build/eco/waal_fex/synth_full/waal_fex.v"
 def = "build/eco/waal_fex/final/waal_fex.def"
 gds = "build/eco/waal_fex/final/waal_fex.gds"
 
@@ -17,12 +17,37 @@ gds = "build/eco/cluster_engine/final/cluster_engine.gds"
 lib = { slow = "build/eco/cluster_engine/abstract/cluster_engine_ss.lib", typical = "build/eco/cluster_engine/abstract/cluster_engine_tt.lib", fast = "build/eco/cluster_engine/abstract/cluster_engine_ff.lib" }
 report = "build/signoff/cluster_engine-eco/report.json"
 
-# The ECO changes the engine alone, and no timing ECO was needed at the top:
-# its database is the signed-off one. Sign-off refuses a start that is the
-# final layout itself, so the table starts from the signed-off netlist and
-# holds its ports, netlist and clock tree; make eco-top-same holds the DEF,
-# netlist and extraction to the signed-off files byte for byte.
+# The top's ECO builds the plateau logic from spare cells that the
+# signed-off top already holds and changes only the metal layers: every
+# cell, fill included, keeps its master and place, the clock tree is not
+# touched, and the ports, pins and outline stay as the chip sees them.
 [frozen]
-start = "build/waal_fex/final/waal_fex.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "no timing ECO was needed at the top, so its database is the signed-off one"
+start = "build/waal_fex/final/waal_fex.def"
+keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only functional ECO on the signed-off top: spare cells reconnected, only the touched nets routed again"
+
+# The ECO'd chip keeps at least 0.10 ns of setup at ss and 0.03 ns of hold
+# at ff in both modes.
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.10
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_func_ff_n40C_1v95_ns"
+min = 0.03
+
+[[goal]]
+figure = "hold_slack_shift_ff_n40C_1v95_ns"
+min = 0.03
+
+# No cell is added, removed, resized or moved. The ECO's own count (make
+# top-eco-touched) adds the reconnected cells, every spare used among them,
+# against 2% of the top's placed cells.
+[[goal]]
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0

@@ -462,3 +462,210 @@ proc eco_spare_patch {cells changed prefix inputs tag {reach {}}} {
     set touched [lsort -unique [concat $touched [dict values $nets] $released]]
     dict create spares $given registers $reconnected nets $touched released $released
 }
+
+# Parts of copies of a small netlist, where the change reuses nets of the
+# block rather than copying whole cones.
+#   cells    the netlist, from eco_read_netlist
+#   copies   {TAG {inputs {PORT NET ...} outputs {PORT NET ...}} ...}, with
+#            PORT a port bit of the netlist and NET a block net: an input
+#            reads the block net, and an output takes over every load of
+#            the block net, whose driver then drives the new logic alone
+# Each copy's cells are one part or more, centred on the loads that its
+# outputs take over. Returns a dict for eco_spare_insert: parts (as
+# eco_assign takes them), copied (cells under TAG/NAME), bound (port nets
+# to block nets), moved (loads of each output), constants.
+proc eco_insert_parts {cells copies} {
+    set block [ord::get_db_block]
+    set ports [dict create]
+    set constants [dict create]
+    set driver [dict create]
+    dict for {name cell} $cells {
+        dict for {pin net} [dict get $cell pins] {
+            if {[regexp {^1'[bhd]([01])$} $net -> level]} {
+                dict set constants $net $level
+            }
+            if {[eco_output_pin [dict get $cell master] $pin]} {
+                dict set driver $net $name
+            }
+        }
+    }
+    dict for {net name} $driver {
+        set cell [dict get $cells $name]
+        if {[dict get $cell master] eq "sky130_fd_sc_hd__conb_1"} {
+            dict set constants $net [expr {[dict exists $cell pins HI] && [dict get $cell pins HI] eq $net}]
+        }
+    }
+
+    # Cells of every copy under the copy's tag, and the block nets that its
+    # ports stand for
+    set copied [dict create]
+    set bound [dict create]
+    set parts {}
+    set moved [dict create]
+    dict for {copy binding} $copies {
+        set inputs [dict get $binding inputs]
+        set outputs [dict get $binding outputs]
+        set names {}
+        dict for {name cell} $cells {
+            if {[dict get $cell master] eq "sky130_fd_sc_hd__conb_1"} continue
+            set pins [dict create]
+            dict for {pin net} [dict get $cell pins] {
+                if {[dict exists $constants $net]} {
+                    dict set pins $pin $net
+                } elseif {[dict exists $inputs $net]} {
+                    dict set pins $pin "$copy/in/$net"
+                    dict set bound "$copy/in/$net" [dict get $inputs $net]
+                } elseif {[dict exists $outputs $net]} {
+                    dict set pins $pin "$copy/out/$net"
+                } else {
+                    dict set pins $pin "$copy/$net"
+                }
+            }
+            dict set copied "$copy/$name" [dict create master [dict get $cell master] pins $pins]
+            lappend names "$copy/$name"
+        }
+
+        # Loads that each output takes over: every input pin on the block net
+        set points {}
+        dict for {port net} $outputs {
+            if {![dict exists $driver $port]} {
+                error "output $port is driven by no cell of the netlist"
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                    lappend points [eco_centre [$iterm getInst]]
+                }
+            }
+            if {![llength $loads]} {
+                error "net [$net getName] of $copy has no load to take over"
+            }
+            dict set moved "$copy/out/$port" [list $net $loads]
+        }
+        foreach part [eco_parts $copied $names [dict keys $bound]] {
+            set members {}
+            foreach name $part {
+                lappend members $name [dict get $copied $name master]
+            }
+            lappend parts [dict create cells $members centre [eco_mean $points]]
+        }
+    }
+    dict create parts $parts copied $copied bound $bound moved $moved constants $constants
+}
+
+# Copies of a small netlist on free spares (eco_insert_parts), each part
+# in the cluster that eco_assign gives it within reach of the loads it
+# takes over (database units, or empty for no limit); tag starts the names
+# of new nets. Returns a dict: spares ({TAG/CELL SPARE}), loads (the pins
+# moved onto the new logic), nets (every net whose pins changed).
+proc eco_spare_insert {cells copies tag {reach {}}} {
+    set block [ord::get_db_block]
+    set found [eco_insert_parts $cells $copies]
+    foreach key {parts copied bound moved constants} {
+        set $key [dict get $found $key]
+    }
+
+    set given [eco_assign $parts [eco_pool] $reach]
+
+    # New nets: inside each copy and on its outputs
+    set nets [dict create]
+    set count 0
+    dict for {name cell} $copied {
+        dict for {pin net} [dict get $cell pins] {
+            if {[dict exists $nets $net] || [dict exists $constants $net]} continue
+            if {[dict exists $bound $net]} {
+                dict set nets $net [dict get $bound $net]
+                continue
+            }
+            set new_name ${tag}_net_[incr count]
+            if {[$block findNet $new_name] ne "NULL"} {
+                error "net $new_name is already in the block"
+            }
+            dict set nets $net [odb::dbNet_create $block $new_name]
+        }
+    }
+
+    # Spares off their ties and onto the new nets; dont_touch is lifted
+    # while they are connected, and set again
+    set touched {}
+    foreach name [lsort -dictionary [dict keys $given]] {
+        set spare [dict get $given $name]
+        $spare setDoNotTouch 0
+        foreach iterm [$spare getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+                lappend touched $net
+                $iterm disconnect
+            }
+        }
+        regexp {^[a-z]+_([0-9]+)_} [$spare getName] -> cluster
+        dict for {pin net} [dict get $copied $name pins] {
+            if {[dict exists $constants $net]} {
+                lappend touched [eco_tie $spare $pin $cluster [dict get $constants $net]]
+            } else {
+                [$spare findITerm $pin] connect [dict get $nets $net]
+            }
+        }
+        $spare setDoNotTouch 1
+    }
+
+    # Loads of the old nets onto the new outputs
+    set moved_pins {}
+    dict for {net_key entry} $moved {
+        lassign $entry old loads
+        set new [dict get $nets $net_key]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $new
+            $inst setDoNotTouch $kept
+            lappend moved_pins $iterm
+        }
+        lappend touched $old
+    }
+    foreach net [lsort -unique $touched] {
+        if {[regexp {_(low|high)$} [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    set touched [lsort -unique [concat $touched [dict values $nets]]]
+    dict create spares $given loads $moved_pins nets $touched
+}
+
+# The earliest net that carries the value of a repeated net: back from the
+# net through buffers and inverters, each of whose inputs drives that
+# repeater alone, to the last net with an even number of inversions. A
+# change at that net reaches every load of the repeated one through the
+# repeaters already routed.
+proc eco_repeater_root {net} {
+    set root $net
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} break
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} break
+        set loads 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} break
+        if {$kind eq "inv"} {
+            set inverted [expr {!$inverted}]
+        }
+        set net $input
+        if {!$inverted} {
+            set root $net
+        }
+    }
+    return $root
+}

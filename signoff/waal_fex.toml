@@ -31,11 +31,11 @@ min = 0.03
 # The top's power counts each engine at the power of its own sign-off and
 # each SRAM at its typical view's power with the stated 6 mW added, so this
 # goal follows both levels.
-# Release 1.2 keeps it within 1% of release 1.1's 110.72 mW. The clock
+# Release 1.3 keeps it within 1% of release 1.2's 110.65 mW. The clock
 # network's share is held by make clock-power-top.
 [[goal]]
 figure = "power_mw"
-max = 111.83
+max = 111.75
 
 [[macro]]
 name = "cluster_engine"

@@ -151,13 +151,15 @@ The dry runs
 ------------
 
 ``make spares-dry-run-top`` on the rebuilt top, each case on the whole
-pool:
+pool, the plateau rule's parts from the top ECO stage's own copies
+(``plateau_copies`` and ``eco_insert_parts``):
 
 .. code-block:: text
 
-   plateau                  part  1 at 2976.8, 831.0 um: 17 cells in cluster 18 (17), 164.4 um
-   plateau                  part  8 at 2985.6, 829.6 um: 17 cells in cluster 8 (17), 553.6 um
-   plateau                  8 parts, 136 cells, farthest cluster 553.6 um
+   plateau: seed 0 compares on _04363_
+   plateau                  part  1 at 591.3, 743.9 um: 17 cells in cluster 23 (17), 116.5 um
+   plateau                  part  6 at 712.3, 733.0 um: 17 cells in cluster 13 (17), 443.3 um
+   plateau                  8 parts, 136 cells, farthest cluster 443.3 um
    peak_rule                part  7 at 2894.8, 806.5 um: 38 cells in cluster 18 (20), 1 (16), 19 (2), 238.1 um
    peak_rule                part  8 at 2897.3, 776.6 um: 38 cells in cluster 17 (20), 8 (15), 9 (2), 1 (1), 714.4 um
    peak_rule                8 parts, 304 cells, farthest cluster 742.8 um
@@ -166,10 +168,14 @@ pool:
    readout_field            1 parts, 6 cells, farthest cluster 526.0 um
    DRY RUN PASSED
 
-The plateau rule's eight parts each stand whole in one of four clusters
-(the east band's, spine 6's two and gap 6's). The peak rule, built anew as
-a whole comparator, takes six parts whole and two over three and four
-clusters.
+The plateau rule's parts stand at the roots of the seeds' comparisons,
+beside the comparators in the west of the spine, and each goes whole into
+one of five clusters (spine 1 and 2 and three of the west band's). Centred
+instead on the ``above_previous`` and ``selected`` registers at the east
+end, as a first dry run placed them, they went whole into four clusters
+there, 156 to 554 um away. The peak rule, built anew as a whole comparator
+at the ``above_previous`` registers, takes six parts whole and two over
+three and four clusters.
 
 ``make spares-dry-run-engine`` on the pool placed on the globally placed
 engine, at the engine's 280 um:

@@ -90,14 +90,20 @@ proc module_inputs {path} {
     return $nets
 }
 
-# Parts of one case: {cells {NAME MASTER ...} centre {X Y}}. A case with
-# copies places its whole netlist once for each copy, each part at the
-# registers that the copy names; a case with changed registers takes the
-# fan-in cones of those registers and places each part at the registers
-# that it feeds, as the ECO stage does.
+# Parts of one case: {cells {NAME MASTER ...} centre {X Y}}. A case that
+# names the ECO's own procedure for its copies takes the parts that the
+# ECO stage makes of them (eco_insert_parts). Otherwise a case with copies
+# places its whole netlist once for each copy, each part at the registers
+# that the copy names, and a case with changed registers takes the fan-in
+# cones of those registers and places each part at the registers that it
+# feeds, as the engine's ECO stage does.
 proc case_parts {case spec path} {
     set cells [eco_read_netlist $path]
     set parts {}
+    if {[dict exists $spec insert]} {
+        source [dict get $spec insert_source]
+        return [dict get [eco_insert_parts $cells [[dict get $spec insert]]] parts]
+    }
     if {[dict exists $spec changed]} {
         set found [eco_cone $cells [dict get $spec changed] [dict get $spec prefix]]
         set places [dict create]

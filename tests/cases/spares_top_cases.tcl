@@ -1,6 +1,7 @@
 # Change cases of the top for its spare pool. Each case is one module,
 # synthesized with the top's spare masters, and placed once for each copy:
-# a copy's part stands at the registers that it feeds (centre), and its
+# a copy's part stands at the registers that it feeds (centre), or where
+# the ECO's own procedure (insert) puts it, and its
 # paths start or end at the registers that it reads or writes (touched).
 # Register names are those of the placed top without the flop's suffix.
 
@@ -16,7 +17,9 @@ proc seed_registers {pattern} {
 
 set spare_cases {}
 
-# Plateau rule of the peak check: the ECO of record
+# Plateau rule of the peak check: the ECO of record. The dry run takes its
+# parts from the ECO's own copies, which stand at the root of each seed's
+# comparison; the copies here give the registers of its paths.
 set copies {}
 foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previous}] \
     selected [seed_registers {u_candidate_sorter.selected[@n]}] \
@@ -24,7 +27,8 @@ foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previo
     newest [seed_registers {u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
     lappend copies [list centre [list $above $selected] reads [list $current $newest] writes [list $above $selected]]
 }
-lappend spare_cases plateau [dict create module peak_plateau_spares netlist build/eco/waal_fex/synth/peak_plateau_spares.v copies $copies]
+lappend spare_cases plateau [dict create module peak_plateau_spares copies $copies \
+    insert_source flow/waal_fex/plateau.tcl insert plateau_copies]
 
 # Peak rule of design review DR-32, the comparison built anew
 set copies {}

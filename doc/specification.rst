@@ -1035,10 +1035,10 @@ regions:
 The mix is sized from five change cases of the top. Each is a small module
 under ``tests/cases`` (the plateau rule is the ECO's own module in
 ``eco/``), synthesized with the top's spare logic masters alone, and each
-copy of it is one part. The plateau rule's parts are those of the top's
-ECO stage, each centred on the loads of the net that it takes over, the
-root of its seed's comparison beside the comparator.
-The other cases' parts are centred on the registers that they feed.
+copy of it is one part. The plateau rule's parts are those of the top's ECO
+stage, each centred on the loads of the net that it takes over, the root of
+its seed's comparison beside the comparator. The other cases' parts are
+centred on the registers that they feed.
 
 .. list-table:: Change cases of the top
    :header-rows: 1

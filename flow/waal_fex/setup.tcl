@@ -64,9 +64,15 @@ set clock_pin_slew_max 0.24
 
 # Spare clusters, placed by floorplan region (flow/waal_fex/spares.tcl).
 # The mix holds one part of each of the top's change cases whole: a seed's
-# plateau or peak rule, a pair of the sorter's tie order, a status counter
-# and a readout field, with buffers for long wires, reset flops, delay
-# cells and a diode. The drive strengths are one step above the smallest,
+# peak rule, a pair of the sorter's tie order, a status counter and a
+# readout field, with buffers for long wires, reset flops, delay cells and
+# a diode. It holds four seeds' parts of the plateau rule, so that all
+# eight go into the two clusters beside the comparators. With two a
+# cluster, four parts stood 300 to 440 um from the sums that they read, and
+# the ECO's repair found 78 nets over their limits and ran out of spare
+# buffers. The peak rule's inverters, OAI and AOI are sized so that the six
+# clusters within reach of the above_previous registers hold all eight of
+# its parts. The drive strengths are one step above the smallest,
 # because a spare usually drives a longer wire than a placed gate. XOR and
 # XNOR are the smallest, since inside a part they drive only the next gate
 # of their own cluster; with the larger ones synthesis builds an equality
@@ -79,20 +85,20 @@ set spare_clusters 24
 # and TOP_SPARE_DISTANCE_MAX in mk/targets.mk to its derivation)
 set spare_reach 920
 set spare_cluster {
-    sky130_fd_sc_hd__xnor2_1       24
+    sky130_fd_sc_hd__xnor2_1       48
     sky130_fd_sc_hd__inv_2         18
     sky130_fd_sc_hd__xor2_1         8
     sky130_fd_sc_hd__o21ai_2        12
     sky130_fd_sc_hd__a21oi_2        8
     sky130_fd_sc_hd__nand2_2        6
-    sky130_fd_sc_hd__or2_2          6
+    sky130_fd_sc_hd__or2_2          8
     sky130_fd_sc_hd__and2_2         4
     sky130_fd_sc_hd__nor2_2         4
-    sky130_fd_sc_hd__nand4_2        6
-    sky130_fd_sc_hd__buf_4          4
+    sky130_fd_sc_hd__nand4_2        12
+    sky130_fd_sc_hd__buf_4          8
     sky130_fd_sc_hd__a22oi_2        4
     sky130_fd_sc_hd__nand3_2        2
-    sky130_fd_sc_hd__nor3_2         2
+    sky130_fd_sc_hd__nor3_2         4
     sky130_fd_sc_hd__mux2_2         2
     sky130_fd_sc_hd__fa_2           2
     sky130_fd_sc_hd__sdfrtp_1       2

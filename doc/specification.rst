@@ -1083,7 +1083,7 @@ centred on the registers that they feed.
      - counter
      - field
    * - ``xnor2_1``
-     - 24
+     - 48
      - 12
      - 0
      - 15
@@ -1139,7 +1139,7 @@ centred on the registers that they feed.
      - 1
      - 0
    * - ``nand4_2``
-     - 6
+     - 12
      - 3
      - 0
      - 4
@@ -1153,14 +1153,14 @@ centred on the registers that they feed.
      - 3
      - 0
    * - ``nor3_2``
-     - 2
+     - 4
      - 1
      - 0
      - 0
      - 0
      - 2
    * - ``or2_2``
-     - 6
+     - 8
      - 1
      - 3
      - 3
@@ -1188,7 +1188,7 @@ centred on the registers that they feed.
      - 0
      - 0
    * - ``buf_4``
-     - 4
+     - 8
      - 0
      - 0
      - 0
@@ -1223,16 +1223,23 @@ centred on the registers that they feed.
      - ties
      - ties
    * - all
-     - 118
+     - 156
      - 17
      - 38
      - 26
      - 31
      - 6
 
-A cluster holds 117 spares and its tie cell (1,004.7 um²), and takes one
-part of every case whole, and two of the plateau rule (24 ``xnor2_1`` and 6
-``nand4_2``). The peak check's ``above_previous`` registers stand at the
+A cluster holds 155 spares and its tie cell (1,352.5 um²), and takes one
+part of every case whole, and four of the plateau rule (48 ``xnor2_1``, 12
+``nand4_2``, 4 ``nor3_2`` and 8 ``or2_2``). The plateau rule's parts stand
+at the comparators, beside the tower sums whose 24 outputs each part reads,
+and a part that stands farther from them loads those outputs with a long
+wire. With room for two plateau parts a cluster, four parts went to
+clusters 300 to 440 um from their sums, and in a trial of the ECO stage its
+repair met 78 nets over their limits (run record Top spares by floorplan
+region). With four, all eight go into the two clusters beside the
+comparators. The peak check's ``above_previous`` registers stand at the
 east end of the spine, and six clusters lie within reach of them (the east
 band's, spine 5 and 6 and gaps 6 and 7). The mix therefore also lets those
 six hold the peak rule's 96 inverters, 64 OAI and 40 AOI with a few to
@@ -1292,11 +1299,11 @@ centre of the nearest free spare of that type, and fails above the limit.
 ``make spares-top-case`` moves every ``nand4_2`` spare to the core's
 south-west corner and must see it fail.
 
-The top carries 24 clusters, 2,808 spares and 24 tie cells in 24,113 um².
+The top carries 24 clusters, 3,720 spares and 24 tie cells in 32,461 um².
 Its placed cells of the function cover 200,819 um², 6.5% of the core
-outside the macros (3,105,525 um²), and 7.2% with the spares. Release 1.2's
+outside the macros (3,105,525 um²), and 7.5% with the spares. Release 1.2's
 eight clusters of 70 took 4,945 um², and their farthest cell stood
-1,396 um from a spare. On the rebuilt top every cell lies within 712 um of
+1,396 um from a spare. On the rebuilt top every cell lies within 681 um of
 a free spare of each type.
 
 A dry run shows that every case fits. ``make spares-dry-run-top`` maps
@@ -1306,21 +1313,22 @@ between a part's centre and the centre of its cluster's free spares. It
 prints each part's cluster and distance and fails when a part finds no
 cluster within reach. On the rebuilt top every part fits: the plateau
 rule's eight parts, at the comparators in the west of the spine, each whole
-in one of five clusters 66 to 443 um away, the peak rule's six whole and
-two split over three and four clusters (up to 743 um), and the tie order,
-the counter and the field each whole. ``make spares-dry-run-engine`` does
-the same for the engine's four forms of the presampler change on the pool
-placed on the globally placed engine, within the engine's 280 um. The 4.0,
-3.5 and 4.5 ns forms fit (one cell of the 4.5 ns form from the next
-cluster). The rounded form, whose parts now synthesize to 38 and 35 cells
-with 21 and 15 inverters and 13 and 12 full adders against a cluster's 8
-and 11 (the table above gives the figures of release 1.2's synthesis),
-needs spares 302 um away, and stays a listed miss of the engine's pool,
-which this release keeps as released. Its dry run reports it and would fail
-once it fits, so that the list is kept true. ``make spares-dry-run-case``
-must see that dry run fail on the engine's pool cut down to its first
-cluster. The engine's dry run runs in CI and the top's in ``make signoff``.
-Their results are in the run record Top spares by floorplan region.
+in one of the two clusters beside them, 65 to 166 um away, the peak rule's
+six whole and two split over three and four clusters (up to 745 um), and
+the tie order, the counter and the field each whole. ``make
+spares-dry-run-engine`` does the same for the engine's four forms of the
+presampler change on the pool placed on the globally placed engine, within
+the engine's 280 um. The 4.0, 3.5 and 4.5 ns forms fit (one cell of the 4.5
+ns form from the next cluster). The rounded form, whose parts now
+synthesize to 38 and 35 cells with 21 and 15 inverters and 13 and 12 full
+adders against a cluster's 8 and 11 (the table above gives the figures of
+release 1.2's synthesis), needs spares 302 um away, and stays a listed miss
+of the engine's pool, which this release keeps as released. Its dry run
+reports it and would fail once it fits, so that the list is kept true.
+``make spares-dry-run-case`` must see that dry run fail on the engine's
+pool cut down to its first cluster. The engine's dry run runs in CI and the
+top's in ``make signoff``. Their results are in the run record Top spares
+by floorplan region.
 
 Placement and tie-offs
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -63,8 +63,9 @@ are whole, gives release 1.2's final DEF and netlist byte for byte
 clusters by region and logic area alone, the output buffers along the east
 edge stood 1,136 to 1,178 um from a spare of each type, above the reach. A
 second cluster in the east band, cut at its median by area, still left
-1,123 to 1,147 um, since the band's logic lies in its northern half. The cluster for cells beyond the reach
-took them to 712 um.
+1,123 to 1,147 um, since the band's logic lies in its northern half. The
+cluster for cells beyond the reach took them to 712 um (681 um with the
+final mix).
 
 The reach
 ---------
@@ -97,11 +98,25 @@ seed, because synthesis builds each XOR from an OAI and a NAND, which
 together are smaller than an ``xor2_2``. With ``xnor2_1`` and ``xor2_1``
 and with ``nand4_2`` and ``nor3_2`` added it takes 17 (12 ``xnor2_1``, 3
 ``nand4_2``, 1 ``nor3_2``, 1 ``or2_2``); the other cases take 38, 26, 31 and
-6 cells. A first mix of 94 holds one part of each case, but only six
-clusters lie within reach of the peak check, and its dry run split two of
-the plateau rule's parts over three clusters and found no inverters for
-the peak rule's seventh part. The mix of 117 holds two plateau parts a
-cluster and the peak rule's 96 inverters in those six.
+6 cells. The mix went through three sizes:
+
+.. list-table:: Mixes tried
+   :header-rows: 1
+
+   * - spares a cluster
+     - what showed
+   * - 94, one part of each case
+     - dry run: only six clusters lie within reach of the
+       ``above_previous`` registers, and no inverter was left for the peak
+       rule's seventh part
+   * - 117, with the peak rule's inverters, OAI and AOI in those six and
+       two plateau parts a cluster
+     - dry run passes; the plateau rule's parts, placed at the comparators
+       by the ECO's own copies, went to five clusters 66 to 443 um away,
+       and a trial of the top's ECO stage (below) ran out of spare buffers
+   * - 155, four plateau parts a cluster and 8 ``buf_4``
+     - dry run passes with all eight plateau parts in the two clusters
+       beside the comparators, 65 to 166 um away; kept
 
 .. list-table:: Release 1.2 against this run
    :header-rows: 1
@@ -111,16 +126,16 @@ cluster and the peak rule's 96 inverters in those six.
      - this run
    * - clusters, spares a cluster
      - 8, 70, by logic area
-     - 24, 117, by floorplan region
+     - 24, 155, by floorplan region
    * - spares, area
      - 560, 4,945 um²
-     - 2,808 and 24 tie cells, 24,113 um²
+     - 3,720 and 24 tie cells, 32,461 um²
    * - utilization of the core outside the macros
      - 6.5%, 6.6% with spares
-     - 6.5%, 7.2% with spares
+     - 6.5%, 7.5% with spares
    * - farthest cell from a free spare of a type
      - 1,396 um (limit 1,400 um)
-     - 712 um, ``nand3_2`` (limit 920 um)
+     - 681 um, ``diode_2`` (limit 920 um)
    * - clusters in SRAM gaps and the north margin
      - none
      - 9 and 1
@@ -140,7 +155,7 @@ cluster and the peak rule's 96 inverters in those six.
      - 500 and 895
      - 500 and 895
 
-``make spares-top`` passes, every type within 655 to 712 um. ``make
+``make spares-top`` passes, every type within 650 to 681 um. ``make
 spares-top-case``, with every ``nand4_2`` spare moved to the core's
 south-west corner, fails as it must ("FAIL sky130_fd_sc_hd__nand4_2: largest
 distance to a free spare above the limit of 920 um"). The picture is
@@ -157,25 +172,26 @@ pool, the plateau rule's parts from the top ECO stage's own copies
 .. code-block:: text
 
    plateau: seed 0 compares on _04363_
-   plateau                  part  1 at 591.3, 743.9 um: 17 cells in cluster 23 (17), 116.5 um
-   plateau                  part  6 at 712.3, 733.0 um: 17 cells in cluster 13 (17), 443.3 um
-   plateau                  8 parts, 136 cells, farthest cluster 443.3 um
-   peak_rule                part  7 at 2894.8, 806.5 um: 38 cells in cluster 18 (20), 1 (16), 19 (2), 238.1 um
-   peak_rule                part  8 at 2897.3, 776.6 um: 38 cells in cluster 17 (20), 8 (15), 9 (2), 1 (1), 714.4 um
-   peak_rule                8 parts, 304 cells, farthest cluster 742.8 um
-   tie_order                4 parts, 104 cells, farthest cluster 376.7 um
+   plateau                  part  1 at 591.3, 743.9 um: 17 cells in cluster 23 (17), 116.6 um
+   plateau                  part  5 at 594.1, 697.7 um: 17 cells in cluster 23 (17), 165.6 um
+   plateau                  part  8 at 756.0, 765.7 um: 17 cells in cluster 12 (17), 84.3 um
+   plateau                  8 parts, 136 cells, farthest cluster 165.6 um
+   peak_rule                part  7 at 2894.8, 806.5 um: 38 cells in cluster 18 (20), 1 (16), 19 (2), 238.3 um
+   peak_rule                part  8 at 2897.3, 776.6 um: 38 cells in cluster 17 (20), 8 (15), 9 (2), 1 (1), 716.2 um
+   peak_rule                8 parts, 304 cells, farthest cluster 744.7 um
+   tie_order                4 parts, 104 cells, farthest cluster 243.6 um
    status_counter           3 parts, 31 cells, farthest cluster 163.5 um
-   readout_field            1 parts, 6 cells, farthest cluster 526.0 um
+   readout_field            1 parts, 6 cells, farthest cluster 524.2 um
    DRY RUN PASSED
 
 The plateau rule's parts stand at the roots of the seeds' comparisons,
-beside the comparators in the west of the spine, and each goes whole into
-one of five clusters (spine 1 and 2 and three of the west band's). Centred
-instead on the ``above_previous`` and ``selected`` registers at the east
-end, as a first dry run placed them, they went whole into four clusters
-there, 156 to 554 um away. The peak rule, built anew as a whole comparator
-at the ``above_previous`` registers, takes six parts whole and two over
-three and four clusters.
+beside the comparators in the west of the spine, and go four each into
+the west band's cluster 23 and spine 1's cluster 12. Centred instead on the
+``above_previous`` and ``selected`` registers at the east end, as a first
+dry run placed them, they went into four clusters there, 156 to 554 um
+away. The peak rule, built anew as a whole comparator at the
+``above_previous`` registers, takes six parts whole and two over three and
+four clusters.
 
 ``make spares-dry-run-engine`` on the pool placed on the globally placed
 engine, at the engine's 280 um:
@@ -197,14 +213,44 @@ stays as released, so the form stays a listed miss. ``make
 spares-dry-run-case``, on the engine's pool cut down to its first cluster
 and the buffer grid, fails on the other three forms, as it must.
 
+A trial of the top's ECO stage
+------------------------------
+
+The top's ECO stage (``flow/waal_fex/eco.tcl``, as ``make top-eco`` runs
+it, with ``ECO_REACH_UM`` at 920 and the ECO'd engine's views of run 11)
+was run by hand on this build's final top, as a trial of the pool, not as
+the ECO of record. With 117 spares a cluster it placed the eight parts in
+five clusters, and its first repair round found 4 late registers, 78 nets
+over their limits and 34 slowed sources. It then took all 96 spare buffers
+of the top and stopped ("key sky130_fd_sc_hd__buf_4 not known in
+dictionary" in ``flow/lib/eco_close.tcl``, which has no message for an
+empty pool). With 155:
+
+.. code-block:: text
+
+   eco: 136 spares used, 8 loads moved
+   eco: round 0, 0 late registers, 5 nets over their limits, 0 slowed sources
+   eco: round 3, 0 late registers, 2 nets over their limits, 0 slowed sources
+   eco: 6 spare buffers in 4 rounds
+   eco: spares_used 136 spare_buffers 6 electrical_violations 2 ... changed_setup_ss 0.698 setup_wns_ss 0.097 hold_wns_ss 0.538 hold_wns_ff 0.116
+   Error: eco.tcl, 64 touched nets are over their slew or capacitance limits
+
+The two nets left are the comparison roots of seeds 4 and 6, each driven
+by an ``a22oi_1`` of the comparator (``_09195_``, ``_09254_``) and now
+loaded only by a spare buffer of cluster 23 about 100 um away, at 1.04 and
+1.14 ns against the 1.0 ns limit. The repair takes the free buffer nearest
+to the driver, which stands in the cluster; a buffer beside such a driver,
+or the change taken one repeater further on, would be a matter for the ECO
+stage.
+
 Not done
 --------
 
 The top's whole sign-off, flat timing, clock reports, power and the
 gate-level checks were not run on the rebuilt top; they come with the
 release's build. Of sign-off, only the slack and electrical groups ran,
-and both pass. The spares add 2,832 cells to the top,
-so its placed instances rise from 17,908 to 20,171 with the pool, within
+and both pass. The spares add 3,744 cells to the top,
+so its placed instances rise from 17,908 to 21,083 with the pool, within
 the 24,000 cells of its limits should sign-off count the spares. No change was mapped through a
 layout here: the dry runs assign spares without routing, and the top's
 metal-only ECO is a later run.

@@ -185,7 +185,7 @@ sign-off's, on extracted parasitics.
      - 577.5 x 577.5 um
    * - 12
      - top
-     - ``6bfed38``
+     - ``f4e55e4``
      - final stage, sign-off's slack group (full sign-off to come)
      - +0.124
      - 0

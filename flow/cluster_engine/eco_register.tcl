@@ -400,10 +400,12 @@ set figures [dict create \
 set flop_report [open $out/spare_flops.txt w]
 puts $flop_report "register spare clock_net chain position previous next setup_ss_ns hold_ns"
 dict for {name spare} [dict get $patch flops] {
-    lassign [dict get $patch splices $name] bit position previous next
+    set bit [lindex [dict get $patch splices $name] 0]
+    set names [lmap inst [dict get $chains $bit flops] {string map {\\ {}} [$inst getName]}]
+    set index [lsearch -exact $names [$spare getName]]
     set pin [get_pins "[$spare getName]/D"]
     puts $flop_report [format "%s %s %s %d %d %s %s %.3f %.3f" [eco_register_name $name] [$spare getName] \
-        [[dict get $patch clocks $name] getName] $bit $position [$previous getName] [$next getName] \
+        [[dict get $patch clocks $name] getName] $bit [expr {$index + 1}] [lindex $names $index-1] [lindex $names $index+1] \
         [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 close $flop_report

@@ -180,7 +180,7 @@ proc eco_write_chains {chains path header} {
         puts $file "chain $bit [dict get $chain clock] [llength $flops]"
         set position 0
         foreach inst $flops {
-            puts $file "[incr position] [$inst getName]"
+            puts $file "[incr position] [string map {\\ {}} [$inst getName]]"
         }
     }
     close $file
@@ -227,9 +227,12 @@ proc eco_splice_flop {inst chains} {
     list $bit [expr {$index + 1}] $previous $next
 }
 
-# Leaf nets that clock a register's loads among the changed registers: the
-# nets on the CLK pins of those registers in the block
-proc eco_register_leaf {spare fed registers prefix} {
+# Leaf net for a new register: one of the nets on the CLK pins of the
+# changed registers that it feeds. A spare flop may stand 300 um from them,
+# and its wire slows the leaf for every register on it, so the leaf with
+# the fewest new sinks so far is taken, and of those the one whose driver is
+# nearest. sinks counts the new sinks by leaf name.
+proc eco_register_leaf {spare fed registers prefix sinks} {
     lassign [eco_centre $spare] x y
     set best ""
     foreach register $fed {
@@ -240,10 +243,12 @@ proc eco_register_leaf {spare fed registers prefix} {
             error "clock net [$net getName] of $prefix$register has no driver"
         }
         lassign [eco_centre [$driver getInst]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set cost [list [expr {[dict exists $sinks [$net getName]] ? [dict get $sinks [$net getName]] : 0}] \
+            [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] \
+            || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
             set best $net
-            set best_distance $distance
+            set best_cost $cost
         }
     }
     return $best
@@ -413,7 +418,10 @@ proc eco_register_patch {cells changed prefix inputs tag} {
     }
 
     # Each part, largest first, goes to the cluster nearest to the centre of
-    # the registers that it feeds, as in eco_spare_patch
+    # the registers that it feeds, as in eco_spare_patch. Its gates alone
+    # choose the cluster: a cluster holds two flops, and a new register has
+    # a whole cycle on each side, so its flops come from wherever they are
+    # free, nearest first.
     set given [dict create]
     set order [lsort -integer -decreasing -index 1 [lmap {part names} $parts {list $part [llength $names]}]]
     foreach entry $order {
@@ -444,10 +452,12 @@ proc eco_register_patch {cells changed prefix inputs tag} {
         set home ""
         set home_fit -1
         set whole [llength $names]
+        set gates [dict remove $need $::eco_spare_flop]
+        set gate_count [tcl::mathop::+ 0 {*}[dict values $gates]]
         foreach candidate $nearest {
             set cluster [lindex $candidate 0]
             set fit 0
-            dict for {master count} $need {
+            dict for {master count} $gates {
                 if {[dict exists $free $cluster $master]} {
                     incr fit [expr {min($count, [llength [dict get $free $cluster $master]])}]
                 }
@@ -456,7 +466,7 @@ proc eco_register_patch {cells changed prefix inputs tag} {
                 set home $cluster
                 set home_fit $fit
             }
-            if {$fit == $whole} break
+            if {$fit == $gate_count} break
         }
         set from_home [lsort -integer -index 1 [lmap {cluster centre} $centres {
             lassign $centre x y
@@ -537,10 +547,12 @@ proc eco_register_patch {cells changed prefix inputs tag} {
     set flops [dict create]
     set clocks [dict create]
     set splices [dict create]
+    set sinks [dict create]
     foreach name [lsort -dictionary [dict keys $new]] {
         set spare [dict get $given $name]
         dict set flops $name $spare
-        set leaf [eco_register_leaf $spare [dict get $fed $name] $registers $prefix]
+        set leaf [eco_register_leaf $spare [dict get $fed $name] $registers $prefix $sinks]
+        dict incr sinks [$leaf getName]
         [$spare findITerm CLK] connect $leaf
         dict set clocks $name $leaf
         lappend touched $leaf

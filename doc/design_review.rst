@@ -848,10 +848,32 @@ run.
        level's reset net, its scan enable ``scan_en``, and its scan input is
        spliced between two neighbours on one chain.
      - Applied in part: each cluster holds two ``sdfrtp_1`` with the reset
-       on the tie cell's high output, and the specification says how a
-       change connects one. The ECO stage still stops at a register in the
-       cone (the registered case, run by hand on the trial engine); mapping
-       registers onto spare flops is open.
+       on the tie cell's high output. A trial stage (``make eco-register``,
+       ``flow/cluster_engine/eco_register.tcl``) maps each new register of
+       a cone onto a free spare flop. Its clock joins the leaf net of the
+       registers it feeds that has the fewest new sinks, its reset stays on
+       the high net unless it resets (then it takes the module's reset
+       net), its scan enable takes its neighbours' net, and its scan input
+       is spliced between the nearest pair of a chain of its clock. The
+       stage writes the chains before and after beside the database. On a
+       copy of the signed-off engine, a registered form that holds the
+       upper two bits of S_0 / 2 a seed for a crossing took four flops in
+       clusters 4 and 5, 46 gates and 17 spare buffers (98 instances
+       touched). Chains 2 and 3 grew from 643 and 644 to 644 and 647 flops,
+       and ``make eco-register-scan-shift`` passes on all five chains.
+       ``signoff run signoff/cluster_engine-eco-register.toml --only
+       equiv,clocks,slack`` passes: 2,942 registers equal, functional
+       setup +0.241 ns at ss, hold +0.072 ns at ff in both modes. The new
+       flops have
+       over 10 ns of setup and 0.35 ns of hold, and one of them has the
+       engine's worst clock slew, 148 of 150 ps at tt. Since the held bits
+       come from the crossing before, the trial tests the stage and is not
+       the ECO of record. Still open: S_0 / 2 held whole needs 26 flops
+       against the pool's 12 (``make eco-register-whole-case``), and the
+       other eight flops lie 250 to 450 um from the stage's four clock
+       leaves. With six bits a seed they slowed those leaves by up to about
+       0.3 ns, and the engine missed setup by 0.019 ns. The ECO stage of
+       record does not call the trial's procedures yet.
    * - DR-32
      - The top gets the engine's adder mix, a quarter of it full adders,
        while the top's own logic holds 102 full adders among 4,604 gates

@@ -992,8 +992,12 @@ and they are on no scan chain: a clocked spare would cost clock power every
 cycle, add a sink to the tree and need a place in a chain. A change that
 needs a register connects a spare flop's clock to a leaf net of its clock,
 its reset to the level's reset net, its scan enable to ``scan_en`` and its
-scan input into a chain. The ECO stage does not do this yet (design review
-DR-31).
+scan input into a chain. A trial stage does this (``make eco-register``),
+and on a copy of the signed-off engine it put a registered form of the
+presampler change on four spare flops and passed the scan shift check and
+sign-off's equivalence, clock and slack checks. The ECO stage of record does
+not do it yet, and only the four flops of clusters 4 and 5 stand close
+enough to the weighting stage's clock leaves (design review DR-31).
 
 Spares are named under the prefix ``spare_``. Every spare but the flops,
 the tie cells and their tie nets are dont_touch, so no later step sizes,

@@ -77,8 +77,9 @@ eco-register-whole-case: $(ECO_REGISTER)/whole/synth/depth_weighting.v $(ECO_REG
 	grep -q 'no free spare of sky130_fd_sc_hd__sdfrtp_1' $(ECO_REGISTER)/whole/final/eco.log
 
 # Sign-off's equivalence, clocks and slack on the trial, in a folder of its own
+ECO_REGISTER_SIGNOFF ?= $(BUILD)/signoff/cluster_engine-eco-register
 eco-register-signoff: $(ECO_REGISTER_FINAL)/cluster_engine.gds $(ECO_REGISTER_ENGINE)/synth_full/cluster_engine.v
-	signoff run signoff/cluster_engine-eco-register.toml --only equiv,clocks,slack --out $(BUILD)/so-flop
+	signoff run signoff/cluster_engine-eco-register.toml -j $(FLOW_THREADS) --only equiv,clocks,slack --out $(ECO_REGISTER_SIGNOFF)
 
 eco-register: $(ECO_REGISTER_FINAL)/cluster_engine.odb
 eco-register-synth: $(ECO_REGISTER_ENGINE)/synth_full/cluster_engine.v

@@ -543,7 +543,7 @@ proc eco_register_patch {cells changed prefix inputs tag} {
     }
 
     # New registers: clock, reset and scan
-    set chains [eco_scan_chains]
+    set chains [expr {[dict size $new] ? [eco_scan_chains] : [dict create]}]
     set flops [dict create]
     set clocks [dict create]
     set splices [dict create]

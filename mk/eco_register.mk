@@ -76,6 +76,27 @@ eco-register-whole-case: $(ECO_REGISTER)/whole/synth/depth_weighting.v $(ECO_REG
 		$(LAYOUT) -log $(ECO_REGISTER)/whole/final/eco.log flow/cluster_engine/eco_register.tcl > /dev/null 2>&1
 	grep -q 'no free spare of sky130_fd_sc_hd__sdfrtp_1' $(ECO_REGISTER)/whole/final/eco.log
 
+# The ECO of record's netlist, which holds no new register, through the
+# trial's stage must give the ECO of record's DEF, its new nets' names aside
+ECO_REGISTER_RECORD_DEF ?= $(ECO_FINAL)/cluster_engine.def
+$(ECO_REGISTER)/record/cluster_engine.def: $(ECO_ENGINE)/synth/depth_weighting.v $(ECO_REGISTER_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	FLOW_BLOCK=cluster_engine ECO_NETLIST=$< ECO_OUT=$(@D) \
+		$(LAYOUT) -log $(@D)/eco.log flow/cluster_engine/eco_register.tcl > /dev/null
+
+eco-register-record-same: $(ECO_REGISTER)/record/cluster_engine.def $(ECO_FINAL)/cluster_engine.odb
+	@sed -e 's/eco_register_buffer_net_/eco_front_buffer_net_/g' -e 's/eco_register_net_/eco_front_net_/g' $< \
+		| cmp -s - $(ECO_REGISTER_RECORD_DEF) \
+		&& echo "same layout as $(ECO_REGISTER_RECORD_DEF)" \
+		|| { echo "FAIL: the trial's stage gives another layout than $(ECO_REGISTER_RECORD_DEF)"; exit 1; }
+
+# Bad case: the signed-off engine's DEF, which the change has not touched
+eco-register-record-same-case: $(ECO_REGISTER)/record/cluster_engine.def $(ECO_FINAL)/cluster_engine.odb
+	@mkdir -p $(ECO_REGISTER)/cases
+	! $(MAKE) --no-print-directory eco-register-record-same ECO_REGISTER_RECORD_DEF=$(ENGINE_FINAL)/cluster_engine.def \
+		> $(ECO_REGISTER)/cases/record_same.log 2>&1
+	grep -q "^FAIL: the trial's stage gives another layout" $(ECO_REGISTER)/cases/record_same.log
+
 # Sign-off's equivalence, clocks and slack on the trial, in a folder of its own
 ECO_REGISTER_SIGNOFF ?= $(BUILD)/signoff/cluster_engine-eco-register
 eco-register-signoff: $(ECO_REGISTER_FINAL)/cluster_engine.gds $(ECO_REGISTER_ENGINE)/synth_full/cluster_engine.v
@@ -84,4 +105,5 @@ eco-register-signoff: $(ECO_REGISTER_FINAL)/cluster_engine.gds $(ECO_REGISTER_EN
 eco-register: $(ECO_REGISTER_FINAL)/cluster_engine.odb
 eco-register-synth: $(ECO_REGISTER_ENGINE)/synth_full/cluster_engine.v
 
-.PHONY: eco-register eco-register-synth eco-register-scan-shift eco-register-chains-case eco-register-whole-case eco-register-signoff
+.PHONY: eco-register eco-register-synth eco-register-scan-shift eco-register-chains-case eco-register-whole-case \
+	eco-register-record-same eco-register-record-same-case eco-register-signoff

@@ -40,7 +40,8 @@ foreach inst [$design getInsts] {
 free_scan
 
 # Chains as signed off
-eco_write_chains [eco_scan_chains] $out/scan_chains_before.txt "scan chains of $block as signed off"
+set chains_before [eco_scan_chains]
+eco_write_chains $chains_before $out/scan_chains_before.txt "scan chains of $block as signed off"
 
 # New logic: the cones of the front_sum registers, synthesized with the
 # spares' masters only, each cell and each new register on a free spare.
@@ -353,11 +354,12 @@ write_def $out/$block.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $out/$block.v
 
 # Chains for the hand-off, traced again on the written database; they must
-# be those that the splices made
+# be those that the splices made, or those signed off where none was made
 set chains [eco_scan_chains]
+set spliced_chains [expr {[dict size [dict get $patch flops]] ? [dict get $patch chains] : $chains_before}]
 dict for {bit chain} $chains {
     set traced [lmap inst [dict get $chain flops] {$inst getName}]
-    set spliced [lmap inst [dict get $patch chains $bit flops] {$inst getName}]
+    set spliced [lmap inst [dict get $spliced_chains $bit flops] {$inst getName}]
     if {$traced ne $spliced} {
         error "chain $bit as traced differs from the chain as spliced"
     }
@@ -410,14 +412,16 @@ dict for {name spare} [dict get $patch flops] {
 }
 close $flop_report
 dict set figures spare_flops [dict size [dict get $patch flops]]
-dict set figures new_setup_ss [format %.3f [tcl::mathfunc::min {*}[lmap pin $flop_pins {get_property $pin slack_max}]]]
-dict set figures new_hold [format %.3f [tcl::mathfunc::min {*}[lmap pin $flop_pins {get_property $pin slack_min}]]]
-report_checks -path_delay max -corner ss -through [lmap spare [dict values [dict get $patch flops]] {get_pins "[$spare getName]/Q"}] \
-    -format full_clock_expanded -fields {capacitance slew fanout} > $out/new_from_setup_ss.rpt
-free_scan
-dict set figures scan_link_hold [format %.3f [tcl::mathfunc::min {*}[lmap pin $link_pins {get_property $pin slack_min}]]]
-report_checks -path_delay min -corner ss -to $link_pins -format full_clock_expanded > $out/scan_link_hold.rpt
-hold_scan_off
+if {[dict size [dict get $patch flops]]} {
+    dict set figures new_setup_ss [format %.3f [tcl::mathfunc::min {*}[lmap pin $flop_pins {get_property $pin slack_max}]]]
+    dict set figures new_hold [format %.3f [tcl::mathfunc::min {*}[lmap pin $flop_pins {get_property $pin slack_min}]]]
+    report_checks -path_delay max -corner ss -through [lmap spare [dict values [dict get $patch flops]] {get_pins "[$spare getName]/Q"}] \
+        -format full_clock_expanded -fields {capacitance slew fanout} > $out/new_from_setup_ss.rpt
+    free_scan
+    dict set figures scan_link_hold [format %.3f [tcl::mathfunc::min {*}[lmap pin $link_pins {get_property $pin slack_min}]]]
+    report_checks -path_delay min -corner ss -to $link_pins -format full_clock_expanded > $out/scan_link_hold.rpt
+    hold_scan_off
+}
 report_checks -path_delay max -corner ss -to $changed_pins -format full_clock_expanded -fields {capacitance slew fanout} > $out/changed_setup_ss.rpt
 report_checks -path_delay min -corner ff -to $changed_pins -format full_clock_expanded > $out/changed_hold_ff.rpt
 report_checks -path_delay max -corner ss -from [lsort -unique $source_pins] -format full_clock_expanded -fields {capacitance slew fanout} > $out/source_setup_ss.rpt
@@ -437,10 +441,10 @@ if {[dict get $figures electrical_violations] > 0} {
     error "touched nets are over their slew or capacitance limits"
 }
 foreach key {setup_wns_ss hold_wns_ss hold_wns_ff new_hold} {
-    if {[dict get $figures $key] < 0} {
+    if {[dict exists $figures $key] && [dict get $figures $key] < 0} {
         error "$key is [dict get $figures $key] ns in functional mode"
     }
 }
-if {[dict get $figures scan_link_hold] < 0} {
+if {[dict exists $figures scan_link_hold] && [dict get $figures scan_link_hold] < 0} {
     error "a scan link of a new flop misses hold by [dict get $figures scan_link_hold] ns"
 }

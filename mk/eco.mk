@@ -147,14 +147,21 @@ ECO_TOP_SYNTH := $(BUILD)/eco/waal_fex/synth
 ECO_TOP_PLATEAU := eco/peak_plateau_spares.v
 ECO_TOP_PLATEAU_SDC := constraints/eco/peak_plateau_spares.sdc constraints/common/derates.sdc
 
-$(eval $(call stamp,$(ECO_TOP_SYNTH)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
-$(ECO_TOP_SYNTH)/peak_plateau_spares.v: $(ECO_TOP_SYNTH)/inputs.sha256
-	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
-	SYNTH_TOP=peak_plateau_spares SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$(TOP_SPARE_LOGIC)" \
+# Each seed takes one of two forms, by the polarity of its comparison where
+# the stage takes it over
+ECO_TOP_FORMS := peak_plateau_spares peak_plateau_spares_inverted
+ECO_TOP_NETLISTS := $(foreach form,$(ECO_TOP_FORMS),$(ECO_TOP_SYNTH)/$(form)/$(form).v)
+define eco_top_form
+$(eval $(call stamp,$(ECO_TOP_SYNTH)/$(1)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
+$(ECO_TOP_SYNTH)/$(1)/$(1).v: $(ECO_TOP_SYNTH)/$(1)/inputs.sha256
+	@test -n "$$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$$(TOP_SPARE_LOGIC)" \
 	SYNTH_SDC=constraints/eco/peak_plateau_spares.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
-	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+	$$(SYNTHESIS) > $$(@D)/synth.log 2>&1
+endef
+$(foreach form,$(ECO_TOP_FORMS),$(eval $(call eco_top_form,$(form))))
 
-top-eco-synth: $(ECO_TOP_SYNTH)/peak_plateau_spares.v
+top-eco-synth: $(ECO_TOP_NETLISTS)
 
 .PHONY: top-eco-synth
 
@@ -193,11 +200,11 @@ $(ECO_TOP)/synth_full/waal_fex.v: $(ECO_TOP)/synth_full/inputs.sha256
 
 # The top's ECO stage: the plateau logic of every seed on the top's spares,
 # in the metal layers only, timed with the ECO'd engine's views
-$(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+$(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_NETLISTS) \
 	$(call SETUP_TCL,waal_fex) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/waal_fex/plateau.tcl flow/waal_fex/eco.tcl tools/hooks/routed.tcl \
 	$(TOP_SDC) $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) mk/targets.mk))
 $(ECO_TOP_FINAL)/waal_fex.odb: $(ECO_TOP_FINAL)/inputs.sha256
-	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLIST=$(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLISTS="$(ECO_TOP_NETLISTS)" \
 		ECO_OUT=$(ECO_TOP_FINAL) ECO_REACH_UM=$(TOP_SPARE_DISTANCE_MAX) \
 		$(LAYOUT) -log $(ECO_TOP_FINAL)/eco.log flow/waal_fex/eco.tcl > /dev/null
 	@cat $(ECO_TOP_FINAL)/summary.txt

@@ -11,6 +11,6 @@ source [file join [file dirname [info script]] .. common derates.sdc]
 # after the frozen comparator, and the new net feeds the peak register and
 # the sorter's selection, both in the same cycle.
 set_input_delay -clock clk 1.0 [get_ports {current* newest*}]
-set_input_delay -clock clk 4.0 [get_ports next_greater]
+set_input_delay -clock clk 4.0 [get_ports {next_greater not_below_next}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_output_delay -clock clk 4.0 [all_outputs]

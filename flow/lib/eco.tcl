@@ -470,8 +470,8 @@ proc eco_spare_patch {cells changed prefix inputs tag {reach {}}} {
 #            PORT a port bit of the netlist and NET a block net: an input
 #            reads the block net, and an output takes over every load of
 #            the block net, whose driver then drives the new logic alone
-# Each copy's cells are one part or more, centred on the loads that its
-# outputs take over. Returns a dict for eco_spare_insert: parts (as
+# Each copy's cells are one part or more, centred on the drivers of its
+# inputs and the loads that its outputs take over. Returns a dict for eco_spare_insert: parts (as
 # eco_assign takes them), copied (cells under TAG/NAME), bound (port nets
 # to block nets), moved (loads of each output), constants.
 proc eco_insert_parts {cells copies} {
@@ -525,8 +525,16 @@ proc eco_insert_parts {cells copies} {
             lappend names "$copy/$name"
         }
 
-        # Loads that each output takes over: every input pin on the block net
+        # Loads that each output takes over: every input pin on the block
+        # net. The part stands at the centre of the pins it connects, the
+        # drivers of its inputs and the loads it takes over.
         set points {}
+        dict for {port net} $inputs {
+            set driver_pin [$net getFirstOutput]
+            if {$driver_pin ne "NULL"} {
+                lappend points [eco_centre [$driver_pin getInst]]
+            }
+        }
         dict for {port net} $outputs {
             if {![dict exists $driver $port]} {
                 error "output $port is driven by no cell of the netlist"
@@ -554,16 +562,24 @@ proc eco_insert_parts {cells copies} {
     dict create parts $parts copied $copied bound $bound moved $moved constants $constants
 }
 
-# Copies of a small netlist on free spares (eco_insert_parts), each part
-# in the cluster that eco_assign gives it within reach of the loads it
-# takes over (database units, or empty for no limit); tag starts the names
-# of new nets. Returns a dict: spares ({TAG/CELL SPARE}), loads (the pins
-# moved onto the new logic), nets (every net whose pins changed).
-proc eco_spare_insert {cells copies tag {reach {}}} {
+# Copies of small netlists on free spares. Groups is a list of {CELLS
+# COPIES} as eco_insert_parts takes them, with tags that differ across the
+# groups. Each part goes to the cluster that eco_assign gives it within
+# reach of its centre (database units, or empty for no limit); tag starts
+# the names of new nets. Returns a dict: spares ({TAG/CELL SPARE}), loads
+# (the pins moved onto the new logic), nets (every net whose pins changed).
+proc eco_spare_insert {groups tag {reach {}}} {
     set block [ord::get_db_block]
-    set found [eco_insert_parts $cells $copies]
-    foreach key {parts copied bound moved constants} {
-        set $key [dict get $found $key]
+    set parts {}
+    foreach key {copied bound moved constants} {
+        set $key [dict create]
+    }
+    foreach {cells copies} $groups {
+        set found [eco_insert_parts $cells $copies]
+        lappend parts {*}[dict get $found parts]
+        foreach key {copied bound moved constants} {
+            set $key [dict merge [set $key] [dict get $found $key]]
+        }
     }
 
     set given [eco_assign $parts [eco_pool] $reach]
@@ -637,19 +653,22 @@ proc eco_spare_insert {cells copies tag {reach {}}} {
     dict create spares $given loads $moved_pins nets $touched
 }
 
-# The earliest net that carries the value of a repeated net: back from the
-# net through buffers and inverters, each of whose inputs drives that
-# repeater alone, to the last net with an even number of inversions. A
-# change at that net reaches every load of the repeated one through the
-# repeaters already routed.
+# Where a change can take over a repeated net: back from the net through
+# buffers and inverters, each of whose inputs drives that repeater alone,
+# to the net nearest to the source that a repeater drives, since the
+# source itself is often a small gate. Returns {NET INVERTED}, INVERTED
+# telling whether that net carries the repeated net's complement. A change
+# there reaches every load of the repeated net through the repeaters
+# already routed.
 proc eco_repeater_root {net} {
-    set root $net
+    set root [list $net 0]
     set inverted 0
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
         if {![regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} break
+        set root [list $net $inverted]
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL"} break
         set loads 0
@@ -663,9 +682,6 @@ proc eco_repeater_root {net} {
             set inverted [expr {!$inverted}]
         }
         set net $input
-        if {!$inverted} {
-            set root $net
-        }
     }
     return $root
 }

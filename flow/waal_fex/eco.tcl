@@ -38,15 +38,18 @@ foreach inst [$design getInsts] {
 free_scan
 
 # New logic of every seed beside its comparator (flow/waal_fex/plateau.tcl)
-set copies [plateau_copies]
+set netlists [dict create]
+foreach path $::env(ECO_NETLISTS) {
+    dict set netlists [expr {[string match *_inverted.v $path] ? "inverted" : "plain"}] $path
+}
+set groups [plateau_groups $netlists]
 set peak_registers [plateau_registers]
 global_route -start_incremental
-set cells [eco_read_netlist $::env(ECO_NETLIST)]
 set reach [expr {int($::env(ECO_REACH_UM) * [$design getDbUnitsPerMicron])}]
-set insert [eco_spare_insert $cells $copies eco_plateau $reach]
+set insert [eco_spare_insert $groups eco_plateau $reach]
 set patch [dict create spares [dict get $insert spares] registers $peak_registers nets [dict get $insert nets]]
 
-# Loads moved: the first repeater of each seed's comparison
+# Loads moved: the second repeater of each seed's comparison
 set report [open $out/loads_moved.txt w]
 foreach iterm [dict get $insert loads] {
     puts $report "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"

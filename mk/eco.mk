@@ -1,23 +1,28 @@
-# Presampler ECO: the frozen sources with the patches of eco/ applied, in a copy
+# ECOs: the frozen sources with the patches of eco/ applied, in a copy
 
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_FILES := $(shell git ls-files 2>/dev/null)
 ECO_DESIGNS := $(ECO)/designs
-ECO_LEVELS := waal_fex cluster_engine cluster_engine_own
+ECO_LEVELS := waal_fex waal_fex_extra cluster_engine cluster_engine_own
 
-# Copy of the tracked files, patched, with its cases written by its own generators.
-# Untracked files never reach the copy, and neither do patches that are not tracked.
+# Copy of the tracked files, patched in the order of eco/series, with its cases written
+# by its own generators. Untracked files never reach the copy, and neither do patches
+# that are not tracked. A patch in eco/ that the series leaves out stops the copy.
 $(eval $(call stamp,$(ECO)/source.sha256,$(ECO_FILES)))
 $(ECO)/source.done: $(ECO)/source.sha256
 	@test -n "$(ECO_FILES)" || { echo "no tracked files: the copy needs a git checkout"; exit 1; }
 	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
-	@patches=$$(ls $(ECO_SOURCE)/eco/*.patch 2>/dev/null | sort); \
-	test -n "$$patches" || { echo "no patch in eco/"; exit 1; }; \
+	@patches=$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SOURCE)/eco/series 2>/dev/null); \
+	test -n "$$patches" || { echo "no patch listed in eco/series"; exit 1; }; \
+	for patch in $$(cd $(ECO_SOURCE)/eco && ls *.patch 2>/dev/null); do \
+	    echo "$$patches" | grep -qxF "$$patch" || { echo "eco/$$patch is not listed in eco/series"; exit 1; }; \
+	done; \
 	for patch in $$patches; do \
-	    echo "applying $${patch#$(ECO_SOURCE)/}"; \
-	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	    echo "applying eco/$$patch"; \
+	    test -f $(ECO_SOURCE)/eco/$$patch || { echo "eco/$$patch is listed in eco/series but not tracked"; exit 1; }; \
+	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_SOURCE)/eco/$$patch || exit 1; \
 	done
 	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
 	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
@@ -25,8 +30,8 @@ $(ECO)/source.done: $(ECO)/source.sha256
 
 eco-source: $(ECO)/source.done
 
-# Every bench run of the copy at both levels, and the engine's own testbench, in
-# Verilator and in the simulator
+# Every bench run of the copy at both levels, the top's extra runs and the engine's own
+# testbench, in Verilator and in the simulator
 eco-bench: $(ECO)/source.done
 	@failed=0; for level in $(ECO_LEVELS); do \
 	    echo "== $$level"; \
@@ -35,21 +40,25 @@ eco-bench: $(ECO)/source.done
 	        scripts/run_bench.sh both || failed=1; \
 	done; exit $$failed
 
-# The copy's benches on the frozen RTL. The presampler run of the top and every run of
-# the engine's own testbench must fail, which shows that the new cases see the change.
+# The copy's benches on the frozen RTL. The presampler run of the top, the plateau run of
+# its extra bench and every run of the engine's own testbench must fail, which shows that
+# the new cases see the changes.
 ECO_FROZEN_OUT ?= $(ECO)/bench/frozen
 eco-bench-frozen: $(ECO)/source.done
 	@frozen="$(ECO_FROZEN_RTL)"; \
 	[ -n "$$frozen" ] || frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
 	echo "RTL in place of the copy's:" $$frozen; \
 	mkdir -p $(ECO_FROZEN_OUT); failed=0; \
-	for level in waal_fex cluster_engine_own; do \
+	for level in waal_fex waal_fex_extra cluster_engine_own; do \
 	    BENCH_DESIGN=$(ECO_DESIGNS)/$$level.json BENCH_BUILD=$(ECO_FROZEN_OUT)/$$level \
 	        scripts/run_bench.sh verilator $$frozen > $(ECO_FROZEN_OUT)/$$level.txt 2>&1; \
 	    runs=$$(grep -E '^verilator ' $(ECO_FROZEN_OUT)/$$level.txt); \
 	    echo "== $$level"; echo "$$runs"; \
-	    if [ $$level = waal_fex ]; then expected=$$(echo "$$runs" | grep -e '+test=presampler '); \
-	    else expected=$$runs; fi; \
+	    case $$level in \
+	        waal_fex) expected=$$(echo "$$runs" | grep -e '+test=presampler ');; \
+	        waal_fex_extra) expected=$$(echo "$$runs" | grep -e '+test=plateau ');; \
+	        *) expected=$$runs;; \
+	    esac; \
 	    if [ -z "$$expected" ] || echo "$$expected" | grep -q '  pass  '; then \
 	        echo "$$level: a run that must fail on the frozen RTL passed or did not run"; failed=1; fi; \
 	done; exit $$failed

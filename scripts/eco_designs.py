@@ -6,7 +6,7 @@ Usage: scripts/eco_designs.py COPY OUTPUT_FOLDER
 The testbenches run from the project's root, as sign-off runs them, so every file and data
 folder is named through COPY, and a first bench file defines the copy's case folder for the
 testbenches. The engine's own testbench comes from the frozen engine configuration's extra
-bench.
+bench, and the top's extra runs from the extra bench of the top's ECO configuration.
 """
 
 import json
@@ -65,3 +65,14 @@ engine["bench"] = {
     "plusargs": extra[0]["plusargs"],
 }
 write("cluster_engine_own.json", engine)
+
+# The top's extra runs, on the copy's design and bench
+with open(os.path.join(copy, "signoff/waal_fex-eco.toml"), "rb") as handle:
+    extra = tomllib.load(handle).get("extra_bench", [])
+top = json.load(open(os.path.join(output, "waal_fex.json")))
+runs = [plusargs for bench in extra if bench["top"] == top["bench"]["top"]
+        for plusargs in bench["plusargs"]]
+if not runs:
+    sys.exit("no extra run of the top's testbench in signoff/waal_fex-eco.toml")
+top["bench"]["plusargs"] = runs
+write("waal_fex_extra.json", top)

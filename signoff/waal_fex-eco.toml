@@ -26,3 +26,16 @@ report = "build/signoff/cluster_engine-eco/report.json"
 start = "build/waal_fex/final/waal_fex.v"
 keep = ["ports", "netlist", "clock_tree"]
 reason = "no timing ECO was needed at the top, so its database is the signed-off one"
+
+# The plateau run of the top's testbench. The bench list of the copy already holds the
+# twelve runs that a bench may have, so the run stands here, with the design's sources
+# and the copy's bench files.
+[[extra_bench]]
+top = "waal_fex_tb"
+files = [
+    "build/eco/designs/case_folder.sv",
+    "build/eco/source/tb/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+    "build/eco/source/tb/waal_fex_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=plateau"]

@@ -9,24 +9,39 @@ ECO_LEVELS := waal_fex waal_fex_extra cluster_engine cluster_engine_own
 # Copy of the tracked files, patched in the order of eco/series, with its cases written
 # by its own generators. Untracked files never reach the copy, and neither do patches
 # that are not tracked. A patch in eco/ that the series leaves out stops the copy.
+# Patches of the copy in folder $(1), in the order of its eco/series
+define eco_apply
+patches=$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(1)/eco/series 2>/dev/null); \
+test -n "$$patches" || { echo "no patch listed in eco/series"; exit 1; }; \
+for patch in $$(cd $(1)/eco && ls *.patch 2>/dev/null); do \
+    echo "$$patches" | grep -qxF "$$patch" || { echo "eco/$$patch is not listed in eco/series"; exit 1; }; \
+done; \
+for patch in $$patches; do \
+    echo "applying eco/$$patch"; \
+    test -f $(1)/eco/$$patch || { echo "eco/$$patch is listed in eco/series but not tracked"; exit 1; }; \
+    patch -d $(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(1)/eco/$$patch || exit 1; \
+done
+endef
+
 $(eval $(call stamp,$(ECO)/source.sha256,$(ECO_FILES)))
 $(ECO)/source.done: $(ECO)/source.sha256
 	@test -n "$(ECO_FILES)" || { echo "no tracked files: the copy needs a git checkout"; exit 1; }
 	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
-	@patches=$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(ECO_SOURCE)/eco/series 2>/dev/null); \
-	test -n "$$patches" || { echo "no patch listed in eco/series"; exit 1; }; \
-	for patch in $$(cd $(ECO_SOURCE)/eco && ls *.patch 2>/dev/null); do \
-	    echo "$$patches" | grep -qxF "$$patch" || { echo "eco/$$patch is not listed in eco/series"; exit 1; }; \
-	done; \
-	for patch in $$patches; do \
-	    echo "applying eco/$$patch"; \
-	    test -f $(ECO_SOURCE)/eco/$$patch || { echo "eco/$$patch is listed in eco/series but not tracked"; exit 1; }; \
-	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_SOURCE)/eco/$$patch || exit 1; \
-	done
+	@$(call eco_apply,$(ECO_SOURCE))
 	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
 	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
 	touch $@
+
+# Bad case: a copy with a patch that eco/series leaves out must not be patched
+eco-series-case:
+	@test -n "$(ECO_FILES)" || { echo "no tracked files: the case needs a git checkout"; exit 1; }
+	rm -rf $(ECO)/cases/series && mkdir -p $(ECO)/cases/series
+	git ls-files -z | xargs -0 cp --parents -t $(ECO)/cases/series
+	cp eco/presampler.patch $(ECO)/cases/series/eco/unlisted.patch
+	! ( $(call eco_apply,$(ECO)/cases/series) ) > $(ECO)/cases/series.log 2>&1
+	grep -qxF "eco/unlisted.patch is not listed in eco/series" $(ECO)/cases/series.log
+	@echo "the copy refuses a patch that eco/series leaves out"
 
 eco-source: $(ECO)/source.done
 
@@ -72,7 +87,7 @@ eco-bench-frozen-case: $(ECO)/source.done
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/eco_frozen_patched.expected
 	@echo "eco-bench-frozen rejects the copy's own RTL"
 
-.PHONY: eco-source eco-bench eco-bench-frozen eco-bench-frozen-case
+.PHONY: eco-source eco-series-case eco-bench eco-bench-frozen eco-bench-frozen-case
 
 # --- Engine ECO stage: the front numerator S1 + S0 / 2 on the signed-off engine ---
 #

@@ -39,12 +39,12 @@ signoff_step() {
 signoff_step engine-function signoff/cluster_engine.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,coverage,mutants -j 8
 
-# The presampler ECO's patched copy: the same at both levels, and its new
-# cases must fail on the frozen RTL (with the case that this check rejects)
+# The ECO's patched copy: the same at both levels, and its new cases must
+# fail on the frozen RTL (with the cases that these checks reject)
 step eco-source make eco-source
 signoff_step eco-engine-function signoff/cluster_engine-eco.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step eco-top-function signoff/waal_fex-eco.toml --only lock,design,bench,coverage,mutants -j 8
-step eco-frozen make eco-bench-frozen eco-bench-frozen-case
+step eco-frozen make eco-bench-frozen eco-bench-frozen-case eco-series-case
 
 # Engine through global placement, floorplan targets (and a case they must reject), equivalence
 step engine-flow make flow-ci

@@ -2167,13 +2167,229 @@ engine's own bench fails in all four runs, between 27,216 and 28,934
 mismatches each. Nine of the other eleven top-level runs fail there too,
 and only ``ring`` and ``saturate``, which send no objects, pass.
 
-ECO plan
-~~~~~~~~
+ECO: plateau rule of the peak check
+-----------------------------------
 
-The change is made in the metal layers only, on spare cells that the
-signed-off engine already holds (Floorplan, Spare cells). Every cell keeps
-its master, place and orientation, fill stays, and nothing below the first
-metal changes.
+The second change of the ECO database is made at the top. Like the
+presampler's, it lives in a patch (``eco/peak_plateau.patch``) that ``make
+eco-source`` applies to the copy in ``build/eco/source``, and the frozen RTL
+and testbench stay as they are. ``eco/series`` gives the order of the
+patches, the presampler's first, and each must apply with no fuzz. A patch
+in ``eco/`` that the series leaves out stops the copy (``make
+eco-series-case`` shows it).
+
+Reason and rule
+~~~~~~~~~~~~~~~
+
+A plateau is a seed tower with the same sum in two or more consecutive
+crossings. The frozen peak check gives it to its first crossing, because a
+tower must be greater than the previous crossing's and not less than the
+next one's. The ECO gives a plateau to its last crossing instead: a tower
+peaks when its sum is not less than the previous crossing's and greater
+than the next one's. It is also the top's change to be taken in the metal
+layers only, as the engine took the presampler.
+
+.. list-table:: Peak rule in the frozen design and in the ECO
+   :header-rows: 1
+
+   * - item
+     - frozen
+     - ECO
+   * - tower T_N of crossing N peaks when
+     - T_N > T_N−1 and T_N ≥ T_N+1
+     - T_N ≥ T_N−1 and T_N > T_N+1
+   * - plateau T_N = T_N+1, between lower sums
+     - crossing N
+     - crossing N + 1
+   * - flop ``above_previous`` takes
+     - ``~(current >= newest)``
+     - ``~(current > newest)``, that is ``newest >= current``
+   * - peak flag
+     - ``above_previous & (current >= newest)``
+     - ``above_previous & (current > newest)``
+
+In the patched ``peak_check`` the frozen comparison stays as the wire
+``not_below_next`` (``current >= newest``). The new one is derived from it
+as ``greater_than_next = not_below_next & ~(current == newest)``, and both
+the flop's input and the peak flag use ``greater_than_next``. The flop
+keeps the name ``above_previous``, although it now means "not less than the
+previous crossing", so that the metal-only change can reuse it. Each seed
+tower thus gains one 12-bit equality and two gates, and the tower adders,
+the registers and the comparators of the frozen design stay.
+
+Where the result changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the peak flags change. The engines, the locked-window rule, the sort
+and the frame timing are as before, and the flags of crossing N are still
+complete at edge 8, so the latency stays 17 cycles. Against the frozen
+design:
+
+* A tower whose sum differs from both neighbours' peaks as before.
+* A plateau between lower sums peaks at its last crossing instead of its
+  first, and no crossing inside a plateau of three or more ever peaks. The
+  object therefore moves to a later frame, with the energy, position and
+  fraction of the later crossing's cluster.
+* A plateau after a higher crossing (a falling edge) now peaks at its last
+  crossing if the crossing after it is lower, where the frozen design sent
+  nothing. A plateau before a higher crossing (a rising edge) no longer
+  peaks, where the frozen design sent its first crossing if the crossing
+  before it was lower.
+* A plateau between higher crossings peaks in neither design.
+* Because an object can appear in a crossing or leave it, the survivors of
+  a crossing can change in number, and with them ``CANDIDATES_DROPPED``.
+
+Among the cases of the frozen design, only ``random_1`` and ``random_2``
+hold plateaus of valid seeds. With the frozen ``peak_check`` alone in the
+copy (``make eco-bench-frozen ECO_FROZEN_RTL=rtl/top/peak_check.v``), they
+miss 7 and 6 frames, and ``random_2`` also reads a different
+``CANDIDATES_DROPPED``. Every other case of the frozen design passes there.
+
+Timing
+~~~~~~
+
+The change adds logic on the paths that start at the ``newest`` and
+``current`` registers of a seed tower, which the column's gated clock
+loads. The equality runs beside the frozen comparator, and one gate joins
+the two. Two kinds of register-to-register path pass through it: into the
+tower's own ``above_previous`` flop at the next load of the column, and
+through the peak flag into the sorter's ``selected`` register at edge 9.
+The tower adders into ``newest`` and every other path of the top are
+unchanged. No timing exception covers these paths, so they are timed as
+single-cycle paths of the core clock at both corners and in both modes.
+The layout ECO gives their slack.
+
+Tests
+~~~~~
+
+The patch changes the reference model, the interface's rule and the
+top-level case generator, whose header then names both patches. Every case
+of the copy is generated again. The engine's cases do not depend on the
+rule. The new case ``plateau`` keeps layer 0 empty, so S_0 is 0 and the
+presampler changes none of its candidates. It runs each pattern below on
+two seed towers at once, (engine j, seed s) and (engine j + 2, seed 1 − s),
+whose 3 x 3 windows share no tower, with the second one crossing later. Four
+such pairs cover both seeds of every seed column, and empty crossings lie
+between the patterns. The seed threshold is 200 and both cuts are open, so
+a tower above 200 is a valid candidate. The generator checks that every
+planned peak, and no other, follows from the sums in each rule.
+
+.. list-table:: Patterns of the plateau case (sums of one seed tower)
+   :header-rows: 1
+
+   * - pattern
+     - sums
+     - peaks, frozen
+     - peaks, ECO
+   * - two equal
+     - X, X
+     - first
+     - second
+   * - three equal
+     - X, X, X
+     - first
+     - third
+   * - after a step
+     - L, X, X, L'
+     - first X
+     - second X
+   * - rising edge
+     - X, X, H
+     - first X, H
+     - H
+   * - falling edge
+     - H, X, X
+     - H
+     - H, second X
+   * - valley
+     - H, X, X, H'
+     - H, H'
+     - H, H'
+   * - full scale
+     - 3,069, 3,069
+     - first
+     - second
+   * - at the seed threshold
+     - 201, 201, 201
+     - first
+     - third
+   * - near plateau, bit k = 0 to 11
+     - X, X + 2^k and X + 2^k, X, with bit k of X clear
+     - the larger
+     - the larger
+
+Here L, L' < X < H, H', and X is between 400 and 2,800 except in a near
+plateau, where it lies anywhere above the threshold. Every bit of a near
+plateau is run in both orders on two towers each. Each tower sum is split
+at random over layers 1 to 3, so equal sums come from different cells.
+A plateau with the previous crossing alone is the second X of "two equal",
+"after a step" and "falling edge", and one with the next crossing alone is
+the first X of "two equal", "after a step" and "rising edge".
+
+The copy's bench list already holds the twelve runs that sign-off allows a
+bench, so ``+test=plateau`` runs as an extra bench of the top's ECO
+configuration, on the copy's design and testbench. ``make eco-bench`` and
+``make eco-bench-frozen`` run it as a level of its own
+(``waal_fex_extra``), and sign-off's coverage and mutants count it. Sign-off's
+bench check runs only the bench list, and so does its gate-level
+simulation. At a release the extra bench does not count for coverage and
+mutants either, so there the plateau rule is seen only through
+``random_1`` and ``random_2``.
+
+At commit ``2c1e05e`` all 58 runs of ``make eco-bench`` pass (12 runs at
+each level, the plateau run and 4 runs of the engine's own bench, each in
+Verilator and in the simulator). ``make eco-bench-frozen`` passes: on the
+frozen RTL the ``plateau`` run fails with 84 frame mismatches, the
+``presampler`` run with 48 frame mismatches and one ring mismatch, and every
+run of the engine's own bench fails. With the frozen ``peak_check`` alone,
+``plateau`` still misses the same 84 frames, so the case sees the peak rule
+and not the presampler. ``make eco-bench-frozen-case`` passes, since that
+check rejects the copy's own RTL for all three levels.
+
+Sign-off's coverage and mutants of the copy were run at the same commit
+(``signoff run signoff/waal_fex-eco.toml --only
+lock,design,bench,coverage,mutants -j 6``, and the engine's ECO
+configuration likewise). Both give SIGNOFF PARTIAL with no failed item.
+
+.. list-table:: Coverage and mutants of the copy at commit ``2c1e05e``
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - top
+     - 633 of 633
+     - 246 of 246
+     - 27 of 30 (1 more proved equivalent)
+     - 20 of 20 (2 more proved equivalent)
+   * - engine
+     - 275 of 275
+     - 104 of 104
+     - 29 of 30
+     - 20 of 20
+
+The survivors are the four of the frozen design (Verification, Surviving
+mutants). The draw put one mutant into ``peak_check``, the peak flag of
+seed 7 stuck at 0, which ``workload`` catches, and none into the new
+logic. We therefore ran mutants of the new logic by hand on the plateau
+run: the equality stuck at 0 and at 1, the flop's input or the peak flag
+back on the frozen comparison, and the equality without one of its 12 bits.
+All 16 fail the run, with 4 to 116 frame mismatches. A first form of the
+case, whose near plateaus had each bit in one order only, let the mutant
+without bit 0 pass, so every bit now runs in both orders. These mutants
+are not kept in the repository, since they need modified copies of the
+RTL.
+
+ECO plan
+--------
+
+Both changes are made in the metal layers only, on spare cells that the
+signed-off databases already hold (Floorplan, Spare cells), the presampler
+on the engine's and the plateau rule on the top's. Every cell keeps its
+master, place and orientation, fill stays, and nothing below the first
+metal changes. The engine's stage is described below.
 
 The patched ``depth_weighting`` is synthesized alone with the engine's
 spare logic masters only, and the fan-in cones of the 28 ``front_sum``

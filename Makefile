@@ -12,6 +12,7 @@ include mk/targets.mk
 include mk/power.mk
 include mk/cells.mk
 -include mk/eco.mk
+-include mk/eco_register.mk
 include mk/spares.mk
 include mk/checks.mk
 include mk/handoff.mk

@@ -1,32 +1,52 @@
-# Presampler ECO: the frozen sources with the patches of eco/ applied, in a copy
+# ECOs: the frozen sources with the patches of eco/ applied, in a copy
 
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_FILES := $(shell git ls-files 2>/dev/null)
 ECO_DESIGNS := $(ECO)/designs
-ECO_LEVELS := waal_fex cluster_engine cluster_engine_own
+ECO_LEVELS := waal_fex waal_fex_extra cluster_engine cluster_engine_own
 
-# Copy of the tracked files, patched, with its cases written by its own generators.
-# Untracked files never reach the copy, and neither do patches that are not tracked.
+# Copy of the tracked files, patched in the order of eco/series, with its cases written
+# by its own generators. Untracked files never reach the copy, and neither do patches
+# that are not tracked. A patch in eco/ that the series leaves out stops the copy.
+# Patches of the copy in folder $(1), in the order of its eco/series
+define eco_apply
+patches=$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(1)/eco/series 2>/dev/null); \
+test -n "$$patches" || { echo "no patch listed in eco/series"; exit 1; }; \
+for patch in $$(cd $(1)/eco && ls *.patch 2>/dev/null); do \
+    echo "$$patches" | grep -qxF "$$patch" || { echo "eco/$$patch is not listed in eco/series"; exit 1; }; \
+done; \
+for patch in $$patches; do \
+    echo "applying eco/$$patch"; \
+    test -f $(1)/eco/$$patch || { echo "eco/$$patch is listed in eco/series but not tracked"; exit 1; }; \
+    patch -d $(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(1)/eco/$$patch || exit 1; \
+done
+endef
+
 $(eval $(call stamp,$(ECO)/source.sha256,$(ECO_FILES)))
 $(ECO)/source.done: $(ECO)/source.sha256
 	@test -n "$(ECO_FILES)" || { echo "no tracked files: the copy needs a git checkout"; exit 1; }
 	rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
-	@patches=$$(ls $(ECO_SOURCE)/eco/*.patch 2>/dev/null | sort); \
-	test -n "$$patches" || { echo "no patch in eco/"; exit 1; }; \
-	for patch in $$patches; do \
-	    echo "applying $${patch#$(ECO_SOURCE)/}"; \
-	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	@$(call eco_apply,$(ECO_SOURCE))
 	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
 	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
 	touch $@
 
+# Bad case: a copy with a patch that eco/series leaves out must not be patched
+eco-series-case:
+	@test -n "$(ECO_FILES)" || { echo "no tracked files: the case needs a git checkout"; exit 1; }
+	rm -rf $(ECO)/cases/series && mkdir -p $(ECO)/cases/series
+	git ls-files -z | xargs -0 cp --parents -t $(ECO)/cases/series
+	cp eco/presampler.patch $(ECO)/cases/series/eco/unlisted.patch
+	! ( $(call eco_apply,$(ECO)/cases/series) ) > $(ECO)/cases/series.log 2>&1
+	grep -qxF "eco/unlisted.patch is not listed in eco/series" $(ECO)/cases/series.log
+	@echo "the copy refuses a patch that eco/series leaves out"
+
 eco-source: $(ECO)/source.done
 
-# Every bench run of the copy at both levels, and the engine's own testbench, in
-# Verilator and in the simulator
+# Every bench run of the copy at both levels, the top's extra runs and the engine's own
+# testbench, in Verilator and in the simulator
 eco-bench: $(ECO)/source.done
 	@failed=0; for level in $(ECO_LEVELS); do \
 	    echo "== $$level"; \
@@ -35,21 +55,25 @@ eco-bench: $(ECO)/source.done
 	        scripts/run_bench.sh both || failed=1; \
 	done; exit $$failed
 
-# The copy's benches on the frozen RTL. The presampler run of the top and every run of
-# the engine's own testbench must fail, which shows that the new cases see the change.
+# The copy's benches on the frozen RTL. The presampler run of the top, the plateau run of
+# its extra bench and every run of the engine's own testbench must fail, which shows that
+# the new cases see the changes.
 ECO_FROZEN_OUT ?= $(ECO)/bench/frozen
 eco-bench-frozen: $(ECO)/source.done
 	@frozen="$(ECO_FROZEN_RTL)"; \
 	[ -n "$$frozen" ] || frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
 	echo "RTL in place of the copy's:" $$frozen; \
 	mkdir -p $(ECO_FROZEN_OUT); failed=0; \
-	for level in waal_fex cluster_engine_own; do \
+	for level in waal_fex waal_fex_extra cluster_engine_own; do \
 	    BENCH_DESIGN=$(ECO_DESIGNS)/$$level.json BENCH_BUILD=$(ECO_FROZEN_OUT)/$$level \
 	        scripts/run_bench.sh verilator $$frozen > $(ECO_FROZEN_OUT)/$$level.txt 2>&1; \
 	    runs=$$(grep -E '^verilator ' $(ECO_FROZEN_OUT)/$$level.txt); \
 	    echo "== $$level"; echo "$$runs"; \
-	    if [ $$level = waal_fex ]; then expected=$$(echo "$$runs" | grep -e '+test=presampler '); \
-	    else expected=$$runs; fi; \
+	    case $$level in \
+	        waal_fex) expected=$$(echo "$$runs" | grep -e '+test=presampler ');; \
+	        waal_fex_extra) expected=$$(echo "$$runs" | grep -e '+test=plateau ');; \
+	        *) expected=$$runs;; \
+	    esac; \
 	    if [ -z "$$expected" ] || echo "$$expected" | grep -q '  pass  '; then \
 	        echo "$$level: a run that must fail on the frozen RTL passed or did not run"; failed=1; fi; \
 	done; exit $$failed
@@ -63,7 +87,7 @@ eco-bench-frozen-case: $(ECO)/source.done
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/eco_frozen_patched.expected
 	@echo "eco-bench-frozen rejects the copy's own RTL"
 
-.PHONY: eco-source eco-bench eco-bench-frozen eco-bench-frozen-case
+.PHONY: eco-source eco-series-case eco-bench eco-bench-frozen eco-bench-frozen-case
 
 # --- Engine ECO stage: the front numerator S1 + S0 / 2 on the signed-off engine ---
 #
@@ -147,14 +171,21 @@ ECO_TOP_SYNTH := $(BUILD)/eco/waal_fex/synth
 ECO_TOP_PLATEAU := eco/peak_plateau_spares.v
 ECO_TOP_PLATEAU_SDC := constraints/eco/peak_plateau_spares.sdc constraints/common/derates.sdc
 
-$(eval $(call stamp,$(ECO_TOP_SYNTH)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
-$(ECO_TOP_SYNTH)/peak_plateau_spares.v: $(ECO_TOP_SYNTH)/inputs.sha256
-	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
-	SYNTH_TOP=peak_plateau_spares SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$(TOP_SPARE_LOGIC)" \
+# Each seed takes one of two forms, by the polarity of its comparison where
+# the stage takes it over
+ECO_TOP_FORMS := peak_plateau_spares peak_plateau_spares_inverted
+ECO_TOP_NETLISTS := $(foreach form,$(ECO_TOP_FORMS),$(ECO_TOP_SYNTH)/$(form)/$(form).v)
+define eco_top_form
+$(eval $(call stamp,$(ECO_TOP_SYNTH)/$(1)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
+$(ECO_TOP_SYNTH)/$(1)/$(1).v: $(ECO_TOP_SYNTH)/$(1)/inputs.sha256
+	@test -n "$$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$$(TOP_SPARE_LOGIC)" \
 	SYNTH_SDC=constraints/eco/peak_plateau_spares.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
-	$(SYNTHESIS) > $(@D)/synth.log 2>&1
+	$$(SYNTHESIS) > $$(@D)/synth.log 2>&1
+endef
+$(foreach form,$(ECO_TOP_FORMS),$(eval $(call eco_top_form,$(form))))
 
-top-eco-synth: $(ECO_TOP_SYNTH)/peak_plateau_spares.v
+top-eco-synth: $(ECO_TOP_NETLISTS)
 
 .PHONY: top-eco-synth
 
@@ -193,11 +224,11 @@ $(ECO_TOP)/synth_full/waal_fex.v: $(ECO_TOP)/synth_full/inputs.sha256
 
 # The top's ECO stage: the plateau logic of every seed on the top's spares,
 # in the metal layers only, timed with the ECO'd engine's views
-$(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+$(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_NETLISTS) \
 	$(call SETUP_TCL,waal_fex) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/waal_fex/plateau.tcl flow/waal_fex/eco.tcl tools/hooks/routed.tcl \
 	$(TOP_SDC) $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) mk/targets.mk))
 $(ECO_TOP_FINAL)/waal_fex.odb: $(ECO_TOP_FINAL)/inputs.sha256
-	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLIST=$(ECO_TOP_SYNTH)/peak_plateau_spares.v \
+	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLISTS="$(ECO_TOP_NETLISTS)" \
 		ECO_OUT=$(ECO_TOP_FINAL) ECO_REACH_UM=$(TOP_SPARE_DISTANCE_MAX) \
 		$(LAYOUT) -log $(ECO_TOP_FINAL)/eco.log flow/waal_fex/eco.tcl > /dev/null
 	@cat $(ECO_TOP_FINAL)/summary.txt

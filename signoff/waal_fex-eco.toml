@@ -51,3 +51,16 @@ min = 0.03
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 0
+
+# The plateau run of the top's testbench. The bench list of the copy already holds the
+# twelve runs that a bench may have, so the run stands here, with the design's sources
+# and the copy's bench files.
+[[extra_bench]]
+top = "waal_fex_tb"
+files = [
+    "build/eco/designs/case_folder.sv",
+    "build/eco/source/tb/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+    "build/eco/source/tb/waal_fex_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=plateau"]

@@ -1036,9 +1036,9 @@ The mix is sized from five change cases of the top. Each is a small module
 under ``tests/cases`` (the plateau rule is the ECO's own module in
 ``eco/``), synthesized with the top's spare logic masters alone, and each
 copy of it is one part. The plateau rule's parts are those of the top's ECO
-stage, each centred on the loads of the net that it takes over, the root of
-its seed's comparison beside the comparator. The other cases' parts are
-centred on the registers that they feed.
+stage, each centred on the loads of the net that it takes over, its seed's
+comparison at the first repeater beside the comparator. The other cases'
+parts are centred on the registers that they feed.
 
 .. list-table:: Change cases of the top
    :header-rows: 1
@@ -1051,8 +1051,8 @@ centred on the registers that they feed.
      - a seed peaks when its sum is not less than the previous crossing's
        and greater than the next one's: the frozen comparison OR a 12-bit
        equality of the two sums
-     - 8, the root of each seed's comparison
-     - 17
+     - 8, where the ECO stage takes each seed's comparison over
+     - 17, or 18 where a seed takes the inverted form
    * - peak rule (DR-32)
      - ``above_previous`` takes ``~(current > newest)``, built anew
      - 8, each seed's ``above_previous``
@@ -1313,7 +1313,7 @@ between a part's centre and the centre of its cluster's free spares. It
 prints each part's cluster and distance and fails when a part finds no
 cluster within reach. On the rebuilt top every part fits: the plateau
 rule's eight parts, at the comparators in the west of the spine, each whole
-in one of the two clusters beside them, 65 to 166 um away, the peak rule's
+in one of the two clusters beside them, 85 to 151 um away, the peak rule's
 six whole and two split over three and four clusters (up to 745 um), and
 the tie order, the counter and the field each whole. ``make
 spares-dry-run-engine`` does the same for the engine's four forms of the

@@ -73,7 +73,7 @@ DRY_CASE_SYNTH = SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" $(SYNTHESIS)
 
 $(eval $(call stamp,$(DRY_TOP)/inputs.sha256,$(foreach name,$(TOP_CASE_NAMES),tests/cases/spares_top_$(name).v) \
 	tests/cases/spares_top_cases.sdc constraints/common/derates.sdc flow/waal_fex/setup.tcl tools/synthesis.tcl))
-$(DRY_TOP)/netlists.done: $(DRY_TOP)/inputs.sha256 $(ECO_TOP_SYNTH)/peak_plateau_spares.v
+$(DRY_TOP)/netlists.done: $(DRY_TOP)/inputs.sha256 $(ECO_TOP_NETLISTS)
 	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
 	@for name in $(TOP_CASE_NAMES); do \
 	    mkdir -p $(DRY_TOP)/$$name; \
@@ -81,7 +81,7 @@ $(DRY_TOP)/netlists.done: $(DRY_TOP)/inputs.sha256 $(ECO_TOP_SYNTH)/peak_plateau
 	    SYNTH_CELLS_ONLY="$(TOP_SPARE_LOGIC)" SYNTH_SDC=tests/cases/spares_top_cases.sdc \
 	        $(DRY_CASE_SYNTH) > $(DRY_TOP)/$$name/synth.log 2>&1 || { echo "synthesis of $$name failed"; exit 1; }; \
 	done
-	mkdir -p $(DRY_TOP)/plateau && cp $(ECO_TOP_SYNTH)/peak_plateau_spares.v $(DRY_TOP)/plateau/
+	mkdir -p $(DRY_TOP)/plateau && cp $(ECO_TOP_NETLISTS) $(DRY_TOP)/plateau/
 	touch $@
 
 # The presampler's four forms: the ECO's own netlist, the layer sums at

@@ -116,7 +116,8 @@ and with ``nand4_2`` and ``nor3_2`` added it takes 17 (12 ``xnor2_1``, 3
        and a trial of the top's ECO stage (below) ran out of spare buffers
    * - 155, four plateau parts a cluster and 8 ``buf_4``
      - dry run passes with all eight plateau parts in the two clusters
-       beside the comparators, 65 to 166 um away; kept
+       beside the comparators, 65 to 166 um away (85 to 151 um in the
+       inverted form that the stage now takes); kept
 
 .. list-table:: Release 1.2 against this run
    :header-rows: 1
@@ -166,16 +167,17 @@ The dry runs
 ------------
 
 ``make spares-dry-run-top`` on the rebuilt top, each case on the whole
-pool, the plateau rule's parts from the top ECO stage's own copies
-(``plateau_copies`` and ``eco_insert_parts``):
+pool, the plateau rule's parts from the top ECO stage's own groups
+(``plateau_groups`` and ``eco_insert_parts``), which take every seed's
+comparison over at its first repeater, in the inverted form (18 cells):
 
 .. code-block:: text
 
-   plateau: seed 0 compares on _04363_
-   plateau                  part  1 at 591.3, 743.9 um: 17 cells in cluster 23 (17), 116.6 um
-   plateau                  part  5 at 594.1, 697.7 um: 17 cells in cluster 23 (17), 165.6 um
-   plateau                  part  8 at 756.0, 765.7 um: 17 cells in cluster 12 (17), 84.3 um
-   plateau                  8 parts, 136 cells, farthest cluster 165.6 um
+   plateau: seed 0 takes over net5253, inverted
+   plateau                  part  1 at 560.5, 732.1 um: 18 cells in cluster 23 (18), 97.7 um
+   plateau                  part  5 at 561.4, 680.1 um: 18 cells in cluster 23 (18), 150.6 um
+   plateau                  part  8 at 681.8, 746.7 um: 18 cells in cluster 12 (18), 139.6 um
+   plateau                  8 parts, 144 cells, farthest cluster 150.6 um
    peak_rule                part  7 at 2894.8, 806.5 um: 38 cells in cluster 18 (20), 1 (16), 19 (2), 238.3 um
    peak_rule                part  8 at 2897.3, 776.6 um: 38 cells in cluster 17 (20), 8 (15), 9 (2), 1 (1), 716.2 um
    peak_rule                8 parts, 304 cells, farthest cluster 744.7 um
@@ -219,29 +221,30 @@ A trial of the top's ECO stage
 The top's ECO stage (``flow/waal_fex/eco.tcl``, as ``make top-eco`` runs
 it, with ``ECO_REACH_UM`` at 920 and the ECO'd engine's views of run 11)
 was run by hand on this build's final top, as a trial of the pool, not as
-the ECO of record. With 117 spares a cluster it placed the eight parts in
+the ECO of record. In its first version, which took each comparison over
+at the comparator's own gate, it placed the eight parts of the 117 mix in
 five clusters, and its first repair round found 4 late registers, 78 nets
 over their limits and 34 slowed sources. It then took all 96 spare buffers
 of the top and stopped ("key sky130_fd_sc_hd__buf_4 not known in
 dictionary" in ``flow/lib/eco_close.tcl``, which has no message for an
-empty pool). With 155:
+empty pool). With 155 a cluster it placed all parts in clusters 23 and 12,
+but stopped on two comparison roots, each driven by an ``a22oi_1`` of the
+comparator, at 1.04 and 1.14 ns of slew against 1.0 ns. The stage's
+present version takes the comparison over at the first repeater, and on
+the final pool it closes:
 
 .. code-block:: text
 
-   eco: 136 spares used, 8 loads moved
-   eco: round 0, 0 late registers, 5 nets over their limits, 0 slowed sources
-   eco: round 3, 0 late registers, 2 nets over their limits, 0 slowed sources
-   eco: 6 spare buffers in 4 rounds
-   eco: spares_used 136 spare_buffers 6 electrical_violations 2 ... changed_setup_ss 0.698 setup_wns_ss 0.097 hold_wns_ss 0.538 hold_wns_ff 0.116
-   Error: eco.tcl, 64 touched nets are over their slew or capacitance limits
+   eco: 144 spares used, 8 loads moved
+   eco: round 0, 0 late registers, 7 nets over their limits, 0 slowed sources
+   eco: round 1, 0 late registers, 0 nets over their limits, 0 slowed sources
+   eco: spares_used 144 spare_buffers 7 electrical_violations 0 ... changed_setup_ss 1.392 setup_wns_ss 0.097 hold_wns_ss 0.539 hold_wns_ff 0.115
 
-The two nets left are the comparison roots of seeds 4 and 6, each driven
-by an ``a22oi_1`` of the comparator (``_09195_``, ``_09254_``) and now
-loaded only by a spare buffer of cluster 23 about 100 um away, at 1.04 and
-1.14 ns against the 1.0 ns limit. The repair takes the free buffer nearest
-to the driver, which stands in the cluster; a buffer beside such a driver,
-or the change taken one repeater further on, would be a matter for the ECO
-stage.
+``scripts/eco_touched.py`` against the final top gives 159 instances
+touched (all reconnected; none added, removed, resized or moved; fill and
+taps unchanged) of at most 421, 2% of the 21,095 placed cells with the
+spares; 2% of the function's 17,339 cells would be 346. Sign-off was not
+run on the trial.
 
 Not done
 --------

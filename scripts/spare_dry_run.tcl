@@ -91,8 +91,9 @@ proc module_inputs {path} {
 }
 
 # Parts of one case: {cells {NAME MASTER ...} centre {X Y}}. A case that
-# names the ECO's own procedure for its copies takes the parts that the
-# ECO stage makes of them (eco_insert_parts). Otherwise a case with copies
+# names the ECO's own procedure for its groups of copies (one netlist for
+# each form) takes the parts that the ECO stage makes of them
+# (eco_insert_parts). Otherwise a case with copies
 # places its whole netlist once for each copy, each part at the registers
 # that the copy names, and a case with changed registers takes the fan-in
 # cones of those registers and places each part at the registers that it
@@ -102,7 +103,14 @@ proc case_parts {case spec path} {
     set parts {}
     if {[dict exists $spec insert]} {
         source [dict get $spec insert_source]
-        return [dict get [eco_insert_parts $cells [[dict get $spec insert]]] parts]
+        set netlists [dict create]
+        dict for {form module} [dict get $spec forms] {
+            dict set netlists $form [file join [file dirname $path] $module.v]
+        }
+        foreach {group_cells copies} [[dict get $spec insert] $netlists] {
+            lappend parts {*}[dict get [eco_insert_parts $group_cells $copies] parts]
+        }
+        return $parts
     }
     if {[dict exists $spec changed]} {
         set found [eco_cone $cells [dict get $spec changed] [dict get $spec prefix]]

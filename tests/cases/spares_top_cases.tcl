@@ -18,8 +18,9 @@ proc seed_registers {pattern} {
 set spare_cases {}
 
 # Plateau rule of the peak check: the ECO of record. The dry run takes its
-# parts from the ECO's own copies, which stand at the root of each seed's
-# comparison; the copies here give the registers of its paths.
+# parts from the ECO's own groups, in either form by the polarity where
+# each seed's comparison is taken over; the copies here give the registers
+# of its paths.
 set copies {}
 foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previous}] \
     selected [seed_registers {u_candidate_sorter.selected[@n]}] \
@@ -28,7 +29,8 @@ foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previo
     lappend copies [list centre [list $above $selected] reads [list $current $newest] writes [list $above $selected]]
 }
 lappend spare_cases plateau [dict create module peak_plateau_spares copies $copies \
-    insert_source flow/waal_fex/plateau.tcl insert plateau_copies]
+    insert_source flow/waal_fex/plateau.tcl insert plateau_groups \
+    forms {plain peak_plateau_spares inverted peak_plateau_spares_inverted}]
 
 # Peak rule of design review DR-32, the comparison built anew
 set copies {}

@@ -30,13 +30,68 @@ set retimed_chains {cluster_engine {clk {0 1 2 3} ring_clk {4}}}
 set repair_design_margins {-cap_margin 20}
 set routed_design_margins {-cap_margin 20 -slew_margin 20}
 
-# Hold repair keeps 0.06 ns in hand at the top. The scan inputs' paths to
-# their retiming flops are the shortest hold paths of the chip, and the
-# flow counts their port delay from the mean arrival of the registers,
-# where sign-off counts it from the register nearest that mean; with
-# 0.02 ns in hand they came out 0.004 ns above zero at ff in sign-off.
-# With 0.1 ns the same paths lost their setup at ss (+0.007 ns).
+# Hold repair keeps 0.06 ns in hand at the top, and no more: after the
+# tree the router's own padding of endpoints that already meet the margin
+# is turned off (tools/hooks/hold.tcl). That padding was most of the top's
+# hold buffers (716 of release 1.2's 895), and its share swung by hundreds
+# of buffers with offsets of a few tens of picoseconds between the tree's
+# groups. The margin covers the extraction: the final repair times hold on
+# wires of the maximum rules, sign-off times ff on the minimum ones, and
+# the link ports' paths into their input registers came out 0.017 ns lower
+# in sign-off than in the flow. With 0.1 ns the scan inputs' paths to
+# their retiming flops lost their setup at ss (+0.007 ns).
 set hold_margin 0.06
+
+# Port delays at the fast corner. The constraints count each port's delay
+# from the register nearest the mean clock arrival. Sign-off times one
+# corner a session and takes the register nearest that corner's mean. The
+# flow times both corners in one session and gets one register for both,
+# which in release 1.2's layout saw the edge 0.018 ns later at ff than the
+# fast corner's own, so that hold repair saw the input ports' paths that
+# much easier than sign-off does. Before each hold repair on the tree, the
+# minimum port delays count from the register nearest the fast corner's
+# mean arrival.
+proc port_delays_at_fast_corner {} {
+    set written $::build/port_delays.sdc
+    write_sdc $written
+    set file [open $written]
+    set lines [split [read $file] "\n"]
+    close $file
+    file delete $written
+
+    # Register nearest the mean of each clock at ff, which is the earlier
+    # corner
+    set nearest {}
+    set edited {}
+    set ports {}
+    foreach line $lines {
+        set pattern {^set_(input|output)_delay .* -clock \[get_clocks \{?([^\]\}]+)\}?\] .*-min .*-reference_pin .* (\[get_ports (\{[^\}]+\}|[^\]]+)\])$}
+        if {![regexp $pattern $line -> kind clock port]} continue
+        if {![dict exists $nearest $clock]} {
+            set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+            set arrivals [lmap pin $pins { get_property $pin arrival_min_rise }]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set best [lindex [lsort -real -index 0 [lmap pin $pins arrival $arrivals {
+                list [expr {abs($arrival - $mean)}] [get_full_name $pin]
+            }]] 0 1]
+            dict set nearest $clock $best
+            puts "port delays at ff: $clock counts from $best"
+        }
+        regsub {\-reference_pin \[get_pins (\{[^\}]+\}|[^\]]+)\]} $line "-reference_pin \[get_pins {[dict get $nearest $clock]}\]" line
+        lappend edited $line
+        dict set ports [list $kind $clock $port] 1
+    }
+
+    # The old minimum delays go first, then the new ones come in
+    foreach key [dict keys $ports] {
+        lassign $key kind clock port
+        eval [list unset_${kind}_delay -min -clock [get_clocks $clock]] $port
+    }
+    foreach line $edited {
+        eval $line
+    }
+}
+source tools/hooks/hold.tcl
 
 # The final repair keeps 0.15 ns of setup in hand. The scan inputs' paths
 # into their retiming flops carry hold buffers for ff, and their setup at

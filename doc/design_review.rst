@@ -955,3 +955,220 @@ reconnected against 358). The engine's pool lies within 202 um of every
 cell, and the area and utilization figures (4,493 um², 55.7%) are right.
 These figures are of the layouts that the review read, with clusters of 40
 spares. Run record Spare cells gives those of run 10.
+
+DR-36 to DR-43 come from a review of the top's spare pool plan, the
+scripts that place and check the pool, and the top's metal-only ECO that
+the pool must serve. The reading covered the Spare cells section of the
+specification at commit ``f1fae80`` (Top pool above all), with
+``flow/lib/spares.tcl``, ``flow/waal_fex/spares.tcl``,
+``flow/lib/final.tcl``, ``flow/waal_fex/setup.tcl``, ``mk/spares.mk``,
+``mk/targets.mk`` and ``scripts/spare_check.tcl`` at that commit. The
+reach and dry-run scripts (``scripts/spare_reach.tcl``,
+``scripts/spare_dry_run.tcl``) and the top's change cases
+(``tests/cases/spares_top_*``) were read as they stood before their first
+commit. The ECO side was read at ``9eda3fc`` (``flow/lib/eco.tcl``,
+``flow/waal_fex/eco.tcl``, ``flow/waal_fex/plateau.tcl``). The cases were
+worked on release 1.2's routed top (``build/waal_fex/final``, DEF sha256
+``9003b057``), read-only: the plan's own ``spare_centres`` with 24
+clusters, the ECO's ``eco_repeater_root`` and ``eco_assign`` on those
+centres with the plan's mix, setup slack and slew at ss on the top's own
+extraction, and the ss Liberty's tables with the section's RC line. The
+spare check of the top rebuilt with the plan's pool (DEF sha256
+``d00d4263``) was read. No layout, dry run, reach script, ECO stage or
+sign-off was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 12 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-36
+     - The reach of 920 um assumes a pool ``buf_4`` beside the placed gate
+       and a second one beside the spare. The top has neither. Its pool
+       holds four ``buf_4`` in each cluster, 96 in all, and no buffer grid
+       like the engine's, and those buffers stand in their clusters. The
+       plateau change reads, for each seed, the 24 tower-sum registers and
+       the comparator output at the root of the repeater chain. 191 of the
+       192 registers are ``sdfxtp_1``, whose Q nets carry 6 to 10 fF today,
+       and the comparator is an ``a21oi_1`` or ``a22oi_1`` in seven of the
+       eight seeds. At ss, on the section's own wire of 0.1815 fF per um, an
+       ``sdfxtp_1`` with an ``xnor2_1`` at the far end reaches the 1.0 ns
+       slew limit at about 310 um and its 102.5 fF capacitance limit at
+       about 500 um. The ``a21oi_1`` reaches 1.0 ns at about 160 um and the
+       ``a22oi_1`` at about 145 um. The register's clock-to-output delay
+       rises from 0.78 to 1.39 ns at 300 um, and every existing path of
+       that register pays it. The derivation bounds none of this.
+     - blocks the top's metal-only ECO
+     - Derive the reach from the drivers that the cases read, the weakest
+       register and gate output among them, driving the wire and the spare
+       inputs at ss, with the part's own levels and the delay that the
+       register's existing paths then gain. Where that reach is shorter
+       than the way to a cluster, give the top single spare buffers beside
+       the register banks that the cases read (the tower sums, the header
+       energies), as the engine's grid does, and count them in the pool.
+       ``make spares-reach`` prints both figures and takes the smaller.
+     - open
+   * - DR-37
+     - Each plateau part needs 12 of a cluster's 16 ``xnor2_1``, so the
+       eight seeds need eight clusters. Their tower-sum registers lie at x
+       506 to 716 um and y 654 to 777 um, across the border of the west
+       band and spine 1. With the plan's 24 centres on release 1.2's top,
+       the ECO's own assignment (parts centred on the first repeater, reach
+       920 um) puts the eight parts whole into clusters 23, 12, 24, 21, 22,
+       13, 3 and 4. Only the first three lie within 310 um of all 24
+       registers of their seed. Clusters 3 and 4 stand 180 and 74 um up SRAM
+       gaps 1 and 2, so 26 wires of each of those seeds climb a gap. In all,
+       120 of the 192 register inputs run more than 310 um and 62 more than
+       500 um (Manhattan, register to cluster centre), and the comparator
+       outputs run 80 to 651 um. At the east end the tie order's fourth part
+       goes to the gap 7 cluster, 364 um from ``wins_pair[27]``, and reads
+       ``header_energy`` registers up to 802 um away, 11 of its 32 of them
+       ``sdfxtp_1``. The mix holds one part whole, but too few clusters
+       stand within a driver's reach of the change's logic. Repair would
+       need a spare buffer on about 127 nets, against 24 ``buf_4`` in the
+       west band's and spine 1's clusters and 96 in the pool.
+     - blocks the top's metal-only ECO
+     - Size the pool from where each case's logic stands as well as from
+       the logic area. The plateau needs about 96 ``xnor2_1`` within an
+       ``sdfxtp_1``'s reach of the tower sums, for example two clusters
+       there with 48 each, and the tie order needs the same beside the
+       header energies. The dry run of DR-38 shows it.
+     - open
+   * - DR-38
+     - The dry run's plateau case centres each copy on the seed's
+       ``above_previous`` and ``selected`` registers, and the section says
+       that the ECO places its parts so. The ECO centres a part on the loads
+       that it takes over, the first repeater beside the comparator. On
+       release 1.2's top ``above_previous`` stands at x 2,895 to 2,908 um
+       and ``selected`` at 3,048 to 3,074 um (spine 6), and the first
+       repeaters at x 586 to 756 um, about 2,200 um further west. With the plan's centres
+       the dry run's places put the parts into clusters 18, 1, 19, 9, 8 and
+       17 and split the last two, 7 cells in cluster 19 or 8 and 10
+       elsewhere, and the run still passes, since ``eco_assign`` accepts a
+       split part. The peak rule case (DR-32) is also centred on
+       ``above_previous``, while it reads the same 24 registers at the west
+       end, so no cluster can lie within 920 um of both ends. The dry run
+       would pass it, because it measures only from a part's centre to its
+       cluster and never the input and output wires that the reach is
+       about. ``make spares-top`` likewise measures the nearest spare of
+       each master apart, though a part needs all its cells in one cluster.
+     - blocks a later metal-only change (the dry run proves another
+       change)
+     - Take the plateau's parts from ``plateau_copies`` and
+       ``eco_insert_parts``, as the ECO stage does, and describe every other
+       case by the block nets that it reads and the loads that it takes
+       over. Report for each part the farthest input driver and output load
+       from its cluster, and fail on a split part and on a wire beyond its
+       driver's reach. The peak rule case as written must then fail.
+     - open
+   * - DR-39
+     - The centres of ``f1fae80`` (one cluster for each region, further ones
+       by logic area per cluster) leave cells beyond the stated reach.
+       ``spare_centres`` on release 1.2's top puts the east band's one
+       cluster at (3,101.6, 776.6) um and leaves the output buffer
+       ``output8639`` at (3,677.9, 44.9) um 1,164.7 um from the nearest
+       centre. The spare check of the top rebuilt with this pool (17,339
+       placed cells) gives 1,136.9 to 1,178.2 um for every master at that
+       cell. It passes only because ``mk/targets.mk`` at ``f1fae80`` still
+       holds ``TOP_SPARE_DISTANCE_MAX`` at 1,400 um, while the section says
+       that it holds 920 um.
+     - blocks ``make signoff`` (the spare check at the stated limit)
+     - Place further clusters by distance until every cell of the function
+       lies within the reach less a cluster's own spread, and only then by
+       logic area. Hold ``TOP_SPARE_DISTANCE_MAX``, the flow's reach and
+       the derivation to one figure, and state the count that results.
+     - open
+   * - DR-40
+     - The run takes the platform's layer RC for met3 and met4 (0.1567 ohm
+       and 0.1815 fF per um). The routed top's own extraction gives 0.21 to
+       0.24 fF per um of pin distance on the spine's long nets (seed 0's
+       repeater chain, 62.2 to 68.6 fF of wire for each 290 um between its
+       ``inv_2`` repeaters). At 0.235 fF per um the section's own
+       ``buf_4`` run reaches its 1.79 ns budget at 720 um and the 1.0 ns
+       slew at 970 um, not at 920 and 1,250 um. The run also takes one
+       ``nand2_2`` as the spare, while the plateau part is four levels deep
+       (``xnor2_1``, ``nand4_2``, ``nor3_2``, ``or2_2``), and it leaves out
+       the delay that the new load adds to the source register's existing
+       paths, which DR-29 found in the engine.
+     - costs a redesign later (a reach about a fifth too long)
+     - Take the wire's capacitance and resistance per um from the routed
+       top's extraction of long met3 and met4 nets, and run each case's own
+       driver, part depth and load. Take the slowed existing paths of each
+       source register off its slack.
+     - open
+   * - DR-41
+     - ``make spares-top-case`` compares its log with
+       ``tests/cases/spares_top_far.expected`` and ``make
+       spares-dry-run-case`` with ``tests/cases/spares_dry_small.expected``.
+       Neither file exists, so both targets fail on the missing file
+       whatever the check prints, and neither case has been seen to fail
+       for its own reason. The top's dry run and ``make spares-reach`` have
+       no bad case. The top's case moves every ``nand4_2`` spare to the
+       south-west corner, about 5,000 um from the far cells, which shows a
+       gross fault but not the limit's edge. ``scripts/ci_checks.sh`` runs
+       neither the engine's dry run nor its bad case, and
+       ``scripts/signoff_all.sh`` runs neither the top's dry run, ``make
+       spares-reach`` nor ``make spares-top-case``, although the section
+       says that the engine's dry run runs in CI and the top's in ``make
+       signoff``.
+     - minor (checks)
+     - Commit the expected lines from a run that fails for the intended
+       reason. Add a bad case for the top's dry run (the pool cut to the
+       west band's clusters), one for the reach (a limit that differs from
+       the derivation), and one that moves a single cluster just beyond the
+       reach. Run the dry runs and their cases in CI and in ``make
+       signoff`` as the section says.
+     - open
+   * - DR-42
+     - The region table puts the peak check in the spine. On release 1.2's
+       top its tower sums and comparators stand at the west end (137 of its
+       named cells in the west band, 55 in spine 1) and its
+       ``above_previous`` registers in spine 6, which is what misled the
+       dry run's centres (DR-38). The north margin holds no ring or accept
+       logic. ``u_top_ring`` has 292 cells in spine 3, 131 in spine 4 and
+       20 in gap 4, and the readout controller, which takes the accepts,
+       sits in the east band. Gap 0 holds link input cells and no capture
+       registers. The nine gap clusters serve 8.5% of the logic area
+       (17,035 um²) and the west band's five serve 37.4% (75,122 um²),
+       about 1,900 um² a cluster against 15,000 um², so clusters follow
+       the logic for 6 of the 24 only.
+     - minor (documents)
+     - Give each unit its place from the layout in the region table (the
+       peak check's two ends, the ring in spines 3 and 4), and say that one
+       cluster for each region puts more than a third of the pool into the
+       gaps.
+     - open
+   * - DR-43
+     - Both new scripts begin by listing the environment variables that
+       they read, which the project's style keeps out of a file's first
+       lines. Two rows of the change-case table join facts with a colon
+       ("greater than the next one's: the frozen comparison OR a 12-bit
+       equality"). The section says that with the ``_2`` sizes synthesis
+       builds each XOR from an OAI and a NAND, but the 30-cell netlist of
+       ``make top-eco-synth`` with release 1.2's mix still holds three
+       ``xor2_2``. The 30 and 17 cells a seed and the pool's area and
+       utilization name no run or netlist.
+     - minor (style)
+     - Start the scripts with a short line, rewrite the two table rows as
+       plain sentences, say "nine of the twelve", and name the synthesis
+       run and the layout that each figure comes from.
+     - open
+
+Found sound in the same reading: the section's run gives 0.539 ns at no
+distance, 1.779 ns at 920 um, 1.888 ns at 1,000 um and a 0.994 ns slew at
+1,250 um, as stated. The slacks that it quotes (2.612 ns at a seed's
+``newest``, 1.890 ns at ``header_energy[16]``, 3.250 ns at counter 4's
+``count[0]`` and 5.322 ns at ``chain_valid[2]``) are those of release
+1.2's routed top at ss. The clusters by region (5, 1, 1, 2, 1, 1, 2, 1, 1
+and 9) and their cell counts and logic areas come out of ``spare_centres``
+as the table gives them, the spine's regions 0 and 7 are empty because
+the engine row starts east of gap 1's centre and ends west of gap 7's, and
+no centre falls on a macro. A cluster of 94 spares and its tie cell covers
+822 um², and the utilization of 6.5% without and 7.1% with the spares is
+right for 3,105,525 um² of core outside the macros. The ECO's assignment
+with parts centred on the first repeater keeps every plateau part whole in
+one cluster.

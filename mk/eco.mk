@@ -166,7 +166,7 @@ engine-eco-gds: $(ECO_FINAL)/cluster_engine.gds
 #
 # The logic that the stage adds for each seed is synthesized alone with the
 # top's spare logic masters, as the engine's change is with the engine's.
-TOP_SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/waal_fex/setup.tcl | grep -v -e __sdf -e __dlygate -e __diode)
+TOP_SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/waal_fex/spares.tcl | grep -v -e __sdf -e __dlygate -e __diode)
 ECO_TOP_SYNTH := $(BUILD)/eco/waal_fex/synth
 ECO_TOP_PLATEAU := eco/peak_plateau_spares.v
 ECO_TOP_PLATEAU_SDC := constraints/eco/peak_plateau_spares.sdc constraints/common/derates.sdc
@@ -176,9 +176,9 @@ ECO_TOP_PLATEAU_SDC := constraints/eco/peak_plateau_spares.sdc constraints/commo
 ECO_TOP_FORMS := peak_plateau_spares peak_plateau_spares_inverted
 ECO_TOP_NETLISTS := $(foreach form,$(ECO_TOP_FORMS),$(ECO_TOP_SYNTH)/$(form)/$(form).v)
 define eco_top_form
-$(eval $(call stamp,$(ECO_TOP_SYNTH)/$(1)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/setup.tcl))
+$(eval $(call stamp,$(ECO_TOP_SYNTH)/$(1)/inputs.sha256,$(ECO_TOP_PLATEAU) $(ECO_TOP_PLATEAU_SDC) tools/synthesis.tcl flow/waal_fex/spares.tcl))
 $(ECO_TOP_SYNTH)/$(1)/$(1).v: $(ECO_TOP_SYNTH)/$(1)/inputs.sha256
-	@test -n "$$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	@test -n "$$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/spares.tcl"; exit 1; }
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(ECO_TOP_PLATEAU)" SYNTH_CELLS_ONLY="$$(TOP_SPARE_LOGIC)" \
 	SYNTH_SDC=constraints/eco/peak_plateau_spares.sdc SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
 	$$(SYNTHESIS) > $$(@D)/synth.log 2>&1
@@ -225,7 +225,7 @@ $(ECO_TOP)/synth_full/waal_fex.v: $(ECO_TOP)/synth_full/inputs.sha256
 # The top's ECO stage: the plateau logic of every seed on the top's spares,
 # in the metal layers only, timed with the ECO'd engine's views
 $(eval $(call stamp,$(ECO_TOP_FINAL)/inputs.sha256,$(BUILD)/waal_fex/final/waal_fex.odb $(ECO_TOP_NETLISTS) \
-	$(call SETUP_TCL,waal_fex) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/waal_fex/plateau.tcl flow/waal_fex/eco.tcl tools/hooks/routed.tcl \
+	$(call SETUP_TCL,waal_fex) flow/lib/eco.tcl flow/lib/eco_close.tcl flow/lib/spares.tcl flow/waal_fex/spares.tcl flow/waal_fex/plateau.tcl flow/waal_fex/eco.tcl tools/hooks/routed.tcl \
 	$(TOP_SDC) $(ECO_ENGINE_LEF) $(ECO_ENGINE_LIBS) mk/targets.mk))
 $(ECO_TOP_FINAL)/waal_fex.odb: $(ECO_TOP_FINAL)/inputs.sha256
 	FLOW_BLOCK=waal_fex FLOW_ENGINE_VIEWS=$(ECO_VIEWS) ECO_NETLISTS="$(ECO_TOP_NETLISTS)" \

@@ -72,9 +72,9 @@ TOP_CASE_NAMES := peak_rule tie_order status_counter readout_field
 DRY_CASE_SYNTH = SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" $(SYNTHESIS)
 
 $(eval $(call stamp,$(DRY_TOP)/inputs.sha256,$(foreach name,$(TOP_CASE_NAMES),tests/cases/spares_top_$(name).v) \
-	tests/cases/spares_top_cases.sdc constraints/common/derates.sdc flow/waal_fex/setup.tcl tools/synthesis.tcl))
+	tests/cases/spares_top_cases.sdc constraints/common/derates.sdc flow/waal_fex/spares.tcl tools/synthesis.tcl))
 $(DRY_TOP)/netlists.done: $(DRY_TOP)/inputs.sha256 $(ECO_TOP_NETLISTS)
-	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/setup.tcl"; exit 1; }
+	@test -n "$(TOP_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex/spares.tcl"; exit 1; }
 	@for name in $(TOP_CASE_NAMES); do \
 	    mkdir -p $(DRY_TOP)/$$name; \
 	    SYNTH_TOP=spares_top_$$name SYNTH_OUT=$(DRY_TOP)/$$name SYNTH_FILES=tests/cases/spares_top_$$name.v \

@@ -6,6 +6,7 @@
 # the figure, nor may the flow's spare_reach.
 
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 
 proc fail {text} {
     puts "FAIL $text"
@@ -259,7 +260,7 @@ puts "reach $reach um"
 
 # The flow and the targets may keep a shorter reach, never a longer one
 if {![info exists spare_reach] || ![string is double -strict $spare_reach] || $spare_reach > $reach} {
-    fail "spare_reach in flow/$block/setup.tcl is [expr {[info exists spare_reach] ? $spare_reach : "not set"}], above the reach of $reach um"
+    fail "spare_reach in flow/$block/spares.tcl is [expr {[info exists spare_reach] ? $spare_reach : "not set"}], above the reach of $reach um"
 }
 if {![info exists ::env(SPARE_LIMIT)] || ![string is double -strict $::env(SPARE_LIMIT)] || $::env(SPARE_LIMIT) > $reach} {
     fail "TOP_SPARE_DISTANCE_MAX is [expr {[info exists ::env(SPARE_LIMIT)] ? $::env(SPARE_LIMIT) : "not set"}], above the reach of $reach um"

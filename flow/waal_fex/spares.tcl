@@ -1,5 +1,51 @@
 # Spare clusters of the top by floorplan region
 
+# Mix and count. Only the final stage reads them, so a change of the pool
+# reruns no earlier stage.
+# The mix holds one part of each of the top's change cases whole: a seed's
+# peak rule, a pair of the sorter's tie order, a status counter and a
+# readout field, with buffers for long wires, reset flops, delay cells and
+# a diode. It holds four seeds' parts of the plateau rule, so that all
+# eight go into the two clusters beside the comparators. With two a
+# cluster, four parts stood 300 to 440 um from the sums that they read, and
+# the ECO's repair found 78 nets over their limits and ran out of spare
+# buffers. The peak rule's inverters, OAI and AOI are sized so that the six
+# clusters within reach of the above_previous registers hold all eight of
+# its parts. The drive strengths are one step above the smallest,
+# because a spare usually drives a longer wire than a placed gate. XOR and
+# XNOR are the smallest, since inside a part they drive only the next gate
+# of their own cluster; with the larger ones synthesis builds an equality
+# from OAI and NAND pairs, and the plateau rule took 30 cells a seed
+# instead of 17.
+set spare_clusters 24
+
+# Reach of a spare (um): the longest run to a spare and back that the top's
+# change cases carry at ss (make spares-reach, which also holds this figure
+# and TOP_SPARE_DISTANCE_MAX in mk/targets.mk to its derivation)
+set spare_reach 920
+set spare_cluster {
+    sky130_fd_sc_hd__xnor2_1       48
+    sky130_fd_sc_hd__inv_2         18
+    sky130_fd_sc_hd__xor2_1         8
+    sky130_fd_sc_hd__o21ai_2        12
+    sky130_fd_sc_hd__a21oi_2        8
+    sky130_fd_sc_hd__nand2_2        6
+    sky130_fd_sc_hd__or2_2          8
+    sky130_fd_sc_hd__and2_2         4
+    sky130_fd_sc_hd__nor2_2         4
+    sky130_fd_sc_hd__nand4_2        12
+    sky130_fd_sc_hd__buf_4          8
+    sky130_fd_sc_hd__a22oi_2        4
+    sky130_fd_sc_hd__nand3_2        2
+    sky130_fd_sc_hd__nor3_2         4
+    sky130_fd_sc_hd__mux2_2         2
+    sky130_fd_sc_hd__fa_2           2
+    sky130_fd_sc_hd__sdfrtp_1       2
+    sky130_fd_sc_hd__dlygate4sd3_1  2
+    sky130_fd_sc_hd__diode_2        1
+}
+
+
 # Region of a cell at (x, y), from the placed macros: the north margin
 # above the SRAM row, each SRAM gap with the foot of the spine below it,
 # the aligner's band west of the engine row and the sorter's band east of

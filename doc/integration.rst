@@ -447,17 +447,18 @@ ECO's own build and sign-off) comes first. The target fails when an item is
 missing, when a constraint file does not read alone, and when a file differs
 from the one that sign-off read.
 
-The signed-off set is run 10, gathered by ``make handoff`` (``HANDOFF_SET``
-is ``signed`` by default) from ``build/``. The ECO'd set is run 11 (the
-metal-only presampler ECO of run record Metal-only presampler ECO, applied
-to run 10's engine), gathered
-by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``, which holds the
-same folders as ``build/`` (each level's ``final`` and ``abstract``, and
-``flat``), with the sign-off runs of the ECO's configurations in
-``build/signoff/LEVEL-eco``. In the ECO'd set the top's database, DEF,
-netlist and SPEF are the signed-off top's, since the ECO changes the engine
-alone, and the top's GDS and views are written again with the ECO'd
-engine's. ``make signoff`` writes both sets. Each folder can also be named on
+The signed-off set is run 12 (release 1.3: the engine of run 10 and the
+top with its spare pool by floorplan region), gathered by ``make
+handoff`` (``HANDOFF_SET`` is ``signed`` by default) from ``build/``. The
+ECO'd set is run 13, which carries both changes: the metal-only
+presampler ECO on the engine (run record Metal-only presampler ECO) and the
+metal-only plateau ECO on the top (run record Top metal-only ECO). It is
+gathered by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``, which
+holds the same folders as ``build/`` (each level's ``final`` and
+``abstract``, and ``flat``), with the sign-off runs of the ECO's
+configurations in ``build/signoff/LEVEL-eco``. In the ECO'd set both
+levels' databases, DEFs, netlists, GDS and views are the ECO'd ones.
+``make signoff`` writes both sets. Each folder can also be named on
 its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
 ``HANDOFF_SIGNOFF_waal_fex``, ``HANDOFF_FLAT``).
 
@@ -544,7 +545,7 @@ resets. A spare is free while every input is on its own cluster's tie net.
 spares of a level, the largest distance from any cell to a free spare of
 each type, and each cluster's place.
 
-.. list-table:: Spare clusters of release 1.2 (tie cell's place, um)
+.. list-table:: Spare clusters of release 1.3 (tie cell's place, um)
    :header-rows: 1
 
    * - level
@@ -558,23 +559,37 @@ each type, and each cluster's place.
        (433, 494), from the engine's lower left corner; the grid buffers
        about 70 um apart over the whole engine
    * - ``waal_fex``
-     - 8
-     - 70
-     - (252, 627), (628, 627), (288, 812), (918, 929), (1,860, 725),
-       (1,864, 1,092), (2,949, 692), (2,983, 1,070), from the die's lower
-       left corner
+     - 24, by floorplan region
+     - 155
+     - west band: (260, 439), (476, 513), (237, 763), (480, 749); spine:
+       (759, 739), (1,172, 774), (1,711, 733), (1,743, 945), (1,964, 763),
+       (2,488, 749), (2,932, 717), (2,950, 986); east band (3,102, 774) and
+       its output buffers (3,678, 203); SRAM gaps 0 to 8: (34, 1,098),
+       (486, 1,280), (955, 1,174), (1,408, 1,138), (1,837, 1,100),
+       (2,271, 1,130), (2,760, 1,157), (3,177, 1,201), (3,642, 1,176);
+       north margin (1,926, 1,587), from the die's lower left corner
 
-A later change is made as the presampler ECO was (Waal-FEX specification,
-ECO plan). The changed module is synthesized with the level's spare masters
-only, its cones are mapped onto free spares cluster by cluster, and the
-touched nets are routed again. Repair uses spare buffers, spare diodes and
-routing only. The ECO's sign-off holds the base layers with ``[frozen]``,
-so any added, removed, resized or moved cell fails it. A change that needs
-a register connects a spare ``sdfrtp_1`` by hand today: its clock to a leaf
-net of its clock, its reset to the level's reset, its scan enable to
-``scan_en`` and its scan input into a chain, and ``make floorplan-check-*``
-then checks the chain. Each engine copy holds the same pool, so a change in
-the engine uses the same spares in all four copies.
+A later change is made as the two ECOs were (Waal-FEX specification, ECO
+plan): the presampler change by cone copy on the engine, the plateau rule
+at the top by logic beside a net of the frozen netlist that stays equal
+(``make engine-eco``, ``make top-eco``). The new logic is synthesized with
+the level's spare masters only, mapped onto free spares part by part with
+the same assignment, and the touched nets are routed again. Repair uses
+spare buffers, spare diodes and routing only. The ECO's sign-off holds the
+base layers with ``[frozen]``, so any added, removed, resized or moved cell
+fails it. ``make spares-dry-run-engine`` and ``make spares-dry-run-top``
+map the planned change cases onto a level's placed pool without routing.
+In release 1.3 the top's ECO used 146 of its 3,720 spares and the engine's
+75 of 400, so about 3,574 and 325 stay free in the ECO'd set.
+
+A change that needs a register maps it onto a spare ``sdfrtp_1`` with the
+trial stage of the design review's DR-31 (``make eco-register``): its clock
+on a leaf net of the registers that it feeds, its reset on the level's
+reset where it resets, its scan enable on ``scan_en`` and its scan input
+spliced into the nearest chain of its clock, with the chain file written
+beside the database. That stage ran only on a trial form of the presampler
+change and is not the ECO of record. Each engine copy holds the same pool,
+so a change in the engine uses the same spares in all four copies.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~

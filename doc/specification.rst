@@ -2806,7 +2806,7 @@ Both changes are made in the metal layers only, on spare cells that the
 signed-off databases already hold (Floorplan, Spare cells), the presampler
 on the engine's and the plateau rule on the top's. Every cell keeps its
 master, place and orientation, fill stays, and nothing below the first
-metal changes. The engine's stage is described below.
+metal changes. The engine's stage is described first, then the top's.
 
 The patched ``depth_weighting`` is synthesized alone with the engine's
 spare logic masters only, and the fan-in cones of the 28 ``front_sum``
@@ -2845,14 +2845,43 @@ the 365 (2% of the 18,272 placed cells, spares included) that the ECO may
 touch (``make engine-eco-touched``). Run record Metal-only presampler ECO
 gives the figures.
 
+The top's stage (``make top-eco``) maps the plateau rule without copying a
+cone. The frozen netlist already compares each seed's next tower sum with
+its current one: an ``a21oi_1`` or ``a22oi_1`` beside the tower-sum
+registers at the spine's west end, and a chain of six to eight repeaters,
+about 290 um apart, that carries the result 2.4 mm east to the seed's
+``above_previous`` register and the sorter's selection. The change keeps
+both and adds only the equality of the two 12-bit sums. It takes the
+comparison over at the first repeater, which drives more strongly than the
+comparator's own gate, and where the net carries "not less than the next"
+the new logic is ``not_below_next & (current != newest)`` (the inverted
+form in ``eco/peak_plateau_spares.v``, synthesized with the top's spare
+logic masters alone, 18 cells a seed). Its output takes over the net's one
+load, the second repeater, and the rest of the chain carries the new
+comparison to both of its old loads. Rebuilding each seed's comparator
+instead would take 38 cells a seed.
+
+Each seed's logic is one part. It stands at the centre of the pins that it
+connects, its 24 tower-sum registers and the two repeaters, and goes whole
+to the nearest cluster within the reach that holds it, by the engine's
+assignment. Repair, antenna rounds and the stage's checks are the
+engine's (``flow/lib/eco_close.tcl``). The stage reads the ECO'd engine's
+views, so the chip that it gives carries both changes. In release 1.3 the
+eight parts went to clusters 23 and 12 beside the comparators, and repair
+took two spare buffers in one round: 146 spares used and 154 instances
+touched against the 398 (2% of the 19,937 placed cells, spares included)
+that the ECO may touch (``make top-eco-touched``). Run record Top
+metal-only ECO gives the figures.
+
 The ECO is signed off in its own configurations, one for the engine and one
 for the top, with the same limits as the frozen design. The engine's
 configuration checks its function with the copy's bench lists at both
 levels, proves its final netlist equal to the synthesized patched RTL, and
 holds the ports, pins, pin order, outline, base layers and clock tree of
-the signed-off database. The top is then reassembled with the ECO engine's
-views, signed off in its own configuration, and timed flat across both
-levels.
+the signed-off database. The top's configuration proves the ECO'd top
+equal to the copy's synthesized top, holds the ports, pins, outline, base
+layers and clock tree of the signed-off top, times it with the ECO'd
+engine's views, and the chip is timed flat across both levels.
 
 The all-layer ECO of releases 1.0 and 1.1, which added 128 cells in free
 sites, stays buildable at release 1.1's commit.

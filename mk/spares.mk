@@ -46,28 +46,48 @@ spares-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb
 
 # --- Reach and dry runs of the spare pools ---
 #
-# Reach of the top's spares from timing at ss on the routed top: a run to
-# a spare and back against the slack of the top's change cases (Waal-FEX
-# specification, Spare cells). TOP_SPARE_DISTANCE_MAX takes its figure.
+# Reach of the top's spares from timing at ss on the routed top (Waal-FEX
+# specification, Spare cells): the buffered run against the slack of the
+# top's change cases, which TOP_SPARE_DISTANCE_MAX must not exceed, and
+# the unbuffered reach of every driver that the cases read. The figures
+# file carries the extracted wire and the drivers' reach to the top's dry
+# run, and is written before the limits are held to the run.
 SPARE_TOP_FINAL := $(BUILD)/waal_fex/final
 SPARE_TOP_CASES := tests/cases/spares_top_cases.tcl
-spares-reach: $(SPARE_TOP_FINAL)/waal_fex.odb
-	@FLOW_BLOCK=waal_fex SPARE_DB=$< SPARE_SPEF=$(SPARE_TOP_FINAL)/waal_fex.spef SPARE_CASES=$(SPARE_TOP_CASES) \
-		SPARE_SETUP_KEEP=$(FLAT_SETUP_MIN) SPARE_LIMIT=$(TOP_SPARE_DISTANCE_MAX) $(LAYOUT) scripts/spare_reach.tcl > $(SPARE_TOP_FINAL)/spare_reach.log 2>&1; \
-	status=$$?; grep '^FAIL ' $(SPARE_TOP_FINAL)/spare_reach.log; \
-	sed -n '/^case /,$$p' $(SPARE_TOP_FINAL)/spare_reach.log | grep -v '^\['; exit $$status
+DRY_TOP := $(BUILD)/spares/top
+DRY_ENGINE := $(BUILD)/spares/engine
+SPARE_REACH_FIGURES := $(DRY_TOP)/reach.tcl
+SPARE_REACH = FLOW_BLOCK=waal_fex SPARE_DB=$(SPARE_TOP_FINAL)/waal_fex.odb SPARE_SPEF=$(SPARE_TOP_FINAL)/waal_fex.spef \
+	SPARE_CASES=$(SPARE_TOP_CASES) SPARE_SETUP_KEEP=$(FLAT_SETUP_MIN) $(LAYOUT) scripts/spare_reach.tcl
+
+$(SPARE_REACH_FIGURES): $(SPARE_TOP_FINAL)/waal_fex.odb $(SPARE_TOP_FINAL)/waal_fex.spef $(SPARE_TOP_CASES) \
+	scripts/spare_reach.tcl scripts/spare_drive.tcl flow/waal_fex/spares.tcl mk/targets.mk
+	@mkdir -p $(@D) && rm -f $@
+	@SPARE_LIMIT=$(TOP_SPARE_DISTANCE_MAX) SPARE_REACH_OUT=$@ $(SPARE_REACH) > $(DRY_TOP)/spare_reach.log 2>&1; \
+	test -s $@ || { grep '^FAIL \|^Error' $(DRY_TOP)/spare_reach.log || tail -n 5 $(DRY_TOP)/spare_reach.log; exit 1; }
+
+spares-reach: $(SPARE_REACH_FIGURES)
+	@grep '^FAIL ' $(DRY_TOP)/spare_reach.log; sed -n '/^case /,$$p' $(DRY_TOP)/spare_reach.log | grep -v -e '^\[' -e '^FAIL '; \
+	! grep -q '^FAIL ' $(DRY_TOP)/spare_reach.log
+
+# The reach must fail on a limit far above the derivation
+spares-reach-case: $(SPARE_REACH_FIGURES)
+	! SPARE_LIMIT=5000 SPARE_REACH_OUT= $(SPARE_REACH) > $(DRY_TOP)/spare_reach_case.log 2>&1
+	$(call expect_lines,$(DRY_TOP)/spare_reach_case.log,tests/cases/spares_reach_limit.expected)
 
 # The top's limit must fail on its pool with every nand4_2 spare moved to
-# the core's south-west corner
+# the core's south-west corner, and with the cluster at the south-east
+# corner moved just beyond the limit from the output buffers that it serves
+SPARE_TOP_CASE = FLOW_BLOCK=waal_fex FLOW_STAGE=final SPARE_DB=$(SPARE_TOP_FINAL)/waal_fex.odb SPARE_DISTANCE_MAX=$(TOP_SPARE_DISTANCE_MAX) $(SPARE_CHECK)
 spares-top-case: $(SPARE_TOP_FINAL)/waal_fex.odb
-	! FLOW_BLOCK=waal_fex FLOW_STAGE=final SPARE_DB= SPARE_DISTANCE_MAX=$(TOP_SPARE_DISTANCE_MAX) FLOW_CASE=tests/cases/spares_top_far.tcl \
-		$(SPARE_CHECK) > $(SPARE_TOP_FINAL)/spares_far.log 2>&1
-	$(call expect_lines,$(SPARE_TOP_FINAL)/spares_far.log,tests/cases/spares_top_far.expected)
+	@mkdir -p $(DRY_TOP)
+	! FLOW_CASE=tests/cases/spares_top_far.tcl $(SPARE_TOP_CASE) > $(DRY_TOP)/spares_far.log 2>&1
+	$(call expect_lines,$(DRY_TOP)/spares_far.log,tests/cases/spares_top_far.expected)
+	! FLOW_CASE=tests/cases/spares_top_edge.tcl $(SPARE_TOP_CASE) > $(DRY_TOP)/spares_edge.log 2>&1
+	$(call expect_lines,$(DRY_TOP)/spares_edge.log,tests/cases/spares_top_edge.expected)
 
 # Netlists of the change cases, each synthesized alone with its level's
 # spare logic masters, one folder a case
-DRY_TOP := $(BUILD)/spares/top
-DRY_ENGINE := $(BUILD)/spares/engine
 TOP_CASE_NAMES := peak_rule tie_order status_counter readout_field
 DRY_CASE_SYNTH = SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" $(SYNTHESIS)
 
@@ -109,15 +129,25 @@ $(DRY_ENGINE)/netlists.done: $(DRY_ENGINE)/inputs.sha256 $(ECO_ENGINE)/synth/dep
 # free spares by the ECO's own assignment, each case on the whole pool,
 # without routing; a part with no cluster within reach fails. The engine's
 # runs on the pool placed on the globally placed engine, as spares-case
-# places it. $(call dry_run,NAME,LEVEL,STAGE,CASES,NETLISTS,REACH,EDIT,LOG)
+# places it, without wires. The top's holds each part's input and output
+# wires to their drivers' unbuffered reach, from the reach's figures.
+# $(call dry_run,NAME,LEVEL,STAGE,CASES,NETLISTS,REACH,EDIT,LOG,DATABASE,FIGURES,SPEF)
 define dry_run
-	@FLOW_BLOCK=$(2) FLOW_STAGE=$(3) SPARE_DB= FLOW_CASE=$(7) DRY_CASES=$(4) DRY_NETLISTS=$(5) DRY_REACH=$(6) \
-		$(LAYOUT) scripts/spare_dry_run.tcl > $(8) 2>&1; status=$$?; \
+	@FLOW_BLOCK=$(2) FLOW_STAGE=$(3) SPARE_DB=$(9) FLOW_CASE=$(7) DRY_CASES=$(4) DRY_NETLISTS=$(5) DRY_REACH=$(6) \
+		DRY_WIRES=$(10) DRY_SPEF=$(11) $(LAYOUT) scripts/spare_dry_run.tcl > $(8) 2>&1; status=$$?; \
 	sed -n '/^dry run of/,$$p' $(8) | grep -v -e '^eco: ' -e '^\['; grep '^FAIL .*is not set\|^FAIL can' $(8); exit $$status
 endef
 
-spares-dry-run-top: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done
-	$(call dry_run,top,waal_fex,final,$(SPARE_TOP_CASES),$(DRY_TOP),$(TOP_SPARE_DISTANCE_MAX),,$(DRY_TOP)/dry_run.log)
+spares-dry-run-top: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done $(SPARE_REACH_FIGURES)
+	$(call dry_run,top,waal_fex,final,$(SPARE_TOP_CASES),$(DRY_TOP),$(TOP_SPARE_DISTANCE_MAX),,$(DRY_TOP)/dry_run.log,$(SPARE_TOP_FINAL)/waal_fex.odb,$(SPARE_REACH_FIGURES),$(SPARE_TOP_FINAL)/waal_fex.spef)
+
+# The top's dry run must fail on its pool cut down to the west band's
+# clusters
+spares-dry-run-top-case: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done $(SPARE_REACH_FIGURES)
+	! FLOW_BLOCK=waal_fex FLOW_STAGE=final SPARE_DB=$(SPARE_TOP_FINAL)/waal_fex.odb FLOW_CASE=tests/cases/spares_top_dry_west.tcl \
+		DRY_CASES=$(SPARE_TOP_CASES) DRY_NETLISTS=$(DRY_TOP) DRY_REACH=$(TOP_SPARE_DISTANCE_MAX) DRY_WIRES=$(SPARE_REACH_FIGURES) \
+		DRY_SPEF=$(SPARE_TOP_FINAL)/waal_fex.spef $(LAYOUT) scripts/spare_dry_run.tcl > $(DRY_TOP)/dry_run_west.log 2>&1
+	$(call expect_lines,$(DRY_TOP)/dry_run_west.log,tests/cases/spares_top_dry_west.expected)
 
 spares-dry-run-engine: $(BUILD)/cluster_engine/global_place/cluster_engine.odb $(DRY_ENGINE)/netlists.done
 	$(call dry_run,engine,cluster_engine,global_place,tests/cases/spares_engine_cases.tcl,$(DRY_ENGINE),$(ENGINE_SPARE_DISTANCE_MAX),tests/cases/spares_placed.tcl,$(DRY_ENGINE)/dry_run.log)
@@ -130,4 +160,4 @@ spares-dry-run-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb $(D
 		$(LAYOUT) scripts/spare_dry_run.tcl > $(DRY_ENGINE)/dry_run_small.log 2>&1
 	$(call expect_lines,$(DRY_ENGINE)/dry_run_small.log,tests/cases/spares_dry_small.expected)
 
-.PHONY: spares-reach spares-top-case spares-dry-run-top spares-dry-run-engine spares-dry-run-case
+.PHONY: spares-reach spares-reach-case spares-top-case spares-dry-run-top spares-dry-run-top-case spares-dry-run-engine spares-dry-run-case

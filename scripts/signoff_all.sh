@@ -81,13 +81,13 @@ step top-clock-power make clock-power-top
 step engine-cells make cells-engine
 step top-cells make cells-top
 
-# Spare pool of each level against the plan; the top's reach from timing,
-# its limit seen to fail on spares moved away, and the top's change cases
-# mapped onto its pool
+# Spare pool of each level against the plan; the top's reach from timing
+# and the top's change cases mapped onto its pool, each with the bad cases
+# that it must reject
 step engine-spares make spares-engine
 step top-spares make spares-top spares-top-case
-step top-spares-reach make spares-reach
-step top-spares-dry-run make spares-dry-run-top
+step top-spares-reach make spares-reach-case spares-reach
+step top-spares-dry-run make spares-dry-run-top spares-dry-run-top-case
 
 # Outline, placement and scan targets of each level at placement start
 step engine-floorplan make floorplan-check-engine

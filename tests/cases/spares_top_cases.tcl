@@ -1,9 +1,14 @@
-# Change cases of the top for its spare pool. Each case is one module,
-# synthesized with the top's spare masters, and placed once for each copy:
-# a copy's part stands at the registers that it feeds (centre), or where
-# the ECO's own procedure (insert) puts it, and its
-# paths start or end at the registers that it reads or writes (touched).
-# Register names are those of the placed top without the flop's suffix.
+# Change cases of the top for its spare pool
+
+# Each case is one module, synthesized with the top's spare masters and
+# placed once for each copy: a copy's part stands at the registers that it
+# feeds (centre), or where the ECO's own procedure (insert) puts it. Its
+# paths start at the registers that it reads and end at those that it
+# writes, and read_nets names a procedure for the other block nets that it
+# reads. Register names are those of the placed top without the flop's
+# suffix. A case that the pool can't take is a listed miss (miss) of the
+# kinds of fault that it names (miss_faults), with its figures from the
+# dry run on the rebuilt top.
 
 proc seed_registers {pattern} {
     set names {}
@@ -28,9 +33,14 @@ foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previo
     newest [seed_registers {u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
     lappend copies [list centre [list $above $selected] reads [list $current $newest] writes [list $above $selected]]
 }
-lappend spare_cases plateau [dict create module peak_plateau_spares copies $copies \
+proc plateau_comparisons {} {
+    source flow/waal_fex/plateau.tcl
+    lmap above [plateau_registers] {lindex [eco_repeater_root [[$above findITerm D] getNet]] 0}
+}
+lappend spare_cases plateau [dict create module peak_plateau_spares copies $copies read_nets plateau_comparisons \
     insert_source flow/waal_fex/plateau.tcl insert plateau_groups \
-    forms {plain peak_plateau_spares inverted peak_plateau_spares_inverted}]
+    forms {plain peak_plateau_spares inverted peak_plateau_spares_inverted} miss_faults wire \
+    miss "5 tower-sum inputs of parts 2, 4 and 6 run 200 to 231 um against their registers' 190 to 220 um; the ECO stage's repair and sign-off's electrical check decide"]
 
 # Peak rule of design review DR-32, the comparison built anew
 set copies {}
@@ -39,7 +49,8 @@ foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previo
     newest [seed_registers {u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
     lappend copies [list centre [list $above] reads [list $current $newest] writes [list $above]]
 }
-lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies]
+lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies \
+    miss_faults {wire split} miss "centred on above_previous, it reads tower sums 1,824 to 3,096 um away against 110 to 360 um, and two parts split"]
 
 # Sorter tie order within each engine: pairs (0, 1), (2, 3), (4, 5), (6, 7)
 set copies {}
@@ -51,15 +62,18 @@ foreach {pair lower higher} {0 0 1 13 2 3 22 4 5 27 6 7} {
     lappend copies [list centre [list "u_candidate_sorter.wins_pair\[$pair\]"] reads $reads \
         writes [list "u_candidate_sorter.wins_pair\[$pair\]"]]
 }
-lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies]
+lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies \
+    miss_faults wire miss "64 header_energy and selected inputs run 146 to 451 um against their registers' 90 to 290 um"]
 
 # Status counter 4 counting by one
 lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
     copies [list [list centre [list {u_status_counters.g_counter[4].count[*]}] \
-    reads [list {u_status_counters.g_counter[4].count[*]}] writes [list {u_status_counters.g_counter[4].count[*]}]]]]
+    reads [list {u_status_counters.g_counter[4].count[*]}] writes [list {u_status_counters.g_counter[4].count[*]}]]] \
+    miss_faults {wire buffers} miss "12 count inputs run 211 to 243 um against 180 to 210 um, and 15 outputs need more than a cluster's 8 buf_4"]
 
 # Readout field: the incomplete flag in bit 63 of the first word
 lappend spare_cases readout_field [dict create module spares_top_readout_field source tests/cases/spares_top_readout_field.v \
     copies [list [list centre [list {u_readout_path.ro_data[63]}] \
     reads [list {u_readout_path.word_count[*]} {u_readout_path.chain2[63]} {u_readout_path.g_capture[3].pair_data[63]} \
-    u_readout_path.insert_last {u_readout_path.chain_valid[2]}] writes [list {u_readout_path.ro_data[63]}]]]]
+    u_readout_path.insert_last {u_readout_path.chain_valid[2]}] writes [list {u_readout_path.ro_data[63]}]]] \
+    miss_faults wire miss "9 inputs run 460 to 1,203 um against their registers' 200 to 680 um"]

@@ -958,25 +958,39 @@ cell into the first region that holds it, in the order of the table.
 
    * - region
      - rule, from the placed macros
-     - holds
+     - holds, in the release's rebuilt top
    * - north margin
      - above the SRAM row's north edge
-     - readout path cells above the row, scan retiming flops
+     - the readout chain above the row; no ring or accept logic
    * - SRAM gap 0 to 8
      - between two neighbouring SRAMs, or an end SRAM and the core edge
        (gaps 0 and 8), from the row's north edge down to two gap widths
        below its south edge, and within one gap width of the gap's centre
-     - read buffers, and the capture registers at the gap's foot
+     - read buffers and the SRAM wrappers' cells, the readout path's
+       capture registers in gaps 2 to 6 and 8, link input cells in gap 0,
+       and in gap 4 the reset synchronizers and a few ring and counter
+       cells
    * - west band
      - west of the engine row's west edge
-     - link inputs, aligner, column bus launch
+     - link inputs, aligner, column bus launch, and the peak check's tower
+       sums and comparators (137 of its 192 sum registers)
    * - east band
      - east of the engine row's east edge
-     - sorter, serializer, readout output registers
+     - sorter, serializer, and the readout controller, which takes the
+       accepts
    * - spine 1 to 6
      - the rest, cut at the centres of the gaps, so that spine k lies
        under SRAM k
-     - peak check, status counters, ring, readout chain
+     - spine 1 the other 55 tower sums and part of the bus launch, spines 3
+       and 4 the ring (292 and 131 cells) and the status counters, spine
+       6 the peak check's ``above_previous`` registers, the sorter's
+       selection and the write slot, and every spine the readout chain
+
+The peak check therefore has two ends: its sums and comparators at the
+west end, and its ``above_previous`` registers 2,300 um east in spine 6,
+joined by a chain of repeaters. The unit counts are of registers and other
+cells that keep their hierarchical names, in the release's rebuilt top
+(run record Top spares by floorplan region).
 
 Every region gets one cluster. Where some cells then lie beyond the reach
 (below) of every cluster, less 60 um for the spread of a cluster's spares
@@ -986,11 +1000,14 @@ most logic area per cluster. Where a region holds more than one, its cells
 are cut at medians as in the engine. Each cluster is centred on the cell
 of its region (or part of it) nearest to the centre of gravity of its
 logic, so no cluster centres on a macro. The floorplan has 18 regions, and
-we give the top 24 clusters. On the top of release 1.2's logic, rebuilt
-with the new pool (run record Top spares by floorplan region), one
-cluster covers 32 output buffers at the east edge, which stand up to
-1,150 um from the east band's own cluster, and five go to the most loaded
-regions:
+we give the top 24 clusters. One cluster for each region puts 9 of them,
+more than a third of the pool, into the gaps, which hold less than a tenth
+of the logic area, while the west band's 38% of it gets 4. The pool
+follows the logic for the remaining clusters only. On the top of release
+1.2's logic, rebuilt with the new pool (run record Top spares by floorplan
+region), one cluster covers 32 output buffers at the east edge, which
+stand up to 1,150 um from the east band's own cluster, and five go to the
+most loaded regions:
 
 .. list-table:: Clusters by region, on the logic of release 1.2's top
    :header-rows: 1
@@ -1049,17 +1066,18 @@ parts are centred on the registers that they feed.
      - cells a part
    * - plateau rule
      - a seed peaks when its sum is not less than the previous crossing's
-       and greater than the next one's: the frozen comparison OR a 12-bit
-       equality of the two sums
+       and greater than the next one's, which adds a 12-bit equality of
+       the two sums to the frozen comparison
      - 8, where the ECO stage takes each seed's comparison over
-     - 17, or 18 where a seed takes the inverted form
+     - 17, or 18 where a seed takes the inverted form (``make
+       top-eco-synth``)
    * - peak rule (DR-32)
      - ``above_previous`` takes ``~(current > newest)``, built anew
      - 8, each seed's ``above_previous``
      - 38
    * - sorter tie order
-     - a tie between the two seeds of one engine goes to eta 3: the frozen
-       comparison AND the inequality of the two 17-bit keys
+     - a tie between the two seeds of one engine goes to eta 3, so the
+       frozen comparison counts only where the two 17-bit keys differ
      - 4, ``wins_pair`` 0, 13, 22 and 27
      - 26
    * - status counter
@@ -1230,7 +1248,8 @@ parts are centred on the registers that they feed.
      - 31
      - 6
 
-A cluster holds 155 spares and its tie cell (1,352.5 um²), and takes one
+A cluster holds 155 spares and its tie cell (1,352.5 um² by the kit's
+cell sizes), and takes one
 part of every case whole, and four of the plateau rule (48 ``xnor2_1``, 12
 ``nand4_2``, 4 ``nor3_2`` and 8 ``or2_2``). The plateau rule's parts stand
 at the comparators, beside the tower sums whose 24 outputs each part reads,
@@ -1246,10 +1265,12 @@ six hold the peak rule's 96 inverters, 64 OAI and 40 AOI with a few to
 spare (18, 12 and 8 a cluster). The flops, delay cells, diode and buffers
 serve a new register, hold repair, antennas and long wires, as in the
 engine. XOR and XNOR are the smallest size, because inside a part they
-drive only the next gate of their own cluster. With the ``_2`` sizes
-synthesis builds each XOR from an OAI and a NAND, which together are
-smaller than one ``xor2_2``, and the plateau rule took 30 cells a seed
-instead of 17. The other drive strengths follow the engine's reasoning.
+drive only the next gate of their own cluster. With release 1.2's ``_2``
+sizes synthesis built nine of the plateau rule's twelve XORs from an OAI
+and a NAND, which together are smaller than one ``xor2_2``, and the rule
+took 30 cells a seed (``make top-eco-synth``'s script with release 1.2's
+masters) instead of 17. The other drive strengths follow the engine's
+reasoning.
 
 The reach of a spare comes from timing at ss. A change that uses a spare
 runs from a placed gate to the spare and back. We take a ``buf_4`` of the
@@ -1283,52 +1304,157 @@ inputs of those that it writes.
      - 5.322 ns
      - ``chain_valid[2]``, output
 
-The tie order leaves 1.79 ns for the run. The run takes 0.54 ns at no
-distance and 1.89 ns at 1,000 um, and stays within 1.79 ns up to 920 um.
-Its worst transition reaches the top's 1.0 ns limit at 1,250 um, so timing
-sets the reach at 920 um. The distance is that of the run's each way, from
-the placed gate to the spare. ``make spares-reach`` prints this derivation
-from the kit's data and the routed top, and fails where the flow's
-``spare_reach`` or ``TOP_SPARE_DISTANCE_MAX`` in ``mk/targets.mk`` exceed
-it. Both hold 920 um. On the top rebuilt with the new pool the tie order's
-slack is 1.906 ns and the derivation gives 930 um, so 920 um keeps 10 um
-in hand. ``make spares-top`` measures, for
-each spare type, the largest Manhattan distance from the centre of any
-placed standard cell of the function (taps, fill and spares aside) to the
-centre of the nearest free spare of that type, and fails above the limit.
-``make spares-top-case`` moves every ``nand4_2`` spare to the core's
-south-west corner and must see it fail.
+The tie order leaves 1.79 ns for the run. On the platform's wire the run
+takes 0.54 ns at no distance and 1.89 ns at 1,000 um, and stays within
+1.79 ns up to 920 um. Its worst transition reaches the top's 1.0 ns limit
+at 1,250 um, so timing sets the reach at 920 um. The distance is that of
+the run's each way, from the placed gate to the spare.
+
+The platform's wire is lighter than the top's own. ``make spares-reach``
+therefore also takes the wire from the routed top's extraction: every net
+with one driver and one load, neither a macro, at least 250 um apart and
+routed at least 80% on met3 and met4, per um of the distance between the
+two pins, so that a detour counts. We take the ninth decile of those nets'
+figures, C and R apart, because a change's wire may take any of these
+routes. The script prints the nets at the low and high ends and at the
+decile. The run is then repeated on that wire.
+
+The run assumes a pool buffer beside the placed gate, which the top does
+not have: its buffers stand in the clusters. A wire from a placed register
+or gate to a cluster is therefore driven by that register or gate itself.
+``make spares-reach`` gives the unbuffered reach of every driver that the
+cases read (the registers that they read and the seeds' comparison
+repeaters), with the driver's present load from the extraction and its
+input transition at ss, one spare input at the far end (the largest of
+the pool's logic inputs, 7.58 fF) and the extracted wire. The reach ends
+where the far end's transition passes 1.0 ns, the transition being the
+driver's widened by ln 9 times the wire's Elmore delay, or where the load
+passes the driver's capacitance limit. It also prints the delay that the
+driver's existing paths gain at that reach.
+
+.. list-table:: Reach on the release's rebuilt top (``make spares-reach``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - wire, mean of 452 long met3 and met4 nets
+     - 0.168 fF and 0.444 ohm per um
+   * - wire, ninth decile
+     - 0.236 fF and 0.613 ohm per um
+   * - least slack of the cases
+     - 1.833 ns, tie order at ``header_energy[16]``
+   * - buffered run, platform's wire
+     - 880 um by timing, 1,250 um by transition
+   * - buffered run, extracted wire
+     - 650 um by timing, 960 um by transition
+   * - unbuffered, ``sdfxtp_1`` at its worst load (37 fF)
+     - 90 um, and 240 um by capacitance
+   * - unbuffered, comparison repeaters (``inv_2``, ``clkinv_4``, ``inv_6``)
+     - 300, 740 and 820 um
+   * - delay that a driver's existing paths gain at its reach
+     - up to 0.44 ns
+
+``make spares-reach`` fails where the flow's ``spare_reach`` or
+``TOP_SPARE_DISTANCE_MAX`` in ``mk/targets.mk`` exceeds the buffered run on
+the extracted wire. Both hold 920 um, the figure derived on release 1.2's
+routed top from the platform's wire, and on the release's rebuilt top the
+check fails against 650 um. The pool stays as built, since its farthest cell
+stands 694 um from a spare of each type, above 650 um as well, and a
+smaller reach needs more clusters. This is open (design review DR-40).
+``make spares-reach-case`` runs the derivation with a limit of 5,000 um
+and must see it fail.
+
+``make spares-top`` measures, for each spare type, the largest Manhattan
+distance from the centre of any placed standard cell of the function
+(taps, fill and spares aside) to the centre of the nearest free spare of
+that type, and fails above the limit. ``make spares-top-case`` must see
+it fail twice: with every ``nand4_2`` spare moved to the core's south-west
+corner, and with the cluster at the south-east corner, which alone serves
+the output buffers there, moved 800 um west, which puts them 9 to 30 um
+beyond the limit.
 
 The top carries 24 clusters, 3,720 spares and 24 tie cells in 32,461 um².
-Its placed cells of the function cover 200,819 um², 6.5% of the core
-outside the macros (3,105,525 um²), and 7.5% with the spares. Release 1.2's
-eight clusters of 70 took 4,945 um², and their farthest cell stood
-1,396 um from a spare. On the rebuilt top every cell lies within 681 um of
-a free spare of each type.
+On the top rebuilt in run record Top spares by floorplan region, its placed
+cells of the function cover 200,819 um², 6.5% of the core outside the
+macros (3,105,525 um²), and 7.5% with the spares. Release 1.2's eight
+clusters of 70 took 4,945 um², and their farthest cell stood 1,396 um
+from a spare. On that top every cell lay within 681 um of a free spare of
+each type, and on the release's rebuilt top within 694 um (``make
+spares-top``).
 
-A dry run shows that every case fits. ``make spares-dry-run-top`` maps
+A dry run shows whether every case fits. ``make spares-dry-run-top`` maps
 every part of every case onto the final top's free spares with the ECO's
 own assignment, each case on the whole pool, with the reach of 920 um
-between a part's centre and the centre of its cluster's free spares. It
-prints each part's cluster and distance and fails when a part finds no
-cluster within reach. On the rebuilt top every part fits: the plateau
-rule's eight parts, at the comparators in the west of the spine, each whole
-in one of the two clusters beside them, 85 to 151 um away, the peak rule's
-six whole and two split over three and four clusters (up to 745 um), and
-the tie order, the counter and the field each whole. ``make
-spares-dry-run-engine`` does the same for the engine's four forms of the
-presampler change on the pool placed on the globally placed engine, within
-the engine's 280 um. The 4.0, 3.5 and 4.5 ns forms fit (one cell of the 4.5
-ns form from the next cluster). The rounded form, whose parts now
-synthesize to 38 and 35 cells with 21 and 15 inverters and 13 and 12 full
-adders against a cluster's 8 and 11 (the table above gives the figures of
-release 1.2's synthesis), needs spares 302 um away, and stays a listed miss
-of the engine's pool, which this release keeps as released. Its dry run
-reports it and would fail once it fits, so that the list is kept true.
-``make spares-dry-run-case`` must see that dry run fail on the engine's
-pool cut down to its first cluster. The engine's dry run runs in CI and the
-top's in ``make signoff``. Their results are in the run record Top spares
-by floorplan region.
+between a part's centre and the centre of its cluster's free spares. The
+plateau rule's parts are those of the top's ECO stage (``plateau_groups``
+and ``eco_insert_parts``), whose inputs are the block nets that the stage
+reads (the 24 tower sums and the comparison at the first repeater) and
+whose outputs take over that repeater's loads. The other cases are
+described by the registers that they read and write: each part of a copy
+reads every register that the copy reads, and each of its cells that
+drives an output loads the farthest register that the copy writes. For
+each part the run prints its clusters and the farthest input driver and
+output load, and it fails when a part finds no cluster within reach, when
+a part is split over clusters, or when a wire is longer than its driver's
+unbuffered reach from ``make spares-reach``'s figures with the wire's
+far-end load. An output beyond its spare's own reach may take a free
+``buf_4`` of its cluster, as the ECO stage's repair does. An input can't,
+since no pool buffer stands beside the placed drivers.
+
+On the release's rebuilt top every case fits its clusters, but none fits
+the wires,
+and each is a listed miss of the kinds of fault that it names:
+
+.. list-table:: Dry run of the top's cases on the release's rebuilt top
+   :header-rows: 1
+
+   * - case
+     - clusters
+     - wires beyond their driver's reach
+   * - plateau rule
+     - each part whole in cluster 23 or 12, 85 to 149 um away
+     - 5 tower-sum inputs of three parts, 200 to 231 um against 190 to
+       220 um; 4 outputs take a ``buf_4`` of cluster 12
+   * - peak rule (DR-32)
+     - six whole, two split over three and four clusters, up to 745 um
+     - 192 tower-sum inputs, 1,824 to 3,096 um against 110 to 360 um
+   * - sorter tie order
+     - each whole, up to 244 um
+     - 64 ``header_energy`` and ``selected`` inputs, 146 to 451 um against
+       90 to 290 um
+   * - status counter
+     - whole in cluster 15, 173 um
+     - 12 count inputs, 211 to 243 um against 180 to 210 um; 15 outputs
+       need a ``buf_4`` where the cluster has 8
+   * - readout field
+     - whole, 524 um
+     - 9 inputs, 460 to 1,203 um against 200 to 680 um
+
+The figures rest on the ninth-decile wire and the largest spare input, so
+they are pessimistic. The plateau rule's five inputs lie within 5% of
+their reach, and the ECO stage repairs and times its own result on the
+routed database (ECO plan), so the dry run does not block it. For the
+other cases, the registers that they read stand beyond an unbuffered
+register's reach from every cluster, and only single buffers beside those
+registers, as the engine's grid has, would take them (design review DR-36
+and DR-37). The dry run reports a listed miss and fails once it fits, so
+that the list is kept true. ``make spares-dry-run-top-case`` must see the
+run fail on the pool cut down to the west band's clusters, where the four
+cases at the east end find no cluster within reach.
+
+``make spares-dry-run-engine`` does the same for the engine's four forms
+of the presampler change on the pool placed on the globally placed engine,
+within the engine's 280 um, without the wire check, since that engine has
+no extraction. The 4.0, 3.5 and 4.5 ns forms fit (one cell of the 4.5 ns
+form from the next cluster). The rounded form, whose parts now synthesize
+to 38 and 35 cells with 21 and 15 inverters and 13 and 12 full adders
+against a cluster's 8 and 11 (the table above gives the figures of release
+1.2's synthesis), needs spares 302 um away, and stays a listed miss of the
+engine's pool, which this release keeps as released. ``make
+spares-dry-run-case`` must see that dry run fail on the engine's pool cut
+down to its first cluster. The engine's dry run and its case run in CI.
+The top's reach, dry run and their cases run in ``make signoff``. Their
+results are in the run record Top spares by floorplan region.
 
 Placement and tie-offs
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -1439,8 +1439,8 @@ register's reach from every cluster, and only single buffers beside those
 registers, as the engine's grid has, would take them (design review DR-36
 and DR-37). The dry run reports a listed miss and fails once it fits, so
 that the list is kept true. ``make spares-dry-run-top-case`` must see the
-run fail on the pool cut down to the west band's clusters, where the four
-cases at the east end find no cluster within reach.
+run fail on the pool cut down to the clusters west of the engine row,
+where the four cases at the east end find no cluster within reach.
 
 ``make spares-dry-run-engine`` does the same for the engine's four forms
 of the presampler change on the pool placed on the globally placed engine,

@@ -141,8 +141,8 @@ endef
 spares-dry-run-top: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done $(SPARE_REACH_FIGURES)
 	$(call dry_run,top,waal_fex,final,$(SPARE_TOP_CASES),$(DRY_TOP),$(TOP_SPARE_DISTANCE_MAX),,$(DRY_TOP)/dry_run.log,$(SPARE_TOP_FINAL)/waal_fex.odb,$(SPARE_REACH_FIGURES),$(SPARE_TOP_FINAL)/waal_fex.spef)
 
-# The top's dry run must fail on its pool cut down to the west band's
-# clusters
+# The top's dry run must fail on its pool cut down to the clusters west
+# of the engine row
 spares-dry-run-top-case: $(SPARE_TOP_FINAL)/waal_fex.odb $(DRY_TOP)/netlists.done $(SPARE_REACH_FIGURES)
 	! FLOW_BLOCK=waal_fex FLOW_STAGE=final SPARE_DB=$(SPARE_TOP_FINAL)/waal_fex.odb FLOW_CASE=tests/cases/spares_top_dry_west.tcl \
 		DRY_CASES=$(SPARE_TOP_CASES) DRY_NETLISTS=$(DRY_TOP) DRY_REACH=$(TOP_SPARE_DISTANCE_MAX) DRY_WIRES=$(SPARE_REACH_FIGURES) \

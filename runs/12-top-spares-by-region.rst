@@ -246,6 +246,103 @@ taps unchanged) of at most 421, 2% of the 21,095 placed cells with the
 spares; 2% of the function's 17,339 cells would be 346. Sign-off was not
 run on the trial.
 
+The review's rows on the reach and the dry run
+----------------------------------------------
+
+Design review DR-36 to DR-43 found that the reach assumed a pool buffer
+beside every placed gate, which the top doesn't have, took the platform's
+wire, and that the dry run measured a part's centre only. ``make
+spares-reach`` now also takes the wire from the routed top's extraction
+and derives the unbuffered reach of every driver that the cases read, and
+the top's dry run holds each part's input and output wires to their
+drivers' reach (Waal-FEX specification, Spare cells). Both ran on the
+release's rebuilt top (final DEF sha256 ``04ad12c9``, release 1.2's engine
+views), read-only, and the reach also on release 1.2's routed top:
+
+.. code-block:: text
+
+   FAIL spare_reach in flow/waal_fex/spares.tcl is 920 um, above the buffered reach
+   FAIL TOP_SPARE_DISTANCE_MAX is 920 um, above the buffered reach
+   long met3 and met4 nets: 452, 205925 um of pin distance, 0.1679 fF and 0.4442 ohm per um on average (0.1091 to 0.4239 fF)
+   wire per um, ninth decile: 0.2358 fF, 0.6129 ohm
+   least slack 1.833 ns (case tie_order), 0.10 ns kept, 1.733 ns for the run
+   driver, arc                    count   load   input slew    by slew     by cap cap limit (fF)    delay added
+   sdfxtp_1 CLK-Q                   455   37.3        0.217         90        240          102.5          0.295
+   inv_2 A-Y                          4   59.6        0.306        300        600          209.7          0.388
+   sdfrtp_1 CLK-Q                    23   24.8        0.132        180        350          115.4          0.423
+   buffered reach on the platform's wire: by timing 880 um, by slew 1250 um
+   buffered reach on the extracted wire: by timing 650 um, by slew 960 um
+   unbuffered reach of the weakest driver, sky130_fd_sc_hd__sdfxtp_1: 90 um
+
+.. list-table:: Reach, release 1.2's routed top against the release's rebuilt top
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - rebuilt top
+   * - least slack of the cases (tie order)
+     - 1.890 ns
+     - 1.833 ns
+   * - wire, ninth decile of the long met3 and met4 nets
+     - 0.231 fF, 0.614 ohm per um (434 nets)
+     - 0.236 fF, 0.613 ohm per um (452 nets)
+   * - buffered run, platform's wire
+     - 920 um
+     - 880 um
+   * - buffered run, extracted wire
+     - 690 um
+     - 650 um
+   * - unbuffered, ``sdfxtp_1`` at its worst load
+     - 80 um
+     - 90 um
+   * - farthest cell from a spare of each type
+     - 1,396 um (eight clusters)
+     - 694 um
+
+The check fails on the rebuilt top against the 920 um that the flow and
+``mk/targets.mk`` hold, and it would fail on the platform's wire as well,
+since the tie order's slack fell by 0.07 ns in the rebuild. The pool was
+not changed: its farthest cell stands 694 um from a spare, so a limit of
+650 um needs more clusters, and the layout of record is being built with
+this pool. A first version of the script took the mean of the long nets
+(0.168 fF per um), which gave 960 um on release 1.2's top, so the result
+rests on the choice of the decile. We keep the decile because a change's
+wire may take any of these routes.
+
+The dry run passes with every top case a listed miss:
+
+.. code-block:: text
+
+   plateau                  part  4 wires: farthest input 231 um from u_peak_check.g_column\[1\].g_seed\[1\].newest\[1\]$_DFF_P_ (sdfxtp_1), farthest output load 638 um from spare_12_and2_2_2 (and2_2)
+   plateau                  4 outputs take a buf_4 of cluster 12, which has 8
+   MISS case plateau, listed: 5 tower-sum inputs of parts 2, 4 and 6 run 200 to 231 um against their registers' 190 to 220 um; the ECO stage's repair and sign-off's electrical check decide
+   MISS case peak_rule, listed: centred on above_previous, it reads tower sums 1,824 to 3,096 um away against 110 to 360 um, and two parts split
+   MISS case tie_order, listed: 64 header_energy and selected inputs run 146 to 451 um against their registers' 90 to 290 um
+   MISS case status_counter, listed: 12 count inputs run 211 to 243 um against 180 to 210 um, and 15 outputs need more than a cluster's 8 buf_4
+   MISS case readout_field, listed: 9 inputs run 460 to 1,203 um against their registers' 200 to 680 um
+   DRY RUN PASSED
+
+Every part still finds its clusters as before. The wires are what the pool
+can't serve: the registers that the tie order, the counter and the field
+read stand 146 to 1,203 um from their parts' clusters, and an
+``sdfxtp_1`` or ``sdfrtp_1`` reaches 90 to about 250 um unbuffered, by its
+present load. The plateau rule, the ECO of record, misses by 2 to 31 um
+on five of its 192 sum inputs under the model's pessimistic wire. The ECO
+stage's trial above ended with no net over its limits after placing seven
+spare buffers, and the stage's own repair and sign-off decide on the
+routed result, so the finding does not block it.
+
+The new bad cases fail as they must, each with its committed lines:
+``make spares-reach-case`` ("FAIL TOP_SPARE_DISTANCE_MAX is 5000 um, above
+the buffered reach"), ``make spares-dry-run-top-case`` on the six clusters
+west of the engine row (the four east cases find no cluster within
+reach), and the
+second half of ``make spares-top-case``, which moves the cluster at the
+south-east corner 800 um west and leaves the output buffers there 929 to
+950 um from a spare. The engine's dry run and its case pass as before. In
+a fresh build both took 55 s, the engine's synthesis and global placement
+included.
+
 Not done
 --------
 
@@ -256,4 +353,8 @@ and both pass. The spares add 3,744 cells to the top,
 so its placed instances rise from 17,908 to 21,083 with the pool, within
 the 24,000 cells of its limits should sign-off count the spares. No change was mapped through a
 layout here: the dry runs assign spares without routing, and the top's
-metal-only ECO is a later run.
+metal-only ECO is a later run. ``make spares-reach`` fails on the rebuilt
+top, so ``make signoff``'s reach step fails until the limit, the pool or
+the derivation changes. The top's change cases other than the plateau
+rule stay listed misses of the dry run, and no single buffers were added
+beside the registers that they read.

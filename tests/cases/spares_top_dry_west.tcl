@@ -1,5 +1,5 @@
 # A pool too small for the top: every spare east of the engine row's west
-# edge removed, which leaves the west band's clusters
+# edge removed, which leaves the clusters west of the engine row
 set block_db [ord::get_db_block]
 set engine_west ""
 foreach inst [$block_db getInsts] {

@@ -1033,7 +1033,17 @@ sign-off was run for this review.
        the register banks that the cases read (the tower sums, the header
        energies), as the engine's grid does, and count them in the pool.
        ``make spares-reach`` prints both figures and takes the smaller.
-     - open
+     - Applied in part. ``make spares-reach`` derives the unbuffered
+       reach of every driver that the cases read, with its present load,
+       on the routed top's extracted wire, and prints it beside the
+       buffered run. On the release's rebuilt top an ``sdfxtp_1`` at its
+       worst load reaches 90 um, the comparison repeaters 300 to 820 um,
+       and a driver's existing paths gain up to 0.44 ns at its reach. The
+       buffered figure stays the pool's coverage limit. No single buffers
+       were added beside the register banks, because the layout of record
+       keeps its pool, so the dry run lists every top case but the plateau
+       rule as a miss of the wire check. Open for the pool's next
+       revision.
    * - DR-37
      - Each plateau part needs 12 of a cluster's 16 ``xnor2_1``, so the
        eight seeds need eight clusters. Their tower-sum registers lie at x
@@ -1059,7 +1069,14 @@ sign-off was run for this review.
        ``sdfxtp_1``'s reach of the tower sums, for example two clusters
        there with 48 each, and the tie order needs the same beside the
        header energies. The dry run of DR-38 shows it.
-     - open
+     - Applied for the plateau rule by the mix of 155, with four plateau
+       parts a cluster. ``make spares-dry-run-top`` on the release's
+       rebuilt top puts all eight parts whole into clusters 23 and 12, 85
+       to 149 um from their centres, and finds 5 of their 192 sum inputs 2
+       to 31 um beyond an ``sdfxtp_1``'s reach on the ninth-decile wire, a
+       listed miss that the ECO stage's own repair covers. Open for the tie
+       order, whose 64 ``header_energy`` and ``selected`` inputs run 146 to
+       451 um against 90 to 290 um.
    * - DR-38
      - The dry run's plateau case centres each copy on the seed's
        ``above_previous`` and ``selected`` registers, and the section says
@@ -1086,7 +1103,16 @@ sign-off was run for this review.
        over. Report for each part the farthest input driver and output load
        from its cluster, and fail on a split part and on a wire beyond its
        driver's reach. The peak rule case as written must then fail.
-     - open
+     - Applied for the top. The dry run takes the plateau rule's parts from
+       ``plateau_groups`` and ``eco_insert_parts``, describes the other
+       cases by the registers that they read and write, prints each part's
+       farthest input driver and output load, and fails on a split part
+       and on a wire beyond its driver's unbuffered reach. The peak rule as
+       written fails (192 inputs 1,824 to 3,096 um away, two parts split)
+       and is a listed miss. ``make spares-dry-run-top`` on the release's
+       rebuilt top passes with five listed misses. The engine's dry run
+       still accepts a split part and has no wire check, and ``make
+       spares-top`` still measures each master apart.
    * - DR-39
      - The centres of ``f1fae80`` (one cluster for each region, further ones
        by logic area per cluster) leave cells beyond the stated reach.
@@ -1103,7 +1129,12 @@ sign-off was run for this review.
        lies within the reach less a cluster's own spread, and only then by
        logic area. Hold ``TOP_SPARE_DISTANCE_MAX``, the flow's reach and
        the derivation to one figure, and state the count that results.
-     - open
+     - Applied for the coverage. One cluster goes to the cells beyond the
+       reach, and on the release's rebuilt top every cell lies within
+       694 um of a free spare of each type (``make spares-top``). ``make
+       spares-reach`` holds the flow's reach and ``TOP_SPARE_DISTANCE_MAX``
+       to the derivation, and it now fails, since both hold 920 um against
+       650 um derived on the extracted wire (DR-40).
    * - DR-40
      - The run takes the platform's layer RC for met3 and met4 (0.1567 ohm
        and 0.1815 fF per um). The routed top's own extraction gives 0.21 to
@@ -1121,7 +1152,18 @@ sign-off was run for this review.
        top's extraction of long met3 and met4 nets, and run each case's own
        driver, part depth and load. Take the slowed existing paths of each
        source register off its slack.
-     - open
+     - Applied in the derivation, open in its result. ``make
+       spares-reach`` takes the wire from the ninth decile of 452 long met3
+       and met4 nets of the routed top (0.236 fF and 0.613 ohm per um),
+       the cases' own drivers and loads for the unbuffered reach, and
+       prints the delay that their existing paths gain. The buffered run
+       still takes one ``nand2_2`` as the spare. On the release's rebuilt
+       top the buffered run reaches 650 um on the extracted wire and
+       880 um on the platform's, against the 920 um that the flow and the
+       targets hold, so the check fails. The pool's farthest cell stands
+       694 um from a spare, so a limit of 650 um needs more clusters in the
+       pool's next revision, and until then ``make signoff``'s reach step
+       fails.
    * - DR-41
      - ``make spares-top-case`` compares its log with
        ``tests/cases/spares_top_far.expected`` and ``make
@@ -1144,7 +1186,14 @@ sign-off was run for this review.
        the derivation), and one that moves a single cluster just beyond the
        reach. Run the dry runs and their cases in CI and in ``make
        signoff`` as the section says.
-     - open
+     - Applied. Every bad case has expected lines from a run that fails
+       for its own reason: the limit with ``nand4_2`` spares moved away and
+       with the south-east cluster moved 800 um west (929 to 950 um against
+       920 um), the engine's dry run on its first cluster, the top's on the
+       clusters west of the engine row, and the reach with a limit of
+       5,000 um. CI runs the engine's dry run and its case (55 s in a fresh
+       build), and ``make signoff`` runs the top's reach, dry run and spare
+       check with their cases.
    * - DR-42
      - The region table puts the peak check in the spine. On release 1.2's
        top its tower sums and comparators stand at the west end (137 of its
@@ -1163,7 +1212,11 @@ sign-off was run for this review.
        peak check's two ends, the ring in spines 3 and 4), and say that one
        cluster for each region puts more than a third of the pool into the
        gaps.
-     - open
+     - Applied. The region table gives each unit its place in the
+       release's rebuilt top (the peak check's two ends, the ring in spines
+       3 and 4, the north margin's readout chain, link inputs in gap 0),
+       and the section says that one cluster for each region puts 9 of the
+       24 into the gaps, which hold less than a tenth of the logic area.
    * - DR-43
      - Both new scripts begin by listing the environment variables that
        they read, which the project's style keeps out of a file's first
@@ -1178,7 +1231,11 @@ sign-off was run for this review.
      - Start the scripts with a short line, rewrite the two table rows as
        plain sentences, say "nine of the twelve", and name the synthesis
        run and the layout that each figure comes from.
-     - open
+     - Applied. Both scripts start with a short line, the two rows are
+       plain sentences, the section says that synthesis built nine of the
+       twelve XORs from an OAI and a NAND (30 cells with release 1.2's
+       masters, three of them ``xor2_2``), and the cell counts, area and
+       utilization name their synthesis run or layout.
 
 Found sound in the same reading: the section's run gives 0.539 ns at no
 distance, 1.779 ns at 920 um, 1.888 ns at 1,000 um and a 0.994 ns slew at

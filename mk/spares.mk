@@ -60,7 +60,7 @@ SPARE_REACH_FIGURES := $(DRY_TOP)/reach.tcl
 SPARE_REACH = FLOW_BLOCK=waal_fex SPARE_DB=$(SPARE_TOP_FINAL)/waal_fex.odb SPARE_SPEF=$(SPARE_TOP_FINAL)/waal_fex.spef \
 	SPARE_CASES=$(SPARE_TOP_CASES) SPARE_SETUP_KEEP=$(FLAT_SETUP_MIN) $(LAYOUT) scripts/spare_reach.tcl
 
-$(SPARE_REACH_FIGURES): $(SPARE_TOP_FINAL)/waal_fex.odb $(SPARE_TOP_FINAL)/waal_fex.spef $(SPARE_TOP_CASES) \
+$(SPARE_REACH_FIGURES): $(SPARE_TOP_FINAL)/waal_fex.odb $(SPARE_TOP_CASES) \
 	scripts/spare_reach.tcl scripts/spare_drive.tcl flow/waal_fex/spares.tcl mk/targets.mk
 	@mkdir -p $(@D) && rm -f $@
 	@SPARE_LIMIT=$(TOP_SPARE_DISTANCE_MAX) SPARE_REACH_OUT=$@ $(SPARE_REACH) > $(DRY_TOP)/spare_reach.log 2>&1; \

@@ -26,7 +26,7 @@ TOP_HOLD_BUFFERS_MAX ?= 1200
 # (Waal-FEX specification, Spare cells). The ECO'd engine is only
 # reported, since the spares it used leave gaps in the pool.
 ENGINE_SPARE_DISTANCE_MAX ?= 280
-TOP_SPARE_DISTANCE_MAX ?= 920
+TOP_SPARE_DISTANCE_MAX ?= 650
 ENGINE_ECO_SPARE_DISTANCE_MAX ?=
 
 # Clock network power from sign-off's instance table (mW)

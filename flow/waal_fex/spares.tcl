@@ -17,12 +17,12 @@
 # of their own cluster; with the larger ones synthesis builds an equality
 # from OAI and NAND pairs, and the plateau rule took 30 cells a seed
 # instead of 17.
-set spare_clusters 24
+set spare_clusters 29
 
 # Reach of a spare (um): the longest run to a spare and back that the top's
 # change cases carry at ss (make spares-reach, which also holds this figure
 # and TOP_SPARE_DISTANCE_MAX in mk/targets.mk to its derivation)
-set spare_reach 920
+set spare_reach 650
 set spare_cluster {
     sky130_fd_sc_hd__xnor2_1       48
     sky130_fd_sc_hd__inv_2         18

@@ -50,7 +50,7 @@ foreach above [seed_registers {u_peak_check.g_column[@c].g_seed[@s].above_previo
     lappend copies [list centre [list $above] reads [list $current $newest] writes [list $above]]
 }
 lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies \
-    miss_faults {wire split} miss "centred on above_previous, it reads tower sums 1,824 to 3,096 um away against 110 to 360 um, and two parts split"]
+    miss_faults {assignment wire split} miss "centred on above_previous, 2.4 mm east of the tower sums that it reads, its eight parts of 38 cells find no cluster within the 650 um reach that still holds their a22oi_2; the rule must be built beside the comparators, as the plateau rule is"]
 
 # Sorter tie order within each engine: pairs (0, 1), (2, 3), (4, 5), (6, 7)
 set copies {}
@@ -76,4 +76,4 @@ lappend spare_cases readout_field [dict create module spares_top_readout_field s
     copies [list [list centre [list {u_readout_path.ro_data[63]}] \
     reads [list {u_readout_path.word_count[*]} {u_readout_path.chain2[63]} {u_readout_path.g_capture[3].pair_data[63]} \
     u_readout_path.insert_last {u_readout_path.chain_valid[2]}] writes [list {u_readout_path.ro_data[63]}]]] \
-    miss_faults wire miss "9 inputs run 460 to 1,203 um against their registers' 200 to 680 um"]
+    miss_faults wire miss "8 inputs run 600 to 1,087 um against their registers' 200 to 680 um"]

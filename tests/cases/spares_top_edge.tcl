@@ -1,6 +1,7 @@
 # One cluster just beyond the reach: the top's cluster nearest to the
 # core's south-east corner, which alone serves the output buffers there,
-# moved 800 um west, so that they stand about 40 um beyond the limit
+# moved 340 um west, so that they stand just beyond the limit (17 to 38 um
+# on release 1.3's top)
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set nearest ""
@@ -13,7 +14,7 @@ foreach inst [$block_db getInsts] {
         set nearest_distance $distance
     }
 }
-set shift [expr {800 * [$block_db getDbUnitsPerMicron]}]
+set shift [expr {340 * [$block_db getDbUnitsPerMicron]}]
 foreach inst [$block_db getInsts] {
     if {[string match spare_${nearest}_* [$inst getName]]} {
         set box [$inst getBBox]

@@ -82,6 +82,10 @@ proc port_delays_at_fast_corner {} {
         dict set ports [list $kind $clock $port] 1
     }
 
+    if {![llength $edited]} {
+        error "port delays at ff: no minimum port delay counts from a register"
+    }
+
     # The old minimum delays go first, then the new ones come in
     foreach key [dict keys $ports] {
         lassign $key kind clock port

@@ -1070,11 +1070,13 @@ sign-off was run for this review.
        there with 48 each, and the tie order needs the same beside the
        header energies. The dry run of DR-38 shows it.
      - Applied for the plateau rule by the mix of 155, with four plateau
-       parts a cluster. ``make spares-dry-run-top`` on the release's
-       rebuilt top puts all eight parts whole into clusters 23 and 12, 85
-       to 149 um from their centres, and finds 5 of their 192 sum inputs 2
-       to 31 um beyond an ``sdfxtp_1``'s reach on the ninth-decile wire, a
-       listed miss that the ECO stage's own repair covers. Open for the tie
+       parts a cluster, and six clusters in the west band. ``make
+       spares-dry-run-top`` on release 1.3's top puts all eight parts whole
+       into clusters 24 and 12, up to 151 um from their centres, and finds
+       5 of their 192 sum inputs 2 to 31 um beyond an ``sdfxtp_1``'s reach
+       on the ninth-decile wire, a listed miss. The top's ECO stage on the
+       same top needed three spare buffers and left no net over its limits
+       (run record Top metal-only ECO). Open for the tie
        order, whose 64 ``header_energy`` and ``selected`` inputs run 146 to
        451 um against 90 to 290 um.
    * - DR-38
@@ -1129,12 +1131,12 @@ sign-off was run for this review.
        lies within the reach less a cluster's own spread, and only then by
        logic area. Hold ``TOP_SPARE_DISTANCE_MAX``, the flow's reach and
        the derivation to one figure, and state the count that results.
-     - Applied for the coverage. One cluster goes to the cells beyond the
-       reach, and on the release's rebuilt top every cell lies within
-       694 um of a free spare of each type (``make spares-top``). ``make
-       spares-reach`` holds the flow's reach and ``TOP_SPARE_DISTANCE_MAX``
-       to the derivation, and it now fails, since both hold 920 um against
-       650 um derived on the extracted wire (DR-40).
+     - Applied. Clusters go to the cells beyond the reach before the rest
+       go by logic area, and the count is 29, so that the four coverage
+       clusters leave the regions' own as they were. On release 1.3's top
+       every cell lies within 579 um of a free spare of each type (``make
+       spares-top``), and ``make spares-reach`` holds the flow's reach and
+       ``TOP_SPARE_DISTANCE_MAX`` at the 650 um that it derives.
    * - DR-40
      - The run takes the platform's layer RC for met3 and met4 (0.1567 ohm
        and 0.1815 fF per um). The routed top's own extraction gives 0.21 to
@@ -1152,18 +1154,14 @@ sign-off was run for this review.
        top's extraction of long met3 and met4 nets, and run each case's own
        driver, part depth and load. Take the slowed existing paths of each
        source register off its slack.
-     - Applied in the derivation, open in its result. ``make
-       spares-reach`` takes the wire from the ninth decile of 452 long met3
-       and met4 nets of the routed top (0.236 fF and 0.613 ohm per um),
-       the cases' own drivers and loads for the unbuffered reach, and
-       prints the delay that their existing paths gain. The buffered run
-       still takes one ``nand2_2`` as the spare. On the release's rebuilt
-       top the buffered run reaches 650 um on the extracted wire and
-       880 um on the platform's, against the 920 um that the flow and the
-       targets hold, so the check fails. The pool's farthest cell stands
-       694 um from a spare, so a limit of 650 um needs more clusters in the
-       pool's next revision, and until then ``make signoff``'s reach step
-       fails.
+     - Applied. ``make spares-reach`` takes the wire from the ninth
+       decile of the routed top's long met3 and met4 nets (0.236 fF and
+       0.613 ohm per um), the cases' own drivers and loads for the
+       unbuffered reach, and prints the delay that their existing paths
+       gain. Its buffered run gives 650 um on the extracted wire (880 um on
+       the platform's), and the flow, the targets and the pool of release
+       1.3 (29 clusters) now hold 650 um. The buffered run still takes one
+       ``nand2_2`` as the spare, which stays open.
    * - DR-41
      - ``make spares-top-case`` compares its log with
        ``tests/cases/spares_top_far.expected`` and ``make

@@ -1000,16 +1000,15 @@ most logic area per cluster. Where a region holds more than one, its cells
 are cut at medians as in the engine. Each cluster is centred on the cell
 of its region (or part of it) nearest to the centre of gravity of its
 logic, so no cluster centres on a macro. The floorplan has 18 regions, and
-we give the top 24 clusters. One cluster for each region puts 9 of them,
-more than a third of the pool, into the gaps, which hold less than a tenth
-of the logic area, while the west band's 38% of it gets 4. The pool
-follows the logic for the remaining clusters only. On the top of release
-1.2's logic, rebuilt with the new pool (run record Top spares by floorplan
-region), one cluster covers 32 output buffers at the east edge, which
-stand up to 1,150 um from the east band's own cluster, and five go to the
-most loaded regions:
+we give the top 29 clusters. One cluster for each region puts 9 of them
+into the gaps, which hold less than a tenth of the logic area. At the
+reach of 650 um four more cover cells that no region's cluster reaches,
+the ends of the north margin and the output buffers at the east edge, and
+the other seven go to the most loaded regions, six of them to the west
+band, which holds 38% of the logic area and the peak check's comparators.
+On release 1.3's top (run record Top spares by floorplan region):
 
-.. list-table:: Clusters by region, on the logic of release 1.2's top
+.. list-table:: Clusters by region, release 1.3
    :header-rows: 1
 
    * - region
@@ -1017,44 +1016,45 @@ most loaded regions:
      - logic area (um²)
      - clusters
    * - west band
-     - 5,498
-     - 75,122
-     - 4
+     - 5,127
+     - 73,294
+     - 6
    * - spine 1, 2
-     - 775, 730
-     - 9,166, 6,840
+     - 700, 652
+     - 8,574, 6,248
      - 1, 1
    * - spine 3, 4
-     - 1,944, 1,242
-     - 23,758, 13,096
+     - 1,862, 1,103
+     - 22,719, 11,811
      - 2, 1
    * - spine 5, 6
-     - 736, 2,921
-     - 5,499, 24,981
+     - 630, 2,844
+     - 4,484, 24,212
      - 1, 2
    * - east band
-     - 929
-     - 14,804
+     - 815
+     - 14,094
      - 1
    * - north margin
-     - 804
-     - 10,516
+     - 768
+     - 10,327
      - 1
    * - SRAM gaps 0 to 8
-     - 95 to 393 each, 1,760 in all
-     - 643 to 4,308 each, 17,035 in all
+     - 95 to 370 each, 1,680 in all
+     - 608 to 4,237 each, 16,735 in all
      - 1 each, 9
-   * - east edge, beyond the reach
-     - 32 of the east band's
+   * - beyond the reach of the regions' clusters
+     - 103 and 2 at the north margin's east end and east edge, 88 at its
+       west end, 65 output buffers at the east edge
      -
-     - 1
+     - 4
 
 The mix is sized from five change cases of the top. Each is a small module
 under ``tests/cases`` (the plateau rule is the ECO's own module in
 ``eco/``), synthesized with the top's spare logic masters alone, and each
 copy of it is one part. The plateau rule's parts are those of the top's ECO
-stage, each centred on the loads of the net that it takes over, its seed's
-comparison at the first repeater beside the comparator. The other cases'
+stage, each centred on the pins that it connects, its 24 tower-sum
+registers and the repeaters of its seed's comparison. The other cases'
 parts are centred on the registers that they feed.
 
 .. list-table:: Change cases of the top
@@ -1307,7 +1307,7 @@ inputs of those that it writes.
 The tie order leaves 1.79 ns for the run. On the platform's wire the run
 takes 0.54 ns at no distance and 1.89 ns at 1,000 um, and stays within
 1.79 ns up to 920 um. Its worst transition reaches the top's 1.0 ns limit
-at 1,250 um, so timing sets the reach at 920 um. The distance is that of
+at 1,250 um, so on that wire timing sets it at 920 um. The distance is that of
 the run's each way, from the placed gate to the spare.
 
 The platform's wire is lighter than the top's own. ``make spares-reach``
@@ -1332,7 +1332,7 @@ driver's widened by ln 9 times the wire's Elmore delay, or where the load
 passes the driver's capacitance limit. It also prints the delay that the
 driver's existing paths gain at that reach.
 
-.. list-table:: Reach on the release's rebuilt top (``make spares-reach``)
+.. list-table:: Reach on release 1.3's top (``make spares-reach``)
    :header-rows: 1
 
    * - figure
@@ -1342,7 +1342,7 @@ driver's existing paths gain at that reach.
    * - wire, ninth decile
      - 0.236 fF and 0.613 ohm per um
    * - least slack of the cases
-     - 1.833 ns, tie order at ``header_energy[16]``
+     - 1.835 ns, tie order at ``header_energy[16]``
    * - buffered run, platform's wire
      - 880 um by timing, 1,250 um by transition
    * - buffered run, extracted wire
@@ -1356,11 +1356,10 @@ driver's existing paths gain at that reach.
 
 ``make spares-reach`` fails where the flow's ``spare_reach`` or
 ``TOP_SPARE_DISTANCE_MAX`` in ``mk/targets.mk`` exceeds the buffered run on
-the extracted wire. Both hold 920 um, the figure derived on release 1.2's
-routed top from the platform's wire, and on the release's rebuilt top the
-check fails against 650 um. The pool stays as built, since its farthest cell
-stands 694 um from a spare of each type, above 650 um as well, and a
-smaller reach needs more clusters. This is open (design review DR-40).
+the extracted wire. Both hold 650 um, the figure that it derives on
+release 1.3's top. At release 1.2's 920 um, the figure of the platform's
+wire, the check failed, so the pool was built again at 650 um with 29
+clusters instead of 24 (design review DR-40).
 ``make spares-reach-case`` runs the derivation with a limit of 5,000 um
 and must see it fail.
 
@@ -1370,21 +1369,20 @@ distance from the centre of any placed standard cell of the function
 that type, and fails above the limit. ``make spares-top-case`` must see
 it fail twice: with every ``nand4_2`` spare moved to the core's south-west
 corner, and with the cluster at the south-east corner, which alone serves
-the output buffers there, moved 800 um west, which puts them 9 to 30 um
+the output buffers there, moved 340 um west, which puts them 17 to 38 um
 beyond the limit.
 
-The top carries 24 clusters, 3,720 spares and 24 tie cells in 32,461 um².
-On the top rebuilt in run record Top spares by floorplan region, its placed
-cells of the function cover 200,819 um², 6.5% of the core outside the
-macros (3,105,525 um²), and 7.5% with the spares. Release 1.2's eight
-clusters of 70 took 4,945 um², and their farthest cell stood 1,396 um
-from a spare. On that top every cell lay within 681 um of a free spare of
-each type, and on the release's rebuilt top within 694 um (``make
+The top carries 29 clusters, 4,495 spares and 29 tie cells in 39,224 um².
+On release 1.3's top its 16,181 placed cells of the function cover
+192,498 um², 6.2% of the core outside the macros (3,105,525 um²), and
+7.5% with the spares. Release 1.2's eight clusters of 70 took 4,945 um²,
+and their farthest cell stood 1,396 um from a spare. On release 1.3's top
+every cell lies within 579 um of a free spare of each type (``make
 spares-top``).
 
 A dry run shows whether every case fits. ``make spares-dry-run-top`` maps
 every part of every case onto the final top's free spares with the ECO's
-own assignment, each case on the whole pool, with the reach of 920 um
+own assignment, each case on the whole pool, with the reach of 650 um
 between a part's centre and the centre of its cluster's free spares. The
 plateau rule's parts are those of the top's ECO stage (``plateau_groups``
 and ``eco_insert_parts``), whose inputs are the block nets that the stage
@@ -1401,23 +1399,24 @@ far-end load. An output beyond its spare's own reach may take a free
 ``buf_4`` of its cluster, as the ECO stage's repair does. An input can't,
 since no pool buffer stands beside the placed drivers.
 
-On the release's rebuilt top every case fits its clusters, but none fits
-the wires,
-and each is a listed miss of the kinds of fault that it names:
+On release 1.3's top four cases fit their clusters and the peak rule does
+not, no case fits the wires, and each is a listed miss of the kinds of
+fault that it names:
 
-.. list-table:: Dry run of the top's cases on the release's rebuilt top
+.. list-table:: Dry run of the top's cases on release 1.3's top
    :header-rows: 1
 
    * - case
      - clusters
      - wires beyond their driver's reach
    * - plateau rule
-     - each part whole in cluster 23 or 12, 85 to 149 um away
+     - each part whole in cluster 24 or 12, up to 151 um away
      - 5 tower-sum inputs of three parts, 200 to 231 um against 190 to
-       220 um; 4 outputs take a ``buf_4`` of cluster 12
+       220 um; 5 outputs take a ``buf_4`` of their cluster
    * - peak rule (DR-32)
-     - six whole, two split over three and four clusters, up to 745 um
-     - 192 tower-sum inputs, 1,824 to 3,096 um against 110 to 360 um
+     - no cluster within 650 um of the ``above_previous`` registers still
+       holds the parts' ``a22oi_2``
+     - not reached
    * - sorter tie order
      - each whole, up to 244 um
      - 64 ``header_energy`` and ``selected`` inputs, 146 to 451 um against
@@ -1427,8 +1426,8 @@ and each is a listed miss of the kinds of fault that it names:
      - 12 count inputs, 211 to 243 um against 180 to 210 um; 15 outputs
        need a ``buf_4`` where the cluster has 8
    * - readout field
-     - whole, 524 um
-     - 9 inputs, 460 to 1,203 um against 200 to 680 um
+     - whole, 133 um
+     - 8 inputs, 600 to 1,087 um against 200 to 680 um
 
 The figures rest on the ninth-decile wire and the largest spare input, so
 they are pessimistic. The plateau rule's five inputs lie within 5% of
@@ -2191,7 +2190,11 @@ fanout checks still pass. Design repair buffers at the top fell from 1,542
 to 1,111. The hold margin at the top went from 0.05 to 0.02 ns for the
 scan inputs' port paths (run record Engines closed in their context), yet
 hold buffers rose from 1,608 to 1,838 with that layout's clock tree, so the
-hold margin is not what sets their number there. The engine's count is
+hold margin is not what sets their number there. The router's own padding
+of endpoints that already meet the margin does: in release 1.2 it was about
+716 of the top's 895 hold buffers. From release 1.3 the top's hold repair
+after the tree goes to the margin and no further, and the top has 115 (run
+record Top spares by floorplan region, Hold buffers). The engine's count is
 unchanged in run 06, since its layout did not change. The top's run 06
 count adds the 8 retiming flops of the ``ring_clk`` chains.
 

@@ -343,6 +343,111 @@ south-east corner 800 um west and leaves the output buffers there 929 to
 a fresh build both took 55 s, the engine's synthesis and global placement
 included.
 
+The pool at the derived reach
+----------------------------
+
+The reach that the extracted wire gives, 650 um, is what the flow and
+``mk/targets.mk`` now hold, so the top's final stage was run again at
+650 um. With the count kept at 24, the coverage rule took four clusters
+for the cells beyond 650 um (the ends of the north margin and the output
+buffers at the east edge) from the regions, the west band fell from four
+clusters to two, and the cluster beside the comparators moved 120 um west.
+The top's ECO stage then found 95 nets over their limits in its first
+round. With 29 clusters the regions keep what they had, the west band gets
+six, and the four coverage clusters come on top:
+
+.. code-block:: text
+
+   spares: cluster 12 in spine1 (700 cells, 8574 um2, 1 clusters) at 759.2, 735.8 um
+   spares: cluster 24 in west (5127 cells, 73294 um2, 6 clusters) at 488.8, 673.2 um
+   spares: cluster 26 for 103 cells beyond the reach at 2514.8, 1595.3 um
+   spares: cluster 27 for 88 cells beyond the reach at 1271.0, 1589.8 um
+   spares: cluster 28 for 65 cells beyond the reach at 3677.9, 398.5 um
+   spares: cluster 29 for 2 cells beyond the reach at 3453.9, 1581.7 um
+   spares: 29 clusters
+
+``make spares-top`` then gives every type within 579 um of every cell
+(``nand3_2``; ``xnor2_1`` 543 um), ``make spares-reach`` holds 650 um
+against 650 um, and ``make spares-dry-run-top`` passes with the five
+cases listed: the peak rule now finds no cluster within 650 um of its
+``above_previous`` registers that still holds its ``a22oi_2``, and the
+plateau rule's parts go whole to clusters 24 and 12, up to 151 um away. The
+bad cases' expected lines take the new limit, and the edge case moves its
+cluster 340 um, which leaves the output buffers 17 to 38 um beyond it.
+
+Hold buffers
+------------
+
+Release 1.2's top had 895 hold buffers against release 1.1's 625, and its
+tree 500 buffers against 489, although the engine's views had moved by
+picoseconds only. Following every ``hold*`` cell of both final databases
+to its timing endpoints:
+
+.. list-table:: Hold buffers by endpoint group, release 1.1 against 1.2
+   :header-rows: 1
+
+   * - endpoint group
+     - 1.1
+     - 1.2
+   * - link aligner, scan inputs (shift)
+     - 82
+     - 182
+   * - link input registers, from the link ports
+     - 55
+     - 141
+   * - top ring status snapshot, from the status counters
+     - 4
+     - 61
+   * - link aligner, data
+     - 0
+     - 54
+   * - readout path, scan inputs
+     - 22
+     - 57
+   * - candidate sorter, from the engines' ``cand_*`` pins
+     - 93
+     - 121
+   * - engine ``col_*`` inputs (minimum-delay budget)
+     - 127
+     - 104
+   * - all others
+     - 242
+     - 175
+   * - all
+     - 625
+     - 895
+
+250 of the 270 came from the global-route and final stages. The engine's
+views moved by picoseconds, but the top's synthesis reads the engine's ss
+view, so the top's netlist differed (8,308 against 8,340 cells), and with
+it the placement and the tree. Both trees are valid: whole groups of
+registers moved by a few tens of picoseconds against each other (the
+status counters 0.060 ns early at ff, the link input registers 0.025 ns
+late), well inside the clock stage's 0.2 ns balancing step. A picosecond
+change turned into hundreds of buffers because most of the buffers were
+padding. After the tree, the router's hold repair also pads endpoints that
+already meet the margin. Run again on each release's clock database with
+that padding off, the global-route stage needed 20 and 10 buffers instead
+of 325 and 486, and the final stage, which found no violation in either
+release, had padded 150 and 240. About 716 of release 1.2's 895 buffers
+were padding.
+
+The padding also hid a real gap. The constraints count each port's delay
+from the register nearest the mean clock arrival. Sign-off times one
+corner a session and takes the register nearest that corner's mean, while
+the flow times ss and ff together and got one register for both, 0.018 ns
+later at ff than sign-off's. With the padding off alone, sign-off's hold
+fell to +0.018 ns on the link ports.
+
+The fix has two parts. After the tree, hold repair goes to the level's
+0.06 ns margin and no further (``tools/hooks/hold.tcl``, the top only), and
+before each such repair the top's minimum port delays count from the
+register nearest the mean arrival at ff (``port_delays_at_fast_corner`` in
+``flow/waal_fex/setup.tcl``). The top's placement and tree came out
+identical, and the hold buffers fell to 115. The tree stays at 500, at its
+limit: three placements of one netlist gave 489, 500 and 506 buffers, and
+that spread is not addressed.
+
 Not done
 --------
 

@@ -32,31 +32,31 @@ cluster_engine-eco,timed_endpoints,12719
 cluster_engine-eco,wire_length_um,818280
 waal_fex,bench_cycles_per_crossing,8
 waal_fex,bench_latency_cycles,17
-waal_fex,cell_area_um2,205766
+waal_fex,cell_area_um2,231722
 waal_fex,core_area_um2,5.96527e+06
 waal_fex,die_area_um2,6.03063e+06
 waal_fex,excepted_endpoints,672
 waal_fex,exceptions,10
-waal_fex,hold_slack_ns,0.112013
+waal_fex,hold_slack_ns,0.044091
 waal_fex,max_delays_ns,12.5
 waal_fex,period_ns,12.5
-waal_fex,power_mw,110.645
-waal_fex,setup_slack_ns,0.123952
+waal_fex,power_mw,110.355
+waal_fex,setup_slack_ns,0.27968
 waal_fex,synth_cells,8340
 waal_fex,timed_endpoints,19223
-waal_fex,wire_length_um,2.69035e+06
+waal_fex,wire_length_um,2.71714e+06
 waal_fex-eco,bench_cycles_per_crossing,8
 waal_fex-eco,bench_latency_cycles,17
-waal_fex-eco,cell_area_um2,205766
+waal_fex-eco,cell_area_um2,231722
 waal_fex-eco,core_area_um2,5.96527e+06
 waal_fex-eco,die_area_um2,6.03063e+06
 waal_fex-eco,excepted_endpoints,672
 waal_fex-eco,exceptions,10
-waal_fex-eco,hold_slack_ns,0.112013
+waal_fex-eco,hold_slack_ns,0.044526
 waal_fex-eco,max_delays_ns,12.5
 waal_fex-eco,period_ns,12.5
-waal_fex-eco,power_mw,110.754
-waal_fex-eco,setup_slack_ns,0.123952
-waal_fex-eco,synth_cells,8340
+waal_fex-eco,power_mw,110.528
+waal_fex-eco,setup_slack_ns,0.276129
+waal_fex-eco,synth_cells,8309
 waal_fex-eco,timed_endpoints,19223
-waal_fex-eco,wire_length_um,2.69035e+06
+waal_fex-eco,wire_length_um,2.74551e+06

@@ -147,7 +147,14 @@ every sign-off run to the release bars. Other targets:
 | `make eco-bench-frozen` | the copy's testbenches on the frozen RTL, where its new cases must fail |
 | `make engine-eco`, `make engine-eco-gds` | the ECO as a scripted stage on the signed-off engine database, in the metal layers only, on its spare cells |
 | `make engine-eco-touched`, `make engine-eco-lef` | the instances that the ECO touched (2% at most), and its LEF against the signed-off one |
-| `make eco-chip` | the ECO'd engine's views and the chip reassembled with it, as the ECO's sign-off configurations read them |
+| `make eco-chip` | the ECO'd engine's views, the top's ECO on them and the ECO'd chip's GDS and views, as the ECO's sign-off configurations read them |
+| `make top-eco`, `make top-eco-synth` | the plateau ECO as a scripted stage on the signed-off top, in the metal layers only, on its spare cells, and the synthesis of its logic with the top's spare masters |
+| `make top-eco-touched` | the instances that the top's ECO touched (2% at most) |
+| `make spares-reach`, `make spares-reach-case` | the top's spare reach derived from timing at ss on the routed top's own wires, failing where the flow or `mk/targets.mk` keeps more; its bad case |
+| `make spares-dry-run-engine`, `make spares-dry-run-top` | each level's change cases mapped onto its placed pool by the ECO's own assignment, without routing, failing on a part with no cluster within reach or a wire beyond its driver's reach; `make spares-dry-run-case` and `make spares-dry-run-top-case` are their bad cases |
+| `make sram-sensitivity`, `make sram-sensitivity-case` | the SRAM paths of the routed top at ss and ff with the SRAM's typical view scaled by the kit's own corner ratios (an estimate, integration notes), and its bad cases |
+| `make eco-register`, `make eco-register-signoff`, `make eco-register-scan-shift` | the trial of a new register mapped onto a spare flop (design review DR-31) on a copy of the signed-off engine, not the ECO of record, with its sign-off and scan shift checks |
+| `make eco-series-case` | a patch in `eco/` that `eco/series` leaves out must stop the copy |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

@@ -145,10 +145,10 @@ of that edge to the SRAMs, the top's registers and the four engines, whose
 own trees start at their clock pins. The insertion delay from the ``clk``
 pin to the registers is given by the block's Liberty views, and the chip's
 clock tree should balance against it. The figures below are the late
-arrival from the block's ``clk`` pin in run 10, the layouts of release 1.2
+arrival from the block's ``clk`` pin in run 12, the layouts of release 1.3
 (``make clock-report-top`` and ``make clock-report-engine`` on sign-off's
-extraction, in the release run from a fresh clone). Inside the
-block the engines' registers see the edge with the top's own.
+extraction). Inside the block the engines' registers see the edge with
+the top's own.
 
 .. list-table::
    :header-rows: 1
@@ -158,28 +158,28 @@ block the engines' registers see the edge with the top's own.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - the top's registers, mean
-     - 4.26 ns
+     - 4.27 ns
      - 2.37 ns
      - 1.59 ns
    * - the engines' registers, mean
-     - 4.26 to 4.30 ns
-     - 2.36 to 2.38 ns
-     - 1.56 to 1.57 ns
+     - 4.20 to 4.23 ns
+     - 2.32 to 2.35 ns
+     - 1.54 to 1.55 ns
    * - the engines' ``clk`` pins
-     - 1.92 to 1.95 ns
-     - 1.08 to 1.10 ns
-     - 0.71 to 0.73 ns
+     - 1.85 to 1.88 ns
+     - 1.04 to 1.06 ns
+     - 0.69 to 0.70 ns
    * - each engine's registers from its own ``clk`` pin
      - 2.34 to 2.35 ns
      - 1.28 to 1.29 ns
      - 0.84 to 0.85 ns
    * - SRAM clock pins, port 0 and port 1
-     - 4.25 and 4.25 ns
-     - 2.39 and 2.39 ns
-     - 1.60 and 1.60 ns
+     - 4.26 and 4.27 ns
+     - 2.39 and 2.40 ns
+     - 1.61 and 1.61 ns
    * - spread over the top's registers
-     - 0.34 ns
-     - 0.20 ns
+     - 0.36 ns
+     - 0.22 ns
      - 0.16 ns
 
 The engines' own insertion is given for integrators who use the engine
@@ -212,13 +212,13 @@ and shift constraints and in its sign-off configuration.
      - mode
      - budget outside
      - left to the engine
-     - flat, run 10
+     - flat, run 12
      - derivation of the top's share
    * - ``col_*``
      - ``func``
      - input 6.0 ns
      - 6.1 ns
-     - 5.18 ns
+     - 5.46 ns
      - The launch register to ``u_engine3``'s farthest pin is about 2.4 mm
        east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
        0.4 ns for the taps to four engines and eight SRAM write registers,
@@ -236,7 +236,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 5.0 ns
      - 7.1 ns
-     - 2.74 ns
+     - 2.54 ns
      - One register of the top, at most about 3 mm away: 0.5 ns clock to
        output and 1.2 ns of wire, with the same margin as the bus. The
        engine fans the pulse out to every stage.
@@ -244,7 +244,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 8.0 ns
      - 4.1 ns
-     - 7.36 ns
+     - 6.36 ns
      - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
        at the east end, 1.0 ns of wire, and the top then selects the
        candidates into those registers. ``cfg_staged`` goes back to the
@@ -253,7 +253,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 50 ns
      - 49.6 ns
-     - 3.56 ns
+     - 3.75 ns
      - A ring hop runs from one node's output register to the next node's
        input register within one 100 ns ``ring_clk`` period, across a 30 um
        channel or about 3 mm to or from the top's node. The sender has
@@ -270,7 +270,7 @@ and shift constraints and in its sign-off configuration.
      - every mode
      - 10.5 ns in and out
      - 1.6 ns in ``func``
-     - 3.10 ns in, 4.00 ns out (``shift``)
+     - 3.18 ns in, 3.85 ns out (``shift``)
      - A retiming flop beside each of the block's scan ports takes its
        10 ns; the engine's 10.5 ns is then the flop's clock to output and
        up to 2.5 mm of wire. Bits 3:0 are timed on ``clk`` and bit 4 on
@@ -279,7 +279,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - input 20 ns
      - 29.6 ns
-     - 17.28 ns
+     - 16.28 ns
      - In ``shift`` the resets bypass their synchronizers and pass the
        block unregistered to every register, over up to 2.5 mm from the
        north edge, with the hold delay that the top's registers need: the
@@ -297,7 +297,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - 10.5 ns in and out
      - 39.1 ns
-     - 5.18 ns in, 7.36 ns out
+     - 5.46 ns in, 6.36 ns out
      - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
 
 Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
@@ -305,7 +305,7 @@ sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
 The flat column is the top's share of the worst path through each group of
-pins in flat timing of run 10 (``make flat-timing``, setup at ss_100C_1v60,
+pins in flat timing of run 12 (``make flat-timing``, setup at ss_100C_1v60,
 counted from the mean clock arrival at that engine's registers as the budget
 is). Every group is within its budget in every mode, and every minimum
 figure at ff_n40C_1v95 is above 0 ns. The block is closed against these
@@ -313,8 +313,8 @@ budgets, not only the engine: its layout steps time the top's side of the
 column bus, ``cfg_apply``, the candidates, ``cfg_staged`` and
 ``u_engine3``'s ring output against each budget less 0.3 ns for clock skew
 (run record Engines closed in their context). The worst flat slack is
-+0.124 ns for setup in ``func`` and +0.112 ns for hold at ff (run 10; on
-the ECO'd engines of run 11, +0.108 and +0.112 ns).
++0.280 ns for setup in ``func`` and +0.044 ns for hold at ff (run 12; on
+the ECO'd chip of run 13, with both changes, +0.276 and +0.045 ns).
 
 Resets
 ------
@@ -426,8 +426,9 @@ in it, the 3.08 mW that its typical view gives at the workload's activity
 and the specification's 6 mW, which sign-off adds to every instance. The
 specification asks for 6 mW for each SRAM, so the analysis carries 24.6 mW
 more than that for the row, and both the drop and the power figure are
-pessimistic. Sign-off gives the top 110.65 mW in release 1.2 and 110.75 mW
-for its ECO'd chip, or 86.01 and 86.12 mW with the SRAMs at 6 mW in all
+pessimistic. Sign-off gives the top 110.35 mW in release 1.3 (110.65 mW in
+release 1.2) and 110.53 mW for its ECO'd chip with both changes, or 85.72
+and 85.90 mW with the SRAMs at 6 mW in all
 (Waal-FEX specification, Power grid and IR drop). The drop in the chip's
 own grid up to the block's straps is not part of these figures. In run 05
 the engine's worst static drop is 0.17 mV (0.01%), fed where the top's met5
@@ -835,6 +836,18 @@ hold goal of 0.03 ns. Setup moves most on the read data at ss, from
 figures agree with sign-off's slack of release 1.2 at the same endpoints
 to the picosecond, where we compared them (the worst write setup at ss,
 write hold at ff in both modes, request hold at ff and read setup at ss).
+
+On release 1.3's routed top (run 12, ``make sram-sensitivity`` on this
+release's build) the medians give slightly different ratios (ss delay
+2.000, transition 1.939, setup 1.789, hold 1.167; ff delay 0.556,
+transition 0.700, setup 0.719, hold 0.472), and no scaled slack is
+negative. The worst scaled figures are +3.140 ns of read setup at ss
+(+3.520 ns unscaled), +0.154 ns of write hold at ff (+0.184 ns) and
++0.099 ns of request hold at ff (+0.129 ns), the last on
+``u_readout_path.address3[0]`` into ``u_sram6``'s ``addr1[0]``. Release
+1.3's hold repair keeps less in hand than release 1.2's padding did, so
+the request group's hold, the closest, lies nearer to zero than in the
+table above. It stays an estimate.
 
 The run fails when a view, netlist or SPEF is missing, when a net of the
 top lacks parasitics, when a group with connected pins has no timed path

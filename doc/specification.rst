@@ -630,8 +630,8 @@ slack from the SRAM read pins to the capture registers, and +3.51 ns to the
 readout ports. On the routed layout of run 05 these paths meet timing in
 flat timing with the rest (Flat timing), and they stay estimates.
 With the SRAM's delays and checks scaled by the corner ratios of the kit's
-flops and buffers, release 1.2's read paths keep +3.19 ns of setup at ss,
-and the SRAM paths' smallest hold is +0.139 ns at ff (Waal-FEX integration
+flops and buffers, release 1.3's read paths keep +3.14 ns of setup at ss,
+and the SRAM paths' smallest hold is +0.099 ns at ff (Waal-FEX integration
 notes, SRAM timing is an estimate).
 
 Floorplan
@@ -1646,7 +1646,11 @@ and the engines' at 4.10 to 4.28 ns at ss.
 In release 1.2 (run 10, layouts rebuilt with the spares) the top's
 registers see ``clk`` at 4.26 ns (0.34 ns spread), the engines' registers
 at 4.26 to 4.30 ns, their pins at 1.92 to 1.95 ns and the SRAM pins at
-4.25 ns at ss; the integration notes give every corner.
+4.25 ns at ss. In release 1.3 (run 12, the same tree with hold repair to
+the margin only) the top's registers see it at 4.27 ns (0.36 ns spread),
+the engines' registers at 4.20 to 4.23 ns, their pins at 1.85 to 1.88 ns
+and the SRAM pins at 4.26 and 4.27 ns; the integration notes give every
+corner.
 
 Engine
 ~~~~~~
@@ -1863,6 +1867,14 @@ power of their own sign-off in both.
    * - run 11 (ECO'd chip on run 10)
      - 110.75 mW
      - 86.12 mW
+     - 24.63 mW
+   * - run 12 (release 1.3)
+     - 110.35 mW
+     - 85.72 mW
+     - 24.63 mW
+   * - run 13 (ECO'd chip on run 12, both changes)
+     - 110.53 mW
+     - 85.90 mW
      - 24.63 mW
 
 The sign-off record of run 06 keeps only its total, so its row takes the
@@ -2996,9 +3008,9 @@ to the nearest cluster within the reach that holds it, by the engine's
 assignment. Repair, antenna rounds and the stage's checks are the
 engine's (``flow/lib/eco_close.tcl``). The stage reads the ECO'd engine's
 views, so the chip that it gives carries both changes. In release 1.3 the
-eight parts went to clusters 23 and 12 beside the comparators, and repair
-took two spare buffers in one round: 146 spares used and 154 instances
-touched against the 398 (2% of the 19,937 placed cells, spares included)
+eight parts went to clusters 24 and 12 beside the comparators, and repair
+took three spare buffers in one round: 147 spares used and 155 instances
+touched against the 414 (2% of the 20,717 placed cells, spares included)
 that the ECO may touch (``make top-eco-touched``). Run record Top
 metal-only ECO gives the figures.
 

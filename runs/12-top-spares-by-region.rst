@@ -15,7 +15,10 @@ record, and from ``make spares-top``, ``make spares-reach``, ``make
 spares-dry-run-top`` and ``make spares-dry-run-engine`` on that build, and
 from sign-off's ``slack`` and ``electrical`` groups alone (``signoff run
 signoff/waal_fex.toml --only slack,electrical``). The rest of the top's
-sign-off, flat timing, clock and power reports were not run on it.
+sign-off, flat timing, clock and power reports were not run on it. The
+sections from The pool at the derived reach on, and the table at the end,
+are of release 1.3's layouts (commit ``a210c34``, the same layouts as
+built at ``f64c7e5`` with eight threads), signed off with ``--record``.
 
 The regions
 -----------
@@ -448,18 +451,65 @@ identical, and the hold buffers fell to 115. The tree stays at 500, at its
 limit: three placements of one netlist gave 489, 500 and 506 buffers, and
 that spread is not addressed.
 
+Release 1.3 against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 10)
+     - release 1.3 (run 12)
+   * - spare clusters, spares, area
+     - 8 of 70, 560, 4,945 um²
+     - 29 of 155, 4,495, 39,224 um²
+   * - farthest cell from a spare of each type, limit
+     - 1,396 um, 1,400 um measured
+     - 579 um, 650 um derived (``make spares-reach``)
+   * - placed cells of the function
+     - 17,340
+     - 16,181
+   * - tree buffers, hold buffers
+     - 500, 895
+     - 500, 115
+   * - utilization of the core outside the macros, with the spares
+     - 6.6% (sign-off's cell area)
+     - 7.5% (6.2% without)
+   * - sign-off setup at ss, hold at ff
+     - +0.124, +0.112 ns
+     - +0.280, +0.044 ns
+   * - flat setup, hold
+     - +0.124, +0.112 ns
+     - +0.280, +0.044 ns
+   * - engine port budgets, flat
+     - met, column bus 5.18 of 6.0 ns
+     - met, column bus 5.46 of 6.0 ns, candidates 6.36 of 8.0 ns
+   * - late mean of ``clk`` at the top's registers, ss
+     - 4.262 ns
+     - 4.267 ns
+   * - clock network power
+     - 5.838 mW
+     - 5.827 mW
+   * - power (sign-off; SRAMs at 6 mW in brackets)
+     - 110.65 mW (86.01)
+     - 110.35 mW (85.72)
+   * - static IR drop
+     - 1.26%
+     - 1.25%
+   * - SIGNOFF
+     - PASS
+     - PASS, 30 checks (``--record``)
+
 Not done
 --------
 
-The top's whole sign-off, flat timing, clock reports, power and the
-gate-level checks were not run on the rebuilt top; they come with the
-release's build. Of sign-off, only the slack and electrical groups ran,
-and both pass. The spares add 3,744 cells to the top,
-so its placed instances rise from 17,908 to 21,083 with the pool, within
-the 24,000 cells of its limits should sign-off count the spares. No change was mapped through a
-layout here: the dry runs assign spares without routing, and the top's
-metal-only ECO is a later run. ``make spares-reach`` fails on the rebuilt
-top, so ``make signoff``'s reach step fails until the limit, the pool or
-the derivation changes. The top's change cases other than the plateau
-rule stay listed misses of the dry run, and no single buffers were added
-beside the registers that they read.
+The tree stays at its limit of 500 buffers, and the top's clock network
+power stays above its 5.0 mW target and above release 1.1's 5.776 mW
+(``signoff/pending``). Hold at sign-off has 0.014 ns over its goal, less
+than before, because the flow no longer pads it. The top's change cases
+other than the plateau rule stay listed misses of the dry run: no single
+buffers stand beside the registers that they read (design review DR-36),
+and the peak rule finds no cluster within the reach of its
+``above_previous`` registers. The guard that stops the stage when no
+minimum port delay counts from a register has no bad case of its own.
+

@@ -10,9 +10,12 @@ specification's ECO plan. It reads the ECO'd engine's views, so the chip
 that it gives carries both changes, the presampler in the engines and the
 plateau rule at the top.
 
-The figures come from the build of commit ``0161b15`` at eight threads:
-the stage, ``make top-eco-touched``, the ECO'd chip signed off with
-``--record`` and its flat timing.
+The figures come from the build of commit ``f64c7e5`` at eight threads
+(the layouts of release 1.3, commit ``a210c34``): the stage, ``make
+top-eco-touched``, the ECO'd chip signed off with ``--record`` (every check
+but coverage, mutants, the gate-level simulation, crossings, the macros,
+the grid, antennas, IR drop, DRC and LVS, which the release run adds) and
+its flat timing.
 
 The stage
 ---------
@@ -53,10 +56,11 @@ chain brings the new comparison to both of its old loads.
 Each seed's 18 cells are one part, which stands at the centre of the pins
 that it connects (its 24 tower-sum registers and the two repeaters) and
 went whole into the nearest cluster that holds it: seeds 0, 2, 4 and 6 into
-cluster 23, seeds 1, 3, 5 and 7 into cluster 12, the two clusters beside
-the comparators. One round of repair on the extracted routes found two
-nets over their limits, the tower sum ``newest[1]`` of seed 3 and one new
-output net, and gave each a spare ``buf_4`` of its cluster. No register was
+cluster 24, seeds 1, 3, 5 and 7 into cluster 12, the two clusters beside
+the comparators. One round of repair on the extracted routes found three
+nets over their limits, the tower sums ``newest[0]`` of seed 1 and
+``newest[1]`` of seed 3 and one new output net, and gave each a spare
+``buf_4`` of its cluster. No register was
 late, no source register was slowed below its margin, and the router cured
 its antenna faults with metal bridges.
 
@@ -68,26 +72,28 @@ its antenna faults with metal bridges.
      - from
    * - ``xnor2_1``
      - 96
-     - clusters 12 and 23
+     - clusters 12 and 24
    * - ``nand4_2``, ``or2_2``, ``and2_2``
      - 24, 16, 8
-     - clusters 12 and 23
+     - clusters 12 and 24
    * - ``buf_4``
-     - 2
-     - clusters 12 and 23
+     - 3
+     - clusters 12 and 24
    * - all
-     - 146 of 3,720
+     - 147 of 4,495
      -
 
-The spares stand 141 to 227 um from the tower-sum registers that they
-read, and drive the second repeater 220 to 630 um east. The picture
+The spares stand at most 153 to 227 um (by seed) from the tower-sum
+registers that they read, and drive the second repeater 220 to 630 um
+east. The picture
 ``runs/waal_fex-eco.svg`` marks the used spares in red, with a line to each
 pin that they drive.
 
-``make top-eco-touched`` counts 154 instances touched (146 spares and the
-eight second repeaters), against the 398 that 2% of the 19,937 placed
-cells allows (function and spares), with no cell added, removed, resized or
-moved, and the fill and taps unchanged. 348 nets were routed again.
+``make top-eco-touched`` counts 155 instances touched (147 spares and the
+eight second repeaters), against the 414 that 2% of the 20,717 placed
+cells allows (function and spares; 2% of the function's 16,181 would be
+323), with no cell added, removed, resized or moved, and the fill and taps
+unchanged. 349 nets were routed again.
 
 Attempts
 --------
@@ -112,7 +118,68 @@ Attempts
        buffers; with 155 all parts stood beside the comparators, but the
        comparators' ``a21oi_1`` still drove two new nets over the slew
        limit
-   * - at the first repeater, parts centred on every pin they connect
-       (kept)
+   * - at the first repeater, parts centred on every pin they connect,
+       on the pool of 24 clusters at a reach of 920 um
      - two nets over their limits, mended by two spare buffers in one
        round; changed paths +1.321 ns at ss in the flow
+   * - the same on the pool of 24 clusters at 650 um
+     - the coverage clusters took two of the west band's, the parts went
+       to a cluster 200 um from the sums, and 95 nets were over their
+       limits in the first round
+   * - the same on the pool of 29 clusters at 650 um (kept)
+     - three nets over their limits, mended by three spare buffers in one
+       round; changed paths +1.116 ns at ss in the flow
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3's top (run 12)
+     - ECO'd chip (run 13)
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (sign-off's ``cells_touched`` goal: 0)
+   * - cells reconnected (spares among them)
+     -
+     - 155 (147), of at most 414
+   * - sign-off ``frozen`` keeps
+     -
+     - ports, pins, outline, base layers, clock tree (5 of 5 items)
+   * - equivalence with the copy's synthesized top (sign-off ``equiv``)
+     -
+     - 6 of 6 items, the copy's top synthesized to 8,309 cells
+   * - top setup at ss, hold at ff, both modes (sign-off)
+     - +0.280, +0.044 ns
+     - +0.276, +0.045 ns
+   * - flat setup at ss, hold at ff, both modes
+     - +0.280, +0.044 ns
+     - +0.276, +0.045 ns
+   * - engine port budgets, flat
+     - every row met, column bus 5.46 of 6.0 ns
+     - every row met
+   * - power (sign-off; SRAMs at 6 mW in brackets)
+     - 110.35 mW (85.72)
+     - 110.53 mW (85.90), the engines at the ECO'd engine's 4.550 mW
+   * - SIGNOFF
+     - PASS, 30 checks (with ``--record``)
+     - PASS in the release run
+
+The setup of the changed paths, +1.116 ns in the flow, is far from the
+top's worst path. The chip's worst setup moved by 0.004 ns between the two
+columns, which also differ in the engines' views (the presampler ECO).
+
+Failed or not checked
+---------------------
+
+* The dry run holds five of the 192 tower-sum inputs 2 to 31 um beyond an
+  ``sdfxtp_1``'s unbuffered reach on its pessimistic wire, a listed miss;
+  the stage's repair and sign-off's electrical check pass on the routed
+  result.
+* No spare diode, delay cell or spare flop was needed at the top, so those
+  repairs ran on no real case there. A new register on a spare flop ran
+  only in the engine's trial stage (design review DR-31).
+* The other change cases of the top ran only in the dry run, without
+  routing.

@@ -185,13 +185,23 @@ sign-off's, on extracted parasitics.
      - 577.5 x 577.5 um
    * - 12
      - top
-     - ``f4e55e4``
-     - final stage, sign-off's slack group (full sign-off to come)
-     - +0.124
+     - ``a210c34``
+     - GDS, sign-off PASS
+     - +0.280
      - 0
-     - +0.112
-     - as run 10
-     - 0 router markers
+     - +0.044
+     - not read
+     - 0
+     - 3,684.0 x 1,637.0 um
+   * - 13
+     - top ECO
+     - ``a210c34``
+     - metal-only ECO stage, sign-off PASS
+     - +0.276
+     - 0
+     - +0.045
+     - not read
+     - 0
      - 3,684.0 x 1,637.0 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
@@ -261,12 +271,13 @@ Records:
 * 09, Designed clock trees
 * 10, Spare cells
 * 11, Metal-only presampler ECO
-* 12, Top spares by floorplan region
+* 12, Top spares by floorplan region (and the top's hold buffers)
+* 13, Top metal-only ECO: the plateau rule
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
-``waal_fex-final.png`` and ``cluster_engine-final.png`` (run 10 routed top and engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` (the top's pool by floorplan region of run 12, the same script), and ``waal_fex-clock.svg`` and
+``cluster_engine-final.png`` (run 10 routed engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` and ``waal_fex-eco.svg`` (the top's pool by floorplan region of run 12 and the spares that run 13 used, the same script), ``waal_fex-final.png`` (run 12's routed top), and ``waal_fex-clock.svg`` and
 ``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
 cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate

@@ -401,9 +401,10 @@ chain.
      - retiming flop, ``u_engine<j>`` chain 4, retiming flop
      - 367
 
-The lengths are those of the final netlists of run 10, as the scan shift
-check (``make scan-shift-top``) traces them and sees them in simulation.
-The spare flops, 16 at the top and 12 in each engine, are on no chain
+The lengths are those of the final netlists of run 12, the same as run
+10's, as the scan shift check (``make scan-shift-top``) traces them and
+sees them in simulation. The spare flops, 58 at the top and 12 in each
+engine, are on no chain
 (Hand-off, Spare cells).
 The engine's own chains are 643, 643, 643, 644 and 365 flops. The longest
 chain, 848 flops, sets the shift time: 42.4 us at 20 MHz. The lengths

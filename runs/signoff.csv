@@ -48,6 +48,7 @@ waal_fex,wire_length_um,2.71714e+06
 waal_fex-eco,bench_cycles_per_crossing,8
 waal_fex-eco,bench_latency_cycles,17
 waal_fex-eco,cell_area_um2,231722
+waal_fex-eco,cells_touched,0
 waal_fex-eco,core_area_um2,5.96527e+06
 waal_fex-eco,die_area_um2,6.03063e+06
 waal_fex-eco,excepted_endpoints,672

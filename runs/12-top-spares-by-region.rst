@@ -496,9 +496,9 @@ Release 1.3 against release 1.2
    * - static IR drop
      - 1.26%
      - 1.25%
-   * - SIGNOFF
+   * - SIGNOFF under ``--release``
      - PASS
-     - PASS, 30 checks (``--record``)
+     - PASS, 31 checks (release run from a fresh clone at ``a210c34``)
 
 Not done
 --------

@@ -163,9 +163,11 @@ Before and after
    * - power (sign-off; SRAMs at 6 mW in brackets)
      - 110.35 mW (85.72)
      - 110.53 mW (85.90), the engines at the ECO'd engine's 4.550 mW
-   * - SIGNOFF
-     - PASS, 30 checks (with ``--record``)
-     - PASS in the release run
+   * - SIGNOFF under ``--release``
+     - PASS, 31 checks (release run at ``a210c34``)
+     - PASS, 32 checks (at ``6371b94``, in the release run's clone, after
+       the release run at ``a210c34`` failed only its ``record`` check:
+       ``runs/signoff.csv`` lacked ``cells_touched``)
 
 The setup of the changed paths, +1.116 ns in the flow, is far from the
 top's worst path. The chip's worst setup moved by 0.004 ns between the two

@@ -9,11 +9,32 @@ crossing. It is built in sky130 (sky130hd cells) at 80 MHz.
 
 ![Top level after routing](runs/waal_fex-final.png)
 
-The routed top level of run 10: the eight SRAMs turned a quarter turn along the north
+The routed top level of run 12 (release 1.3): the eight SRAMs turned a quarter turn along the north
 edge, the four engines along the south edge, the aligner at the west end of
 the spine and the sorter and readout at the east end.
 
 ## Status
+
+Release 1.3 is commit `6371b94`: release 1.2's engine, the top with its
+spare pool placed by floorplan region at a reach derived from timing
+(Waal-FEX specification, Spare cells; run record Top spares by floorplan
+region) and its hold repair held to the margin (same record, Hold
+buffers), and a second change made at the top in the metal layers only,
+the plateau rule of the peak check, on the top's spares (Waal-FEX
+specification, ECO: plateau rule of the peak check; run record Top
+metal-only ECO). The ECO'd chip carries both changes.
+`SIGNOFF_ARGS=--release make signoff` ran from a fresh clone at `a210c34`,
+which differs from `6371b94` only in documents and in one line of
+`runs/signoff.csv`, in 118 minutes: 34 steps passed, 1 open and 2 failed.
+The engine, the top and the ECO'd engine gave SIGNOFF PASS under the
+release bars with 29, 31 and 30 checks (`lock` and `record` among them).
+The ECO'd chip passed 31 checks and failed `record` alone, because
+`runs/signoff.csv` lacked its touched-cell figure, and the ECO hand-off
+failed on that verdict. With the figure recorded (`6371b94`), the ECO'd
+chip's sign-off under `--release` in the same clone gave SIGNOFF PASS with 32 checks, and
+`make handoff HANDOFF_SET=eco` passed. The open step is the top's
+clock network power, 5.827 mW against its 5.0 mW target
+(`signoff/pending`), still above release 1.1's 5.776 mW.
 
 Release 1.2 is commit `3d4b772`: release 1.1 with spare cells at both
 levels (Waal-FEX specification, Floorplan, Spare cells; run record Spare
@@ -47,37 +68,48 @@ clock trees (run 06, and run 07 after the presampler ECO), where
 94 minutes).
 
 Placed cells are the function's cells; the spares are counted apart.
+Release 1.1's figures stand in the README at its commit `658bf2d`.
 
-| target | limit | release 1.1 (run 09) | release 1.2 (run 10) | ECO'd chip on run 10 (run 11) |
+| target | limit | release 1.2 (run 10) | release 1.3 (run 12) | ECO'd chip on run 12 (run 13) |
 |---|---|---|---|---|
 | crossing rate | one every 8 cycles | 8 cycles | 8 cycles | 8 cycles |
 | latency, last link word to last object | 22 cycles at most | 17 cycles | 17 cycles | 17 cycles |
-| engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed | 15,449 synthesized, 17,802 placed, 400 spares | 15,636 synthesized, the same cells, 75 spares used |
-| top cells | 24,000 at most | 8,308 synthesized, 17,295 placed | 8,340 synthesized, 17,340 placed, 560 spares | unchanged |
-| engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.244 ns, +0.071 ns | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns |
-| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.120 ns, +0.099 ns | +0.124 ns, +0.112 ns | +0.124 ns, +0.112 ns |
-| flat setup and hold (`make flat-timing`) | +0.10 and +0.03 ns | +0.107 ns, +0.099 ns | +0.124 ns, +0.112 ns | +0.108 ns, +0.112 ns |
-| engine port budgets, flat | every group within its budget | met, column bus 5.47 of 6.0 ns | met, column bus 5.18 of 6.0 ns | met, column bus 5.18 of 6.0 ns |
-| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns | 2.218 ns, 4.239 ns | 2.219 ns, 4.262 ns | the same |
-| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 | 285, 489 and 625 | 285, 500 and 895 | the same |
-| clock network power, engine and top | 1.0 and 5.0 mW; no higher than release 1.1 | 0.889 and 5.776 mW (open) | 0.8898 and 5.838 mW (both missed, open) | |
-| power, engine and top (sign-off) | within 1% of release 1.1 | 4.526 and 110.72 mW | 4.529 and 110.65 mW | 4.550 and 110.75 mW |
-| ECO instances touched | 2% of the placed engine at most | 156 of 356 (all-layer) | | 103 of 365, no cell added, removed, resized or moved |
-| spare pool (`make spares-engine`, `make spares-top`) | the plan's counts; distance 280 and 1,400 um | none | 400 and 560 spares, 271 and 1,396 um | 325 free in each engine |
+| engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed, 400 spares | the same engine | 15,636 synthesized, the same cells, 75 spares used |
+| top cells | 24,000 at most | 8,340 synthesized, 17,340 placed, 560 spares | 8,340 synthesized, 16,181 placed, 4,495 spares | 8,309 synthesized, the same cells, 147 spares used |
+| engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.245 ns, +0.071 ns | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns |
+| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.124 ns, +0.112 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns |
+| flat setup and hold (`make flat-timing`) | +0.10 and +0.03 ns | +0.124 ns, +0.112 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns |
+| engine port budgets, flat | every group within its budget | met, column bus 5.18 of 6.0 ns | met, column bus 5.46 of 6.0 ns, candidates 6.36 of 8.0 ns | met |
+| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns | 2.219 ns, 4.262 ns | 2.219 ns, 4.267 ns | the same |
+| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 | 285, 500 and 895 | 285, 500 and 115 | the same |
+| clock network power, engine and top | 1.0 and 5.0 mW; no higher than release 1.1 (0.889 and 5.776 mW) | 0.8898 and 5.838 mW (both missed, open) | 0.8898 and 5.827 mW (both missed, open) | |
+| power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 110.65 mW (86.01) | 4.529 and 110.35 mW (85.72) | 4.550 and 110.53 mW (85.90) |
+| ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | engine 103 of 365 | | engine 103 of 365, top 155 of 414, no cell added, removed, resized or moved |
+| spare pool (`make spares-engine`, `make spares-top`) | the plan's counts; distance 280 um and the derived top reach (`make spares-reach`) | 400 and 560 spares, 271 and 1,396 um (limit 1,400) | 400 and 4,495 spares, 271 and 579 um (reach 650 um) | 325 free in each engine, 4,348 at the top |
+| dry runs of the change cases (`make spares-dry-run-engine`, `make spares-dry-run-top`) | every part within reach, or listed | none | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | |
 | engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged | unchanged (`frozen`) |
-| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged | unchanged |
+| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged | unchanged (`frozen`) |
 | die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same | the same |
 | channels between engines | 40 um at most | 30 um | 30 um | 30 um |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | engine 0.01%, top 1.26% | |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | engine 0.01%, top 1.25% | top 1.26% |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | the same RTL | 100% and 100% |
-| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20 (27 and 19 by its own bench); top 27 and 20 | the same RTL | the same |
+| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20; top 27 and 20 | the same RTL | engine 29 and 20, top 27 and 20 |
+
+Sign-off's power counts each SRAM at 9.08 mW, its typical view's 3.08 mW
+at the workload with the specification's 6 mW added, so the top's power
+and its static drop are pessimistic by 24.6 mW; the bracketed figures take
+the SRAMs at 6 mW in all. With the SRAM's delays and checks scaled to ss
+and ff by the kit's own flop and buffer ratios (`make sram-sensitivity`),
+release 1.3's SRAM paths keep at least +3.14 ns of setup and +0.099 ns of
+hold (integration notes, SRAM timing is an estimate); this is an estimate,
+not sign-off.
 
 Figures at the top that involve the SRAMs rest on their typical-only timing
 view and are estimates. The top's own sign-off times the engines by their
 Liberty views; flat timing times them from their netlists and parasitics.
 The run records in `runs/` give the paths and causes.
 
-Open, in both releases: the block carries no metal fill, and
+Open, in every release: the block carries no metal fill, and
 sign-off does not check density, so the chip must fill over the block
 (integration notes, Hand-off). Four mutants survive with no test; none of
 them changes a port under inputs that the interface allows, and three leave
@@ -97,10 +129,13 @@ floorplan and constraint checks and an equivalence proof against its RTL,
 scan shift and four-state reset on the placed engine with the bad cases they
 must reject, the spare pool placed on the placed engine by the final
 stage's own procedure with the bad cases that its check must reject, the
+dry run of the engine's change cases on that pool with its bad case, the
 early sign-off of both levels, and for the ECO's
 patched copy the testbench, coverage and mutants at both levels with the
-check that its new cases fail on the frozen RTL. From a fresh clone with an
-empty HOME it took 15 minutes at commit `9856e84` (11 steps passed). Outside
+check that its new cases fail on the frozen RTL and that `eco/series`
+orders the patches. From a fresh clone with an
+empty HOME it took 20 minutes at commit `6371b94` (13 steps passed),
+with a sign-off running beside it on the same machine. Outside
 CI:
 
     make signoff
@@ -112,10 +147,12 @@ the four-state reset check on the final netlists, flat timing across the
 levels with the engine budget table, the clock reports (insertion delay,
 skew and clock-path slew), the clock network power and the tree and hold
 buffer counts against the targets of `mk/targets.mk`, the spare pools
-against the plan, and the hand-off.
+against the plan, the top's spare reach and the dry run of its change
+cases, the SRAM sensitivity estimate, and the hand-off.
 A failing step of its own that `signoff/pending` lists under the step's
-name counts as open, not failed. It then applies the ECO to the
-signed-off engine database, reassembles the chip, and runs the ECO's
+name counts as open, not failed. It then applies the presampler ECO to the
+signed-off engine database and the plateau ECO to the signed-off top,
+both in the metal layers only, reassembles the chip, and runs the ECOs'
 touched-instance and LEF checks, both ECO sign-off configurations and the
 same scripts on the ECO'd chip. `SIGNOFF_ARGS=--release make signoff` holds
 every sign-off run to the release bars. Other targets:

@@ -8,6 +8,11 @@ COUNTER_MAX = 0xFFFF
 IDENT = 0x57460001
 DIVIDERS = 4
 
+# Latency buffer: crossings held (the base's 32, or 64 in L64) and the slots kept clear of the
+# write slot for a readout
+DEPTH = 32
+READOUT_MARGIN = 5
+
 # Top node registers
 REG_IDENT = 0x00
 REG_LATENCY = 0x01
@@ -35,8 +40,13 @@ DEFAULT_ENGINE = tuple(reset for _, reset in ENGINE_REGS)
 DEFAULT_TOP = (16, 0xF)
 
 
-def clip_latency(value):
-    return min(max(value & 0x1F, 1), 27)
+def ident(depth=DEPTH):
+    # A derivative shows its depth in bits 15:8, which read 0 on the base
+    return IDENT if depth == DEPTH else IDENT | depth << 8
+
+
+def clip_latency(value, depth=DEPTH):
+    return min(max(value & (depth - 1), 1), depth - READOUT_MARGIN)
 
 
 # Cluster engine function
@@ -174,8 +184,9 @@ def ahead(a, b):
 # Register ring
 
 class RingNode:
-    def __init__(self, address):
+    def __init__(self, address, depth=DEPTH):
         self.address = address
+        self.depth = depth
         self.reset()
 
     def reset(self):
@@ -214,7 +225,7 @@ class RingNode:
     def write(self, register, value):
         if self.address == 0:
             if register == REG_LATENCY:
-                self.registers[register] = clip_latency(value)
+                self.registers[register] = clip_latency(value, self.depth)
             else:
                 self.registers[register] = value & 0xF
         else:
@@ -242,7 +253,7 @@ class Record:
 class Ring:
     def __init__(self, chip):
         self.chip = chip
-        self.nodes = [RingNode(address) for address in range(5)]
+        self.nodes = [RingNode(address, chip.depth) for address in range(5)]
         self.in_reset = True
         self.active_from = None
         self.generation = 0
@@ -351,7 +362,7 @@ class Ring:
     def read_value(self, node, register, cycle, record):
         if node.address == 0:
             if register == REG_IDENT:
-                return IDENT
+                return ident(self.chip.depth)
             if register in (REG_LATENCY, REG_LINK_ENABLE):
                 return node.registers[register]
             record.status_read = (register, self.chip.ring_time(cycle))
@@ -372,7 +383,8 @@ class Ring:
 # Core
 
 class Core:
-    def __init__(self):
+    def __init__(self, depth=DEPTH):
+        self.depth = depth
         self.sram = {}
         self.reset_state()
 
@@ -387,7 +399,7 @@ class Core:
         self.bus = None
         self.slot = 0
         self.since_advance = 0
-        self.complete = [False] * 32
+        self.complete = [False] * self.depth
         self.readout_until = None
         self.first_column0_edge = None
         self.advances_since_first = 0
@@ -399,11 +411,12 @@ class Core:
 class Chip:
     """Steps the core at clk edges and the ring at ring_clk edges in time order."""
 
-    def __init__(self, ring_phase_ps, ring_period_ps, table):
+    def __init__(self, ring_phase_ps, ring_period_ps, table, depth=DEPTH):
         self.ring_phase = ring_phase_ps
         self.ring_period = ring_period_ps
         self.table = table
-        self.core = Core()
+        self.depth = depth
+        self.core = Core(depth)
         self.ring = Ring(self)
         self.core_reset = True
         self.core_active_from = None
@@ -584,7 +597,7 @@ class Chip:
         else:
             core.since_advance += 1
         if advance:
-            core.slot = (core.slot + 1) % 32
+            core.slot = (core.slot + 1) % self.depth
             self.advances.append((edge, core.slot))
             core.complete[core.slot] = False
             if core.first_column0_edge is not None:
@@ -740,7 +753,7 @@ class Chip:
             self.accept_log.append((edge, "close" if too_close else "early"))
             return
         self.count(edge, READOUTS)
-        slot = (core.slot - latency) % 32
+        slot = (core.slot - latency) % self.depth
         words = []
         for index in range(32):
             column, link = divmod(index, 4)

@@ -18,8 +18,8 @@ design=${BENCH_DESIGN:-design.json}
 period_ns=${BENCH_PERIOD_NS:-12.5}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# Sources and runs from design.json; files named on the command line replace the RTL
-# file of the same name
+# Sources, defines and runs from design.json; files named on the command line replace the
+# RTL file of the same name
 mkdir -p "$build"
 python3 - "$design" "$build" "$@" <<'EOF' || exit 1
 import json
@@ -41,9 +41,13 @@ with open(os.path.join(build, "runs.txt"), "w") as handle:
     handle.write("\n".join(bench["plusargs"]) + "\n")
 with open(os.path.join(build, "top.txt"), "w") as handle:
     handle.write(bench["top"] + "\n")
+with open(os.path.join(build, "defines.txt"), "w") as handle:
+    defines = design.get("defines", []) + bench.get("defines", [])
+    handle.write("".join(f"-D{name}\n" for name in defines))
 EOF
 top=$(cat "$build/top.txt")
 mapfile -t runs < "$build/runs.txt"
+mapfile -t defines < "$build/defines.txt"
 
 failures=0
 summary=()
@@ -77,7 +81,7 @@ run_one() {
 if [[ $which_sims == verilator || $which_sims == both ]]; then
     mkdir -p "$build/verilator"
     if ! verilator --binary --timing -j "$threads" --top-module "$top" \
-            -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+            -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
             --Mdir "$build/verilator" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
             -f "$build/sources.f" > "$build/verilator/build.log" 2>&1; then
         tail -20 "$build/verilator/build.log"
@@ -109,7 +113,7 @@ if [[ $which_sims == simulator || $which_sims == both ]]; then
         fi
         # shellcheck disable=SC2086
         run_one simulator "$plusargs" "$build/simulator/$name.log" \
-            $SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= -f "$build/simulator/sources.f" \
+            $SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" -f "$build/simulator/sources.f" \
             --top "$top" "${options[@]}" $plusargs "+period_ns=$period_ns"
     done
 fi

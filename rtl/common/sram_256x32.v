@@ -1,5 +1,7 @@
 // Latency buffer memory: port 0 writes, port 1 reads, both on clk
-module sram_256x32 (
+module sram_256x32 #(
+    parameter DEPTH = 32
+) (
     input         clk,
     input         write_enable,
     input  [7:0]  write_address,
@@ -8,6 +10,10 @@ module sram_256x32 (
     input  [7:0]  read_address,
     output [31:0] read_data
 );
+
+    // The macro holds 32 crossings of eight columns. The wrapper is chosen
+    // at compile time, so a top of another depth must fail here.
+    initial assert (DEPTH == 32);
 
     // Port 0 never reads, so its data output is left open.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (

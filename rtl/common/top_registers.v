@@ -1,5 +1,7 @@
 // Ring-side registers of the top node
-module top_registers (
+module top_registers #(
+    parameter DEPTH = 32
+) (
     input             ring_clk,
     input             ring_rst_n,
     input             scan_en,
@@ -12,22 +14,29 @@ module top_registers (
     input      [31:0] write_data,
     input      [143:0] counters,
     input      [1:0]  core_state,
-    output     [8:0]  register_set
+    output     [$clog2(DEPTH)+3:0] register_set
 );
 
-    localparam [31:0] IDENT = 32'h57460001;
+    localparam SLOT_BITS = $clog2(DEPTH);
+    localparam integer LATENCY_LIMIT = DEPTH - 5;
+    localparam [SLOT_BITS-1:0] LATENCY_MAX = LATENCY_LIMIT[SLOT_BITS-1:0];
+
+    // A derivative gives its depth in bits 15:8, the base 0
+    localparam [7:0] DERIVATIVE_DEPTH = (DEPTH == 32) ? 8'd0 : DEPTH;
+    localparam [31:0] IDENT = {16'h5746, DERIVATIVE_DEPTH, 8'h01};
     localparam [6:0] LATENCY = 7'h01;
     localparam [6:0] LINK_ENABLE = 7'h02;
     localparam [6:0] STATE = 7'h03;
     localparam [6:0] FIRST_COUNTER = 7'h10;
     localparam [6:0] LAST_COUNTER = 7'h18;
 
-    reg [4:0] latency;
+    reg [SLOT_BITS-1:0] latency;
     reg [3:0] link_enable;
 
-    // Out-of-range latencies are clipped to 1 to 27 as they are written.
-    wire [4:0] latency_written = write_data[4:0];
-    wire [4:0] latency_clipped = (latency_written == 5'd0) ? 5'd1 : (latency_written > 5'd27) ? 5'd27 : latency_written;
+    // Out-of-range latencies are clipped to 1 to DEPTH - 5 as they are
+    // written, which leaves five slots for the readout.
+    wire [SLOT_BITS-1:0] latency_written = write_data[SLOT_BITS-1:0];
+    wire [SLOT_BITS-1:0] latency_clipped = (latency_written == 0) ? 1 : (latency_written > LATENCY_MAX) ? LATENCY_MAX : latency_written;
 
     wire [3:0] counter_index = register_address[3:0];
     wire [15:0] counter_value = counters[16 * counter_index +: 16];
@@ -51,7 +60,7 @@ module top_registers (
 
     always @(posedge latency_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            latency <= 5'd16;
+            latency <= 16;
         end else begin
             latency <= latency_clipped;
         end
@@ -77,7 +86,7 @@ module top_registers (
         if (register_address == 7'h00) begin
             read_data = IDENT;
         end else if (register_address == LATENCY) begin
-            read_data = {27'd0, latency};
+            read_data = {{(32-SLOT_BITS){1'b0}}, latency};
         end else if (register_address == LINK_ENABLE) begin
             read_data = {28'd0, link_enable};
         end else if (register_address == STATE) begin

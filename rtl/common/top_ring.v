@@ -1,5 +1,7 @@
 // Register ring node, registers, configuration and status transfers of the top
-module top_ring (
+module top_ring #(
+    parameter DEPTH = 32
+) (
     input          ring_clk,
     input          ring_rst_n,
     input          clk,
@@ -11,12 +13,14 @@ module top_ring (
     output [7:0]   ring_out_data,
     input          cfg_apply,
     output         cfg_staged,
-    output [8:0]   cfg_current,
+    output [$clog2(DEPTH)+3:0] cfg_current,
     input  [143:0] counters,
     input  [1:0]   core_state
 );
 
-    localparam [8:0] DEFAULT_SET = {4'hF, 5'd16};
+    localparam SLOT_BITS = $clog2(DEPTH);
+    localparam [SLOT_BITS-1:0] DEFAULT_LATENCY = 16;
+    localparam [SLOT_BITS+3:0] DEFAULT_SET = {4'hF, DEFAULT_LATENCY};
 
     wire [6:0]   lookup_address;
     wire         lookup_readable;
@@ -26,7 +30,7 @@ module top_ring (
     wire         write_enable;
     wire [31:0]  write_data;
     wire         apply_load;
-    wire [8:0]   register_set;
+    wire [SLOT_BITS+3:0] register_set;
     wire [145:0] ring_status;
 
     ring_node u_node (
@@ -49,7 +53,9 @@ module top_ring (
         .apply_load       (apply_load)
     );
 
-    top_registers u_registers (
+    top_registers #(
+        .DEPTH (DEPTH)
+    ) u_registers (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),
         .scan_en          (scan_en),
@@ -66,7 +72,7 @@ module top_ring (
     );
 
     config_transfer #(
-        .WIDTH       (9),
+        .WIDTH       (SLOT_BITS + 4),
         .DEFAULT_SET (DEFAULT_SET)
     ) u_transfer (
         .ring_clk     (ring_clk),

@@ -1,21 +1,23 @@
 // Readout controller. An accept is taken when no readout is in progress and
 // the buffer has been filled for the accept latency; it then reads slot
-// (S - L) mod 32 one column every four cycles through the pair 0 read port,
+// (S - L) mod DEPTH one column every four cycles through the pair 0 read port,
 // and the readout path passes the column on from pair to pair. The columns
 // of the slot that pair 3 has still to read are reported as guarded, so that
 // the write slot does not write them before they are read.
-module readout_controller (
+module readout_controller #(
+    parameter DEPTH = 32
+) (
     input clk,
     input rst_n,
     input scan_en,
     input l1a,
     input running,
-    input [4:0] latency,
-    input [4:0] slot,
-    input [4:0] slots_written,
-    input [31:0] complete,
+    input [$clog2(DEPTH)-1:0] latency,
+    input [$clog2(DEPTH)-1:0] slot,
+    input [$clog2(DEPTH)-1:0] slots_written,
+    input [DEPTH-1:0] complete,
     output reg read_enable,
-    output reg [7:0] read_address,
+    output reg [$clog2(DEPTH)+2:0] read_address,
     output reg incomplete,
     output reg accept_too_close,
     output reg accept_early,
@@ -23,17 +25,19 @@ module readout_controller (
     output reg readout_incomplete,
     output guarded,
     output [2:0] guarded_column,
-    output reg [4:0] guarded_slot
+    output reg [$clog2(DEPTH)-1:0] guarded_slot
 );
+
+    localparam SLOT_BITS = $clog2(DEPTH);
 
     reg accept;
     reg active;
     reg [4:0] step;
-    reg [4:0] target;
+    reg [SLOT_BITS-1:0] target;
 
     wire history_ready = running & (slots_written >= latency);
     wire take = accept & ~active & history_ready;
-    wire [4:0] accept_slot = slot - latency;
+    wire [SLOT_BITS-1:0] accept_slot = slot - latency;
     wire read_column = active & (step[1:0] == 2'd0);
     wire guard_start = active & (step == 5'd3);
 

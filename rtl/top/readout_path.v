@@ -4,16 +4,18 @@
 // chain with one register per pair carries the words east, each pair
 // inserting its link word into the free slot of the chain, so the words of a
 // column reach the output registers as links 0 to 3 in consecutive cycles.
-module readout_path (
+module readout_path #(
+    parameter DEPTH = 32
+) (
     input clk,
     input rst_n,
     input scan_en,
     input read_enable0,
-    input [7:0] read_address0,
+    input [$clog2(DEPTH)+2:0] read_address0,
     input incomplete,
     input [255:0] read_data,
     output [3:0] read_enable,
-    output [31:0] read_address,
+    output [4*$clog2(DEPTH)+11:0] read_address,
     output reg ro_valid,
     output reg ro_first,
     output reg ro_last,
@@ -21,13 +23,15 @@ module readout_path (
     output reg [63:0] ro_data
 );
 
+    localparam ADDRESS_BITS = $clog2(DEPTH) + 3;
+
     // Pair sequencing: read, capture, then the next pair reads
     reg [3:1] read_pair;
     reg [3:0] capture_pair;
     reg insert_last;
-    reg [7:0] address1;
-    reg [7:0] address2;
-    reg [7:0] address3;
+    reg [ADDRESS_BITS-1:0] address1;
+    reg [ADDRESS_BITS-1:0] address2;
+    reg [ADDRESS_BITS-1:0] address3;
 
     assign read_enable = {read_pair, read_enable0};
     assign read_address = {address3, address2, address1, read_address0};

@@ -3,7 +3,16 @@
 // write ports of the latency buffer. The engines' candidates are checked for
 // a peak against the neighbouring crossings, sorted and sent as objects; a
 // level-1 accept reads one crossing back out of the latency buffer.
-module waal_fex (
+
+// The latency buffer's wrapper is chosen at compile time, because a
+// generate block would give the macro instances a scope and other names.
+`ifndef LATENCY_SRAM
+`define LATENCY_SRAM sram_256x32
+`endif
+
+module waal_fex #(
+    parameter DEPTH = 32
+) (
     input clk,
     input rst_n,
     input ring_clk,
@@ -32,6 +41,9 @@ module waal_fex (
     output [24:0] scan_out
 );
 
+    localparam SLOT_BITS = $clog2(DEPTH);
+    localparam ADDRESS_BITS = SLOT_BITS + 3;
+
     // Resets
     wire core_rst_n;
     wire ring_reset_n;
@@ -55,11 +67,11 @@ module waal_fex (
     wire running;
     wire top_staged;
     wire [3:0] engine_staged;
-    wire [8:0] cfg_current;
+    wire [SLOT_BITS+3:0] cfg_current;
     wire [143:0] counters;
     wire locked;
-    wire [4:0] latency = cfg_current[4:0];
-    wire [3:0] link_accept = cfg_current[8:5] & {4{running}};
+    wire [SLOT_BITS-1:0] latency = cfg_current[SLOT_BITS-1:0];
+    wire [3:0] link_accept = cfg_current[SLOT_BITS+3:SLOT_BITS] & {4{running}};
 
     // Link input registers
     wire [3:0] word_valid;
@@ -148,12 +160,14 @@ module waal_fex (
     wire buffer_write;
     wire guarded;
     wire [2:0] guarded_column;
-    wire [4:0] guarded_slot;
-    wire [4:0] slot;
-    wire [31:0] complete;
-    wire [4:0] slots_written;
+    wire [SLOT_BITS-1:0] guarded_slot;
+    wire [SLOT_BITS-1:0] slot;
+    wire [DEPTH-1:0] complete;
+    wire [SLOT_BITS-1:0] slots_written;
 
-    write_slot u_write_slot (
+    write_slot #(
+        .DEPTH(DEPTH)
+    ) u_write_slot (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -171,14 +185,16 @@ module waal_fex (
 
     // Readout control
     wire read_enable0;
-    wire [7:0] read_address0;
+    wire [ADDRESS_BITS-1:0] read_address0;
     wire incomplete;
     wire accept_too_close;
     wire accept_early;
     wire readout_taken;
     wire readout_incomplete;
 
-    readout_controller u_readout_controller (
+    readout_controller #(
+        .DEPTH(DEPTH)
+    ) u_readout_controller (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -202,10 +218,12 @@ module waal_fex (
 
     // Readout path
     wire [3:0] pair_read_enable;
-    wire [31:0] pair_read_address;
+    wire [4*ADDRESS_BITS-1:0] pair_read_address;
     wire [255:0] read_data;
 
-    readout_path u_readout_path (
+    readout_path #(
+        .DEPTH(DEPTH)
+    ) u_readout_path (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -223,85 +241,101 @@ module waal_fex (
     );
 
     // Latency buffer, SRAM 2k low and 2k+1 high half of link k
-    wire [7:0] write_address = {slot, col_column};
+    wire [ADDRESS_BITS-1:0] write_address = {slot, col_column};
 
-    sram_256x32 u_sram0 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram0 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[31:0]),
         .read_enable(pair_read_enable[0]),
-        .read_address(pair_read_address[7:0]),
+        .read_address(pair_read_address[0*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[31:0])
     );
 
-    sram_256x32 u_sram1 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram1 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[59:32]}),
         .read_enable(pair_read_enable[0]),
-        .read_address(pair_read_address[7:0]),
+        .read_address(pair_read_address[0*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[63:32])
     );
 
-    sram_256x32 u_sram2 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram2 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[91:60]),
         .read_enable(pair_read_enable[1]),
-        .read_address(pair_read_address[15:8]),
+        .read_address(pair_read_address[1*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[95:64])
     );
 
-    sram_256x32 u_sram3 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram3 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[119:92]}),
         .read_enable(pair_read_enable[1]),
-        .read_address(pair_read_address[15:8]),
+        .read_address(pair_read_address[1*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[127:96])
     );
 
-    sram_256x32 u_sram4 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram4 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[151:120]),
         .read_enable(pair_read_enable[2]),
-        .read_address(pair_read_address[23:16]),
+        .read_address(pair_read_address[2*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[159:128])
     );
 
-    sram_256x32 u_sram5 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram5 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[179:152]}),
         .read_enable(pair_read_enable[2]),
-        .read_address(pair_read_address[23:16]),
+        .read_address(pair_read_address[2*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[191:160])
     );
 
-    sram_256x32 u_sram6 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram6 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data(col_energy[211:180]),
         .read_enable(pair_read_enable[3]),
-        .read_address(pair_read_address[31:24]),
+        .read_address(pair_read_address[3*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[223:192])
     );
 
-    sram_256x32 u_sram7 (
+    `LATENCY_SRAM #(
+        .DEPTH(DEPTH)
+    ) u_sram7 (
         .clk(clk),
         .write_enable(buffer_write),
         .write_address(write_address),
         .write_data({col_parity, col_column, col_energy[239:212]}),
         .read_enable(pair_read_enable[3]),
-        .read_address(pair_read_address[31:24]),
+        .read_address(pair_read_address[3*ADDRESS_BITS+:ADDRESS_BITS]),
         .read_data(read_data[255:224])
     );
 
@@ -398,7 +432,9 @@ module waal_fex (
     wire [3:0] ring_valid;
     wire [31:0] ring_data;
 
-    top_ring u_top_ring (
+    top_ring #(
+        .DEPTH(DEPTH)
+    ) u_top_ring (
         .ring_clk(ring_clk),
         .ring_rst_n(ring_reset_n),
         .clk(clk),

@@ -6,7 +6,9 @@
 // readout when the accept latency has been filled. A column that a readout
 // has still to read is not written, and its crossing then leaves the complete
 // bit clear.
-module write_slot (
+module write_slot #(
+    parameter DEPTH = 32
+) (
     input clk,
     input rst_n,
     input scan_en,
@@ -15,38 +17,41 @@ module write_slot (
     input [2:0] col_column,
     input guarded,
     input [2:0] guarded_column,
-    input [4:0] guarded_slot,
+    input [$clog2(DEPTH)-1:0] guarded_slot,
     output reg write_enable,
-    output reg [4:0] slot,
-    output reg [31:0] complete,
-    output reg [4:0] slots_written
+    output reg [$clog2(DEPTH)-1:0] slot,
+    output reg [DEPTH-1:0] complete,
+    output reg [$clog2(DEPTH)-1:0] slots_written
 );
+
+    localparam SLOT_BITS = $clog2(DEPTH);
+    localparam [SLOT_BITS-1:0] LAST_SLOT = {SLOT_BITS{1'b1}};
 
     reg [2:0] since_advance;
     reg started;
 
     wire launch_column0 = column_valid & (column_number == 3'd0);
     wire advance = launch_column0 ? (since_advance >= 3'd3) : (since_advance == 3'd7);
-    wire [4:0] next_slot = slot + 5'd1;
+    wire [SLOT_BITS-1:0] next_slot = slot + 1'b1;
 
     // Slot counter
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot <= 5'd0;
+            slot <= 0;
             since_advance <= 3'd0;
             started <= 1'b0;
-            slots_written <= 5'd0;
+            slots_written <= 0;
         end else begin
             if (advance)
-                slot <= slot + 5'd1;
+                slot <= slot + 1'b1;
             if (advance | launch_column0)
                 since_advance <= 3'd0;
             else
                 since_advance <= since_advance + 3'd1;
             if (launch_column0)
                 started <= 1'b1;
-            if (started & advance & (slots_written != 5'd31))
-                slots_written <= slots_written + 5'd1;
+            if (started & advance & (slots_written != LAST_SLOT))
+                slots_written <= slots_written + 1'b1;
         end
     end
 
@@ -57,7 +62,7 @@ module write_slot (
     // written one column an edge and read one column every four edges, so
     // once a column is held back so are the later ones, column 7 included,
     // and the crossing never sets the complete bit.
-    wire [4:0] write_slot_next = advance ? next_slot : slot;
+    wire [SLOT_BITS-1:0] write_slot_next = advance ? next_slot : slot;
     wire column_blocked = guarded & (write_slot_next == guarded_slot) & (column_number >= guarded_column);
 
     always @(posedge clk or negedge rst_n) begin
@@ -81,12 +86,12 @@ module write_slot (
 
     always @(posedge complete_clk or negedge rst_n) begin
         if (!rst_n) begin
-            complete <= 32'b0;
+            complete <= 0;
         end else begin
-            for (i = 0; i < 32; i = i + 1) begin
-                if (advance && next_slot == i[4:0])
+            for (i = 0; i < DEPTH; i = i + 1) begin
+                if (advance && next_slot == i[SLOT_BITS-1:0])
                     complete[i] <= 1'b0;
-                else if (write_column7 && slot == i[4:0])
+                else if (write_column7 && slot == i[SLOT_BITS-1:0])
                     complete[i] <= 1'b1;
             end
         end

@@ -59,7 +59,13 @@ if {[info exists env(SYNTH_PARAMETERS)]} {
         lappend parameters -parameter $setting
     }
 }
-read_rtl -top $top {*}$parameters $env(SYNTH_FILES)
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach setting $env(SYNTH_DEFINES) {
+        lappend defines -define $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$defines $env(SYNTH_FILES)
 link_design $top
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $env(SYNTH_SDC)

@@ -65,6 +65,10 @@ signoff_step engine-early signoff/cluster_engine.toml --early build/cluster_engi
 step top-synth make top-synth
 signoff_step top-early signoff/waal_fex.toml --early build/waal_fex/synth/waal_fex.v -j 8
 
+# The released base synthesized from the present source, both levels and the
+# ECO copy, against its recorded hashes, with the case they must reject
+step base-identity make base-identity base-identity-case
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -66,8 +66,10 @@ step top-synth make top-synth
 signoff_step top-early signoff/waal_fex.toml --early build/waal_fex/synth/waal_fex.v -j 8
 
 # The released base synthesized from the present source, both levels and the
-# ECO copy, against its recorded hashes, with the case they must reject
+# ECO copy, against its recorded hashes (with the case they must reject), and
+# L64 synthesized from the ECO copy
 step base-identity make base-identity base-identity-case
+step l64-synth make l64-synth
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Writes the ECO's design lists, with paths from the project's root into the patched copy.
 
-Usage: scripts/eco_designs.py COPY OUTPUT_FOLDER
+Usage: scripts/eco_designs.py COPY OUTPUT_FOLDER [DESIGN_LIST]
 
 The testbenches run from the project's root, as sign-off runs them, so every file and data
 folder is named through COPY, and a first bench file defines the copy's case folder for the
 testbenches. The engine's own testbench comes from the frozen engine configuration's extra
 bench, and the top's extra runs from the extra bench of the top's ECO configuration.
+
+With DESIGN_LIST (such as designs/waal_fex_l64.json), only that list is written, under its
+own name, with its bench's data folder as the case folder.
 """
 
 import json
@@ -16,6 +19,7 @@ import tomllib
 
 copy, output = sys.argv[1], sys.argv[2]
 case_folder = os.path.join(output, "case_folder.sv")
+single = sys.argv[3] if len(sys.argv) > 3 else None
 
 
 def relocate(paths):
@@ -33,6 +37,25 @@ def write(name, design):
 
 
 os.makedirs(output, exist_ok=True)
+
+# One other design list, such as a derivative's
+if single:
+    name = os.path.basename(single)
+    design = json.load(open(os.path.join(copy, single)))
+    design["files"] = relocate(design["files"])
+    bench = design["bench"]
+    bench["data"] = relocate(bench["data"])
+    if len(bench["data"]) != 1:
+        sys.exit(f"{single}: {len(bench['data'])} data folders, expected one for the case folder")
+    own_folder = os.path.join(output, f"{os.path.splitext(name)[0]}_case_folder.sv")
+    with open(own_folder, "w") as handle:
+        handle.write(f'`define CASE_FOLDER "{bench["data"][0]}"\n')
+    bench["files"] = [own_folder] + relocate(bench["files"])
+    design["spec"] = relocate([design["spec"]])[0]
+    design["model"] = relocate([design["model"]])[0]
+    write(name, design)
+    sys.exit(0)
+
 with open(case_folder, "w") as handle:
     handle.write(f'`define CASE_FOLDER "{copy}/tests/cases"\n')
 

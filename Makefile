@@ -14,6 +14,7 @@ include mk/cells.mk
 -include mk/eco.mk
 -include mk/eco_register.mk
 include mk/l64.mk
+-include mk/l64_bench.mk
 include mk/spares.mk
 include mk/checks.mk
 include mk/handoff.mk
@@ -23,5 +24,6 @@ help:
 	@echo "make bench         testbench runs on the RTL"
 	@echo "make test-dividers testbench at every legal DIVIDERS"
 	@echo "make eco-bench     testbench runs of the presampler ECO's patched copy"
+	@echo "make l64-bench     testbench runs of L64, and of its own runs on the base"
 
 .PHONY: help

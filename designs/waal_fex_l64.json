@@ -78,20 +78,21 @@
     "data": [
       "tests/cases/l64"
     ],
-    "seconds": 7,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=align",
       "+test=readout",
       "+test=ring +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apply",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=cluster",
-      "+test=cuts",
-      "+test=saturate"
+      "+test=presampler",
+      "+test=plateau",
+      "+test=latency",
+      "+test=relock",
+      "+test=wrap",
+      "+test=readout_reset"
     ]
   },
   "spec": "doc/interface.rst",

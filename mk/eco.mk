@@ -6,9 +6,13 @@ ECO_FILES := $(shell git ls-files 2>/dev/null)
 ECO_DESIGNS := $(ECO)/designs
 ECO_LEVELS := waal_fex waal_fex_extra cluster_engine cluster_engine_own
 
+# The L64 testbench's own runs, which also run on the base top at a depth of 32
+L64_BASE_CASES := latency relock wrap readout_reset
+
 # Copy of the tracked files, patched in the order of eco/series, with its cases written
-# by its own generators. Untracked files never reach the copy, and neither do patches
-# that are not tracked. A patch in eco/ that the series leaves out stops the copy.
+# by its own generators, L64's at a depth of 64. Untracked files never reach the copy, and
+# neither do patches that are not tracked. A patch in eco/ that the series leaves out stops
+# the copy.
 # Patches of the copy in folder $(1), in the order of its eco/series
 define eco_apply
 patches=$$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(1)/eco/series 2>/dev/null); \
@@ -30,6 +34,8 @@ $(ECO)/source.done: $(ECO)/source.sha256
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
 	@$(call eco_apply,$(ECO_SOURCE))
 	cd $(ECO_SOURCE) && python3 model/make_cases.py && python3 model/make_engine_cases.py
+	cd $(ECO_SOURCE) && python3 model/make_cases.py --depth 64 --out tests/cases/l64
+	cd $(ECO_SOURCE) && python3 model/make_cases.py --depth 32 --out tests/cases/l64_base $(L64_BASE_CASES)
 	python3 scripts/eco_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
 	touch $@
 

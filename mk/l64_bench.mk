@@ -1,0 +1,48 @@
+# L64 testbench on the ECO's patched copy
+
+L64_BENCH := $(ECO)/bench/l64
+L64_LISTS := waal_fex_l64 waal_fex_l64_extra waal_fex_l64_base
+
+# The testbench's further lists, beside L64's own
+L64_DESIGNS := $(addprefix $(ECO_DESIGNS)/,waal_fex_l64_extra.json waal_fex_l64_base.json waal_fex_l64_on_base.json)
+$(L64_DESIGNS) &: $(ECO_DESIGNS)/waal_fex_l64.json scripts/l64_designs.py
+	python3 scripts/l64_designs.py $(ECO_SOURCE) $(ECO_DESIGNS)
+
+# Every run of L64's list and of its extra list at a depth of 64, and the testbench's own
+# runs on the base top at a depth of 32, in Verilator and in the simulator
+l64-bench: $(ECO_DESIGNS)/waal_fex_l64.json $(L64_DESIGNS)
+	@failed=0; for list in $(L64_LISTS); do \
+	    echo "== $$list"; \
+	    BENCH_DESIGN=$(ECO_DESIGNS)/$$list.json BENCH_BUILD=$(L64_BENCH)/$$list \
+	    SIMULATOR="$(SIMULATOR)" SIMULATOR_RANDOM_START="$(SIMULATOR_RANDOM_START)" \
+	        scripts/run_bench.sh both || failed=1; \
+	done; exit $$failed
+
+# Bad build: L64's cases on the base top, whose buffer holds 32 crossings and whose LATENCY
+# field has five bits. The runs listed in the expected lines must fail.
+l64-bench-on-base: $(L64_DESIGNS)
+	@mkdir -p $(L64_BENCH)
+	-BENCH_DESIGN=$(ECO_DESIGNS)/waal_fex_l64_on_base.json BENCH_BUILD=$(L64_BENCH)/on_base \
+		scripts/run_bench.sh verilator > $(L64_BENCH)/on_base.txt 2>&1
+	@grep -E '^verilator ' $(L64_BENCH)/on_base.txt || true
+	@while read -r line; do grep -qF -- "$$line" $(L64_BENCH)/on_base.txt \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_on_base.expected
+	@echo "L64's runs that depend on the depth fail on the base top"
+
+# Bad build: L64 with the frozen RTL of the changed modules in place of the copy's. The
+# presampler and plateau runs must fail, and so must the runs that pass on the base top
+# but send objects.
+l64-bench-frozen: $(ECO_DESIGNS)/waal_fex_l64.json $(L64_DESIGNS)
+	@mkdir -p $(L64_BENCH)
+	@frozen=$$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_SOURCE)/eco/*.patch); \
+	echo "RTL in place of the copy's:" $$frozen; \
+	for list in waal_fex_l64 waal_fex_l64_extra; do \
+	    BENCH_DESIGN=$(ECO_DESIGNS)/$$list.json BENCH_BUILD=$(L64_BENCH)/frozen_$$list \
+	        scripts/run_bench.sh verilator $$frozen; \
+	done > $(L64_BENCH)/frozen.txt 2>&1; \
+	grep -E '^verilator ' $(L64_BENCH)/frozen.txt || true
+	@while read -r line; do grep -qF -- "$$line" $(L64_BENCH)/frozen.txt \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_frozen.expected
+	@echo "the presampler, plateau and object runs fail on the frozen RTL"
+
+.PHONY: l64-bench l64-bench-on-base l64-bench-frozen

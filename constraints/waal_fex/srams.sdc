@@ -1,7 +1,7 @@
 # SRAM macros of the latency buffer, the same in every mode
 
 # The SRAMs have a typical timing view only, so they take twice the derate.
-set srams [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
+set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 

@@ -15,7 +15,7 @@ set budget_skew 0.3
 set input_budgets {col_* 6.0 cfg_apply 5.0}
 set unread_inputs {col_parity col_link_valid*}
 
-foreach engine [get_cells u_engine*] {
+foreach engine [get_cells ${::core_path}u_engine*] {
     foreach pin [get_pins -of_objects $engine -filter "direction == input"] {
         set port [lindex [split [get_full_name $pin] /] end]
         set unread 0
@@ -39,7 +39,7 @@ foreach engine [get_cells u_engine*] {
 set output_budgets {cand_* 8.0 cfg_staged 8.0}
 set captures [all_registers -data_pins]
 foreach {pattern budget} $output_budgets {
-    set pins [get_pins u_engine*/$pattern]
+    set pins [get_pins ${::core_path}u_engine*/$pattern]
     set_max_delay [expr {$budget - $budget_skew}] -ignore_clock_latency -from $pins -to $captures
     set_min_delay $budget_skew -ignore_clock_latency -from $pins -to $captures
 }
@@ -50,4 +50,4 @@ foreach {pattern budget} $output_budgets {
 # the layout steps time the ports with their 40 ns output delay.
 set ring_out_delay 40.0
 set_max_delay [expr {$ring_out_delay + 1.5}] -ignore_clock_latency \
-    -from [get_pins u_engine3/ring_out_*] -to [get_ports ring_out_*]
+    -from [get_pins ${::core_path}u_engine3/ring_out_*] -to [get_ports ring_out_*]

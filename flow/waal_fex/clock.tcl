@@ -348,14 +348,14 @@ set exchange_lag 0.15
 set engine_insertion [view_insertion ${engine_views}_ss.lib]
 set exchange_pins {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {[regexp {^u_(column_bus_launch|candidate_sorter)\.} [get_full_name $pin]]} {
+    if {[regexp "^[string map {. \\.} $::core_path]u_(column_bus_launch|candidate_sorter)\\." [get_full_name $pin]]} {
         lappend exchange_pins $pin
     }
 }
 for {set round 0} {$round < 4} {incr round} {
     route_for_timing
     set top_edge [mean_arrival $exchange_pins]
-    set engine_edge [expr {[mean_arrival [get_pins u_engine*/clk]] + $engine_insertion}]
+    set engine_edge [expr {[mean_arrival [get_pins ${::core_path}u_engine*/clk]] + $engine_insertion}]
     puts [format "clock balance: engines' registers %.3f ns, exchange registers %.3f ns at ss" $engine_edge $top_edge]
     if {$top_edge >= $engine_edge + $exchange_lag && $top_edge <= $engine_edge + $exchange_lag + 0.35} break
     if {$top_edge > $engine_edge + $exchange_lag} {

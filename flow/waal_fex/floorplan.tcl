@@ -11,12 +11,12 @@ load_design synth
 swap_scan_flops
 
 set block_db [ord::get_db_block]
-set srams [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
+set srams [instances_of $sram_master]
 set engines [instances_of cluster_engine]
 set units [$block_db getDbUnitsPerMicron]
 
-# Sizes. The SRAM turned R90 is 397.5 um wide and 479.78 um tall; the
-# engine's size comes from its abstract.
+# Sizes. The 1 KB SRAM turned R90 is 397.5 um wide and 479.78 um tall, the
+# 2 KB one 416.54 um and 683.1 um; the engine's size comes from its abstract.
 set sram_width [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $units}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $units}]
 set engine_width [expr {double([[[lindex $engines 0] getMaster] getWidth]) / $units}]
@@ -85,8 +85,8 @@ for {set index 1} {$index < 4} {incr index} {
 
 # The link registers in a strip along the west edge, next to their pins;
 # the sorter, serializer and readout next to the object and readout pins
-guide_instances west_strip {u_link_input.*} 5 $margin 100 $sram_y
-guide_instances east_band {u_candidate_sorter.* u_object_serializer.* u_readout_controller.*} [expr {$width - $band}] 5 [expr {$width - 5}] $sram_y
+guide_instances west_strip [list ${core_path}u_link_input.*] 5 $margin 100 $sram_y
+guide_instances east_band [list ${core_path}u_candidate_sorter.* ${core_path}u_object_serializer.* ${core_path}u_readout_controller.*] [expr {$width - $band}] 5 [expr {$width - 5}] $sram_y
 
 # Power grid: met5 straps east to west over the engine row and the spine,
 # and four more on the ring bands of the turned SRAMs, at the heights of
@@ -95,6 +95,16 @@ guide_instances east_band {u_candidate_sorter.* u_object_serializer.* u_readout_
 source flow/lib/power.tcl
 set core_low [expr {double([[$block_db getCoreArea] yMin]) / $units}]
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 60.0 -offset 30.0 -number_of_straps [expr {int(($sram_y - $core_low - 30.0) / 60.0)}]
+
+# Over a tall SRAM row the straps go on at the same pitch, clear of the
+# macros' supply bands at its foot and head, and meet the met4 straps in
+# every gap. The SRAMs draw no met5.
+if {$straps_over_srams} {
+    set row_first [expr {ceil(($sram_y + 10.0 - $core_low - 30.0) / 60.0) * 60.0 + 30.0}]
+    set row_last [expr {$sram_y + $sram_height - 10.0 - $core_low}]
+    add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 60.0 -offset $row_first \
+        -number_of_straps [expr {int(($row_last - $row_first) / 60.0) + 1}]
+}
 
 # Every SRAM of the row must show the same bands, since one strap serves
 # the whole row. The bands come in pairs of both nets, 3.4 um apart, and
@@ -121,7 +131,7 @@ foreach {lower upper} $bands {
         -pitch 2000.0 -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {met4 met5}
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2 2 2 2} -grid_over_boundary
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells cluster_engine -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid engines -layers {met4 met5}

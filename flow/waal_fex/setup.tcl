@@ -107,12 +107,23 @@ set setup_margin 0.15
 
 # The SRAMs, with gate areas on their inputs, and the routed engine's views;
 # FLOW_ENGINE_VIEWS names the ECO'd engine's for the reassembled chip
-set sram_view build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-set engine_views build/cluster_engine/abstract/cluster_engine
+if {![info exists sram_master]} {
+    set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+}
+if {![info exists core_path]} {
+    set core_path ""
+}
+if {![info exists straps_over_srams]} {
+    set straps_over_srams 0
+}
+set sram_view $build/kit/${sram_master}_TT_1p8V_25C.lib
+if {![info exists engine_views]} {
+    set engine_views build/cluster_engine/abstract/cluster_engine
+}
 if {[info exists ::env(FLOW_ENGINE_VIEWS)]} {
     set engine_views $::env(FLOW_ENGINE_VIEWS)/cluster_engine
 }
-set macro_lefs [list build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef $engine_views.lef]
+set macro_lefs [list $build/kit/$sram_master.lef $engine_views.lef]
 set macro_views [dict create ss [list $sram_view ${engine_views}_ss.lib] ff [list $sram_view ${engine_views}_ff.lib] \
     tt [list $sram_view ${engine_views}_tt.lib]]
 

@@ -13,6 +13,7 @@ include mk/power.mk
 include mk/cells.mk
 -include mk/eco.mk
 -include mk/eco_register.mk
+-include mk/l64_layout.mk
 include mk/spares.mk
 include mk/checks.mk
 include mk/handoff.mk

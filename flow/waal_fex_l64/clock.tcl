@@ -1,0 +1,1 @@
+source flow/waal_fex/clock.tcl

@@ -9,6 +9,36 @@ the top ``waal_fex`` and the hardened ``cluster_engine``. Cycle numbers count
 rising edges of ``clk`` (12.5 ns) unless a ring cycle (``ring_clk``, 100 ns)
 is named.
 
+Waal-FEX L64 (top ``waal_fex_l64``) is a derivative for a longer level-1
+latency. Its latency buffer keeps the last 64 crossings, and it carries
+both changes made after sign-off (the presampler in the front fraction and
+the plateau rule of the peak check). Its ports, clocks and timing are the
+base's. Where L64 differs, the text and tables below give its value beside
+the base's, and the buffer's depth is written D (32 crossings in the base,
+64 in L64).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Waal-FEX
+     - Waal-FEX L64
+   * - latency buffer depth D
+     - 32 crossings (3.2 us)
+     - 64 crossings (6.4 us)
+   * - write slot and complete bits
+     - 5 bits, 32 complete bits
+     - 6 bits, 64 complete bits
+   * - SRAM address ``{slot, column}``
+     - 8 bits
+     - 9 bits
+   * - ``IDENT``
+     - 0x57460001
+     - 0x57464001
+   * - ``LATENCY`` field, legal L
+     - 5 bits, 1 to 27
+     - 6 bits, 1 to 59
+
 Top-level ports
 ---------------
 
@@ -414,7 +444,7 @@ Latency buffer and readout
 --------------------------
 
 Each released column is written to the eight SRAMs at address
-``{slot, column}``, where SRAM 2k holds bits 31:0 and SRAM 2k+1 bits 63:32 of
+``{slot, column}`` (8 bits, 9 in L64), where SRAM 2k holds bits 31:0 and SRAM 2k+1 bits 63:32 of
 link k's word as rebuilt from the bus: ``{parity, column, energies}``.
 
 The write slot counts crossings by time. Let n be the number of edges since
@@ -425,7 +455,7 @@ the slot keeps counting while the links are lost. Each slot has a
 *complete* bit, cleared when the slot advances to it and set when a complete
 crossing's column 7 is written into it.
 
-An accept sampled at edge a refers to slot (S − L) mod 32, where S is the
+An accept sampled at edge a refers to slot (S − L) mod D, where S is the
 write slot after edge a and L is ``LATENCY``. It is taken when all of these
 hold, and otherwise dropped:
 
@@ -446,8 +476,8 @@ every word if the slot's complete bit was clear at edge a+1, which
 
 A readout latches the SRAM address of its column c for the last time at edge
 a+9+4c. Because a column 0 can advance the write slot after four edges, the
-write slot can reach the slot being read before that (with L = 27 from edge
-a+17 on). Column c of a crossing that is launched on the bus into the slot
+write slot can reach the slot being read before that (with L = D − 5, the
+largest, from edge a+17 on). Column c of a crossing that is launched on the bus into the slot
 being read at an edge from a+1 to a+8+4c is therefore not written, so no
 address is rewritten before the readout has latched it for the last time.
 These addresses keep the words they held, and the crossing being written does
@@ -535,15 +565,15 @@ Top node registers (address 0)
    * - 0x00
      - ``IDENT``
      - 32
-     - 0x57460001
+     - 0x57460001 (L64: 0x57464001)
      - RO
-     - identity word
+     - identity word; bits 15:8 give a derivative's buffer depth in crossings and read 0 in the base
    * - 0x01
      - ``LATENCY``
-     - 5
+     - 5 (L64: 6)
      - 16
      - RW
-     - accept latency L in crossings; a write takes bits 4:0 and clips them to 1 to 27
+     - accept latency L in crossings; a write takes bits 4:0 and clips them to 1 to 27 (L64: bits 5:0, clipped to 1 to 59)
    * - 0x02
      - ``LINK_ENABLE``
      - 4

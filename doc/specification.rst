@@ -1272,6 +1272,13 @@ took 30 cells a seed (``make top-eco-synth``'s script with release 1.2's
 masters) instead of 17. The other drive strengths follow the engine's
 reasoning.
 
+The mix was sized with the plateau rule already known, four parts a
+cluster beside the comparators. The top's metal-only ECO on this pool (run
+record Top metal-only ECO) therefore shows that the ECO stage works at the
+top, not that the pool takes a change that nobody foresaw. Such a change
+is seen only through the other cases' dry runs, and the derivative's pool
+keeps one case out of its sizing for that reason (Derivative: Waal-FEX L64).
+
 The reach of a spare comes from timing at ss. A change that uses a spare
 runs from a placed gate to the spare and back. We take a ``buf_4`` of the
 pool beside the placed gate driving d um of wire to the spare, a ``nand2_2``

@@ -176,6 +176,10 @@ columns, which also differ in the engines' views (the presampler ECO).
 Failed or not checked
 ---------------------
 
+* The pool's mix was sized with this change known (four plateau parts a
+  cluster), so the run shows that the stage works at the top, not that the
+  pool takes a change that was not foreseen.
+
 * The dry run holds five of the 192 tower-sum inputs 2 to 31 um beyond an
   ``sdfxtp_1``'s unbuffered reach on its pessimistic wire, a listed miss;
   the stage's repair and sign-off's electrical check pass on the routed

@@ -7,7 +7,8 @@ engine's met4 straps of the same net. The chip can reach the top's met5
 straps, which are the kit's highest metal, only at the block's west and
 east edges, so the top is fed at both ends of each strap. The points are
 read from both final DEFs and written between the marker lines of each
-configuration.
+configuration. Given a top's DEF and configuration alone, it writes that
+top's points.
 """
 import re
 import sys
@@ -87,4 +88,11 @@ def main(top_def, engine_def, config, top_config):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:5])
+    if len(sys.argv) == 3:
+        # A top over engines that are signed off elsewhere: its own points only
+        _, _, straps = special_stripes(sys.argv[1], "met5")
+        write_points(sys.argv[2], top_points(straps))
+    elif len(sys.argv) == 5:
+        main(*sys.argv[1:5])
+    else:
+        sys.exit("usage: feed_points.py TOP_DEF ENGINE_DEF ENGINE_CONFIG TOP_CONFIG, or TOP_DEF TOP_CONFIG")

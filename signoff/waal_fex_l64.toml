@@ -4,9 +4,13 @@ include = ["signoff/waal_fex_l64.limits.toml"]
 design = "build/eco/designs/waal_fex_l64.json"
 patience = 4
 
+# The static drop is also read on the placed floorplan: -D stage=place
+[vars]
+stage = "final"
+
 [files]
 synth = "build/waal_fex_l64/synth/waal_fex_l64.v"
-def = "build/waal_fex_l64/final/waal_fex_l64.def"
+def = "build/waal_fex_l64/$stage/waal_fex_l64.def"
 gds = "build/waal_fex_l64/final/waal_fex_l64.gds"
 
 [[mode]]

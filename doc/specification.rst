@@ -3033,3 +3033,134 @@ engine's views, and the chip is timed flat across both levels.
 
 The all-layer ECO of releases 1.0 and 1.1, which added 128 cells in free
 sites, stays buildable at release 1.1's commit.
+
+Derivative: Waal-FEX L64
+------------------------
+
+Waal-FEX L64 (top ``waal_fex_l64``) serves a detector whose level-1
+latency is longer than Waal-FEX's 2.7 us. Its latency buffer holds 64
+crossings (6.4 us) in eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+(683.1 x 416.54 um, 512 words of 32 bits, the same two ports), and
+everything else is the base's: ports and their widths, clocks, modes, port
+delays, the latency of 17 cycles, one crossing every eight cycles, at most
+one accept in four, full scan, clock gating and the register ring. It
+carries the function that the base ships, both ECOs included, and it
+reuses the shipped engine as a hardened block. Only the top is designed
+and laid out again.
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+There is one source. The top ``waal_fex`` takes the buffer's depth as a
+parameter ``DEPTH`` (32 by default), which sets the slot and address
+widths, the complete bits, the saturation of ``slots_written``, the
+``LATENCY`` field and its clip, and ``IDENT``. The 2 KB macro has its own
+wrapper, ``sram_512x32``, beside the 1 KB one. ``waal_fex_l64`` is a thin
+top with the base's ports around ``waal_fex`` at depth 64, so its
+instances carry the prefix ``u_core.``.
+
+The wrapper is chosen by a define, ``LATENCY_SRAM``, whose default is the
+1 KB wrapper, and each wrapper asserts the depth that it serves. A
+parameter can choose a module only inside a generate block, and synthesis
+gives such a block a scope of its own, so the base's SRAM instances would
+be renamed from ``u_sram0.u_macro`` to a longer path and the released
+netlist would move. The define keeps the base's netlists byte for byte.
+
+L64 is built from the copy of the sources with the patches of ``eco/``
+applied in series (``make eco-source``), at depth 64, so its top has the
+plateau rule as ordinary RTL. Its engines are the ECO'd engine's views,
+LEF and GDS as signed off, with that engine's sign-off report for the
+levels check. No engine is rebuilt for L64.
+
+The released base must not move when the source changes. The sha256 of
+the base's four synthesized netlists (frozen top and engine, the copy's
+top and engine) are recorded, and ``make base-identity``, run in CI,
+synthesizes them again and fails on any difference.
+
+What changes with the depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Waal-FEX
+     - Waal-FEX L64
+   * - SRAM
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - slot, address ``{slot, column}``
+     - 5 bits, 8 bits
+     - 6 bits, 9 bits
+   * - complete bits
+     - 32
+     - 64
+   * - ``slots_written`` saturates at
+     - 31
+     - 63
+   * - ``LATENCY`` field, legal L
+     - 5 bits, 1 to 27
+     - 6 bits, 1 to 59
+   * - accepts up to
+     - 2.7 us after the crossing
+     - 5.9 us after the crossing
+   * - ``IDENT``
+     - 0x57460001
+     - 0x57464001
+
+The readout margin is derived as in Accept latency. With L = D − 5 the
+slot read is S + 5 modulo D, and the fifth advance comes at edge a+33 at
+the earliest, whatever the depth, so both products keep the same five slots
+(0.5 us) for the readout, and the held-back writes after a relock work as
+in the base. L64's largest legal L is therefore 59.
+
+``IDENT`` tells the products apart before software writes ``LATENCY``.
+Without it a write of 40 gives L = 40 in L64 but L = 8 in the base (bits
+4:0 kept, then clipped), and the base would then read crossings 0.8 us old
+while software believes them 4.0 us old. Bits 15:8 of ``IDENT`` give a
+derivative's depth in crossings (0x40) and read 0 in the base.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+L64's tree is the base's design on its own floorplan, and its budgets are
+derived from that floorplan before its first tree is built. Four things
+differ from the base's floorplan. The SRAM row is 203 um taller, so the
+trunk down the central gap grows from about 600 to about 800 um, and each
+SRAM's clock pins stand 593 to 683 um up its gap instead of about 480 um.
+The die is 152 um wider, which lengthens each spine wire by 4%. The top has
+3,680 registers after synthesis against the base's 3,634 (the wider slot,
+address and ``LATENCY`` registers and the 32 more complete bits).
+
+.. list-table:: L64's clock budgets at ss, derived from the base's run 12
+   :header-rows: 1
+
+   * - figure
+     - base (run 12, and the spread over three placements)
+     - what L64 adds
+     - L64 budget
+   * - tree buffers
+     - 500 (489 to 506)
+     - about 16 for the SRAM pins' longer branches (one buffer each), 2
+       where the north margin's group crosses the taller row, and 1.3% more
+       leaves (6)
+     - 540
+   * - late mean arrival of ``clk`` at the top's registers
+     - 4.267 ns
+     - at most one more trunk stage for the longer trunk (0.26 to 0.4 ns)
+     - 4.7 ns
+   * - hold buffers
+     - 115
+     - none by design, since hold repair pads no endpoint that meets the
+       margin and the ports and scan paths are the base's; the SRAM pins'
+       longer branches may need some on the SRAM inputs
+     - 300
+   * - clock network power
+     - 5.827 mW
+     - about 2.8 mm more clock wire to the SRAM pins and 200 um more trunk
+       (0.15 mW at 80 MHz), the added buffers and leaves (0.1 mW)
+     - 6.2 mW
+
+The base's clock network power target of 5.0 mW is not met by the base
+either (``signoff/pending``), so L64's budget is its own derived figure,
+not that target.

@@ -6,8 +6,9 @@ SYNTHESIS = gatesyn tools/synthesis.tcl
 # Layout: OpenROAD's commands and Tcl, one stage script a run
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-# Hooks that a level's setup sources, and that its stages therefore depend on
-LAYOUT_HOOKS_waal_fex = tools/hooks/hold.tcl
+# Hooks that every level's setup sources, and that its stages therefore
+# depend on
+LAYOUT_HOOKS = tools/hooks/hold.tcl
 
 # Equivalence of a level's netlist against its RTL
 EQUIVALENCE = tools/equivalence.sh

@@ -17,7 +17,7 @@ TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/engine/*.v))
 COMMON_SDC := constraints/common/derates.sdc constraints/common/crossings.sdc constraints/common/resets.sdc
 ENGINE_SDC := $(COMMON_SDC) $(wildcard constraints/cluster_engine/*.sdc)
 TOP_SDC := $(COMMON_SDC) $(wildcard constraints/waal_fex/*.sdc)
-SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/budgets.tcl) $(LAYOUT_HOOKS_$(1))
+SETUP_TCL = flow/lib/setup.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/budgets.tcl) $(LAYOUT_HOOKS)
 
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEW := $(BUILD)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

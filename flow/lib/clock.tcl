@@ -20,7 +20,7 @@ repair_timing -setup
 free_scan
 
 time_reset_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_on_tree $hold_margin $hold_padding $before_hold_repair
 join_guides
 detailed_placement
 check_placement

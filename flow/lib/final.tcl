@@ -22,7 +22,7 @@ detailed_route -output_drc $build/final/route_drc.rpt -bottom_routing_layer met1
 # Hold in shift mode was repaired before routing.
 hold_scan_off
 time_reset_removal
-repair_extracted_timing $rules $design_margins $setup_margin $hold_margin
+repair_extracted_timing $rules $design_margins $setup_margin $hold_margin $hold_padding $before_hold_repair
 
 free_scan
 

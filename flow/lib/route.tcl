@@ -21,7 +21,7 @@ hold_scan_off
 repair_timing -setup
 free_scan
 time_reset_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_on_tree $hold_margin $hold_padding $before_hold_repair
 join_guides
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt

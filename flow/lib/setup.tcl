@@ -20,6 +20,18 @@ if {![info exists hold_margin]} {
     set hold_margin 0.05
 }
 
+# Hold repair on the tree also pads endpoints that meet the margin, by the
+# router's own rule, unless the level sets hold_padding to 0. A level's
+# before_hold_repair runs before every hold repair on the tree, the final
+# stage's rounds included.
+if {![info exists hold_padding]} {
+    set hold_padding 1
+}
+if {![info exists before_hold_repair]} {
+    set before_hold_repair {}
+}
+source tools/hooks/hold.tcl
+
 # Corners: setup is repaired at ss, hold at ss and ff. The macros' views
 # are typical only and stand in at both corners, under the SDC's derate.
 # A session that writes timing views loads one corner alone, the typical

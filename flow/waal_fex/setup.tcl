@@ -32,7 +32,7 @@ set routed_design_margins {-cap_margin 20 -slew_margin 20}
 
 # Hold repair keeps 0.06 ns in hand at the top, and no more: after the
 # tree the router's own padding of endpoints that already meet the margin
-# is turned off (tools/hooks/hold.tcl). That padding was most of the top's
+# is turned off (hold_padding 0). That padding was most of the top's
 # hold buffers (716 of release 1.2's 895), and its share swung by hundreds
 # of buffers with offsets of a few tens of picoseconds between the tree's
 # groups. The margin covers the extraction: the final repair times hold on
@@ -41,6 +41,7 @@ set routed_design_margins {-cap_margin 20 -slew_margin 20}
 # in sign-off than in the flow. With 0.1 ns the scan inputs' paths to
 # their retiming flops lost their setup at ss (+0.007 ns).
 set hold_margin 0.06
+set hold_padding 0
 
 # Port delays at the fast corner. The constraints count each port's delay
 # from the register nearest the mean clock arrival. Sign-off times one
@@ -95,7 +96,7 @@ proc port_delays_at_fast_corner {} {
         eval $line
     }
 }
-source tools/hooks/hold.tcl
+set before_hold_repair port_delays_at_fast_corner
 
 # The final repair keeps 0.15 ns of setup in hand. The scan inputs' paths
 # into their retiming flops carry hold buffers for ff, and their setup at

@@ -12,7 +12,7 @@ L64_ENGINE_LIBS := $(foreach corner,ss ff tt,$(BUILD)/eco/cluster_engine/abstrac
 L64_ENGINE_GDS := $(BUILD)/eco/cluster_engine/final/cluster_engine.gds
 L64_SDC := $(TOP_SDC) $(wildcard constraints/waal_fex_l64/*.sdc)
 L64_SETUP := flow/lib/setup.tcl flow/waal_fex/setup.tcl flow/waal_fex_l64/setup.tcl \
-	flow/waal_fex/budgets.tcl flow/waal_fex_l64/budgets.tcl $(LAYOUT_HOOKS_waal_fex)
+	flow/waal_fex/budgets.tcl flow/waal_fex_l64/budgets.tcl $(LAYOUT_HOOKS)
 L64_MACROS := $(L64_ENGINE_LEF) $(L64_ENGINE_LIBS) $(L64_SRAM_VIEW) $(L64_SRAM_LEF)
 
 # Run-time copy of the 2 KB SRAM's LEF with a gate area on every input pin

@@ -14,6 +14,7 @@ include mk/cells.mk
 -include mk/eco.mk
 -include mk/eco_register.mk
 include mk/l64.mk
+-include mk/l64_layout.mk
 -include mk/l64_bench.mk
 include mk/spares.mk
 include mk/checks.mk

@@ -84,3 +84,15 @@ min = 0.03
 [[goal]]
 figure = "hold_slack_shift_ff_n40C_1v95_ns"
 min = 0.03
+
+# The L64 testbench's runs beyond the twelve that a bench list may hold, with the design's
+# sources and the copy's bench files
+[[extra_bench]]
+top = "waal_fex_l64_tb"
+files = [
+    "build/eco/designs/waal_fex_l64_case_folder.sv",
+    "build/eco/source/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+    "build/eco/source/tb/waal_fex_l64_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2", "+test=align", "+test=cluster", "+test=cuts", "+test=saturate"]

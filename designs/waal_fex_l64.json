@@ -82,17 +82,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
       "+test=readout",
       "+test=ring +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=apply",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=cuts",
       "+test=presampler",
       "+test=plateau",
       "+test=latency",
       "+test=relock",
       "+test=wrap",
-      "+test=readout_reset"
+      "+test=readout_reset",
+      "+test=count_limit"
     ]
   },
   "spec": "doc/interface.rst",

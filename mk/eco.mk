@@ -7,7 +7,7 @@ ECO_DESIGNS := $(ECO)/designs
 ECO_LEVELS := waal_fex waal_fex_extra cluster_engine cluster_engine_own
 
 # The L64 testbench's own runs, which also run on the base top at a depth of 32
-L64_BASE_CASES := latency relock wrap readout_reset
+L64_BASE_CASES := latency relock wrap readout_reset count_limit
 
 # Copy of the tracked files, patched in the order of eco/series, with its cases written
 # by its own generators, L64's at a depth of 64. Untracked files never reach the copy, and

@@ -45,4 +45,19 @@ l64-bench-frozen: $(ECO_DESIGNS)/waal_fex_l64.json $(L64_DESIGNS)
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_frozen.expected
 	@echo "the presampler, plateau and object runs fail on the frozen RTL"
 
-.PHONY: l64-bench l64-bench-on-base l64-bench-frozen
+# Bad build: L64 with its status counters' gates closing one count early, at 0xFFFE, so
+# that WORDS_DROPPED never reaches 0xFFFF. The count_limit run must fail.
+l64-bench-counter-fault: $(ECO_DESIGNS)/waal_fex_l64.json
+	@mkdir -p $(L64_BENCH)/counter_fault
+	sed -e "s/count != 16'hFFFF/count != 16'hFFFE/" $(ECO_SOURCE)/rtl/top/status_counters.v \
+		> $(L64_BENCH)/counter_fault/status_counters.v
+	! cmp -s $(ECO_SOURCE)/rtl/top/status_counters.v $(L64_BENCH)/counter_fault/status_counters.v
+	-BENCH_DESIGN=$(ECO_DESIGNS)/waal_fex_l64.json BENCH_BUILD=$(L64_BENCH)/counter_fault \
+		scripts/run_bench.sh verilator $(L64_BENCH)/counter_fault/status_counters.v \
+		> $(L64_BENCH)/counter_fault.txt 2>&1
+	@grep -E '^verilator ' $(L64_BENCH)/counter_fault.txt || true
+	@while read -r line; do grep -qF -- "$$line" $(L64_BENCH)/counter_fault.txt \
+		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_counter_fault.expected
+	@echo "the count_limit run fails on counters that stop at 0xFFFE"
+
+.PHONY: l64-bench l64-bench-on-base l64-bench-frozen l64-bench-counter-fault

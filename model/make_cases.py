@@ -1561,11 +1561,43 @@ def readout_reset():
     return scenario
 
 
+def count_limit():
+    scenario = Scenario("count_limit", 1000, ring_phase=51_913, seed=161)
+    release = startup(scenario)
+    edge = release + SETTLE
+    crossing = scenario.crossing(blank_energy())
+
+    # Link 0 repeats a word that links 1 to 3 are ahead of, so WORDS_DROPPED climbs by one
+    # a cycle at most, reaches 0xFFFE on its way and then stops at 0xFFFF
+    end = edge + 94_000
+    scenario.extend_to(end + 1)
+    for link_edge in range(edge, end):
+        for link in range(4):
+            scenario.set_word(link_edge, link, (1, 0, 3 + (link > 0), crossing))
+    scenario.ring_cursor = scenario.ring_cycle_at(end + 2 * US + 100)
+    scenario.read_counters()
+
+    def check(chip):
+        total = 0
+        steps = []
+        for _, index, amount, _ in sorted(chip.counter_events, key=lambda event: event[0]):
+            if index == model.WORDS_DROPPED:
+                steps.append(total)
+                total += amount
+        if model.COUNTER_MAX - 1 not in steps or total <= model.COUNTER_MAX:
+            raise ValueError(f"count_limit: WORDS_DROPPED ends at {total} without a step "
+                             "from 0xFFFE")
+
+    scenario.after_run.append(check)
+    return scenario
+
+
 DEPTH_SCENARIOS = {
     "latency": latency,
     "relock": relock,
     "wrap": wrap,
     "readout_reset": readout_reset,
+    "count_limit": count_limit,
 }
 
 

@@ -95,4 +95,4 @@ files = [
     "build/eco/source/tb/waal_fex_l64_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=random +seed=2", "+test=align", "+test=cluster", "+test=cuts", "+test=saturate"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=apply", "+test=align", "+test=cluster", "+test=saturate"]

@@ -1,9 +1,6 @@
 # Waal-FEX L64 layout: the base top's stages on the 2 KB SRAM row, around
 # the shipped engine's views and GDS, which are used as signed off
 
-L64 := $(BUILD)/waal_fex_l64
-L64_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-L64_SRAM_VIEW := $(L64)/kit/$(L64_SRAM)_TT_1p8V_25C.lib
 L64_SRAM_LEF := $(L64)/kit/$(L64_SRAM).lef
 L64_SRAM_GDS := $(SRAM_KIT)/gds/$(L64_SRAM).gds
 L64_NETLIST := $(L64)/synth/waal_fex_l64.v

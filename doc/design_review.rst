@@ -1249,3 +1249,71 @@ no centre falls on a macro. A cluster of 94 spares and its tie cell covers
 right for 3,105,525 um² of core outside the macros. The ECO's assignment
 with parts centred on the first repeater keeps every plateau part whole in
 one cluster.
+
+Derivative L64
+--------------
+
+The derivative's section of the plan was read against the requirements,
+the released specification, interface and RTL, and both SRAM macros' LEF
+and Liberty views, looking for faults between the parts in operation, at
+limits and mode changes, and against the budgets. Four faults could be
+shown, and the plan took their fixes. Later findings of this job follow
+them as DR-L5 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40 40
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run, and status
+   * - DR-L1
+     - The base as shipped carries both ECOs, which live only as patches to
+       the frozen RTL. Built from the frozen source, L64 would lose them:
+       with S_1 = 100, S_0 = 40 and E = 400 the ECO'd engine gives a front
+       fraction of 9 where the frozen function gives 8, and tower sums 50,
+       60, 60, 50 peak at crossing N in the frozen function and at N+1 in
+       the shipped base.
+     - ships the wrong function
+     - L64 is built from the copy with the patches in series, its engines
+       are the ECO'd engine's views with that engine's sign-off report, and
+       its model and testbench come from the same copy.
+     - L64's bench runs the presampler and plateau cases at depth 64
+       (``make l64-bench``), and ``make l64-bench-frozen`` shows them
+       failing on the frozen RTL.
+   * - DR-L2
+     - Both products would answer the same ``IDENT``, while a ``LATENCY``
+       write of 40 gives L = 40 in L64 and L = 8 in the base (bits 4:0
+       kept, then clipped), so the base reads crossings 0.8 us old while
+       software believes them 4.0 us old.
+     - wrong data in the field
+     - L64 answers 0x57464001 (bits 15:8 the depth, 0x40), and its
+       interface gives the 1 to 59 range and the 6-bit field.
+     - L64's ``latency`` run reads ``IDENT`` and writes ``LATENCY`` 0, 1,
+       40, 59, 60 and 63 on both products, against the model
+       (``make l64-bench``).
+   * - DR-L3
+     - The 2 KB view draws about 4.44 mW per macro at 80 MHz against
+       3.07 mW for the 1 KB, so with the 6 mW added each SRAM counts about
+       10.4 mW, and the north supply bands sit 672 um above the south ones
+       (469 um in the base). With the general met5 straps ending at the
+       row's south edge, a resistor model puts L64's drop at about 1.64 to
+       1.74% against the 1.5% limit.
+     - blocks sign-off (estimate)
+     - The general met5 straps run on over the SRAM row at the spine's
+       pitch, clear of the macros' supply bands, and join the met4 straps
+       in every gap (``straps_over_srams``).
+     - Sign-off's static drop on L64's first placed floorplan, then on its
+       final layout.
+   * - DR-L4
+     - The depth parameter changes the frozen top's source. A netlist that
+       is equivalent but differs in names or order places differently, so
+       ``make signoff`` would rebuild a base that is not the released one,
+       and the top's metal-only ECO would pick other spares.
+     - loses the released base
+     - The released netlists' hashes are recorded, and CI fails when the
+       base synthesized from the new source differs.
+     - ``make base-identity`` in CI, seen to fail once on a netlist with
+       one cell changed (``make base-identity-case``).

@@ -161,3 +161,74 @@ spares-dry-run-case: $(BUILD)/cluster_engine/global_place/cluster_engine.odb $(D
 	$(call expect_lines,$(DRY_ENGINE)/dry_run_small.log,tests/cases/spares_dry_small.expected)
 
 .PHONY: spares-reach spares-reach-case spares-top-case spares-dry-run-top spares-dry-run-top-case spares-dry-run-engine spares-dry-run-case
+
+# --- Spare pool of Waal-FEX L64 ---
+#
+# L64's pool by the base's regions on its own floorplan, its reach derived
+# on its own routed wires, and its dry run on its own cases, where the
+# plateau rule is RTL and the readout margin is left out of the sizing
+# (Waal-FEX specification, Derivative: Waal-FEX L64, Spare pool).
+SPARE_L64_FINAL := $(BUILD)/waal_fex_l64/final
+SPARE_L64_CASES := tests/cases/spares_l64_cases.tcl
+DRY_L64 := $(BUILD)/spares/l64
+SPARE_L64_FIGURES := $(DRY_L64)/reach.tcl
+L64_SPARE_LOGIC := $(shell awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +[0-9]+ *$$/ {print $$1}' flow/waal_fex_l64/spares.tcl | grep -v -e __sdf -e __dlygate -e __diode)
+L64_CASE_NAMES := peak_rule tie_order status_counter readout_field readout_margin
+
+$(eval $(call spare_pool,l64,waal_fex_l64,L64_SPARE_DISTANCE_MAX,,$(BUILD)/waal_fex_l64/$$(SPARE_STAGE)))
+
+SPARE_REACH_L64 = FLOW_BLOCK=waal_fex_l64 SPARE_DB=$(SPARE_L64_FINAL)/waal_fex_l64.odb SPARE_SPEF=$(SPARE_L64_FINAL)/waal_fex_l64.spef \
+	SPARE_CASES=$(SPARE_L64_CASES) SPARE_SETUP_KEEP=$(FLAT_SETUP_MIN) SPARE_LIMIT_NAME=L64_SPARE_DISTANCE_MAX $(LAYOUT) scripts/spare_reach.tcl
+
+$(SPARE_L64_FIGURES): $(SPARE_L64_FINAL)/waal_fex_l64.odb $(SPARE_L64_CASES) \
+	scripts/spare_reach.tcl scripts/spare_drive.tcl flow/waal_fex/spares.tcl flow/waal_fex_l64/spares.tcl mk/targets.mk
+	@mkdir -p $(@D) && rm -f $@
+	@SPARE_LIMIT=$(L64_SPARE_DISTANCE_MAX) SPARE_REACH_OUT=$@ $(SPARE_REACH_L64) > $(DRY_L64)/spare_reach.log 2>&1; \
+	test -s $@ || { grep '^FAIL \|^Error' $(DRY_L64)/spare_reach.log || tail -n 5 $(DRY_L64)/spare_reach.log; exit 1; }
+
+spares-reach-l64: $(SPARE_L64_FIGURES)
+	@grep '^FAIL ' $(DRY_L64)/spare_reach.log; sed -n '/^case /,$$p' $(DRY_L64)/spare_reach.log | grep -v -e '^\[' -e '^FAIL '; \
+	! grep -q '^FAIL ' $(DRY_L64)/spare_reach.log
+
+# The reach must fail on a limit far above the derivation
+spares-reach-l64-case: $(SPARE_L64_FIGURES)
+	! SPARE_LIMIT=5000 SPARE_REACH_OUT= $(SPARE_REACH_L64) > $(DRY_L64)/spare_reach_case.log 2>&1
+	$(call expect_lines,$(DRY_L64)/spare_reach_case.log,tests/cases/spares_l64_reach_limit.expected)
+
+# L64's limit must fail on its pool with every nand4_2 spare moved to the
+# core's south-west corner, and with the cluster at the south-east corner
+# moved just beyond the limit from the output buffers that it serves
+SPARE_L64_CASE = FLOW_BLOCK=waal_fex_l64 FLOW_STAGE=final SPARE_DB=$(SPARE_L64_FINAL)/waal_fex_l64.odb SPARE_DISTANCE_MAX=$(L64_SPARE_DISTANCE_MAX) $(SPARE_CHECK)
+spares-l64-case: $(SPARE_L64_FINAL)/waal_fex_l64.odb
+	@mkdir -p $(DRY_L64)
+	! FLOW_CASE=tests/cases/spares_top_far.tcl $(SPARE_L64_CASE) > $(DRY_L64)/spares_far.log 2>&1
+	$(call expect_lines,$(DRY_L64)/spares_far.log,tests/cases/spares_l64_far.expected)
+	! FLOW_CASE=tests/cases/spares_l64_edge.tcl $(SPARE_L64_CASE) > $(DRY_L64)/spares_edge.log 2>&1
+	$(call expect_lines,$(DRY_L64)/spares_edge.log,tests/cases/spares_l64_edge.expected)
+
+# Netlists of L64's cases, each synthesized alone with L64's spare logic
+# masters, one folder a case
+$(eval $(call stamp,$(DRY_L64)/inputs.sha256,$(foreach name,$(L64_CASE_NAMES),tests/cases/spares_top_$(name).v) \
+	tests/cases/spares_top_cases.sdc constraints/common/derates.sdc flow/waal_fex_l64/spares.tcl tools/synthesis.tcl))
+$(DRY_L64)/netlists.done: $(DRY_L64)/inputs.sha256
+	@test -n "$(L64_SPARE_LOGIC)" || { echo "no spare masters read from flow/waal_fex_l64/spares.tcl"; exit 1; }
+	@for name in $(L64_CASE_NAMES); do \
+	    mkdir -p $(DRY_L64)/$$name; \
+	    SYNTH_TOP=spares_top_$$name SYNTH_OUT=$(DRY_L64)/$$name SYNTH_FILES=tests/cases/spares_top_$$name.v \
+	    SYNTH_CELLS_ONLY="$(L64_SPARE_LOGIC)" SYNTH_SDC=tests/cases/spares_top_cases.sdc \
+	        $(DRY_CASE_SYNTH) > $(DRY_L64)/$$name/synth.log 2>&1 || { echo "synthesis of $$name failed"; exit 1; }; \
+	done
+	touch $@
+
+spares-dry-run-l64: $(SPARE_L64_FINAL)/waal_fex_l64.odb $(DRY_L64)/netlists.done $(SPARE_L64_FIGURES)
+	$(call dry_run,l64,waal_fex_l64,final,$(SPARE_L64_CASES),$(DRY_L64),$(L64_SPARE_DISTANCE_MAX),,$(DRY_L64)/dry_run.log,$(SPARE_L64_FINAL)/waal_fex_l64.odb,$(SPARE_L64_FIGURES),$(SPARE_L64_FINAL)/waal_fex_l64.spef)
+
+# L64's dry run must fail on its pool cut down to the clusters west of the
+# engine row
+spares-dry-run-l64-case: $(SPARE_L64_FINAL)/waal_fex_l64.odb $(DRY_L64)/netlists.done $(SPARE_L64_FIGURES)
+	! FLOW_BLOCK=waal_fex_l64 FLOW_STAGE=final SPARE_DB=$(SPARE_L64_FINAL)/waal_fex_l64.odb FLOW_CASE=tests/cases/spares_top_dry_west.tcl \
+		DRY_CASES=$(SPARE_L64_CASES) DRY_NETLISTS=$(DRY_L64) DRY_REACH=$(L64_SPARE_DISTANCE_MAX) DRY_WIRES=$(SPARE_L64_FIGURES) \
+		DRY_SPEF=$(SPARE_L64_FINAL)/waal_fex_l64.spef $(LAYOUT) scripts/spare_dry_run.tcl > $(DRY_L64)/dry_run_west.log 2>&1
+	$(call expect_lines,$(DRY_L64)/dry_run_west.log,tests/cases/spares_l64_dry_west.expected)
+
+.PHONY: spares-l64 spares-l64-case spares-reach-l64 spares-reach-l64-case spares-dry-run-l64 spares-dry-run-l64-case

@@ -22,11 +22,13 @@ TOP_HOLD_BUFFERS_MAX ?= 1200
 
 # Distance from any placed cell to the nearest free spare of each type
 # (um, Manhattan, between cell centres): the engine's from the plan, the
-# top's the reach that make spares-reach derives from timing at ss
-# (Waal-FEX specification, Spare cells). The ECO'd engine is only
+# top's and L64's the reach that make spares-reach and spares-reach-l64
+# derive from timing at ss on each routed top (Waal-FEX specification,
+# Spare cells). The ECO'd engine is only
 # reported, since the spares it used leave gaps in the pool.
 ENGINE_SPARE_DISTANCE_MAX ?= 280
 TOP_SPARE_DISTANCE_MAX ?= 650
+L64_SPARE_DISTANCE_MAX ?= 650
 ENGINE_ECO_SPARE_DISTANCE_MAX ?=
 
 # Clock network power from sign-off's instance table (mW)

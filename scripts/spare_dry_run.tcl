@@ -210,9 +210,16 @@ proc case_parts {case spec path} {
         }
     }
 
-    # Each part of a copy reads every register that the copy reads, and
-    # each of its cells that drive an output loads one of the registers
-    # that the copy writes, the farthest of them
+    # Each part of a copy reads every register that the copy reads and
+    # every net that the case's read_nets names, and each of its cells
+    # that drive an output loads one of the registers that the copy
+    # writes, the farthest of them
+    set net_terms {}
+    if {[dict exists $spec read_nets]} {
+        foreach net [[dict get $spec read_nets]] {
+            lappend net_terms [$net getFirstOutput]
+        }
+    }
     set copy 0
     foreach spec_copy [dict get $spec copies] {
         incr copy
@@ -221,7 +228,7 @@ proc case_parts {case spec path} {
             lappend points {*}[register_centres $pattern]
         }
         set centre [eco_mean $points]
-        set read_terms {}
+        set read_terms $net_terms
         foreach pattern [dict get $spec_copy reads] {
             foreach inst [register_insts $pattern] {
                 lappend read_terms [$inst findITerm Q]
@@ -366,6 +373,7 @@ if {$wires} {
         [expr {$wire_c * 1000}] [expr {$wire_r * 1000}] $::env(DRY_WIRES)]
 }
 set failed {}
+set verdicts {}
 foreach {case spec} $spare_cases {
     set path [expr {[dict exists $spec netlist] ? [dict get $spec netlist] : "$::env(DRY_NETLISTS)/$case/[dict get $spec module].v"}]
     if {![file readable $path]} {
@@ -433,6 +441,13 @@ foreach {case spec} $spare_cases {
             lappend faults [list "$count outputs need a buf_4 of cluster $cluster, which has $free_buffers" "" buffers]
         }
     }
+    # A case left out of the sizing gets a verdict of its own
+    if {[dict exists $spec unforeseen] && [dict get $spec unforeseen]} {
+        set kinds [lsort -unique [lmap fault $faults {lindex $fault 2}]]
+        lappend verdicts [format "UNFORESEEN case %s: %s" $case \
+            [expr {[llength $faults] ? "does not fit, [llength $faults] faults ([join $kinds {, }])" : "fits its clusters and wires"}]]
+    }
+
     # A listed miss covers the kinds of fault that it names (miss_faults:
     # assignment, split, wire, buffers), or all of them
     if {[dict exists $spec miss]} {
@@ -469,6 +484,9 @@ foreach {case spec} $spare_cases {
     }
 }
 
+foreach line $verdicts {
+    puts $line
+}
 if {[llength $failed]} {
     puts "DRY RUN FAILED: [join $failed {, }]"
     exit 1

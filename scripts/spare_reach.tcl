@@ -140,6 +140,11 @@ foreach {case spec} $spare_cases {
     if {$worst eq ""} {
         fail "no timed register pin in case $case"
     }
+    # A case left out of the sizing is shown, but sets no reach
+    if {[dict exists $spec unforeseen] && [dict get $spec unforeseen]} {
+        puts [format "%-16s %6d %12.3f  %s (unforeseen, sets no reach)" $case [llength [dict get $spec copies]] {*}$worst]
+        continue
+    }
     puts [format "%-16s %6d %12.3f  %s" $case [llength [dict get $spec copies]] {*}$worst]
     if {$least eq "" || [lindex $worst 0] < [lindex $least 0]} {
         set least [concat $worst $case]
@@ -395,8 +400,12 @@ if {[info exists ::env(SPARE_REACH_OUT)] && $::env(SPARE_REACH_OUT) ne ""} {
 
 # The flow and the targets may keep a shorter reach, never a longer one
 set faults 0
+set limit_name TOP_SPARE_DISTANCE_MAX
+if {[info exists ::env(SPARE_LIMIT_NAME)] && $::env(SPARE_LIMIT_NAME) ne ""} {
+    set limit_name $::env(SPARE_LIMIT_NAME)
+}
 foreach {name value} [list "spare_reach in flow/$block/spares.tcl" [expr {[info exists spare_reach] ? $spare_reach : ""}] \
-    TOP_SPARE_DISTANCE_MAX [expr {[info exists ::env(SPARE_LIMIT)] ? $::env(SPARE_LIMIT) : ""}]] {
+    $limit_name [expr {[info exists ::env(SPARE_LIMIT)] ? $::env(SPARE_LIMIT) : ""}]] {
     if {![string is double -strict $value]} {
         puts "FAIL $name is not set"
         incr faults

@@ -7,6 +7,51 @@
 
 set spare_cases {}
 
+proc seed_registers {pattern} {
+    set names {}
+    for {set column 0} {$column < 4} {incr column} {
+        for {set seed 0} {$seed < 2} {incr seed} {
+            lappend names [string map [list @c $column @s $seed @n [expr {2 * $column + $seed}]] $pattern]
+        }
+    }
+    return $names
+}
+
+# The base's cases on L64: the same modules and registers under the core's
+# instance u_core. The plateau rule is ordinary RTL in L64 and no case.
+
+# Peak rule of design review DR-32, the comparison built anew
+set copies {}
+foreach above [seed_registers {u_core.u_peak_check.g_column[@c].g_seed[@s].above_previous}] \
+    current [seed_registers {u_core.u_peak_check.g_column[@c].g_seed[@s].current[*]}] \
+    newest [seed_registers {u_core.u_peak_check.g_column[@c].g_seed[@s].newest[*]}] {
+    lappend copies [list centre [list $above] reads [list $current $newest] writes [list $above]]
+}
+lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies]
+
+# Sorter tie order within each engine: pairs (0, 1), (2, 3), (4, 5), (6, 7)
+set copies {}
+foreach {pair lower higher} {0 0 1 13 2 3 22 4 5 27 6 7} {
+    set reads [list "u_core.u_candidate_sorter.selected\[$lower\]" "u_core.u_candidate_sorter.selected\[$higher\]"]
+    for {set bit [expr {16 * $lower}]} {$bit < 16 * ($higher + 1)} {incr bit} {
+        lappend reads "u_core.u_candidate_sorter.header_energy\[$bit\]"
+    }
+    lappend copies [list centre [list "u_core.u_candidate_sorter.wins_pair\[$pair\]"] reads $reads \
+        writes [list "u_core.u_candidate_sorter.wins_pair\[$pair\]"]]
+}
+lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies]
+
+# Status counter 4 counting by one
+lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
+    copies [list [list centre [list {u_core.u_status_counters.g_counter[4].count[*]}] \
+    reads [list {u_core.u_status_counters.g_counter[4].count[*]}] writes [list {u_core.u_status_counters.g_counter[4].count[*]}]]]]
+
+# Readout field: the incomplete flag in bit 63 of the first word
+lappend spare_cases readout_field [dict create module spares_top_readout_field source tests/cases/spares_top_readout_field.v \
+    copies [list [list centre [list {u_core.u_readout_path.ro_data[63]}] \
+    reads [list {u_core.u_readout_path.word_count[*]} {u_core.u_readout_path.chain2[63]} {u_core.u_readout_path.g_capture[3].pair_data[63]} \
+    u_core.u_readout_path.insert_last {u_core.u_readout_path.chain_valid[2]}] writes [list {u_core.u_readout_path.ro_data[63]}]]]]
+
 # Ring data bits 5:0 where the top's node receives them. Each bit comes
 # from its north pin through a tree of buffers and inverters, 900 um down
 # the central gap, and the change reads it at the net of true polarity
@@ -61,9 +106,9 @@ proc ring_latency_inputs {} {
     return $nets
 }
 
-# Readout margin of six slots: LATENCY clipped to 58. Written after L64's
-# sign-off as an unforeseen change, in the ring node's register, which no
-# other case touches.
+# Readout margin of six slots: LATENCY clipped to 58, a change that could
+# come after sign-off, in the ring node's register, which no other case
+# touches
 lappend spare_cases readout_margin [dict create module spares_top_readout_margin source tests/cases/spares_top_readout_margin.v \
     copies [list [list centre [list {u_core.u_top_ring.u_registers.latency[*]}] reads {} \
     writes [list {u_core.u_top_ring.u_registers.latency[*]}]]] read_nets ring_latency_inputs unforeseen 1]

@@ -445,7 +445,7 @@ foreach {case spec} $spare_cases {
     if {[dict exists $spec unforeseen] && [dict get $spec unforeseen]} {
         set kinds [lsort -unique [lmap fault $faults {lindex $fault 2}]]
         lappend verdicts [format "UNFORESEEN case %s: %s" $case \
-            [expr {[llength $faults] ? "does not fit, [llength $faults] faults ([join $kinds {, }])" : "fits its clusters and wires"}]]
+            [expr {[llength $faults] ? "does not fit, [llength $faults] [expr {[llength $faults] > 1 ? "faults" : "fault"}] ([join $kinds {, }])" : "fits its clusters and wires"}]]
     }
 
     # A listed miss covers the kinds of fault that it names (miss_faults:

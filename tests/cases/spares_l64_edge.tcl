@@ -1,0 +1,24 @@
+# One cluster just beyond the reach: L64's cluster nearest to the core's
+# south-east corner, which alone serves the output buffers there, moved
+# 150 um west, so that they stand 12 to 15 um beyond the limit on L64's
+# final layout
+set block_db [ord::get_db_block]
+set core [$block_db getCoreArea]
+set nearest ""
+foreach inst [$block_db getInsts] {
+    if {![regexp {^spare_([0-9]+)_tie$} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    set distance [expr {[$core xMax] - [$box xMax] + [$box yMin] - [$core yMin]}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $cluster
+        set nearest_distance $distance
+    }
+}
+set shift [expr {150 * [$block_db getDbUnitsPerMicron]}]
+foreach inst [$block_db getInsts] {
+    if {[string match spare_${nearest}_* [$inst getName]]} {
+        set box [$inst getBBox]
+        $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin]
+    }
+}
+puts "case: cluster $nearest moved 150 um west"

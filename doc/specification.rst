@@ -3164,3 +3164,200 @@ address and ``LATENCY`` registers and the 32 more complete bits).
 The base's clock network power target of 5.0 mW is not met by the base
 either (``signoff/pending``), so L64's budget is its own derived figure,
 not that target.
+
+Spare pool
+~~~~~~~~~~
+
+L64's pool is placed by the base's regions (Spare cells, Top pool), read
+from the macros that L64 places, and its reach and mix are set again
+from its own layout. ``flow/waal_fex_l64/spares.tcl`` holds the count, the
+reach and the mix, and takes the region procedures from the base's file.
+
+``make spares-reach-l64`` derives the reach on L64's routed wires as ``make
+spares-reach`` does for the base. The tie order again has the least
+slack, 0.18 ns less than in the base, so the reach falls from 650 to
+590 um, which ``spare_reach`` and ``L64_SPARE_DISTANCE_MAX`` in
+``mk/targets.mk`` hold.
+
+.. list-table:: Reach on L64's final layout (``make spares-reach-l64``)
+   :header-rows: 1
+
+   * - figure
+     - L64
+     - base (release 1.3)
+   * - wire, ninth decile of the long met3 and met4 nets
+     - 0.225 fF and 0.614 ohm per um (503 nets)
+     - 0.236 fF and 0.613 ohm per um (452 nets)
+   * - least slack of the sizing cases
+     - 1.659 ns, tie order at ``header_energy[98]``
+     - 1.835 ns, tie order at ``header_energy[16]``
+   * - buffered run, extracted wire
+     - 590 um by timing, 1,010 um by transition
+     - 650 um by timing, 960 um by transition
+   * - unbuffered, ``sdfxtp_1`` at its worst load
+     - 90 um, and 240 um by capacitance
+     - 90 um, and 240 um by capacitance
+
+At 590 um the regions' clusters leave nine groups of cells uncovered,
+against four in the base. The taller SRAM row lifts the north margin
+about 200 um farther from the spine, so the margin and the upper ends of
+the gaps need seven of them, and the output buffers at the east edge
+two. L64 therefore
+carries 34 clusters, so that the regions keep the base's share after the
+nine (six in the west band, two each in spines 3 and 6, one in every
+other region).
+
+The sizing cases are the base's peak rule, tie order, status counter and
+readout field, with the same modules and registers under ``u_core.``
+(``tests/cases/spares_l64_cases.tcl``). The plateau rule is ordinary RTL in
+L64 and is no case, so its four parts a cluster are dropped (48
+``xnor2_1``, 12 ``nand4_2`` and 4 ``nor3_2`` in the base). Five clusters
+lie within 590 um of the ``above_previous`` registers, so a cluster
+holds two parts of the peak rule, and its eight parts go whole into four
+of them. The status counter's outputs take 12 ``buf_4`` of their cluster
+in the dry run, so a cluster holds 12 instead of 8.
+
+.. list-table:: Spare mix of an L64 cluster
+   :header-rows: 1
+
+   * - master
+     - L64
+     - base
+     - peak rule
+     - tie order
+     - counter
+     - field
+     - readout margin
+   * - ``xnor2_1``, ``xor2_1``
+     - 16, 8
+     - 48, 8
+     - 0, 0
+     - 15, 2
+     - 7, 8
+     - 0, 0
+     - 0, 0
+   * - ``inv_2``
+     - 24
+     - 18
+     - 12
+     - 0
+     - 2
+     - 1
+     - 0
+   * - ``o21ai_2``, ``a21oi_2``, ``a22oi_2``
+     - 16, 10, 6
+     - 12, 8, 4
+     - 8, 5, 3
+     - 0, 0, 0
+     - 0, 0, 0
+     - 1, 0, 1
+     - 0, 1, 0
+   * - ``nand2_2``, ``nand3_2``, ``nand4_2``
+     - 8, 2, 4
+     - 6, 2, 12
+     - 4, 0, 0
+     - 0, 0, 4
+     - 3, 1, 0
+     - 0, 0, 0
+     - 0, 1, 0
+   * - ``nor2_2``, ``nor3_2``
+     - 6, 2
+     - 4, 4
+     - 3, 0
+     - 1, 0
+     - 3, 0
+     - 0, 2
+     - 3, 1
+   * - ``or2_2``, ``and2_2``, ``mux2_2``
+     - 6, 4, 2
+     - 8, 4, 2
+     - 3, 0, 0
+     - 3, 1, 0
+     - 3, 4, 0
+     - 0, 0, 1
+     - 1, 1, 0
+   * - ``buf_4``
+     - 12
+     - 8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+   * - ``fa_2``, ``sdfrtp_1``, ``dlygate4sd3_1``, ``diode_2``
+     - 2, 2, 2, 1
+     - 2, 2, 2, 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all, with the tie cell
+     - 134
+     - 156
+     - 38
+     - 26
+     - 31
+     - 6
+     - 11
+
+The readout margin is a change written before the mix was sized and kept
+out of the sizing, so that its dry run shows whether the pool takes a
+change that nobody planned for. It keeps six slots of readout margin
+instead of five: a ``LATENCY`` write is clipped to 1 to 58, so a readout
+reads slot S + 6 at the nearest. The clip sits in the ring node's
+register at the spine's centre. Its inputs are ring data bits 5:0, which
+come from the north pins through repeaters down the central gap, and the
+case reads each bit at the repeater of true polarity nearest to the
+``LATENCY`` register. One of them, bit 3, stands 490 um up the gap. The
+case is marked ``unforeseen`` in the case list, sets no reach, and gets a
+verdict line of its own in the dry run.
+
+``make spares-dry-run-l64`` maps every case onto L64's final pool at
+590 um, with the wire check on L64's own figures. On L64's final layout:
+
+.. list-table:: Dry run of L64's cases
+   :header-rows: 1
+
+   * - case
+     - clusters
+     - wires
+   * - peak rule
+     - each part whole in clusters 18, 1, 19 and 17, up to 370 um away
+     - listed miss: 192 tower-sum inputs run 1,931 to 2,726 um against
+       their registers' 150 to 400 um
+   * - tie order
+     - each part whole, the fourth in cluster 8, 527 um away
+     - listed miss: 88 ``header_energy`` and ``selected`` inputs run 130
+       to 1,013 um against 90 to 590 um
+   * - status counter
+     - whole in cluster 16, 98 um, with 12 ``buf_4``
+     - fits
+   * - readout field
+     - whole in cluster 29, 34 um
+     - listed miss: 8 inputs run 859 to 1,380 um against 140 to 620 um
+   * - readout margin (unforeseen)
+     - whole in cluster 15, 119 um
+     - fits, inputs up to 648 um from a ``clkinv_4`` repeater (reach
+       740 um)
+
+The readout margin fits. It is small (11 cells) and sits in a region
+with two clusters, so its fit shows that the pool covers the ring node,
+not that the mix takes a larger change that nobody planned for. A cluster
+holds one part of the tie order, where the base's plateau surplus held
+three, so its fourth part goes 527 um away (244 um in the base). The
+misses are the base's kinds: the registers that the cases read stand
+beyond an unbuffered register's reach from every cluster.
+
+L64 carries 34 clusters, 4,522 spares and 34 tie cells in 37,223 um². Its
+17,259 placed cells of the function cover 196,477 um², 5.8% of the core
+outside the macros (3,382,631 um²), and 6.9% with the spares. ``make
+spares-l64`` gives every type within 524 um of every cell (``nand3_2``)
+against 590 um. The bad cases are the base's, on L64: ``make
+spares-reach-l64-case`` at a 5,000 um limit, ``make spares-l64-case`` with
+every ``nand4_2`` spare at the core's south-west corner and with the
+south-east cluster moved 150 um west (its output buffers then stand 12 to
+15 um beyond the limit), and ``make spares-dry-run-l64-case`` on the
+clusters west of the engine row, where every case fails, the readout
+margin's verdict included. The run record L64 spare pool gives the
+figures before and after.

@@ -203,6 +203,16 @@ sign-off's, on extracted parasitics.
      - not read
      - 0
      - 3,684.0 x 1,637.0 um
+   * - 14
+     - L64 top
+     - ``7bbb81f``
+     - final stage, flow's extraction, no sign-off
+     - +0.187
+     - 0
+     - +0.062
+     - not read
+     - 0
+     - 3,836 x 1,840 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -273,6 +283,7 @@ Records:
 * 11, Metal-only presampler ECO
 * 12, Top spares by floorplan region (and the top's hold buffers)
 * 13, Top metal-only ECO: the plateau rule
+* 14, L64 spare pool (final stage, no sign-off)
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04

@@ -189,6 +189,7 @@ every sign-off run to the release bars. Other targets:
 | `make top-eco-touched` | the instances that the top's ECO touched (2% at most) |
 | `make spares-reach`, `make spares-reach-case` | the top's spare reach derived from timing at ss on the routed top's own wires, failing where the flow or `mk/targets.mk` keeps more; its bad case |
 | `make spares-dry-run-engine`, `make spares-dry-run-top` | each level's change cases mapped onto its placed pool by the ECO's own assignment, without routing, failing on a part with no cluster within reach or a wire beyond its driver's reach; `make spares-dry-run-case` and `make spares-dry-run-top-case` are their bad cases |
+| `make spares-l64`, `make spares-reach-l64`, `make spares-dry-run-l64` | the same for Waal-FEX L64's pool on its final layout, with its own reach and cases, the readout margin among them as a change left out of the sizing; `make spares-l64-case`, `make spares-reach-l64-case` and `make spares-dry-run-l64-case` are their bad cases |
 | `make sram-sensitivity`, `make sram-sensitivity-case` | the SRAM paths of the routed top at ss and ff with the SRAM's typical view scaled by the kit's own corner ratios (an estimate, integration notes), and its bad cases |
 | `make eco-register`, `make eco-register-signoff`, `make eco-register-scan-shift` | the trial of a new register mapped onto a spare flop (design review DR-31) on a copy of the signed-off engine, not the ECO of record, with its sign-off and scan shift checks |
 | `make eco-series-case` | a patch in `eco/` that `eco/series` leaves out must stop the copy |

@@ -306,8 +306,12 @@ for {set round 0} {$round < 3} {incr round} {
 # whose registers see the edge early gets a stage in front of it until it
 # comes within 0.2 ns of the latest tap. A lightly loaded clkbuf_16 adds
 # about 0.2 ns at ss, so a tap gets as many stages as that divides into
-# its lead.
+# its lead. A level may bring its taps closer than 0.2 ns (tap_balance_within);
+# the last stage then rounds the lead to the nearest stage.
 set stage_delay 0.2
+if {![info exists tap_balance_within]} {
+    set tap_balance_within 0.2
+}
 
 foreach tap $taps {
     set tap_pins($tap) [registers_below [net_of $tap]]
@@ -319,13 +323,13 @@ for {set round 0} {$round < 3} {incr round} {
         set tap_edge($tap) [mean_arrival $tap_pins($tap)]
         set latest [expr {max($latest, $tap_edge($tap))}]
     }
-    set early [lmap tap $taps { if {$latest - $tap_edge($tap) < 0.2} continue; set tap }]
+    set early [lmap tap $taps { if {$latest - $tap_edge($tap) < $tap_balance_within} continue; set tap }]
     puts "clock balance: latest tap [format %.3f $latest] ns, earlier: [lmap tap $early { format %.2f [expr {$latest - $tap_edge($tap)}] }]"
     if {![llength $early]} break
     unset_dont_touch [get_cells $trunk_cells]
     foreach tap $early {
         lassign [box_centre [[$db findInst $tap] getBBox]] x y
-        set stages [expr {max(1, int(($latest - $tap_edge($tap)) / $stage_delay))}]
+        set stages [expr {max(1, int(($latest - $tap_edge($tap) - $tap_balance_within) / $stage_delay) + 1)}]
         for {set stage 0} {$stage < $stages} {incr stage} {
             lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $buffer -load_pins [get_pins $tap/A] \
                 -location [list [expr {$x - 10 - 6 * $stage}] $y] -buffer_name clock_tap_delay -net_name clock_tap_delay]]

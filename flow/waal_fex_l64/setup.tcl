@@ -9,4 +9,12 @@ set engine_views build/eco/cluster_engine/abstract/cluster_engine
 # 10.4 mW in sign-off, so the spine's met5 straps go on over the row.
 set straps_over_srams 1
 
+# The west tap holds the link inputs and the aligner, 38% of the registers,
+# and on this floorplan it is the latest tap. With the other taps up to
+# 0.2 ns earlier, the mean arrival, from which the link ports' minimum
+# delays count, came 0.05 to 0.1 ns before the link registers at ff, and
+# hold repair padded their inputs (357 hold buffers against 300). The taps
+# are balanced to within 0.1 ns instead.
+set tap_balance_within 0.1
+
 source flow/waal_fex/setup.tcl

@@ -3120,6 +3120,54 @@ Without it a write of 40 gives L = 40 in L64 but L = 8 in the base (bits
 while software believes them 4.0 us old. Bits 15:8 of ``IDENT`` give a
 derivative's depth in crossings (0x40) and read 0 in the base.
 
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+L64's floorplan is the base's, built by the same script from the level's
+settings (``flow/waal_fex_l64/setup.tcl``), with the 2 KB row in place of
+the 1 KB one. The eight macros are turned a quarter turn (416.54 um wide,
+683.1 um tall), so both ports face a gap as in the base. Seven gaps and
+two end margins of 56 um give a width of 3,836.3 um. Over the base's
+engine row, spine and north margin the macro height gives 1,840.3 um, a
+die of 7.06 mm² at 2.08 to 1 against the 7.2 mm² that the limits allow.
+The engine row stays centred, which moves it 76 um east of its place in
+the base.
+
+The gap width comes from the wires at the gap's mouth, where every net of
+both ports and of the capture registers crosses. The 9-bit addresses add
+one write and one read address bit to each gap, about 152 nets against the
+base's 150, and 56 um gives about 174 tracks of met2 and met4 there, the
+base's 87%. The 2 KB macro's read pins stand higher up the gap (read data
+144 to 531 um, read address and clock 593 to 683 um, against 335 and
+479 um in the base), which makes the wires in the gap longer but adds none
+at the mouth, so the gaps keep 56 um. One buffer beside each read data pin
+reaches the capture register at the gap's foot in the half period.
+
+The spine keeps the base's height (476.1 um). Its busiest cut carried
+40.9% of the horizontal tracks in the base's global route (run 12, ``make
+top-route-usage``), against the 70% that the budget allows, so it could
+be narrowed by about a third. L64 keeps it, because its buses are the
+base's, the engines' port budgets were closed with this spine and the
+outline is within the limits with it. Narrowing it would move the
+engines' pins against the column bus launch and the candidates' capture,
+whose budgets the engine must meet unchanged.
+
+The 2 KB view draws about 4.4 mW per macro at the workload, so sign-off
+counts each SRAM at about 10.4 mW with the 6 mW added, and the macro's
+supply bands lie 672 um apart. The spine's met5 straps (3.2 um at a
+60 um pitch) therefore go on over the SRAM row at the same pitch, clear of
+the bands at the row's foot and head, and join the met4 straps in every
+gap (``straps_over_srams``). Each SRAM's bands keep their own two-net
+straps, as in the base. Neither macro draws met5.
+
+The read address pins high up the gap brought one layout fault that the
+base does not have. On the first routed layout sign-off's antenna check
+found four read address nets whose met3 segment at the SRAM pin broke the
+side-area ratio of the pin's 0.06 um² gate (up to 2,449 against 400),
+where the router's own check passed them. Every read address pin
+therefore gets a buffer beside it (``antenna_buffered_pins``), so the pin
+keeps only the buffer's short wire.
+
 Clock budgets
 ~~~~~~~~~~~~~
 

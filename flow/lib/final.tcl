@@ -43,6 +43,18 @@ check_antennas -report_file $build/final/antenna_left.rpt
 set report [open $build/final/antenna_left.rpt]
 set left [regexp -all -inline -line {^Net: (\S+)} [read $report]]
 close $report
+
+# A level may name block pins whose nets always take a buffer beside the
+# pin (antenna_buffered_pins), where sign-off's antenna check finds faults
+# on them that the router's check passes
+if {[info exists antenna_buffered_pins]} {
+    foreach pin [get_pins $antenna_buffered_pins] {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        if {[lsearch -exact $left $name] < 0} {
+            lappend left "Net: $name" $name
+        }
+    }
+}
 if {[llength $left]} {
     set design [ord::get_db_block]
     global_route -start_incremental

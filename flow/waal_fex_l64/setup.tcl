@@ -17,4 +17,11 @@ set straps_over_srams 1
 # are balanced to within 0.1 ns instead.
 set tap_balance_within 0.1
 
+# The 2 KB SRAM's read address pins stand 593 to 683 um up its gap. On the
+# first layout sign-off's antenna check found four of their nets over the
+# side-area ratio of the pin's own met3 segment (up to 2,449 against 400),
+# where the router's check passed them, so every read address pin gets a
+# buffer beside it and keeps only that buffer's short wire.
+set antenna_buffered_pins {u_core.u_sram*.u_macro/addr1*}
+
 source flow/waal_fex/setup.tcl

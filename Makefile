@@ -3,6 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD ?= build
 
+# The top level that the checks read, the path of the base's core inside
+# it and its SRAM: the base's, unless a derivative's targets give its own
+TOP_LEVEL ?= waal_fex
+TOP_CORE_PATH ?=
+TOP_SRAM ?= sky130_sram_1kbyte_1rw1r_32x256_8
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include mk/verify.mk

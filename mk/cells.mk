@@ -19,7 +19,7 @@ cells-stages-$(1):
 		$(foreach stage,$(CELL_STAGES),<(cut -d ' ' -f 2 $(BUILD)/$(2)/$(stage)/cell_kinds.txt)); } | column -t
 endef
 $(eval $(call cell_counts,engine,cluster_engine,ENGINE))
-$(eval $(call cell_counts,top,waal_fex,TOP))
+$(eval $(call cell_counts,top,$(TOP_LEVEL),TOP))
 
 # The count must fail on a known bad engine, on an engine with three tree
 # and three hold buffers more than its limits allow, and on a limit it

@@ -4,8 +4,8 @@
 
 GATES := $(BUILD)/gates
 ENGINE_NETLIST ?= $(BUILD)/cluster_engine/final/cluster_engine.v
-TOP_NETLIST ?= $(BUILD)/waal_fex/final/waal_fex.v
-SRAM_MODEL := tb/sky130_sram_1kbyte_1rw1r_32x256_8.v
+TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
+SRAM_MODEL ?= tb/$(TOP_SRAM).v
 
 # Scan shift
 scan-shift-engine: NETLIST ?= $(ENGINE_NETLIST)
@@ -43,7 +43,7 @@ reset-check-engine:
 reset-check-top: NETLIST ?= $(TOP_NETLIST)
 reset-check-top:
 	@mkdir -p $(GATES)/reset_top
-	set -o pipefail; $(RESET_CHECK) waal_fex $(NETLIST) --block $(ENGINE_NETLIST) --model $(SRAM_MODEL) \
+	set -o pipefail; $(RESET_CHECK) waal_fex $(NETLIST) --module $(TOP_LEVEL) --block $(ENGINE_NETLIST) --model $(SRAM_MODEL) \
 		--work $(GATES)/reset_top | tee $(GATES)/reset_top/reset_check.log
 
 # The reset check must fail on an engine whose cand_valid register has lost

@@ -3,7 +3,7 @@
 # The top's table holds the engines as macros, so the top's figure covers its
 # own tree up to the engines' clock pins and none of the engines' trees.
 ENGINE_POWER_TABLE ?= $(BUILD)/signoff/cluster_engine/power/instances.tsv
-TOP_POWER_TABLE ?= $(BUILD)/signoff/waal_fex/power/instances.tsv
+TOP_POWER_TABLE ?= $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv
 CLOCK_PORTS := clk ring_clk
 CLOCK_POWER = python3 scripts/clock_power.py $(addprefix --clock ,$(CLOCK_PORTS))
 
@@ -13,7 +13,7 @@ clock-power-$(1):
 		--max-mw "$$($(3)_CLOCK_POWER_MAX)"
 endef
 $(eval $(call clock_power,engine,cluster_engine,ENGINE))
-$(eval $(call clock_power,top,waal_fex,TOP))
+$(eval $(call clock_power,top,$(TOP_LEVEL),TOP))
 
 # Bad cases on the engine: tables that are empty, cut short at a line end
 # or inside a line, of an unknown header or with a power that is not a

@@ -5,12 +5,13 @@
 # CORNER in a SPEF path stands for the corner's name, and a SPEF given as
 # none times that level without parasitics, which the reports then say.
 
-TOP_NETLIST ?= $(BUILD)/waal_fex/final/waal_fex.v
+TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
 ENGINE_NETLIST ?= $(BUILD)/cluster_engine/final/cluster_engine.v
-TOP_SPEF ?= $(BUILD)/signoff/waal_fex/parasitics/CORNER.spef
+TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/CORNER.spef
 ENGINE_SPEF ?= $(BUILD)/signoff/cluster_engine/parasitics/CORNER.spef
+TOP_SRAM_VIEW ?= $(BUILD)/$(TOP_LEVEL)/kit/$(TOP_SRAM)_TT_1p8V_25C.lib
 TIMING_INPUTS = FLAT_SETUP_MIN=$(FLAT_SETUP_MIN) FLAT_HOLD_MIN=$(FLAT_HOLD_MIN) TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
-	TOP_SPEF=$(TOP_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) SRAM_VIEW=$(SRAM_VIEW)
+	TOP_SPEF=$(TOP_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) SRAM_VIEW=$(TOP_SRAM_VIEW) TIMING_TOP=$(TOP_LEVEL) TIMING_CORE_PATH=$(TOP_CORE_PATH)
 
 # The timer runs without a start-up file, so that a user's settings can't
 # change the figures.
@@ -24,7 +25,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 FLAT_OUT ?= $(BUILD)/flat
 
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
-	@{ echo "Flat timing of waal_fex with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
+	@{ echo "Flat timing of $(TOP_LEVEL) with its four engines (ns). SRAM paths rest on a typical-only view and are estimates."; \
 	   { printf 'mode\tcorner\tparasitics\tsetup_worst\tsetup_tns\tsetup_failing\thold_worst\thold_tns\thold_failing\n'; \
 	     for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.summary; done; } | column -t -s $$'\t'; \
 	   echo "Port delays of the top's SDC count from the top's register nearest the mean over its own registers:"; \
@@ -35,7 +36,7 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	     for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run.boundary; done; } | column -t -s $$'\t'; } > $(FLAT_OUT)/boundary.txt
 	@cat $(FLAT_OUT)/summary.txt $(FLAT_OUT)/boundary.txt
 
-flat-run-%: $(SRAM_VIEW)
+flat-run-%: $(TOP_SRAM_VIEW)
 	@mkdir -p $(FLAT_OUT)
 	TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
 		TIMING_OUT=$(FLAT_OUT) $(TIMING_INPUTS) $(TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
@@ -56,7 +57,7 @@ clock-report-$(1): $(addprefix clock-run-$(2)-,$(CLOCK_CORNERS))
 	@for corner in $(CLOCK_CORNERS); do cat $(CLOCK_OUT)/$(2)_$$$$corner.txt; echo; done > $(CLOCK_OUT)/$(2).txt
 	@cat $(CLOCK_OUT)/$(2).txt
 
-clock-run-$(2)-%: $(if $(filter waal_fex,$(2)),$(SRAM_VIEW))
+clock-run-$(2)-%: $(if $(filter $(TOP_LEVEL),$(2)),$(TOP_SRAM_VIEW))
 	@mkdir -p $(CLOCK_OUT)
 	CLOCK_LEVEL=$(2) TIMING_CORNER=$$* TIMING_OUT=$(CLOCK_OUT) $(TIMING_INPUTS) \
 		CLOCK_MEAN_MAX=$$($(3)_CLOCK_MEAN_MAX) CLOCK_MEAN_OF=$$($(3)_CLOCK_MEAN_OF) CLOCK_SKEW_MAX=$$($(3)_CLOCK_SKEW_MAX) \
@@ -64,7 +65,7 @@ clock-run-$(2)-%: $(if $(filter waal_fex,$(2)),$(SRAM_VIEW))
 		|| { grep FAIL $(CLOCK_OUT)/$(2)_$$*.log || tail -5 $(CLOCK_OUT)/$(2)_$$*.log; exit 1; }
 endef
 $(eval $(call clock_report,engine,cluster_engine,ENGINE))
-$(eval $(call clock_report,top,waal_fex,TOP))
+$(eval $(call clock_report,top,$(TOP_LEVEL),TOP))
 
 .PHONY: clock-report-engine clock-report-top
 
@@ -77,7 +78,7 @@ clock-picture-$(1):
 		|| { tail -5 $(BUILD)/$(2)/final/clock_picture.log; exit 1; }
 endef
 $(eval $(call clock_picture,engine,cluster_engine))
-$(eval $(call clock_picture,top,waal_fex))
+$(eval $(call clock_picture,top,$(TOP_LEVEL)))
 
 .PHONY: clock-picture-engine clock-picture-top
 
@@ -190,10 +191,11 @@ clock-trace-case:
 SRAM_INPUTS ?= $(BUILD)
 SRAM_OUT ?= $(BUILD)/sram_sensitivity
 SRAM_CORNERS := ss_100C_1v60 ff_n40C_1v95
-SRAM_TYPICAL_VIEW ?= $(SRAM_INPUTS)/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-SRAM_RUN_INPUTS = TOP_NETLIST=$(SRAM_INPUTS)/waal_fex/final/waal_fex.v \
-	TOP_SPEF=$(SRAM_INPUTS)/signoff/waal_fex/parasitics/CORNER.spef \
-	ENGINE_VIEW=$(SRAM_INPUTS)/cluster_engine/abstract/cluster_engine_CORNER.lib
+SRAM_TYPICAL_VIEW ?= $(SRAM_INPUTS)/$(TOP_LEVEL)/kit/$(TOP_SRAM)_TT_1p8V_25C.lib
+SRAM_ENGINE_VIEWS ?= $(SRAM_INPUTS)/cluster_engine/abstract
+SRAM_RUN_INPUTS = TOP_NETLIST=$(SRAM_INPUTS)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v \
+	TOP_SPEF=$(SRAM_INPUTS)/signoff/$(TOP_LEVEL)/parasitics/CORNER.spef \
+	ENGINE_VIEW=$(SRAM_ENGINE_VIEWS)/cluster_engine_CORNER.lib TIMING_TOP=$(TOP_LEVEL) TIMING_CORE_PATH=$(TOP_CORE_PATH)
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_SCALE = $(PYTHON_EXE) scripts/sram_sensitivity.py
 

@@ -34,6 +34,13 @@ if {![regexp {top_layer = "([a-z0-9]+)"} $limits -> limit_layer]} {
     fail "routing layers $routing_layers, the limit is $limit_layer"
 }
 
+# Die area: the limit's goal
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> area_limit]} {
+    fail "no die_area_um2 goal in signoff/$block.limits.toml"
+} elseif {[um [$die dx]] * [um [$die dy]] > $area_limit} {
+    fail "die area [format %.0f [expr {[um [$die dx]] * [um [$die dy]]}]] um2, the limit is [format %.0f $area_limit] um2"
+}
+
 # Utilization: cells, taps and macros over the core, 75% at most once placed
 set figures [design_figures]
 if {[dict get $figures utilization] > 75.0} {
@@ -97,7 +104,7 @@ if {$block eq "cluster_engine"} {
     if {$ratio < 2.0 || $ratio > 2.3} {
         fail "die [format %.2f $ratio] to 1, outside 2.0 to 2.3"
     }
-    set srams [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
+    set srams [instances_of $sram_master]
     set engines [instances_of cluster_engine]
     if {[llength $srams] != 8 || [llength $engines] != 4} {
         fail "[llength $srams] SRAMs and [llength $engines] engines"

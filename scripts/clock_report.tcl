@@ -2,13 +2,13 @@
 
 source [file join [file dirname [info script]] timing_design.tcl]
 
-set level [setting CLOCK_LEVEL waal_fex]
+set level [setting CLOCK_LEVEL $top_level]
 set mode [setting TIMING_MODE func]
 set corner [setting TIMING_CORNER ss_100C_1v60]
 set output [setting TIMING_OUT build/clock]
-set top_netlist [setting TOP_NETLIST build/waal_fex/final/waal_fex.v]
+set top_netlist [setting TOP_NETLIST build/$top_level/final/$top_level.v]
 set engine_netlist [setting ENGINE_NETLIST build/cluster_engine/final/cluster_engine.v]
-set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CORNER.spef] $corner]
+set top_spef [corner_path [setting TOP_SPEF build/signoff/$top_level/parasitics/CORNER.spef] $corner]
 set engine_spef [corner_path [setting ENGINE_SPEF build/signoff/cluster_engine/parasitics/CORNER.spef] $corner]
 set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set sdc [setting TIMING_SDC constraints/$level/$mode.sdc]
@@ -34,10 +34,10 @@ foreach {figure variable} {mean CLOCK_MEAN_MAX skew CLOCK_SKEW_MAX} {
 }
 
 # Design, parasitics and constraints
-if {$level eq "waal_fex"} {
+if {$level eq $top_level} {
     load_libraries $corner $sram_view
-    load_netlists waal_fex [list $engine_netlist $top_netlist]
-    set parasitics [read_parasitics waal_fex $top_spef $engine_spef $output/$run.annotation.rpt]
+    load_netlists $top_level [list $engine_netlist $top_netlist]
+    set parasitics [read_parasitics $top_level $top_spef $engine_spef $output/$run.annotation.rpt]
     set spefs "$top_spef, $engine_spef"
 } elseif {$level eq "cluster_engine"} {
     load_libraries $corner ""
@@ -52,7 +52,7 @@ write_sdc $output/$run.sdc
 worst_slack -max
 
 set lines [list "Clocks of $level, mode $mode, corner $corner" \
-    "netlists: [expr {$level eq "waal_fex" ? "$top_netlist, $engine_netlist" : $engine_netlist}]" \
+    "netlists: [expr {$level eq $top_level ? "$top_netlist, $engine_netlist" : $engine_netlist}]" \
     "parasitics: [expr {$parasitics eq "none" ? "none (wires not counted)" : $spefs}]" \
     "constraints: $sdc" ""]
 
@@ -94,7 +94,7 @@ foreach clock $clocks {
 
 # Each engine copy's clock pins as the top's tree reaches them, and the
 # engine's own insertion delay behind them
-if {$level eq "waal_fex"} {
+if {$level eq $top_level} {
     set table [list [list clock engine pins pin_min pin_max internal_mean]]
     foreach clock $clocks {
         set sinks [dict get $sinks_of $clock]

@@ -82,10 +82,11 @@ proc pin_arrivals {pin side} {
 
 # Mean clock arrival at each engine copy's registers: {engine {clock {early late}}}
 proc engine_latencies {clocks} {
+    global engines
     set means {}
     foreach clock $clocks {
         dict for {group pins} [clock_sinks $clock] {
-            if {![string match u_engine* $group]} continue
+            if {$group ni $engines} continue
             set early 0.0
             set late 0.0
             dict for {pin times} $pins {

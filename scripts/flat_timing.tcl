@@ -6,12 +6,12 @@ source [file join [file dirname [info script]] engine_boundary.tcl]
 set mode [setting TIMING_MODE func]
 set corner [setting TIMING_CORNER ss_100C_1v60]
 set output [setting TIMING_OUT build/flat]
-set top_netlist [setting TOP_NETLIST build/waal_fex/final/waal_fex.v]
+set top_netlist [setting TOP_NETLIST build/$top_level/final/$top_level.v]
 set engine_netlist [setting ENGINE_NETLIST build/cluster_engine/final/cluster_engine.v]
-set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CORNER.spef] $corner]
+set top_spef [corner_path [setting TOP_SPEF build/signoff/$top_level/parasitics/CORNER.spef] $corner]
 set engine_spef [corner_path [setting ENGINE_SPEF build/signoff/cluster_engine/parasitics/CORNER.spef] $corner]
 set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
-set sdc [setting TIMING_SDC constraints/waal_fex/$mode.sdc]
+set sdc [setting TIMING_SDC constraints/$top_level/$mode.sdc]
 set budgets [port_budgets [setting ENGINE_BUDGETS signoff/cluster_engine.common.toml]]
 set run ${mode}_$corner
 file mkdir $output
@@ -19,8 +19,8 @@ set started [clock seconds]
 
 # Design, parasitics and constraints
 load_libraries $corner $sram_view
-load_netlists waal_fex [list $engine_netlist $top_netlist]
-set parasitics [read_parasitics waal_fex $top_spef $engine_spef $output/$run.annotation.rpt]
+load_netlists $top_level [list $engine_netlist $top_netlist]
+set parasitics [read_parasitics $top_level $top_spef $engine_spef $output/$run.annotation.rpt]
 read_constraints $sdc
 
 # The block's port budgets count from the mean clock arrival at the top's
@@ -34,10 +34,11 @@ set stream [open $output/$run.read.sdc]
 set read_lines [split [read $stream] "\n"]
 close $stream
 set referenced [llength [lsearch -all $read_lines *-reference_pin*]]
+set core_pattern [string map {. \\.} $core_path]
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set sinks [clock_sinks $clock]
-    if {![dict exists $sinks waal_fex]} continue
-    set top_sinks [dict get $sinks waal_fex]
+    if {![dict exists $sinks $top_level]} continue
+    set top_sinks [dict get $sinks $top_level]
     set sum 0.0
     dict for {sink times} $top_sinks {
         set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
@@ -52,7 +53,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         }
     }
     foreach line $read_lines {
-        if {![regexp [format {^set_(input|output)_delay .* -clock \[get_clocks \{%s\}\] .*-reference_pin \[get_pins \{(u_engine[^\}]*)\}\]} $clock] $line -> direction old]} continue
+        if {![regexp [format {^set_(input|output)_delay .* -clock \[get_clocks \{%s\}\] .*-reference_pin \[get_pins \{(%su_engine[^\}]*)\}\]} $clock $core_pattern] $line -> direction old]} continue
         eval [string map [list "\{$old\}" "\{$nearest\}"] $line]
     }
 }
@@ -63,6 +64,14 @@ write_sdc $output/$run.sdc
 set stream [open $output/$run.sdc]
 set written [read $stream]
 close $stream
+
+# A reference left inside an engine means that the pattern above missed
+# the engines' names
+foreach engine $engines {
+    if {[string first "-reference_pin \[get_pins \{$engine/" $written] >= 0} {
+        fail "a port delay still counts from a register of $engine"
+    }
+}
 set references {}
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set pattern [format {set_input_delay \S+ -clock \[get_clocks \{%s\}\] -max (?:-add_delay )?-reference_pin \[get_pins \{(\S+)\}\]} $clock]
@@ -71,12 +80,12 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     }
     set top_mean ""
     set sinks [clock_sinks $clock]
-    if {[dict exists $sinks waal_fex]} {
+    if {[dict exists $sinks $top_level]} {
         set sum 0.0
-        dict for {sink times} [dict get $sinks waal_fex] {
+        dict for {sink times} [dict get $sinks $top_level] {
             set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
         }
-        set top_mean [format %.3f [expr {$sum / [dict size [dict get $sinks waal_fex]]}]]
+        set top_mean [format %.3f [expr {$sum / [dict size [dict get $sinks $top_level]]}]]
     }
     if {$pin ne ""} {
         set latency [format %.3f [expr {([get_property [get_pins $pin] arrival_min_rise] + [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]]
@@ -87,7 +96,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 }
 
 # Path reports
-set header [list "Flat timing of waal_fex, mode $mode, corner $corner" \
+set header [list "Flat timing of $top_level, mode $mode, corner $corner" \
     "netlists: $top_netlist, $engine_netlist" \
     "parasitics: [expr {$parasitics eq "none" ? "none (wires not counted)" : "$top_spef, $engine_spef"}]" \
     {*}$references ""]

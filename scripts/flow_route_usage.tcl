@@ -1,15 +1,18 @@
 # Global-route track use of the top's spine band and SRAM gaps, with a picture
-# FLOW_STAGE names a stage after global routing (default groute).
+# FLOW_STAGE names a stage after global routing (default groute), FLOW_BLOCK
+# the top level and SRAM_MASTER its SRAM (defaults the base's).
 
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "groute"}]
-set out build/waal_fex/$stage
-read_db $out/waal_fex.odb
+set top [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "waal_fex"}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "sky130_sram_1kbyte_1rw1r_32x256_8"}]
+set out build/$top/$stage
+read_db $out/$top.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
 set grid [$block getGCellGrid]
 if {$grid eq "NULL" || $grid eq ""} {
-    error "$out/waal_fex.odb holds no global-route congestion data"
+    error "$out/$top.odb holds no global-route congestion data"
 }
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -159,7 +162,7 @@ set srams {}
 set engine_top 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {$name eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    if {$name eq $sram_master} {
         lappend srams [list [[$inst getBBox] xMin] [$inst getBBox]]
     } elseif {$name eq "cluster_engine"} {
         set engine_top [expr {max($engine_top, [[$inst getBBox] yMax])}]

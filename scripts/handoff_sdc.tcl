@@ -9,7 +9,7 @@
 
 source [file join [file dirname [info script]] timing_design.tcl]
 
-set level [setting HANDOFF_LEVEL waal_fex]
+set level [setting HANDOFF_LEVEL $top_level]
 set mode [setting HANDOFF_MODE func]
 set corner [setting HANDOFF_CORNER ss_100C_1v60]
 set database [setting HANDOFF_DB build/signoff/$level/layout/final.odb]
@@ -32,9 +32,10 @@ set reasons {
     {The resets assert asynchronously and are released through synchronizers on their own clock, so each reset port is bounded to one core period.}
     {^set_false_path -hold -from \[list \[get_ports \{ring_rst_n\}\] \[get_ports \{rst_n\}\]\]$}
     {No clock edge defines a hold check for an asynchronous reset input.}
-    {^set_timing_derate -cell_delay -(early 0\.9000|late 1\.1000) \[get_cells \{u_sram\d\.u_macro\}\]$}
-    {The SRAMs have a typical-only timing view, so they take a 10% derate, twice that of the other cells.}
 }
+lappend reasons \
+    [format {^set_timing_derate -cell_delay -(early 0\.9000|late 1\.1000) \[get_cells \{%su_sram\d\.u_macro\}\]$} [string map {. \\.} $core_path]] \
+    {The SRAMs have a typical-only timing view, so they take a 10% derate, twice that of the other cells.}
 
 # Comment lines of at most 78 characters
 proc comment {text} {
@@ -158,7 +159,7 @@ if {$folded == 0} {
 }
 
 # Header and file
-set inputs [expr {$level eq "waal_fex" ? "the kit's cells, the top's netlist and the engine's and SRAMs' timing views"
+set inputs [expr {$level eq $top_level ? "the kit's cells, the top's netlist and the engine's and SRAMs' timing views"
                                        : "the kit's cells and the engine's netlist"}]
 set header [list "# Waal-FEX hand-off constraints of $level, mode $mode, corner $corner" "#" \
     [comment "Written by scripts/handoff_sdc.tcl at commit $commit from $sdc and the files it sources, on the routed layout as sign-off exported it, with its extraction at $corner. It reads with nothing but $inputs."] "#" \

@@ -203,6 +203,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(CONTROL))
     parser.add_argument("netlist", help="the level's netlist")
+    parser.add_argument("--module", help="the netlist's top module, with the level's ports (default: the level)")
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block instantiated in it")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--work", required=True, help="folder for the bench, the run and its log")
@@ -229,9 +230,10 @@ def main():
     netlist, blocks = copies[0], copies[1:]
 
     modules = gate_netlist.read_modules(netlist)
-    module = modules.get(arguments.level)
+    name = arguments.module or arguments.level
+    module = modules.get(name)
     if module is None:
-        print(f"RESET CHECK FAIL: {arguments.netlist} has no module {arguments.level}")
+        print(f"RESET CHECK FAIL: {arguments.netlist} has no module {name}")
         return 1
     problems = check_lists(module, arguments.level)
     if problems:

@@ -6,10 +6,10 @@ set mode [setting TIMING_MODE func]
 set corner [setting TIMING_CORNER ss_100C_1v60]
 set output [setting TIMING_OUT build/sram_sensitivity]
 set label [setting SRAM_LABEL unscaled]
-set top_netlist [setting TOP_NETLIST build/waal_fex/final/waal_fex.v]
-set top_spef [corner_path [setting TOP_SPEF build/signoff/waal_fex/parasitics/CORNER.spef] $corner]
+set top_netlist [setting TOP_NETLIST build/$top_level/final/$top_level.v]
+set top_spef [corner_path [setting TOP_SPEF build/signoff/$top_level/parasitics/CORNER.spef] $corner]
 set sram_view [setting SRAM_VIEW build/waal_fex/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
-set sdc [setting TIMING_SDC constraints/waal_fex/$mode.sdc]
+set sdc [setting TIMING_SDC constraints/$top_level/$mode.sdc]
 set run ${label}_${mode}_$corner
 file mkdir $output
 
@@ -24,8 +24,8 @@ require_file $engine_view "engine timing view"
 read_liberty $engine_view
 require_file $top_netlist "netlist"
 read_verilog $top_netlist
-if {![link_design waal_fex]} {
-    fail "waal_fex does not link from $top_netlist"
+if {![link_design $top_level]} {
+    fail "$top_level does not link from $top_netlist"
 }
 foreach engine $engines {
     set cell [get_cells -quiet $engine]
@@ -50,7 +50,7 @@ foreach instance [get_cells -hierarchical *] {
 if {[dict size $unknown]} {
     fail "cells without a timing view: $unknown"
 }
-set parasitics [read_parasitics waal_fex $top_spef none $output/$run.annotation.rpt]
+set parasitics [read_parasitics $top_level $top_spef none $output/$run.annotation.rpt]
 read_constraints $sdc
 
 set srams [get_cells -hierarchical -filter "ref_name =~ $sram_cells"]

@@ -1,6 +1,5 @@
 # Loading of one level or both levels flat for the project's own timing scripts
 
-set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set corner_libraries {
     ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib
     tt_025C_1v80 sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -23,6 +22,12 @@ proc setting {name default} {
     }
     return $default
 }
+
+# The top level, and the path of the base's core inside it: a derivative
+# top wraps the core, so its engines and SRAMs carry that path first
+set top_level [setting TIMING_TOP waal_fex]
+set core_path [setting TIMING_CORE_PATH ""]
+set engines [lmap index {0 1 2 3} { string cat $core_path u_engine$index }]
 
 proc require_file {path what} {
     if {![file readable $path]} {
@@ -58,7 +63,7 @@ proc load_netlists {top netlists} {
     if {![link_design $top]} {
         fail "$top does not link from $netlists"
     }
-    if {$top eq "waal_fex"} {
+    if {$top eq $::top_level} {
         foreach engine $engines {
             set cell [get_cells -quiet $engine]
             if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
@@ -107,7 +112,7 @@ proc read_parasitics {top top_spef engine_spef report} {
     }
     if {$engine_spef ne "none"} {
         require_file $engine_spef "SPEF"
-        if {$top eq "waal_fex"} {
+        if {$top eq $::top_level} {
             foreach engine $engines {
                 if {![read_spef -path $engine $engine_spef]} {
                     fail "$engine_spef could not be read for $engine"
@@ -131,7 +136,7 @@ proc read_parasitics {top top_spef engine_spef report} {
 # The scope of a driver: the engine copy that holds it, else the top
 proc driver_scope {name top} {
     global engines
-    if {$top eq "waal_fex"} {
+    if {$top eq $::top_level} {
         foreach engine $engines {
             if {[string match $engine/* $name]} {
                 return $engine

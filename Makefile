@@ -31,3 +31,4 @@ help:
 	@echo "make eco-bench     testbench runs of the presampler ECO's patched copy"
 
 .PHONY: help
+include mk/l64_checks.mk

@@ -37,3 +37,14 @@ TOP_CLOCK_POWER_MAX ?= 5.0
 # both modes
 FLAT_SETUP_MIN ?= 0.10
 FLAT_HOLD_MIN ?= 0.03
+
+# Waal-FEX L64's clock budgets, set from its own floorplan before its first
+# tree (Waal-FEX specification, Derivative: Waal-FEX L64, Clock budgets):
+# the late mean of clk at the top's registers, tree and hold buffers, and
+# clock network power. L64's other figures are the base top's.
+L64_CLOCK_MEAN_OF ?= late
+L64_CLOCK_MEAN_MAX ?= 4.7
+L64_CLOCK_SKEW_MAX ?=
+L64_TREE_BUFFERS_MAX ?= 540
+L64_HOLD_BUFFERS_MAX ?= 300
+L64_CLOCK_POWER_MAX ?= 6.2

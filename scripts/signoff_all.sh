@@ -51,12 +51,12 @@ signoff_level() {
 }
 
 # The spine's signal wires use at most 70% of its horizontal tracks in
-# global route
+# global route: spine_tracks LEVEL TARGET
 spine_tracks() {
-    make top-route-usage || return 1
+    make "$2" || return 1
     awk '$1 == "spine" { split($5, share, "/"); print "spine signal wires, busiest cut: " share[1] "% of the horizontal tracks";
         found = 1; exit (share[1] + 0 > 70.0) } END { if (!found) { print "no spine row"; exit 1 } }' \
-        build/waal_fex/groute/route_usage.txt
+        "build/$1/groute/route_usage.txt"
 }
 
 # Layouts; without them nothing else can run
@@ -92,7 +92,7 @@ step top-spares-dry-run make spares-dry-run-top spares-dry-run-top-case
 # Outline, placement and scan targets of each level at placement start
 step engine-floorplan make floorplan-check-engine
 step top-floorplan make floorplan-check-top
-step spine-tracks spine_tracks
+step spine-tracks spine_tracks waal_fex top-route-usage
 
 # Gate-level checks of the final netlists
 step engine-scan-shift make scan-shift-engine
@@ -134,6 +134,29 @@ else
     step eco-engine-clocks make clock-report-engine "${eco[@]}"
     step eco-top-clocks make clock-report-top "${eco[@]}"
     step eco-handoff make handoff HANDOFF_SET=eco
+fi
+
+# Waal-FEX L64 around the shipped engine, the ECO'd one: its layout, its
+# sign-off and the same scripts with L64's settings
+if ! make FLOW_THREADS="$threads" l64-gds l64-abstract > "$out/l64-layout.log" 2>&1; then
+    echo "L64 layout failed, last lines of $out/l64-layout.log:"
+    tail -n 25 "$out/l64-layout.log"
+    failed=$((failed + 1))
+    failures+=("l64-layout")
+else
+    step l64-feed-points python3 scripts/feed_points.py build/waal_fex_l64/final/waal_fex_l64.def signoff/waal_fex_l64.toml
+    step l64-signoff signoff_level waal_fex_l64
+    step l64-clock-power make clock-power-l64
+    step l64-cells make cells-l64
+    step l64-floorplan make floorplan-check-l64
+    step l64-spine-tracks spine_tracks waal_fex_l64 route-usage-l64
+    step l64-scan-shift make scan-shift-l64
+    step l64-reset make reset-check-l64
+    step l64-flat-timing make flat-timing-l64
+    step l64-sram-sensitivity make sram-sensitivity-l64
+    step l64-clocks make clock-report-l64
+    step l64-cases make l64-case
+    step l64-handoff make handoff HANDOFF_SET=l64
 fi
 
 echo

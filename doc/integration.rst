@@ -464,6 +464,15 @@ levels' databases, DEFs, netlists, GDS and views are the ECO'd ones.
 its own (``HANDOFF_FROM``, ``HANDOFF_SIGNOFF_cluster_engine``,
 ``HANDOFF_SIGNOFF_waal_fex``, ``HANDOFF_FLAT``).
 
+Waal-FEX L64 is handed off as a set of its own, gathered by ``make handoff
+HANDOFF_SET=l64``. Its top level is ``waal_fex_l64`` from ``build/`` with
+its sign-off in ``build/signoff/waal_fex_l64`` and its flat timing from
+``make flat-timing-l64`` (``build/waal_fex_l64/flat``). Its engine is the
+one that it ships, the ECO'd engine, so the engine's files are those of
+the ECO'd set, from ``build/eco/`` with the sign-off of the engine's ECO
+configuration. The top's SDC files read with the 2 KB SRAM's view from the
+kit. ``make signoff`` writes this set last.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 16 34 28

@@ -3164,3 +3164,21 @@ address and ``LATENCY`` registers and the 32 more complete bits).
 The base's clock network power target of 5.0 mW is not met by the base
 either (``signoff/pending``), so L64's budget is its own derived figure,
 not that target.
+
+Checks
+~~~~~~
+
+L64 is checked by the base top's scripts with its own settings: the top
+level ``waal_fex_l64``, the core path ``u_core.`` and the 2 KB SRAM. Flat
+timing reads the shipped engine's final netlist and its sign-off
+extraction, and the SRAM estimate reads that engine's views. The targets
+carry the base's names with ``-l64`` at the end (``make flat-timing-l64``,
+``make clock-report-l64`` and so on), and ``make handoff HANDOFF_SET=l64``
+gathers L64 with the ECO'd engine. The clock budgets above are the limits
+of the clock report, the cell count and the clock power. Every other
+figure is held to the base's limit: 0.10 ns of flat setup at ss and
+0.03 ns of flat hold at ff, every engine port budget, 70% of the spine's
+horizontal tracks, and the floorplan check's 2.0 to 2.3 to 1, SRAM row
+along the north edge and channels of at most 40 um. The floorplan check
+also holds the die to L64's own area limit of 7.2 mm2, as it holds each
+level to its own.

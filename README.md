@@ -154,7 +154,9 @@ name counts as open, not failed. It then applies the presampler ECO to the
 signed-off engine database and the plateau ECO to the signed-off top,
 both in the metal layers only, reassembles the chip, and runs the ECOs'
 touched-instance and LEF checks, both ECO sign-off configurations and the
-same scripts on the ECO'd chip. `SIGNOFF_ARGS=--release make signoff` holds
+same scripts on the ECO'd chip. Last it lays out Waal-FEX L64 around the
+ECO'd engine, signs it off and runs the same scripts with L64's settings
+and clock budgets. `SIGNOFF_ARGS=--release make signoff` holds
 every sign-off run to the release bars. Other targets:
 
 | target | what it does |
@@ -178,7 +180,7 @@ every sign-off run to the release bars. Other targets:
 | `make clock-power-engine`, `make clock-power-top` | the power of a level's clock network (buffers, inverters and clock gates traced from its clock ports) from sign-off's instance power table, against its limit in `mk/targets.mk` |
 | `make runs-picture-LEVEL.STAGE` | a layout picture for `runs/` (needs ImageMagick) |
 | `make top-abstract` | the routed top's LEF and timing views for the chip |
-| `make handoff` | the hand-off views of the signed-off block in `build/handoff/signed` with a manifest (`HANDOFF_SET=eco` for the ECO'd block), as in the integration notes (Hand-off) |
+| `make handoff` | the hand-off views of the signed-off block in `build/handoff/signed` with a manifest (`HANDOFF_SET=eco` for the ECO'd block, `HANDOFF_SET=l64` for Waal-FEX L64 with the ECO'd engine), as in the integration notes (Hand-off) |
 | `make handoff-case` | the bad cases that the hand-off checks must reject |
 | `make eco-source`, `make eco-bench` | the sources with the patches of `eco/` applied in `build/eco/source`, and every testbench run of that copy at both levels |
 | `make eco-bench-frozen` | the copy's testbenches on the frozen RTL, where its new cases must fail |
@@ -192,6 +194,9 @@ every sign-off run to the release bars. Other targets:
 | `make sram-sensitivity`, `make sram-sensitivity-case` | the SRAM paths of the routed top at ss and ff with the SRAM's typical view scaled by the kit's own corner ratios (an estimate, integration notes), and its bad cases |
 | `make eco-register`, `make eco-register-signoff`, `make eco-register-scan-shift` | the trial of a new register mapped onto a spare flop (design review DR-31) on a copy of the signed-off engine, not the ECO of record, with its sign-off and scan shift checks |
 | `make eco-series-case` | a patch in `eco/` that `eco/series` leaves out must stop the copy |
+| `make flat-timing-l64`, `make clock-report-l64`, `make clock-power-l64`, `make cells-l64`, `make scan-shift-l64`, `make reset-check-l64`, `make sram-sensitivity-l64`, `make clock-picture-l64` | the top's checks of the same names on Waal-FEX L64, with its core path `u_core.`, the 2 KB SRAM, the ECO'd engine's netlist, extraction and views, and L64's clock budgets of `mk/targets.mk`; outputs under `build/waal_fex_l64/` |
+| `make floorplan-check-l64`, `make route-usage-l64` | the floorplan, scan, constraint and grid targets of the placed L64, and the track use of its spine and SRAM gaps after global route |
+| `make l64-case` | flat timing of L64 read without its core path and a bad L64 floorplan, which the checks must reject |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
 link to a cache folder.

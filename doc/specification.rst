@@ -3409,3 +3409,21 @@ south-east cluster moved 150 um west (its output buffers then stand 12 to
 clusters west of the engine row, where every case fails, the readout
 margin's verdict included. The run record L64 spare pool gives the
 figures before and after.
+
+Checks
+~~~~~~
+
+L64 is checked by the base top's scripts with its own settings: the top
+level ``waal_fex_l64``, the core path ``u_core.`` and the 2 KB SRAM. Flat
+timing reads the shipped engine's final netlist and its sign-off
+extraction, and the SRAM estimate reads that engine's views. The targets
+carry the base's names with ``-l64`` at the end (``make flat-timing-l64``,
+``make clock-report-l64`` and so on), and ``make handoff HANDOFF_SET=l64``
+gathers L64 with the ECO'd engine. The clock budgets above are the limits
+of the clock report, the cell count and the clock power. Every other
+figure is held to the base's limit: 0.10 ns of flat setup at ss and
+0.03 ns of flat hold at ff, every engine port budget, 70% of the spine's
+horizontal tracks, and the floorplan check's 2.0 to 2.3 to 1, SRAM row
+along the north edge and channels of at most 40 um. The floorplan check
+also holds the die to L64's own area limit of 7.2 mm2, as it holds each
+level to its own.

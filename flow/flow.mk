@@ -97,7 +97,8 @@ define level_views
 $(eval $(call stamp,$(or $(5),$(BUILD)/$(1)/abstract)/inputs.sha256,$(or $(4),$(BUILD)/$(1)/final)/$(1).odb flow/lib/setup.tcl flow/$(1)/setup.tcl flow/lib/abstract.tcl scripts/lef_gate_area.awk $(2) $(3)))
 $(or $(5),$(BUILD)/$(1)/abstract)/$(1).lef $(foreach corner,ss ff tt,$(or $(5),$(BUILD)/$(1)/abstract)/$(1)_$(corner).lib) &: $(or $(5),$(BUILD)/$(1)/abstract)/inputs.sha256
 	rm -rf $(or $(5),$(BUILD)/$(1)/abstract)/sdc && mkdir -p $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$(1) $(or $(5),$(BUILD)/$(1)/abstract)/sdc/common
-	for file in $(2); do grep -v set_driving_cell $$$$file > $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$$$${file#constraints/}; done
+	for file in $(2); do mkdir -p $$$$(dirname $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$$$${file#constraints/}); \
+	    grep -v set_driving_cell $$$$file > $(or $(5),$(BUILD)/$(1)/abstract)/sdc/$$$${file#constraints/}; done
 	for corner in ss ff tt; do \
 	    FLOW_BLOCK=$(1) FLOW_CORNER=$$$$corner FLOW_ROUTED=$(or $(4),$(BUILD)/$(1)/final) FLOW_VIEWS=$(or $(5),$(BUILD)/$(1)/abstract) \
 	        $$(LAYOUT) -log $(or $(5),$(BUILD)/$(1)/abstract)/abstract_$$$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; \

@@ -71,6 +71,12 @@ signoff_step top-early signoff/waal_fex.toml --early build/waal_fex/synth/waal_f
 step base-identity make base-identity base-identity-case
 step l64-synth make l64-synth
 
+# L64's function on the copy at depth 64, and its runs that must fail on
+# the base top and on the frozen RTL
+step l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json
+signoff_step l64-function signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8
+step l64-bench-cases make l64-bench-on-base l64-bench-frozen
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -105,7 +105,7 @@
   "flow": {
     "config": "flow/waal_fex_l64/setup.tcl",
     "sdc": [
-      "constraints/waal_fex/func.sdc"
+      "constraints/waal_fex_l64/func.sdc"
     ]
   },
   "goal": null,

@@ -22,11 +22,13 @@ TOP_HOLD_BUFFERS_MAX ?= 1200
 
 # Distance from any placed cell to the nearest free spare of each type
 # (um, Manhattan, between cell centres): the engine's from the plan, the
-# top's the reach that make spares-reach derives from timing at ss
-# (Waal-FEX specification, Spare cells). The ECO'd engine is only
+# top's and L64's the reach that make spares-reach and spares-reach-l64
+# derive from timing at ss on each routed top (Waal-FEX specification,
+# Spare cells). The ECO'd engine is only
 # reported, since the spares it used leave gaps in the pool.
 ENGINE_SPARE_DISTANCE_MAX ?= 280
 TOP_SPARE_DISTANCE_MAX ?= 650
+L64_SPARE_DISTANCE_MAX ?= 590
 ENGINE_ECO_SPARE_DISTANCE_MAX ?=
 
 # Clock network power from sign-off's instance table (mW)
@@ -37,3 +39,14 @@ TOP_CLOCK_POWER_MAX ?= 5.0
 # both modes
 FLAT_SETUP_MIN ?= 0.10
 FLAT_HOLD_MIN ?= 0.03
+
+# Waal-FEX L64's clock budgets, set from its own floorplan before its first
+# tree (Waal-FEX specification, Derivative: Waal-FEX L64, Clock budgets):
+# the late mean of clk at the top's registers, tree and hold buffers, and
+# clock network power. L64's other figures are the base top's.
+L64_CLOCK_MEAN_OF ?= late
+L64_CLOCK_MEAN_MAX ?= 4.7
+L64_CLOCK_SKEW_MAX ?=
+L64_TREE_BUFFERS_MAX ?= 540
+L64_HOLD_BUFFERS_MAX ?= 300
+L64_CLOCK_POWER_MAX ?= 6.2

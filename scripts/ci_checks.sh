@@ -72,10 +72,10 @@ step base-identity make base-identity base-identity-case
 step l64-synth make l64-synth
 
 # L64's function on the copy at depth 64, and its runs that must fail on
-# the base top and on the frozen RTL
+# the base top, on the frozen RTL and on counters that stop short
 step l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json
 signoff_step l64-function signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8
-step l64-bench-cases make l64-bench-on-base l64-bench-frozen
+step l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault
 
 echo
 if [ "$failed" -gt 0 ]; then

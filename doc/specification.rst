@@ -3410,6 +3410,55 @@ clusters west of the engine row, where every case fails, the readout
 margin's verdict included. The run record L64 spare pool gives the
 figures before and after.
 
+Testbench
+~~~~~~~~~
+
+L64's testbench (``tb/waal_fex_l64_tb.sv``) is the copy's testbench with
+the depth taken from each case's parameter file, and it instantiates
+``waal_fex_l64``, or the base top when ``BASE_TOP`` is defined. Its cases
+come from the copy's model at depth 64 (``tests/cases/l64``, written by
+``make eco-source``), and a model of the 2 KB SRAM of our own stands in for
+the macro (the kit's model prints every access). Sign-off runs twelve runs
+from L64's design list and six more as an extra bench, and ``make
+l64-bench`` also runs the bench's own runs on the base top at depth 32.
+
+.. list-table:: L64's runs beyond the copy's
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``latency``
+     - ``IDENT`` read, then ``LATENCY`` writes of 0, 1, 40, 59, 60 and 63
+       read back and used by accepts, on both products (DR-L2)
+   * - ``relock``
+     - accepts at L = 59 at one in four, with the links relocked during
+       readouts
+   * - ``wrap``
+     - the slot wrapping at 64 with every complete bit set and cleared
+   * - ``readout_reset``
+     - a core reset and a ring reset during a readout
+   * - ``count_limit``
+     - a status counter climbing one a cycle to its saturation
+
+Each new run is seen to fail on a wrong build: ``make l64-bench-on-base``
+runs L64's cases on the base top, where nine runs that depend on the depth
+fail, ``make l64-bench-frozen`` puts the frozen RTL of the changed modules
+in place of the copy's, where the presampler, plateau and every run that
+sends objects fail (DR-L1), and ``make l64-bench-counter-fault`` stops the
+counters at 0xFFFE, where ``count_limit`` fails. Scan shift through every
+chain of L64's final netlist is ``make scan-shift-l64``. The ``saturate``
+run fails on neither wrong build and has no demonstration of its own.
+
+On L64's twelve runs, sign-off finds 100% of lines and 99.6% of branches
+covered and catches 26 of 30 mutants and 18 of 20 in control logic. Six
+mutants survive. Mutants 17 and 24 need ``cfg_apply`` away from a column 0
+while locked, or a frame that is sent after a gap following column 7,
+neither of which the interface allows. Mutant 28 changes the ring's copy
+of the status within the 2 us after a ring reset that the interface leaves
+unspecified. Mutants 26, 98 and 105 have no test. The model treats a
+buffer address not written since the last core reset as any value, so a
+stale write during a reset (mutant 26) can't be seen at the readout.
+
 Checks
 ~~~~~~
 

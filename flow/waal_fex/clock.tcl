@@ -5,6 +5,12 @@
 # the tree builder, with a group buffer in front of its ungated registers.
 
 set buffer sky130_fd_sc_hd__clkbuf_16
+
+# The balancing steps' stages each drive one buffer's input. A level may
+# build them from a smaller buffer (balance_buffer).
+if {![info exists balance_buffer]} {
+    set balance_buffer $buffer
+}
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 source flow/lib/clock_trunk.tcl
 set db [ord::get_db_block]
@@ -293,7 +299,7 @@ for {set round 0} {$round < 3} {incr round} {
         lassign $entry group lead
         lassign [box_centre [[$db findInst $group] getBBox]] x y
         for {set stage 0} {$stage < max(1, int($lead / 0.2))} {incr stage} {
-            lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $buffer -load_pins [get_pins $group/A] \
+            lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $group/A] \
                 -location [list [expr {$x - 10 - 6 * $stage}] $y] -buffer_name clock_group_delay -net_name clock_group_delay]]
         }
     }
@@ -331,7 +337,7 @@ for {set round 0} {$round < 3} {incr round} {
         lassign [box_centre [[$db findInst $tap] getBBox]] x y
         set stages [expr {max(1, int(($latest - $tap_edge($tap) - $tap_balance_within) / $stage_delay) + 1)}]
         for {set stage 0} {$stage < $stages} {incr stage} {
-            lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $buffer -load_pins [get_pins $tap/A] \
+            lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $tap/A] \
                 -location [list [expr {$x - 10 - 6 * $stage}] $y] -buffer_name clock_tap_delay -net_name clock_tap_delay]]
         }
     }
@@ -370,7 +376,7 @@ for {set round 0} {$round < 4} {incr round} {
         set name clock_top_delay
     }
     unset_dont_touch [get_cells $trunk_cells]
-    lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $buffer -load_pins $loads \
+    lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
         -location [list [expr {$gap_x - 10}] $spine_y] -buffer_name $name -net_name $name]]
     route_as_trunk [list [net_of [lindex $trunk_cells end]]] clock_trunk {met3 met4}
     set_dont_touch [get_cells $trunk_cells]

@@ -17,6 +17,12 @@ set straps_over_srams 1
 # are balanced to within 0.1 ns instead.
 set tap_balance_within 0.1
 
+# Its clock network came out at 6.23 mW against the 6.2 mW derived for it,
+# with 16 balancing stages, each a clkbuf_16 that drives one buffer's
+# input. A clkbuf_8 gives such a stage about the same delay for less
+# internal power.
+set balance_buffer sky130_fd_sc_hd__clkbuf_8
+
 # The 2 KB SRAM's read address pins stand 593 to 683 um up its gap. On the
 # first layout sign-off's antenna check found four of their nets over the
 # side-area ratio of the pin's own met3 segment (up to 2,449 against 400),

@@ -22,19 +22,17 @@ region) and its hold repair held to the margin (same record, Hold
 buffers), and a second change made at the top in the metal layers only,
 the plateau rule of the peak check, on the top's spares (Waal-FEX
 specification, ECO: plateau rule of the peak check; run record Top
-metal-only ECO). The ECO'd chip carries both changes.
-`SIGNOFF_ARGS=--release make signoff` ran from a fresh clone at `a210c34`,
-which differs from `6371b94` only in documents and in one line of
-`runs/signoff.csv`, in 118 minutes: 34 steps passed, 1 open and 2 failed.
-The engine, the top and the ECO'd engine gave SIGNOFF PASS under the
-release bars with 29, 31 and 30 checks (`lock` and `record` among them).
-The ECO'd chip passed 31 checks and failed `record` alone, because
-`runs/signoff.csv` lacked its touched-cell figure, and the ECO hand-off
-failed on that verdict. With the figure recorded (`6371b94`), the ECO'd
-chip's sign-off under `--release` in the same clone gave SIGNOFF PASS with 32 checks, and
-`make handoff HANDOFF_SET=eco` passed. The open step is the top's
-clock network power, 5.827 mW against its 5.0 mW target
-(`signoff/pending`), still above release 1.1's 5.776 mW.
+metal-only ECO). The ECO'd chip carries both changes. Release 1.3's run
+is `SIGNOFF_ARGS=--release make signoff` from a fresh clone at `66a4534`,
+which adds only the specification's limits for Waal-FEX L64 to
+`6371b94` and changes no built result: 36 steps passed, 1 open and 0
+failed, in 116 minutes, uninterrupted. The engine, the top, the ECO'd
+engine and the ECO'd chip give SIGNOFF PASS under the release bars with
+29, 31, 30 and 32 checks (`lock` and `record` among them). The open step
+is the top's clock network power, 5.827 mW against its 5.0 mW target
+(`signoff/pending`), still above release 1.1's 5.776 mW. An earlier
+release run at `a210c34` had failed only the ECO'd chip's `record` check,
+since `runs/signoff.csv` lacked its touched-cell figure.
 
 Release 1.2 is commit `3d4b772`: release 1.1 with spare cells at both
 levels (Waal-FEX specification, Floorplan, Spare cells; run record Spare

@@ -1659,6 +1659,67 @@ the engines' registers at 4.20 to 4.23 ns, their pins at 1.85 to 1.88 ns
 and the SRAM pins at 4.26 and 4.27 ns; the integration notes give every
 corner.
 
+What sets the top's tree buffer count
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's tree has 500 buffers in release 1.3 against the 500 that the
+targets allow, and it moved between 489 and 506 over three placements of
+one netlist. The clock script places 36 of them (root, engines' branch,
+pair and spine buffers, six taps, ten group buffers and fourteen balance
+stages), and the tree builder adds the rest, mostly below the clock gates.
+
+.. list-table:: The top's ``clk`` and ``ring_clk`` tree in release 1.3, with the other two placements
+   :header-rows: 1
+
+   * - part
+     - release 1.3
+     - other placements
+   * - root, engines' branch, two engine pair buffers, two spine buffers
+     - 6
+     - 6 and 6
+   * - stages at the trunk's foot against the engines
+     - 2
+     - 1 and 2
+   * - spine taps (eight slices, small slices merged)
+     - 6
+     - 5 and 6
+   * - tap balance stages
+     - 12
+     - 9 and 15
+   * - group buffers
+     - 10
+     - 8 and 10
+   * - tree builder, taps to their gates and groups
+     - 43
+     - 48 and 45
+   * - tree builder below the group buffers (16 of them one leaf for each
+       SRAM clock pin)
+     - 45
+     - 49 and 45
+   * - tree builder below the 61 clock gates (3,258 registers, about 16 a
+       leaf)
+     - 343
+     - 326 and 344
+   * - ``ring_clk`` tree
+     - 33
+     - 36 and 33
+
+The registers behind the gates set most of the count, at about one leaf
+for 16 registers and a few buffers above each gate's leaves. The four
+peak check gates take 47 buffers for 200 registers, because each gate's
+registers span the whole engine row. The count moves between placements
+mostly in the tap balance (one ``clkbuf_16`` for every 0.2 ns that a tap
+leads the latest), in which slices merge (a slice of under 100 registers
+joins its neighbour), and in the trees from the taps to their gates. The
+count can be predicted from a floorplan: six fixed buffers, one a tap and
+a group, about three balance stages a tap, and for every built clock net
+with k registers, s SRAM clock pins and a sink box of w by h um, about
+k/16 + s leaves (at least one for every 350 um square of the box) and
+1 + log2(max(w, h)/350) buffers above them. On the three placements this
+gives 462 to 463 buffers from the tree builder against 459 to 467 built.
+The limit of 500 therefore has no headroom, and a change that adds a gate
+or moves a slice across 100 registers can pass it.
+
 Engine
 ~~~~~~
 

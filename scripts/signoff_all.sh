@@ -138,7 +138,8 @@ fi
 
 # Waal-FEX L64 around the shipped engine, the ECO'd one: its layout, its
 # sign-off and the same scripts with L64's settings
-if ! make FLOW_THREADS="$threads" l64-gds l64-abstract > "$out/l64-layout.log" 2>&1; then
+if ! make FLOW_THREADS="$threads" l64-gds l64-abstract l64-design build/eco/designs/waal_fex_l64_extra.json \
+    > "$out/l64-layout.log" 2>&1; then
     echo "L64 layout failed, last lines of $out/l64-layout.log:"
     tail -n 25 "$out/l64-layout.log"
     failed=$((failed + 1))
@@ -148,6 +149,9 @@ else
     step l64-signoff signoff_level waal_fex_l64
     step l64-clock-power make clock-power-l64
     step l64-cells make cells-l64
+    step l64-spares make spares-l64 spares-l64-case
+    step l64-spares-reach make spares-reach-l64-case spares-reach-l64
+    step l64-spares-dry-run make spares-dry-run-l64 spares-dry-run-l64-case
     step l64-floorplan make floorplan-check-l64
     step l64-spine-tracks spine_tracks waal_fex_l64 route-usage-l64
     step l64-scan-shift make scan-shift-l64

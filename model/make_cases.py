@@ -1550,12 +1550,50 @@ def readout_reset():
     scenario.ring_to_edge(end + 2 * US + 200)
     scenario.read_counters()
 
+    # Both resets, with the core reset held on well past the ring reset. The counters were
+    # cleared with the core, and 2 us after the ring reset the copy is valid again, so the
+    # reads during the held core reset return zero. The resets come 3 edges later after each
+    # release, so that twenty of them sweep more than one loop of the status handshake, and
+    # each release is followed by early accepts, so that the next reset clears a count.
+    held = []
+    edge = scenario.edge_at_ring(scenario.ring_cursor) + 8
+    for phase in range(20):
+        start = edge + 2 * US + 3 * phase
+        ring_release = reset_at(scenario, start, length=33, core=False, ring=True)
+        scenario.ring_to_edge(start + 2 * US + 3 * US // 4)
+        scenario.read(0, model.COUNTER_BASE + model.ACCEPTS_EARLY)
+        scenario.read(0, model.REG_STATE)
+        last_read = scenario.edge_at_ring(scenario.ring_cursor) + 8
+        core_release = reset_at(scenario, start, length=last_read - start, core=True)
+        held.append((ring_release, core_release))
+        for offset in range(2, 6):
+            scenario.accept(core_release + offset)
+        edge = core_release
+
     def check(chip):
         early = [edge for edge, outcome in chip.accept_log if outcome == "early"]
         cut = [readout for readout in scenario.readouts if readout["count"] < 32]
         if len(early) < latest // 4 - 2 or len(cut) != 2:
             raise ValueError(f"readout_reset: {len(early)} early accepts, {len(cut)} readouts "
                              "cut by a core reset")
+        reads = [record.status_read for kind, record in chip.ring.outputs.values()
+                 if kind == "record" and record.status_read is not None]
+        for ring_release, core_release in held:
+            within = [(register, time) for register, time in reads
+                      if ring_release * P + 2 * US * P <= time < core_release * P]
+            zero = [scenario.status_range(register, time) in ((0, 0, 0), (2, 1, 0))
+                    for register, time in within]
+            if len(within) != 2 or not all(zero):
+                raise ValueError(f"readout_reset: {len(within)} reads in the core reset "
+                                 f"released at edge {core_release}, zero only in "
+                                 f"{sum(zero)}")
+        if early_after_held(chip) < 4 * len(held):
+            raise ValueError("readout_reset: too few early accepts after the held resets")
+
+    def early_after_held(chip):
+        return sum(any(core_release + 2 <= edge <= core_release + 5
+                       for _, core_release in held)
+                   for edge, outcome in chip.accept_log if outcome == "early")
 
     scenario.after_run.append(check)
     return scenario

@@ -72,10 +72,11 @@ step base-identity make base-identity base-identity-case
 step l64-synth make l64-synth
 
 # L64's function on the copy at depth 64, and its runs that must fail on
-# the base top, on the frozen RTL and on counters that stop short
+# the base top, on the frozen RTL, on counters that stop short and on status
+# transfers that a reset leaves alone
 step l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json
 signoff_step l64-function signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8
-step l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault
+step l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -3436,7 +3436,8 @@ l64-bench`` also runs the bench's own runs on the base top at depth 32.
    * - ``wrap``
      - the slot wrapping at 64 with every complete bit set and cleared
    * - ``readout_reset``
-     - a core reset and a ring reset during a readout
+     - a core reset and a ring reset during a readout, and the status copy
+       read while the core reset outlasts a ring reset
    * - ``count_limit``
      - a status counter climbing one a cycle to its saturation
 
@@ -3444,20 +3445,54 @@ Each new run is seen to fail on a wrong build: ``make l64-bench-on-base``
 runs L64's cases on the base top, where nine runs that depend on the depth
 fail, ``make l64-bench-frozen`` puts the frozen RTL of the changed modules
 in place of the copy's, where the presampler, plateau and every run that
-sends objects fail (DR-L1), and ``make l64-bench-counter-fault`` stops the
-counters at 0xFFFE, where ``count_limit`` fails. Scan shift through every
+sends objects fail (DR-L1), ``make l64-bench-counter-fault`` stops the
+counters at 0xFFFE, where ``count_limit`` fails, and ``make
+l64-bench-status-fault`` keeps the ring side's status copy through a ring
+reset, or the core side's status request through a core reset, where
+``readout_reset`` fails. Scan shift through every
 chain of L64's final netlist is ``make scan-shift-l64``. The ``saturate``
 run fails on neither wrong build and has no demonstration of its own.
 
 On L64's twelve runs, sign-off finds 100% of lines and 99.6% of branches
-covered and catches 26 of 30 mutants and 18 of 20 in control logic. Six
-mutants survive. Mutants 17 and 24 need ``cfg_apply`` away from a column 0
-while locked, or a frame that is sent after a gap following column 7,
-neither of which the interface allows. Mutant 28 changes the ring's copy
-of the status within the 2 us after a ring reset that the interface leaves
-unspecified. Mutants 26, 98 and 105 have no test. The model treats a
-buffer address not written since the last core reset as any value, so a
-stale write during a reset (mutant 26) can't be seen at the readout.
+covered and catches 27 of 30 mutants and 19 of 20 in control logic, which
+take 3.9 s of simulation together. The ``readout_reset`` run catches two
+of them (28, 105). It asserts both resets at once and holds the core reset
+until two status reads 2.3 us after the ring reset's release, twenty times
+at phases 3 edges apart, which sweep more than one loop of the status
+handshake. The counters were cleared with the core and the copy is valid
+again, so both reads must return zero. A copy that the ring reset leaves
+alone (28) returns the counts from before the reset, and so does a status
+request that the core reset leaves high (105), whose snapshot the ring
+side copies once its reset ends.
+
+Four mutants survive, and none changes a port in any sequence the
+interface allows. A comparison of every output in every cycle, with and
+without each of them, over the eighteen runs and over a run of 64 core
+resets with a column on the bus at each of its eight numbers (half of them
+with the ring reset, a third followed by an apply), found no difference.
+
+* Mutant 17 lets an engine process its window again in every idle cycle
+  after a column 7. The window and the crossing's set are unchanged then,
+  so the results equal the crossing's own.
+* Mutant 24 also loads an engine's set at column 4. The set differs from
+  column 0's only if ``cfg_apply`` came in between, and the top raises it
+  while locked only with a column 0 on the bus.
+* Mutant 26 holds the column bus's valid through a core reset. Only the
+  engines read it, and they leave reset at the same edge, so an engine may
+  process the crossing in flight once more. The next complete crossing
+  replaces those results before any frame reads them, and the buffer's
+  writes do not depend on the bus's valid.
+* Mutant 98 keeps an engine's refetch request up while its transfer is
+  open. The core drops the acknowledge at the third core edge after the
+  ring edge that drops the request, and the refetch at the fourth, so the
+  next ring edge, eight core cycles on, sees both low and no second
+  transfer opens.
+
+A core reset alone stops the status handshake, so the ring side's copy
+keeps the counts from before it for as long as the reset lasts. A core
+reset held longer than 2 us therefore leaves a copy older than the
+interface's bound, which ``readout_reset`` avoids by reading after a ring
+reset.
 
 Checks
 ~~~~~~

@@ -28,7 +28,7 @@ TOP_HOLD_BUFFERS_MAX ?= 1200
 # reported, since the spares it used leave gaps in the pool.
 ENGINE_SPARE_DISTANCE_MAX ?= 280
 TOP_SPARE_DISTANCE_MAX ?= 650
-L64_SPARE_DISTANCE_MAX ?= 590
+L64_SPARE_DISTANCE_MAX ?= 470
 ENGINE_ECO_SPARE_DISTANCE_MAX ?=
 
 # Clock network power from sign-off's instance table (mW)

@@ -5,15 +5,18 @@
 source flow/waal_fex/spares.tcl
 
 # Count. The taller SRAM row puts the north margin farther from the spine,
-# so at L64's reach nine clusters go to cells beyond the regions' clusters
-# (four in the base). 34 leaves the regions what they have in the base: six
-# in the west band and two each in spines 3 and 6.
-set spare_clusters 34
+# and at L64's reach of 470 um 21 clusters go to cells beyond the regions'
+# clusters (four in the base), mostly along the north margin, the gaps'
+# upper ends and the die's corners. 46 leaves the regions what they have
+# in the base: six in the west band and two each in spines 3 and 6.
+set spare_clusters 46
 
 # Reach (um): the buffered run on L64's own extracted wire against the
 # least slack of its sizing cases (make spares-reach-l64, which also holds
-# this figure and L64_SPARE_DISTANCE_MAX in mk/targets.mk to it)
-set spare_reach 590
+# this figure and L64_SPARE_DISTANCE_MAX in mk/targets.mk to it). With the
+# taps balanced to 0.1 ns the tie order's least slack fell to 1.545 ns,
+# and the reach from 590 to 470 um.
+set spare_reach 470
 
 # Mix. The plateau rule is RTL in L64, so its four parts a cluster are gone
 # (48 xnor2_1 and 12 nand4_2 in the base). A cluster takes one part of each
@@ -21,7 +24,8 @@ set spare_reach 590
 # parts of the peak rule, since only five clusters lie within reach of the
 # above_previous registers and its eight parts then go whole into four of
 # them. It holds 12 buffers for long wires, which the status counter's
-# outputs need in its cluster (8 in the base), and the base's reset flops,
+# outputs need in its cluster (8 in the base; 16 since its cluster moved
+# farther from the counter on the final layout, where 15 outputs took one), and the base's reset flops,
 # delay cells, diode and full adders.
 set spare_cluster {
     sky130_fd_sc_hd__xnor2_1       16
@@ -34,7 +38,7 @@ set spare_cluster {
     sky130_fd_sc_hd__and2_2         4
     sky130_fd_sc_hd__nor2_2         6
     sky130_fd_sc_hd__nand4_2        4
-    sky130_fd_sc_hd__buf_4         12
+    sky130_fd_sc_hd__buf_4         16
     sky130_fd_sc_hd__a22oi_2        6
     sky130_fd_sc_hd__nand3_2        2
     sky130_fd_sc_hd__nor3_2         2

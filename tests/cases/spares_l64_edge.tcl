@@ -1,7 +1,6 @@
-# One cluster just beyond the reach: L64's cluster nearest to the core's
+# One cluster beyond the reach: L64's cluster nearest to the core's
 # south-east corner, which alone serves the output buffers there, moved
-# 150 um west, so that they stand 12 to 15 um beyond the limit on L64's
-# final layout
+# 500 um west, so that they stand beyond the limit on L64's final layout
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set nearest ""
@@ -14,11 +13,11 @@ foreach inst [$block_db getInsts] {
         set nearest_distance $distance
     }
 }
-set shift [expr {150 * [$block_db getDbUnitsPerMicron]}]
+set shift [expr {500 * [$block_db getDbUnitsPerMicron]}]
 foreach inst [$block_db getInsts] {
     if {[string match spare_${nearest}_* [$inst getName]]} {
         set box [$inst getBBox]
         $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin]
     }
 }
-puts "case: cluster $nearest moved 150 um west"
+puts "case: cluster $nearest moved 500 um west"

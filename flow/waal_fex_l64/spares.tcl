@@ -23,10 +23,9 @@ set spare_reach 470
 # of the tie order, the status counter and the readout field whole, and two
 # parts of the peak rule, since only five clusters lie within reach of the
 # above_previous registers and its eight parts then go whole into four of
-# them. It holds 12 buffers for long wires, which the status counter's
-# outputs need in its cluster (8 in the base; 16 since its cluster moved
-# farther from the counter on the final layout, where 15 outputs took one), and the base's reset flops,
-# delay cells, diode and full adders.
+# them. It holds 16 buffers for long wires (8 in the base), since the
+# status counter's cluster on the final layout gave 15 of its outputs one,
+# and the base's reset flops, delay cells, diode and full adders.
 set spare_cluster {
     sky130_fd_sc_hd__xnor2_1       16
     sky130_fd_sc_hd__inv_2         24

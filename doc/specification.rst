@@ -3284,9 +3284,12 @@ reach and the mix, and takes the region procedures from the base's file.
 
 ``make spares-reach-l64`` derives the reach on L64's routed wires as ``make
 spares-reach`` does for the base. The tie order again has the least
-slack, 0.18 ns less than in the base, so the reach falls from 650 to
-590 um, which ``spare_reach`` and ``L64_SPARE_DISTANCE_MAX`` in
-``mk/targets.mk`` hold.
+slack, and on L64's closed layout, with the taps balanced to within
+0.1 ns, it is 1.545 ns, 0.29 ns less than in the base. The reach falls
+from 650 to 470 um, which ``spare_reach`` and ``L64_SPARE_DISTANCE_MAX``
+in ``mk/targets.mk`` hold. On L64's first layout, with the taps balanced
+to 0.2 ns, the same derivation gave 590 um, so the reach follows the
+layout closely and is derived again whenever the tree changes.
 
 .. list-table:: Reach on L64's final layout (``make spares-reach-l64``)
    :header-rows: 1
@@ -3295,36 +3298,33 @@ slack, 0.18 ns less than in the base, so the reach falls from 650 to
      - L64
      - base (release 1.3)
    * - wire, ninth decile of the long met3 and met4 nets
-     - 0.225 fF and 0.614 ohm per um (503 nets)
+     - 0.255 fF and 0.621 ohm per um (508 nets)
      - 0.236 fF and 0.613 ohm per um (452 nets)
    * - least slack of the sizing cases
-     - 1.659 ns, tie order at ``header_energy[98]``
+     - 1.545 ns, tie order
      - 1.835 ns, tie order at ``header_energy[16]``
    * - buffered run, extracted wire
-     - 590 um by timing, 1,010 um by transition
+     - 470 um by timing, 890 um by transition
      - 650 um by timing, 960 um by transition
    * - unbuffered, ``sdfxtp_1`` at its worst load
-     - 90 um, and 240 um by capacitance
+     - 80 um
      - 90 um, and 240 um by capacitance
 
-At 590 um the regions' clusters leave nine groups of cells uncovered,
+At 470 um the regions' clusters leave 21 groups of cells uncovered,
 against four in the base. The taller SRAM row lifts the north margin
-about 200 um farther from the spine, so the margin and the upper ends of
-the gaps need seven of them, and the output buffers at the east edge
-two. L64 therefore
-carries 34 clusters, so that the regions keep the base's share after the
-nine (six in the west band, two each in spines 3 and 6, one in every
-other region).
+about 200 um farther from the spine, so the margin, the upper ends of
+the gaps and the die's corners need most of them. L64 therefore carries
+46 clusters, so that the regions keep the base's share after them (six
+in the west band, two each in spines 3 and 6, one in every other region).
 
 The sizing cases are the base's peak rule, tie order, status counter and
 readout field, with the same modules and registers under ``u_core.``
 (``tests/cases/spares_l64_cases.tcl``). The plateau rule is ordinary RTL in
 L64 and is no case, so its four parts a cluster are dropped (48
-``xnor2_1``, 12 ``nand4_2`` and 4 ``nor3_2`` in the base). Five clusters
-lie within 590 um of the ``above_previous`` registers, so a cluster
-holds two parts of the peak rule, and its eight parts go whole into four
-of them. The status counter's outputs take 12 ``buf_4`` of their cluster
-in the dry run, so a cluster holds 12 instead of 8.
+``xnor2_1``, 12 ``nand4_2`` and 4 ``nor3_2`` in the base). A cluster holds
+two parts of the peak rule, whose eight parts then go whole into four of
+the clusters near its ``above_previous`` registers, and 16 ``buf_4``,
+since the status counter's cluster gave 15 of its outputs one.
 
 .. list-table:: Spare mix of an L64 cluster
    :header-rows: 1
@@ -3386,7 +3386,7 @@ in the dry run, so a cluster holds 12 instead of 8.
      - 0, 0, 1
      - 1, 1, 0
    * - ``buf_4``
-     - 12
+     - 16
      - 8
      - 0
      - 0
@@ -3402,7 +3402,7 @@ in the dry run, so a cluster holds 12 instead of 8.
      - 0
      - 0
    * - all, with the tie cell
-     - 134
+     - 138
      - 156
      - 38
      - 26
@@ -3423,7 +3423,7 @@ case is marked ``unforeseen`` in the case list, sets no reach, and gets a
 verdict line of its own in the dry run.
 
 ``make spares-dry-run-l64`` maps every case onto L64's final pool at
-590 um, with the wire check on L64's own figures. On L64's final layout:
+470 um, with the wire check on L64's own figures. On L64's closed layout:
 
 .. list-table:: Dry run of L64's cases
    :header-rows: 1
@@ -3432,44 +3432,41 @@ verdict line of its own in the dry run.
      - clusters
      - wires
    * - peak rule
-     - each part whole in clusters 18, 1, 19 and 17, up to 370 um away
-     - listed miss: 192 tower-sum inputs run 1,931 to 2,726 um against
-       their registers' 150 to 400 um
+     - each part whole in clusters 22, 23, 24 and 2, up to 343 um away
+     - listed miss: 192 tower-sum inputs run far beyond their registers'
+       reach
    * - tie order
-     - each part whole, the fourth in cluster 8, 527 um away
-     - listed miss: 88 ``header_energy`` and ``selected`` inputs run 130
-       to 1,013 um against 90 to 590 um
+     - each part whole, the fourth in cluster 22, 371 um away
+     - listed miss: ``header_energy`` and ``selected`` inputs beyond their
+       registers' reach
    * - status counter
-     - whole in cluster 16, 98 um, with 12 ``buf_4``
-     - fits
+     - whole in cluster 17, 136 um, with 15 of its 16 ``buf_4``
+     - listed miss: six count inputs run 174 to 207 um against their
+       registers' 160 to 190 um
    * - readout field
-     - whole in cluster 29, 34 um
-     - listed miss: 8 inputs run 859 to 1,380 um against 140 to 620 um
+     - whole in cluster 39, 61 um
+     - listed miss: 8 inputs beyond their registers' reach
    * - readout margin (unforeseen)
-     - whole in cluster 15, 119 um
-     - fits, inputs up to 648 um from a ``clkinv_4`` repeater (reach
-       740 um)
+     - whole in cluster 18, 53 um
+     - fits, inputs up to 579 um from a ``clkinv_4`` repeater
 
 The readout margin fits. It is small (11 cells) and sits in a region
 with two clusters, so its fit shows that the pool covers the ring node,
-not that the mix takes a larger change that nobody planned for. A cluster
-holds one part of the tie order, where the base's plateau surplus held
-three, so its fourth part goes 527 um away (244 um in the base). The
-misses are the base's kinds: the registers that the cases read stand
-beyond an unbuffered register's reach from every cluster.
+not that the mix takes a larger change that nobody planned for. The
+misses are the base's kind: the registers that the cases read stand
+beyond an unbuffered register's reach from every cluster, which a change
+mends with one of the cluster's buffers or a spare beside the register.
 
-L64 carries 34 clusters, 4,522 spares and 34 tie cells in 37,223 um². Its
-17,259 placed cells of the function cover 196,477 um², 5.8% of the core
-outside the macros (3,382,631 um²), and 6.9% with the spares. ``make
-spares-l64`` gives every type within 524 um of every cell (``nand3_2``)
-against 590 um. The bad cases are the base's, on L64: ``make
-spares-reach-l64-case`` at a 5,000 um limit, ``make spares-l64-case`` with
-every ``nand4_2`` spare at the core's south-west corner and with the
-south-east cluster moved 150 um west (its output buffers then stand 12 to
-15 um beyond the limit), and ``make spares-dry-run-l64-case`` on the
-clusters west of the engine row, where every case fails, the readout
-margin's verdict included. The run record L64 spare pool gives the
-figures before and after.
+L64 carries 46 clusters, 6,302 spares and 46 tie cells. Its 17,208 placed
+cells of the function and the spares make 23,556 placed cells. ``make
+spares-l64`` gives every type within 390 um of every cell against 470 um.
+The bad cases are the base's, on L64: ``make spares-reach-l64-case`` at a
+5,000 um limit, ``make spares-l64-case`` with every ``nand4_2`` spare at
+the core's south-west corner and with the south-east cluster moved 500 um
+west, and ``make spares-dry-run-l64-case`` on the clusters west of the
+engine row, where every case fails, the readout margin's verdict
+included. Run record L64 closure and sign-off gives the figures before
+and after.
 
 Testbench
 ~~~~~~~~~

@@ -1317,3 +1317,66 @@ them as DR-L5 onwards.
        base synthesized from the new source differs.
      - ``make base-identity`` in CI, seen to fail once on a netlist with
        one cell changed (``make base-identity-case``).
+   * - DR-L5
+     - The plan makes the depth and its macro parameters of the top. A
+       parameter can choose the wrapper only inside a generate block, and
+       synthesis gives that block a scope of its own: the base's SRAM
+       instances would become ``genblk1.u_sram0.u_macro`` and the like, and
+       the released netlist would move (DR-L4).
+     - loses the released base
+     - The depth stays a parameter, and the wrapper is chosen by the define
+       ``LATENCY_SRAM`` (the 1 KB wrapper by default). Each wrapper asserts
+       the depth that it serves, so a wrong pairing stops synthesis and
+       simulation.
+     - ``make base-identity``: the four base netlists are byte-identical.
+       Synthesis of ``waal_fex_l64`` without the define stops at the
+       wrapper's assertion.
+   * - DR-L6
+     - L64's first tree put 357 hold buffers into the layout against the
+       300 derived for it. The west tap, with the link inputs and the
+       aligner, came latest, and with the other taps up to 0.2 ns earlier
+       the mean arrival, from which the link ports' minimum delays count,
+       lay before the link registers at ff.
+     - minor (area, budget)
+     - L64 balances its taps to within 0.1 ns (``tap_balance_within``),
+       rounding the last stage; the base keeps 0.2 ns.
+     - ``make cells-l64``: 209 hold buffers, 526 tree buffers.
+   * - DR-L7
+     - The 2 KB macro's read address pins stand 593 to 683 um up the gap.
+       Sign-off's antenna check found four of their nets over the side-area
+       ratio of the pin's own met3 segment (up to 2,449 against 400), where
+       the router's check passed them, so the flow could not find them.
+     - blocks sign-off
+     - A buffer beside every read address pin (``antenna_buffered_pins``),
+       which leaves the pin only that buffer's short wire.
+     - L64's sign-off, ``antenna``.
+   * - DR-L8
+     - L64's clock network came out at 6.229 mW against the 6.2 mW derived
+       for it, with 16 balancing stages of ``clkbuf_16`` that each drive
+       one buffer's input.
+     - minor (budget)
+     - L64 builds its balancing stages from ``clkbuf_8``
+       (``balance_buffer``).
+     - ``make clock-power-l64``: 6.104 mW.
+   * - DR-L9
+     - The status handshake stops while the core reset is held, so the
+       ring side's copy of the counters keeps its old values. Reads 2.75 us
+       into a core reset held alone returned the old ``ACCEPTS_EARLY`` and
+       ``STATE``, older than the interface's 2 us. This holds for both
+       products, since the RTL is shared.
+     - minor (stale status during a long reset)
+     - Not fixed: a change to the RTL or to the interface's text would
+       move the released base. Open.
+     - None; the ``readout_reset`` run reads the copy only after a ring
+       reset, where the interface holds.
+   * - DR-L10
+     - L64's spare reach follows the layout closely: with the taps balanced
+       to 0.1 ns the tie order's least slack fell from 1.659 to 1.545 ns and
+       the reach from 590 to 470 um, so a pool sized on one layout can fail
+       its own check on the next.
+     - minor (pool)
+     - The reach, the cluster count (34 to 46) and the check were derived
+       again on the closed layout. ``make signoff`` runs the reach, the
+       check and the dry run on every L64 layout.
+     - ``make spares-reach-l64``, ``make spares-l64``, ``make
+       spares-dry-run-l64``.

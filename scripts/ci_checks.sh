@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.rc
 passed=0
 failed=0
 failures=()
@@ -42,6 +43,28 @@ signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,coverag
 # The ECO's patched copy: the same at both levels, and its new cases must
 # fail on the frozen RTL (with the cases that these checks reject)
 step eco-source make eco-source
+
+# L64's function on the copy at depth 64, and its runs that must fail on
+# the base top, on the frozen RTL, on counters that stop short and on status
+# transfers that a reset leaves alone. They run beside the steps below,
+# since L64's mutants alone take about twelve minutes; each writes its log
+# and exit code, read at the end.
+lane() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    local code=$?
+    echo "$code $((SECONDS - start))" > "$out/$name.rc"
+    return $code
+}
+(
+    lane l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json &&
+    lane l64-function bash -c 'signoff run "$@" | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ \
+        signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/l64-function"
+    lane l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
+) &
+l64_lane=$!
 signoff_step eco-engine-function signoff/cluster_engine-eco.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step eco-top-function signoff/waal_fex-eco.toml --only lock,design,bench,coverage,mutants -j 8
 step eco-frozen make eco-bench-frozen eco-bench-frozen-case eco-series-case
@@ -71,12 +94,25 @@ signoff_step top-early signoff/waal_fex.toml --early build/waal_fex/synth/waal_f
 step base-identity make base-identity base-identity-case
 step l64-synth make l64-synth
 
-# L64's function on the copy at depth 64, and its runs that must fail on
-# the base top, on the frozen RTL, on counters that stop short and on status
-# transfers that a reset leaves alone
-step l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json
-signoff_step l64-function signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8
-step l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
+
+# The L64 lane's results, as steps
+wait "$l64_lane"
+lane_step() {
+    local name="$1"
+    echo "== $name (beside the other steps)"
+    if [ -f "$out/$name.rc" ] && [ "$(cut -d' ' -f1 "$out/$name.rc")" = 0 ]; then
+        passed=$((passed + 1))
+        echo "   pass ($(cut -d' ' -f2 "$out/$name.rc") s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" 2>/dev/null | sed 's/^/   | /'
+    fi
+}
+lane_step l64-design
+lane_step l64-function
+lane_step l64-bench-cases
 
 echo
 if [ "$failed" -gt 0 ]; then

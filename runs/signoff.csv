@@ -61,3 +61,18 @@ waal_fex-eco,setup_slack_ns,0.276129
 waal_fex-eco,synth_cells,8309
 waal_fex-eco,timed_endpoints,19223
 waal_fex-eco,wire_length_um,2.74551e+06
+waal_fex_l64,bench_cycles_per_crossing,8
+waal_fex_l64,bench_latency_cycles,17
+waal_fex_l64,cell_area_um2,247670
+waal_fex_l64,core_area_um2,6.99299e+06
+waal_fex_l64,die_area_um2,7.05998e+06
+waal_fex_l64,excepted_endpoints,676
+waal_fex_l64,exceptions,10
+waal_fex_l64,hold_slack_ns,0.040931
+waal_fex_l64,max_delays_ns,12.5
+waal_fex_l64,period_ns,12.5
+waal_fex_l64,power_mw,121.87
+waal_fex_l64,setup_slack_ns,0.33141
+waal_fex_l64,synth_cells,8474
+waal_fex_l64,timed_endpoints,19513
+waal_fex_l64,wire_length_um,2.88777e+06

@@ -3241,38 +3241,54 @@ The die is 152 um wider, which lengthens each spine wire by 4%. The top has
 3,680 registers after synthesis against the base's 3,634 (the wider slot,
 address and ``LATENCY`` registers and the 32 more complete bits).
 
-.. list-table:: L64's clock budgets at ss, derived from the base's run 12
+.. list-table:: L64's clock budgets at ss, derived from the base's run 12, and L64's run 15
    :header-rows: 1
 
    * - figure
      - base (run 12, and the spread over three placements)
      - what L64 adds
      - L64 budget
+     - L64, run 15
    * - tree buffers
      - 500 (489 to 506)
      - about 16 for the SRAM pins' longer branches (one buffer each), 2
        where the north margin's group crosses the taller row, and 1.3% more
        leaves (6)
      - 540
+     - 526
    * - late mean arrival of ``clk`` at the top's registers
      - 4.267 ns
      - at most one more trunk stage for the longer trunk (0.26 to 0.4 ns)
      - 4.7 ns
+     - 4.440 ns
    * - hold buffers
      - 115
      - none by design, since hold repair pads no endpoint that meets the
        margin and the ports and scan paths are the base's; the SRAM pins'
        longer branches may need some on the SRAM inputs
      - 300
+     - 209
    * - clock network power
      - 5.827 mW
      - about 2.8 mm more clock wire to the SRAM pins and 200 um more trunk
        (0.15 mW at 80 MHz), the added buffers and leaves (0.1 mW)
      - 6.2 mW
+     - 6.106 mW
 
 The base's clock network power target of 5.0 mW is not met by the base
 either (``signoff/pending``), so L64's budget is its own derived figure,
 not that target.
+
+The first tree on L64's floorplan missed two of these budgets, and both
+misses were mended at their cause (run records L64 floorplan to placement
+and L64 closure and sign-off). Its west tap, with the link inputs and the
+aligner, came latest, and the link inputs' hold then took padding (357
+hold buffers), so L64's taps are balanced to within 0.1 ns instead of the
+base's 0.2 ns (``tap_balance_within``). The finer balance added stages,
+and the clock network came to 6.229 mW, so its balancing stages are
+``clkbuf_8`` (``balance_buffer``), which drive only one buffer's input
+each. The estimate of the tree buffers held (522 predicted, 526 built);
+the clock power's was 0.15 mW low before that change.
 
 Spare pool
 ~~~~~~~~~~
@@ -3569,3 +3585,49 @@ horizontal tracks, and the floorplan check's 2.0 to 2.3 to 1, SRAM row
 along the north edge and channels of at most 40 um. The floorplan check
 also holds the die to L64's own area limit of 7.2 mm2, as it holds each
 level to its own.
+
+Results
+~~~~~~~
+
+L64's closed layout is run 15 (run record L64 closure and sign-off). Its
+sign-off gives SIGNOFF PASS with 30 checks, and ``make signoff``'s L64
+steps pass.
+
+.. list-table:: L64 against the base (release 1.3, run 12)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - L64
+   * - die
+     - 3,684.0 x 1,637.0 um, 6.03 mm²
+     - 3,836.3 x 1,840.3 um, 7.06 mm² (limit 7.2 mm²)
+   * - synthesized cells, placed cells of the function, spares
+     - 8,340, 16,181, 4,495
+     - 8,474, 17,208, 6,302
+   * - setup at ss and hold at ff (sign-off, both modes)
+     - +0.280 ns, +0.044 ns
+     - +0.331 ns, +0.041 ns
+   * - flat setup and hold across both levels
+     - +0.280 ns, +0.044 ns
+     - +0.331 ns, +0.041 ns
+   * - column bus and candidates in flat timing
+     - 5.46 of 6.0 ns, 6.36 of 8.0 ns
+     - 5.41 of 6.0 ns, 6.74 of 8.0 ns
+   * - power (sign-off; SRAMs at 6 mW in brackets)
+     - 110.35 mW (85.72)
+     - 121.87 mW (86.37), each SRAM at 4.44 mW from its view plus 6 mW
+   * - static drop, worst rail
+     - 1.25%
+     - 1.00%
+   * - spine's busiest cut, signal wires
+     - 40.9%
+     - 42.2%
+   * - scaled SRAM estimate: read setup at ss, request hold at ff
+     - +3.14 ns, +0.099 ns
+     - +3.23 ns, +0.166 ns
+
+The drop is lower than the base's because the straps over the SRAM row
+feed each SRAM's bands through the gaps' met4 from both sides, where the
+base's bands hang on their own two-net straps alone. The SRAM figures are
+estimates, since the macro has a typical timing view only.

@@ -116,39 +116,47 @@ candidates 6.74 of 8.0 ns).
 
    * - figure
      - first routed layout
+     - taps balanced to 0.1 ns
      - closed layout (run 15)
    * - sign-off
-     - antenna failed (four read address nets)
+     - not run
+     - antenna failed (four read address nets), the rest of the groups run
+       passed
      - SIGNOFF PASS, 30 checks
    * - setup at ss, hold at ff (sign-off)
+     - not read
      - +0.273 ns, +0.055 ns
      - +0.331 ns, +0.041 ns
    * - tree buffers, hold buffers
      - 518, 357
+     - 522, 194
      - 526, 209
    * - late mean arrival of ``clk`` at the top's registers, ss
+     - not read
      - 4.370 ns
      - 4.440 ns
    * - clock network power
+     - not read
      - 6.229 mW
      - 6.106 mW
    * - spare pool
      - the base's, 29 clusters of 155 at 650 um
+     - the base's, then 34 of 133 at 590 um
      - 46 clusters of 137 at 470 um
-   * - placed cells with the spares
-     - 21,783
-     - 23,556
    * - static drop, worst rail
+     - not read
      - 0.97%
      - 1.00%
    * - power (SRAMs at 6 mW in brackets)
+     - not read
      - not read with the engines counted
      - 121.87 mW (86.37)
 
-The first layout's timing and drop come from a partial sign-off (``--only
-timing,power,ir,layout,function``) whose power table counted the engines
-at zero, because the ECO'd engine's sign-off report no longer matched
-its re-streamed GDS; its clock power is read from that table.
+The middle column's timing and drop come from a partial sign-off
+(``--only timing,power,ir,layout,function``) whose power table counted
+the engines at zero, because the ECO'd engine's sign-off report no longer
+matched its re-streamed GDS. Its clock power is read from that table,
+which the engines do not enter.
 
 Failed or not checked
 ---------------------

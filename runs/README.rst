@@ -205,14 +205,24 @@ sign-off's, on extracted parasitics.
      - 3,684.0 x 1,637.0 um
    * - 14
      - L64 top
-     - ``7bbb81f``
-     - final stage, flow's extraction, no sign-off
-     - +0.187
+     - ``3ee01bd``
+     - placement and global route, flow's estimate
+     - +0.365
      - 0
-     - +0.062
+     - +0.027
+     - 5/0
+     - not routed
+     - 3,836.3 x 1,840.3 um
+   * - 15
+     - L64 top
+     - ``8a528ef``
+     - GDS, sign-off PASS
+     - +0.331
+     - 0
+     - +0.041
      - not read
      - 0
-     - 3,836 x 1,840 um
+     - 3,836.3 x 1,840.3 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -283,12 +293,13 @@ Records:
 * 11, Metal-only presampler ECO
 * 12, Top spares by floorplan region (and the top's hold buffers)
 * 13, Top metal-only ECO: the plateau rule
-* 14, L64 spare pool (final stage, no sign-off)
+* 14, L64 floorplan to placement
+* 15, L64 closure and sign-off (the spare pool sized again, SIGNOFF PASS)
 
 Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
 placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
-``cluster_engine-final.png`` (run 10 routed engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` and ``waal_fex-eco.svg`` (the top's pool by floorplan region of run 12 and the spares that run 13 used, the same script), ``waal_fex-final.png`` (run 12's routed top), and ``waal_fex-clock.svg`` and
+``cluster_engine-final.png`` (run 10 routed engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` and ``waal_fex-eco.svg`` (the top's pool by floorplan region of run 12 and the spares that run 13 used, the same script), ``waal_fex-final.png`` (run 12's routed top), ``waal_fex_l64-place.png`` and ``waal_fex_l64-congestion.png`` (run 14's placement and global route of L64), ``waal_fex_l64-final.png`` and ``waal_fex_l64-spares.svg`` (run 15's routed L64 and its spare pool), and ``waal_fex-clock.svg`` and
 ``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
 cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate

@@ -13,7 +13,21 @@ The routed top level of run 12 (release 1.3): the eight SRAMs turned a quarter t
 edge, the four engines along the south edge, the aligner at the west end of
 the spine and the sorter and readout at the east end.
 
+Waal-FEX L64 (`waal_fex_l64`) is a second product from the same source
+for a longer level-1 latency: a latency buffer of 64 crossings on eight
+2 KB SRAMs, the function that the base ships with both of its changes
+made after sign-off, and the ECO'd engine reused as a hardened block
+(Waal-FEX specification, Derivative: Waal-FEX L64).
+
 ## Status
+
+Waal-FEX L64 is laid out and signed off at commit `eb97a9c` (layout of
+`8a528ef`, run 15): SIGNOFF PASS with 30 checks and every L64 step of
+`make signoff` passing, with its clock budgets derived from its own
+floorplan and met (table below). The base's four synthesized netlists are
+the released ones byte for byte (`make base-identity`), and the base's
+layouts rebuild to the released DEFs.
+
 
 Release 1.3 is commit `6371b94`: release 1.2's engine, the top with its
 spare pool placed by floorplan region at a reach derived from timing
@@ -68,30 +82,30 @@ clock trees (run 06, and run 07 after the presampler ECO), where
 Placed cells are the function's cells; the spares are counted apart.
 Release 1.1's figures stand in the README at its commit `658bf2d`.
 
-| target | limit | release 1.2 (run 10) | release 1.3 (run 12) | ECO'd chip on run 12 (run 13) |
+| target | limit | release 1.3 (run 12) | ECO'd chip on run 12 (run 13) | Waal-FEX L64 (run 15) |
 |---|---|---|---|---|
 | crossing rate | one every 8 cycles | 8 cycles | 8 cycles | 8 cycles |
 | latency, last link word to last object | 22 cycles at most | 17 cycles | 17 cycles | 17 cycles |
-| engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed, 400 spares | the same engine | 15,636 synthesized, the same cells, 75 spares used |
-| top cells | 24,000 at most | 8,340 synthesized, 17,340 placed, 560 spares | 8,340 synthesized, 16,181 placed, 4,495 spares | 8,309 synthesized, the same cells, 147 spares used |
-| engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.245 ns, +0.071 ns | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns |
-| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.124 ns, +0.112 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns |
-| flat setup and hold (`make flat-timing`) | +0.10 and +0.03 ns | +0.124 ns, +0.112 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns |
-| engine port budgets, flat | every group within its budget | met, column bus 5.18 of 6.0 ns | met, column bus 5.46 of 6.0 ns, candidates 6.36 of 8.0 ns | met |
-| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns | 2.219 ns, 4.262 ns | 2.219 ns, 4.267 ns | the same |
-| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 | 285, 500 and 895 | 285, 500 and 115 | the same |
-| clock network power, engine and top | 1.0 and 5.0 mW; no higher than release 1.1 (0.889 and 5.776 mW) | 0.8898 and 5.838 mW (both missed, open) | 0.8898 and 5.827 mW (both missed, open) | |
-| power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 110.65 mW (86.01) | 4.529 and 110.35 mW (85.72) | 4.550 and 110.53 mW (85.90) |
-| ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | engine 103 of 365 | | engine 103 of 365, top 155 of 414, no cell added, removed, resized or moved |
-| spare pool (`make spares-engine`, `make spares-top`) | the plan's counts; distance 280 um and the derived top reach (`make spares-reach`) | 400 and 560 spares, 271 and 1,396 um (limit 1,400) | 400 and 4,495 spares, 271 and 579 um (reach 650 um) | 325 free in each engine, 4,348 at the top |
-| dry runs of the change cases (`make spares-dry-run-engine`, `make spares-dry-run-top`) | every part within reach, or listed | none | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | |
-| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged | unchanged (`frozen`) |
-| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged | unchanged (`frozen`) |
-| die area goals | 334,000 and 6,040,000 um2 | 333,512 and 6,030,634 um2 | the same | the same |
-| channels between engines | 40 um at most | 30 um | 30 um | 30 um |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | engine 0.01%, top 1.25% | top 1.26% |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | the same RTL | 100% and 100% |
-| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20; top 27 and 20 | the same RTL | engine 29 and 20, top 27 and 20 |
+| engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed, 400 spares | 15,636 synthesized, the same cells, 75 spares used | the ECO'd engine as signed off |
+| top cells | 24,000 at most | 8,340 synthesized, 16,181 placed, 4,495 spares | 8,309 synthesized, the same cells, 147 spares used | 8,474 synthesized, 17,208 placed, 6,302 spares |
+| engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns | +0.242 ns, +0.072 ns (the ECO'd engine) |
+| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns | +0.331 ns, +0.041 ns |
+| flat setup and hold (`make flat-timing`, `make flat-timing-l64`) | +0.10 and +0.03 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns | +0.331 ns, +0.041 ns |
+| engine port budgets, flat | every group within its budget | met, column bus 5.46 of 6.0 ns, candidates 6.36 of 8.0 ns | met | met, column bus 5.41 of 6.0 ns, candidates 6.74 of 8.0 ns |
+| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns (L64: 4.7 ns) | 2.219 ns, 4.267 ns | the same | the ECO'd engine's, 4.440 ns |
+| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 (L64: 540 and 300) | 285, 500 and 115 | the same | the ECO'd engine's, 526 and 209 |
+| clock network power, engine and top | 1.0 and 5.0 mW (L64: 6.2 mW) | 0.8898 and 5.827 mW (both missed, open) | | 6.106 mW (top) |
+| power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 110.35 mW (85.72) | 4.550 and 110.53 mW (85.90) | top 121.87 mW (86.37) |
+| ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | | engine 103 of 365, top 155 of 414, no cell added, removed, resized or moved | none: both changes are in L64's RTL |
+| spare pool (`make spares-engine`, `make spares-top`, `make spares-l64`) | the plan's counts; distance 280 um and each top's derived reach | 400 and 4,495 spares, 271 and 579 um (reach 650 um) | 325 free in each engine, 4,348 at the top | 6,302 spares, 390 um (reach 470 um) |
+| dry runs of the change cases | every part within reach, or listed | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | | the readout margin, kept out of the sizing, fits; the four sizing cases listed for wires |
+| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged (`frozen`) | the ECO'd engine's |
+| top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged (`frozen`) | 3,836.3 x 1,840.3 um, 2.08 to 1 |
+| die area goals | 334,000 and 6,040,000 um2 (L64: 7,200,000 um2) | 333,512 and 6,030,634 um2 | the same | 7,059,980 um2 |
+| channels between engines | 40 um at most | 30 um | 30 um | 29.7 to 30.6 um |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.25% | top 1.26% | 1.00% |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | 100% and 100% (99.6% of branches by its own runs) |
+| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20; top 27 and 20 | engine 29 and 20, top 27 and 20 | 27 and 19 |
 
 Sign-off's power counts each SRAM at 9.08 mW, its typical view's 3.08 mW
 at the workload with the specification's 6 mW added, so the top's power

@@ -437,6 +437,62 @@ straps cross its met4 straps, and the top's 22.7 mV (1.26%), fed only at
 the west and east ends of each met5 strap, since met5 is the kit's highest
 metal and the chip can join the straps only at the block's edges.
 
+Waal-FEX L64
+------------
+
+Waal-FEX L64 is delivered as a block of its own, ``waal_fex_l64``, with
+exactly the ports of ``waal_fex``, and it is instantiated in the same way
+under its own name. Software tells the products apart by ``IDENT``
+(0x57460001 in the base, 0x57464001 in L64) before it writes
+``LATENCY``, whose field is six bits wide in L64 and takes 1 to 59
+(Waal-FEX interface). L64 carries both changes that the base ships after
+sign-off, and its engines are the ECO'd engine.
+
+The block measures 3,836.3 x 1,840.3 um, 2.08 to 1. Its pins stand on the
+same edges as the base's and in the same order, the west and east pins
+beside the spine and the north pins around the central SRAM gap, which
+lie 76 um farther east and 203 um higher. The port timing, clocks, modes
+and uncertainty are the base's, and so are the port budgets above. The
+late arrival of ``clk`` from the block's pin in run 15 (``make
+clock-report-l64`` on sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the block's ``clk`` pin to
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - the top's registers, mean
+     - 4.44 ns
+     - 2.45 ns
+     - 1.63 ns
+   * - the engines' registers, mean
+     - 4.33 to 4.34 ns
+     - 2.39 to 2.40 ns
+     - 1.58 ns
+   * - the engines' ``clk`` pins
+     - 1.98 to 2.00 ns
+     - 1.11 to 1.12 ns
+     - 0.74 to 0.75 ns
+   * - SRAM clock pins, port 0 and port 1
+     - 4.36 and 4.37 ns
+     - 2.43 and 2.43 ns
+     - 1.62 and 1.62 ns
+   * - spread over the top's registers
+     - 0.56 ns
+     - 0.35 ns
+     - 0.26 ns
+
+Sign-off puts L64's power at 121.87 mW at the workload, 86.37 mW with each
+2 KB SRAM at the stated 6 mW (sign-off counts 4.44 mW from the macro's
+typical view on top of it), and its worst static drop at 1.00% with the
+supply fed at both ends of every met5 strap, the straps over the SRAM row
+included (126 points, ``signoff/waal_fex_l64.toml``). The top's own scan
+chains are 858, 859, 858, 859 and 246 flops, and each engine's chains at
+the block's pins 645, 645, 645, 646 and 367. L64 is handed off as the set
+``l64`` (Hand-off below).
+
 Hand-off
 --------
 

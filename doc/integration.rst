@@ -474,7 +474,7 @@ clock-report-l64`` on sign-off's extraction):
    * - the engines' ``clk`` pins
      - 1.98 to 2.00 ns
      - 1.11 to 1.12 ns
-     - 0.74 to 0.75 ns
+     - 0.73 to 0.74 ns
    * - SRAM clock pins, port 0 and port 1
      - 4.36 and 4.37 ns
      - 2.43 and 2.43 ns

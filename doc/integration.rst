@@ -915,6 +915,14 @@ negative. The worst scaled figures are +3.140 ns of read setup at ss
 the request group's hold, the closest, lies nearer to zero than in the
 table above. It stays an estimate.
 
+For Waal-FEX L64 ``make sram-sensitivity-l64`` does the same with the
+2 KB macro's typical view on run 15. No scaled slack is negative. The
+worst scaled figures are +3.229 ns of read setup at ss (+3.645 ns
+unscaled), +0.219 ns of write hold at ff and +0.166 ns of request hold at
+ff (+0.196 ns), the last on ``u_readout_path.address1[6]`` into
+``u_sram3``'s ``addr1[6]``, behind the buffer that stands beside every
+read address pin. It is an estimate in the same way.
+
 The run fails when a view, netlist or SPEF is missing, when a net of the
 top lacks parasitics, when a group with connected pins has no timed path
 and when a line of its pin figures or of the SRAM view can't be read.

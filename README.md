@@ -209,6 +209,9 @@ every sign-off run to the release bars. Other targets:
 | `make eco-series-case` | a patch in `eco/` that `eco/series` leaves out must stop the copy |
 | `make flat-timing-l64`, `make clock-report-l64`, `make clock-power-l64`, `make cells-l64`, `make scan-shift-l64`, `make reset-check-l64`, `make sram-sensitivity-l64`, `make clock-picture-l64` | the top's checks of the same names on Waal-FEX L64, with its core path `u_core.`, the 2 KB SRAM, the ECO'd engine's netlist, extraction and views, and L64's clock budgets of `mk/targets.mk`; outputs under `build/waal_fex_l64/` |
 | `make floorplan-check-l64`, `make route-usage-l64` | the floorplan, scan, constraint and grid targets of the placed L64, and the track use of its spine and SRAM gaps after global route |
+| `make base-identity`, `make base-identity-case` | the base's four netlists (frozen and ECO'd top and engine) synthesized from the present source against the released hashes in `signoff/base_netlists.sha256`, and the changed netlist that the check must reject |
+| `make l64-synth`, `make l64-final`, `make l64-gds`, `make l64-abstract` | Waal-FEX L64 from the ECO copy at depth 64, stage by stage under `build/waal_fex_l64/`, around the ECO'd engine's views |
+| `make l64-bench` | L64's testbench runs on the copy at depth 64 and its own runs on the base top at depth 32, in Verilator and in the simulator; `make l64-bench-on-base`, `make l64-bench-frozen`, `make l64-bench-counter-fault` and `make l64-bench-status-fault` show its runs failing on wrong builds |
 | `make l64-case` | flat timing of L64 read without its core path and a bad L64 floorplan, which the checks must reject |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

@@ -44,11 +44,12 @@ signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,coverag
 # fail on the frozen RTL (with the cases that these checks reject)
 step eco-source make eco-source
 
-# L64's function on the copy at depth 64, and its runs that must fail on
-# the base top, on the frozen RTL, on counters that stop short and on status
-# transfers that a reset leaves alone. They run beside the steps below,
-# since L64's mutants alone take about twelve minutes; each writes its log
-# and exit code, read at the end.
+# L64's design lists and its runs that must fail on the base top, on the
+# frozen RTL, on counters that stop short and on status transfers that a
+# reset leaves alone, and the copy's new cases on the frozen RTL. These
+# simulations run beside the steps below; each writes its log and exit
+# code, read at the end. L64's bench, coverage and mutants run in its
+# sign-off in make signoff.
 lane() {
     local name="$1"
     shift
@@ -60,14 +61,15 @@ lane() {
 }
 (
     lane l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json &&
-    lane l64-function bash -c 'signoff run "$@" | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ \
-        signoff/waal_fex_l64.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/l64-function"
     lane l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
 ) &
 l64_lane=$!
+(
+    lane eco-frozen make eco-bench-frozen eco-bench-frozen-case eco-series-case
+) &
+eco_lane=$!
 signoff_step eco-engine-function signoff/cluster_engine-eco.toml --only lock,design,bench,coverage,mutants -j 8
 signoff_step eco-top-function signoff/waal_fex-eco.toml --only lock,design,bench,coverage,mutants -j 8
-step eco-frozen make eco-bench-frozen eco-bench-frozen-case eco-series-case
 
 # Engine through global placement, floorplan targets (and a case they must reject), equivalence
 step engine-flow make flow-ci
@@ -95,8 +97,8 @@ step base-identity make base-identity base-identity-case
 step l64-synth make l64-synth
 
 
-# The L64 lane's results, as steps
-wait "$l64_lane"
+# The lanes' results, as steps
+wait "$l64_lane" "$eco_lane"
 lane_step() {
     local name="$1"
     echo "== $name (beside the other steps)"
@@ -110,8 +112,8 @@ lane_step() {
         tail -n 25 "$out/$name.log" 2>/dev/null | sed 's/^/   | /'
     fi
 }
+lane_step eco-frozen
 lane_step l64-design
-lane_step l64-function
 lane_step l64-bench-cases
 
 echo

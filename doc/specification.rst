@@ -3627,7 +3627,8 @@ steps pass.
      - +3.14 ns, +0.099 ns
      - +3.23 ns, +0.166 ns
 
-The drop is lower than the base's because the straps over the SRAM row
-feed each SRAM's bands through the gaps' met4 from both sides, where the
-base's bands hang on their own two-net straps alone. The SRAM figures are
+The drop is lower than the base's although each SRAM draws more. We put
+that down to the straps over the SRAM row, which reach each SRAM's bands
+through the gaps' met4 from both sides, where the base's bands hang on
+their own two-net straps alone; no layout of L64 without them was run. The SRAM figures are
 estimates, since the macro has a typical timing view only.

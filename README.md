@@ -23,7 +23,7 @@ made after sign-off, and the ECO'd engine reused as a hardened block
 
 Waal-FEX L64 is laid out and signed off at commit `eb97a9c` (layout of
 `8a528ef`, run 15): SIGNOFF PASS with 30 checks and every L64 step of
-`make signoff` passing, with its clock budgets derived from its own
+`make signoff` passing when run one by one, with its clock budgets derived from its own
 floorplan and met (table below). The base's four synthesized netlists are
 the released ones byte for byte (`make base-identity`), and the base's
 layouts rebuild to the released DEFs.
@@ -145,10 +145,15 @@ dry run of the engine's change cases on that pool with its bad case, the
 early sign-off of both levels, and for the ECO's
 patched copy the testbench, coverage and mutants at both levels with the
 check that its new cases fail on the frozen RTL and that `eco/series`
-orders the patches. From a fresh clone with an
-empty HOME it took 20 minutes at commit `6371b94` (13 steps passed),
-with a sign-off running beside it on the same machine. Outside
-CI:
+orders the patches. It then synthesizes the released base from the
+present source against the recorded hashes (with the changed netlist that
+the check must reject), synthesizes Waal-FEX L64, and runs L64's
+testbench on wrong builds, where its new runs must fail. The frozen-RTL
+runs and L64's runs go beside the other steps. L64's bench, coverage and
+mutants moved from CI into `make signoff`, where L64's whole sign-off
+runs them (with them, CI took 20 min 51 s alone at commit `eb97a9c`).
+From a fresh clone with an empty HOME and nothing else running it took
+16 min 22 s at commit `20f85ca` (17 steps passed). Outside CI:
 
     make signoff
 

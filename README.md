@@ -28,7 +28,6 @@ floorplan and met (table below). The base's four synthesized netlists are
 the released ones byte for byte (`make base-identity`), and the base's
 layouts rebuild to the released DEFs.
 
-
 Release 1.3 is commit `6371b94`: release 1.2's engine, the top with its
 spare pool placed by floorplan region at a reach derived from timing
 (Waal-FEX specification, Spare cells; run record Top spares by floorplan

@@ -3233,7 +3233,8 @@ Clock budgets
 ~~~~~~~~~~~~~
 
 L64's tree is the base's design on its own floorplan, and its budgets are
-derived from that floorplan before its first tree is built. Four things
+derived from that floorplan. They were written down while the first tree
+was being built, before any of its figures were read. Four things
 differ from the base's floorplan. The SRAM row is 203 um taller, so the
 trunk down the central gap grows from about 600 to about 800 um, and each
 SRAM's clock pins stand 593 to 683 um up its gap instead of about 480 um.

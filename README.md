@@ -21,12 +21,17 @@ made after sign-off, and the ECO'd engine reused as a hardened block
 
 ## Status
 
-Waal-FEX L64 is laid out and signed off at commit `eb97a9c` (layout of
-`8a528ef`, run 15): SIGNOFF PASS with 30 checks and every L64 step of
-`make signoff` passing when run one by one, with its clock budgets derived from its own
-floorplan and met (table below). The base's four synthesized netlists are
-the released ones byte for byte (`make base-identity`), and the base's
-layouts rebuild to the released DEFs.
+Release 1.4 is commit `22cc49a`: the base as released in 1.3 (its
+synthesized netlists and final DEFs byte for byte) with Waal-FEX L64 beside
+it (run 15). `SIGNOFF_ARGS=--release make signoff` from a fresh clone at
+`22cc49a` ran uninterrupted in 161 minutes: 52 steps passed, 1 open and 0
+failed. The engine, the top, the ECO'd engine, the ECO'd chip and L64 give
+SIGNOFF PASS under the release bars with 29, 31, 30, 32 and 31 checks
+(`lock` and `record` among them), and every L64 step passed, its clock
+budgets, derived from its own floorplan, among them (table below). The open
+step is the base top's clock network power, 5.827 mW against its 5.0 mW
+target (`signoff/pending`). The base's four synthesized netlists are the
+released ones byte for byte (`make base-identity`).
 
 Release 1.3 is commit `6371b94`: release 1.2's engine, the top with its
 spare pool placed by floorplan region at a reach derived from timing

@@ -2,7 +2,8 @@
 // The core side takes a snapshot of the counters and state into a holding
 // register and raises a four-phase request; the ring side copies the snapshot
 // when it sees the request. The loop repeats without pause, so the ring-side
-// copy is refreshed about every 0.7 us.
+// copy is refreshed about every 0.7 us. While the ring side sees the core in
+// reset, it holds its copy cleared, as the core's counters and state are.
 module status_transfer #(
     parameter WIDTH = 146
 ) (
@@ -27,12 +28,22 @@ module status_transfer #(
     reg acknowledge;
 
     wire request_seen;
+    wire core_released;
 
     sync_2ff u_request_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
         .d     (request),
         .q     (request_seen)
+    );
+
+    // The core reset is brought over as a level, so the copy's clock gate
+    // never sees an enable that changes asynchronously to ring_clk.
+    sync_2ff u_reset_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (rst_n),
+        .q     (core_released)
     );
 
     sync_2ff u_acknowledge_sync (
@@ -75,6 +86,7 @@ module status_transfer #(
 
     // Ring side control
     wire take_copy = request_seen & ~acknowledge;
+    wire clear_copy = ~core_released;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -95,13 +107,15 @@ module status_transfer #(
 
     clock_gate u_copy_gate (
         .clk         (ring_clk),
-        .enable      (take_copy | ~ring_rst_n),
+        .enable      (take_copy | clear_copy | ~ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );
 
     always @(posedge copy_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
+            ring_status <= {WIDTH{1'b0}};
+        end else if (clear_copy) begin
             ring_status <= {WIDTH{1'b0}};
         end else begin
             ring_status <= snapshot;

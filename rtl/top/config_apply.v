@@ -10,6 +10,7 @@ module config_apply (
     input column_valid,
     input [2:0] column_number,
     input locked,
+    input releasing,
     output reg cfg_apply,
     output reg running
 );
@@ -17,7 +18,11 @@ module config_apply (
     reg applied;
 
     wire all_staged = top_staged & (&engine_staged);
-    wire boundary = (column_valid & (column_number == 3'd0)) | ~locked | ~running;
+    // The aligner hunts until it releases a column 0, and it locks only at the
+    // edge that releases it, so an apply decided in that cycle must wait for
+    // the column to reach the bus.
+    wire hunting = ~locked & ~releasing;
+    wire boundary = (column_valid & (column_number == 3'd0)) | hunting | ~running;
     wire apply = all_staged & ~applied & boundary;
 
     // The staged outputs fall only some cycles after an apply, so a set is

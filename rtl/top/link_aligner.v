@@ -12,6 +12,7 @@ module link_aligner (
     input [3:0] word_valid,
     input [255:0] word_data,
     output reg locked,
+    output releasing,
     output reg column_valid,
     output reg column_restart,
     output reg [2:0] column_number,
@@ -111,6 +112,8 @@ module link_aligner (
     wire do_match = ~any_overflow & ~deep & ~any_behind & match;
     wire do_stall = any_link & ~any_overflow & ~deep & ~any_behind & ~match;
     wire do_release = do_match & (in_order | (common_sequence[2:0] == 3'd0));
+
+    assign releasing = do_release;
 
     assign flush = any_overflow ? overflow : {4{deep}};
     assign pop = do_drop ? behind : ({4{do_match}} & link_accept);

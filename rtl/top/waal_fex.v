@@ -70,6 +70,7 @@ module waal_fex #(
     wire [SLOT_BITS+3:0] cfg_current;
     wire [143:0] counters;
     wire locked;
+    wire releasing;
     wire [SLOT_BITS-1:0] latency = cfg_current[SLOT_BITS-1:0];
     wire [3:0] link_accept = cfg_current[SLOT_BITS+3:SLOT_BITS] & {4{running}};
 
@@ -110,6 +111,7 @@ module waal_fex #(
         .word_valid(word_valid),
         .word_data(word_data),
         .locked(locked),
+        .releasing(releasing),
         .column_valid(column_valid),
         .column_restart(column_restart),
         .column_number(column_number),
@@ -129,6 +131,7 @@ module waal_fex #(
         .column_valid(column_valid),
         .column_number(column_number),
         .locked(locked),
+        .releasing(releasing),
         .cfg_apply(cfg_apply),
         .running(running)
     );

@@ -96,8 +96,42 @@ if {$block eq "cluster_engine"} {
     if {$ratio < 0.95 || $ratio > 1.05} {
         fail "engine outline [format %.2f $ratio] to 1, not square"
     }
-    if {$utilization != 54} {
-        fail "engine starts at $utilization% utilization, not 54%"
+
+    # Starting utilization: the cells that placement starts from, scan flops
+    # in, over the core, without taps. Later stages resize cells, so they are
+    # counted in the floorplan stage's netlist.
+    set start_netlist $build/floorplan/$block.v
+    set cell_area 0.0
+    set counted 0
+    set lines 0
+    if {[catch {open $start_netlist} channel]} {
+        fail "no floorplan netlist $start_netlist"
+    } else {
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {^\s*sky130_fd_sc_hd__} $line]} continue
+            incr lines
+            if {![regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(} $line -> name]} continue
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+                fail "unknown cell $name in $start_netlist"
+                continue
+            }
+            incr counted
+            if {[string match *tap* $name]} continue
+            set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        close $channel
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    if {$counted == 0 || $counted != $lines} {
+        fail "$counted of $lines cell lines read in $start_netlist"
+    } else {
+        set starting [expr {100.0 * $cell_area / $core_area}]
+        puts [format "engine starting utilization %.1f%%: %.0f um2 of cells on a core of %.0f um2" \
+            $starting $cell_area $core_area]
+        if {abs($starting - 54.0) >= 0.5} {
+            fail [format "engine starts at %.1f%% utilization, not 54%%" $starting]
+        }
     }
 } else {
     set ratio [expr {double([$die dx]) / [$die dy]}]

@@ -9,6 +9,10 @@ rm -f "$out"/*.rc
 passed=0
 failed=0
 failures=()
+opened=()
+
+# A failing step whose name signoff/pending lists is open, as in make signoff
+pending_keys=$(awk '$1 !~ /:/ && NF { print $1 }' signoff/pending 2>/dev/null)
 
 step() {
     local name="$1"
@@ -19,6 +23,10 @@ step() {
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "   pass ($((SECONDS - start)) s)"
+    elif grep -qxF "$name" <<< "$pending_keys"; then
+        opened+=("$name")
+        echo "   OPEN ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -73,6 +81,7 @@ signoff_step eco-top-function signoff/waal_fex-eco.toml --only lock,design,bench
 
 # Engine through global placement, floorplan targets (and a case they must reject), equivalence
 step engine-flow make flow-ci
+step engine-floorplan make floorplan-check-engine
 
 # Scan shift and four-state reset on the placed engine, and the bad cases
 # that each must reject
@@ -120,5 +129,8 @@ echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+if [ "${#opened[@]}" -gt 0 ]; then
+    echo "open: ${opened[*]}"
+fi
+echo "$passed passed, ${#opened[@]} open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -90,6 +90,7 @@ step top-spares-reach make spares-reach-case spares-reach
 step top-spares-dry-run make spares-dry-run-top spares-dry-run-top-case
 
 # Outline, placement and scan targets of each level at placement start
+step engine-constraints make constraint-check-engine
 step engine-floorplan make floorplan-check-engine
 step top-floorplan make floorplan-check-top
 step spine-tracks spine_tracks waal_fex top-route-usage

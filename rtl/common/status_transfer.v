@@ -28,7 +28,7 @@ module status_transfer #(
     reg acknowledge;
 
     wire request_seen;
-    wire core_released;
+    wire running_seen;
 
     sync_2ff u_request_sync (
         .clk   (ring_clk),
@@ -37,13 +37,14 @@ module status_transfer #(
         .q     (request_seen)
     );
 
-    // The core reset is brought over as a level, so the copy's clock gate
-    // never sees an enable that changes asynchronously to ring_clk.
-    sync_2ff u_reset_sync (
+    // The core's reset is seen through its running flag, a core register, so
+    // that the copy's clock gate never sees an enable that changes
+    // asynchronously to ring_clk.
+    sync_2ff u_running_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
-        .d     (rst_n),
-        .q     (core_released)
+        .d     (running),
+        .q     (running_seen)
     );
 
     sync_2ff u_acknowledge_sync (
@@ -86,7 +87,7 @@ module status_transfer #(
 
     // Ring side control
     wire take_copy = request_seen & ~acknowledge;
-    wire clear_copy = ~core_released;
+    wire clear_copy = ~running_seen;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin

@@ -701,10 +701,15 @@ are mostly the full adders, XOR gates and multiplexers of the sums,
 products and dividers, and we take them at an average of 7.3 um². That gives
 about 181,000 um² of cells. At 54% utilization the engine needs
 335,000 um², so it is planned at 580 x 580 um. The engine's floorplan
-repeats this calculation on the synthesized cells, so the real outline
-follows the engine as it is built. The frozen engine is 577.5 um square
-(577.505 um, with a core of 573.16 x 571.2 um) at 54% starting utilization,
-and after placement, clock tree and repair its cells fill 67.7% of the core.
+sizes the outline at 54% of the synthesized cells, which still hold plain
+flops, and swaps in the scan flops afterwards. The frozen engine is
+577.5 um square (577.505 um, with a core of 573.16 x 571.2 um), 54% of its
+synthesized cells (177,609 um²). The cells that placement starts from, scan
+flops in, take 196,056 um², so the engine starts at 59.9% utilization
+(``make floorplan-check-engine``). Starting at 54% would take a core of
+about 363,000 um², above the engine's die area goal of 334,000 um², so the
+target is missed and listed as open. After placement, clock tree and
+repair the engine's cells fill 67.7% of the core.
 
 The engines stand in a row along the south edge, ``u_engine0`` in the west,
 with 30 um channels between them. The channels are plain and carry only the
@@ -800,7 +805,7 @@ outside 2.0 to 2.3 to 1. The outline is now fixed with the RTL (RTL freeze).
      - 60 um and 43.6 um
    * - engine
      - 580 x 580 um
-     - 577.5 um square at 54% starting utilization
+     - 577.5 um square, 59.9% starting utilization
    * - channels between engines
      - 30 um
      - 30 um (29.7 to 30.6 um on the placement sites)
@@ -1507,8 +1512,8 @@ shift checks count such flops apart; a spare flop clocked from any other
 net counts as a scan flop and must be on a chain.
 
 Both outlines stay as frozen at the RTL freeze. The spares take 4,715 um²
-in the engine, 1.4% of its core: its starting utilization is 54% without
-them and 55.4% with them, which leaves them room. The top's figures are
+in the engine, 1.4% of its core: its starting utilization is 59.9% without
+them and 61.3% with them, which leaves them room. The top's figures are
 given under Top pool. Cell figures in this document and the README give
 the function's cells and the spares apart, since the spares are not part
 of the planned size.
@@ -2615,7 +2620,7 @@ run 05 are built on it.
    * - item
      - size
    * - engine die
-     - 577.5 x 577.5 um at 54% starting utilization
+     - 577.5 x 577.5 um, 59.9% starting utilization
    * - top die
      - 3,684.0 x 1,636.98 um, 2.25 to 1
    * - channels between engines

@@ -139,7 +139,7 @@ $(eval $(call layout_stage,waal_fex,global_place,flow/lib/global_place.tcl,\
 $(eval $(call layout_stage,waal_fex,place,flow/lib/place.tcl,\
 	$(BUILD)/waal_fex/global_place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/place.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,clock,flow/lib/clock.tcl,\
-	$(BUILD)/waal_fex/place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/clock.tcl flow/lib/clock_trunk.tcl flow/waal_fex/clock.tcl $(TOP_SDC)))
+	$(BUILD)/waal_fex/place/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/clock.tcl flow/lib/clock_trunk.tcl flow/waal_fex/clock.tcl tools/hooks/clock.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,groute,flow/lib/route.tcl,\
 	$(BUILD)/waal_fex/clock/waal_fex.odb $(call SETUP_TCL,waal_fex) flow/lib/report.tcl flow/lib/route.tcl $(TOP_SDC)))
 $(eval $(call layout_stage,waal_fex,final,flow/lib/final.tcl,\

@@ -26,7 +26,7 @@ $(eval $(call layout_stage,waal_fex_l64,place,flow/lib/place.tcl,\
 	$(L64)/global_place/waal_fex_l64.odb $(L64_SETUP) flow/lib/report.tcl flow/lib/place.tcl $(L64_SDC)))
 $(eval $(call layout_stage,waal_fex_l64,clock,flow/lib/clock.tcl,\
 	$(L64)/place/waal_fex_l64.odb $(L64_SETUP) flow/lib/report.tcl flow/lib/clock.tcl flow/lib/clock_trunk.tcl \
-	flow/waal_fex/clock.tcl flow/waal_fex_l64/clock.tcl $(L64_SDC)))
+	flow/waal_fex/clock.tcl flow/waal_fex_l64/clock.tcl tools/hooks/clock.tcl $(L64_SDC)))
 $(eval $(call layout_stage,waal_fex_l64,groute,flow/lib/route.tcl,\
 	$(L64)/clock/waal_fex_l64.odb $(L64_SETUP) flow/lib/report.tcl flow/lib/route.tcl $(L64_SDC)))
 $(eval $(call layout_stage,waal_fex_l64,final,flow/lib/final.tcl,\

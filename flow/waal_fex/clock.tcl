@@ -4,6 +4,8 @@
 # leaves below the taps and below the clock gates. ring_clk gets a tree of
 # the tree builder, with a group buffer in front of its ungated registers.
 
+source tools/hooks/clock.tcl
+
 set buffer sky130_fd_sc_hd__clkbuf_16
 
 # The balancing steps' stages each drive one buffer's input. A level may
@@ -260,8 +262,8 @@ foreach inst [$db getInsts] {
 # pins to 150 ps at tt, which is about 0.6 of the ss figure.
 set leaf_options [list -buf_list $leaf_buffers -sink_clustering_size 64 -sink_clustering_max_diameter 350 \
     -sink_buffer_max_cap_derate 1.0 -max_slew 0.22 -max_skew 0.3]
-clock_tree_synthesis -clk_nets [concat $gate_nets $ring_nets [lmap inst $groups { [net_of $inst] getName }]] {*}$leaf_options
-clock_tree_synthesis -clk_nets [concat [lmap inst $taps { [net_of $inst] getName }] ring_clk] {*}$leaf_options
+build_leaf_trees -clk_nets [concat $gate_nets $ring_nets [lmap inst $groups { [net_of $inst] getName }]] {*}$leaf_options
+build_leaf_trees -clk_nets [concat [lmap inst $taps { [net_of $inst] getName }] ring_clk] {*}$leaf_options
 repair_clock_nets
 
 set_propagated_clock [all_clocks]

@@ -77,6 +77,14 @@ proc registers_below {net} {
     return $pins
 }
 
+# Clock gates at the centre of their registers. The placer leaves many of
+# them by the spine, up to 800 um from their registers, and each such
+# branch then needs buffers of its own along the way.
+foreach gate [concat [gates_behind [[$db findBTerm clk] getNet]] [gates_behind [[$db findBTerm ring_clk] getNet]]] {
+    move_instance $gate {*}[centroid [sinks_behind [output_net $gate]]]
+}
+detailed_placement
+
 # Floorplan by query: the clk pin, the SRAM row and the gap below the pin,
 # the engines and their clk pins, the spine between the two rows
 lassign [port_position clk] pin_x pin_y

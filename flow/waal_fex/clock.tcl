@@ -266,10 +266,11 @@ foreach inst [$db getInsts] {
         lappend gate_nets [$net getName]
     }
 }
-# The leaves aim at 0.22 ns of slew at ss: sign-off holds register clock
-# pins to 150 ps at tt, which is about 0.6 of the ss figure.
+# The leaves aim at 0.20 ns of slew at ss: sign-off holds register clock
+# pins to 150 ps at tt, which is about 0.6 of the ss figure, and the tree
+# builder's estimate fell about 15% short on a leaf of 30 registers.
 set leaf_options [list -buf_list $leaf_buffers -sink_clustering_size 64 -sink_clustering_max_diameter 350 \
-    -sink_buffer_max_cap_derate 1.0 -max_slew 0.22 -max_skew 0.3]
+    -sink_buffer_max_cap_derate 1.0 -max_slew 0.20 -max_skew 0.3]
 build_leaf_trees -clk_nets [concat $gate_nets $ring_nets [lmap inst $groups { [net_of $inst] getName }]] {*}$leaf_options
 build_leaf_trees -clk_nets [concat [lmap inst $taps { [net_of $inst] getName }] ring_clk] {*}$leaf_options
 repair_clock_nets

@@ -1360,15 +1360,17 @@ them as DR-L5 onwards.
      - ``make clock-power-l64``: 6.104 mW.
    * - DR-L9
      - The status handshake stops while the core reset is held, so the
-       ring side's copy of the counters keeps its old values. Reads 2.75 us
+       ring side's copy of the counters kept its old values. Reads 2.75 us
        into a core reset held alone returned the old ``ACCEPTS_EARLY`` and
-       ``STATE``, older than the interface's 2 us. This holds for both
-       products, since the RTL is shared.
-     - minor (stale status during a long reset)
-     - Not fixed: a change to the RTL or to the interface's text would
-       move the released base. Open.
-     - None; the ``readout_reset`` run reads the copy only after a ring
-       reset, where the interface holds.
+       ``STATE``, older than the interface's 2 us, in both products, since
+       the RTL is shared.
+     - major (stale status during a long reset)
+     - Mended in release 1.5: the ring side clears its copy while it sees
+       the core side's running flag low through a two-stage synchronizer
+       on ``ring_clk``, so the copy reads zero, as the core's counters and
+       state are, from three ring cycles into a core reset.
+     - The ``reset`` run holds core resets of over 3 us with status reads
+       during them and after their release, in both products' testbenches.
    * - DR-L10
      - L64's spare reach follows the layout closely: with the taps balanced
        to 0.1 ns the tie order's least slack fell from 1.659 to 1.545 ns and

@@ -1542,7 +1542,11 @@ the number of stages sets the insertion.
 Top
 ~~~
 
-The top's distribution has five parts.
+The top's distribution has five parts. Before they are built, each clock
+gate moves to the centre of its registers, as in the engine. The placer
+leaves many of them by the spine, a mean 183 um and up to 830 um from
+their registers in the placement of release 1.5, and each such branch
+would need buffers of its own along the way.
 
 #. The root, a ``clkbuf_16``, stands in the central SRAM gap 10 um below
    the pin, at the gap's centre line. The gap is found as the space
@@ -1578,9 +1582,13 @@ The top's distribution has five parts.
    gate and each group buffer, and then the trees below the taps and
    below the ``ring_clk`` port, balancing each one's sinks with the time
    behind them counted in. It builds with ``clkbuf_8`` and ``clkbuf_16``,
-   sized by load, at a slew aim of 0.22 ns at ss, because sign-off holds
+   sized by load, at a slew aim of 0.20 ns at ss, because sign-off holds
    register clock pins to 150 ps at tt, about 0.6 of the ss figure.
-   ``ring_clk``'s ungated registers have a group buffer too.
+   ``ring_clk``'s ungated registers have a group buffer too. The leaves
+   are clustered by the sinks' places alone, and no tree is made to end
+   later for the hold of paths into another, since the tap balance and
+   the repairs after the tree do that work (run record Top mends, Clock
+   tree).
 
 Three balancing steps follow, all measured in the clock stage on a global
 route of the design, since placement's estimate missed the trunk's long

@@ -78,7 +78,7 @@
     "data": [
       "tests/cases/l64"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -16,6 +16,14 @@ module waal_fex_l64_tb;
     localparam int CHECK_DEPTH = 1 << 11;
     int report_limit = 20;
 
+    // Relock sweep, in edges after the apply load
+    localparam int SWEEP_FIRST = 12;
+    localparam int SWEEP_LAST = 136;
+    localparam int SWEEP_POINTS = SWEEP_LAST - SWEEP_FIRST + 1;
+    localparam int SWEEP_STREAM_END = 176;
+    localparam int SWEEP_ACCEPT = 22;
+    localparam int SWEEP_POINT_CYCLES = 1200;
+
     // Ports
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
@@ -99,6 +107,7 @@ module waal_fex_l64_tb;
     int readout_count;
     int check_count;
     bit figures;
+    int phase_cycles = 0;
     int depth;
     logic [31:0] ident;
 
@@ -153,6 +162,9 @@ module waal_fex_l64_tb;
         end
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 12.5;
+        end
+        if (test_name == "relock") begin
+            phase_cycles = (SWEEP_POINTS + 1) * SWEEP_POINT_CYCLES;
         end
         case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
         for (int index = 0; index < 11; index++) begin
@@ -222,7 +234,7 @@ module waal_fex_l64_tb;
     initial begin
         #0.002;
         #(power_up_ns);
-        #(real'(core_cycles + 2000) * period_ns);
+        #(real'(core_cycles + 2000 + phase_cycles) * period_ns);
         $display("watchdog: core %0d ring %0d done", core_done, ring_done);
         $display("BENCH FAIL");
         $finish;
@@ -562,6 +574,274 @@ module waal_fex_l64_tb;
         end
     endtask
 
+    // Relock against an apply
+    // Links 0 and 3 run alone under LINK_ENABLE 0x9 at L = 2 and stop, and an apply of 0xF
+    // follows. All four links return in step with column 0 of a new crossing at one edge of
+    // the sweep, which spans the 200 ns to 1.6 us in which the nodes report the set staged,
+    // so that at some point the aligner relocks in the cycle that first sees all five staged.
+    // Each point reads the crossing's slot back, and REALIGNS and WORDS_DROPPED after it.
+    logic [7:0] echo_bytes [$];
+    int echo_frames = 0;
+    bit echo_on = 1'b0;
+
+    // Ring output of the directed phase
+    initial begin
+        forever begin
+            @(negedge ring_clk);
+            if (echo_on && ring_out_valid === 1'b1) begin
+                echo_bytes.push_back(ring_out_data);
+            end
+        end
+    end
+
+    function automatic logic [47:0] top_frame(logic [1:0] command, logic [6:0] register,
+                                             logic [31:0] value);
+        return {3'd0, command, 3'd0, 1'b0, register, value};
+    endfunction
+
+    // One frame and an idle cycle, returning the ring edge that takes the last byte
+    task automatic ring_frame(logic [47:0] bytes, output realtime sampled);
+        for (int index = 0; index < 6; index++) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = bytes[47 - 8 * index -: 8];
+            @(negedge ring_clk);
+        end
+        sampled = $realtime - ring_period_ns / 2.0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        @(negedge ring_clk);
+        echo_frames++;
+    endtask
+
+    function automatic logic [31:0] echo_data(int frame);
+        return {echo_bytes[6 * frame + 2], echo_bytes[6 * frame + 3],
+                echo_bytes[6 * frame + 4], echo_bytes[6 * frame + 5]};
+    endfunction
+
+    // Where the ring period is not a whole number of clk periods, the apply is sent so that
+    // its load lands 1 to 4 ns past a clk edge, on the side away from the drift. No ring edge
+    // of the transfer then meets a clk edge, and every point sees the same transfer latency.
+    task automatic ring_align();
+        real drift;
+        real load;
+        real phase;
+        drift = ring_period_ns - period_ns * $floor(ring_period_ns / period_ns + 0.5);
+        if (drift > -0.1 && drift < 0.1) begin
+            return;
+        end
+        for (int cycle = 0; cycle < 200; cycle++) begin
+            load = $realtime + 9.5 * ring_period_ns - (0.001 + period_ns / 2.0);
+            phase = load - period_ns * $floor(load / period_ns);
+            if (drift > 0.0 ? (phase >= 1.0 && phase < 4.0) : (phase >= 8.5 && phase < 11.5)) begin
+                return;
+            end
+            @(negedge ring_clk);
+        end
+    endtask
+
+    function automatic logic [63:0] sweep_word(int point, int crossing, int link, int column);
+        return {1'(crossing), 3'(column), 10'h2A5, 10'(point), 10'(crossing), 10'(link),
+                10'(column), 10'(point + 1)};
+    endfunction
+
+    // Two crossings on links 0 and 3
+    task automatic sweep_lock(int point);
+        @(negedge clk);
+        for (int position = 0; position < 16; position++) begin
+            link_valid = 4'b1001;
+            for (int link = 0; link < 4; link++) begin
+                link_data[link] = sweep_word(point, 30 + position / 8, link, position % 8);
+            end
+            @(negedge clk);
+        end
+        link_valid = 4'd0;
+    endtask
+
+    // Edges count from the first clk edge after the load. Each column of the slot read back
+    // is reported as F (all four links), 9 (links 1 and 2 zero), - (not written) or x.
+    task automatic sweep_point(int point, int offset, realtime load, output string columns,
+                               output logic incomplete);
+        int crossings;
+        int accept;
+        int last;
+        logic [63:0] words [32];
+        crossings = (SWEEP_STREAM_END - offset + 7) / 8;
+        if (crossings < 4) begin
+            crossings = 4;
+        end
+        accept = offset + SWEEP_ACCEPT;
+        last = offset + 8 * crossings;
+        if (last < accept + 40) begin
+            last = accept + 40;
+        end
+        incomplete = 1'bx;
+        @(negedge clk);
+        while ($realtime + period_ns / 2.0 <= load) begin
+            @(negedge clk);
+        end
+
+        // Links, the accept and the readout
+        for (int clock_edge = 0; clock_edge < last; clock_edge++) begin
+            int position;
+            bit streaming;
+            position = clock_edge - offset;
+            streaming = position >= 0 && position < 8 * crossings;
+            link_valid = streaming ? 4'hF : 4'h0;
+            for (int link = 0; link < 4; link++) begin
+                link_data[link] = streaming ? sweep_word(point, position / 8, link, position % 8)
+                                            : 64'd0;
+            end
+            l1a = clock_edge == accept;
+            @(negedge clk);
+            if (clock_edge >= accept + 8 && clock_edge < accept + 40) begin
+                int word;
+                word = clock_edge - accept - 8;
+                if (word == 0) begin
+                    incomplete = ro_incomplete;
+                end
+                if (ro_valid !== 1'b1 || ro_first !== (word == 0) || ro_last !== (word == 31)
+                        || ro_incomplete !== incomplete) begin
+                    report("relock", $sformatf("point %0d word %0d: ro_valid %b first %b last %b incomplete %b",
+                                               point, word, ro_valid, ro_first, ro_last,
+                                               ro_incomplete));
+                end
+                words[word] = ro_data;
+            end else if (ro_valid !== 1'b0) begin
+                report("relock", $sformatf("point %0d edge %0d: unexpected readout word",
+                                           point, clock_edge));
+            end
+        end
+        link_valid = 4'd0;
+        l1a = 1'b0;
+
+        // Columns of the crossing
+        columns = "";
+        for (int column = 0; column < 8; column++) begin
+            logic [63:0] full [4];
+            logic [63:0] blank;
+            string mark;
+            for (int link = 0; link < 4; link++) begin
+                full[link] = sweep_word(point, 0, link, column);
+            end
+            blank = {1'b0, 3'(column), 60'd0};
+            if (words[4 * column] === full[0] && words[4 * column + 3] === full[3]) begin
+                if (words[4 * column + 1] === full[1] && words[4 * column + 2] === full[2]) begin
+                    mark = "F";
+                end else if (words[4 * column + 1] === blank && words[4 * column + 2] === blank) begin
+                    mark = "9";
+                end else begin
+                    mark = "x";
+                end
+            end else if (words[4 * column] !== full[0] && words[4 * column + 3] !== full[3]) begin
+                mark = "-";
+            end else begin
+                mark = "x";
+            end
+            columns = {columns, mark};
+        end
+    endtask
+
+    task automatic check_relock_apply();
+        realtime sampled;
+        realtime load;
+        int reads [$];
+        string columns [SWEEP_POINTS];
+        logic incomplete [SWEEP_POINTS];
+        int tally [5];
+        echo_on = 1'b1;
+        link_valid = 4'd0;
+        l1a = 1'b0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        @(negedge ring_clk);
+        ring_frame(top_frame(2'd0, 7'h01, 32'd2), sampled);
+        for (int point = 0; point <= SWEEP_POINTS; point++) begin
+            // LINK_ENABLE 0x9 again, and the counts so far
+            ring_frame(top_frame(2'd0, 7'h02, 32'h9), sampled);
+            ring_frame(top_frame(2'd2, 7'h00, 32'd0), sampled);
+            load = sampled + 4.0 * ring_period_ns;
+            repeat (8) begin
+                @(negedge ring_clk);
+            end
+            reads.push_back(echo_frames);
+            ring_frame(top_frame(2'd1, 7'h12, 32'd0), sampled);
+            reads.push_back(echo_frames);
+            ring_frame(top_frame(2'd1, 7'h10, 32'd0), sampled);
+            if (point == SWEEP_POINTS) begin
+                break;
+            end
+            ring_frame(top_frame(2'd0, 7'h02, 32'hF), sampled);
+            while ($realtime < load + 2000.0 + ring_period_ns) begin
+                @(negedge ring_clk);
+            end
+
+            // Lock, stop, apply 0xF, and the links back at the point's edge
+            sweep_lock(point);
+            @(negedge ring_clk);
+            ring_align();
+            ring_frame(top_frame(2'd2, 7'h00, 32'd0), sampled);
+            sweep_point(point, SWEEP_FIRST + point, sampled + 4.0 * ring_period_ns,
+                        columns[point], incomplete[point]);
+            @(negedge ring_clk);
+        end
+        repeat (12) begin
+            @(negedge ring_clk);
+        end
+        echo_on = 1'b0;
+        if (echo_bytes.size() != 6 * echo_frames) begin
+            report("relock", $sformatf("%0d ring bytes came back for %0d frames",
+                                       echo_bytes.size(), echo_frames));
+            return;
+        end
+        for (int frame = 0; frame < echo_frames; frame++) begin
+            if (echo_bytes[6 * frame + 1][7] !== 1'b0) begin
+                report("relock", $sformatf("ring frame %0d came back with the error flag", frame));
+            end
+        end
+
+        // Legal outcomes. Every point counts one REALIGNS when the links stop under 0x9 and one
+        // when they stop at its end. New enables that act before column 0 arrives let the
+        // crossing be written whole. If they act in the cycle it arrives, while the aligner
+        // hunts, links 1 and 2 are empty, so nothing is released, and the heads of links 0 and
+        // 3 are then dropped behind column 1 before excess depth clears every FIFO. If they act
+        // with a column 0 on the bus, columns 0 and 1 carry the old enables, the aligner stalls
+        // at column 2, and the same drop and clear follow.
+        tally = '{0, 0, 0, 0, 0};
+        for (int point = 0; point < SWEEP_POINTS; point++) begin
+            int realigns;
+            int dropped;
+            int kind;
+            realigns = int'(16'(echo_data(reads[2 * point + 2]) - echo_data(reads[2 * point])));
+            dropped = int'(16'(echo_data(reads[2 * point + 3]) - echo_data(reads[2 * point + 1])));
+            if (columns[point] == "99999999" && incomplete[point] === 1'b0 && realigns == 4
+                    && dropped == 2) begin
+                kind = 0;
+            end else if (columns[point] == "99------" && incomplete[point] === 1'b1
+                         && realigns == 4 && dropped == 2) begin
+                kind = 1;
+            end else if (columns[point] == "--------" && incomplete[point] === 1'b1
+                         && realigns == 3 && dropped == 2) begin
+                kind = 2;
+            end else if (columns[point] == "FFFFFFFF" && incomplete[point] === 1'b0
+                         && realigns == 2 && dropped == 0) begin
+                kind = 3;
+            end else begin
+                kind = 4;
+                report("relock", $sformatf("column 0 at edge %0d after the apply load: columns %s written, incomplete %b, REALIGNS +%0d, WORDS_DROPPED +%0d",
+                                           SWEEP_FIRST + point, columns[point], incomplete[point],
+                                           realigns, dropped));
+            end
+            tally[kind]++;
+        end
+        if (columns[0] != "99999999" || columns[SWEEP_POINTS - 1] != "FFFFFFFF") begin
+            report("relock", $sformatf("the sweep does not span the apply: columns %s at edge %0d, %s at edge %0d",
+                                       columns[0], SWEEP_FIRST, columns[SWEEP_POINTS - 1],
+                                       SWEEP_LAST));
+        end
+        $display("relock against an apply: %0d points, %0d whole under 0x9, %0d with columns 0 and 1, %0d with neither, %0d whole under 0xF, %0d illegal",
+                 SWEEP_POINTS, tally[0], tally[1], tally[2], tally[3], tally[4]);
+    endtask
+
     // Verdict
     initial begin
         #0.003;
@@ -569,6 +849,9 @@ module waal_fex_l64_tb;
         if (test_name == "reset") begin
             check_reset_bypass(1'b0);
             check_reset_bypass(1'b1);
+        end
+        if (test_name == "relock") begin
+            check_relock_apply();
         end
         if (frame_index != frame_count) begin
             report("frame", $sformatf("%0d of %0d frames reached", frame_index, frame_count));

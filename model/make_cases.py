@@ -973,7 +973,55 @@ def reset_case():
             scenario.ring_cursor = scenario.ring_cycle_at(end_reset) + 4
             scenario.ring_to_edge(end_reset + SETTLE + 8 * 3)
     scenario.read_counters()
+
+    # Core reset alone held 2.5 to 8 us in mid-traffic, from a locked aligner with counts
+    # above zero. STATE and two counters are read back to back before, through and after the
+    # reset, and every read from 2 us into the reset must show the core in reset.
+    registers = [model.REG_STATE, model.COUNTER_BASE + model.CROSSINGS_SUPPRESSED,
+                 model.COUNTER_BASE + model.ACCEPTS_EARLY]
+    held = []
+    release = end_reset
+    for length in (5 * US // 2, 9 * US // 2, 8 * US):
+        scenario.ring_to_edge(release + 5 * US)
+        for register in registers:
+            scenario.read(0, register)
+        start = scenario.edge_at_ring(scenario.ring_cursor) + 4
+        end_reset = reset_at(scenario, start, length=length)
+        for offset in range(2, 5):
+            scenario.accept(end_reset + offset)
+        scenario.ring_to_edge(start)
+        index = 0
+        while scenario.edge_at_ring(scenario.ring_cursor) <= end_reset + 3 * US:
+            scenario.read(0, registers[index % len(registers)])
+            index += 1
+        held.append((start, end_reset))
+        release = end_reset
     scenario.stream_until_ring_end(traffic, skews=(1, 0, 2, 0))
+
+    # Each reset must have reads whose expectation leaves out the value held before it
+    def check(chip):
+        reads = [record.status_read for kind, record in chip.ring.outputs.values()
+                 if kind == "record" and record.status_read is not None]
+        for start, end in held:
+            before = {register: scenario.status_range(register, time)
+                      for register, time in reads if time < start * P}
+            state = before[model.REG_STATE]
+            suppressed = before[model.COUNTER_BASE + model.CROSSINGS_SUPPRESSED]
+            telling = 0
+            for register, time in reads:
+                if not start * P + 2 * US * P <= time < end * P:
+                    continue
+                _, low, high = scenario.status_range(register, time)
+                if register == model.REG_STATE:
+                    telling += not low >> 3 & 1
+                else:
+                    telling += high < before[register][1]
+            if state != (2, 1 << 3, 0) or suppressed[1] == 0 or telling == 0:
+                raise ValueError(f"reset: core reset at edge {start}: STATE {state} and "
+                                 f"CROSSINGS_SUPPRESSED {suppressed} before it, {telling} reads "
+                                 "from 2 us into it that tell the old copy apart")
+
+    scenario.after_run.append(check)
     return scenario
 
 

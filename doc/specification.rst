@@ -2488,7 +2488,8 @@ are the ones that sign-off and CI take, and each lasts a few seconds.
      - from a random start state, each reset alone and both together in
        mid-traffic, a core reset and both resets in every core cycle of a
        transfer, accesses in the first cycles after each reset, the
-       ``test_mode`` bypass
+       ``test_mode`` bypass, core resets of 2.5 to 8 us with the status
+       copy read through them
    * - ``+test=cluster``
      - the noise tower of DR-5, zero depth weights, cuts at their bounds,
        saturated quotients, ties in the sort, a different set in each engine
@@ -3507,7 +3508,8 @@ l64-bench`` also runs the bench's own runs on the base top at depth 32.
        read back and used by accepts, on both products (DR-L2)
    * - ``relock``
      - accepts at L = 59 at one in four, with the links relocked during
-       readouts
+       readouts, then a relock at each edge around an apply's decision
+       (below)
    * - ``wrap``
      - the slot wrapping at 64 with every complete bit set and cleared
    * - ``readout_reset``
@@ -3515,6 +3517,14 @@ l64-bench`` also runs the bench's own runs on the base top at depth 32.
        read while the core reset outlasts a ring reset
    * - ``count_limit``
      - a status counter climbing one a cycle to its saturation
+
+The relock run ends with a phase that the testbench drives and checks
+itself, since the model cannot place an apply in a given cycle. After an
+apply that enables links 1 and 2 while the links are stopped, all four
+return with column 0 of a new crossing at one of edges 12 to 136 after
+the apply load. The crossing's slot must then hold it whole, in columns 0
+and 1 under the old enables, or not at all, with the matching
+``REALIGNS`` and ``WORDS_DROPPED``.
 
 Each new run is seen to fail on a wrong build: ``make l64-bench-on-base``
 runs L64's cases on the base top, where nine runs that depend on the depth
@@ -3563,11 +3573,9 @@ with the ring reset, a third followed by an apply), found no difference.
   next ring edge, eight core cycles on, sees both low and no second
   transfer opens.
 
-A core reset alone stops the status handshake, so the ring side's copy
-keeps the counts from before it for as long as the reset lasts. A core
-reset held longer than 2 us therefore leaves a copy older than the
-interface's bound, which ``readout_reset`` avoids by reading after a ring
-reset.
+While the ring side sees the core in reset, it holds the status copy
+cleared, so reads from 2 us into a long core reset return the core's
+reset values. The ``reset`` run checks this on both products.
 
 Checks
 ~~~~~~

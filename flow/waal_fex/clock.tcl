@@ -4,6 +4,8 @@
 # leaves below the taps and below the clock gates. ring_clk gets a tree of
 # the tree builder, with a group buffer in front of its ungated registers.
 
+source tools/hooks/clock.tcl
+
 set buffer sky130_fd_sc_hd__clkbuf_16
 
 # The balancing steps' stages each drive one buffer's input. A level may
@@ -74,6 +76,14 @@ proc registers_below {net} {
     }
     return $pins
 }
+
+# Clock gates at the centre of their registers. The placer leaves many of
+# them by the spine, up to 800 um from their registers, and each such
+# branch then needs buffers of its own along the way.
+foreach gate [concat [gates_behind [[$db findBTerm clk] getNet]] [gates_behind [[$db findBTerm ring_clk] getNet]]] {
+    move_instance $gate {*}[centroid [sinks_behind [output_net $gate]]]
+}
+detailed_placement
 
 # Floorplan by query: the clk pin, the SRAM row and the gap below the pin,
 # the engines and their clk pins, the spine between the two rows
@@ -256,12 +266,13 @@ foreach inst [$db getInsts] {
         lappend gate_nets [$net getName]
     }
 }
-# The leaves aim at 0.22 ns of slew at ss: sign-off holds register clock
-# pins to 150 ps at tt, which is about 0.6 of the ss figure.
+# The leaves aim at 0.20 ns of slew at ss: sign-off holds register clock
+# pins to 150 ps at tt, which is about 0.6 of the ss figure, and the tree
+# builder's estimate fell about 15% short on a leaf of 30 registers.
 set leaf_options [list -buf_list $leaf_buffers -sink_clustering_size 64 -sink_clustering_max_diameter 350 \
-    -sink_buffer_max_cap_derate 1.0 -max_slew 0.22 -max_skew 0.3]
-clock_tree_synthesis -clk_nets [concat $gate_nets $ring_nets [lmap inst $groups { [net_of $inst] getName }]] {*}$leaf_options
-clock_tree_synthesis -clk_nets [concat [lmap inst $taps { [net_of $inst] getName }] ring_clk] {*}$leaf_options
+    -sink_buffer_max_cap_derate 1.0 -max_slew 0.20 -max_skew 0.3]
+build_leaf_trees -clk_nets [concat $gate_nets $ring_nets [lmap inst $groups { [net_of $inst] getName }]] {*}$leaf_options
+build_leaf_trees -clk_nets [concat [lmap inst $taps { [net_of $inst] getName }] ring_clk] {*}$leaf_options
 repair_clock_nets
 
 set_propagated_clock [all_clocks]

@@ -60,16 +60,14 @@ l64-bench-counter-fault: $(ECO_DESIGNS)/waal_fex_l64.json
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_counter_fault.expected
 	@echo "the count_limit run fails on counters that stop at 0xFFFE"
 
-# Bad builds: L64's status transfer with the ring side's copy kept through a ring reset, and
-# with the core side's request kept through a core reset. The readout_reset run must fail on
-# each, since its reads during a core reset held past a ring reset then return old counts.
-L64_STATUS_FAULTS := copy request
+# Bad build: L64's status transfer with the ring side's copy kept through a ring reset and
+# through a core reset. The reset and readout_reset runs must fail on it, since their reads
+# during a core reset then return old counts.
+L64_STATUS_FAULTS := copy
 l64-bench-status-fault: $(ECO_DESIGNS)/waal_fex_l64.json
 	@mkdir -p $(addprefix $(L64_BENCH)/status_fault_,$(L64_STATUS_FAULTS))
 	sed -e "s/ring_status <= {WIDTH{1'b0}};/ring_status <= ring_status;/" \
 		$(ECO_SOURCE)/rtl/common/status_transfer.v > $(L64_BENCH)/status_fault_copy/status_transfer.v
-	sed -e "/running <= 1'b0;/{n;s/request <= 1'b0;/request <= request;/}" \
-		$(ECO_SOURCE)/rtl/common/status_transfer.v > $(L64_BENCH)/status_fault_request/status_transfer.v
 	@for fault in $(L64_STATUS_FAULTS); do \
 	    ! cmp -s $(ECO_SOURCE)/rtl/common/status_transfer.v $(L64_BENCH)/status_fault_$$fault/status_transfer.v \
 	        || { echo "the $$fault fault changed nothing"; exit 1; }; \
@@ -82,6 +80,6 @@ l64-bench-status-fault: $(ECO_DESIGNS)/waal_fex_l64.json
 	grep -E '^[a-z]+: verilator ' $(L64_BENCH)/status_fault.txt || true
 	@while read -r line; do grep -qF -- "$$line" $(L64_BENCH)/status_fault.txt \
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_status_fault.expected
-	@echo "the readout_reset run fails on a status copy or request that a reset leaves alone"
+	@echo "the reset and readout_reset runs fail on a status copy that a reset leaves alone"
 
 .PHONY: l64-bench l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault

@@ -3546,12 +3546,10 @@ in place of the copy's, where the presampler, plateau and every run that
 sends objects fail (DR-L1), ``make l64-bench-counter-fault`` stops the
 counters at 0xFFFE, where ``count_limit`` fails, and ``make
 l64-bench-status-fault`` keeps the ring side's status copy through both
-resets, where ``reset`` and ``readout_reset`` fail. Its other wrong build,
-a status request that the core reset leaves high, fails no run, because
-the ring side holds the copy cleared while the core is in reset. Scan
-shift through every chain of L64's final netlist is ``make
-scan-shift-l64``. The ``saturate``
-run fails on neither wrong build and has no demonstration of its own.
+resets, where ``reset`` and ``readout_reset`` fail. Scan shift through
+every chain of L64's final netlist is ``make scan-shift-l64``. The
+``saturate`` run fails on neither wrong build and has no demonstration of
+its own.
 
 On L64's twelve runs, sign-off finds 100% of lines and 99.6% of branches
 covered and catches 27 of 30 mutants and 19 of 20 in control logic, which

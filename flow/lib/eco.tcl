@@ -246,7 +246,8 @@ proc eco_pool {} {
 }
 
 # Assignment of the parts of a change to spares. Each part is {cells
-# {NAME MASTER ...} centre {X Y}}. Each part, largest first, goes to the
+# {NAME MASTER ...} centre {X Y}}. Each part, largest first and then
+# nearest to a cluster first, goes to the
 # cluster nearest to its centre among those that still hold a free spare
 # of every master it needs, since the change's own paths end there. Where
 # no cluster holds it whole, it goes to the cluster that holds most of
@@ -258,7 +259,22 @@ proc eco_assign {parts pool reach} {
     set free [dict get $pool free]
     set centres [dict get $pool centres]
     set given [dict create]
-    set order [lsort -integer -decreasing -index 1 [lmap part $parts {list $part [expr {[llength [dict get $part cells]] / 2}]}]]
+    # Largest first, and of equal parts the one nearest to a cluster, so
+    # that a part beside a cluster is not pushed away by one farther off
+    set order {}
+    foreach part $parts {
+        lassign [dict get $part centre] centre_x centre_y
+        set closest ""
+        foreach {cluster centre} $centres {
+            lassign $centre x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$closest eq "" || $distance < $closest} {
+                set closest $distance
+            }
+        }
+        lappend order [list $part [expr {[llength [dict get $part cells]] / 2}] $closest]
+    }
+    set order [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $order]]
     foreach entry $order {
         set part [lindex $entry 0]
         set need [dict create]

@@ -18,6 +18,12 @@ l64-bench: $(ECO_DESIGNS)/waal_fex_l64.json $(L64_DESIGNS)
 	        scripts/run_bench.sh both || failed=1; \
 	done; exit $$failed
 
+# The testbench's own runs on the base top alone, the relock across an apply among them
+l64-bench-base: $(ECO_DESIGNS)/waal_fex_l64.json $(L64_DESIGNS)
+	BENCH_DESIGN=$(ECO_DESIGNS)/waal_fex_l64_base.json BENCH_BUILD=$(L64_BENCH)/waal_fex_l64_base \
+	SIMULATOR="$(SIMULATOR)" SIMULATOR_RANDOM_START="$(SIMULATOR_RANDOM_START)" \
+	    scripts/run_bench.sh both
+
 # Bad build: L64's cases on the base top, whose buffer holds 32 crossings and whose LATENCY
 # field has five bits. The runs listed in the expected lines must fail.
 l64-bench-on-base: $(L64_DESIGNS)
@@ -82,4 +88,4 @@ l64-bench-status-fault: $(ECO_DESIGNS)/waal_fex_l64.json
 		|| { echo "missing: $$line"; exit 1; }; done < tests/cases/l64_bench_status_fault.expected
 	@echo "the reset and readout_reset runs fail on a status copy that a reset leaves alone"
 
-.PHONY: l64-bench l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
+.PHONY: l64-bench l64-bench-base l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault

@@ -53,8 +53,10 @@ signoff_step top-function signoff/waal_fex.toml --only lock,design,bench,coverag
 step eco-source make eco-source
 
 # L64's design lists and its runs that must fail on the base top, on the
-# frozen RTL, on counters that stop short and on status transfers that a
-# reset leaves alone, and the copy's new cases on the frozen RTL. These
+# frozen RTL, on counters that stop short and on a status copy that a
+# reset leaves alone, then the testbench's own runs on the base top (the
+# relock across an apply among them), and the copy's new cases on the
+# frozen RTL. These
 # simulations run beside the steps below; each writes its log and exit
 # code, read at the end. L64's bench, coverage and mutants run in its
 # sign-off in make signoff.
@@ -69,7 +71,8 @@ lane() {
 }
 (
     lane l64-design make l64-design build/eco/designs/waal_fex_l64_extra.json &&
-    lane l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault
+    lane l64-bench-cases make l64-bench-on-base l64-bench-frozen l64-bench-counter-fault l64-bench-status-fault &&
+    lane l64-bench-base make l64-bench-base
 ) &
 l64_lane=$!
 (
@@ -124,6 +127,7 @@ lane_step() {
 lane_step eco-frozen
 lane_step l64-design
 lane_step l64-bench-cases
+lane_step l64-bench-base
 
 echo
 if [ "$failed" -gt 0 ]; then

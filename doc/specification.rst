@@ -1675,63 +1675,65 @@ corner.
 What sets the top's tree buffer count
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The top's tree has 500 buffers in release 1.3 against the 500 that the
-targets allow, and it moved between 489 and 506 over three placements of
-one netlist. The clock script places 36 of them (root, engines' branch,
-pair and spine buffers, six taps, ten group buffers and fourteen balance
-stages), and the tree builder adds the rest, mostly below the clock gates.
+The top's tree has 492 buffers in release 1.5 (run 16) against the 500
+that the targets allow. The clock script places 38 of them (root, engines'
+branch, pair and spine buffers, one stage at the trunk's foot, six taps,
+eight group buffers and fourteen balance stages), and the tree builder
+adds the rest, mostly below the clock gates.
 
-.. list-table:: The top's ``clk`` and ``ring_clk`` tree in release 1.3, with the other two placements
+.. list-table:: The top's ``clk`` and ``ring_clk`` tree in releases 1.5 and 1.4
    :header-rows: 1
 
    * - part
-     - release 1.3
-     - other placements
+     - release 1.5 (run 16)
+     - release 1.4 (run 12)
    * - root, engines' branch, two engine pair buffers, two spine buffers
      - 6
-     - 6 and 6
+     - 6
    * - stages at the trunk's foot against the engines
+     - 1
      - 2
-     - 1 and 2
    * - spine taps (eight slices, small slices merged)
      - 6
-     - 5 and 6
+     - 6
    * - tap balance stages
+     - 14
      - 12
-     - 9 and 15
    * - group buffers
+     - 8
      - 10
-     - 8 and 10
    * - tree builder, taps to their gates and groups
+     - 50
      - 43
-     - 48 and 45
    * - tree builder below the group buffers (16 of them one leaf for each
        SRAM clock pin)
+     - 54
      - 45
-     - 49 and 45
-   * - tree builder below the 61 clock gates (3,258 registers, about 16 a
-       leaf)
+   * - tree builder below the 61 clock gates (about 3,230 registers)
+     - 319
      - 343
-     - 326 and 344
    * - ``ring_clk`` tree
+     - 34
      - 33
-     - 36 and 33
 
 The registers behind the gates set most of the count, at about one leaf
-for 16 registers and a few buffers above each gate's leaves. The four
-peak check gates take 47 buffers for 200 registers, because each gate's
-registers span the whole engine row. The count moves between placements
-mostly in the tap balance (one ``clkbuf_16`` for every 0.2 ns that a tap
-leads the latest), in which slices merge (a slice of under 100 registers
-joins its neighbour), and in the trees from the taps to their gates. The
-count can be predicted from a floorplan: six fixed buffers, one a tap and
-a group, about three balance stages a tap, and for every built clock net
-with k registers, s SRAM clock pins and a sink box of w by h um, about
-k/16 + s leaves (at least one for every 350 um square of the box) and
-1 + log2(max(w, h)/350) buffers above them. On the three placements this
-gives 462 to 463 buffers from the tree builder against 459 to 467 built.
-The limit of 500 therefore has no headroom, and a change that adds a gate
-or moves a slice across 100 registers can pass it.
+for 16 registers and a few buffers above each gate's leaves. Since the
+gates stand at the centre of their registers, a gate's tree no longer
+carries a wire of its own from the spine, and the taps' trees, which
+reach the gates, grew instead. The four peak check gates take 49
+buffers for 200 registers, because each gate's registers span the whole
+engine row. The count moves between placements mostly in the tap balance
+(one stage for every 0.2 ns that a tap leads the latest), in which slices
+merge (a slice of under 100 registers joins its neighbour), and in the
+trees from the taps to their gates. On release 1.3's three placements of
+one netlist it moved between 489 and 506, and a prediction from the
+floorplan (six fixed buffers, one a tap and a group, about three balance
+stages a tap, and for every built clock net with k registers, s SRAM
+clock pins and a sink box of w by h um, about k/16 + s leaves, at least
+one for every 350 um square of the box, and 1 + log2(max(w, h)/350)
+buffers above them) gave 462 to 463 from the tree builder against 459 to
+467 built. The limit of 500 leaves 8 buffers in release 1.5, so a change
+that adds a gate or moves a slice across 100 registers can still pass it.
 
 Engine
 ~~~~~~
@@ -2568,7 +2570,7 @@ resets each, half of them ring resets asserted within 60 ns of a core
 reset's release), saw the core take the changed holding register 402 times
 and no difference at any port.
 
-**Top, apply control.** ``rtl/top/config_apply.v`` line 19:
+**Top, apply control.** ``rtl/top/config_apply.v`` line 20:
 ``&engine_staged`` stuck at 1 in ``top_staged & (&engine_staged)``, so
 ``cfg_apply`` waits for the top's own set alone. The five nodes run the same
 transfer logic on the same clocks, the same synchronized resets and the same
@@ -2593,7 +2595,7 @@ design in every cycle. ``+test=saturate`` drives this counter past 0xFFFF
 and reads it back. Sign-off's proof that a mutant changes no output did not
 settle this one within its time limit.
 
-**Top, status acknowledge.** ``rtl/common/status_transfer.v`` line 84: the
+**Top, status acknowledge.** ``rtl/common/status_transfer.v`` line 97: the
 value after ``acknowledge <= 1'b0;`` stuck at 0 in ``acknowledge <= 1'b1;``.
 In the design the ring side's acknowledge rises with the copy and holds
 until the request is seen low. In the mutant it falls one ring cycle after
@@ -3552,29 +3554,30 @@ every chain of L64's final netlist is ``make scan-shift-l64``. The
 its own.
 
 On L64's twelve runs, sign-off finds 100% of lines and 99.6% of branches
-covered and catches 27 of 30 mutants and 19 of 20 in control logic, which
-take 3.9 s of simulation together. The ``readout_reset`` run catches two
-of them (28, 105). It asserts both resets at once and holds the core reset
-until two status reads 2.3 us after the ring reset's release, twenty times
-at phases 3 edges apart, which sweep more than one loop of the status
-handshake. The counters were cleared with the core and the copy is valid
-again, so both reads must return zero. A copy that the ring reset leaves
-alone (28) returns the counts from before the reset, and so does a status
-request that the core reset leaves high (105), whose snapshot the ring
-side copies once its reset ends.
+covered and catches 27 of 30 mutants and 18 of 20 in control logic (run
+18). The ``readout_reset`` run asserts both resets at once and holds the
+core reset until two status reads 2.3 us after the ring reset's release,
+twenty times at phases 3 edges apart, which sweep more than one loop of
+the status handshake. The counters were cleared with the core and the
+copy is valid again, so both reads must return zero. A copy that a reset
+leaves alone returns the counts from before it (``make
+l64-bench-status-fault``).
 
-Four mutants survive, and none changes a port in any sequence the
-interface allows. A comparison of every output in every cycle, with and
-without each of them, over the eighteen runs and over a run of 64 core
-resets with a column on the bus at each of its eight numbers (half of them
-with the ring reset, a third followed by an apply), found no difference.
+Five mutants survive, and none changes a port in any sequence the
+interface allows. For the first four, a comparison of every output in
+every cycle, with and without each of them, over the eighteen runs and
+over a run of 64 core resets with a column on the bus at each of its
+eight numbers (half of them with the ring reset, a third followed by an
+apply), found no difference. The fifth rests on the argument given with
+it.
 
 * Mutant 17 lets an engine process its window again in every idle cycle
   after a column 7. The window and the crossing's set are unchanged then,
   so the results equal the crossing's own.
 * Mutant 24 also loads an engine's set at column 4. The set differs from
   column 0's only if ``cfg_apply`` came in between, and the top raises it
-  while locked only with a column 0 on the bus.
+  while locked only with a column 0 on the bus, which the ``relock`` run's
+  sweep across an apply checks.
 * Mutant 26 holds the column bus's valid through a core reset. Only the
   engines read it, and they leave reset at the same edge, so an engine may
   process the crossing in flight once more. The next complete crossing
@@ -3585,6 +3588,14 @@ with the ring reset, a third followed by an apply), found no difference.
   ring edge that drops the request, and the refetch at the fourth, so the
   next ring edge, eight core cycles on, sees both low and no second
   transfer opens.
+* Mutant 105 keeps the core side's status request through a core reset.
+  While the core is in reset the ring side holds its copy cleared and
+  acknowledges the held request, so the old snapshot never reaches the
+  copy after a core reset alone. Only when a ring reset ends after the
+  core reset, so that the ring side sees the request and the running flag
+  at the same edge, is the old snapshot copied, and the next handshake
+  replaces it within 2 us of the ring reset's release, where the interface
+  does not yet hold the copy valid.
 
 While the ring side sees the core in reset, it holds the status copy
 cleared, so reads from 2 us into a long core reset return the core's

@@ -141,7 +141,9 @@ The checks that run on every landing:
 
 This runs `.ci/run`'s steps: the testbench, coverage and mutants at both
 levels with `signoff`, the engine through global placement with its
-floorplan and constraint checks and an equivalence proof against its RTL,
+constraint checks and an equivalence proof against its RTL, its floorplan
+check (open while `signoff/pending` lists the engine's starting
+utilization, as in `make signoff`),
 scan shift and four-state reset on the placed engine with the bad cases they
 must reject, the spare pool placed on the placed engine by the final
 stage's own procedure with the bad cases that its check must reject, the
@@ -152,7 +154,9 @@ check that its new cases fail on the frozen RTL and that `eco/series`
 orders the patches. It then synthesizes the released base from the
 present source against the recorded hashes (with the changed netlist that
 the check must reject), synthesizes Waal-FEX L64, and runs L64's
-testbench on wrong builds, where its new runs must fail. The frozen-RTL
+testbench on wrong builds, where its new runs must fail, and its own runs
+on the base top, the relock across an apply among them (the base's own
+testbench is the specification's and stays as given). The frozen-RTL
 runs and L64's runs go beside the other steps. L64's bench, coverage and
 mutants moved from CI into `make signoff`, where L64's whole sign-off
 runs them (with them, CI took 20 min 51 s alone at commit `eb97a9c`).
@@ -191,7 +195,8 @@ every sign-off run to the release bars. Other targets:
 | `make engine-gds`, `make top-gds` | a level from synthesis to GDS, one database a stage under `build/` |
 | `make engine-abstract` | the routed engine's LEF and timing views for the top |
 | `make top-route-usage` | track use of the spine and the SRAM gaps after global route |
-| `make floorplan-check-engine`, `make floorplan-check-top` | the floorplan, scan, constraint and grid targets of a placed level |
+| `make floorplan-check-engine`, `make floorplan-check-top` | the floorplan, scan, constraint and grid targets of a placed level; the engine's starting utilization is measured on the cells that placement starts from |
+| `make constraint-check-engine`, `make constraint-check-top` | the constraint and grid targets of a placed level alone, in both modes |
 | `make scan-shift-engine`, `make scan-shift-top` | scan shift through every chain of a final netlist |
 | `make reset-check-engine`, `make reset-check-top` | no control output unknown after reset, in four states |
 | `make flat-timing` | flat timing of both levels in both modes at ss and ff, and the engine port budgets against it |
@@ -220,7 +225,7 @@ every sign-off run to the release bars. Other targets:
 | `make floorplan-check-l64`, `make route-usage-l64` | the floorplan, scan, constraint and grid targets of the placed L64, and the track use of its spine and SRAM gaps after global route |
 | `make base-identity`, `make base-identity-case` | the base's four netlists (frozen and ECO'd top and engine) synthesized from the present source against the released hashes in `signoff/base_netlists.sha256`, and the changed netlist that the check must reject |
 | `make l64-synth`, `make l64-final`, `make l64-gds`, `make l64-abstract` | Waal-FEX L64 from the ECO copy at depth 64, stage by stage under `build/waal_fex_l64/`, around the ECO'd engine's views |
-| `make l64-bench` | L64's testbench runs on the copy at depth 64 and its own runs on the base top at depth 32, in Verilator and in the simulator; `make l64-bench-on-base`, `make l64-bench-frozen`, `make l64-bench-counter-fault` and `make l64-bench-status-fault` show its runs failing on wrong builds |
+| `make l64-bench` | L64's testbench runs on the copy at depth 64 and its own runs on the base top at depth 32, in Verilator and in the simulator; `make l64-bench-on-base`, `make l64-bench-frozen`, `make l64-bench-counter-fault` and `make l64-bench-status-fault` show its runs failing on wrong builds; `make l64-bench-base` runs its own runs on the base top alone |
 | `make l64-case` | flat timing of L64 read without its core path and a bad L64 floorplan, which the checks must reject |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a

@@ -48,8 +48,7 @@ lappend spare_cases tie_order [dict create module spares_top_tie_order source te
 # Status counter 4 counting by one
 lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
     copies [list [list centre [list {u_core.u_status_counters.g_counter[4].count[*]}] \
-    reads [list {u_core.u_status_counters.g_counter[4].count[*]}] writes [list {u_core.u_status_counters.g_counter[4].count[*]}]]] \
-    miss_faults wire miss "6 count inputs run 174 to 207 um against their registers' 160 to 190 um unbuffered reach"]
+    reads [list {u_core.u_status_counters.g_counter[4].count[*]}] writes [list {u_core.u_status_counters.g_counter[4].count[*]}]]]]
 
 # Readout field: the incomplete flag in bit 63 of the first word
 lappend spare_cases readout_field [dict create module spares_top_readout_field source tests/cases/spares_top_readout_field.v \

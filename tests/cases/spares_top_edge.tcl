@@ -1,7 +1,7 @@
-# One cluster just beyond the reach: the top's cluster nearest to the
-# core's south-east corner, which alone serves the output buffers there,
-# moved 340 um west, so that they stand just beyond the limit (17 to 38 um
-# on release 1.3's top)
+# One cluster beyond the reach: the top's cluster nearest to the core's
+# south-east corner, which alone serves the output buffers there, moved
+# 500 um west, so that they stand beyond the limit (400 um leaves every
+# type within it on release 1.5's top)
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set nearest ""
@@ -14,11 +14,11 @@ foreach inst [$block_db getInsts] {
         set nearest_distance $distance
     }
 }
-set shift [expr {340 * [$block_db getDbUnitsPerMicron]}]
+set shift [expr {500 * [$block_db getDbUnitsPerMicron]}]
 foreach inst [$block_db getInsts] {
     if {[string match spare_${nearest}_* [$inst getName]]} {
         set box [$inst getBBox]
         $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin]
     }
 }
-puts "case: cluster $nearest moved 800 um west"
+puts "case: cluster $nearest moved 500 um west"

@@ -1379,6 +1379,8 @@ them as DR-L5 onwards.
      - minor (pool)
      - The reach, the cluster count (34 to 46) and the check were derived
        again on the closed layout. ``make signoff`` runs the reach, the
-       check and the dry run on every L64 layout.
+       check and the dry run on every L64 layout. On run 18 the derived
+       reach fell to 420 um against the pool's 470 um, listed in
+       ``signoff/pending``; every spare type stands within 390 um.
      - ``make spares-reach-l64``, ``make spares-l64``, ``make
        spares-dry-run-l64``.

@@ -145,7 +145,7 @@ of that edge to the SRAMs, the top's registers and the four engines, whose
 own trees start at their clock pins. The insertion delay from the ``clk``
 pin to the registers is given by the block's Liberty views, and the chip's
 clock tree should balance against it. The figures below are the late
-arrival from the block's ``clk`` pin in run 12, the layouts of release 1.3
+arrival from the block's ``clk`` pin in run 16, the layouts of release 1.5
 (``make clock-report-top`` and ``make clock-report-engine`` on sign-off's
 extraction). Inside the block the engines' registers see the edge with
 the top's own.
@@ -158,29 +158,29 @@ the top's own.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - the top's registers, mean
-     - 4.27 ns
-     - 2.37 ns
-     - 1.59 ns
+     - 4.18 ns
+     - 2.32 ns
+     - 1.55 ns
    * - the engines' registers, mean
-     - 4.20 to 4.23 ns
-     - 2.32 to 2.35 ns
-     - 1.54 to 1.55 ns
+     - 4.29 to 4.30 ns
+     - 2.36 to 2.37 ns
+     - 1.56 to 1.57 ns
    * - the engines' ``clk`` pins
-     - 1.85 to 1.88 ns
-     - 1.04 to 1.06 ns
-     - 0.69 to 0.70 ns
+     - 1.94 to 1.95 ns
+     - 1.08 to 1.09 ns
+     - 0.72 ns
    * - each engine's registers from its own ``clk`` pin
-     - 2.34 to 2.35 ns
+     - 2.35 ns
      - 1.28 to 1.29 ns
-     - 0.84 to 0.85 ns
+     - 0.84 ns
    * - SRAM clock pins, port 0 and port 1
-     - 4.26 and 4.27 ns
-     - 2.39 and 2.40 ns
-     - 1.61 and 1.61 ns
+     - 4.09 and 4.11 ns
+     - 2.29 and 2.31 ns
+     - 1.54 and 1.55 ns
    * - spread over the top's registers
-     - 0.36 ns
-     - 0.22 ns
-     - 0.16 ns
+     - 0.55 ns
+     - 0.33 ns
+     - 0.25 ns
 
 The engines' own insertion is given for integrators who use the engine
 alone; in the block it is already part of the arrival above. The two clocks have no phase
@@ -212,13 +212,13 @@ and shift constraints and in its sign-off configuration.
      - mode
      - budget outside
      - left to the engine
-     - flat, run 12
+     - flat, run 16
      - derivation of the top's share
    * - ``col_*``
      - ``func``
      - input 6.0 ns
      - 6.1 ns
-     - 5.46 ns
+     - 5.28 ns
      - The launch register to ``u_engine3``'s farthest pin is about 2.4 mm
        east and 0.1 mm south: 0.5 ns clock to output, 1.0 ns of wire and
        0.4 ns for the taps to four engines and eight SRAM write registers,
@@ -236,7 +236,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 5.0 ns
      - 7.1 ns
-     - 2.54 ns
+     - 2.88 ns
      - One register of the top, at most about 3 mm away: 0.5 ns clock to
        output and 1.2 ns of wire, with the same margin as the bus. The
        engine fans the pulse out to every stage.
@@ -244,7 +244,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 8.0 ns
      - 4.1 ns
-     - 6.36 ns
+     - 6.44 ns
      - ``u_engine0``'s pins are about 2.4 mm from the candidate registers
        at the east end, 1.0 ns of wire, and the top then selects the
        candidates into those registers. ``cfg_staged`` goes back to the
@@ -253,7 +253,7 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - input 50 ns
      - 49.6 ns
-     - 3.75 ns
+     - 3.63 ns
      - A ring hop runs from one node's output register to the next node's
        input register within one 100 ns ``ring_clk`` period, across a 30 um
        channel or about 3 mm to or from the top's node. The sender has
@@ -264,13 +264,13 @@ and shift constraints and in its sign-off configuration.
      - ``func``
      - output 60 ns
      - 39.6 ns
-     - 40.72 ns
+     - 40.52 ns
      - as ``ring_in_*``
    * - ``scan_in``, ``scan_out``
      - every mode
      - 10.5 ns in and out
      - 1.6 ns in ``func``
-     - 3.18 ns in, 3.85 ns out (``shift``)
+     - 3.35 ns in, 3.83 ns out (``shift``)
      - A retiming flop beside each of the block's scan ports takes its
        10 ns; the engine's 10.5 ns is then the flop's clock to output and
        up to 2.5 mm of wire. Bits 3:0 are timed on ``clk`` and bit 4 on
@@ -279,7 +279,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - input 20 ns
      - 29.6 ns
-     - 16.28 ns
+     - 16.36 ns
      - In ``shift`` the resets bypass their synchronizers and pass the
        block unregistered to every register, over up to 2.5 mm from the
        north edge, with the hold delay that the top's registers need: the
@@ -288,7 +288,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - output 12 ns
      - 37.6 ns
-     - 10.72 ns
+     - 10.52 ns
      - ``u_engine3``'s ring output leaves the block unregistered, about
        1.1 mm up the SRAM gap above the engine to the north edge: the
        block's 10 ns and 2 ns of wire. Between engines the hop crosses a
@@ -297,7 +297,7 @@ and shift constraints and in its sign-off configuration.
      - ``shift``
      - 10.5 ns in and out
      - 39.1 ns
-     - 5.46 ns in, 6.36 ns out
+     - 5.28 ns in, 6.44 ns out
      - The block's 10 ns on every port in ``shift``, and 0.5 ns of wire.
 
 Every engine input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
@@ -305,7 +305,7 @@ sees 10 fF, which stand for the repeater or register that the top places
 next to each pin.
 
 The flat column is the top's share of the worst path through each group of
-pins in flat timing of run 12 (``make flat-timing``, setup at ss_100C_1v60,
+pins in flat timing of run 16 (``make flat-timing``, setup at ss_100C_1v60,
 counted from the mean clock arrival at that engine's registers as the budget
 is). Every group is within its budget in every mode, and every minimum
 figure at ff_n40C_1v95 is above 0 ns. The block is closed against these
@@ -313,8 +313,8 @@ budgets, not only the engine: its layout steps time the top's side of the
 column bus, ``cfg_apply``, the candidates, ``cfg_staged`` and
 ``u_engine3``'s ring output against each budget less 0.3 ns for clock skew
 (run record Engines closed in their context). The worst flat slack is
-+0.280 ns for setup in ``func`` and +0.044 ns for hold at ff (run 12; on
-the ECO'd chip of run 13, with both changes, +0.276 and +0.045 ns).
++0.322 ns for setup in ``func`` and +0.054 ns for hold at ff (run 16; on
+the ECO'd chip of run 17, with both changes, +0.318 and +0.055 ns).
 
 Resets
 ------
@@ -391,7 +391,7 @@ chain.
    * - 4
      - ``ring_clk``
      - the top's own ``ring_clk`` flops
-     - 243
+     - 245
    * - 5j+5+k (k = 0 to 3)
      - ``clk``
      - retiming flop, ``u_engine<j>`` chain k, retiming flop
@@ -401,8 +401,7 @@ chain.
      - retiming flop, ``u_engine<j>`` chain 4, retiming flop
      - 367
 
-The lengths are those of the final netlists of run 12, the same as run
-10's, as the scan shift check (``make scan-shift-top``) traces them and
+The lengths are those of the final netlists of run 16, as the scan shift check (``make scan-shift-top``) traces them and
 sees them in simulation. The spare flops, 58 at the top and 12 in each
 engine, are on no chain
 (Hand-off, Spare cells).
@@ -453,7 +452,7 @@ same edges as the base's and in the same order, the west and east pins
 beside the spine and the north pins around the central SRAM gap, which
 lie 76 um farther east and 203 um higher. The port timing, clocks, modes
 and uncertainty are the base's, and so are the port budgets above. The
-late arrival of ``clk`` from the block's pin in run 15 (``make
+late arrival of ``clk`` from the block's pin in run 18 (``make
 clock-report-l64`` on sign-off's extraction):
 
 .. list-table::
@@ -464,32 +463,32 @@ clock-report-l64`` on sign-off's extraction):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - the top's registers, mean
-     - 4.44 ns
+     - 4.43 ns
      - 2.45 ns
      - 1.63 ns
    * - the engines' registers, mean
-     - 4.33 to 4.34 ns
-     - 2.39 to 2.40 ns
-     - 1.58 ns
+     - 4.28 to 4.29 ns
+     - 2.36 to 2.37 ns
+     - 1.56 to 1.57 ns
    * - the engines' ``clk`` pins
-     - 1.98 to 2.00 ns
-     - 1.11 to 1.12 ns
-     - 0.73 to 0.74 ns
+     - 1.93 to 1.94 ns
+     - 1.08 to 1.09 ns
+     - 0.72 ns
    * - SRAM clock pins, port 0 and port 1
-     - 4.36 and 4.37 ns
-     - 2.43 and 2.43 ns
-     - 1.62 and 1.62 ns
+     - 4.41 and 4.41 ns
+     - 2.46 and 2.46 ns
+     - 1.64 and 1.64 ns
    * - spread over the top's registers
-     - 0.56 ns
-     - 0.35 ns
-     - 0.26 ns
+     - 0.45 ns
+     - 0.27 ns
+     - 0.18 ns
 
-Sign-off puts L64's power at 121.87 mW at the workload, 86.37 mW with each
-2 KB SRAM at the stated 6 mW (sign-off counts 4.44 mW from the macro's
-typical view on top of it), and its worst static drop at 1.00% with the
+Sign-off puts L64's power at 121.98 mW at the workload (run 18), 86.48 mW
+with each 2 KB SRAM at the stated 6 mW (sign-off counts 4.44 mW from the
+macro's typical view on top of it), and its worst static drop at 0.99% with the
 supply fed at both ends of every met5 strap, the straps over the SRAM row
 included (126 points, ``signoff/waal_fex_l64.toml``). The top's own scan
-chains are 858, 859, 858, 859 and 246 flops, and each engine's chains at
+chains are 858, 859, 858, 859 and 248 flops, and each engine's chains at
 the block's pins 645, 645, 645, 646 and 367. L64 is handed off as the set
 ``l64`` (Hand-off below).
 
@@ -505,10 +504,10 @@ ECO's own build and sign-off) comes first. The target fails when an item is
 missing, when a constraint file does not read alone, and when a file differs
 from the one that sign-off read.
 
-The signed-off set is run 12 (release 1.3: the engine of run 10 and the
-top with its spare pool by floorplan region), gathered by ``make
+The signed-off set is run 16 (release 1.5: the engine of run 10 and the
+top laid out again on the mended RTL), gathered by ``make
 handoff`` (``HANDOFF_SET`` is ``signed`` by default) from ``build/``. The
-ECO'd set is run 13, which carries both changes: the metal-only
+ECO'd set is run 17, which carries both changes: the metal-only
 presampler ECO on the engine (run record Metal-only presampler ECO) and the
 metal-only plateau ECO on the top (run record Top metal-only ECO). It is
 gathered by ``make handoff HANDOFF_SET=eco`` from ``build/eco/``, which
@@ -903,24 +902,24 @@ figures agree with sign-off's slack of release 1.2 at the same endpoints
 to the picosecond, where we compared them (the worst write setup at ss,
 write hold at ff in both modes, request hold at ff and read setup at ss).
 
-On release 1.3's routed top (run 12, ``make sram-sensitivity`` on this
+On release 1.5's routed top (run 16, ``make sram-sensitivity`` on this
 release's build) the medians give slightly different ratios (ss delay
-2.000, transition 1.939, setup 1.789, hold 1.167; ff delay 0.556,
-transition 0.700, setup 0.719, hold 0.472), and no scaled slack is
-negative. The worst scaled figures are +3.140 ns of read setup at ss
-(+3.520 ns unscaled), +0.154 ns of write hold at ff (+0.184 ns) and
-+0.099 ns of request hold at ff (+0.129 ns), the last on
-``u_readout_path.address3[0]`` into ``u_sram6``'s ``addr1[0]``. Release
-1.3's hold repair keeps less in hand than release 1.2's padding did, so
-the request group's hold, the closest, lies nearer to zero than in the
-table above. It stays an estimate.
+1.989, transition 1.940, setup 1.803, hold 1.179; ff delay 0.574,
+transition 0.705, setup 0.712, hold 0.468), and no scaled slack is
+negative. The worst scaled figures are +2.901 ns of request setup at ss
+(+2.983 ns unscaled), +3.184 ns of read setup at ss (+3.561 ns), +0.263 ns
+of write hold at ff (+0.293 ns) and +0.171 ns of request hold at ff
+(+0.201 ns), the last on ``u_readout_path.address1[6]`` into ``u_sram2``'s
+``addr1[6]``. The hold repair keeps no more than its margin in hand since
+release 1.3, so the request group's hold, the closest, lies nearer to zero
+than in the table above. It stays an estimate.
 
 For Waal-FEX L64 ``make sram-sensitivity-l64`` does the same with the
-2 KB macro's typical view on run 15. No scaled slack is negative. The
-worst scaled figures are +3.229 ns of read setup at ss (+3.645 ns
-unscaled), +0.219 ns of write hold at ff and +0.166 ns of request hold at
-ff (+0.196 ns), the last on ``u_readout_path.address1[6]`` into
-``u_sram3``'s ``addr1[6]``, behind the buffer that stands beside every
+2 KB macro's typical view on run 18. No scaled slack is negative. The
+worst scaled figures are +3.081 ns of read setup at ss (+3.550 ns
+unscaled), +0.138 ns of write hold at ff (+0.168 ns) and +0.157 ns of
+request hold at ff (+0.187 ns), the last on ``u_readout_path.address1[8]``
+into ``u_sram2``'s ``addr1[8]``, behind the buffer that stands beside every
 read address pin. It is an estimate in the same way.
 
 The run fails when a view, netlist or SPEF is missing, when a net of the

@@ -630,8 +630,8 @@ slack from the SRAM read pins to the capture registers, and +3.51 ns to the
 readout ports. On the routed layout of run 05 these paths meet timing in
 flat timing with the rest (Flat timing), and they stay estimates.
 With the SRAM's delays and checks scaled by the corner ratios of the kit's
-flops and buffers, release 1.3's read paths keep +3.14 ns of setup at ss,
-and the SRAM paths' smallest hold is +0.099 ns at ff (Waal-FEX integration
+flops and buffers, release 1.5's read paths keep +3.18 ns of setup at ss,
+and the SRAM paths' smallest hold is +0.171 ns at ff (Waal-FEX integration
 notes, SRAM timing is an estimate).
 
 Floorplan
@@ -1381,8 +1381,8 @@ distance from the centre of any placed standard cell of the function
 that type, and fails above the limit. ``make spares-top-case`` must see
 it fail twice: with every ``nand4_2`` spare moved to the core's south-west
 corner, and with the cluster at the south-east corner, which alone serves
-the output buffers there, moved 340 um west, which puts them 17 to 38 um
-beyond the limit.
+the output buffers there, moved 500 um west, which puts them beyond the
+limit on release 1.5's top.
 
 The top carries 29 clusters, 4,495 spares and 29 tie cells in 39,224 um².
 On release 1.3's top its 16,181 placed cells of the function cover
@@ -1669,8 +1669,11 @@ at 4.26 to 4.30 ns, their pins at 1.92 to 1.95 ns and the SRAM pins at
 4.25 ns at ss. In release 1.3 (run 12, the same tree with hold repair to
 the margin only) the top's registers see it at 4.27 ns (0.36 ns spread),
 the engines' registers at 4.20 to 4.23 ns, their pins at 1.85 to 1.88 ns
-and the SRAM pins at 4.26 and 4.27 ns; the integration notes give every
-corner.
+and the SRAM pins at 4.26 and 4.27 ns. In release 1.5 (run 16, the gates
+at their registers and the leaves clustered by place) the top's registers
+see it at 4.18 ns (0.55 ns spread), the engines' registers at 4.29 to
+4.30 ns, their pins at 1.94 to 1.95 ns and the SRAM pins at 4.09 and
+4.11 ns; the integration notes give every corner.
 
 What sets the top's tree buffer count
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -3258,7 +3261,7 @@ The die is 152 um wider, which lengthens each spine wire by 4%. The top has
 3,680 registers after synthesis against the base's 3,634 (the wider slot,
 address and ``LATENCY`` registers and the 32 more complete bits).
 
-.. list-table:: L64's clock budgets at ss, derived from the base's run 12, and L64's run 15
+.. list-table:: L64's clock budgets at ss, derived from the base's run 12, and L64's runs 15 and 18
    :header-rows: 1
 
    * - figure
@@ -3266,6 +3269,7 @@ address and ``LATENCY`` registers and the 32 more complete bits).
      - what L64 adds
      - L64 budget
      - L64, run 15
+     - L64, run 18
    * - tree buffers
      - 500 (489 to 506)
      - about 16 for the SRAM pins' longer branches (one buffer each), 2
@@ -3273,11 +3277,13 @@ address and ``LATENCY`` registers and the 32 more complete bits).
        leaves (6)
      - 540
      - 526
+     - 497
    * - late mean arrival of ``clk`` at the top's registers
      - 4.267 ns
      - at most one more trunk stage for the longer trunk (0.26 to 0.4 ns)
      - 4.7 ns
      - 4.440 ns
+     - 4.428 ns
    * - hold buffers
      - 115
      - none by design, since hold repair pads no endpoint that meets the
@@ -3285,12 +3291,14 @@ address and ``LATENCY`` registers and the 32 more complete bits).
        longer branches may need some on the SRAM inputs
      - 300
      - 209
+     - 245
    * - clock network power
      - 5.827 mW
      - about 2.8 mm more clock wire to the SRAM pins and 200 um more trunk
        (0.15 mW at 80 MHz), the added buffers and leaves (0.1 mW)
      - 6.2 mW
      - 6.106 mW
+     - 5.854 mW
 
 The base's clock network power target of 5.0 mW is not met by the base
 either (``signoff/pending``), so L64's budget is its own derived figure,
@@ -3322,7 +3330,12 @@ slack, and on L64's closed layout, with the taps balanced to within
 from 650 to 470 um, which ``spare_reach`` and ``L64_SPARE_DISTANCE_MAX``
 in ``mk/targets.mk`` hold. On L64's first layout, with the taps balanced
 to 0.2 ns, the same derivation gave 590 um, so the reach follows the
-layout closely and is derived again whenever the tree changes.
+layout closely and is derived again whenever the tree changes. On run 18,
+laid out again on the mended RTL, the tie order's least slack is
+1.304 ns and the derived reach 420 um, below the 470 um that the flow
+placed the pool with. Every type still stands within 390 um, but the
+step fails and stays open in ``signoff/pending`` until the pool is placed
+at the derived reach on a later layout.
 
 .. list-table:: Reach on L64's final layout (``make spares-reach-l64``)
    :header-rows: 1
@@ -3456,7 +3469,7 @@ case is marked ``unforeseen`` in the case list, sets no reach, and gets a
 verdict line of its own in the dry run.
 
 ``make spares-dry-run-l64`` maps every case onto L64's final pool at
-470 um, with the wire check on L64's own figures. On L64's closed layout:
+470 um, with the wire check on L64's own figures. On run 18:
 
 .. list-table:: Dry run of L64's cases
    :header-rows: 1
@@ -3465,38 +3478,40 @@ verdict line of its own in the dry run.
      - clusters
      - wires
    * - peak rule
-     - each part whole in clusters 22, 23, 24 and 2, up to 343 um away
+     - each part whole in clusters 20, 21, 22 and 23, up to 334 um away
      - listed miss: 192 tower-sum inputs run far beyond their registers'
        reach
    * - tie order
-     - each part whole, the fourth in cluster 22, 371 um away
+     - each part whole, the third in cluster 36, 401 um away
      - listed miss: ``header_energy`` and ``selected`` inputs beyond their
        registers' reach
    * - status counter
-     - whole in cluster 17, 136 um, with 15 of its 16 ``buf_4``
-     - listed miss: six count inputs run 174 to 207 um against their
-       registers' 160 to 190 um
+     - whole in cluster 17, 112 um
+     - fits
    * - readout field
-     - whole in cluster 39, 61 um
+     - whole in cluster 11, 97 um
      - listed miss: 8 inputs beyond their registers' reach
    * - readout margin (unforeseen)
-     - whole in cluster 18, 53 um
-     - fits, inputs up to 579 um from a ``clkinv_4`` repeater
+     - whole in cluster 18, 52 um
+     - fits
 
 The readout margin fits. It is small (11 cells) and sits in a region
 with two clusters, so its fit shows that the pool covers the ring node,
 not that the mix takes a larger change that nobody planned for. The
+status counter fitted on run 18 and missed by a few microns on run 15,
+which shows how closely the wire check follows the layout (DR-L10). The
 misses are the base's kind: the registers that the cases read stand
 beyond an unbuffered register's reach from every cluster, which a change
 mends with one of the cluster's buffers or a spare beside the register.
 
-L64 carries 46 clusters, 6,302 spares and 46 tie cells. Its 17,208 placed
-cells of the function and the spares make 23,556 placed cells. ``make
-spares-l64`` gives every type within 390 um of every cell against 470 um.
+L64 carries 46 clusters, 6,302 spares and 46 tie cells. On run 18 its
+17,292 placed cells of the function and the spares make 23,640 placed
+cells. ``make spares-l64`` gives every type within 390 um of every cell
+against 470 um.
 The bad cases are the base's, on L64: ``make spares-reach-l64-case`` at a
 5,000 um limit, ``make spares-l64-case`` with every ``nand4_2`` spare at
-the core's south-west corner and with the south-east cluster moved 500 um
-west, and ``make spares-dry-run-l64-case`` on the clusters west of the
+the core's south-west corner and with the clusters within 600 um of the
+south-east corner moved 1,500 um west, and ``make spares-dry-run-l64-case`` on the clusters west of the
 engine row, where every case fails, the readout margin's verdict
 included. Run record L64 closure and sign-off gives the figures before
 and after.
@@ -3622,11 +3637,11 @@ level to its own.
 Results
 ~~~~~~~
 
-L64's closed layout is run 15 (run record L64 closure and sign-off). Its
-sign-off gives SIGNOFF PASS with 30 checks, and ``make signoff``'s L64
-steps pass.
+L64 was closed in run 15 (run record L64 closure and sign-off) and laid
+out again on the mended RTL of release 1.5 in run 18 (run record Top
+mends). The table gives run 18's figures beside the base's in run 16.
 
-.. list-table:: L64 against the base (release 1.3, run 12)
+.. list-table:: L64 against the base (release 1.5, runs 18 and 16)
    :header-rows: 1
 
    * - figure
@@ -3636,32 +3651,32 @@ steps pass.
      - 3,684.0 x 1,637.0 um, 6.03 mm²
      - 3,836.3 x 1,840.3 um, 7.06 mm² (limit 7.2 mm²)
    * - synthesized cells, placed cells of the function, spares
-     - 8,340, 16,181, 4,495
-     - 8,474, 17,208, 6,302
+     - 8,451, 17,036, 4,495
+     - 8,640, 17,292, 6,302
    * - setup at ss and hold at ff (sign-off, both modes)
-     - +0.280 ns, +0.044 ns
-     - +0.331 ns, +0.041 ns
+     - +0.322 ns, +0.054 ns
+     - +0.216 ns, +0.071 ns
    * - flat setup and hold across both levels
-     - +0.280 ns, +0.044 ns
-     - +0.331 ns, +0.041 ns
+     - +0.322 ns, +0.054 ns
+     - +0.216 ns, +0.071 ns
    * - column bus and candidates in flat timing
-     - 5.46 of 6.0 ns, 6.36 of 8.0 ns
-     - 5.41 of 6.0 ns, 6.74 of 8.0 ns
+     - 5.28 of 6.0 ns, 6.44 of 8.0 ns
+     - 5.57 of 6.0 ns, 6.24 of 8.0 ns
    * - power (sign-off; SRAMs at 6 mW in brackets)
-     - 110.35 mW (85.72)
-     - 121.87 mW (86.37), each SRAM at 4.44 mW from its view plus 6 mW
+     - 111.04 mW (86.41)
+     - 121.98 mW (86.48), each SRAM at 4.44 mW from its view plus 6 mW
    * - static drop, worst rail
-     - 1.25%
-     - 1.00%
+     - 1.26%
+     - 0.99%
    * - spine's busiest cut, signal wires
-     - 40.9%
-     - 42.2%
+     - 40.5%
+     - 39.7%
    * - scaled SRAM estimate: read setup at ss, request hold at ff
-     - +3.14 ns, +0.099 ns
-     - +3.23 ns, +0.166 ns
+     - +3.18 ns, +0.171 ns
+     - +3.08 ns, +0.157 ns
 
-The drop is lower than the base's although each SRAM draws more. We put
-that down to the straps over the SRAM row, which reach each SRAM's bands
+The drop is lower than the base's although each SRAM draws more. The
+likely cause is the straps over the SRAM row, which reach each SRAM's bands
 through the gaps' met4 from both sides, where the base's bands hang on
 their own two-net straps alone; no layout of L64 without them was run. The SRAM figures are
 estimates, since the macro has a typical timing view only.

@@ -223,6 +223,36 @@ sign-off's, on extracted parasitics.
      - not read
      - 0
      - 3,836.3 x 1,840.3 um
+   * - 16
+     - top
+     - ``e1ff386``
+     - GDS, sign-off PASS
+     - +0.322
+     - 0
+     - +0.054
+     - not read
+     - 0
+     - 3,684.0 x 1,637.0 um
+   * - 17
+     - top ECO
+     - ``c335444``
+     - metal-only ECO stage, sign-off PASS
+     - +0.318
+     - 0
+     - +0.055
+     - not read
+     - 0
+     - 3,684.0 x 1,637.0 um
+   * - 18
+     - L64 top
+     - ``e1ff386``
+     - GDS, sign-off PASS
+     - +0.216
+     - 0
+     - +0.071
+     - not read
+     - 0
+     - 3,836.3 x 1,840.3 um
 
 Placement figures (the target is a WNS no worse than −0.63 ns, 5% of the period):
 
@@ -295,11 +325,13 @@ Records:
 * 13, Top metal-only ECO: the plateau rule
 * 14, L64 floorplan to placement
 * 15, L64 closure and sign-off (the spare pool sized again, SIGNOFF PASS)
+* 16, Top mends: apply at a relock and status copy in a core reset (runs 16
+  to 18: the base top, its ECO'd chip and L64 laid out again on the mended
+  RTL)
 
-Pictures: ``cluster_engine-place.png`` and ``waal_fex-place.png`` (run 04
-placements), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
+Pictures: ``cluster_engine-place.png`` (run 04 placement), ``waal_fex-groute.png`` and ``waal_fex-congestion.png`` (run 04
 global route of the top), ``cluster_engine-final.png`` (run 05 routed engine, unchanged in run 06) and
-``cluster_engine-final.png`` (run 10 routed engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` and ``waal_fex-eco.svg`` (the top's pool by floorplan region of run 12 and the spares that run 13 used, the same script), ``waal_fex-final.png`` (run 12's routed top), ``waal_fex_l64-place.png`` and ``waal_fex_l64-congestion.png`` (run 14's placement and global route of L64), ``waal_fex_l64-final.png`` and ``waal_fex_l64-spares.svg`` (run 15's routed L64 and its spare pool), and ``waal_fex-clock.svg`` and
+``cluster_engine-final.png`` (run 10 routed engine), ``cluster_engine-spares.svg`` and ``cluster_engine-eco.svg`` (the engine's spare pool of run 10 and the spares that run 11 used, ``scripts/spare_picture.tcl``), ``waal_fex-spares.svg`` and ``waal_fex-eco.svg`` (the top's pool by floorplan region of run 12 and the spares that run 13 used, the same script), ``waal_fex-place.png`` and ``waal_fex-final.png`` (run 16's placed and routed top), ``waal_fex_l64-congestion.png`` (run 14's global route of L64), ``waal_fex_l64-place.png`` and ``waal_fex_l64-final.png`` (run 18's placed and routed L64), ``waal_fex_l64-spares.svg`` (run 15's spare pool), and ``waal_fex-clock.svg`` and
 ``cluster_engine-clock.svg`` (the clock trees of the final layouts with spare
 cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate

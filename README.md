@@ -9,7 +9,7 @@ crossing. It is built in sky130 (sky130hd cells) at 80 MHz.
 
 ![Top level after routing](runs/waal_fex-final.png)
 
-The routed top level of run 12 (release 1.3): the eight SRAMs turned a quarter turn along the north
+The routed top level of run 16 (release 1.5): the eight SRAMs turned a quarter turn along the north
 edge, the four engines along the south edge, the aligner at the west end of
 the spine and the sorter and readout at the east end.
 
@@ -20,6 +20,21 @@ made after sign-off, and the ECO'd engine reused as a hardened block
 (Waal-FEX specification, Derivative: Waal-FEX L64).
 
 ## Status
+
+Release 1.5 is commit `49c000b`: release 1.4 with two faults of the top's
+RTL mended in both products, the apply that came one cycle early when the
+aligner relocked and the ring side's status copy that outlived a long core
+reset (run record Top mends). The top and Waal-FEX L64 are laid out again
+on the mended RTL (runs 16 and 18), and the ECO'd chip is rebuilt on the
+new top (run 17); the engine and the ECO'd engine are unchanged, byte for
+byte. The base's two top netlists moved with the mends, and their recorded
+hashes are renewed (`make base-identity`). The open steps are the base top's
+clock network power, 6.013 mW against its 5.0 mW target, and the engine's
+starting utilization, now measured on the cells that placement starts
+from: 59.9% against its 54% target, which the engine's die area goal
+leaves no room to meet, and L64's spare reach derived on run 18, 420 um
+against the 470 um that its pool was placed with (`signoff/pending`). Every ECO script runs on the
+new layouts, so none stands outside the build.
 
 Release 1.4 is commit `22cc49a`: the base as released in 1.3 (its
 synthesized netlists and final DEFs byte for byte) with Waal-FEX L64 beside
@@ -86,37 +101,37 @@ clock trees (run 06, and run 07 after the presampler ECO), where
 Placed cells are the function's cells; the spares are counted apart.
 Release 1.1's figures stand in the README at its commit `658bf2d`.
 
-| target | limit | release 1.3 (run 12) | ECO'd chip on run 12 (run 13) | Waal-FEX L64 (run 15) |
+| target | limit | release 1.5 (run 16) | ECO'd chip on run 16 (run 17) | Waal-FEX L64 (run 18) |
 |---|---|---|---|---|
 | crossing rate | one every 8 cycles | 8 cycles | 8 cycles | 8 cycles |
 | latency, last link word to last object | 22 cycles at most | 17 cycles | 17 cycles | 17 cycles |
 | engine cells | 34,000 at most | 15,449 synthesized, 17,802 placed, 400 spares | 15,636 synthesized, the same cells, 75 spares used | the ECO'd engine as signed off |
-| top cells | 24,000 at most | 8,340 synthesized, 16,181 placed, 4,495 spares | 8,309 synthesized, the same cells, 147 spares used | 8,474 synthesized, 17,208 placed, 6,302 spares |
+| top cells | 24,000 at most | 8,451 synthesized, 17,036 placed, 4,495 spares | 8,455 synthesized, the same cells, 153 spares used | 8,640 synthesized, 17,292 placed, 6,302 spares |
 | engine setup and hold (sign-off) | +0.10 and +0.03 ns from release 1.2 | +0.245 ns, +0.071 ns | +0.242 ns, +0.072 ns | +0.242 ns, +0.072 ns (the ECO'd engine) |
-| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns | +0.331 ns, +0.041 ns |
-| flat setup and hold (`make flat-timing`, `make flat-timing-l64`) | +0.10 and +0.03 ns | +0.280 ns, +0.044 ns | +0.276 ns, +0.045 ns | +0.331 ns, +0.041 ns |
-| engine port budgets, flat | every group within its budget | met, column bus 5.46 of 6.0 ns, candidates 6.36 of 8.0 ns | met | met, column bus 5.41 of 6.0 ns, candidates 6.74 of 8.0 ns |
-| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns (L64: 4.7 ns) | 2.219 ns, 4.267 ns | the same | the ECO'd engine's, 4.440 ns |
-| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 (L64: 540 and 300) | 285, 500 and 115 | the same | the ECO'd engine's, 526 and 209 |
-| clock network power, engine and top | 1.0 and 5.0 mW (L64: 6.2 mW) | 0.8898 and 5.827 mW (both missed, open) | | 6.106 mW (top) |
-| power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 110.35 mW (85.72) | 4.550 and 110.53 mW (85.90) | top 121.87 mW (86.37) |
-| ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | | engine 103 of 365, top 155 of 414, no cell added, removed, resized or moved | none: both changes are in L64's RTL |
-| spare pool (`make spares-engine`, `make spares-top`, `make spares-l64`) | the plan's counts; distance 280 um and each top's derived reach | 400 and 4,495 spares, 271 and 579 um (reach 650 um) | 325 free in each engine, 4,348 at the top | 6,302 spares, 390 um (reach 470 um) |
-| dry runs of the change cases | every part within reach, or listed | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | | the readout margin, kept out of the sizing, fits; the four sizing cases listed for wires |
-| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 54% | unchanged (`frozen`) | the ECO'd engine's |
+| top setup and hold (sign-off, engines by their views) | +0.10 and +0.03 ns | +0.322 ns, +0.054 ns | +0.318 ns, +0.055 ns | +0.216 ns, +0.071 ns |
+| flat setup and hold (`make flat-timing`, `make flat-timing-l64`) | +0.10 and +0.03 ns | +0.322 ns, +0.054 ns | +0.318 ns, +0.055 ns | +0.216 ns, +0.071 ns |
+| engine port budgets, flat | every group within its budget | met, column bus 5.28 of 6.0 ns, candidates 6.44 of 8.0 ns | met | met, column bus 5.57 of 6.0 ns, candidates 6.24 of 8.0 ns |
+| clock insertion at ss: engine (sign-off), top's registers (late mean) | 2.3 and 4.5 ns (L64: 4.7 ns) | 2.219 ns, 4.175 ns | the same | the ECO'd engine's, 4.428 ns |
+| clock tree buffers, engine and top; top hold buffers | 300, 500 and 1,200 (L64: 540 and 300) | 285, 492 and 144 | the same | the ECO'd engine's, 497 and 245 |
+| clock network power, engine and top | 1.0 and 5.0 mW (L64: 6.2 mW) | 0.8898 and 6.013 mW (both missed, open) | | 5.854 mW (top) |
+| power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 111.04 mW (86.41) | 4.550 and 111.23 mW (86.60) | top 121.98 mW (86.48) |
+| ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | | engine 103 of 365, top 161 of 431, no cell added, removed, resized or moved | none: both changes are in L64's RTL |
+| spare pool (`make spares-engine`, `make spares-top`, `make spares-l64`) | the plan's counts; distance 280 um and each top's derived reach | 400 and 4,495 spares, 271 and 610 um (reach 650 um) | 325 free in each engine, 4,342 at the top | 6,302 spares, 390 um (the flow's reach 470 um; 420 um derived on run 18, open) |
+| dry runs of the change cases | every part within reach, or listed | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | | the readout margin, kept out of the sizing, and the status counter fit; the other three sizing cases listed for wires |
+| engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 59.9% (missed, open) | unchanged (`frozen`) | the ECO'd engine's |
 | top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged (`frozen`) | 3,836.3 x 1,840.3 um, 2.08 to 1 |
 | die area goals | 334,000 and 6,040,000 um2 (L64: 7,200,000 um2) | 333,512 and 6,030,634 um2 | the same | 7,059,980 um2 |
 | channels between engines | 40 um at most | 30 um | 30 um | 29.7 to 30.6 um |
-| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.25% | top 1.26% | 1.00% |
+| static IR drop | 1.5% per rail at each level | engine 0.01%, top 1.26% | top 1.26% | 0.99% |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | 100% and 100% (99.6% of branches by its own runs) |
-| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20; top 27 and 20 | engine 29 and 20, top 27 and 20 | 27 and 19 |
+| mutants caught | 26 of 30, 14 of 20 in control | engine 29 and 20; top 27 and 20 | engine 29 and 20, top 27 and 20 | 27 and 18 |
 
 Sign-off's power counts each SRAM at 9.08 mW, its typical view's 3.08 mW
 at the workload with the specification's 6 mW added, so the top's power
 and its static drop are pessimistic by 24.6 mW; the bracketed figures take
 the SRAMs at 6 mW in all. With the SRAM's delays and checks scaled to ss
 and ff by the kit's own flop and buffer ratios (`make sram-sensitivity`),
-release 1.3's SRAM paths keep at least +3.14 ns of setup and +0.099 ns of
+release 1.5's SRAM paths keep at least +2.90 ns of setup and +0.171 ns of
 hold (integration notes, SRAM timing is an estimate); this is an estimate,
 not sign-off.
 

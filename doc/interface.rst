@@ -538,7 +538,8 @@ The error flag is in byte 1 because a node delays the ring by one cycle: byte
 * **Write.** The addressed node (every engine for address 7) writes the
   register when it has the sixth byte.
 * **Read.** The addressed node replaces bytes 2 to 5 with the register's
-  value. The data bytes of a read that is flagged as an error pass through
+  value. No engine answers a read of node 7, and its data bytes pass
+  unchanged. The data bytes of a read that is flagged as an error pass through
   unchanged.
 * **Apply.** Every node takes it, whatever the address. Node a loads its
   last applied set from its registers on the ring edge 4 − a cycles after the
@@ -643,10 +644,12 @@ Top node registers (address 0)
 
 Counters saturate at 0xFFFF and are cleared by the core reset. The ring side
 holds a copy that is refreshed continuously through the status handshake, at
-most 2 us old, and valid again within 2 us after a ring reset. ``LATENCY`` and ``LINK_ENABLE`` act only once applied, from the cycle in
-which ``cfg_apply`` is high. The aligner releases column 0 one edge before it
-is on the bus, so a link enable applied while locked first acts on that
-crossing's column 2.
+most 2 us of running ``ring_clk`` old, and valid again within 2 us after a ring reset. ``LATENCY`` and ``LINK_ENABLE`` act only once applied, from the cycle in
+which ``cfg_apply`` is high. A link enabled by an apply takes its first word
+at the edge after the one that raises ``cfg_apply``. The aligner releases
+column 0 one edge before it is on the bus, so a link enable applied while
+locked first acts on that crossing's column 2, where the newly enabled link
+has no word yet: the aligner stalls at column 2 and hunts.
 
 Engine node registers (addresses 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,7 +772,8 @@ Resets
 
 Both resets are asserted asynchronously and released through
 ``reset_sync`` at the top, two edges of their own clock after the input
-rises. ``test_mode`` bypasses the synchronizers. Each reset must be held low
+rises. After a core reset, the third ``clk`` edge after ``rst_n`` rises is
+the first that samples ``l1a`` and the links. ``test_mode`` bypasses the synchronizers. Each reset must be held low
 for at least 400 ns (four ``ring_clk`` periods).
 
 The core reset sets the limit. Before the core leaves reset, every ring side
@@ -796,7 +800,9 @@ is held to the same 400 ns so that one figure serves both resets.
        links and accepts are ignored. The ring side keeps its registers and
        last applied set. After release every node asks for a refetch; the
        design is *running* once the refetched set is applied, at most 2 us
-       after release. Until then link words are ignored and accepts count in
+       after release. An apply load before the refetched set is applied
+       replaces it, and the design is *running* once that set is applied, at
+       most 2 us after its load. Until then link words are ignored and accepts count in
        ``ACCEPTS_EARLY``.
    * - ring alone
      - returns every node's registers and last applied set to their defaults,

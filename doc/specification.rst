@@ -618,10 +618,12 @@ slot again later.
 Read timing
 ~~~~~~~~~~~
 
-Port 1 latches its address on a rising edge and its data is valid 3 ns after
-the following falling edge. A rising-edge register at the foot of each SRAM
-gap captures the data half a cycle later, which leaves the long run east to
-the readout pins to ordinary registered stages. The macro's timing view
+Port 1 latches its address on a rising edge and gives its data after the
+following falling edge: 0.339 to 0.484 ns after it at tt by the macro's
+timing view, with which the capture is timed. The 3 ns of the macro's
+simulation model is that model's delay only. A rising-edge register at the
+foot of each SRAM gap captures the data half a cycle later, which leaves
+the long run east to the readout pins to ordinary registered stages. The macro's timing view
 exists only at the typical corner, so this path is reported as an estimate.
 
 A static timing report of the top's placement at ss (commit ``d88f69c``,
@@ -3220,8 +3222,11 @@ base's 150, and 56 um gives about 174 tracks of met2 and met4 there, the
 base's 87%. The 2 KB macro's read pins stand higher up the gap (read data
 144 to 531 um, read address and clock 593 to 683 um, against 335 and
 479 um in the base), which makes the wires in the gap longer but adds none
-at the mouth, so the gaps keep 56 um. One buffer beside each read data pin
-reaches the capture register at the gap's foot in the half period.
+at the mouth, so the gaps keep 56 um. The 2 KB macro's timing view gives
+its read data 0.383 to 0.529 ns after the falling edge at tt, with which
+the capture is timed (its simulation model's 3 ns is that model's delay
+only). One buffer beside each read data pin reaches the capture register
+at the gap's foot in the half period.
 
 The spine keeps the base's height (476.1 um). Its busiest cut carried
 40.9% of the horizontal tracks in the base's global route (run 12, ``make

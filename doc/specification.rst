@@ -1413,44 +1413,46 @@ far-end load. An output beyond its spare's own reach may take a free
 ``buf_4`` of its cluster, as the ECO stage's repair does. An input can't,
 since no pool buffer stands beside the placed drivers.
 
-On release 1.3's top four cases fit their clusters and the peak rule does
-not, no case fits the wires, and each is a listed miss of the kinds of
-fault that it names:
+On release 1.5's top (run 16) four cases fit their clusters and the peak
+rule does not. The status counter fits its wires, but its cluster has too
+few ``buf_4`` for its outputs; the other three cases that fit their
+clusters do not fit the wires. Each is a listed miss of the kinds of fault
+that it names:
 
-.. list-table:: Dry run of the top's cases on release 1.3's top
+.. list-table:: Dry run of the top's cases on release 1.5's top (run 16)
    :header-rows: 1
 
    * - case
      - clusters
      - wires beyond their driver's reach
    * - plateau rule
-     - each part whole in cluster 24 or 12, up to 151 um away
-     - 5 tower-sum inputs of three parts, 200 to 231 um against 190 to
-       220 um; 5 outputs take a ``buf_4`` of their cluster
+     - each part whole in cluster 23 or 12, up to 231 um away
+     - 6 tower-sum inputs of parts 1 and 5, 235 to 267 um against 220 to
+       250 um; 5 outputs take a ``buf_4`` of their cluster
    * - peak rule (DR-32)
      - no cluster within 650 um of the ``above_previous`` registers still
        holds the parts' ``a22oi_2``
      - not reached
    * - sorter tie order
-     - each whole, up to 244 um
-     - 64 ``header_energy`` and ``selected`` inputs, 146 to 451 um against
-       90 to 290 um
+     - each whole in cluster 1 or 19, up to 292 um
+     - 53 ``header_energy`` inputs of three parts, 144 to 527 um against
+       100 to 290 um
    * - status counter
-     - whole in cluster 15, 173 um
-     - 12 count inputs, 211 to 243 um against 180 to 210 um; 15 outputs
-       need a ``buf_4`` where the cluster has 8
+     - whole in cluster 15, 138 um
+     - none; 15 outputs need a ``buf_4`` where the cluster has 8
    * - readout field
-     - whole, 133 um
-     - 8 inputs, 600 to 1,087 um against 200 to 680 um
+     - whole in cluster 9, 446 um
+     - 9 inputs, 356 to 1,164 um against 190 to 300 um
 
 The figures rest on the ninth-decile wire and the largest spare input, so
-they are pessimistic. The plateau rule's five inputs lie within 5% of
+they are pessimistic. The plateau rule's six inputs lie within 7% of
 their reach, and the ECO stage repairs and times its own result on the
 routed database (ECO plan), so the dry run does not block it. For the
-other cases, the registers that they read stand beyond an unbuffered
-register's reach from every cluster, and only single buffers beside those
-registers, as the engine's grid has, would take them (design review DR-36
-and DR-37). The dry run reports a listed miss and fails once it fits, so
+tie order and the readout field, the registers that they read stand
+beyond an unbuffered register's reach from every cluster, and only single
+buffers beside those registers, as the engine's grid has, would take them
+(design review DR-36 and DR-37). The status counter needs more buffers
+than one cluster holds. The dry run reports a listed miss and fails once it fits, so
 that the list is kept true. ``make spares-dry-run-top-case`` must see the
 run fail on the pool cut down to the clusters west of the engine row,
 where the four cases at the east end find no cluster within reach.
@@ -3495,7 +3497,7 @@ verdict line of its own in the dry run.
      - fits
    * - readout field
      - whole in cluster 11, 97 um
-     - listed miss: 8 inputs beyond their registers' reach
+     - listed miss: 4 inputs beyond their registers' reach
    * - readout margin (unforeseen)
      - whole in cluster 18, 52 um
      - fits

@@ -20,7 +20,7 @@ proc seed_registers {pattern} {
 # The base's cases on L64: the same modules and registers under the core's
 # instance u_core. The plateau rule is ordinary RTL in L64 and no case. A
 # case that the pool can't take is a listed miss, with its figures from
-# the dry run on L64's final layout.
+# the dry run on run 18's layout.
 
 # Peak rule of design review DR-32, the comparison built anew
 set copies {}
@@ -30,7 +30,7 @@ foreach above [seed_registers {u_core.u_peak_check.g_column[@c].g_seed[@s].above
     lappend copies [list centre [list $above] reads [list $current $newest] writes [list $above]]
 }
 lappend spare_cases peak_rule [dict create module spares_top_peak_rule source tests/cases/spares_top_peak_rule.v copies $copies \
-    miss_faults wire miss "centred on above_previous, its eight parts go whole into four clusters up to 370 um away, but its 192 tower-sum inputs run 1,931 to 2,726 um against their registers' 150 to 400 um; the rule must be built beside the comparators"]
+    miss_faults wire miss "centred on above_previous, its eight parts go whole into four clusters up to 334 um away, but its 192 tower-sum inputs run 2,072 to 2,682 um against their registers' 150 to 520 um; the rule must be built beside the comparators"]
 
 # Sorter tie order within each engine: pairs (0, 1), (2, 3), (4, 5), (6, 7)
 set copies {}
@@ -43,7 +43,7 @@ foreach {pair lower higher} {0 0 1 13 2 3 22 4 5 27 6 7} {
         writes [list "u_core.u_candidate_sorter.wins_pair\[$pair\]"]]
 }
 lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies \
-    miss_faults wire miss "88 header_energy and selected inputs run 130 to 1,013 um against their registers' 90 to 590 um"]
+    miss_faults wire miss "92 header_energy and selected inputs run 135 to 937 um against their registers' 100 to 380 um"]
 
 # Status counter 4 counting by one
 lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
@@ -55,7 +55,7 @@ lappend spare_cases readout_field [dict create module spares_top_readout_field s
     copies [list [list centre [list {u_core.u_readout_path.ro_data[63]}] \
     reads [list {u_core.u_readout_path.word_count[*]} {u_core.u_readout_path.chain2[63]} {u_core.u_readout_path.g_capture[3].pair_data[63]} \
     u_core.u_readout_path.insert_last {u_core.u_readout_path.chain_valid[2]}] writes [list {u_core.u_readout_path.ro_data[63]}]]] \
-    miss_faults wire miss "8 inputs run 859 to 1,380 um against their registers' 140 to 620 um"]
+    miss_faults wire miss "4 inputs run 1,015 to 1,730 um against their registers' 160 to 290 um"]
 
 # Ring data bits 5:0 where the top's node receives them. Each bit comes
 # from its north pin through a tree of buffers and inverters, 900 um down

@@ -8,7 +8,7 @@
 # reads. Register names are those of the placed top without the flop's
 # suffix. A case that the pool can't take is a listed miss (miss) of the
 # kinds of fault that it names (miss_faults), with its figures from the
-# dry run on the rebuilt top.
+# dry run on run 16's top.
 
 proc seed_registers {pattern} {
     set names {}
@@ -40,7 +40,7 @@ proc plateau_comparisons {} {
 lappend spare_cases plateau [dict create module peak_plateau_spares copies $copies read_nets plateau_comparisons \
     insert_source flow/waal_fex/plateau.tcl insert plateau_groups \
     forms {plain peak_plateau_spares inverted peak_plateau_spares_inverted} miss_faults wire \
-    miss "5 tower-sum inputs of parts 2, 4 and 6 run 200 to 231 um against their registers' 190 to 220 um; the ECO stage's repair and sign-off's electrical check decide"]
+    miss "6 tower-sum inputs of parts 1 and 5 run 235 to 267 um against their registers' 220 to 250 um; the ECO stage's repair and sign-off's electrical check decide"]
 
 # Peak rule of design review DR-32, the comparison built anew
 set copies {}
@@ -63,17 +63,17 @@ foreach {pair lower higher} {0 0 1 13 2 3 22 4 5 27 6 7} {
         writes [list "u_candidate_sorter.wins_pair\[$pair\]"]]
 }
 lappend spare_cases tie_order [dict create module spares_top_tie_order source tests/cases/spares_top_tie_order.v copies $copies \
-    miss_faults wire miss "64 header_energy and selected inputs run 146 to 451 um against their registers' 90 to 290 um"]
+    miss_faults wire miss "53 header_energy inputs of parts 2 to 4 run 144 to 527 um against their registers' 100 to 290 um"]
 
 # Status counter 4 counting by one
 lappend spare_cases status_counter [dict create module spares_top_status_counter source tests/cases/spares_top_status_counter.v \
     copies [list [list centre [list {u_status_counters.g_counter[4].count[*]}] \
     reads [list {u_status_counters.g_counter[4].count[*]}] writes [list {u_status_counters.g_counter[4].count[*]}]]] \
-    miss_faults {wire buffers} miss "12 count inputs run 211 to 243 um against 180 to 210 um, and 15 outputs need more than a cluster's 8 buf_4"]
+    miss_faults buffers miss "15 outputs need more than a cluster's 8 buf_4"]
 
 # Readout field: the incomplete flag in bit 63 of the first word
 lappend spare_cases readout_field [dict create module spares_top_readout_field source tests/cases/spares_top_readout_field.v \
     copies [list [list centre [list {u_readout_path.ro_data[63]}] \
     reads [list {u_readout_path.word_count[*]} {u_readout_path.chain2[63]} {u_readout_path.g_capture[3].pair_data[63]} \
     u_readout_path.insert_last {u_readout_path.chain_valid[2]}] writes [list {u_readout_path.ro_data[63]}]]] \
-    miss_faults wire miss "8 inputs run 600 to 1,087 um against their registers' 200 to 680 um"]
+    miss_faults wire miss "9 inputs run 356 to 1,164 um against their registers' 190 to 300 um"]

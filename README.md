@@ -117,7 +117,7 @@ Release 1.1's figures stand in the README at its commit `658bf2d`.
 | power, engine and top (sign-off; top with the SRAMs at 6 mW in brackets) | within 1% of the release before | 4.529 and 111.04 mW (86.41) | 4.550 and 111.23 mW (86.60) | top 121.98 mW (86.48) |
 | ECO instances touched (`make engine-eco-touched`, `make top-eco-touched`) | 2% of the level's placed cells at most | | engine 103 of 365, top 161 of 431, no cell added, removed, resized or moved | none: both changes are in L64's RTL |
 | spare pool (`make spares-engine`, `make spares-top`, `make spares-l64`) | the plan's counts; distance 280 um and each top's derived reach | 400 and 4,495 spares, 271 and 610 um (reach 650 um) | 325 free in each engine, 4,342 at the top | 6,302 spares, 390 um (the flow's reach 470 um; 420 um derived on run 18, open) |
-| dry runs of the change cases | every part within reach, or listed | engine: three forms fit, one listed; top: the plateau rule's parts fit, all five cases listed for wires and the peak rule for its clusters | | the readout margin, kept out of the sizing, and the status counter fit; the other three sizing cases listed for wires |
+| dry runs of the change cases | every part within reach, or listed | engine: three forms fit, one listed; top: the plateau rule's parts fit, the plateau rule, tie order and readout field listed for wires, the status counter for its cluster's buffers and the peak rule for its clusters | | the readout margin, kept out of the sizing, and the status counter fit; the other three sizing cases listed for wires |
 | engine outline | roughly square, 54% starting utilization | 577.5 x 577.5 um, 59.9% (missed, open) | unchanged (`frozen`) | the ECO'd engine's |
 | top outline | between 2.0 and 2.3 to 1 | 3,684.0 x 1,636.98 um, 2.25 to 1 | unchanged (`frozen`) | 3,836.3 x 1,840.3 um, 2.08 to 1 |
 | die area goals | 334,000 and 6,040,000 um2 (L64: 7,200,000 um2) | 333,512 and 6,030,634 um2 | the same | 7,059,980 um2 |

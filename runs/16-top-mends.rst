@@ -228,6 +228,37 @@ buffers) and the presampler ECO's spares in the engines, which are
 unchanged. The top's clock network power rose by 0.19 mW and stays open
 in ``signoff/pending``; L64's fell by 0.25 mW with its tree.
 
+Release run
+-----------
+
+``SIGNOFF_ARGS=--release make signoff`` ran from a fresh clone at
+``436c867`` on a new machine, with an empty build folder and eight
+threads, in 134 minutes: 51 steps passed, 3 open (the top's clock network
+power, the engine's starting utilization and L64's spare reach, each
+listed in ``signoff/pending``) and 0 failed.
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS waal_fex: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS cluster_engine-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS waal_fex-eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS waal_fex_l64: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every final DEF equals the one that the figures above were taken from
+(SHA-256 prefixes: engine ``a61d4c14``, top ``e6d18374``, ECO'd engine
+``e542dfb6``, ECO'd top ``15a8c581``, L64 ``975805c8``), so L64, first
+built at six threads, is the same at eight. The top's sign-off gave
++0.3216 ns of setup, +0.0541 ns of hold and 111.04 mW, as recorded.
+
+The spare dry runs' listed misses still carried release 1.3's and run
+15's figures. A listing of every listed fault on the release run's build
+gave the present ones, which the case lists now hold (``ed75685``); the
+top's status counter fits its wires on run 16 and is listed for its
+cluster's buffers alone, and L64's readout field has four inputs beyond
+reach, not eight. ``make spares-dry-run-top spares-dry-run-top-case
+spares-dry-run-l64 spares-dry-run-l64-case`` passed again on that build.
+
 Not run or open
 ---------------
 

@@ -337,3 +337,9 @@ cells, ``make clock-picture-top`` and ``clock-picture-engine``: the routed
 wires of both clocks where they lie, the designed trunk in red, clock gate
 outputs in green, the tree builder's upper levels in purple and its leaves in
 blue, with each tree cell as a square).
+
+Sign-off excerpts: ``05-signoff-*.txt``, ``06-signoff-*.txt`` and
+``07-signoff-cluster_engine-eco.txt`` (the sign-off runs of those layouts),
+and ``16-signoff-waal_fex.txt``, ``17-signoff-waal_fex-eco.txt`` and
+``18-signoff-waal_fex_l64.txt`` (release 1.5's release run at ``436c867``,
+each with every check's verdict line and notes).

@@ -21,14 +21,21 @@ made after sign-off, and the ECO'd engine reused as a hardened block
 
 ## Status
 
-Release 1.5 is commit `49c000b`: release 1.4 with two faults of the top's
+Release 1.5 is commit `436c867`: release 1.4 with two faults of the top's
 RTL mended in both products, the apply that came one cycle early when the
 aligner relocked and the ring side's status copy that outlived a long core
 reset (run record Top mends). The top and Waal-FEX L64 are laid out again
 on the mended RTL (runs 16 and 18), and the ECO'd chip is rebuilt on the
 new top (run 17); the engine and the ECO'd engine are unchanged, byte for
 byte. The base's two top netlists moved with the mends, and their recorded
-hashes are renewed (`make base-identity`). The open steps are the base top's
+hashes are renewed (`make base-identity`). `SIGNOFF_ARGS=--release make
+signoff` from a fresh clone at `436c867` ran uninterrupted in 134
+minutes: 51 steps passed, 3 open and 0 failed. The engine, the top, the
+ECO'd engine, the ECO'd chip and L64 give SIGNOFF PASS under the release
+bars with 29, 31, 30, 32 and 31 checks, on final DEFs identical to those
+of runs 16 to 18. The listed misses of the spare dry runs were then given
+these layouts' figures (`ed75685`), and both dry runs and their cases
+passed again on that run's build. The open steps are the base top's
 clock network power, 6.013 mW against its 5.0 mW target, and the engine's
 starting utilization, now measured on the cells that placement starts
 from: 59.9% against its 54% target, which the engine's die area goal
